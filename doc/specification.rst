@@ -1,0 +1,604 @@
+==========================================
+Oneonta-DEMOD Eight-Channel MR-FSK Receiver
+==========================================
+
+1 Description
+=============
+
+Oneonta-DEMOD is the receive baseband of a utility data concentrator. It takes
+10-bit I/Q samples for eight MR-FSK channels from an external sub-GHz front
+end, demodulates 2-FSK and 4-FSK at any symbol rate from 50 to 200 ksym/s,
+decodes the optional rate-1/2 convolutional code, removes the data whitening,
+checks the FCS and hands whole frames to a host MCU over an 8-bit bus.
+Configuration and status use a daisy-chained register ring, so several chips
+share one host line. The chip is built in IHP SG13G2 with twelve SRAM macros
+and a 65-pad ring.
+
+The receive chain is shared between the channels wherever the rate allows.
+One channel front end takes a sample every 8 core cycles, one correlator bank
+takes a symbol in 8 cycles, and one Viterbi decoder serves all channels. Each
+channel keeps its own state in registers and its own frame buffer.
+
+The ports, registers, bus protocols and reset behaviour are given in the
+interface document (doc/interface.rst). This document gives the function,
+the numbers that define it and the physical plan.
+
+2 Clocks and Rates
+==================
+
+2.1 Clocks
+----------
+
+The chip has one core clock and three boundary clocks. The names below are
+used in the constraints, the limits and the sign-off configuration.
+
+=========  ===============================  ==========  =========================
+Clock      Source                           Period      Domain
+=========  ===============================  ==========  =========================
+core_clk   pad core_clk                     8.68 ns     core logic, SRAMs
+fe_clk     pad fe_clk, from the front end   34.72 ns    pad capture, FIFO write
+ring_clk   pad ring_clk                     100 ns      ring shift register
+host_div   core_clk divided by 4            34.72 ns    host boundary registers
+host_clk   host_div forwarded to its pad    34.72 ns    generated, on the port
+=========  ===============================  ==========  =========================
+
+The core clock runs at 115.2 MHz, 72 times the top sample rate of 1.6 MS/s per
+channel. fe_clk and ring_clk are asynchronous to core_clk. host_div is
+derived from core_clk and is timed with it as a related clock.
+
+The front end's sample clock, and with it fe_clk, may differ from core_clk's
+nominal ratio by up to +/-1,000 ppm. This is the allowed fe_clk to core_clk
+offset. It is five times the 200 ppm that the plan requires at least, and the
+intake capacity below covers it with margin.
+
+2.2 Sample rate and intake capacity
+-----------------------------------
+
+The front end sends 12.8 MS/s in total, one sample per fe_strobe. At 28.8 MHz
+that is 2.25 fe_clk cycles per sample on average. The front end may send up
+to 8 strobes back to back and must then leave at least one fe_clk cycle
+without a strobe.
+
+The channel front end takes one sample whenever the intake FIFO holds one, at
+most one every 8 core cycles. Its capacity is 115.2 / 8 = 14.4 MS/s, which is
+12.5% above the nominal 12.8 MS/s and 12.4% above the fastest allowed rate
+(12.8 MS/s plus 1,000 ppm, 12.8128 MS/s).
+
+The intake FIFO has 16 entries. During a burst of 8 strobes (277.8 ns) the
+core takes at least 4 samples, so at most 4 more accumulate. Synchronizer
+latency (2 core cycles plus 2 fe_clk cycles, 87 ns) holds back at most 2 more.
+Sixteen entries leave 10 entries of margin. A sample that arrives at a full
+FIFO is dropped and counted (register SAMPLES_DROPPED).
+
+2.3 Sample order
+----------------
+
+Samples of one channel arrive in time order, 1.6 MS/s per channel, tagged by
+fe_tag. Samples of different channels may be interleaved in any order. The
+chip assumes nothing about the order of channels and keeps the state of each
+channel apart. Two samples of one channel must be at least 4 strobes apart.
+
+3 Receive Chain
+===============
+
+3.1 Signal format
+-----------------
+
+A channel carries IEEE 802.15.4 SUN FSK frames (IEEE Std 802.15.4-2020,
+clause 19, SUN FSK PHY) with modulation index 1. The symbol rate R is any
+value from 50 to 200 ksym/s. The tone frequencies, in cycles per symbol
+relative to the channel centre, are as follows.
+
+=====  =====================  ===================  =================
+Tone   Frequency (cyc/sym)    4-FSK data (b0 b1)   2-FSK and SHR bit
+=====  =====================  ===================  =================
+t0     -1.5                   01                   4-FSK SHR: 0
+t1     -0.5                   00                   2-FSK: 0
+t2     +0.5                   10                   2-FSK: 1
+t3     +1.5                   11                   4-FSK SHR: 1
+=====  =====================  ===================  =================
+
+The SHR (preamble and SFD) always carries one bit per symbol. A 4-FSK channel
+sends it on the outer tones t0 and t3, and a 2-FSK channel on t1 and t2. The
+PHR and PSDU of a 4-FSK frame carry two bits per symbol, b0 first.
+
+The frame is made of the following fields, sent in this order.
+
+=========  ===========================================  ====================
+Field      Content                                      Bits
+=========  ===========================================  ====================
+Preamble   phyFskPreambleLength octets of 0x55          32 or more
+SFD        0x904E (uncoded PHR and PSDU), 0x6F4E        16, leftmost first
+           (coded)
+PHR        see 3.9                                      16
+PSDU       MAC frame with its FCS, 1 to 2,047 octets    8 x length
+=========  ===========================================  ====================
+
+Octets of the PHR and PSDU are sent least significant bit first, except the
+PHR's frame length, which is sent most significant bit first.
+
+The shortest preamble that the mesh allows is 4 octets (32 symbols), the
+minimum of phyFskPreambleLength (IEEE Std 802.15.4-2020, 11.3 PHY PIB
+attributes). Acquisition is sized for it (3.6).
+
+3.2 Sample intake
+-----------------
+
+The pad capture registers take fe_i, fe_q, fe_tag and fe_strobe on the rising
+edge of fe_clk. A strobed sample is written into the 16-entry FIFO, with Gray
+pointers synchronized by two flip-flops in each direction. The core side
+presents the oldest sample to the channel front end.
+
+3.3 Channel front end
+---------------------
+
+One shared datapath processes each sample in an 8-cycle slot. It keeps the
+state of each channel in registers. The steps below are exact, and the
+reference model follows them bit for bit. Arithmetic is two's complement,
+and ``>>>`` is an arithmetic shift right (rounding toward minus infinity).
+
+DC removal. Each channel holds an 18-bit signed accumulator ``dc_i`` and
+``dc_q``, reset to 0. For input ``x`` (10-bit signed)::
+
+    y    = x - (dc >>> 8)            (11-bit signed)
+    dc   = dc + y                    (18-bit, saturating)
+
+Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity)::
+
+    z    = sat10((y * GAIN) >>> 6)
+
+``sat10`` clamps to -512 .. 511.
+
+Derotation. Each channel holds a 16-bit unsigned NCO phase ``phase`` and a
+16-bit signed frequency word ``freq``. With ``k = phase[15:10]`` and the
+quarter-wave table ``COS64`` of 3.4::
+
+    c    = cos64(k),  s = sin64(k)   (8-bit signed, Q1.7)
+    d_i  = sat10((z_i * c + z_q * s) >>> 7)
+    d_q  = sat10((z_q * c - z_i * s) >>> 7)
+    phase = phase + freq              (modulo 2^16)
+
+Integrate and dump. The timing NCO ``tphase`` (18-bit unsigned, one eighth of
+a symbol is 65,536) advances by ``STEP``, the channel's rate word::
+
+    STEP = round(R * 8 * 65536 / 1.6e6)      (16,384 at 50 ksym/s, 65,536 at 200)
+
+Each channel accumulates ``acc_i`` and ``acc_q`` (13-bit signed). For each
+input sample::
+
+    acc  = acc + d
+    t    = tphase + STEP + adjust     (adjust: see 3.7, applied once)
+    if t >= 65536:   write sat10(acc >>> DSHIFT) as the next eighth, acc = 0
+    if t >= 131072:  write the same value again as the next eighth
+    tphase = t mod 65536               (t < 0 is taken as 0)
+
+``DSHIFT`` is 0 for STEP of 49,152 or more, 1 for STEP of 24,576 or more and
+2 below. An input sample that passes two eighth boundaries writes its value
+twice, so every eighth gets a write and every symbol gets its full count of
+eighths, however the timing loop moves the boundaries (design review R14).
+
+Symbol boundary. Each channel counts written eighths. When the count reaches
+the symbol length (8 in tracking, 6 in search, 4 to 11 for the alignment
+symbol, see 3.6), the symbol is complete and the count restarts.
+
+The write that completes a symbol is the reference event of the latency
+figures below: it is called the symbol's last write.
+
+3.4 Tables
+----------
+
+The derotation and the correlator references use one 64-entry cosine table
+in 1/64 of a cycle. The first quarter is given below; the rest follows by
+symmetry, ``cos64(k) = cos64(64-k)``, ``cos64(32-k) = -cos64(k)`` and
+``sin64(k) = cos64(k-16)``, indices modulo 64.
+
+Derotation table, Q1.7, k = 0 to 16:
+
+    127 126 125 122 117 112 106 98 90 81 71 60 49 37 25 12 0
+
+Correlator reference table, 5-bit signed (REF_BITS = 5), k = 0 to 16:
+
+    15 15 15 14 14 13 12 12 11 10 8 7 6 4 3 1 0
+
+The reference precision was chosen with the model, which gives the
+correlation loss of 4, 5 and 6 bits (model/README.rst).
+
+3.5 Sample buffer and correlator bank
+-------------------------------------
+
+Each channel has a 16-entry circular sample buffer of 10-bit I and Q. The
+front end writes the next entry at each eighth. When a symbol is complete,
+the correlator reads the 8 entries that end at the symbol's last write, so a
+shortened or lengthened symbol is correlated over its last 8 eighths. An
+entry is overwritten no earlier than 8 eighths later (at least 576 cycles),
+and the correlator reads it within 20 cycles of the symbol's last write.
+
+The bank has one lane for each tone t (0 to 3) and offset bin b (0 to
+OFFSET_BINS - 1), 4 x OFFSET_BINS lanes. Every lane takes the same sample in
+each cycle, so a symbol takes 8 cycles. For sample n (0 to 7) of the symbol,
+lane (t, b) accumulates::
+
+    p    = n * (8*t - 12 + b - B0)  mod 64       (B0 = OFFSET_BINS / 2, rounded down)
+    C   += s[n] * conj(ref(p))                     ref(p) = ref_cos(p) + j ref_sin(p)
+
+that is, the reference tone frequency is (2t - 3)/2 + (b - B0)/8 cycles per
+symbol. C is 18-bit signed in each part. 2-FSK uses the lanes of t1 and t2
+only. The lanes of tone t at bin B0 also keep their sum after sample 3 (the
+first half, H1); the second half is H2 = C - H1.
+
+Symbols are correlated in the order of their last writes. A symbol that
+completes while another is correlated waits in a queue of 8 (one per
+channel). Completions are at least 8 cycles apart on average, so the queue
+holds at most one waiting symbol in normal traffic.
+
+The correlator bound is: every symbol's last correlation ends at most 72
+cycles after its last write (figure corr_cycles). The design gives at most
+20.
+
+3.6 Symbol detector and acquisition
+-----------------------------------
+
+The detector forms the magnitude ``M = max(|re|,|im|) + min(|re|,|im|) / 2``
+(integer halving) of every lane, and a pipelined maximum over all lanes that
+the modulation uses, giving the best tone and bin (t*, b*) and M*. Ties go to
+the lower lane number, lane = t * OFFSET_BINS + b.
+
+Search. An idle channel searches in rounds. The search span is 8 bins of
+1/8 cycle per symbol, offsets k = -4 to +3. With OFFSET_BINS = B >= 8 one
+window covers it; otherwise W = ceil(8 / B) windows are stepped, window w
+centred at o_w = -4 + w*B + B0 bins (o_0 = 0 for B >= 8). Each search symbol
+is 6 eighths long, so successive symbols test timing hypotheses 2 eighths
+apart, and 4 symbols cover all four hypotheses. A round is 4W symbols (8 at
+B = 4 to 7, 4 at B = 8 to 12), each window held for 4 symbols.
+
+At the end of a round the best symbol of the round, by M*, is taken if
+``M* >>> 3 >= ACQ_THRESH``. Otherwise a new round starts. When taken, the NCO
+moves to the best bin's offset, ``freq = ((o_w + b* - B0) * STEP) >>> 6``,
+and the next symbol gets the alignment length L = ((e_best - e_last - 4) mod
+8) + 4 eighths, where e_best and e_last are the end positions, in eighths,
+of the best and the last symbol of the round. All later symbols are 8
+eighths long.
+
+Acquisition time. A preamble that starts during a round is found by that
+round or the next, so acquisition takes at most 2 x 4W + 1 symbols: 17 at
+B = 4 to 7 and 9 at B = 8 to 12, against the 32-symbol shortest preamble.
+The model shows the margin at 4, 8 and 12 bins and at the chosen value.
+
+Soft symbols. With Mt = M(t, B0), Mc = max over the used tones of Mt, and
+e the position of the highest set bit of Mc::
+
+    4-FSK data:  s0 = max(M2, M3) - max(M0, M1)      s1 = max(M0, M3) - max(M1, M2)
+    4-FSK SHR:   s  = M3 - M0
+    2-FSK:       s  = M2 - M1
+    soft         = clamp(s >>> (e - 2), -7, 7)   (s << (2 - e) for e < 2)
+
+A positive soft value means bit 1. The hard bit is 1 when s >= 0.
+
+3.7 Carrier and timing loop
+---------------------------
+
+The loop is decision-directed and runs once per symbol in tracking. The
+decision is t^ = the used tone with the largest Mt (ties to the lower tone).
+
+Frequency error ``ef = sign(M(t^, B0+1) - M(t^, B0-1))`` (0 when equal). The
+PI filter keeps the integral ``I`` per channel::
+
+    I    = clamp(I + ef * (STEP >>> 11), -(STEP >>> 4), STEP >>> 4)
+    freq = base + I + ef * (STEP >>> 9)
+
+where ``base`` is the word set at acquisition.
+
+Timing error. With H1 and H2 the half sums of lane (t^, B0), and the previous
+symbol's decision and second-half magnitude kept per channel, the error is
+taken only when the decision changed::
+
+    et = |H2 of previous symbol| - |H1 of this symbol|
+    if |et| > (Mc >>> 3):  count = count + sign(et)
+    if count = +4:  adjust = -8192, count = 0     (retard: next boundary later)
+    if count = -4:  adjust = +8192, count = 0     (advance)
+
+Application. The corrected words (freq, adjust and the next symbol length)
+for a symbol take effect from the channel's input sample whose index is the
+index of the sample that completed the symbol plus 2. The loop bound is: the
+corrected word is ready at most 84 cycles after the symbol's last write
+(figure loop_cycles). At 72 cycles per channel sample the word is needed
+after 144 cycles; if a burst brings that sample earlier, the front end waits
+for the word.
+
+3.8 Frame control
+-----------------
+
+Each channel runs the following states.
+
+=========  ===================================================================
+State      Action
+=========  ===================================================================
+RESET      Held by the channel's soft reset. Accepts no symbol.
+SEARCH     Search rounds (3.6).
+SYNC       Tracking; hard bits of the SHR are matched against both SFDs. The
+           state returns to SEARCH after 32 symbols in which the last 8 bits
+           were never an alternating pattern, and no SFD was found.
+PHR        16 PHR bits are passed on; coded frames pass their code bits.
+PSDU       Data bits or code bits are passed on until the frame's length is
+           reached, then back to SEARCH.
+=========  ===================================================================
+
+The SFD selects the frame's coding: 0x904E uncoded, 0x6F4E coded. A coded
+frame's code bits are 2 x (16 + 8 x length + 3), rounded up to a multiple of
+16, and are counted from the first PHR code bit.
+
+Mode switch. A PHR with MS = 1 (3.9) carries a mode-switch entry. The
+channel then takes the rate and modulation of that entry of the MODE_TABLE
+register for the next frame, and its FEC scheme bit. The new setting takes
+effect within 2 us of the last write of the symbol that carries the PHR's
+last bit. The following PPDU may begin as soon as the mode-switch PPDU ends,
+so the receiver must be ready for the new mode within the gap between the
+two (IEEE Std 802.15.4-2020, clause 19 SUN FSK PHY, mode switch mechanism);
+2 us is a small part of the shortest such gap. The
+switched setting ends, and the channel returns to its configured setting,
+when the next frame ends, is dropped or has a bad PHR, or when 1,024 symbol
+periods of the switched rate pass without an SFD (design review R15).
+
+3.9 PHR
+-------
+
+The PHR is 16 bits, b0 sent first.
+
+=======  =====================  ==============================================
+Bits     Field                  Meaning
+=======  =====================  ==============================================
+b0       MS                     0: data frame, 1: mode switch
+b1-b2    reserved / MSPE        data: must be 0; mode switch: table entry
+b3       FCS type               data: 0 CRC-32, 1 CRC-16; mode switch: FEC
+                                scheme of the next frame (0 NRNSC, 1 RSC)
+b4       DW                     data: data whitening on
+b5-b15   length                 data: PSDU octets, b5 most significant
+=======  =====================  ==============================================
+
+A data PHR is bad if b1 or b2 is set, or the length is less than the FCS
+length (2 or 4) or more than 2,047. A mode-switch PHR carries even parity
+over b0 to b15 and is bad otherwise; b4 to b14 are not used. A mode-switch PHR
+is always sent uncoded. A bad PHR ends the frame; it is counted in the
+channel's PHR_ERRORS.
+
+3.10 Deinterleaver and Viterbi decoder
+--------------------------------------
+
+Coded frames carry code bits c0, c1 for each information bit. Two codes are
+supported, both constraint length 4, rate 1/2, with state (m1, m2, m3), m1
+the most recent.
+
+=======  =================================  ==================================
+Code     Outputs                            Feedback
+=======  =================================  ==================================
+NRNSC    c0 = u ^ m1 ^ m3                   m = (u, m1, m2)
+         c1 = u ^ m1 ^ m2 ^ m3
+RSC      c0 = u                             w = u ^ m2 ^ m3, m = (w, m1, m2)
+         c1 = w ^ m1 ^ m3
+=======  =================================  ==================================
+
+Three tail bits return the encoder to state 0 (u = 0 for NRNSC, u = m2 ^ m3
+for RSC). Pad code bits after the tail fill the last block of 16 and are
+ignored.
+
+Interleaving is used with RSC. In each block of 16 received code bits, bit j
+is written to position ``4 * (j mod 4) + j div 4``. NRNSC frames are not
+interleaved.
+
+The soft-bit buffers hold 4-bit soft code bits, 8 per word, 128 words (512
+information-bit steps) per channel. The decoder reads them in order and
+performs one add-compare-select step per cycle over 8 states. The branch
+cost is ``(c ? 7 - s : 7 + s)`` summed over both code bits, path metrics are
+8-bit and compared modulo 256, and a tie keeps the predecessor with m3 = 0.
+It decides 16 steps at a time, once 40 steps past the last decided step are
+available (or the frame's last step is), by tracing back from the best state
+(lowest state on a tie), or from state 0 at the frame's end. Its output is the
+16 + 8 x length information bits; tail steps are not passed on.
+
+3.11 Frame back end and frame store
+-----------------------------------
+
+The back end parses the PHR (3.9), removes the whitening from the PSDU and
+checks the FCS. Whitening is PN9, x^9 + x^5 + 1, seeded with all ones at the
+first PSDU bit: the bit is XORed with s[0], and the register shifts in
+s[0] ^ s[5] at s[8]. The FCS is the standard's: CRC-16 (x^16 + x^12 + x^5 +
+1, register starting at 0) or CRC-32 (IEEE 802.3 polynomial, register starting
+at all ones, FCS sent complemented), both shifted least significant bit
+first. Over the whole PSDU, FCS included, the register ends at 0x0000
+(CRC-16) or 0xDEBB20E3 (CRC-32, in the reflected register order) for a good
+frame.
+
+Room check. At the PHR of a data frame the back end needs ceil(length / 4)
+free words in the channel's 512-word frame buffer and a free entry in the
+channel's descriptor queue of 4 entries. If either is missing, the frame is
+dropped whole and counted in FRAMES_DROPPED; it is still demodulated to its
+end. The back end never writes a word that the host has not read. The
+descriptor queue keeps each queued frame's length and FCS result outside the
+RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16).
+
+Octets are packed four to a word, the first octet in bits 7:0. At the
+frame's end the descriptor (start word, length, FCS type, FCS result,
+whitening) is committed, and the channel number joins the completion queue.
+
+3.12 Host interface
+-------------------
+
+Frames are sent in the order in which they were committed. Each frame is a
+3-octet header and the PSDU, FCS included:
+
+=======  =====================================================================
+Octet    Content
+=======  =====================================================================
+0        bits 2:0 channel, bit 3 FCS type, bit 4 FCS good, bit 5 whitening,
+         bits 7:6 zero
+1        length bits 7:0
+2        length bits 10:8 in bits 2:0, bits 7:3 zero
+3 ...    PSDU octets in order; host_last with the final one
+=======  =====================================================================
+
+A frame with a bad FCS is delivered with bit 4 clear.
+
+4 Memories
+==========
+
+All twelve memories are single-port IHP SG13G2 macros behind sram_wrapper,
+with A_DLY tied to 1 as the macro's datasheet requires. Every read data bus is
+captured by a register right at the macro, so a read returns its word two
+cycles after the address.
+
+===========================  ================================  =========================
+Instances                    Macro                             Use
+===========================  ================================  =========================
+u_frame_ram0 to 7            RM_IHPSG13_1P_512x32_c2_bm_bist   frame buffer per channel,
+                                                               A_BM tied high
+u_softbit_ram0 to 3          RM_IHPSG13_1P_256x32_c2_bm_bist   soft bits of channels 2k
+                                                               and 2k+1, 128 words each
+===========================  ================================  =========================
+
+Arbitration on each macro is fixed: the writer wins a cycle in which both
+ask, and the reader repeats its request in the next cycle. The back end
+writes and the host interface reads the frame buffers; the deinterleaver
+writes and the decoder reads the soft-bit buffers. A read and a write of one
+word in one cycle cannot occur, since the writer never reaches a word that
+the reader has not released.
+
+Memory BIST runs March C- on all twelve macros at once through their BIST
+ports: (w0) up (r0 w1) up (r1 w0) down (r0 w1) down (r1 w0) (r0), with a
+solid and a checkerboard background. It is started through the register ring
+and takes about 11,000 cycles. A start is accepted only while the host
+interface, the back end and all eight channels are held in soft reset;
+otherwise it is refused and BIST_REFUSED is set. The wrapper holds A_MEN and
+A_BIST_MEN low in the cycle before and the cycle after every change of
+A_BIST_EN. In test mode A_BIST_EN is 0, and A_MEN is held low while scan_en
+is high.
+
+5 Latency Monitor
+=================
+
+The core keeps the largest correlator and loop latencies seen since reset, in
+cycles from a symbol's last write, and the number of samples taken and lost.
+They are read over the register ring (CORR_MAX, LOOP_MAX, SAMPLES_TAKEN,
+SAMPLES_DROPPED) and give the testbench's figures.
+
+=====================  ===================================================  ==========
+Figure                 Meaning                                              Bound
+=====================  ===================================================  ==========
+corr_cycles            largest cycles from a symbol's last write to its     72 or less
+                       last correlation
+loop_cycles            largest cycles from a symbol's last write to its     84 or less
+                       corrected NCO word
+sample_rate_msps       samples taken per microsecond over the workload      12.8 or more
+dropped_samples        samples lost over the workload                       0
+=====================  ===================================================  ==========
+
+6 Test Modes
+============
+
+The chip has three modes, set at the pins.
+
+=========  =========  =======  =====================  ============
+Mode       test_mode  scan_en  Clock on core_clk pad  Group B edge
+=========  =========  =======  =====================  ============
+func       0          0        115.2 MHz              rising
+capture    1          0        25 MHz                 falling
+shift      1          1        25 MHz                 falling
+=========  =========  =======  =====================  ============
+
+Every flip-flop is a scan flip-flop. In test mode the fe_clk, ring_clk and
+host_div registers are clocked from core_clk and the reset synchronizers are
+bypassed, so the tester controls every register from core_clk and rst_n.
+
+The scan flip-flops form two shift groups. Group A is clocked by clk_group_a
+and group B by clk_group_b; both leave clock_reset through matched cells. In
+test mode clk_group_b is inverted, selected by test_mode alone, so group B
+shifts and captures on the falling edge and scan_en never switches a clock.
+Groups are assigned by instance: per-channel state alternates by channel
+number, and shared units are split.
+
+There are eight chains. Chains 0 to 3 hold group A and chains 4 to 7 group B.
+Chain k enters on pad fe_i[k] and leaves on pad host_data[k], through a
+multiplexer in the pad logic that test_mode selects. Each group B chain ends
+in a retiming latch on clk_group_b, so every scan output changes after the
+rising edge. A chain that crosses groups gets a lockup latch. No chain ends
+on the first stage of a synchronizer. Clock gates are sg13g2_slgcp_1 with
+their test enable on scan_en.
+
+7 Physical Plan
+===============
+
+7.1 Floorplan
+-------------
+
+The core is square. Its outline is set at RTL freeze from the synthesized
+area for 56% utilization. The plan's estimate is 0.80 mm2 of standard cells
+and 0.84 mm2 of SRAM, 56% of a core of about 1,710 um. The pad row sits 140
+um inside the die edge and the pads are 180 um deep, so with the core ring
+the die is the core plus about 340 um on each side, about 2,390 um.
+
+The SRAMs have all pins on their bottom edge on Metal2, with Metal1 to Metal4
+blocked over the macro. They are placed in facing pairs, the upper macro R0
+and the lower one MX, with an 80 um pin channel between them that opens
+toward the logic, and 40 um halos elsewhere. The channel holds both macros'
+capture registers and BIST collars.
+
+Regions are as follows.
+
+======================  ======================================================
+Region                  Contents
+======================  ======================================================
+East column             frame buffer pairs 0/1, 2/3 and 4/5, channels opening
+                        west toward the host interface
+North, east of centre   frame buffer pair 6/7
+North-west              soft-bit buffer pairs 0/1 and 2/3, channels opening
+                        east toward the decoder
+South-west              sample intake, at the front-end pads
+West and centre         channel front end, sample buffer, correlator,
+                        detector, carrier loop
+Centre                  frame control, deinterleaver, decoder, back end
+Centre-east             host interface, register ring, BIST sequencer
+North, west of centre   clock and reset unit, at the clock pad
+======================  ======================================================
+
+7.2 Power
+---------
+
+The grid has Metal1 rails, TopMetal1 vertical straps and TopMetal2 horizontal
+straps, joined to a core ring on TopMetal1 and TopMetal2 and from there to the
+twelve core supply pads. Metal5 stripes cross each SRAM's Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!) and climb to TopMetal1. Signals use Metal1 to Metal5.
+
+The static drop limit is 2% per rail at 1.25 times the larger of two powers:
+random-fill shift at 25 MHz, and eight channels decoding 4-FSK at 200 ksym/s.
+At each workload's own power that is 1.6% (19.2 mV at 1.2 V).
+
+7.3 Timing budgets
+------------------
+
+Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the slow
+and fast corners, in every mode. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+==========  ============  ==================  ====================  ======================
+Ports       Mode          Clock               Input (min, max)      Output (min, max), load
+==========  ============  ==================  ====================  ======================
+fe_*        func          fe_clk at its pin   2 ns, 15 ns
+host_*      func          host_clk at its     0, 14 ns              0, 14 ns into 10 pF
+                          pin
+ring_*      func          ring_clk at its     45 ns, 45 ns          0, 40 ns into 10 pF
+                          pin
+all         capture,      core_clk at its     5%, 25% of 40 ns      0, 25% of 40 ns, 10 pF
+            shift         pin
+==========  ============  ==================  ====================  ======================
+
+Host outputs are launched by host_div on the rising edge and leave through the
+same pad type as host_clk. Both pad paths carry 5% OCV, so hold at host_data
+against host_clk is short at the slow corner by about 0.2 ns; the flow adds
+delay on the host data paths to cover it (design review R12).
+
+8 Size
+======
+
+The size parameter is OFFSET_BINS, accepted from 4 to 12. It sets the number
+of correlator lanes (4 x OFFSET_BINS), the width of the maximum search and the
+number of search windows. It is set from the first synthesis to the value
+whose cell count comes nearest 32,000 (runs/offset_bins.rst).

@@ -1,0 +1,13 @@
+// ------------------------------------------------------------------
+// synchronizer.sv    Two-stage synchronizer for one bit
+// ------------------------------------------------------------------
+
+module synchronizer #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic  clk,
+  input  logic  rst_n,
+  input  logic  d,
+  output logic  q
+);
+endmodule
