@@ -1,0 +1,349 @@
+# ------------------------------------------------------------------
+# cases.py    Writes the test cases under tests/cases
+# ------------------------------------------------------------------
+
+import pathlib
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+import numpy as np
+
+from model.channel import Burst, channel_samples
+from model.files import BURST_CYCLES, CHANNELS, read_cfg, read_fe, write_cfg, write_exp, write_fe
+from model.tables import SAMPLE_RATE, data_shift, step_word
+from model.transmitter import expected_header, ppdu
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+AMPLITUDE = 180.0
+SNR_DB = 20.0
+CYCLES_PER_US = SAMPLE_RATE * BURST_CYCLES / 1e6
+
+
+def cycles(us):
+    return int(round(us * CYCLES_PER_US))
+
+
+def threshold(rate):
+    # About 30% of the correlation of a clean symbol, well above noise.
+    step = step_word(rate)
+    eighth = AMPLITUDE * (65536 / step) / (1 << data_shift(step))
+    eighth = min(eighth, 511)
+    return int(0.3 * 8 * 15 * eighth / 8)
+
+
+class Frame:
+    def __init__(self, length, crc16=True, whitened=False, coded=False, rsc=False,
+                 preamble=4, switch=None, survives=True, truncate=None, announce=None):
+        self.length = length
+        self.crc16 = crc16
+        self.whitened = whitened
+        self.coded = coded
+        self.rsc = rsc
+        self.preamble = preamble
+        self.switch = switch
+        self.survives = survives
+        self.truncate = truncate
+        self.announce = announce
+
+
+class Transmission:
+    # Frames sent back to back from start (us) at one rate and modulation.
+    def __init__(self, start, rate, four_fsk, frames):
+        self.start = start
+        self.rate = rate
+        self.four_fsk = four_fsk
+        self.frames = frames
+
+
+class ChannelPlan:
+    def __init__(self, rate=200e3, four_fsk=True, rsc=False, offset=0.0, ppm=0.0,
+                 transmissions=(), thresh=None):
+        self.rate = rate
+        self.four_fsk = four_fsk
+        self.rsc = rsc
+        self.offset = offset
+        self.ppm = ppm
+        self.transmissions = list(transmissions)
+        self.thresh = thresh
+
+
+class Case:
+    def __init__(self, name, seed, duration, plans, mode_table=(), events=(), after=(),
+                 host="1", drain=300):
+        self.name = name
+        self.seed = seed
+        self.duration = duration
+        self.plans = plans
+        self.mode_table = list(mode_table) + [(200e3, True)] * (4 - len(mode_table))
+        self.events = list(events)
+        self.after = list(after)
+        self.host = host
+        self.drain = drain
+
+# ==================================================================
+# Stimulus
+# ==================================================================
+
+
+def random_octets(rng, count):
+    return bytes(int(value) for value in rng.integers(0, 256, max(count, 0)))
+
+
+def build(case):
+    rng = np.random.default_rng(case.seed)
+    bursts_total = int(round(case.duration * 1e-6 * SAMPLE_RATE))
+    samples = np.zeros((bursts_total, CHANNELS, 2), dtype=np.int64)
+    expected = []
+    for c in range(CHANNELS):
+        plan = case.plans.get(c, ChannelPlan())
+        bursts = []
+        for transmission in plan.transmissions:
+            tones = []
+            for frame in transmission.frames:
+                payload = random_octets(rng, frame.length - (2 if frame.crc16 else 4))
+                frame_tones, octets = ppdu(transmission.four_fsk, frame.preamble, payload,
+                                           crc16=frame.crc16, whitened=frame.whitened,
+                                           coded=frame.coded, rsc=frame.rsc, switch=frame.switch)
+                if frame.announce is not None:
+                    frame_tones, _ = ppdu(transmission.four_fsk, frame.preamble,
+                                          random_octets(rng, frame.announce - 2),
+                                          crc16=True, coded=frame.coded, rsc=frame.rsc)
+                if frame.truncate is not None:
+                    frame_tones = frame_tones[:frame.truncate]
+                tones += frame_tones
+                if octets is not None and frame.survives and frame.announce is None:
+                    expected.append((transmission.start, c, expected_header(c, octets, frame.crc16, frame.whitened)))
+            bursts.append(Burst(transmission.start * 1e-6, tones, transmission.rate,
+                                offset=plan.offset, ppm=plan.ppm, phase=rng.uniform(0, 2 * np.pi)))
+        dc = complex(rng.uniform(-6, 6), rng.uniform(-6, 6))
+        samples[:, c, :] = channel_samples(bursts_total, bursts, AMPLITUDE, SNR_DB, dc, rng)
+        for burst in bursts:
+            assert burst.end() * 1e6 < case.duration, (case.name, c, burst.end() * 1e6)
+    expected.sort(key=lambda item: (item[0], item[1]))
+    return samples, [frame for _, _, frame in expected]
+
+
+def configuration(case):
+    actions = []
+    for entry, (rate, four_fsk) in enumerate(case.mode_table):
+        actions.append(f"0 W {0x08 + entry:02x} {step_word(rate) | (int(four_fsk) << 17):08x}")
+    for c in range(CHANNELS):
+        plan = case.plans.get(c, ChannelPlan())
+        word = step_word(plan.rate) | (int(plan.four_fsk) << 17) | (int(plan.rsc) << 18)
+        thresh = plan.thresh if plan.thresh is not None else threshold(plan.rate)
+        actions.append(f"0 W {0x10 + 4 * c:02x} {word:08x}")
+        actions.append(f"0 W {0x11 + 4 * c:02x} {(thresh << 16) | 64:08x}")
+    actions.append(f"0 HOST {case.host}")
+    actions.append("0 W 01 00000000")
+    for at_us, text in sorted(case.events, key=lambda item: item[0]):
+        actions.append(f"{cycles(at_us)} {text}")
+    actions.append(f"{cycles(case.duration)} END {case.drain}")
+    for address, data, mask in case.after:
+        actions.append(f"after R {address:02x} {data:08x} {mask:08x}")
+    return actions
+
+# ==================================================================
+# Cases
+# ==================================================================
+
+
+def status_check(channel, state, dropped=0, errors=0, switched=0):
+    return (0x12 + 4 * channel, dropped | (errors << 16) | (state << 24) | (switched << 27), 0x0FFFFFFF)
+
+
+def workload():
+    rng = np.random.default_rng(101)
+    plans = {}
+    start = 60.0
+    for c in range(CHANNELS):
+        offset = float(rng.uniform(-0.35, 0.35))
+        ppm = float(rng.uniform(-40, 40))
+        if c < 4:
+            frames = [Frame(16 + 2 * c, crc16=c % 2 == 0, whitened=c in (1, 2), preamble=8),
+                      Frame(18 + c, crc16=c % 2 == 1, whitened=c in (2, 3), preamble=8)]
+        else:
+            rsc = c >= 6
+            frames = [Frame(16 + 2 * (c - 4), crc16=c % 2 == 0, whitened=c in (5, 6),
+                            coded=True, rsc=rsc, preamble=8)]
+        plans[c] = ChannelPlan(rsc=c >= 6, offset=offset, ppm=ppm,
+                               transmissions=[Transmission(start, 200e3, True, frames)])
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("workload", 1, 1820.0, plans, after=after, host="R")
+
+
+def fsk2():
+    rates = [100e3, 100e3, 150e3, 137.5e3, 150e3, 137.5e3, 150e3, 137.5e3]
+    setups = [
+        dict(length=8, crc16=True),
+        dict(length=10, crc16=False, preamble=6),
+        dict(length=16, crc16=True, whitened=True),
+        dict(length=16, crc16=False),
+        dict(length=6, crc16=True, coded=True),
+        dict(length=6, crc16=True, coded=True, rsc=True),
+        dict(length=8, crc16=True, whitened=True, coded=True, rsc=True, preamble=5),
+        dict(length=5, crc16=True, coded=True),
+    ]
+    offsets = [0.3, -0.25, 0.12, -0.33, 0.2, -0.1, 0.34, -0.2]
+    ppms = [25, -30, 40, -12, 5, 33, -40, 18]
+    plans = {}
+    for c in range(CHANNELS):
+        setup = dict(setups[c])
+        setup.setdefault("preamble", 4)
+        rsc = setup.get("rsc", False)
+        start = 70.0 + 9.3 * c
+        plans[c] = ChannelPlan(rate=rates[c], four_fsk=False, rsc=rsc, offset=offsets[c], ppm=ppms[c],
+                               transmissions=[Transmission(start, rates[c], False, [Frame(**setup)])])
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("fsk2", 2, 1900.0, plans, after=after)
+
+
+def modeswitch():
+    table = [(200e3, True), (200e3, True), (150e3, False), (50e3, False)]
+    plans = {}
+    plans[0] = ChannelPlan(rate=100e3, four_fsk=False, rsc=False, offset=0.15, ppm=12, transmissions=[
+        Transmission(40.0, 100e3, False, [Frame(0, switch=(1, True))]),
+        Transmission(40.0 + 640.0, 200e3, True, [Frame(8, crc16=False, coded=True, rsc=True, preamble=8)]),
+        Transmission(1560.0, 100e3, False, [Frame(6, crc16=True, whitened=True)]),
+    ])
+    plans[1] = ChannelPlan(rate=100e3, four_fsk=False, rsc=False, offset=-0.2, ppm=-20, transmissions=[
+        Transmission(30.0, 100e3, False, [Frame(0, switch=(1, False))]),
+        Transmission(2010.0, 100e3, False, [Frame(6, crc16=False)]),
+    ])
+    events = [(1200.0, "R 16 08000000 08000000")]
+    after = [status_check(0, 1), status_check(1, 1)]
+    return Case("modeswitch", 3, 3150.0, plans, mode_table=table, events=events, after=after)
+
+
+def backpressure():
+    plans = {}
+    plans[0] = ChannelPlan(offset=0.1, ppm=15, transmissions=[
+        Transmission(40.0, 200e3, True, [
+            Frame(120, crc16=False),
+            Frame(0, announce=1980, truncate=32 + 16 + 8 + 8),
+        ]),
+    ])
+    plans[1] = ChannelPlan(offset=-0.22, ppm=-25, transmissions=[
+        Transmission(55.0, 200e3, True, [Frame(8, crc16=k % 2 == 0, whitened=k == 2, survives=k < 4)
+                                         for k in range(5)]),
+    ])
+    events = [(3060.0, "HOST 1")]
+    after = [status_check(0, 4, dropped=1), status_check(1, 1, dropped=1)]
+    return Case("backpressure", 4, 3120.0, plans, host="0", events=events, after=after, drain=400)
+
+
+def search():
+    offsets = [-0.48, -0.33, -0.19, -0.04, 0.09, 0.21, 0.3, 0.37]
+    plans = {}
+    for c in range(CHANNELS):
+        coded = c in (3, 6)
+        frame = Frame(8 + c, crc16=c % 3 != 0, whitened=c in (2, 5), coded=coded, rsc=c == 6)
+        start = 300.0 + 0.61 * c + 1.3 * (c % 4)
+        plans[c] = ChannelPlan(rsc=c == 6, offset=offsets[c], ppm=(-1) ** c * 10.0 * c,
+                               transmissions=[Transmission(start, 200e3, True, [frame])])
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("search", 5, 1300.0, plans, after=after)
+
+
+def drift():
+    plans = {
+        0: ChannelPlan(offset=0.18, ppm=1000.0,
+                       transmissions=[Transmission(50.0, 200e3, True, [Frame(120, crc16=False)])]),
+        1: ChannelPlan(offset=-0.27, ppm=-1000.0,
+                       transmissions=[Transmission(63.0, 200e3, True, [Frame(120, crc16=True)])]),
+        2: ChannelPlan(offset=0.05, ppm=500.0,
+                       transmissions=[Transmission(71.0, 200e3, True, [Frame(120, crc16=False, whitened=True)])]),
+        3: ChannelPlan(offset=-0.12, ppm=-500.0,
+                       transmissions=[Transmission(44.0, 200e3, True, [Frame(120, crc16=True)])]),
+    }
+    after = [status_check(c, 1) for c in range(4)]
+    return Case("drift", 6, 2850.0, plans, after=after)
+
+
+def coded():
+    plans = {
+        0: ChannelPlan(rate=50e3, four_fsk=False, rsc=True, offset=0.2, ppm=30, transmissions=[
+            Transmission(40.0, 50e3, False, [Frame(3, crc16=True, coded=True, rsc=True)])]),
+    }
+    setups = {
+        1: (False, [Frame(12, crc16=True, coded=True), Frame(10, crc16=False, whitened=True, coded=True)]),
+        2: (True, [Frame(12, crc16=True, coded=True, rsc=True), Frame(9, crc16=False, coded=True, rsc=True)]),
+        3: (False, [Frame(20, crc16=False, whitened=True, coded=True, preamble=6)]),
+        4: (True, [Frame(20, crc16=True, whitened=True, coded=True, rsc=True, preamble=6)]),
+        5: (True, [Frame(4, crc16=False, coded=True, rsc=True), Frame(14, crc16=True, coded=True, rsc=True)]),
+        6: (False, [Frame(2, crc16=True, coded=True), Frame(15, crc16=True, coded=True, whitened=True)]),
+    }
+    offsets = [0.2, -0.3, 0.25, -0.1, 0.33, -0.21, 0.07]
+    for c, (rsc, frames) in setups.items():
+        plans[c] = ChannelPlan(rsc=rsc, offset=offsets[c], ppm=(-1) ** c * 35.0,
+                               transmissions=[Transmission(45.0 + 7.1 * c, 200e3, True, frames)])
+    after = [status_check(c, 1) for c in range(7)]
+    return Case("coded", 7, 2950.0, plans, after=after)
+
+
+def resets():
+    def frame(k, c, survives=True):
+        return Frame(8, crc16=(k + c) % 2 == 0, whitened=k == 3, survives=survives)
+    offsets = [0.2, -0.15, 0.3, -0.3]
+    ppms = [20, -35, 10, -5]
+    plans = {c: ChannelPlan(offset=offsets[c], ppm=ppms[c]) for c in range(4)}
+    for c in range(4):
+        starts = [50.0, 680.0, 1550.0 if c < 3 else 1450.0, 2100.0, 2700.0]
+        for k, start in enumerate(starts):
+            survives = True
+            if k == 0 and c == 2:
+                survives = False
+            if k == 1:
+                survives = False
+            if k == 2 and c < 3:
+                survives = False
+            plans[c].transmissions.append(Transmission(start + 1.7 * c, 200e3, True, [frame(k, c, survives)]))
+    events = [
+        (350.0, "W 01 00000400"),
+        (560.0, "W 01 00000000"),
+        (720.0, "W 01 00000001"),
+        (1160.0, "W 01 00000000"),
+        (1910.0, "W 01 00000004"),
+        (1950.0, "W 01 00000000"),
+        (2450.0, "W 01 00000002"),
+        (2600.0, "W 01 00000000"),
+    ]
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("resets", 8, 3200.0, plans, events=events, after=after)
+
+
+ALL = [workload, fsk2, modeswitch, backpressure, search, drift, coded, resets]
+
+# ==================================================================
+# Writer
+# ==================================================================
+
+
+def write_case(case, directory=CASES):
+    directory.mkdir(parents=True, exist_ok=True)
+    samples, expected = build(case)
+    write_fe(directory / f"{case.name}.fe", samples)
+    write_cfg(directory / f"{case.name}.cfg", configuration(case))
+    write_exp(directory / f"{case.name}.exp", expected)
+    return expected
+
+
+def main():
+    from model.check import check_case
+    from model.tables import package_offset_bins
+    bins = package_offset_bins()
+    failed = 0
+    for make in ALL:
+        case = make()
+        expected = write_case(case)
+        ok, message = check_case(CASES, case.name, bins)
+        failed += not ok
+        print(f"{case.name:<14}{len(expected):>4} frames  {message}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# frontend.py    DC removal, gain, derotation and integrate-and-dump
+# ------------------------------------------------------------------
+
+from .tables import COS64, SIN64, saturate, wrap, data_shift
+
+ADVANCE = 8192
+SEARCH_LENGTH = 6
+
+
+class FrontEnd:
+    def __init__(self, step, gain):
+        self.gain = gain
+        self.reset(step)
+
+    def reset(self, step):
+        self.dc_i = 0
+        self.dc_q = 0
+        self.phase = 0
+        self.freq = 0
+        self.tphase = 0
+        self.adjust = 0
+        self.acc_i = 0
+        self.acc_q = 0
+        self.step = step
+        self.shift = data_shift(step)
+        self.length = SEARCH_LENGTH
+        self.count = 0
+        self.eighths = 0
+        self.index = 0
+        self.write_index = 0
+        self.store_i = [0] * 16
+        self.store_q = [0] * 16
+        self.pending = {}
+
+    # Corrected words apply from the input sample two after the one
+    # that completed the symbol.
+    def schedule(self, sample, freq, adjust, length, step=None):
+        self.pending[sample + 2] = (freq, adjust, length, step)
+
+    def sample(self, x_i, x_q):
+        update = self.pending.pop(self.index, None)
+        if update is not None:
+            freq, adjust, length, step = update
+            self.freq = freq
+            self.adjust = adjust
+            self.length = length
+            if step is not None:
+                self.step = step
+                self.shift = data_shift(step)
+
+        # DC removal
+        y_i = x_i - (self.dc_i >> 8)
+        y_q = x_q - (self.dc_q >> 8)
+        self.dc_i = saturate(self.dc_i + y_i, 18)
+        self.dc_q = saturate(self.dc_q + y_q, 18)
+
+        # Gain
+        z_i = saturate((y_i * self.gain) >> 6, 10)
+        z_q = saturate((y_q * self.gain) >> 6, 10)
+
+        # Derotation
+        k = self.phase >> 10
+        c = COS64[k]
+        s = SIN64[k]
+        d_i = saturate((z_i * c + z_q * s) >> 7, 10)
+        d_q = saturate((z_q * c - z_i * s) >> 7, 10)
+        self.phase = (self.phase + self.freq) & 0xFFFF
+
+        # Integrate and dump
+        self.acc_i = wrap(self.acc_i + d_i, 13)
+        self.acc_q = wrap(self.acc_q + d_q, 13)
+        t = self.tphase + self.step + self.adjust
+        self.adjust = 0
+        writes = 0
+        if t >= 65536:
+            writes = 2 if t >= 131072 else 1
+        if t < 0:
+            t = 0
+        self.tphase = t & 0xFFFF
+
+        completed = None
+        if writes:
+            value_i = saturate(self.acc_i >> self.shift, 10)
+            value_q = saturate(self.acc_q >> self.shift, 10)
+            self.acc_i = 0
+            self.acc_q = 0
+            for _ in range(writes):
+                self.store_i[self.write_index] = value_i
+                self.store_q[self.write_index] = value_q
+                end_index = self.write_index
+                self.write_index = (self.write_index + 1) & 15
+                self.eighths += 1
+                self.count += 1
+                if self.count == self.length:
+                    self.count = 0
+                    completed = (end_index, self.eighths, self.length)
+        sample_index = self.index
+        self.index += 1
+        return completed, sample_index, writes
+
+    def window(self, end_index):
+        entries = [(end_index - 7 + n) & 15 for n in range(8)]
+        return [self.store_i[e] for e in entries], [self.store_q[e] for e in entries]

@@ -1,0 +1,292 @@
+# ------------------------------------------------------------------
+# receiver.py    Frame control and one channel's receive chain
+# ------------------------------------------------------------------
+
+from .backend import ACCEPTED, BAD, DROPPED, SWITCH, BackEnd
+from .coding import coded_bits
+from .detector import Correlator, detect
+from .frontend import SEARCH_LENGTH, FrontEnd
+from .loop import ACQUIRE, SEARCH, TRACK, CarrierLoop
+from .tables import (SFD_CODED, SFD_UNCODED, STATE_PHR, STATE_PSDU, STATE_RESET,
+                     STATE_SEARCH, STATE_SYNC, window_centre, windows)
+from .viterbi import Deinterleaver, ViterbiDecoder
+
+SYNC_TIMEOUT = 32
+
+# Round acceptance: "every" takes a round only when every symbol of it
+# passes the threshold; "best" tests the best symbol alone.
+ROUND_RULE = "every"
+
+# Search lanes: "span" keeps the maximum to bins whose offset lies in the
+# search span (-4 to +3); "all" uses every bin of the bank.
+SEARCH_LANES = "span"
+
+# Search tones: "shr" keeps a 4-FSK search to the outer tones that carry
+# the SHR; "all" uses every tone of the modulation.
+SEARCH_TONES = "shr"
+SWITCH_TIMEOUT_EIGHTHS = 256 * 8
+
+
+class Settings:
+    def __init__(self, step, four_fsk, fec_rsc):
+        self.step = step
+        self.four_fsk = four_fsk
+        self.fec_rsc = fec_rsc
+
+
+class Channel:
+    def __init__(self, number, bins, config, gain, threshold, mode_table, store, trace=False):
+        self.number = number
+        self.bins = bins
+        self.centre = bins // 2
+        self.windows = windows(bins)
+        self.config = config
+        self.threshold = threshold
+        self.mode_table = mode_table
+        self.correlator = Correlator(bins)
+        self.search_bins = []
+        for window in range(self.windows):
+            centre = window_centre(bins, window)
+            self.search_bins.append([b for b in range(bins) if -4 <= centre + b - self.centre <= 3])
+        self.frontend = FrontEnd(config.step, gain)
+        self.loop = CarrierLoop()
+        self.backend = BackEnd(number, store)
+        self.trace = [] if trace else None
+        self.acquisitions = 0
+        self.sfds = 0
+        self.state = STATE_RESET
+        self.setting = config
+        self.switched = False
+        self.switch_sfd = False
+        self.switch_eighths = 0
+        self.switch_pending = None
+        self.coded = False
+
+    # ==================================================================
+    # Resets
+    # ==================================================================
+
+    def hold(self, time):
+        self.state = STATE_RESET
+        self.backend.abort(time)
+
+    def release(self, time):
+        self.setting = self.config
+        self.switched = False
+        self.switch_pending = None
+        self.frontend.reset(self.config.step)
+        self.loop.reset()
+        self.state = STATE_SEARCH
+        self.round = 0
+        self.best = None
+        self.window_passed = []
+
+    # ==================================================================
+    # Samples and symbols
+    # ==================================================================
+
+    def sample(self, x_i, x_q, time):
+        if self.state == STATE_RESET:
+            return
+        completed, index, writes = self.frontend.sample(x_i, x_q)
+        if completed is not None:
+            self.symbol(completed, index, time)
+
+    def symbol(self, completed, index, time):
+        end_index, end_eighth, length = completed
+        fe = self.frontend
+        s_i, s_q = fe.window(end_index)
+        corr = self.correlator.correlate(s_i, s_q)
+        state_before = self.state
+        data_mode = self.state in (STATE_PHR, STATE_PSDU)
+        span = None
+        search_tones = None
+        if self.state == STATE_SEARCH:
+            if SEARCH_LANES == "span":
+                span = self.search_bins[self.round // 4]
+            if SEARCH_TONES == "shr" and self.setting.four_fsk:
+                search_tones = (0, 3)
+        det = detect(corr, self.bins, self.setting.four_fsk, data_mode, span, search_tones)
+
+        command, offset, next_length, bits = self.control(det, end_eighth, length, time)
+        freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
+        fe.schedule(index, freq, adjust, next_length, self.setting.step)
+
+        if self.trace is not None:
+            self.trace.append({
+                "sample": index, "time": time, "eighth": end_eighth, "length": length,
+                "state": state_before, "best_tone": det.best_tone, "best_bin": det.best_bin,
+                "best_mag": det.best_mag, "decision": det.decision, "centre_mag": det.centre_mag,
+                "lower": det.lower_mag, "upper": det.upper_mag, "h1": det.first_half,
+                "h2": det.second_half, "soft0": det.soft0, "soft1": det.soft1,
+                "hard0": det.hard0, "hard1": det.hard1, "command": command,
+                "freq": freq, "integral": self.loop.integral, "count": self.loop.count,
+                "adjust": adjust, "next_length": next_length, "bits": bits,
+                "tphase": fe.tphase,
+            })
+
+    # ==================================================================
+    # Frame control
+    # ==================================================================
+
+    def start_search(self):
+        self.state = STATE_SEARCH
+        self.round = 0
+        self.best = None
+        self.window_passed = []
+        return SEARCH, window_centre(self.bins, 0), SEARCH_LENGTH
+
+    def end_frame(self):
+        if self.switched:
+            self.setting = self.config
+            self.switched = False
+        return self.start_search()
+
+    def control(self, det, end_eighth, length, time):
+        bits = []
+        if self.switched and not self.switch_sfd:
+            self.switch_eighths += length
+            if self.switch_eighths >= SWITCH_TIMEOUT_EIGHTHS:
+                command, offset, next_length = self.end_frame()
+                return command, offset, next_length, bits
+
+        if self.state == STATE_SEARCH:
+            return self.search(det, end_eighth) + (bits,)
+
+        if self.state == STATE_SYNC:
+            self.shift = ((self.shift << 1) | det.hard0) & 0xFFFF
+            bits.append(det.hard0)
+            if self.shift in (SFD_UNCODED, SFD_CODED):
+                self.start_frame(self.shift == SFD_CODED, time)
+            elif (self.shift & 0xFF) in (0x55, 0xAA):
+                self.idle = 0
+            else:
+                self.idle += 1
+                if self.idle >= SYNC_TIMEOUT:
+                    return self.start_search() + (bits,)
+            return TRACK, 0, 8, bits
+
+        # PHR and PSDU
+        if self.setting.four_fsk:
+            values = [(det.hard0, det.soft0), (det.hard1, det.soft1)]
+        else:
+            values = [(det.hard0, det.soft0)]
+        done = False
+        for hard, soft in values:
+            if self.coded:
+                bits.append(soft)
+                done = self.code_bit(soft, time)
+            else:
+                bits.append(hard)
+                done = self.plain_bit(hard, time)
+            if done:
+                break
+        if self.switch_pending is not None:
+            entry, rsc = self.switch_pending
+            self.switch_pending = None
+            step, four_fsk = self.mode_table[entry]
+            command, offset, next_length = self.start_search()
+            self.setting = Settings(step, four_fsk, rsc)
+            self.switched = True
+            self.switch_sfd = False
+            self.switch_eighths = 0
+            return command, offset, next_length, bits
+        if done:
+            return self.end_frame() + (bits,)
+        return TRACK, 0, 8, bits
+
+    def search(self, det, end_eighth):
+        window = self.round // 4
+        passed = (det.best_mag >> 3) >= self.threshold
+        if self.round % 4 == 0:
+            self.window_passed.append(passed)
+        else:
+            self.window_passed[window] = self.window_passed[window] and passed
+        if self.best is None or det.best_mag > self.best[0]:
+            self.best = (det.best_mag, det.best_bin, window, end_eighth)
+        last_round_symbol = self.round == 4 * self.windows - 1
+        if not last_round_symbol:
+            self.round += 1
+            return SEARCH, window_centre(self.bins, self.round // 4), SEARCH_LENGTH
+        best_mag, best_bin, best_window, best_eighth = self.best
+        if ROUND_RULE == "every":
+            taken = all(self.window_passed)
+        else:
+            taken = (best_mag >> 3) >= self.threshold
+        if taken:
+            self.acquisitions += 1
+            offset = window_centre(self.bins, best_window) + best_bin - self.centre
+            align = ((best_eighth - end_eighth - 4) % 8) + 4
+            self.state = STATE_SYNC
+            self.shift = 0
+            self.idle = 0
+            return ACQUIRE, offset, align
+        return self.start_search()
+
+    def start_frame(self, coded, time):
+        self.sfds += 1
+        self.state = STATE_PHR
+        self.coded = coded
+        self.frame_bits = 0
+        self.frame_total = None
+        self.switch_pending = None
+        if self.switched:
+            self.switch_sfd = True
+        self.backend.start(coded, time)
+        if coded:
+            rsc = self.setting.fec_rsc
+            self.deinterleaver = Deinterleaver(rsc)
+            self.decoder = ViterbiDecoder(rsc)
+            self.decoded = 0
+
+    def phr_outcome(self, outcome):
+        status, length, entry, rsc = outcome
+        if status == BAD:
+            return True
+        if status == SWITCH:
+            self.switch_pending = (entry, rsc)
+            return True
+        self.state = STATE_PSDU
+        if self.coded:
+            self.frame_total = coded_bits(length)
+            self.decoder.set_end(16 + 8 * length + 3, 16 + 8 * length)
+        else:
+            self.frame_total = 16 + 8 * length
+        return False
+
+    def plain_bit(self, bit, time):
+        self.frame_bits += 1
+        outcome = self.backend.push(bit, time)
+        if outcome is not None:
+            if self.phr_outcome(outcome):
+                return True
+        return self.frame_total is not None and self.frame_bits >= self.frame_total
+
+    def code_bit(self, soft, time):
+        self.frame_bits += 1
+        if self.frame_bits == 32:
+            self.state = STATE_PSDU
+        self.deinterleaver.push(soft)
+        while True:
+            decided = self.decoder.advance(self.deinterleaver.out)
+            ended = False
+            for bit in decided:
+                outcome = self.backend.push(bit, time)
+                if outcome is not None and self.phr_outcome(outcome):
+                    # A coded PHR outcome ends the frame where it is decided.
+                    ended = True
+            if ended:
+                return True
+            if not decided:
+                break
+        return self.frame_total is not None and self.frame_bits >= self.frame_total
+
+    # ==================================================================
+    # Status
+    # ==================================================================
+
+    def status(self):
+        return (self.backend.frames_dropped
+                | (self.backend.phr_errors << 16)
+                | (self.state << 24)
+                | (int(self.switched) << 27))
