@@ -166,7 +166,7 @@ No port accepts a transfer while the logic behind it is in reset: fe_strobe
 is ignored in INTAKE_RESET, host_valid is low in HOST_RESET, and ring frames
 are ignored in rst_n. After a reset ends, the first transfer is accepted as
 follows: the intake as in section 2, the host interface offers its next
-frame's header from the second rising edge of host_clk, and a channel starts
+frame's header from the third rising edge of host_clk, and a channel starts
 a search round with its next completed symbol.
 
 6 Resource Conflicts

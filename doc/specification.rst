@@ -176,6 +176,11 @@ input sample::
 2 below. An input sample that passes two eighth boundaries writes its value
 twice, so every eighth gets a write and every symbol gets its full count of
 eighths, however the timing loop moves the boundaries (design review R14).
+When the double write completes a symbol, its second write is the first
+eighth of the next symbol.
+
+After any reset a channel starts with freq = 0, tphase = 0, a 6-eighth symbol
+and write index 0, and its sample store reads as zero.
 
 Symbol boundary. Each channel counts written eighths. When the count reaches
 the symbol length (8 in tracking, 6 in search, 4 to 11 for the alignment
@@ -241,7 +246,10 @@ cycles after its last write (figure corr_cycles). The design gives at most
 The detector forms the magnitude ``M = max(|re|,|im|) + min(|re|,|im|) / 2``
 (integer halving) of every lane, and a pipelined maximum over all lanes that
 the modulation uses, giving the best tone and bin (t*, b*) and M*. Ties go to
-the lower lane number, lane = t * OFFSET_BINS + b.
+the lower lane number, lane = t * OFFSET_BINS + b. In search the maximum is
+taken only over bins whose offset o_w + b - B0 lies in -4 to +3, and a 4-FSK
+channel uses only its SHR tones t0 and t3; otherwise 4-FSK uses all four
+tones and 2-FSK tones t1 and t2.
 
 Search. An idle channel searches in rounds. The search span is 8 bins of
 1/8 cycle per symbol, offsets k = -4 to +3. With OFFSET_BINS = B >= 8 one
@@ -251,24 +259,30 @@ is 6 eighths long, so successive symbols test timing hypotheses 2 eighths
 apart, and 4 symbols cover all four hypotheses. A round is 4W symbols (8 at
 B = 4 to 7, 4 at B = 8 to 12), each window held for 4 symbols.
 
-At the end of a round the best symbol of the round, by M*, is taken if
-``M* >>> 3 >= ACQ_THRESH``. Otherwise a new round starts. When taken, the NCO
+Each search symbol's command carries the window centre of the next symbol,
+so a window change takes effect by the rule of 3.7. The best symbol of a
+round is the first with the largest M*. The round is taken only if every
+symbol of the round had ``M* >>> 3 >= ACQ_THRESH``; otherwise a new round
+starts. A round that starts on a preamble's last few eighths would otherwise
+align the boundary mid-symbol. When taken, the NCO
 moves to the best bin's offset, ``freq = ((o_w + b* - B0) * STEP) >>> 6``,
 and the next symbol gets the alignment length L = ((e_best - e_last - 4) mod
 8) + 4 eighths, where e_best and e_last are the end positions, in eighths,
-of the best and the last symbol of the round. All later symbols are 8
-eighths long.
+of the best and the last symbol of the round. The alignment symbol is an
+ordinary tracking symbol: its bit enters the SFD register and the loop runs
+on it. All later symbols are 8 eighths long.
 
 Acquisition time. A preamble that starts during a round is found by that
 round or the next, so acquisition takes at most 2 x 4W + 1 symbols: 17 at
 B = 4 to 7 and 9 at B = 8 to 12, against the 32-symbol shortest preamble.
 The model shows the margin at 4, 8 and 12 bins and at the chosen value.
 
-Soft symbols. With Mt = M(t, B0), Mc = max over the used tones of Mt, and
+Soft symbols. With Mt = M(t, B0), Mc = max over the decision tones of Mt
+(all four in 4-FSK, also during the SHR; t1 and t2 in 2-FSK), and
 e the position of the highest set bit of Mc::
 
     4-FSK data:  s0 = max(M2, M3) - max(M0, M1)      s1 = max(M0, M3) - max(M1, M2)
-    4-FSK SHR:   s  = M3 - M0
+    4-FSK SHR:   s  = M3 - M0       (hard bit: M3 - M0 >= 0)
     2-FSK:       s  = M2 - M1
     soft         = clamp(s >>> (e - 2), -7, 7)   (s << (2 - e) for e < 2)
 
@@ -278,7 +292,10 @@ A positive soft value means bit 1. The hard bit is 1 when s >= 0.
 ---------------------------
 
 The loop is decision-directed and runs once per symbol in tracking. The
-decision is t^ = the used tone with the largest Mt (ties to the lower tone).
+decision is t^ = the decision tone with the largest Mt (ties to the lower
+tone). The loop keeps the decision and |H2| of every symbol of the channel,
+whatever the command, and uses them only in tracking. Acquisition clears I
+and the timing count.
 
 Frequency error ``ef = sign(M(t^, B0+1) - M(t^, B0-1))`` (0 when equal). The
 PI filter keeps the integral ``I`` per channel::
@@ -297,9 +314,11 @@ taken only when the decision changed::
     if count = +4:  adjust = -8192, count = 0     (retard: next boundary later)
     if count = -4:  adjust = +8192, count = 0     (advance)
 
-Application. The corrected words (freq, adjust and the next symbol length)
-for a symbol take effect from the channel's input sample whose index is the
-index of the sample that completed the symbol plus 2. The loop bound is: the
+Application. The corrected words (freq, adjust, the next symbol length, and
+a new STEP at a mode switch) for a symbol are loaded when the channel's input
+sample i + 2 is taken, i being the sample that completed the symbol. Sample
+i + 2 is derotated with the old phase; its phase step and its timing step
+already use the new words. The loop bound is: the
 corrected word is ready at most 84 cycles after the symbol's last write
 (figure loop_cycles). At 72 cycles per channel sample the word is needed
 after 144 cycles; if a burst brings that sample earlier, the front end waits
@@ -315,9 +334,10 @@ State      Action
 =========  ===================================================================
 RESET      Held by the channel's soft reset. Accepts no symbol.
 SEARCH     Search rounds (3.6).
-SYNC       Tracking; hard bits of the SHR are matched against both SFDs. The
-           state returns to SEARCH after 32 symbols in which the last 8 bits
-           were never an alternating pattern, and no SFD was found.
+SYNC       Tracking; hard bits of the SHR enter a 16-bit register that starts
+           at 0 and is matched against both SFDs. A timeout count is cleared
+           whenever the register's low 8 bits are 0x55 or 0xAA and counts up
+           otherwise; at 32 the state returns to SEARCH.
 PHR        16 PHR bits are passed on; coded frames pass their code bits.
 PSDU       Data bits or code bits are passed on until the frame's length is
            reached, then back to SEARCH.
@@ -327,7 +347,14 @@ The SFD selects the frame's coding: 0x904E uncoded, 0x6F4E coded. A coded
 frame's code bits are 2 x (16 + 8 x length + 3), rounded up to a multiple of
 16, and are counted from the first PHR code bit.
 
-Mode switch. A PHR with MS = 1 (3.9) carries a mode-switch entry. The
+For an uncoded frame the PHR outcome applies to the loop command of the
+symbol that carries the PHR's last bit, so frame control waits for the back
+end's answer before it sends that command. A bad coded PHR ends the frame at
+the symbol whose code bits let the decoder decide the PHR; that moment
+depends on the decoder's turns and is not exact.
+
+Mode switch. A PHR with MS = 1 (3.9) carries a mode-switch entry, b1 + 2 x
+b2, and is taken as a mode switch whether it came coded or uncoded. The
 channel then takes the rate and modulation of that entry of the MODE_TABLE
 register for the next frame, and its FEC scheme bit. The new setting takes
 effect within 2 us of the last write of the symbol that carries the PHR's
@@ -336,8 +363,12 @@ so the receiver must be ready for the new mode within the gap between the
 two (IEEE Std 802.15.4-2020, clause 19 SUN FSK PHY, mode switch mechanism);
 2 us is a small part of the shortest such gap. The
 switched setting ends, and the channel returns to its configured setting,
-when the next frame ends, is dropped or has a bad PHR, or when 1,024 symbol
-periods of the switched rate pass without an SFD (design review R15).
+when the next frame ends, is dropped or has a bad PHR, or when 256 symbol
+periods of the switched rate pass without an SFD (design review R15). The
+timeout adds the length in eighths of every symbol that completes after the
+switch until an SFD is found; at 2,048 the channel returns to its configured
+setting and starts a new round. A dropped switched frame keeps the switched
+setting to its end.
 
 3.9 PHR
 -------
@@ -390,10 +421,14 @@ information-bit steps) per channel. The decoder reads them in order and
 performs one add-compare-select step per cycle over 8 states. The branch
 cost is ``(c ? 7 - s : 7 + s)`` summed over both code bits, path metrics are
 8-bit and compared modulo 256, and a tie keeps the predecessor with m3 = 0.
-It decides 16 steps at a time, once 40 steps past the last decided step are
-available (or the frame's last step is), by tracing back from the best state
-(lowest state on a tie), or from state 0 at the frame's end. Its output is the
-16 + 8 x length information bits; tail steps are not passed on.
+States are numbered 4 x m1 + 2 x m2 + m3. Path metrics start at 0 for state 0
+and 64 for the others. Block d (16 steps) is decided by tracing back from the
+best state (lowest on a tie) after exactly d + 40 steps. If the frame's end
+(16 + 8 x length + 3 steps) is known and is at most d + 40, the rest of the
+frame is decided from state 0 at the end instead. A block after the first is
+never decided before the end is known, so the first block of a very short
+frame may run over pad steps. The decoder passes on the information bits and
+not the tail steps.
 
 3.11 Frame back end and frame store
 -----------------------------------
@@ -414,7 +449,11 @@ channel's descriptor queue of 4 entries. If either is missing, the frame is
 dropped whole and counted in FRAMES_DROPPED; it is still demodulated to its
 end. The back end never writes a word that the host has not read. The
 descriptor queue keeps each queued frame's length and FCS result outside the
-RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16).
+RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16). A
+frame's descriptor and words are held from its PHR until the host has read
+it. FRAMES_DROPPED and PHR_ERRORS are cleared by rst_n only; a PHR that
+arrives while the back end is in reset, or still discarding after it, is not
+counted and the channel runs that frame to its announced end.
 
 Octets are packed four to a word, the first octet in bits 7:0. At the
 frame's end the descriptor (start word, length, FCS type, FCS result,

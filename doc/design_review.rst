@@ -1,0 +1,145 @@
+=============
+Design Review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who took no part in it
+and had only the requirements and the plan. Rows R1 to R13 are the first
+review's findings; R14 to R16 are from a second reading of the plan. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Test names are the testbench runs (+test=NAME in
+design.json); scripts are in scripts/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The front end took exactly 12.8 MS/s while fe_clk runs 40 ppm fast;
+       the FIFO filled in 30 ms and then lost a sample every 2 ms.
+     - blocking
+     - A sample is taken whenever the FIFO holds one, at most every 8
+       cycles (14.4 MS/s). Allowed offset 1,000 ppm, FIFO of 16 sized from
+       it and from an 8-strobe burst (specification 2.2).
+     - workload run with fe_clk 1,000 ppm fast: FIGURE dropped_samples = 0,
+       sample_rate_msps of 12.8 or more
+   * - R2
+     - A round-robin correlator put the loop delay of channel 7 at 476
+       cycles against 84, and the figure counted from the first read.
+     - serious
+     - One lane per tone and bin, a symbol in 8 cycles, at most one waiting.
+       Both figures count from the symbol's last write; the sample from
+       which a corrected word applies is fixed (specification 3.7).
+     - workload run (aligned symbols on all eight channels): FIGURE
+       corr_cycles and loop_cycles; assertions on every symbol in the
+       correlator (72) and the loop (84)
+   * - R3
+     - Preamble search with 7-sample symbols loaded the old correlator to
+       101.6%.
+     - serious
+     - Removed by R2's bank (11% load).
+     - search run: eight channels searching, then acquiring, no drop
+   * - R4
+     - The frame ring overwrote a frame already reported good while the host
+       held host_ready low.
+     - serious
+     - Room for the whole PSDU is checked at the PHR; a frame without room
+       is dropped whole and counted in FRAMES_DROPPED.
+     - backpressure run: first frame intact, second dropped, counter 1 over
+       the ring
+   * - R5
+     - Flip-flop and cell estimates were too low (about 7,000 flip-flops
+       likely against 5,500).
+     - minor
+     - Estimates redone; the outline is set from synthesis at RTL freeze.
+     - first synthesis count per unit and the OFFSET_BINS choice
+       (runs/offset_bins.rst)
+   * - R6
+     - A 2,090-um die left a 1,417-um core and no room for 20 east pads.
+     - blocking
+     - Die = core + about 340 um per side (about 2,390 um).
+     - floorplan check (scripts/check_floorplan.py): pads per edge, core
+       inside the ring, utilization
+   * - R7
+     - 60-um pin channels between facing SRAMs held 220 nets against 192
+       usable tracks.
+     - serious
+     - 80-um channels, A_BM tied high on frame buffers, tied BIST mask and
+       two background nets, capture registers and collars in the channel.
+     - global route of the placed design with no overflow; congestion map in
+       runs/
+   * - R8
+     - Group B's inversion selected by test_mode and scan_en gave an extra
+       edge when scan_en fell inside the tester window.
+     - serious
+     - Inversion selected by test_mode alone; group B shifts and captures on
+       the falling edge; inter-group capture paths are 20-ns half cycles.
+     - scan shift simulation on the final netlist counting clk_group_b
+       edges; capture-mode timing at both corners in sign-off
+   * - R9
+     - Group B scan outputs had under 1 ns into 10 pF at the slow corner.
+     - serious
+     - A retiming latch on clk_group_b ends every group B chain; host_data
+       pads are 16 mA.
+     - shift-mode output timing in sign-off; chain description lists the
+       latches; shift simulation checks chain lengths
+   * - R10
+     - Groups within 10% of half gave group-pure chains 18% apart.
+     - minor
+     - Groups within 4% of half, or one chain crosses through a lockup
+       latch.
+     - chain and group balance in the floorplan check (CI) and on the final
+       netlist
+   * - R11
+     - A BIST start could meet live traffic in the guard cycles of
+       A_BIST_EN, and the collar toggled A_BIST_EN during shift.
+     - serious
+     - Start accepted only with the users in soft reset (else refused and
+       reported); the wrapper guards A_MEN and A_BIST_MEN; A_BIST_EN is 0 and
+       A_MEN is off while scanning.
+     - bist run (a start refused during traffic, then a full run); the guard
+       assertion in sram_wrapper; the shift power run
+   * - R12
+     - OCV on two 10 pF pad paths made hold at host_data about -0.2 ns at
+       the slow corner.
+     - minor
+     - Host output timing derived with pad OCV; the flow adds delay on the
+       host data paths.
+     - func-mode output hold at the host ports, slow and fast, in sign-off
+   * - R13
+     - The locked size of 64,000 cells lets a 96,000-cell netlist pass the
+       size check.
+     - not adopted
+     - The locked figure is twice the plan on purpose; 32,000 is held by
+       setting OFFSET_BINS from the first synthesis count.
+     - first synthesis count (runs/offset_bins.rst) and the README's targets
+   * - R14
+     - At 200 ksym/s with a slow transmitter clock an eighth can receive no
+       sample; with a write only per sample that symbol gets seven writes
+       and the timing advance is undone.
+     - serious
+     - A sample that passes two eighth boundaries writes its value twice, so
+       every symbol gets its full count (specification 3.3).
+     - drift run (symbol clock 1,000 ppm fast and slow); the model's
+       2,047-octet frames at 40 ppm fast and slow
+   * - R15
+     - After a mode-switch PHR whose next frame is lost, the channel stayed
+       in the switched mode.
+     - serious
+     - The switched setting ends when the next frame ends, is dropped or has
+       a bad PHR, or after 256 symbol periods without an SFD
+       (specification 3.8).
+     - modeswitch run, channel 1 (next frame missing)
+   * - R16
+     - Queued frames had nowhere to keep their length and FCS result.
+     - serious
+     - A descriptor queue of 4 per channel outside the RAM; a frame needs a
+       free descriptor and room at its PHR (specification 3.11).
+     - backpressure run, channel 1 (five short frames, the fifth dropped)
