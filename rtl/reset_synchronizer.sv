@@ -8,4 +8,22 @@ module reset_synchronizer (
   input  logic  test_mode,        // bypass: rst_n_in straight through
   output logic  rst_n_out
 );
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // The pin drives the reset directly in test mode, so that scan
+  // controls every asynchronous clear.
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+
 endmodule

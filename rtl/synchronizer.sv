@@ -10,4 +10,17 @@ module synchronizer #(
   input  logic  d,
   output logic  q
 );
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      q           <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q           <= first_stage;
+    end
+  end
+
 endmodule
