@@ -55,8 +55,9 @@ core domain or after rst_n rises.
 host_clk is host_div forwarded through an output pad. host_data, host_valid
 and host_last change after the rising edge of host_clk, valid 14 ns before the
 next rising edge. An octet moves at a rising edge of host_clk at which
-host_valid and host_ready are both high. host_ready is sampled at the rising
-edge and must be valid 14 ns before it. host_valid does not wait for
+host_valid and host_ready are both high. The host drives host_ready from the
+rising edge of host_clk, valid at most 14 ns after it, and the chip samples it
+at the next rising edge. host_valid does not wait for
 host_ready, and host_data holds while host_valid is high and host_ready low.
 
 A frame is a 3-octet header and the PSDU (specification 3.12). host_last

@@ -371,7 +371,9 @@ module oneonta (
   // ==================================================================
 
   // Scan inputs share the fe_i pads, which also feed the core.
-  assign scan_in = fe_i_in[7:0];
+  // Scan inputs are held low in functional mode, so the front-end data
+  // pins reach no scan input of a core-clock register there.
+  assign scan_in = fe_i_in[7:0] & {8{test_mode_in}};
 
   assign host_data_out = test_mode_in ? scan_out : host_data_core;
 

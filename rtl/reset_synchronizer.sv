@@ -23,7 +23,13 @@ module reset_synchronizer (
   end
 
   // The pin drives the reset directly in test mode, so that scan
-  // controls every asynchronous clear.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // controls every asynchronous clear. The bypass is a kit mux so that
+  // synthesis cannot merge it into the clear logic of the domain.
+  sg13g2_mux2_1 u_bypass_mux (
+    .A0 (second_stage),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
