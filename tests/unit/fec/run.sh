@@ -1,0 +1,32 @@
+#!/bin/sh
+# ------------------------------------------------------------------
+# run.sh    Build and run the decoding and frame storage benches
+# ------------------------------------------------------------------
+
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/fec}
+seed=${SEED:-1}
+rtl=$root/rtl
+bench=$root/tests/unit/fec
+
+mkdir -p "$build"
+
+# Deinterleaver and decoder
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Mdir "$build/obj_decoder" --top-module tb_decoder \
+  "$rtl/oneonta_pkg.sv" "$rtl/deinterleaver.sv" \
+  "$rtl/viterbi_acs.sv" "$rtl/viterbi_best.sv" "$rtl/viterbi_channel.sv" \
+  "$rtl/viterbi_decoder.sv" "$bench/tb_decoder.sv" > "$build/decoder_build.log" 2>&1
+"$build/obj_decoder/Vtb_decoder" +seed=$seed | tee "$build/decoder.log"
+
+# Back end and frame store
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Mdir "$build/obj_frame" --top-module tb_frame \
+  "$rtl/oneonta_pkg.sv" "$rtl/frame_backend.sv" "$rtl/store_channel.sv" \
+  "$rtl/frame_store.sv" "$bench/tb_frame.sv" > "$build/frame_build.log" 2>&1
+"$build/obj_frame/Vtb_frame" +seed=$seed | tee "$build/frame.log"
+
+grep -q "^PASS tb_decoder" "$build/decoder.log"
+grep -q "^PASS tb_frame" "$build/frame.log"
