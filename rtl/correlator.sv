@@ -8,6 +8,7 @@ module correlator
   input  logic                        clk_a,
   input  logic                        clk_b,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [CHANNELS-1:0]         channel_reset,
   input  logic [CHANNELS-1:0]         channel_four_fsk,
 
@@ -36,4 +37,301 @@ module correlator
   output logic                        latency_valid,
   output logic [STAMP_BITS-1:0]       latency
 );
+
+  localparam int QUEUE_DEPTH  = 8;
+  localparam int PRODUCT_BITS = 15;
+
+  // Quarter wave of the 5-bit reference, k = 0 to 16
+  localparam int REFERENCE [17] = '{15, 15, 15, 14, 14, 13, 12, 12, 11, 10, 8, 7, 6, 4, 3, 1, 0};
+
+  // ==================================================================
+  // Symbol queue
+  // ==================================================================
+
+  logic [QUEUE_DEPTH-1:0][2:0]            queue_channel;
+  logic [QUEUE_DEPTH-1:0][3:0]            queue_end;
+  logic [QUEUE_DEPTH-1:0][STAMP_BITS-1:0] queue_stamp;
+  logic [2:0]                             queue_head;
+  logic [2:0]                             queue_tail;
+  logic [3:0]                             queue_count;
+
+  logic       queue_pop;
+  logic       launch;
+  logic [2:0] head_channel;
+
+  logic                  sequence_active;
+  logic [2:0]            sequence_step;
+  logic [STAMP_BITS-1:0] sequence_stamp;
+  logic                  sequence_four_fsk;
+
+  assign head_channel = queue_channel[queue_head];
+  assign queue_pop    = queue_count != 4'd0 && (!sequence_active || sequence_step == 3'd7);
+  assign launch       = queue_pop && !channel_reset[head_channel];
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_a) begin
+    if (symbol_done) begin
+      queue_channel[queue_tail] <= symbol_channel;
+      queue_end[queue_tail]     <= symbol_end_index;
+      queue_stamp[queue_tail]   <= cycle_count;
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (symbol_done) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      queue_count <= queue_count + 4'(symbol_done) - 4'(queue_pop);
+    end
+  end
+
+  // ==================================================================
+  // Read sequence
+  // ==================================================================
+
+  // A symbol is read from the oldest of its eight entries, which lies
+  // eight entries before its end index.
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_active   <= 1'b0;
+      sequence_step     <= '0;
+      sequence_stamp    <= '0;
+      sequence_four_fsk <= 1'b0;
+      read_channel      <= '0;
+      read_index        <= '0;
+    end else if (launch) begin
+      sequence_active   <= 1'b1;
+      sequence_step     <= '0;
+      sequence_stamp    <= queue_stamp[queue_head];
+      sequence_four_fsk <= channel_four_fsk[head_channel];
+      read_channel      <= head_channel;
+      read_index        <= queue_end[queue_head] ^ 4'd8;
+    end else if (sequence_active) begin
+      sequence_active   <= sequence_step != 3'd7;
+      sequence_step     <= sequence_step + 1'b1;
+      read_index        <= read_index + 1'b1;
+    end
+  end
+
+  // ==================================================================
+  // Pipeline control
+  // ==================================================================
+
+  logic                  data_valid;
+  logic [2:0]            data_step;
+  logic [2:0]            data_channel;
+  logic [STAMP_BITS-1:0] data_stamp;
+  logic                  data_four_fsk;
+
+  logic                  product_valid;
+  logic [2:0]            product_step;
+  logic [2:0]            product_channel;
+  logic [STAMP_BITS-1:0] product_stamp;
+  logic                  product_four_fsk;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid       <= 1'b0;
+      data_step        <= '0;
+      data_channel     <= '0;
+      data_stamp       <= '0;
+      data_four_fsk    <= 1'b0;
+      product_valid    <= 1'b0;
+      product_step     <= '0;
+      product_channel  <= '0;
+      product_stamp    <= '0;
+      product_four_fsk <= 1'b0;
+    end else begin
+      data_valid       <= sequence_active;
+      data_step        <= sequence_step;
+      data_channel     <= read_channel;
+      data_stamp       <= sequence_stamp;
+      data_four_fsk    <= sequence_four_fsk;
+      product_valid    <= data_valid;
+      product_step     <= data_step;
+      product_channel  <= data_channel;
+      product_stamp    <= data_stamp;
+      product_four_fsk <= data_four_fsk;
+    end
+  end
+
+  // ==================================================================
+  // Shared products
+  // ==================================================================
+
+  // s * conj(ref(k)) for k = 0 to 15, from the sample just read
+  logic signed [9:0]                     read_i_signed;
+  logic signed [9:0]                     read_q_signed;
+  logic signed [PRODUCT_BITS-1:0]        sample_i;
+  logic signed [PRODUCT_BITS-1:0]        sample_q;
+  logic [15:0][PRODUCT_BITS-1:0]         product_re_next;
+  logic [15:0][PRODUCT_BITS-1:0]         product_im_next;
+  logic [15:0][PRODUCT_BITS-1:0]         product_re;
+  logic [15:0][PRODUCT_BITS-1:0]         product_im;
+  logic                                  product_clock_a;
+  logic                                  product_clock_b;
+
+  assign read_i_signed = read_i;
+  assign read_q_signed = read_q;
+  assign sample_i      = PRODUCT_BITS'(read_i_signed);
+  assign sample_q      = PRODUCT_BITS'(read_q_signed);
+
+  for (genvar k = 0; k < 16; k++) begin : g_product
+    localparam logic signed [PRODUCT_BITS-1:0] COSINE = PRODUCT_BITS'(REFERENCE[k]);
+    localparam logic signed [PRODUCT_BITS-1:0] SINE   = PRODUCT_BITS'(REFERENCE[16 - k]);
+
+    assign product_re_next[k] = sample_i * COSINE + sample_q * SINE;
+    assign product_im_next[k] = sample_q * COSINE - sample_i * SINE;
+  end
+
+  clock_gate u_product_gate_a (
+    .clk       (clk_a),
+    .enable    (data_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock_a)
+  );
+
+  clock_gate u_product_gate_b (
+    .clk       (clk_b),
+    .enable    (data_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock_b)
+  );
+
+  always_ff @(posedge product_clock_a) begin
+    product_re <= product_re_next;
+  end
+
+  always_ff @(posedge product_clock_b) begin
+    product_im <= product_im_next;
+  end
+
+  // ==================================================================
+  // Lanes
+  // ==================================================================
+
+  // Tones 0 and 1 run on clk_a, tones 2 and 3 on clk_b. The outer
+  // tones stop for 2-FSK symbols and then hold stale sums, which the
+  // detector never reads.
+  logic [3:0] tone_enable;
+  logic [3:0] tone_clock;
+  logic [7:0] sample_select;
+  logic       half_load;
+
+  // One-hot sample number, so no lane decodes the step itself
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_select <= '0;
+    end else begin
+      sample_select <= 8'b1 << data_step;
+    end
+  end
+
+  assign tone_enable[0] = product_valid && product_four_fsk;
+  assign tone_enable[1] = product_valid;
+  assign tone_enable[2] = product_valid;
+  assign tone_enable[3] = product_valid && product_four_fsk;
+  assign half_load      = product_valid && product_step == 3'd4;
+
+  for (genvar t = 0; t < 4; t++) begin : g_tone
+
+    clock_gate u_tone_gate (
+      .clk       (t < 2 ? clk_a : clk_b),
+      .enable    (tone_enable[t]),
+      .scan_en   (scan_en),
+      .gated_clk (tone_clock[t])
+    );
+
+    for (genvar b = 0; b < OFFSET_BINS; b++) begin : g_bin
+      corr_lane #(
+        .TONE         (t),
+        .BIN          (b),
+        .PRODUCT_BITS (PRODUCT_BITS)
+      ) u_lane (
+        .clk        (tone_clock[t]),
+        .select     (sample_select),
+        .product_re (product_re),
+        .product_im (product_im),
+        .acc_re     (corr_re[t * OFFSET_BINS + b]),
+        .acc_im     (corr_im[t * OFFSET_BINS + b])
+      );
+    end
+
+  end
+
+  // The sums after sample 3 are held while the second half runs
+  logic [1:0][CORR_BITS-1:0] half_re_a;
+  logic [1:0][CORR_BITS-1:0] half_im_a;
+  logic [1:0][CORR_BITS-1:0] half_re_b;
+  logic [1:0][CORR_BITS-1:0] half_im_b;
+
+  always_ff @(posedge clk_a) begin
+    if (half_load) begin
+      half_re_a <= {corr_re[OFFSET_BINS + CENTRE_BIN], corr_re[CENTRE_BIN]};
+      half_im_a <= {corr_im[OFFSET_BINS + CENTRE_BIN], corr_im[CENTRE_BIN]};
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (half_load) begin
+      half_re_b <= {corr_re[3 * OFFSET_BINS + CENTRE_BIN], corr_re[2 * OFFSET_BINS + CENTRE_BIN]};
+      half_im_b <= {corr_im[3 * OFFSET_BINS + CENTRE_BIN], corr_im[2 * OFFSET_BINS + CENTRE_BIN]};
+    end
+  end
+
+  assign half_re = {half_re_b, half_re_a};
+  assign half_im = {half_im_b, half_im_a};
+
+  // ==================================================================
+  // Result and latency
+  // ==================================================================
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_valid    <= 1'b0;
+      corr_channel  <= '0;
+      corr_stamp    <= '0;
+      latency_valid <= 1'b0;
+      latency       <= '0;
+    end else begin
+      corr_valid    <= product_valid && product_step == 3'd7 && !channel_reset[product_channel];
+      latency_valid <= product_valid && product_step == 3'd7 && !channel_reset[product_channel];
+      if (product_valid && product_step == 3'd7) begin
+        corr_channel <= product_channel;
+        corr_stamp   <= product_stamp;
+        latency      <= cycle_count + 1'b1 - product_stamp;
+      end
+    end
+  end
+
+  // ==================================================================
+  // Assertions
+  // ==================================================================
+
+  // Every symbol, not only the worst, meets the corr_cycles bound
+  latency_bound : assert property (
+    @(posedge clk_a) disable iff (!rst_n)
+    !latency_valid || latency <= STAMP_BITS'(72)
+  );
+
+  queue_room : assert property (
+    @(posedge clk_a) disable iff (!rst_n)
+    !symbol_done || queue_count != 4'(QUEUE_DEPTH) || queue_pop
+  );
+
 endmodule
