@@ -137,11 +137,15 @@ state of each channel in registers. The steps below are exact, and the
 reference model follows them bit for bit. Arithmetic is two's complement,
 and ``>>>`` is an arithmetic shift right (rounding toward minus infinity).
 
-DC removal. Each channel holds an 18-bit signed accumulator ``dc_i`` and
+DC removal. Each channel holds a 20-bit signed accumulator ``dc_i`` and
 ``dc_q``, reset to 0. For input ``x`` (10-bit signed)::
 
-    y    = x - (dc >>> 8)            (11-bit signed)
-    dc   = dc + y                    (18-bit, saturating)
+    y    = x - (dc >>> 10)           (11-bit signed)
+    dc   = dc + y                    (20-bit, saturating)
+
+The time constant is 1,024 samples, 32 symbols at 50 ksym/s. A shorter one
+removes the line that the alternating preamble has at its mean frequency and
+spoils 2-FSK acquisition near zero offset at the lowest rates.
 
 Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity)::
 
@@ -260,22 +264,37 @@ apart, and 4 symbols cover all four hypotheses. A round is 4W symbols (8 at
 B = 4 to 7, 4 at B = 8 to 12), each window held for 4 symbols.
 
 Each search symbol's command carries the window centre of the next symbol,
-so a window change takes effect by the rule of 3.7. The best symbol of a
-round is the first with the largest M*. The round is taken only if every
-symbol of the round had ``M* >>> 3 >= ACQ_THRESH``; otherwise a new round
-starts. A round that starts on a preamble's last few eighths would otherwise
-align the boundary mid-symbol. When taken, the NCO
-moves to the best bin's offset, ``freq = ((o_w + b* - B0) * STEP) >>> 6``,
-and the next symbol gets the alignment length L = ((e_best - e_last - 4) mod
-8) + 4 eighths, where e_best and e_last are the end positions, in eighths,
-of the best and the last symbol of the round. The alignment symbol is an
-ordinary tracking symbol: its bit enters the SFD register and the loop runs
-on it. All later symbols are 8 eighths long.
+so a window change takes effect by the rule of 3.7. When W > 1, a search
+symbol that starts a window (round index 0 or 4, and so also the first symbol
+after a restart) is 8 eighths long, so that no tested hypothesis mixes two
+window centres; the others stay 6. The first symbol after a reset is 6.
+
+Each search symbol is ranked. In 4-FSK the rank D* is M*, with b* and t*
+those of the lane maximum. In 2-FSK the detector forms the tone contrast
+D(b) = |M(t2, b) - M(t1, b)| for every bin b inside the span; D* is the
+largest, b* its bin (the lower on a tie), and t* is t2 when M(t2, b*) >
+M(t1, b*), else t1. A window that straddles two alternating preamble
+symbols correlates almost as well at their mean frequency as an aligned one
+does on a tone, but it shows no contrast between the tones.
+
+The best symbol of a round is the first with the largest D*. The round is
+taken only if each of its first four symbols (its first window) had
+``M* >>> 3 >= ACQ_THRESH``; otherwise a new round starts. A round that
+starts on a preamble's last few eighths would otherwise align the boundary
+mid-symbol. When taken, the NCO moves to the best bin's offset, ``freq =
+((o_w + b* - B0) * STEP) >>> 6``, and the next symbol gets the alignment
+length L = ((e_best - e_last - 4) mod 8) + 4 eighths, where e_best and
+e_last are the end positions, in eighths, of the best and the last symbol of
+the round. The alignment symbol is an ordinary tracking symbol: its bit
+enters the SFD register and the loop runs on it. All later symbols are 8
+eighths long.
 
 Acquisition time. A preamble that starts during a round is found by that
-round or the next, so acquisition takes at most 2 x 4W + 1 symbols: 17 at
-B = 4 to 7 and 9 at B = 8 to 12, against the 32-symbol shortest preamble.
-The model shows the margin at 4, 8 and 12 bins and at the chosen value.
+round or the next. A round is 24 eighths (3 symbol periods) at B = 8 to 12
+and 52 eighths (6.5 symbol periods) at B = 4 to 7, so two rounds and the
+alignment symbol take at most 7.5 and 14.5 symbol periods, against the
+32-symbol shortest preamble. The model gives the measured times and margins
+at every size (model/README.rst).
 
 Soft symbols. With Mt = M(t, B0), Mc = max over the decision tones of Mt
 (all four in 4-FSK, also during the SHR; t1 and t2 in 2-FSK), and
@@ -337,7 +356,10 @@ SEARCH     Search rounds (3.6).
 SYNC       Tracking; hard bits of the SHR enter a 16-bit register that starts
            at 0 and is matched against both SFDs. A timeout count is cleared
            whenever the register's low 8 bits are 0x55 or 0xAA and counts up
-           otherwise; at 32 the state returns to SEARCH.
+           otherwise; at 32 the state returns to SEARCH. Until the first
+           such match after an acquisition the limit is 10, so a
+           wrong-tone acquisition restarts the search early. An SFD match
+           takes precedence.
 PHR        16 PHR bits are passed on; coded frames pass their code bits.
 PSDU       Data bits or code bits are passed on until the frame's length is
            reached, then back to SEARCH.

@@ -8,7 +8,7 @@ import sys
 
 import numpy as np
 
-from . import receiver
+from . import frontend, receiver
 from .channel import Burst
 from .loop import ACQUIRE
 from .receiver import Settings
@@ -21,8 +21,10 @@ PREAMBLE_SYMBOLS = 32
 
 
 def trial(args):
-    bins, rule, rate, four_fsk, snr_db, seed = args
-    receiver.ROUND_RULE, receiver.SEARCH_LANES, receiver.SEARCH_TONES = rule
+    bins, (rule, dc_shift), rate, four_fsk, snr_db, seed = args
+    frontend.DC_SHIFT = dc_shift
+    (receiver.ROUND_RULE, receiver.SEARCH_LANES, receiver.SEARCH_TONES,
+     receiver.SEARCH_METRIC, receiver.WINDOW_START, receiver.EARLY_TIMEOUT) = rule
     rng = np.random.default_rng(seed)
     payload = bytes(int(v) for v in rng.integers(0, 256, 6))
     tones, octets = ppdu(four_fsk, 4, payload, crc16=True)
@@ -63,10 +65,17 @@ def main():
     parser.add_argument("--bins", type=int, nargs="*", default=[4, 5, 6, 7, 8, 12])
     parser.add_argument("--rate", type=float, default=200e3)
     parser.add_argument("--two-fsk", action="store_true")
-    parser.add_argument("--rule", choices=("model", "spec"), default="model")
+    parser.add_argument("--rule", choices=("model", "c1-c3", "spec"), default="model")
+    parser.add_argument("--dc-shift", type=int, default=8)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    rule = ("every", "span", "shr") if args.rule == "model" else ("best", "all", "all")
+    rules = {
+        "model": ("first", "span", "shr", "contrast", "long", 10),
+        "c1-c3": ("every", "span", "shr", "lane", "short", 0),
+        "spec": ("best", "all", "all", "lane", "short", 0),
+    }
+    rule = (rules[args.rule], args.dc_shift)
+
     with multiprocessing.Pool(args.threads) as pool:
         rows = sweep(args.bins, rule, args.rate, not args.two_fsk, args.snr, args.trials, pool)
     print(f"{'bins':>5} {'decoded':>9} {'mean sym':>9} {'worst sym':>10} {'margin':>7}")

@@ -51,20 +51,20 @@ def soft_value(s, top):
 
 
 class Detection:
-    __slots__ = ("best_tone", "best_bin", "best_mag", "decision", "centre_mag",
+    __slots__ = ("best_tone", "best_bin", "best_mag", "rank", "decision", "centre_mag",
                  "lower_mag", "upper_mag", "first_half", "second_half",
                  "soft0", "soft1", "hard0", "hard1", "tone_mags")
 
 
-def detect(corr, bins, four_fsk, data_mode, span=None, search_tones=None):
+def detect(corr, bins, four_fsk, data_mode, span=None, search_tones=None, contrast=False):
     corr_re, corr_im, half_re, half_im = corr
     centre = bins // 2
     tones = (0, 1, 2, 3) if four_fsk else (1, 2)
     mags = [magnitude(corr_re[lane], corr_im[lane]) for lane in range(4 * bins)]
     result = Detection()
+    searched = range(bins) if span is None else span
 
     # Lane maximum, lower lane on a tie
-    searched = range(bins) if span is None else span
     maximum_tones = tones if search_tones is None else search_tones
     best_lane = maximum_tones[0] * bins + searched[0]
     for tone in maximum_tones:
@@ -75,6 +75,22 @@ def detect(corr, bins, four_fsk, data_mode, span=None, search_tones=None):
     result.best_tone = best_lane // bins
     result.best_bin = best_lane % bins
     result.best_mag = mags[best_lane]
+    result.rank = result.best_mag
+
+    # 2-FSK search takes the bin of the largest tone contrast instead,
+    # because a window across two preamble symbols has a strong lane
+    # half a cycle from both tones. Lower bin on a tie.
+    if contrast:
+        best_bin = searched[0]
+        best_contrast = -1
+        for b in searched:
+            value = abs(mags[2 * bins + b] - mags[bins + b])
+            if value > best_contrast:
+                best_bin = b
+                best_contrast = value
+        result.best_tone = 2 if mags[2 * bins + best_bin] > mags[bins + best_bin] else 1
+        result.best_bin = best_bin
+        result.rank = best_contrast
 
     # Decision at the centre bin
     tone_mags = [mags[tone * bins + centre] for tone in range(4)]

@@ -7,6 +7,9 @@ from .tables import COS64, SIN64, saturate, wrap, data_shift
 ADVANCE = 8192
 SEARCH_LENGTH = 6
 
+# DC removal shift of the specification, changed only by experiments
+DC_SHIFT = 10
+
 
 class FrontEnd:
     def __init__(self, step, gain):
@@ -50,10 +53,10 @@ class FrontEnd:
                 self.shift = data_shift(step)
 
         # DC removal
-        y_i = x_i - (self.dc_i >> 8)
-        y_q = x_q - (self.dc_q >> 8)
-        self.dc_i = saturate(self.dc_i + y_i, 18)
-        self.dc_q = saturate(self.dc_q + y_q, 18)
+        y_i = x_i - (self.dc_i >> DC_SHIFT)
+        y_q = x_q - (self.dc_q >> DC_SHIFT)
+        self.dc_i = saturate(self.dc_i + y_i, DC_SHIFT + 10)
+        self.dc_q = saturate(self.dc_q + y_q, DC_SHIFT + 10)
 
         # Gain
         z_i = saturate((y_i * self.gain) >> 6, 10)

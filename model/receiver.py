@@ -12,10 +12,16 @@ from .tables import (SFD_CODED, SFD_UNCODED, STATE_PHR, STATE_PSDU, STATE_RESET,
 from .viterbi import Deinterleaver, ViterbiDecoder
 
 SYNC_TIMEOUT = 32
+SWITCH_TIMEOUT_EIGHTHS = 256 * 8
 
-# Round acceptance: "every" takes a round only when every symbol of it
-# passes the threshold; "best" tests the best symbol alone.
-ROUND_RULE = "every"
+# ==================================================================
+# Search rules
+# ==================================================================
+
+# Round acceptance: "first" takes a round when every symbol of its first
+# window passes the threshold, "every" when every symbol of the round
+# does, and "best" tests the best symbol alone.
+ROUND_RULE = "first"
 
 # Search lanes: "span" keeps the maximum to bins whose offset lies in the
 # search span (-4 to +3); "all" uses every bin of the bank.
@@ -24,6 +30,19 @@ SEARCH_LANES = "span"
 # Search tones: "shr" keeps a 4-FSK search to the outer tones that carry
 # the SHR; "all" uses every tone of the modulation.
 SEARCH_TONES = "shr"
+
+# 2-FSK ranking: "contrast" ranks bins by |M(t2, b) - M(t1, b)|, "lane"
+# by the largest lane magnitude.
+SEARCH_METRIC = "contrast"
+
+# Window start: "long" makes the first symbol of every window 8 eighths
+# when there are several windows, "short" keeps it at 6.
+WINDOW_START = "long"
+
+# SYNC symbols allowed after an acquisition before the first alternating
+# octet; 0 leaves only SYNC_TIMEOUT.
+EARLY_TIMEOUT = 10
+
 SWITCH_TIMEOUT_EIGHTHS = 256 * 8
 
 
@@ -101,12 +120,14 @@ class Channel:
         data_mode = self.state in (STATE_PHR, STATE_PSDU)
         span = None
         search_tones = None
+        contrast = False
         if self.state == STATE_SEARCH:
             if SEARCH_LANES == "span":
                 span = self.search_bins[self.round // 4]
             if SEARCH_TONES == "shr" and self.setting.four_fsk:
                 search_tones = (0, 3)
-        det = detect(corr, self.bins, self.setting.four_fsk, data_mode, span, search_tones)
+            contrast = SEARCH_METRIC == "contrast" and not self.setting.four_fsk
+        det = detect(corr, self.bins, self.setting.four_fsk, data_mode, span, search_tones, contrast)
 
         command, offset, next_length, bits = self.control(det, end_eighth, length, time)
         freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
@@ -116,7 +137,7 @@ class Channel:
             self.trace.append({
                 "sample": index, "time": time, "eighth": end_eighth, "length": length,
                 "state": state_before, "best_tone": det.best_tone, "best_bin": det.best_bin,
-                "best_mag": det.best_mag, "decision": det.decision, "centre_mag": det.centre_mag,
+                "best_mag": det.best_mag, "rank": det.rank, "decision": det.decision, "centre_mag": det.centre_mag,
                 "lower": det.lower_mag, "upper": det.upper_mag, "h1": det.first_half,
                 "h2": det.second_half, "soft0": det.soft0, "soft1": det.soft1,
                 "hard0": det.hard0, "hard1": det.hard1, "command": command,
@@ -134,7 +155,15 @@ class Channel:
         self.round = 0
         self.best = None
         self.window_passed = []
-        return SEARCH, window_centre(self.bins, 0), SEARCH_LENGTH
+        return SEARCH, window_centre(self.bins, 0), self.search_length(0)
+
+    # The correlation takes the last 8 eighths, so a 6-eighth symbol
+    # after a window change mixes two window centres. The first symbol
+    # of a window is made 8 eighths long to keep its hypothesis clean.
+    def search_length(self, index):
+        if WINDOW_START == "long" and self.windows > 1 and index % 4 == 0:
+            return 8
+        return SEARCH_LENGTH
 
     def end_frame(self):
         if self.switched:
@@ -160,9 +189,11 @@ class Channel:
                 self.start_frame(self.shift == SFD_CODED, time)
             elif (self.shift & 0xFF) in (0x55, 0xAA):
                 self.idle = 0
+                self.matched = True
             else:
                 self.idle += 1
-                if self.idle >= SYNC_TIMEOUT:
+                early = EARLY_TIMEOUT and not self.matched and self.idle >= EARLY_TIMEOUT
+                if self.idle >= SYNC_TIMEOUT or early:
                     return self.start_search() + (bits,)
             return TRACK, 0, 8, bits
 
@@ -202,15 +233,17 @@ class Channel:
             self.window_passed.append(passed)
         else:
             self.window_passed[window] = self.window_passed[window] and passed
-        if self.best is None or det.best_mag > self.best[0]:
-            self.best = (det.best_mag, det.best_bin, window, end_eighth)
+        if self.best is None or det.rank > self.best[0]:
+            self.best = (det.rank, det.best_bin, window, end_eighth)
         last_round_symbol = self.round == 4 * self.windows - 1
         if not last_round_symbol:
             self.round += 1
-            return SEARCH, window_centre(self.bins, self.round // 4), SEARCH_LENGTH
+            return SEARCH, window_centre(self.bins, self.round // 4), self.search_length(self.round)
         best_mag, best_bin, best_window, best_eighth = self.best
         if ROUND_RULE == "every":
             taken = all(self.window_passed)
+        elif ROUND_RULE == "first":
+            taken = self.window_passed[0]
         else:
             taken = (best_mag >> 3) >= self.threshold
         if taken:
@@ -220,6 +253,7 @@ class Channel:
             self.state = STATE_SYNC
             self.shift = 0
             self.idle = 0
+            self.matched = False
             return ACQUIRE, offset, align
         return self.start_search()
 

@@ -431,15 +431,12 @@ module frame_backend
       end
     end
 
-    // Saturating counters
+    // Saturating counters, cleared by rst_n only
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         dropped_q <= '0;
         errors_q  <= '0;
-      end else if (soft_reset) begin
-        dropped_q <= '0;
-        errors_q  <= '0;
-      end else if (checked) begin
+      end else if (checked && !soft_reset) begin
         if (check_status == PHR_DROPPED && dropped_q != 16'hFFFF) begin
           dropped_q <= dropped_q + 16'd1;
         end
