@@ -88,16 +88,28 @@ module channel_frontend
     end
   endfunction
 
+  function automatic logic [19:0] saturate20(logic signed [20:0] value);
+    if (value > 21'sd524287) begin
+      return 20'h7FFFF;
+    end else if (value < -21'sd524288) begin
+      return 20'h80000;
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
   // ==================================================================
   // Channel state
   // ==================================================================
 
   typedef struct packed {
-    logic [17:0]          dc_i;
-    logic [17:0]          dc_q;
+    logic [19:0]          dc_i;
+    logic [19:0]          dc_q;
     logic [15:0]          phase;
     logic [15:0]          freq;
     logic [15:0]          tphase;
+    logic [STEP_BITS-1:0] step;
+    logic                 step_held;        // a corrected word set the step
     logic [12:0]          acc_i;
     logic [12:0]          acc_q;
     logic [3:0]           write_index;
@@ -109,6 +121,7 @@ module channel_frontend
     logic [FREQ_BITS-1:0] shadow_freq;
     logic [1:0]           shadow_adjust;
     logic [3:0]           shadow_length;
+    logic [STEP_BITS-1:0] shadow_step;
   } channel_t;
 
   channel_t state [CHANNELS];
@@ -117,20 +130,30 @@ module channel_frontend
   // Sample take
   // ==================================================================
 
-  // A sample is taken at most once per 8 cycles, when the previous one
-  // has left the last stage. The sample two after a symbol's last
-  // sample waits until that symbol's corrected word has arrived.
-  logic [6:0] busy;
-  logic       head_reset;
-  logic       head_apply;
-  logic       accept;
-  channel_t   head;
+  // A sample is taken at most once per 8 cycles. The sample two after
+  // a symbol's last sample waits until that symbol's corrected word
+  // has arrived. The symbol count is settled in stage 7, so the next
+  // take of the channel, 8 cycles on, already sees it.
+  logic [6:0]          busy;
+  logic [CHANNELS-1:0] blocked;
+  logic [CHANNELS-1:0] apply;
+  logic [CHANNELS-1:0] take_channel;
+  logic                head_apply;
+  logic                accept;
+  channel_t            head;
+
+  // Each channel decides for itself, so the intake's tag only selects
+  // one bit on its way to the take.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_ready
+    assign apply[c]        = state[c].pending && state[c].settled;
+    assign blocked[c]      = apply[c] && !state[c].shadow_valid && !channel_reset[c];
+    assign take_channel[c] = sample_avail && busy == '0 && sample_tag == 3'(c) && !blocked[c] && !channel_reset[c];
+  end
 
   assign head        = state[sample_tag];
-  assign head_reset  = channel_reset[sample_tag];
-  assign head_apply  = head.pending && head.settled;
-  assign sample_take = sample_avail && busy == '0 && (head_reset || !head_apply || head.shadow_valid);
-  assign accept      = sample_take && !head_reset;
+  assign head_apply  = apply[sample_tag];
+  assign sample_take = sample_avail && busy == '0 && !blocked[sample_tag];
+  assign accept      = take_channel != '0;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +164,7 @@ module channel_frontend
   end
 
   // ==================================================================
-  // Stage 1: DC estimate, NCO phase
+  // Stage 1: DC removal, NCO phase
   // ==================================================================
 
   logic                    valid1;
@@ -170,22 +193,22 @@ module channel_frontend
     input_q1 <= sample_q;
   end
 
-  channel_t          state1;
-  logic signed [17:0] dc_i1;
-  logic signed [17:0] dc_q1;
+  channel_t           state1;
+  logic signed [19:0] dc_i1;
+  logic signed [19:0] dc_q1;
   logic signed [10:0] removed_i1;
   logic signed [10:0] removed_q1;
-  logic [5:0]        angle1;
+  logic [5:0]         angle1;
 
   assign state1     = state[channel1];
   assign dc_i1      = state1.dc_i;
   assign dc_q1      = state1.dc_q;
-  assign removed_i1 = 11'(input_i1) - 11'(dc_i1 >>> 8);
-  assign removed_q1 = 11'(input_q1) - 11'(dc_q1 >>> 8);
+  assign removed_i1 = 11'(input_i1) - 11'(dc_i1 >>> 10);
+  assign removed_q1 = 11'(input_q1) - 11'(dc_q1 >>> 10);
   assign angle1     = state1.phase[15:10];
 
   // ==================================================================
-  // Stage 2: DC update, gain, NCO step
+  // Stage 2: partial gain products, low DC sum, NCO step
   // ==================================================================
 
   logic                    valid2;
@@ -193,11 +216,12 @@ module channel_frontend
   logic [1:0]              adjust2;
   logic signed [10:0]      removed_i2;
   logic signed [10:0]      removed_q2;
-  logic signed [17:0]      dc_i2;
-  logic signed [17:0]      dc_q2;
+  logic signed [19:0]      dc_i2;
+  logic signed [19:0]      dc_q2;
   logic signed [7:0]       cosine2;
   logic signed [7:0]       sine2;
-  logic [7:0]              gain2;
+  logic [7:0]              gain_i2;
+  logic [7:0]              gain_q2;
   logic [15:0]             phase2;
   logic [15:0]             freq2;
 
@@ -217,7 +241,7 @@ module channel_frontend
     removed_i2 <= removed_i1;
     dc_i2      <= dc_i1;
     cosine2    <= cosine64(angle1);
-    gain2      <= channel_gain[channel1];
+    gain_i2    <= channel_gain[channel1];
     phase2     <= state1.phase;
     freq2      <= state1.freq;
   end
@@ -226,48 +250,42 @@ module channel_frontend
     removed_q2 <= removed_q1;
     dc_q2      <= dc_q1;
     sine2      <= cosine64(angle1 + 6'd48);
+    gain_q2    <= channel_gain[channel1];
   end
 
-  logic signed [18:0] dc_sum_i2;
-  logic signed [18:0] dc_sum_q2;
-  logic [17:0]        dc_next_i2;
-  logic [17:0]        dc_next_q2;
-  logic signed [8:0]  factor2;
-  logic signed [19:0] gained_i2;
-  logic signed [19:0] gained_q2;
+  // The gain product is split at gain bit 4 and the DC sum at bit 10,
+  // each half a stage.
+  logic signed [15:0] low_product_i2;
+  logic signed [15:0] low_product_q2;
+  logic signed [15:0] high_product_i2;
+  logic signed [15:0] high_product_q2;
+  logic [10:0]        dc_low_i2;
+  logic [10:0]        dc_low_q2;
 
-  assign dc_sum_i2 = 19'(dc_i2) + 19'(removed_i2);
-  assign dc_sum_q2 = 19'(dc_q2) + 19'(removed_q2);
-  assign factor2   = {1'b0, gain2};
-  assign gained_i2 = 20'(removed_i2) * 20'(factor2);
-  assign gained_q2 = 20'(removed_q2) * 20'(factor2);
-
-  always_comb begin
-    if (dc_sum_i2 > 19'sd131071) begin
-      dc_next_i2 = 18'h1FFFF;
-    end else if (dc_sum_i2 < -19'sd131072) begin
-      dc_next_i2 = 18'h20000;
-    end else begin
-      dc_next_i2 = dc_sum_i2[17:0];
-    end
-    if (dc_sum_q2 > 19'sd131071) begin
-      dc_next_q2 = 18'h1FFFF;
-    end else if (dc_sum_q2 < -19'sd131072) begin
-      dc_next_q2 = 18'h20000;
-    end else begin
-      dc_next_q2 = dc_sum_q2[17:0];
-    end
-  end
+  assign low_product_i2  = 16'(removed_i2) * 16'(signed'({1'b0, gain_i2[3:0]}));
+  assign low_product_q2  = 16'(removed_q2) * 16'(signed'({1'b0, gain_q2[3:0]}));
+  assign high_product_i2 = 16'(removed_i2) * 16'(signed'({1'b0, gain_i2[7:4]}));
+  assign high_product_q2 = 16'(removed_q2) * 16'(signed'({1'b0, gain_q2[7:4]}));
+  assign dc_low_i2       = 11'(dc_i2[9:0]) + 11'(removed_i2[9:0]);
+  assign dc_low_q2       = 11'(dc_q2[9:0]) + 11'(removed_q2[9:0]);
 
   // ==================================================================
-  // Stage 3: derotation products
+  // Stage 3: gain product, DC estimate
   // ==================================================================
 
   logic                    valid3;
   logic [2:0]              channel3;
   logic [1:0]              adjust3;
-  logic signed [9:0]       gained_i3;
-  logic signed [9:0]       gained_q3;
+  logic signed [15:0]      low_product_i3;
+  logic signed [15:0]      low_product_q3;
+  logic signed [15:0]      high_product_i3;
+  logic signed [15:0]      high_product_q3;
+  logic [10:0]             dc_low_i3;
+  logic [10:0]             dc_low_q3;
+  logic signed [9:0]       dc_high_i3;
+  logic signed [9:0]       dc_high_q3;
+  logic                    removed_sign_i3;
+  logic                    removed_sign_q3;
   logic signed [7:0]       cosine3;
   logic signed [7:0]       sine3;
 
@@ -284,27 +302,48 @@ module channel_frontend
   end
 
   always_ff @(posedge clk_a) begin
-    gained_i3 <= saturate10(gained_i2 >>> 6);
-    cosine3   <= cosine2;
+    low_product_i3  <= low_product_i2;
+    high_product_i3 <= high_product_i2;
+    dc_low_i3       <= dc_low_i2;
+    dc_high_i3      <= dc_i2[19:10];
+    removed_sign_i3 <= removed_i2[10];
+    cosine3         <= cosine2;
   end
 
   always_ff @(posedge clk_b) begin
-    gained_q3 <= saturate10(gained_q2 >>> 6);
-    sine3     <= sine2;
+    low_product_q3  <= low_product_q2;
+    high_product_q3 <= high_product_q2;
+    dc_low_q3       <= dc_low_q2;
+    dc_high_q3      <= dc_q2[19:10];
+    removed_sign_q3 <= removed_q2[10];
+    sine3           <= sine2;
   end
 
+  logic signed [19:0] product_i3;
+  logic signed [19:0] product_q3;
+  logic signed [10:0] dc_high_sum_i3;
+  logic signed [10:0] dc_high_sum_q3;
+  logic [19:0]        dc_next_i3;
+  logic [19:0]        dc_next_q3;
+
+  assign product_i3     = 20'(low_product_i3) + (20'(high_product_i3) <<< 4);
+  assign product_q3     = 20'(low_product_q3) + (20'(high_product_q3) <<< 4);
+  assign dc_high_sum_i3 = 11'(dc_high_i3) - 11'(removed_sign_i3) + 11'(dc_low_i3[10]);
+  assign dc_high_sum_q3 = 11'(dc_high_q3) - 11'(removed_sign_q3) + 11'(dc_low_q3[10]);
+  assign dc_next_i3     = saturate20({dc_high_sum_i3, dc_low_i3[9:0]});
+  assign dc_next_q3     = saturate20({dc_high_sum_q3, dc_low_q3[9:0]});
+
   // ==================================================================
-  // Stage 4: derotation sums
+  // Stage 4: gain saturation
   // ==================================================================
 
   logic                    valid4;
   logic [2:0]              channel4;
   logic [1:0]              adjust4;
-  logic signed [17:0]      i_cosine4;
-  logic signed [17:0]      q_sine4;
-  logic signed [17:0]      q_cosine4;
-  logic signed [17:0]      i_sine4;
-  channel_t                state4;
+  logic signed [19:0]      product_i4;
+  logic signed [19:0]      product_q4;
+  logic signed [7:0]       cosine4;
+  logic signed [7:0]       sine4;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,37 +358,30 @@ module channel_frontend
   end
 
   always_ff @(posedge clk_a) begin
-    i_cosine4 <= 18'(gained_i3) * 18'(cosine3);
-    q_sine4   <= 18'(gained_q3) * 18'(sine3);
+    product_i4 <= product_i3;
+    cosine4    <= cosine3;
   end
 
   always_ff @(posedge clk_b) begin
-    q_cosine4 <= 18'(gained_q3) * 18'(cosine3);
-    i_sine4   <= 18'(gained_i3) * 18'(sine3);
+    product_q4 <= product_q3;
+    sine4      <= sine3;
   end
 
-  logic signed [18:0] rotated_i4;
-  logic signed [18:0] rotated_q4;
-
-  assign rotated_i4 = 19'(i_cosine4) + 19'(q_sine4);
-  assign rotated_q4 = 19'(q_cosine4) - 19'(i_sine4);
-  assign state4     = state[channel4];
-
   // ==================================================================
-  // Stage 5: integrate, timing NCO
+  // Stage 5: derotation products, rate word
   // ==================================================================
 
-  // The channel's timing phase, sums and rate word are read a stage
-  // early to keep the channel multiplexer out of the timing sum.
   logic                    valid5;
   logic [2:0]              channel5;
   logic [1:0]              adjust5;
-  logic signed [9:0]       derotated_i5;
-  logic signed [9:0]       derotated_q5;
-  logic [15:0]             tphase5;
-  logic [12:0]             acc_i5;
-  logic [12:0]             acc_q5;
-  logic [STEP_BITS-1:0]    step5;
+  logic signed [9:0]       gained_i5;
+  logic signed [9:0]       gained_q5;
+  logic signed [9:0]       gained_i5_b;
+  logic signed [9:0]       gained_q5_a;
+  logic signed [7:0]       cosine5;
+  logic signed [7:0]       sine5;
+  logic signed [7:0]       cosine5_b;
+  logic signed [7:0]       sine5_a;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,118 +396,255 @@ module channel_frontend
   end
 
   always_ff @(posedge clk_a) begin
-    derotated_i5 <= saturate10(20'(rotated_i4 >>> 7));
-    tphase5      <= state4.tphase;
-    acc_i5       <= state4.acc_i;
-    step5        <= channel_step[channel4];
+    gained_i5   <= saturate10(product_i4 >>> 6);
+    gained_q5_a <= saturate10(product_q4 >>> 6);
+    cosine5     <= cosine4;
+    sine5_a     <= sine4;
   end
 
   always_ff @(posedge clk_b) begin
-    derotated_q5 <= saturate10(20'(rotated_q4 >>> 7));
-    acc_q5       <= state4.acc_q;
+    gained_q5   <= saturate10(product_q4 >>> 6);
+    gained_i5_b <= saturate10(product_i4 >>> 6);
+    cosine5_b   <= cosine4;
+    sine5       <= sine4;
   end
 
-  logic signed [19:0] adjust_value5;
-  logic signed [19:0] timing5;
-  logic [12:0]        sum_i5;
-  logic [12:0]        sum_q5;
-  logic               cross_once5;
-  logic               cross_twice5;
-  logic [15:0]        tphase_next5;
-  logic [1:0]         dump_shift5;
+  logic signed [17:0] i_cosine5;
+  logic signed [17:0] q_sine5;
+  logic signed [17:0] q_cosine5;
+  logic signed [17:0] i_sine5;
+  logic signed [18:0] adjust_value5;
+  channel_t           state5;
 
-  assign sum_i5 = acc_i5 + 13'(derotated_i5);
-  assign sum_q5 = acc_q5 + 13'(derotated_q5);
+  assign i_cosine5 = 18'(gained_i5) * 18'(cosine5);
+  assign q_sine5   = 18'(gained_q5_a) * 18'(sine5_a);
+  assign q_cosine5 = 18'(gained_q5) * 18'(cosine5_b);
+  assign i_sine5   = 18'(gained_i5_b) * 18'(sine5);
+  assign state5    = state[channel5];
 
   always_comb begin
     case (adjust5)
-      2'b01:   adjust_value5 = 20'sd8192;
-      2'b11:   adjust_value5 = -20'sd8192;
-      default: adjust_value5 = 20'sd0;
+      2'b01:   adjust_value5 = 19'sd8192;
+      2'b11:   adjust_value5 = -19'sd8192;
+      default: adjust_value5 = 19'sd0;
     endcase
   end
 
-  assign timing5      = 20'(tphase5) + 20'(step5) + adjust_value5;
-  assign cross_once5  = timing5 >= 20'sd65536;
-  assign cross_twice5 = timing5 >= 20'sd131072;
-  assign tphase_next5 = timing5 < 20'sd0 ? 16'd0 : timing5[15:0];
-
-  always_comb begin
-    if (step5 >= STEP_BITS'(49152)) begin
-      dump_shift5 = 2'd0;
-    end else if (step5 >= STEP_BITS'(24576)) begin
-      dump_shift5 = 2'd1;
-    end else begin
-      dump_shift5 = 2'd2;
-    end
-  end
-
   // ==================================================================
-  // Stage 6 and 7: eighth writes
+  // Stage 6: derotation sums, channel read
   // ==================================================================
 
-  // An input sample that passes two eighth boundaries writes its value
-  // a second time in stage 7.
+  // The channel's timing phase, sums and count are read a stage early
+  // to keep the channel multiplexer out of stage 7. The timing sum is
+  // split at bit 8, with both upper sums ready for the carry.
   logic                    valid6;
   logic [2:0]              channel6;
-  logic                    cross_once6;
-  logic                    cross_twice6;
+  logic signed [17:0]      i_cosine6;
+  logic signed [17:0]      q_sine6;
+  logic signed [17:0]      q_cosine6;
+  logic signed [17:0]      i_sine6;
+  logic signed [18:0]      advance6;
   logic [1:0]              dump_shift6;
-  logic signed [12:0]      sum_i6;
-  logic signed [12:0]      sum_q6;
-
-  logic                    valid7;
-  logic [2:0]              channel7;
-  logic [9:0]              value_i7;
-  logic [9:0]              value_q7;
-
-  logic [9:0]              value_i6;
-  logic [9:0]              value_q6;
+  channel_t                state6;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
-      valid6       <= 1'b0;
-      channel6     <= '0;
-      cross_once6  <= 1'b0;
-      cross_twice6 <= 1'b0;
-      dump_shift6  <= '0;
-      valid7       <= 1'b0;
-      channel7     <= '0;
+      valid6   <= 1'b0;
+      channel6 <= '0;
     end else begin
-      valid6       <= valid5;
-      channel6     <= channel5;
-      cross_once6  <= cross_once5;
-      cross_twice6 <= cross_twice5;
-      dump_shift6  <= dump_shift5;
-      valid7       <= valid6 && cross_twice6;
-      channel7     <= channel6;
+      valid6   <= valid5;
+      channel6 <= channel5;
     end
   end
 
   always_ff @(posedge clk_a) begin
-    sum_i6   <= sum_i5;
-    value_i7 <= value_i6;
+    i_cosine6 <= i_cosine5;
+    q_sine6   <= q_sine5;
+    advance6  <= 19'(state5.step) + adjust_value5;
+    if (state5.step >= STEP_BITS'(49152)) begin
+      dump_shift6 <= 2'd0;
+    end else if (state5.step >= STEP_BITS'(24576)) begin
+      dump_shift6 <= 2'd1;
+    end else begin
+      dump_shift6 <= 2'd2;
+    end
   end
 
   always_ff @(posedge clk_b) begin
-    sum_q6   <= sum_q5;
-    value_q7 <= value_q6;
+    q_cosine6 <= q_cosine5;
+    i_sine6   <= i_sine5;
   end
 
-  assign value_i6 = saturate10(20'(sum_i6 >>> dump_shift6));
-  assign value_q6 = saturate10(20'(sum_q6 >>> dump_shift6));
+  logic signed [18:0] rotated_i6;
+  logic signed [18:0] rotated_q6;
+  logic [8:0]         timing_low6;
+  logic signed [11:0] timing_high6;
+
+  assign rotated_i6   = 19'(i_cosine6) + 19'(q_sine6);
+  assign rotated_q6   = 19'(q_cosine6) - 19'(i_sine6);
+  assign state6       = state[channel6];
+  assign timing_low6  = 9'(state6.tphase[7:0]) + 9'(advance6[7:0]);
+  assign timing_high6 = 12'(state6.tphase[15:8]) + 12'(signed'(advance6[18:8]));
+
+  // ==================================================================
+  // Stage 7: integrate, timing NCO, symbol count
+  // ==================================================================
+
+  logic                    valid7;
+  logic [2:0]              channel7;
+  logic signed [9:0]       derotated_i7;
+  logic signed [9:0]       derotated_q7;
+  logic [8:0]              timing_low7;
+  logic signed [11:0]      timing_high7;
+  logic signed [11:0]      timing_high_carry7;
+  logic [12:0]             acc_i7;
+  logic [12:0]             acc_q7;
+  logic [3:0]              index7;
+  logic [3:0]              count7;
+  logic                    one_done7;
+  logic                    two_done7;
+  logic [1:0]              dump_shift7;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      valid7   <= 1'b0;
+      channel7 <= '0;
+    end else begin
+      valid7   <= valid6;
+      channel7 <= channel6;
+    end
+  end
+
+  always_ff @(posedge clk_a) begin
+    derotated_i7       <= saturate10(20'(rotated_i6 >>> 7));
+    timing_low7        <= timing_low6;
+    timing_high7       <= timing_high6;
+    timing_high_carry7 <= timing_high6 + 12'sd1;
+    acc_i7             <= state6.acc_i;
+    index7             <= state6.write_index;
+    count7             <= state6.count;
+    one_done7          <= state6.count + 4'd1 >= state6.length;
+    two_done7          <= state6.count + 4'd2 >= state6.length;
+    dump_shift7        <= dump_shift6;
+  end
+
+  always_ff @(posedge clk_b) begin
+    derotated_q7 <= saturate10(20'(rotated_q6 >>> 7));
+    acc_q7       <= state6.acc_q;
+  end
+
+  logic [12:0]        sum_i7;
+  logic [12:0]        sum_q7;
+  logic signed [19:0] timing7;
+  logic               cross_once7;
+  logic               cross_twice7;
+  logic [15:0]        tphase_next7;
+  logic               first_done7;
+  logic               second_done7;
+  logic [3:0]         count_next7;
+  logic [3:0]         index_next7;
+
+  assign sum_i7       = acc_i7 + 13'(derotated_i7);
+  assign sum_q7       = acc_q7 + 13'(derotated_q7);
+  assign timing7      = {timing_low7[8] ? timing_high_carry7 : timing_high7, timing_low7[7:0]};
+  assign cross_once7  = !timing7[19] && timing7[18:16] != 3'd0;
+  assign cross_twice7 = !timing7[19] && timing7[18:17] != 2'd0;
+  assign tphase_next7 = timing7[19] ? 16'd0 : timing7[15:0];
+
+  // A double write that completes a symbol counts its second write as
+  // the first eighth of the next symbol.
+  assign first_done7  = cross_once7 && one_done7;
+  assign second_done7 = cross_twice7 && !one_done7 && two_done7;
+
+  always_comb begin
+    if (!cross_once7) begin
+      count_next7 = count7;
+      index_next7 = index7;
+    end else if (!cross_twice7) begin
+      count_next7 = first_done7 ? 4'd0 : count7 + 4'd1;
+      index_next7 = index7 + 4'd1;
+    end else begin
+      count_next7 = first_done7 ? 4'd1 : second_done7 ? 4'd0 : count7 + 4'd2;
+      index_next7 = index7 + 4'd2;
+    end
+  end
+
+  // ==================================================================
+  // Stage 8 and 9: eighth writes
+  // ==================================================================
+
+  // An input sample that passes two eighth boundaries writes its value
+  // a second time in stage 9.
+  logic                    valid8;
+  logic [2:0]              channel8;
+  logic                    cross_twice8;
+  logic                    first_done8;
+  logic                    second_done8;
+  logic [3:0]              index8;
+  logic [1:0]              dump_shift8;
+  logic signed [12:0]      sum_i8;
+  logic signed [12:0]      sum_q8;
+
+  logic                    valid9;
+  logic [2:0]              channel9;
+  logic                    second_done9;
+  logic [3:0]              index9;
+  logic [9:0]              value_i9;
+  logic [9:0]              value_q9;
+
+  logic [9:0]              value_i8;
+  logic [9:0]              value_q8;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      valid8       <= 1'b0;
+      channel8     <= '0;
+      cross_twice8 <= 1'b0;
+      first_done8  <= 1'b0;
+      second_done8 <= 1'b0;
+      index8       <= '0;
+      dump_shift8  <= '0;
+      valid9       <= 1'b0;
+      channel9     <= '0;
+      second_done9 <= 1'b0;
+      index9       <= '0;
+    end else begin
+      valid8       <= valid7 && cross_once7;
+      channel8     <= channel7;
+      cross_twice8 <= cross_twice7;
+      first_done8  <= first_done7;
+      second_done8 <= second_done7;
+      index8       <= index7;
+      dump_shift8  <= dump_shift7;
+      valid9       <= valid8 && cross_twice8;
+      channel9     <= channel8;
+      second_done9 <= second_done8;
+      index9       <= index8 + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_a) begin
+    sum_i8   <= sum_i7;
+    value_i9 <= value_i8;
+  end
+
+  always_ff @(posedge clk_b) begin
+    sum_q8   <= sum_q7;
+    value_q9 <= value_q8;
+  end
+
+  assign value_i8 = saturate10(20'(sum_i8 >>> dump_shift8));
+  assign value_q8 = saturate10(20'(sum_q8 >>> dump_shift8));
 
   logic       event_valid;
   logic [2:0] event_channel;
-  channel_t   event_state;
-  logic [3:0] event_count;
+  logic [3:0] event_index;
   logic       event_done;
 
-  assign event_valid   = (valid6 && cross_once6 || valid7) && !channel_reset[event_channel];
-  assign event_channel = valid7 ? channel7 : channel6;
-  assign event_state   = state[event_channel];
-  assign event_count   = event_state.count + 1'b1;
-  assign event_done    = event_count >= event_state.length;
+  assign event_channel = valid9 ? channel9 : channel8;
+  assign event_valid   = (valid8 || valid9) && !channel_reset[event_channel];
+  assign event_index   = valid9 ? index9 : index8;
+  assign event_done    = valid9 ? second_done9 : first_done8;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -490,22 +659,22 @@ module channel_frontend
       symbol_done  <= event_valid && event_done;
       if (event_valid) begin
         write_channel    <= event_channel;
-        write_index      <= event_state.write_index;
+        write_index      <= event_index;
         symbol_channel   <= event_channel;
-        symbol_end_index <= event_state.write_index + 1'b1;
+        symbol_end_index <= event_index + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_a) begin
     if (event_valid) begin
-      write_i <= valid7 ? value_i7 : value_i6;
+      write_i <= valid9 ? value_i9 : value_i8;
     end
   end
 
   always_ff @(posedge clk_b) begin
     if (event_valid) begin
-      write_q <= valid7 ? value_q7 : value_q6;
+      write_q <= valid9 ? value_q9 : value_q8;
     end
   end
 
@@ -524,6 +693,8 @@ module channel_frontend
       assign channel_clock = clk_b;
     end
 
+    // The rate word in effect follows the setting from reset until the
+    // first corrected word, and then changes only with a word.
     always_ff @(posedge channel_clock or negedge rst_n) begin
       if (!rst_n) begin
         current        <= '0;
@@ -531,14 +702,21 @@ module channel_frontend
       end else if (channel_reset[c]) begin
         current        <= '0;
         current.length <= SEARCH_LENGTH;
+        current.step   <= channel_step[c];
       end else begin
+
+        if (!current.step_held) begin
+          current.step <= channel_step[c];
+        end
 
         // Corrected word, applied from the second sample after the
         // symbol's last sample
-        if (accept && sample_tag == 3'(c)) begin
-          if (head_apply) begin
+        if (take_channel[c]) begin
+          if (apply[c]) begin
             current.freq         <= current.shadow_freq;
             current.length       <= current.shadow_length;
+            current.step         <= current.shadow_step;
+            current.step_held    <= 1'b1;
             current.pending      <= 1'b0;
             current.settled      <= 1'b0;
             current.shadow_valid <= 1'b0;
@@ -552,31 +730,30 @@ module channel_frontend
           current.shadow_freq   <= update_freq;
           current.shadow_adjust <= update_adjust;
           current.shadow_length <= update_length;
+          current.shadow_step   <= channel_step[c];
         end
 
-        // DC and NCO phase
+        // NCO phase
         if (valid2 && channel2 == 3'(c)) begin
-          current.dc_i  <= dc_next_i2;
-          current.dc_q  <= dc_next_q2;
           current.phase <= phase2 + freq2;
         end
 
-        // Integrate and dump, timing phase
-        if (valid5 && channel5 == 3'(c)) begin
-          current.acc_i  <= cross_once5 ? '0 : sum_i5;
-          current.acc_q  <= cross_once5 ? '0 : sum_q5;
-          current.tphase <= tphase_next5;
+        // DC estimate
+        if (valid3 && channel3 == 3'(c)) begin
+          current.dc_i <= dc_next_i3;
+          current.dc_q <= dc_next_q3;
         end
 
-        // Eighth written, symbol count
-        if (event_valid && event_channel == 3'(c)) begin
-          current.write_index <= current.write_index + 1'b1;
-          if (event_done) begin
-            current.count   <= '0;
+        // Integrate and dump, timing phase, symbol count
+        if (valid7 && channel7 == 3'(c)) begin
+          current.acc_i       <= cross_once7 ? '0 : sum_i7;
+          current.acc_q       <= cross_once7 ? '0 : sum_q7;
+          current.tphase      <= tphase_next7;
+          current.count       <= count_next7;
+          current.write_index <= index_next7;
+          if (first_done7 || second_done7) begin
             current.pending <= 1'b1;
             current.settled <= 1'b0;
-          end else begin
-            current.count <= event_count;
           end
         end
 
@@ -602,7 +779,16 @@ module channel_frontend
   // A symbol completes only after the previous word was applied
   single_pending : assert property (
     @(posedge clk_a) disable iff (!rst_n)
-    !(event_valid && event_done) || !event_state.pending
+    !(valid7 && (first_done7 || second_done7)) || channel_reset[channel7] || !state[channel7].pending
+  );
+
+  // The count of a sample is settled before the channel's next take
+  count_settled : assert property (
+    @(posedge clk_a) disable iff (!rst_n)
+    !accept || !((valid1 && channel1 == sample_tag) || (valid2 && channel2 == sample_tag)
+                 || (valid3 && channel3 == sample_tag) || (valid4 && channel4 == sample_tag)
+                 || (valid5 && channel5 == sample_tag) || (valid6 && channel6 == sample_tag)
+                 || (valid7 && channel7 == sample_tag))
   );
 
 endmodule

@@ -10,7 +10,8 @@ module corr_lane
   parameter int PRODUCT_BITS = 15
 )
 (
-  input  logic                              clk,
+  input  logic                              clk,          // sums, gated with the tone
+  input  logic                              term_clk,     // terms, gated with the tone
   input  logic [7:0]                        select,       // one-hot sample number
   input  logic [15:0][PRODUCT_BITS-1:0]     product_re,
   input  logic [15:0][PRODUCT_BITS-1:0]     product_im,
@@ -73,22 +74,42 @@ module corr_lane
   end
 
   // ==================================================================
+  // Term
+  // ==================================================================
+
+  // The chosen term is registered, so the wide select fan-out and the
+  // sum each get a cycle of their own.
+  logic [PRODUCT_BITS-1:0] re_held;
+  logic [PRODUCT_BITS-1:0] im_held;
+  logic                    re_negate_held;
+  logic                    im_negate_held;
+  logic                    first_held;
+
+  always_ff @(posedge term_clk) begin
+    first_held     <= select[0];
+    re_held        <= re_term;
+    im_held        <= im_term;
+    re_negate_held <= re_negate_now;
+    im_negate_held <= im_negate_now;
+  end
+
+  // ==================================================================
   // Accumulate
   // ==================================================================
 
   // The first sample loads the sum, so a symbol can follow the last
   // one in the very next cycle.
-  assign re_addend = {{(CORR_BITS - PRODUCT_BITS){re_term[PRODUCT_BITS-1]}}, re_term}
-                   ^ {CORR_BITS{re_negate_now}};
-  assign im_addend = {{(CORR_BITS - PRODUCT_BITS){im_term[PRODUCT_BITS-1]}}, im_term}
-                   ^ {CORR_BITS{im_negate_now}};
+  assign re_addend = {{(CORR_BITS - PRODUCT_BITS){re_held[PRODUCT_BITS-1]}}, re_held}
+                   ^ {CORR_BITS{re_negate_held}};
+  assign im_addend = {{(CORR_BITS - PRODUCT_BITS){im_held[PRODUCT_BITS-1]}}, im_held}
+                   ^ {CORR_BITS{im_negate_held}};
 
-  assign re_base = select[0] ? '0 : acc_re;
-  assign im_base = select[0] ? '0 : acc_im;
+  assign re_base = first_held ? '0 : acc_re;
+  assign im_base = first_held ? '0 : acc_im;
 
   always_ff @(posedge clk) begin
-    acc_re <= re_base + re_addend + CORR_BITS'(re_negate_now);
-    acc_im <= im_base + im_addend + CORR_BITS'(im_negate_now);
+    acc_re <= re_base + re_addend + CORR_BITS'(re_negate_held);
+    acc_im <= im_base + im_addend + CORR_BITS'(im_negate_held);
   end
 
 endmodule

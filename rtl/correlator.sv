@@ -132,17 +132,31 @@ module correlator
   // Pipeline control
   // ==================================================================
 
+  // A sample passes the buffer read (data), the reference multiples
+  // (scaled), the shared products, the lane terms and the lane sums.
   logic                  data_valid;
   logic [2:0]            data_step;
   logic [2:0]            data_channel;
   logic [STAMP_BITS-1:0] data_stamp;
   logic                  data_four_fsk;
 
+  logic                  scaled_valid;
+  logic [2:0]            scaled_step;
+  logic [2:0]            scaled_channel;
+  logic [STAMP_BITS-1:0] scaled_stamp;
+  logic                  scaled_four_fsk;
+
   logic                  product_valid;
   logic [2:0]            product_step;
   logic [2:0]            product_channel;
   logic [STAMP_BITS-1:0] product_stamp;
   logic                  product_four_fsk;
+
+  logic                  term_valid;
+  logic [2:0]            term_step;
+  logic [2:0]            term_channel;
+  logic [STAMP_BITS-1:0] term_stamp;
+  logic                  term_four_fsk;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,22 +165,113 @@ module correlator
       data_channel     <= '0;
       data_stamp       <= '0;
       data_four_fsk    <= 1'b0;
+      scaled_valid     <= 1'b0;
+      scaled_step      <= '0;
+      scaled_channel   <= '0;
+      scaled_stamp     <= '0;
+      scaled_four_fsk  <= 1'b0;
       product_valid    <= 1'b0;
       product_step     <= '0;
       product_channel  <= '0;
       product_stamp    <= '0;
       product_four_fsk <= 1'b0;
+      term_valid       <= 1'b0;
+      term_step        <= '0;
+      term_channel     <= '0;
+      term_stamp       <= '0;
+      term_four_fsk    <= 1'b0;
     end else begin
       data_valid       <= sequence_active;
       data_step        <= sequence_step;
       data_channel     <= read_channel;
       data_stamp       <= sequence_stamp;
       data_four_fsk    <= sequence_four_fsk;
-      product_valid    <= data_valid;
-      product_step     <= data_step;
-      product_channel  <= data_channel;
-      product_stamp    <= data_stamp;
-      product_four_fsk <= data_four_fsk;
+      scaled_valid     <= data_valid;
+      scaled_step      <= data_step;
+      scaled_channel   <= data_channel;
+      scaled_stamp     <= data_stamp;
+      scaled_four_fsk  <= data_four_fsk;
+      product_valid    <= scaled_valid;
+      product_step     <= scaled_step;
+      product_channel  <= scaled_channel;
+      product_stamp    <= scaled_stamp;
+      product_four_fsk <= scaled_four_fsk;
+      term_valid       <= product_valid;
+      term_step        <= product_step;
+      term_channel     <= product_channel;
+      term_stamp       <= product_stamp;
+      term_four_fsk    <= product_four_fsk;
+    end
+  end
+
+  // ==================================================================
+  // Reference multiples
+  // ==================================================================
+
+  // Every reference value is an odd multiple shifted left, so the
+  // sample is multiplied by the odd factors alone in the first stage.
+  localparam int ODD_COUNT = 6;
+  localparam int ODD [ODD_COUNT] = '{3, 5, 7, 11, 13, 15};
+  localparam int SCALED_BITS = 14;
+
+  function automatic int twos_in(int value);
+    int count;
+    count = 0;
+    while (value != 0 && value % 2 == 0) begin
+      value = value / 2;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int odd_index(int value);
+    int odd;
+    odd = value >> twos_in(value);
+    for (int m = 0; m < ODD_COUNT; m++) begin
+      if (ODD[m] == odd) begin
+        return m;
+      end
+    end
+    return -1;
+  endfunction
+
+  logic signed [9:0]              read_i_signed;
+  logic signed [9:0]              read_q_signed;
+  logic signed [SCALED_BITS-1:0]  scaled_i [ODD_COUNT];
+  logic signed [SCALED_BITS-1:0]  scaled_q [ODD_COUNT];
+  logic signed [9:0]              plain_i;
+  logic signed [9:0]              plain_q;
+  logic                           scaled_clock_a;
+  logic                           scaled_clock_b;
+
+  assign read_i_signed = read_i;
+  assign read_q_signed = read_q;
+
+  clock_gate u_scaled_gate_a (
+    .clk       (clk_a),
+    .enable    (data_valid),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_clock_a)
+  );
+
+  clock_gate u_scaled_gate_b (
+    .clk       (clk_b),
+    .enable    (data_valid),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_clock_b)
+  );
+
+  always_ff @(posedge scaled_clock_a) begin
+    plain_i <= read_i_signed;
+    for (int m = 0; m < ODD_COUNT; m++) begin
+      scaled_i[m] <= SCALED_BITS'(read_i_signed) * SCALED_BITS'(ODD[m]);
+    end
+  end
+
+  always_ff @(posedge scaled_clock_b) begin
+    plain_q <= read_q_signed;
+    for (int m = 0; m < ODD_COUNT; m++) begin
+      scaled_q[m] <= SCALED_BITS'(read_q_signed) * SCALED_BITS'(ODD[m]);
     end
   end
 
@@ -174,41 +279,63 @@ module correlator
   // Shared products
   // ==================================================================
 
-  // s * conj(ref(k)) for k = 0 to 15, from the sample just read
-  logic signed [9:0]                     read_i_signed;
-  logic signed [9:0]                     read_q_signed;
-  logic signed [PRODUCT_BITS-1:0]        sample_i;
-  logic signed [PRODUCT_BITS-1:0]        sample_q;
-  logic [15:0][PRODUCT_BITS-1:0]         product_re_next;
-  logic [15:0][PRODUCT_BITS-1:0]         product_im_next;
-  logic [15:0][PRODUCT_BITS-1:0]         product_re;
-  logic [15:0][PRODUCT_BITS-1:0]         product_im;
-  logic                                  product_clock_a;
-  logic                                  product_clock_b;
-
-  assign read_i_signed = read_i;
-  assign read_q_signed = read_q;
-  assign sample_i      = PRODUCT_BITS'(read_i_signed);
-  assign sample_q      = PRODUCT_BITS'(read_q_signed);
+  // s * conj(ref(k)) for k = 0 to 15
+  logic [15:0][PRODUCT_BITS-1:0] product_re_next;
+  logic [15:0][PRODUCT_BITS-1:0] product_im_next;
+  logic [15:0][PRODUCT_BITS-1:0] product_re;
+  logic [15:0][PRODUCT_BITS-1:0] product_im;
+  logic                          product_clock_a;
+  logic                          product_clock_b;
 
   for (genvar k = 0; k < 16; k++) begin : g_product
-    localparam logic signed [PRODUCT_BITS-1:0] COSINE = PRODUCT_BITS'(REFERENCE[k]);
-    localparam logic signed [PRODUCT_BITS-1:0] SINE   = PRODUCT_BITS'(REFERENCE[16 - k]);
+    localparam int COSINE       = REFERENCE[k];
+    localparam int SINE         = REFERENCE[16 - k];
+    localparam int COSINE_SHIFT = twos_in(COSINE);
+    localparam int SINE_SHIFT   = twos_in(SINE);
+    localparam int COSINE_INDEX = odd_index(COSINE);
+    localparam int SINE_INDEX   = odd_index(SINE);
 
-    assign product_re_next[k] = sample_i * COSINE + sample_q * SINE;
-    assign product_im_next[k] = sample_q * COSINE - sample_i * SINE;
+    logic signed [PRODUCT_BITS-1:0] cosine_i;
+    logic signed [PRODUCT_BITS-1:0] cosine_q;
+    logic signed [PRODUCT_BITS-1:0] sine_i;
+    logic signed [PRODUCT_BITS-1:0] sine_q;
+
+    if (COSINE == 0) begin : g_cosine_zero
+      assign cosine_i = '0;
+      assign cosine_q = '0;
+    end else if (COSINE_INDEX < 0) begin : g_cosine_power
+      assign cosine_i = PRODUCT_BITS'(plain_i) <<< COSINE_SHIFT;
+      assign cosine_q = PRODUCT_BITS'(plain_q) <<< COSINE_SHIFT;
+    end else begin : g_cosine_odd
+      assign cosine_i = PRODUCT_BITS'(scaled_i[COSINE_INDEX]) <<< COSINE_SHIFT;
+      assign cosine_q = PRODUCT_BITS'(scaled_q[COSINE_INDEX]) <<< COSINE_SHIFT;
+    end
+
+    if (SINE == 0) begin : g_sine_zero
+      assign sine_i = '0;
+      assign sine_q = '0;
+    end else if (SINE_INDEX < 0) begin : g_sine_power
+      assign sine_i = PRODUCT_BITS'(plain_i) <<< SINE_SHIFT;
+      assign sine_q = PRODUCT_BITS'(plain_q) <<< SINE_SHIFT;
+    end else begin : g_sine_odd
+      assign sine_i = PRODUCT_BITS'(scaled_i[SINE_INDEX]) <<< SINE_SHIFT;
+      assign sine_q = PRODUCT_BITS'(scaled_q[SINE_INDEX]) <<< SINE_SHIFT;
+    end
+
+    assign product_re_next[k] = cosine_i + sine_q;
+    assign product_im_next[k] = cosine_q - sine_i;
   end
 
   clock_gate u_product_gate_a (
     .clk       (clk_a),
-    .enable    (data_valid),
+    .enable    (scaled_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clock_a)
   );
 
   clock_gate u_product_gate_b (
     .clk       (clk_b),
-    .enable    (data_valid),
+    .enable    (scaled_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clock_b)
   );
@@ -228,25 +355,44 @@ module correlator
   // Tones 0 and 1 run on clk_a, tones 2 and 3 on clk_b. The outer
   // tones stop for 2-FSK symbols and then hold stale sums, which the
   // detector never reads.
-  logic [3:0] tone_enable;
-  logic [3:0] tone_clock;
-  logic [7:0] sample_select;
-  logic       half_load;
+  logic [3:0]      tone_enable;
+  logic [3:0]      tone_clock;
+  logic [3:0]      term_enable;
+  logic [3:0]      term_clock;
+  logic [3:0][7:0] sample_select;
+  logic            half_load;
 
-  // One-hot sample number, so no lane decodes the step itself
-  always_ff @(posedge clk_a or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_select <= '0;
-    end else begin
-      sample_select <= 8'b1 << data_step;
+  // One-hot sample number, one copy for each tone, so no lane decodes
+  // the step itself
+  for (genvar t = 0; t < 4; t++) begin : g_select
+    if (t < 2) begin : g_select_a
+      always_ff @(posedge clk_a or negedge rst_n) begin
+        if (!rst_n) begin
+          sample_select[t] <= '0;
+        end else begin
+          sample_select[t] <= 8'b1 << scaled_step;
+        end
+      end
+    end else begin : g_select_b
+      always_ff @(posedge clk_b or negedge rst_n) begin
+        if (!rst_n) begin
+          sample_select[t] <= '0;
+        end else begin
+          sample_select[t] <= 8'b1 << scaled_step;
+        end
+      end
     end
   end
 
-  assign tone_enable[0] = product_valid && product_four_fsk;
-  assign tone_enable[1] = product_valid;
-  assign tone_enable[2] = product_valid;
-  assign tone_enable[3] = product_valid && product_four_fsk;
-  assign half_load      = product_valid && product_step == 3'd4;
+  assign tone_enable[0] = term_valid && term_four_fsk;
+  assign tone_enable[1] = term_valid;
+  assign tone_enable[2] = term_valid;
+  assign tone_enable[3] = term_valid && term_four_fsk;
+  assign term_enable[0] = product_valid && product_four_fsk;
+  assign term_enable[1] = product_valid;
+  assign term_enable[2] = product_valid;
+  assign term_enable[3] = product_valid && product_four_fsk;
+  assign half_load      = term_valid && term_step == 3'd4;
 
   for (genvar t = 0; t < 4; t++) begin : g_tone
 
@@ -257,6 +403,13 @@ module correlator
       .gated_clk (tone_clock[t])
     );
 
+    clock_gate u_term_gate (
+      .clk       (t < 2 ? clk_a : clk_b),
+      .enable    (term_enable[t]),
+      .scan_en   (scan_en),
+      .gated_clk (term_clock[t])
+    );
+
     for (genvar b = 0; b < OFFSET_BINS; b++) begin : g_bin
       corr_lane #(
         .TONE         (t),
@@ -264,7 +417,8 @@ module correlator
         .PRODUCT_BITS (PRODUCT_BITS)
       ) u_lane (
         .clk        (tone_clock[t]),
-        .select     (sample_select),
+        .term_clk   (term_clock[t]),
+        .select     (sample_select[t]),
         .product_re (product_re),
         .product_im (product_im),
         .acc_re     (corr_re[t * OFFSET_BINS + b]),
@@ -309,12 +463,12 @@ module correlator
       latency_valid <= 1'b0;
       latency       <= '0;
     end else begin
-      corr_valid    <= product_valid && product_step == 3'd7 && !channel_reset[product_channel];
-      latency_valid <= product_valid && product_step == 3'd7 && !channel_reset[product_channel];
-      if (product_valid && product_step == 3'd7) begin
-        corr_channel <= product_channel;
-        corr_stamp   <= product_stamp;
-        latency      <= cycle_count + 1'b1 - product_stamp;
+      corr_valid    <= term_valid && term_step == 3'd7 && !channel_reset[term_channel];
+      latency_valid <= term_valid && term_step == 3'd7 && !channel_reset[term_channel];
+      if (term_valid && term_step == 3'd7) begin
+        corr_channel <= term_channel;
+        corr_stamp   <= term_stamp;
+        latency      <= cycle_count + 1'b1 - term_stamp;
       end
     end
   end

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// detector_magnitude.sv    Two-stage max plus half min magnitude
+// detector_magnitude.sv    Three-stage max plus half min magnitude
 // ------------------------------------------------------------------
 
 module detector_magnitude
@@ -16,10 +16,13 @@ module detector_magnitude
   logic [CORR_BITS-1:0] larger;
   logic [CORR_BITS-1:0] smaller;
 
-  // Absolute values and ordering
-  assign absolute_re = re[CORR_BITS-1] ? -re : re;
-  assign absolute_im = im[CORR_BITS-1] ? -im : im;
+  // Absolute values
+  always_ff @(posedge clk) begin
+    absolute_re <= re[CORR_BITS-1] ? -re : re;
+    absolute_im <= im[CORR_BITS-1] ? -im : im;
+  end
 
+  // Ordering
   always_ff @(posedge clk) begin
     if (absolute_re >= absolute_im) begin
       larger  <= absolute_re;

@@ -89,6 +89,8 @@ module oneonta_core
   logic [CHANNELS-1:0][STEP_BITS-1:0]  channel_step;
   logic [CHANNELS-1:0]                 channel_four_fsk;
   logic [CHANNELS-1:0]                 channel_data_mode;
+  logic [CHANNELS-1:0]                 channel_search;
+  logic [CHANNELS-1:0]                 channel_window;
   logic [CHANNELS-1:0][2:0]            channel_state;
   logic [CHANNELS-1:0]                 channel_switched;
 
@@ -111,6 +113,7 @@ module oneonta_core
   logic [1:0]                          det_best_tone;
   logic [3:0]                          det_best_bin;
   logic [MAG_BITS-1:0]                 det_best_mag;
+  logic [MAG_BITS-1:0]                 det_best_rank;
   logic [1:0]                          det_decision;
   logic [MAG_BITS-1:0]                 det_centre_mag;
   logic [MAG_BITS-1:0]                 det_lower_mag;
@@ -356,6 +359,8 @@ module oneonta_core
     .rst_n               (core_rst_n),
     .channel_four_fsk    (channel_four_fsk),
     .channel_data_mode   (channel_data_mode),
+    .channel_search      (channel_search),
+    .channel_window      (channel_window),
     .corr_valid          (corr_valid),
     .corr_channel        (corr_channel),
     .corr_stamp          (corr_stamp),
@@ -369,6 +374,7 @@ module oneonta_core
     .det_best_tone       (det_best_tone),
     .det_best_bin        (det_best_bin),
     .det_best_mag        (det_best_mag),
+    .det_best_rank       (det_best_rank),
     .det_decision        (det_decision),
     .det_centre_mag      (det_centre_mag),
     .det_lower_mag       (det_lower_mag),

@@ -5,7 +5,7 @@
 package oneonta_pkg;
 
   // Size parameter
-  localparam int OFFSET_BINS = 8;
+  localparam int OFFSET_BINS = 4;
   localparam int CENTRE_BIN  = OFFSET_BINS / 2;
   localparam int LANES       = 4 * OFFSET_BINS;
   localparam int WINDOWS     = (OFFSET_BINS >= 8) ? 1 : (8 + OFFSET_BINS - 1) / OFFSET_BINS;

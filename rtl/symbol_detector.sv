@@ -8,8 +8,12 @@ module symbol_detector
   input  logic                        clk_a,
   input  logic                        clk_b,
   input  logic                        rst_n,
+
+  // Settings of the symbol being correlated, sampled with corr_valid
   input  logic [CHANNELS-1:0]         channel_four_fsk,
   input  logic [CHANNELS-1:0]         channel_data_mode,   // 1 in PHR and PSDU
+  input  logic [CHANNELS-1:0]         channel_search,      // 1 for a search symbol
+  input  logic [CHANNELS-1:0]         channel_window,      // search window of the symbol
 
   input  logic                        corr_valid,
   input  logic [2:0]                  corr_channel,
@@ -25,6 +29,7 @@ module symbol_detector
   output logic [1:0]                  det_best_tone,       // t*
   output logic [3:0]                  det_best_bin,        // b*
   output logic [MAG_BITS-1:0]         det_best_mag,        // M*
+  output logic [MAG_BITS-1:0]         det_best_rank,       // D*
   output logic [1:0]                  det_decision,        // t^ at the centre bin
   output logic [MAG_BITS-1:0]         det_centre_mag,      // Mc
   output logic [MAG_BITS-1:0]         det_lower_mag,       // M(t^, B0-1)
@@ -37,14 +42,14 @@ module symbol_detector
   output logic                        det_hard1
 );
 
-  // The lanes and the eight half sums (H1 then H2 of tones 0 to 3)
-  // pass through SLOTS magnitude units in STEPS cycles. STEPS is 8 or
-  // less for every size, so the detector keeps up with a symbol from
-  // the correlator every 8 cycles.
-  localparam int VALUES = LANES + 8;
-  localparam int SLOTS  = (VALUES + 7) / 8;
-  localparam int STEPS  = (VALUES + SLOTS - 1) / SLOTS;
-  localparam int STREAM = SLOTS * STEPS;
+  // Values stream through the magnitude units bin by bin, one or two
+  // bins per cycle with the four tones of a bin side by side, then
+  // the half sums. Slot j always carries tone j % 4.
+  localparam int GROUP      = (OFFSET_BINS <= 6) ? 1 : 2;
+  localparam int SLOTS      = 4 * GROUP;
+  localparam int BIN_STEPS  = (OFFSET_BINS + GROUP - 1) / GROUP;
+  localparam int STEPS      = BIN_STEPS + 2 / GROUP;
+  localparam int STREAM     = SLOTS * STEPS;
   localparam int SOFT_LIMIT = 2 ** (SOFT_BITS - 1) - 1;
 
   typedef struct packed {
@@ -52,23 +57,46 @@ module symbol_detector
     logic [STAMP_BITS-1:0] stamp;
     logic                  four_fsk;
     logic                  data_mode;
+    logic                  search;
+    logic                  window;
   } symbol_t;
 
   typedef struct packed {
     logic                  valid;
-    logic [MAG_BITS-1:0]   magnitude;
+    logic [MAG_BITS-1:0]   value;
     logic [1:0]            tone;
     logic [3:0]            bin;
   } candidate_t;
 
-  // Best of two candidates, ties to the lower lane
-  function automatic candidate_t better(candidate_t low, candidate_t high);
-    logic high_wins;
-    high_wins = high.valid
-             && (!low.valid
-                 || high.magnitude > low.magnitude
-                 || (high.magnitude == low.magnitude && {high.tone, high.bin} < {low.tone, low.bin}));
-    return high_wins ? high : low;
+  // Search bins of each window, whose offset o_w + b - B0 lies in -4
+  // to +3
+  function automatic logic [15:0] span_mask(int window);
+    logic [15:0] mask;
+    int          centre;
+    int          offset;
+    mask   = '0;
+    centre = (OFFSET_BINS >= 8) ? 0 : -4 + window * OFFSET_BINS + CENTRE_BIN;
+    for (int b = 0; b < OFFSET_BINS; b++) begin
+      offset  = centre + b - CENTRE_BIN;
+      mask[b] = offset >= -4 && offset <= 3;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [1:0][15:0] SPAN = {span_mask(1), span_mask(0)};
+
+  // Lane order: a later bin wins on a larger value, or on an equal
+  // value with a lower tone
+  function automatic logic lane_wins(candidate_t later, candidate_t held);
+    return later.valid
+        && (!held.valid
+            || later.value > held.value
+            || (later.value == held.value && later.tone < held.tone));
+  endfunction
+
+  // Contrast order: a later bin wins only on a larger value
+  function automatic logic contrast_wins(candidate_t later, candidate_t held);
+    return later.valid && (!held.valid || later.value > held.value);
   endfunction
 
   // ==================================================================
@@ -81,14 +109,19 @@ module symbol_detector
   logic [CORR_BITS-1:0]             stream_im [STREAM];
 
   for (genvar v = 0; v < STREAM; v++) begin : g_capture
-    if (v < LANES) begin : g_lane
-      assign capture_re[v] = corr_re[v];
-      assign capture_im[v] = corr_im[v];
-    end else if (v < LANES + 4) begin : g_first_half
-      assign capture_re[v] = half_re[v - LANES];
-      assign capture_im[v] = half_im[v - LANES];
-    end else if (v < LANES + 8) begin : g_second_half
-      localparam int TONE = v - LANES - 4;
+    localparam int STEP = v / SLOTS;
+    localparam int TONE = (v % SLOTS) % 4;
+    localparam int PART = (v % SLOTS) / 4;
+    localparam int BIN  = STEP * GROUP + PART;
+    localparam int HALF = (STEP - BIN_STEPS) * GROUP + PART;
+
+    if (STEP < BIN_STEPS && BIN < OFFSET_BINS) begin : g_lane
+      assign capture_re[v] = corr_re[TONE * OFFSET_BINS + BIN];
+      assign capture_im[v] = corr_im[TONE * OFFSET_BINS + BIN];
+    end else if (STEP >= BIN_STEPS && HALF == 0) begin : g_first_half
+      assign capture_re[v] = half_re[TONE];
+      assign capture_im[v] = half_im[TONE];
+    end else if (STEP >= BIN_STEPS) begin : g_second_half
       assign capture_re[v] = corr_re[TONE * OFFSET_BINS + CENTRE_BIN] - half_re[TONE];
       assign capture_im[v] = corr_im[TONE * OFFSET_BINS + CENTRE_BIN] - half_im[TONE];
     end else begin : g_pad
@@ -113,17 +146,15 @@ module symbol_detector
     end
   end
 
-  logic                 stream_active;
-  logic [2:0]           stream_step;
-  symbol_t              stream_symbol;
-  symbol_t              result_symbol;
+  logic       stream_active;
+  logic [2:0] stream_step;
+  symbol_t    stream_symbol;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
       stream_step   <= '0;
       stream_symbol <= '0;
-      result_symbol <= '0;
     end else begin
       if (corr_valid) begin
         stream_active           <= 1'b1;
@@ -132,12 +163,11 @@ module symbol_detector
         stream_symbol.stamp     <= corr_stamp;
         stream_symbol.four_fsk  <= channel_four_fsk[corr_channel];
         stream_symbol.data_mode <= channel_data_mode[corr_channel];
+        stream_symbol.search    <= channel_search[corr_channel];
+        stream_symbol.window    <= channel_window[corr_channel];
       end else if (stream_active) begin
         stream_active <= stream_step != 3'(STEPS - 1);
         stream_step   <= stream_step + 1'b1;
-      end
-      if (stream_active && stream_step == 3'(STEPS - 1)) begin
-        result_symbol <= stream_symbol;
       end
     end
   end
@@ -146,99 +176,248 @@ module symbol_detector
   // Magnitudes
   // ==================================================================
 
+  logic       absolute_valid;
+  logic [2:0] absolute_step;
+  symbol_t    absolute_symbol;
   logic       order_valid;
   logic [2:0] order_step;
-  logic       order_four_fsk;
+  symbol_t    order_symbol;
   logic       magnitude_valid;
   logic [2:0] magnitude_step;
-  logic       magnitude_four_fsk;
-
-  logic [SLOTS-1:0][MAG_BITS-1:0] magnitude;
+  symbol_t    magnitude_symbol;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
-      order_valid        <= 1'b0;
-      order_step         <= '0;
-      order_four_fsk     <= 1'b0;
-      magnitude_valid    <= 1'b0;
-      magnitude_step     <= '0;
-      magnitude_four_fsk <= 1'b0;
+      absolute_valid   <= 1'b0;
+      absolute_step    <= '0;
+      absolute_symbol  <= '0;
+      order_valid      <= 1'b0;
+      order_step       <= '0;
+      order_symbol     <= '0;
+      magnitude_valid  <= 1'b0;
+      magnitude_step   <= '0;
+      magnitude_symbol <= '0;
     end else begin
-      order_valid        <= stream_active;
-      order_step         <= stream_step;
-      order_four_fsk     <= stream_symbol.four_fsk;
-      magnitude_valid    <= order_valid;
-      magnitude_step     <= order_step;
-      magnitude_four_fsk <= order_four_fsk;
+      absolute_valid   <= stream_active;
+      absolute_step    <= stream_step;
+      absolute_symbol  <= stream_symbol;
+      order_valid      <= absolute_valid;
+      order_step       <= absolute_step;
+      order_symbol     <= absolute_symbol;
+      magnitude_valid  <= order_valid;
+      magnitude_step   <= order_step;
+      magnitude_symbol <= order_symbol;
     end
   end
 
+  logic [SLOTS-1:0][MAG_BITS-1:0] magnitude;
+
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     detector_magnitude u_magnitude (
-      .clk       (j % 2 == 0 ? clk_a : clk_b),
+      .clk       ((j % 4) < 2 ? clk_a : clk_b),
       .re        (stream_re[j]),
       .im        (stream_im[j]),
       .magnitude (magnitude[j])
     );
   end
 
-  // ==================================================================
-  // Running maximum per slot
-  // ==================================================================
+  // Lanes and bins in use, decoded a stage ahead of the magnitudes
+  logic [SLOTS-1:0] lane_used;
+  logic [GROUP-1:0] bin_used;
 
-  // A slot sees its lanes in rising lane order, so a tie keeps the
-  // value it already holds.
-  candidate_t tracker [SLOTS];
-
-  for (genvar j = 0; j < SLOTS; j++) begin : g_tracker
-    logic [STEPS-1:0]      is_lane;
-    logic [STEPS-1:0][1:0] lane_tone;
-    logic [STEPS-1:0][3:0] lane_bin;
-    logic                  used;
-    logic                  take;
-
-    for (genvar k = 0; k < STEPS; k++) begin : g_step
-      localparam int V = k * SLOTS + j;
-      assign is_lane[k]   = V < LANES;
-      assign lane_tone[k] = 2'((V < LANES) ? V / OFFSET_BINS : 0);
-      assign lane_bin[k]  = 4'((V < LANES) ? V % OFFSET_BINS : 0);
-    end
-
-    assign used = is_lane[magnitude_step]
-               && (magnitude_four_fsk || lane_tone[magnitude_step] == 2'd1 || lane_tone[magnitude_step] == 2'd2);
-    assign take = used
-               && (magnitude_step == 3'd0 || !tracker[j].valid || magnitude[j] > tracker[j].magnitude);
-
-    candidate_t slot_best;
-
-    if (j % 2 == 0) begin : g_even
-      always_ff @(posedge clk_a or negedge rst_n) begin
-        if (!rst_n) begin
-          slot_best <= '0;
-        end else if (magnitude_valid && take) begin
-          slot_best <= '{valid: 1'b1, magnitude: magnitude[j], tone: lane_tone[magnitude_step], bin: lane_bin[magnitude_step]};
-        end else if (magnitude_valid && magnitude_step == 3'd0) begin
-          slot_best.valid <= 1'b0;
-        end
-      end
-    end else begin : g_odd
-      always_ff @(posedge clk_b or negedge rst_n) begin
-        if (!rst_n) begin
-          slot_best <= '0;
-        end else if (magnitude_valid && take) begin
-          slot_best <= '{valid: 1'b1, magnitude: magnitude[j], tone: lane_tone[magnitude_step], bin: lane_bin[magnitude_step]};
-        end else if (magnitude_valid && magnitude_step == 3'd0) begin
-          slot_best.valid <= 1'b0;
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_used <= '0;
+      bin_used  <= '0;
+    end else begin
+      for (int g = 0; g < GROUP; g++) begin
+        logic in_span;
+        int   bin;
+        bin     = int'(order_step) * GROUP + g;
+        in_span = order_valid && int'(order_step) < BIN_STEPS && bin < OFFSET_BINS
+               && (!order_symbol.search || SPAN[order_symbol.window][bin]);
+        bin_used[g] <= in_span;
+        for (int t = 0; t < 4; t++) begin
+          logic tone_used;
+          if (!order_symbol.four_fsk) begin
+            tone_used = t == 1 || t == 2;
+          end else if (order_symbol.search) begin
+            tone_used = t == 0 || t == 3;
+          end else begin
+            tone_used = 1'b1;
+          end
+          lane_used[4 * g + t] <= in_span && tone_used;
         end
       end
     end
+  end
 
-    assign tracker[j] = slot_best;
+  // ==================================================================
+  // Bin maximum and tone contrast
+  // ==================================================================
+
+  // Stage 1: best of tones 0 and 1 and of tones 2 and 3, and the
+  // contrast difference M(t2) - M(t1), for each bin of the step
+  candidate_t [GROUP-1:0]          low_pair;
+  candidate_t [GROUP-1:0]          high_pair;
+  logic [GROUP-1:0]                pair_bin_used;
+  logic signed [GROUP-1:0][MAG_BITS:0] pair_difference;
+  logic                            pair_valid;
+  logic [2:0]                      pair_step;
+
+  for (genvar g = 0; g < GROUP; g++) begin : g_pair
+    candidate_t tone0;
+    candidate_t tone1;
+    candidate_t tone2;
+    candidate_t tone3;
+    logic [3:0] bin;
+
+    assign bin   = 4'(int'(magnitude_step) * GROUP + g);
+    assign tone0 = '{valid: lane_used[4 * g],     value: magnitude[4 * g],     tone: 2'd0, bin: bin};
+    assign tone1 = '{valid: lane_used[4 * g + 1], value: magnitude[4 * g + 1], tone: 2'd1, bin: bin};
+    assign tone2 = '{valid: lane_used[4 * g + 2], value: magnitude[4 * g + 2], tone: 2'd2, bin: bin};
+    assign tone3 = '{valid: lane_used[4 * g + 3], value: magnitude[4 * g + 3], tone: 2'd3, bin: bin};
+
+    always_ff @(posedge clk_a) begin
+      low_pair[g] <= lane_wins(tone1, tone0) ? tone1 : tone0;
+    end
+
+    always_ff @(posedge clk_b) begin
+      high_pair[g]       <= lane_wins(tone3, tone2) ? tone3 : tone2;
+      pair_difference[g] <= (MAG_BITS + 1)'(magnitude[4 * g + 2]) - (MAG_BITS + 1)'(magnitude[4 * g + 1]);
+      pair_bin_used[g]   <= bin_used[g];
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_step  <= '0;
+    end else begin
+      pair_valid <= magnitude_valid;
+      pair_step  <= magnitude_step;
+    end
+  end
+
+  // Stage 2: bin maximum over the tones, and the contrast of the bin
+  candidate_t [GROUP-1:0] bin_best;
+  candidate_t [GROUP-1:0] bin_contrast;
+  logic                   bin_valid;
+  logic [2:0]             bin_step;
+
+  for (genvar g = 0; g < GROUP; g++) begin : g_bin
+    logic [MAG_BITS:0] contrast_value;
+
+    assign contrast_value = pair_difference[g][MAG_BITS] ? -pair_difference[g] : pair_difference[g];
+
+    always_ff @(posedge clk_a) begin
+      bin_best[g] <= lane_wins(high_pair[g], low_pair[g]) ? high_pair[g] : low_pair[g];
+    end
+
+    always_ff @(posedge clk_b) begin
+      bin_contrast[g] <= '{valid: pair_bin_used[g],
+                           value: contrast_value[MAG_BITS-1:0],
+                           tone:  (!pair_difference[g][MAG_BITS] && pair_difference[g] != '0) ? 2'd2 : 2'd1,
+                           bin:   4'(int'(pair_step) * GROUP + g)};
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= 1'b0;
+      bin_step  <= '0;
+    end else begin
+      bin_valid <= pair_valid;
+      bin_step  <= pair_step;
+    end
+  end
+
+  // Stage 3: the two bins of a step, the lower bin first
+  candidate_t step_best;
+  candidate_t step_contrast;
+  logic       step_valid;
+  logic [2:0] step_number;
+
+  if (GROUP == 2) begin : g_two_bins
+    always_ff @(posedge clk_a) begin
+      step_best <= lane_wins(bin_best[1], bin_best[0]) ? bin_best[1] : bin_best[0];
+    end
+    always_ff @(posedge clk_b) begin
+      step_contrast <= contrast_wins(bin_contrast[1], bin_contrast[0]) ? bin_contrast[1] : bin_contrast[0];
+    end
+  end else begin : g_one_bin
+    always_ff @(posedge clk_a) begin
+      step_best <= bin_best[0];
+    end
+    always_ff @(posedge clk_b) begin
+      step_contrast <= bin_contrast[0];
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid  <= 1'b0;
+      step_number <= '0;
+    end else begin
+      step_valid  <= bin_valid;
+      step_number <= bin_step;
+    end
+  end
+
+  // Stage 4: running maximum over the steps, restarted by step 0
+  candidate_t lane_tracker;
+  candidate_t contrast_tracker;
+  logic       tracker_done;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_tracker <= '0;
+      tracker_done <= 1'b0;
+    end else begin
+      tracker_done <= step_valid && step_number == 3'(STEPS - 1);
+      if (step_valid && (step_number == 3'd0 || lane_wins(step_best, lane_tracker))) begin
+        lane_tracker <= step_best;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
+      contrast_tracker <= '0;
+    end else if (step_valid && (step_number == 3'd0 || contrast_wins(step_contrast, contrast_tracker))) begin
+      contrast_tracker <= step_contrast;
+    end
+  end
+
+  // Held for the output, since the next symbol restarts the trackers
+  candidate_t lane_result;
+  candidate_t contrast_result;
+
+  always_ff @(posedge clk_a) begin
+    if (tracker_done) begin
+      lane_result <= lane_tracker;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (tracker_done) begin
+      contrast_result <= contrast_tracker;
+    end
   end
 
   // ==================================================================
   // Centre, neighbour and half magnitudes
   // ==================================================================
+
+  localparam int CENTRE_STEP = CENTRE_BIN / GROUP;
+  localparam int CENTRE_SLOT = 4 * (CENTRE_BIN % GROUP);
+  localparam int LOWER_STEP  = (CENTRE_BIN - 1) / GROUP;
+  localparam int LOWER_SLOT  = 4 * ((CENTRE_BIN - 1) % GROUP);
+  localparam int UPPER_STEP  = (CENTRE_BIN + 1) / GROUP;
+  localparam int UPPER_SLOT  = 4 * ((CENTRE_BIN + 1) % GROUP);
+  localparam int FIRST_STEP  = BIN_STEPS;
+  localparam int SECOND_STEP = BIN_STEPS + 1 / GROUP;
+  localparam int SECOND_SLOT = 4 * (GROUP - 1);
 
   logic [MAG_BITS-1:0] centre      [4];
   logic [MAG_BITS-1:0] lower       [4];
@@ -247,73 +426,44 @@ module symbol_detector
   logic [MAG_BITS-1:0] second_half [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_record
-    localparam int CENTRE_VALUE = t * OFFSET_BINS + CENTRE_BIN;
-    localparam int LOWER_VALUE  = CENTRE_VALUE - 1;
-    localparam int UPPER_VALUE  = CENTRE_VALUE + 1;
-    localparam int FIRST_VALUE  = LANES + t;
-    localparam int SECOND_VALUE = LANES + 4 + t;
-
     always_ff @(posedge clk_a) begin
-      if (magnitude_valid && magnitude_step == 3'(CENTRE_VALUE / SLOTS)) begin
-        centre[t] <= magnitude[CENTRE_VALUE % SLOTS];
+      if (magnitude_valid && magnitude_step == 3'(CENTRE_STEP)) begin
+        centre[t] <= magnitude[CENTRE_SLOT + t];
       end
-      if (magnitude_valid && magnitude_step == 3'(LOWER_VALUE / SLOTS)) begin
-        lower[t] <= magnitude[LOWER_VALUE % SLOTS];
+      if (magnitude_valid && magnitude_step == 3'(LOWER_STEP)) begin
+        lower[t] <= magnitude[LOWER_SLOT + t];
       end
     end
 
     always_ff @(posedge clk_b) begin
-      if (magnitude_valid && magnitude_step == 3'(UPPER_VALUE / SLOTS)) begin
-        upper[t] <= magnitude[UPPER_VALUE % SLOTS];
+      if (magnitude_valid && magnitude_step == 3'(UPPER_STEP)) begin
+        upper[t] <= magnitude[UPPER_SLOT + t];
       end
-      if (magnitude_valid && magnitude_step == 3'(FIRST_VALUE / SLOTS)) begin
-        first_half[t] <= magnitude[FIRST_VALUE % SLOTS];
+      if (magnitude_valid && magnitude_step == 3'(FIRST_STEP)) begin
+        first_half[t] <= magnitude[t];
       end
-      if (magnitude_valid && magnitude_step == 3'(SECOND_VALUE / SLOTS)) begin
-        second_half[t] <= magnitude[SECOND_VALUE % SLOTS];
+      if (magnitude_valid && magnitude_step == 3'(SECOND_STEP)) begin
+        second_half[t] <= magnitude[SECOND_SLOT + t];
       end
     end
   end
 
-  // Trackers and records are complete for one cycle only, because
-  // the next symbol's first values arrive right after.
-  logic final_valid;
+  // The records hold for at least three cycles after the last step,
+  // before the next symbol's values arrive.
+  logic    final_valid;
+  symbol_t final_symbol;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
-      final_valid <= 1'b0;
+      final_valid  <= 1'b0;
+      final_symbol <= '0;
     end else begin
       final_valid <= magnitude_valid && magnitude_step == 3'(STEPS - 1);
+      if (magnitude_valid && magnitude_step == 3'(STEPS - 1)) begin
+        final_symbol <= magnitude_symbol;
+      end
     end
   end
-
-  // ==================================================================
-  // Lane maximum
-  // ==================================================================
-
-  candidate_t [7:0] level0;
-  candidate_t [3:0] level1;
-  candidate_t [1:0] level2;
-  candidate_t       best;
-
-  for (genvar j = 0; j < 8; j++) begin : g_level0
-    if (j < SLOTS) begin : g_tracker
-      assign level0[j] = tracker[j];
-    end else begin : g_empty
-      assign level0[j] = '0;
-    end
-  end
-
-  always_ff @(posedge clk_b) begin
-    for (int i = 0; i < 4; i++) begin
-      level1[i] <= better(level0[2 * i], level0[2 * i + 1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      level2[i] <= better(level1[2 * i], level1[2 * i + 1]);
-    end
-  end
-
-  assign best = better(level2[0], level2[1]);
 
   // ==================================================================
   // Decision
@@ -321,32 +471,43 @@ module symbol_detector
 
   // Pairwise order of the centre magnitudes: ahead[u][t] is set when
   // tone u beats tone t, taking ties to the lower tone.
-  logic [3:0]      decision_used;
   logic [3:0][3:0] ahead;
-  logic [3:0]      winner;
+  logic            rank_valid;
+  symbol_t         rank_symbol;
 
-  always_comb begin
-    if (!result_symbol.four_fsk) begin
-      decision_used = 4'b0110;
-    end else if (result_symbol.data_mode) begin
-      decision_used = 4'b1111;
-    end else begin
-      decision_used = 4'b1001;
-    end
-  end
-
-  always_comb begin
+  always_ff @(posedge clk_a) begin
     for (int u = 0; u < 4; u++) begin
       for (int t = 0; t < 4; t++) begin
         if (u < t) begin
-          ahead[u][t] = centre[u] >= centre[t];
+          ahead[u][t] <= centre[u] >= centre[t];
         end else if (u > t) begin
-          ahead[u][t] = centre[u] > centre[t];
+          ahead[u][t] <= centre[u] > centre[t];
         end else begin
-          ahead[u][t] = 1'b0;
+          ahead[u][t] <= 1'b0;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid  <= 1'b0;
+      rank_symbol <= '0;
+    end else begin
+      rank_valid <= final_valid;
+      if (final_valid) begin
+        rank_symbol <= final_symbol;
+      end
+    end
+  end
+
+  // 4-FSK decides among all four tones, also in the SHR
+  logic [3:0] decision_used;
+  logic [3:0] winner;
+
+  assign decision_used = rank_symbol.four_fsk ? 4'b1111 : 4'b0110;
+
+  always_comb begin
     for (int t = 0; t < 4; t++) begin
       winner[t] = decision_used[t];
       for (int u = 0; u < 4; u++) begin
@@ -357,53 +518,80 @@ module symbol_detector
     end
   end
 
-  logic                     choice_valid;
-  symbol_t                  choice_symbol;
-  logic [1:0]               choice_tone;
-  logic [MAG_BITS-1:0]      choice_centre;
-  logic [MAG_BITS-1:0]      choice_lower;
-  logic [MAG_BITS-1:0]      choice_upper;
-  logic [MAG_BITS-1:0]      choice_first;
-  logic [MAG_BITS-1:0]      choice_second;
-  logic [3:0][MAG_BITS-1:0] choice_tones;
-  logic                     choice_ahead_01;
-  logic                     choice_ahead_23;
-  logic                     choice_ahead_03;
-  logic                     choice_ahead_12;
+  logic [MAG_BITS-1:0] larger_01;
+  logic [MAG_BITS-1:0] larger_23;
+  logic [MAG_BITS-1:0] larger_03;
+  logic [MAG_BITS-1:0] larger_12;
+
+  assign larger_01 = ahead[0][1] ? centre[0] : centre[1];
+  assign larger_23 = ahead[2][3] ? centre[2] : centre[3];
+  assign larger_03 = ahead[0][3] ? centre[0] : centre[3];
+  assign larger_12 = ahead[1][2] ? centre[1] : centre[2];
+
+  logic                choice_valid;
+  symbol_t             choice_symbol;
+  logic [1:0]          choice_tone;
+  logic [MAG_BITS-1:0] choice_centre;
+  logic [MAG_BITS-1:0] choice_lower;
+  logic [MAG_BITS-1:0] choice_upper;
+  logic [MAG_BITS-1:0] choice_first;
+  logic [MAG_BITS-1:0] choice_second;
+  logic [MAG_BITS-1:0] choice_plus0;
+  logic [MAG_BITS-1:0] choice_minus0;
+  logic [MAG_BITS-1:0] choice_plus1;
+  logic [MAG_BITS-1:0] choice_minus1;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= final_valid;
+      choice_valid <= rank_valid;
     end
   end
 
   always_ff @(posedge clk_a) begin
-    if (final_valid) begin
-      choice_symbol <= result_symbol;
+    if (rank_valid) begin
+      choice_symbol <= rank_symbol;
       choice_tone   <= {winner[2] | winner[3], winner[1] | winner[3]};
       choice_centre <= '0;
       choice_lower  <= '0;
       choice_upper  <= '0;
-      choice_first  <= '0;
-      choice_second <= '0;
       for (int t = 0; t < 4; t++) begin
         if (winner[t]) begin
           choice_centre <= centre[t];
           choice_lower  <= lower[t];
           choice_upper  <= upper[t];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (rank_valid) begin
+      choice_first  <= '0;
+      choice_second <= '0;
+      for (int t = 0; t < 4; t++) begin
+        if (winner[t]) begin
           choice_first  <= first_half[t];
           choice_second <= second_half[t];
         end
       end
-      for (int t = 0; t < 4; t++) begin
-        choice_tones[t] <= centre[t];
+      if (!rank_symbol.four_fsk) begin
+        choice_plus0  <= centre[2];
+        choice_minus0 <= centre[1];
+        choice_plus1  <= '0;
+        choice_minus1 <= '0;
+      end else if (rank_symbol.data_mode) begin
+        choice_plus0  <= larger_23;
+        choice_minus0 <= larger_01;
+        choice_plus1  <= larger_03;
+        choice_minus1 <= larger_12;
+      end else begin
+        choice_plus0  <= centre[3];
+        choice_minus0 <= centre[0];
+        choice_plus1  <= '0;
+        choice_minus1 <= '0;
       end
-      choice_ahead_01 <= ahead[0][1];
-      choice_ahead_23 <= ahead[2][3];
-      choice_ahead_03 <= ahead[0][3];
-      choice_ahead_12 <= ahead[1][2];
     end
   end
 
@@ -411,39 +599,7 @@ module symbol_detector
   // Soft symbols
   // ==================================================================
 
-  logic [MAG_BITS-1:0]        larger_01;
-  logic [MAG_BITS-1:0]        larger_23;
-  logic [MAG_BITS-1:0]        larger_03;
-  logic [MAG_BITS-1:0]        larger_12;
-  logic [MAG_BITS-1:0]        plus0;
-  logic [MAG_BITS-1:0]        minus0;
-  logic [MAG_BITS-1:0]        plus1;
-  logic [MAG_BITS-1:0]        minus1;
-  logic [4:0]                 exponent;
-
-  assign larger_01 = choice_ahead_01 ? choice_tones[0] : choice_tones[1];
-  assign larger_23 = choice_ahead_23 ? choice_tones[2] : choice_tones[3];
-  assign larger_03 = choice_ahead_03 ? choice_tones[0] : choice_tones[3];
-  assign larger_12 = choice_ahead_12 ? choice_tones[1] : choice_tones[2];
-
-  always_comb begin
-    if (!choice_symbol.four_fsk) begin
-      plus0  = choice_tones[2];
-      minus0 = choice_tones[1];
-      plus1  = '0;
-      minus1 = '0;
-    end else if (choice_symbol.data_mode) begin
-      plus0  = larger_23;
-      minus0 = larger_01;
-      plus1  = larger_03;
-      minus1 = larger_12;
-    end else begin
-      plus0  = choice_tones[3];
-      minus0 = choice_tones[0];
-      plus1  = '0;
-      minus1 = '0;
-    end
-  end
+  logic [4:0] exponent;
 
   // Position of the highest set bit of Mc
   always_comb begin
@@ -455,17 +611,17 @@ module symbol_detector
     end
   end
 
-  logic                       scale_valid;
-  symbol_t                    scale_symbol;
-  logic [1:0]                 scale_tone;
-  logic [MAG_BITS-1:0]        scale_centre;
-  logic [MAG_BITS-1:0]        scale_lower;
-  logic [MAG_BITS-1:0]        scale_upper;
-  logic [MAG_BITS-1:0]        scale_first;
-  logic [MAG_BITS-1:0]        scale_second;
-  logic signed [MAG_BITS:0]   scale_difference0;
-  logic signed [MAG_BITS:0]   scale_difference1;
-  logic [4:0]                 scale_exponent;
+  logic                     scale_valid;
+  symbol_t                  scale_symbol;
+  logic [1:0]               scale_tone;
+  logic [MAG_BITS-1:0]      scale_centre;
+  logic [MAG_BITS-1:0]      scale_lower;
+  logic [MAG_BITS-1:0]      scale_upper;
+  logic [MAG_BITS-1:0]      scale_first;
+  logic [MAG_BITS-1:0]      scale_second;
+  logic signed [MAG_BITS:0] scale_difference0;
+  logic signed [MAG_BITS:0] scale_difference1;
+  logic [4:0]               scale_exponent;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,22 +638,29 @@ module symbol_detector
       scale_centre      <= choice_centre;
       scale_lower       <= choice_lower;
       scale_upper       <= choice_upper;
-      scale_first       <= choice_first;
-      scale_second      <= choice_second;
-      scale_difference0 <= (MAG_BITS + 1)'(plus0) - (MAG_BITS + 1)'(minus0);
-      scale_difference1 <= (MAG_BITS + 1)'(plus1) - (MAG_BITS + 1)'(minus1);
+      scale_difference0 <= (MAG_BITS + 1)'(choice_plus0) - (MAG_BITS + 1)'(choice_minus0);
       scale_exponent    <= exponent;
     end
   end
 
-  // Shift to three magnitude bits below the top bit of Mc and clamp
-  function automatic logic [SOFT_BITS-1:0] soft_value(logic signed [MAG_BITS:0] difference, logic [4:0] top);
-    logic signed [MAG_BITS:0] scaled;
-    if (top >= 5'd2) begin
-      scaled = difference >>> (top - 5'd2);
-    end else begin
-      scaled = difference <<< (5'd2 - top);
+  always_ff @(posedge clk_b) begin
+    if (choice_valid) begin
+      scale_first       <= choice_first;
+      scale_second      <= choice_second;
+      scale_difference1 <= (MAG_BITS + 1)'(choice_plus1) - (MAG_BITS + 1)'(choice_minus1);
     end
+  end
+
+  // Shift to three magnitude bits below the top bit of Mc
+  function automatic logic signed [MAG_BITS:0] soft_shift(logic signed [MAG_BITS:0] difference, logic [4:0] top);
+    if (top >= 5'd2) begin
+      return difference >>> (top - 5'd2);
+    end else begin
+      return difference <<< (5'd2 - top);
+    end
+  endfunction
+
+  function automatic logic [SOFT_BITS-1:0] soft_clamp(logic signed [MAG_BITS:0] scaled);
     if (scaled > (MAG_BITS + 1)'(SOFT_LIMIT)) begin
       return SOFT_BITS'(SOFT_LIMIT);
     end else if (scaled < -(MAG_BITS + 1)'(SOFT_LIMIT)) begin
@@ -507,9 +670,57 @@ module symbol_detector
     end
   endfunction
 
+  logic                     shift_valid;
+  symbol_t                  shift_symbol;
+  logic [1:0]               shift_tone;
+  logic [MAG_BITS-1:0]      shift_centre;
+  logic [MAG_BITS-1:0]      shift_lower;
+  logic [MAG_BITS-1:0]      shift_upper;
+  logic [MAG_BITS-1:0]      shift_first;
+  logic [MAG_BITS-1:0]      shift_second;
+  logic signed [MAG_BITS:0] shift_scaled0;
+  logic signed [MAG_BITS:0] shift_scaled1;
+  logic                     shift_hard0;
+  logic                     shift_hard1;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk_a) begin
+    if (scale_valid) begin
+      shift_symbol  <= scale_symbol;
+      shift_tone    <= scale_tone;
+      shift_centre  <= scale_centre;
+      shift_lower   <= scale_lower;
+      shift_upper   <= scale_upper;
+      shift_scaled0 <= soft_shift(scale_difference0, scale_exponent);
+      shift_hard0   <= !scale_difference0[MAG_BITS];
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (scale_valid) begin
+      shift_first   <= scale_first;
+      shift_second  <= scale_second;
+      shift_scaled1 <= soft_shift(scale_difference1, scale_exponent);
+      shift_hard1   <= !scale_difference1[MAG_BITS];
+    end
+  end
+
   // ==================================================================
   // Outputs
   // ==================================================================
+
+  // A 2-FSK search symbol takes t* and b* of the largest tone contrast
+  // and is ranked by it; every other symbol by the lane maximum.
+  logic contrast_rank;
+
+  assign contrast_rank = shift_symbol.search && !shift_symbol.four_fsk;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,6 +730,7 @@ module symbol_detector
       det_best_tone       <= '0;
       det_best_bin        <= '0;
       det_best_mag        <= '0;
+      det_best_rank       <= '0;
       det_decision        <= '0;
       det_centre_mag      <= '0;
       det_lower_mag       <= '0;
@@ -530,25 +742,36 @@ module symbol_detector
       det_hard0           <= 1'b0;
       det_hard1           <= 1'b0;
     end else begin
-      det_valid <= scale_valid;
-      if (scale_valid) begin
-        det_channel         <= scale_symbol.channel;
-        det_stamp           <= scale_symbol.stamp;
-        det_best_tone       <= best.tone;
-        det_best_bin        <= best.bin;
-        det_best_mag        <= best.magnitude;
-        det_decision        <= scale_tone;
-        det_centre_mag      <= scale_centre;
-        det_lower_mag       <= scale_lower;
-        det_upper_mag       <= scale_upper;
-        det_first_half_mag  <= scale_first;
-        det_second_half_mag <= scale_second;
-        det_soft0           <= soft_value(scale_difference0, scale_exponent);
-        det_soft1           <= soft_value(scale_difference1, scale_exponent);
-        det_hard0           <= !scale_difference0[MAG_BITS];
-        det_hard1           <= !scale_difference1[MAG_BITS];
+      det_valid <= shift_valid;
+      if (shift_valid) begin
+        det_channel         <= shift_symbol.channel;
+        det_stamp           <= shift_symbol.stamp;
+        det_best_tone       <= contrast_rank ? contrast_result.tone : lane_result.tone;
+        det_best_bin        <= contrast_rank ? contrast_result.bin : lane_result.bin;
+        det_best_mag        <= lane_result.value;
+        det_best_rank       <= contrast_rank ? contrast_result.value : lane_result.value;
+        det_decision        <= shift_tone;
+        det_centre_mag      <= shift_centre;
+        det_lower_mag       <= shift_lower;
+        det_upper_mag       <= shift_upper;
+        det_first_half_mag  <= shift_first;
+        det_second_half_mag <= shift_second;
+        det_soft0           <= soft_clamp(shift_scaled0);
+        det_soft1           <= soft_clamp(shift_scaled1);
+        det_hard0           <= shift_hard0;
+        det_hard1           <= shift_hard1;
       end
     end
   end
+
+  // ==================================================================
+  // Assertions
+  // ==================================================================
+
+  // The stream has ended before the next symbol arrives
+  stream_free : assert property (
+    @(posedge clk_a) disable iff (!rst_n)
+    !corr_valid || !stream_active || stream_step == 3'(STEPS - 1)
+  );
 
 endmodule

@@ -12,8 +12,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
 from model.detector import Correlator, detect  # noqa: E402
-
-DECISION_TONES = {(1, 1): (0, 1, 2, 3), (1, 0): (0, 3), (0, 0): (1, 2), (0, 1): (1, 2)}
+from model.tables import window_centre, windows  # noqa: E402
 
 # Channel settings held for the whole run: four_fsk, data_mode
 MODES = [(1, 1), (1, 0), (0, 0), (1, 1), (0, 1), (1, 0), (1, 1), (0, 0)]
@@ -62,6 +61,11 @@ def main():
     rng = random.Random(arguments.seed)
     bins = arguments.bins
     correlator = Correlator(bins)
+    window_count = windows(bins)
+    centre = bins // 2
+    span_bins = [[b for b in range(bins) if -4 <= window_centre(bins, w) + b - centre <= 3]
+                 for w in range(window_count)]
+    rule_hits = {"span": 0, "shr tones": 0, "contrast": 0, "decision": 0}
     end_index = [rng.randrange(16) for _ in range(8)]
     stimulus = []
     expected = []
@@ -76,21 +80,39 @@ def main():
         scaled = value >> (e - 2) if e >= 2 else value << (2 - e)
         return max(-7, min(7, scaled))
 
-    def reference(corr, four_fsk, data_mode):
+    # Written apart from the model, which it must match
+    def reference(corr, four_fsk, data_mode, search, window):
         corr_re, corr_im, half_re, half_im = corr
-        centre = bins // 2
         mags = [magnitude(corr_re[lane], corr_im[lane]) for lane in range(4 * bins)]
-        lanes = [lane for lane in range(4 * bins) if four_fsk or lane // bins in (1, 2)]
-        best = lanes[0]
-        for lane in lanes:
-            if mags[lane] > mags[best]:
-                best = lane
+        if search and four_fsk:
+            tones = (0, 3)
+        elif four_fsk:
+            tones = (0, 1, 2, 3)
+        else:
+            tones = (1, 2)
+        allowed = span_bins[window] if search else range(bins)
+        lanes = [t * bins + b for t in tones for b in allowed]
+        best = min(lanes, key=lambda lane: (-mags[lane], lane))
+        best_tone, best_bin, rank = best // bins, best % bins, mags[best]
+        if search and not four_fsk:
+            contrasts = [(abs(mags[2 * bins + b] - mags[bins + b]), b) for b in allowed]
+            rank, best_bin = min(contrasts, key=lambda item: (-item[0], item[1]))
+            best_tone = 2 if mags[2 * bins + best_bin] > mags[bins + best_bin] else 1
+            if best_bin != best % bins:
+                rule_hits["contrast"] += 1
+        if search:
+            every_bin = [t * bins + b for t in tones for b in range(bins)]
+            if min(every_bin, key=lambda lane: (-mags[lane], lane)) != best:
+                rule_hits["span"] += 1
+        if search and four_fsk:
+            every_tone = [t * bins + b for t in range(4) for b in allowed]
+            if min(every_tone, key=lambda lane: (-mags[lane], lane)) != best:
+                rule_hits["shr tones"] += 1
         tone_mags = [mags[t * bins + centre] for t in range(4)]
-        tones = DECISION_TONES[(four_fsk, data_mode)]
-        decision = tones[0]
-        for t in tones:
-            if tone_mags[t] > tone_mags[decision]:
-                decision = t
+        decision_tones = (0, 1, 2, 3) if four_fsk else (1, 2)
+        decision = min(decision_tones, key=lambda t: (-tone_mags[t], t))
+        if four_fsk and not data_mode and decision in (1, 2):
+            rule_hits["decision"] += 1
         top = tone_mags[decision]
         lane = decision * bins + centre
         m0, m1, m2, m3 = tone_mags
@@ -101,33 +123,37 @@ def main():
             s0, s1 = m3 - m0, 0
         else:
             s0, s1 = m2 - m1, 0
-        return [best // bins, best % bins, mags[best], decision, top,
+        return [best_tone, best_bin, mags[best], rank, decision, top,
                 mags[lane - 1], mags[lane + 1],
                 magnitude(half_re[decision], half_im[decision]),
                 magnitude(corr_re[lane] - half_re[decision], corr_im[lane] - half_im[decision]),
                 soft(s0, top), soft(s1, top), int(s0 >= 0), int(s1 >= 0)]
 
-    model_differences = 0
+    # Search symbols only in SEARCH, where the data mode is off
+    def symbol_flags(channel):
+        four_fsk, data_mode = MODES[channel]
+        search = 0 if data_mode else rng.randrange(2)
+        window = rng.randrange(window_count) if search else 0
+        return search, window
 
-    def expect(channel, samples):
-        nonlocal model_differences
+    def expect(channel, samples, search, window):
         four_fsk, data_mode = MODES[channel]
         s_i = [s[0] for s in samples]
         s_q = [s[1] for s in samples]
         corr = correlator.correlate(s_i, s_q)
-        fields = reference(corr, four_fsk, data_mode)
+        fields = reference(corr, four_fsk, data_mode, search, window)
 
-        # The model decides among all four tones in the SHR of a 4-FSK
-        # frame, so it is compared only where the tone sets agree.
-        result = detect(corr, bins, four_fsk, data_mode)
-        model = [result.best_tone, result.best_bin, result.best_mag, result.decision,
+        # The search settings as the receiver model passes them
+        span = span_bins[window] if search else None
+        search_tones = (0, 3) if search and four_fsk else None
+        contrast = bool(search and not four_fsk)
+        result = detect(corr, bins, four_fsk, data_mode, span, search_tones, contrast)
+        model = [result.best_tone, result.best_bin, result.best_mag, result.rank, result.decision,
                  result.centre_mag, result.lower_mag, result.upper_mag,
                  result.first_half, result.second_half,
                  result.soft0, result.soft1, result.hard0, result.hard1]
-        if (four_fsk, data_mode) != (1, 0) and model != fields:
-            raise SystemExit(f"reference and model differ: {fields} {model}")
         if model != fields:
-            model_differences += 1
+            raise SystemExit(f"reference and model differ: {fields} {model}")
 
         corr_re, corr_im, half_re, half_im = corr
         line = [channel]
@@ -135,7 +161,7 @@ def main():
             line += [int(corr_re[lane]), int(corr_im[lane])]
         for tone in range(4):
             line += [int(half_re[tone]), int(half_im[tone])]
-        expected.append(" ".join(str(f) for f in line + fields))
+        expected.append(" ".join(str(f) for f in line + [search, window] + fields))
 
     # Only the new eighths of a symbol are written, as the front end
     # does, so the window of a queued symbol is never overwritten.
@@ -160,31 +186,41 @@ def main():
             pending = []
             for channel in group:
                 end, samples, window = next_symbol(channel)
-                stimulus.append((PRELOAD, channel, end, 0, samples))
+                stimulus.append((PRELOAD, channel, end, 0, samples, 0, 0))
                 pending.append((channel, end, window))
             for channel, end, window in pending:
-                stimulus.append((DONE_ONLY, channel, end, rng.choice([0, 0, 1]), []))
-                expect(channel, window)
+                search, search_window = symbol_flags(channel)
+                stimulus.append((DONE_ONLY, channel, end, rng.choice([0, 0, 1]), [], search, search_window))
+                expect(channel, window, search, search_window)
                 count += 1
             # Let the queue drain, as the front end's own pace would
-            stimulus.append((PRELOAD, 0, 0, 80, []))
+            stimulus.append((PRELOAD, 0, 0, 80, [], 0, 0))
         else:
             channel = rng.randrange(8)
             end, samples, window = next_symbol(channel)
             gap = rng.choice([0, 0, 0, 1, 3, 20])
-            stimulus.append((STREAMED, channel, end, gap, samples))
-            expect(channel, window)
+            search, search_window = symbol_flags(channel)
+            stimulus.append((STREAMED, channel, end, gap, samples, search, search_window))
+            expect(channel, window, search, search_window)
             count += 1
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     with open(arguments.out / "bank_stimulus.txt", "w") as handle:
         handle.write(" ".join(f"{f} {d}" for f, d in MODES) + "\n")
-        for kind, channel, end, gap, samples in stimulus:
+        for kind, channel, end, gap, samples, search, window in stimulus:
             values = [v for s in samples for v in s] + [0] * (16 - 2 * len(samples))
-            handle.write(" ".join(str(v) for v in [kind, channel, end, gap, len(samples)] + values) + "\n")
+            line = [kind, channel, end, gap, len(samples), search, window] + values
+            handle.write(" ".join(str(v) for v in line) + "\n")
     with open(arguments.out / "bank_expected.txt", "w") as handle:
         handle.write("\n".join(expected) + "\n")
-    print(f"{len(expected)} symbols, {bins} bins, {model_differences} SHR decisions differ from the model")
+    # Every window keeps all bins at B = 4 and 8, so C2 changes nothing
+    # there.
+    if all(len(span) == bins for span in span_bins):
+        del rule_hits["span"]
+    hits = ", ".join(f"{name} {count}" for name, count in rule_hits.items())
+    print(f"{len(expected)} symbols, {bins} bins, rules that changed a result: {hits}")
+    if min(rule_hits.values()) == 0:
+        raise SystemExit("a search or decision rule was never exercised")
 
 
 if __name__ == "__main__":

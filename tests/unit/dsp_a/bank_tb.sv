@@ -7,7 +7,7 @@
 module bank_tb;
   import oneonta_pkg::*;
 
-  localparam int FIELDS   = 1 + 2 * LANES + 8 + 13;
+  localparam int FIELDS   = 1 + 2 * LANES + 8 + 2 + 14;
   localparam int MAXIMUM  = 4096;
 
   logic clk = 1'b0;
@@ -21,6 +21,8 @@ module bank_tb;
 
   logic [CHANNELS-1:0] channel_four_fsk;
   logic [CHANNELS-1:0] channel_data_mode;
+  logic [CHANNELS-1:0] channel_search;
+  logic [CHANNELS-1:0] channel_window;
 
   logic        write_enable;
   logic [2:0]  write_channel;
@@ -53,6 +55,7 @@ module bank_tb;
   logic [1:0]            det_best_tone;
   logic [3:0]            det_best_bin;
   logic [MAG_BITS-1:0]   det_best_mag;
+  logic [MAG_BITS-1:0]   det_best_rank;
   logic [1:0]            det_decision;
   logic [MAG_BITS-1:0]   det_centre_mag;
   logic [MAG_BITS-1:0]   det_lower_mag;
@@ -112,6 +115,8 @@ module bank_tb;
     .rst_n               (rst_n),
     .channel_four_fsk    (channel_four_fsk),
     .channel_data_mode   (channel_data_mode),
+    .channel_search      (channel_search),
+    .channel_window      (channel_window),
     .corr_valid          (corr_valid),
     .corr_channel        (corr_channel),
     .corr_stamp          (corr_stamp),
@@ -125,6 +130,7 @@ module bank_tb;
     .det_best_tone       (det_best_tone),
     .det_best_bin        (det_best_bin),
     .det_best_mag        (det_best_mag),
+    .det_best_rank       (det_best_rank),
     .det_decision        (det_decision),
     .det_centre_mag      (det_centre_mag),
     .det_lower_mag       (det_lower_mag),
@@ -169,6 +175,28 @@ module bank_tb;
   // Stimulus
   // ==================================================================
 
+  // Search flags of each channel's symbols, in order. The flags of the
+  // oldest symbol not yet correlated are presented, as frame control
+  // does.
+  int flags [CHANNELS][$];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_search[c] = flags[c].size() > 0 ? flags[c][0][0] : 1'b0;
+      channel_window[c] = flags[c].size() > 0 ? flags[c][0][1] : 1'b0;
+    end
+  end
+
+  // The detector samples the flags at this edge, so they move on at
+  // the falling edge.
+  int pops [$];
+
+  always @(negedge clk) begin
+    while (pops.size() > 0) begin
+      void'(flags[pops.pop_front()].pop_front());
+    end
+  end
+
   int stamps [$];
   int driver_done;
   int largest_latency;
@@ -187,6 +215,8 @@ module bank_tb;
     int end_index;
     int gap;
     int count;
+    int search;
+    int window;
     int values [16];
     int mode [16];
 
@@ -217,8 +247,8 @@ module bank_tb;
     #1 rst_n = 1'b1;
 
     forever begin
-      status = $fscanf(handle, "%d %d %d %d %d", kind, channel, end_index, gap, count);
-      if (status != 5) begin
+      status = $fscanf(handle, "%d %d %d %d %d %d %d", kind, channel, end_index, gap, count, search, window);
+      if (status != 7) begin
         break;
       end
       for (int v = 0; v < 16; v++) begin
@@ -232,6 +262,7 @@ module bank_tb;
         symbol_done      = 1'b1;
         symbol_channel   = 3'(channel);
         symbol_end_index = 4'(end_index);
+        flags[channel].push_back(search + 2 * window);
         burst_symbols++;
       end else begin
         // A streamed symbol takes 8 cycles however few eighths it
@@ -256,6 +287,7 @@ module bank_tb;
             symbol_done      = 1'b1;
             symbol_channel   = 3'(channel);
             symbol_end_index = 4'(end_index);
+            flags[channel].push_back(search + 2 * window);
           end
         end
       end
@@ -283,6 +315,7 @@ module bank_tb;
   int det_index;
   int corr_cycles [$];
   int largest_detector_delay;
+  int search_symbols;
 
   function automatic int signed_field(logic [CORR_BITS-1:0] value);
     return int'(signed'(value));
@@ -316,6 +349,7 @@ module bank_tb;
         check("latency_valid", corr_index, 0, 1);
       end
       corr_cycles.push_back(int'(cycle_count));
+      pops.push_back(wanted_channel);
       if (int'(latency) > largest_latency) begin
         largest_latency = int'(latency);
       end
@@ -337,25 +371,29 @@ module bank_tb;
     if (rst_n && det_valid) begin
       int base;
       int delay;
-      base  = 1 + 2 * LANES + 8;
+      base  = 1 + 2 * LANES + 8 + 2;
       delay = (int'(cycle_count) - corr_cycles.pop_front()) & 16'hFFFF;
       if (delay > largest_detector_delay) begin
         largest_detector_delay = delay;
+      end
+      if (expected[det_index][base - 2] != 0) begin
+        search_symbols++;
       end
       check("det_channel", det_index, int'(det_channel), expected[det_index][0]);
       check("best tone", det_index, int'(det_best_tone), expected[det_index][base]);
       check("best bin", det_index, int'(det_best_bin), expected[det_index][base + 1]);
       check("best magnitude", det_index, int'(det_best_mag), expected[det_index][base + 2]);
-      check("decision", det_index, int'(det_decision), expected[det_index][base + 3]);
-      check("centre", det_index, int'(det_centre_mag), expected[det_index][base + 4]);
-      check("lower", det_index, int'(det_lower_mag), expected[det_index][base + 5]);
-      check("upper", det_index, int'(det_upper_mag), expected[det_index][base + 6]);
-      check("first half", det_index, int'(det_first_half_mag), expected[det_index][base + 7]);
-      check("second half", det_index, int'(det_second_half_mag), expected[det_index][base + 8]);
-      check("soft0", det_index, int'(signed'(det_soft0)), expected[det_index][base + 9]);
-      check("soft1", det_index, int'(signed'(det_soft1)), expected[det_index][base + 10]);
-      check("hard0", det_index, int'(det_hard0), expected[det_index][base + 11]);
-      check("hard1", det_index, int'(det_hard1), expected[det_index][base + 12]);
+      check("best rank", det_index, int'(det_best_rank), expected[det_index][base + 3]);
+      check("decision", det_index, int'(det_decision), expected[det_index][base + 4]);
+      check("centre", det_index, int'(det_centre_mag), expected[det_index][base + 5]);
+      check("lower", det_index, int'(det_lower_mag), expected[det_index][base + 6]);
+      check("upper", det_index, int'(det_upper_mag), expected[det_index][base + 7]);
+      check("first half", det_index, int'(det_first_half_mag), expected[det_index][base + 8]);
+      check("second half", det_index, int'(det_second_half_mag), expected[det_index][base + 9]);
+      check("soft0", det_index, int'(signed'(det_soft0)), expected[det_index][base + 10]);
+      check("soft1", det_index, int'(signed'(det_soft1)), expected[det_index][base + 11]);
+      check("hard0", det_index, int'(det_hard0), expected[det_index][base + 12]);
+      check("hard1", det_index, int'(det_hard1), expected[det_index][base + 13]);
       det_index++;
     end
 
@@ -365,8 +403,11 @@ module bank_tb;
       if (burst_symbols == 0) begin
         check("queued symbols", -1, 0, 1);
       end
-      $display("bank: %0d bins, %0d symbols, %0d queued in bursts, largest latency %0d cycles, detector %0d cycles, %0d errors",
-               OFFSET_BINS, det_index, burst_symbols, largest_latency, largest_detector_delay, errors);
+      if (search_symbols == 0) begin
+        check("search symbols", -1, 0, 1);
+      end
+      $display("bank: %0d bins, %0d symbols (%0d search), %0d queued in bursts, largest latency %0d cycles, detector %0d cycles, %0d errors",
+               OFFSET_BINS, det_index, search_symbols, burst_symbols, largest_latency, largest_detector_delay, errors);
       if (errors != 0) begin
         $fatal(1, "bank test failed");
       end
@@ -380,6 +421,7 @@ module bank_tb;
     det_index       = 0;
     largest_latency = 0;
     largest_detector_delay = 0;
+    search_symbols  = 0;
   end
 
 endmodule

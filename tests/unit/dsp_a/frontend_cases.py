@@ -33,6 +33,8 @@ def main():
     offsets = [(rng.randrange(-300, 300), rng.randrange(-300, 300)) for _ in range(8)]
     tones = [rng.uniform(-0.05, 0.05) for _ in range(8)]
     updates = [[] for _ in range(8)]
+    word_steps = list(STEPS)
+    since_reset = [0] * 8
     used = [0] * 8
     writes = [[] for _ in range(8)]
     symbols = [[] for _ in range(8)]
@@ -43,13 +45,20 @@ def main():
         if STEPS[channel] < 8192:
             # Short symbols and frequent retards take the timing sum of
             # this slow channel below 0 now and then
-            return freq, rng.choice([-8192, -8192, 0]), 4
+            return freq, rng.choice([-8192, -8192, 0]), 4, word_steps[channel]
         adjust = rng.choice([0, 0, 8192, 8192, -8192])
         length = rng.choice([8, 8, 8, 6, 4, 5, 7, 9, 10, 11])
-        return freq, adjust, length
+
+        # A new rate word, as at a mode switch, from the second word
+        # after a reset on
+        if since_reset[channel] > 0 and STEPS[channel] >= 16384 and rng.randrange(4) == 0:
+            word_steps[channel] = rng.choice([16384, 32768, 49152, 65536])
+        since_reset[channel] += 1
+        return freq, adjust, length, word_steps[channel]
 
     clamps = 0
     resets = 0
+    step_changes = 0
 
     for n in range(arguments.samples):
         channel = rng.choice([0, 1, 2, 3, 4, 5, 5, 5, 5, 6, 7])
@@ -61,6 +70,8 @@ def main():
         if n > 0 and stimulus[-1][1] != channel and rng.randrange(600) == 0:
             stimulus.append((rng.choice([0, 9]), channel, 0, 0, 1))
             unit.reset(STEPS[channel])
+            word_steps[channel] = STEPS[channel]
+            since_reset[channel] = 0
             resets += 1
             continue
 
@@ -87,6 +98,8 @@ def main():
             end_index = (completed[0] + 1) & 15
             symbols[channel].append(end_index)
             word = update_word(channel)
+            if word[3] != unit.step:
+                step_changes += 1
             updates[channel].append(word)
             used[channel] += 1
             unit.schedule(sample_index, *word)
@@ -99,9 +112,9 @@ def main():
             handle.write(f"{gap} {channel} {x_i} {x_q} {reset}\n")
     with open(arguments.out / "frontend_updates.txt", "w") as handle:
         for channel in range(8):
-            for freq, adjust, length in updates[channel]:
+            for freq, adjust, length, step in updates[channel]:
                 delay = rng.choice([20, 40, 60, 90, 150, 400])
-                handle.write(f"{channel} {freq} {ADJUST_CODES[adjust]} {length} {delay}\n")
+                handle.write(f"{channel} {freq} {ADJUST_CODES[adjust]} {length} {step} {delay}\n")
     with open(arguments.out / "frontend_writes.txt", "w") as handle:
         for channel in range(8):
             for entry, value_i, value_q in writes[channel]:
@@ -111,7 +124,10 @@ def main():
             for end_index in symbols[channel]:
                 handle.write(f"{channel} {end_index}\n")
     print(f"{len(stimulus)} samples, {sum(len(w) for w in writes)} writes, "
-          f"{sum(len(s) for s in symbols)} symbols, {clamps} timing sums below 0, {resets} channel resets")
+          f"{sum(len(s) for s in symbols)} symbols, {clamps} timing sums below 0, {resets} channel resets, "
+          f"{step_changes} rate changes")
+    if step_changes == 0:
+        raise SystemExit("no rate change")
 
 
 if __name__ == "__main__":

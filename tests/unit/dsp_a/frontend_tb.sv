@@ -79,7 +79,8 @@ module frontend_tb;
   logic [CHANNELS-1:0] channel_reset;
   int resets;
 
-  int update_words [CHANNELS][$];     // freq, adjust, length, delay in turn
+  int update_words [CHANNELS][$];     // freq, adjust, length, step, delay in turn
+  int config_step [CHANNELS];
   int expected_writes [CHANNELS][$];  // index, i, q in turn
   int expected_symbols [CHANNELS][$];
 
@@ -90,12 +91,15 @@ module frontend_tb;
     int c;
     int d;
     int e;
+    int f;
     int time_now;
 
     handle = $fopen("frontend_config.txt", "r");
     for (int ch = 0; ch < CHANNELS; ch++) begin
       void'($fscanf(handle, "%d %d", a, b));
       channel_step[ch] = STEP_BITS'(a);
+      config_step[ch]  = a;
+      next_step[ch]    = a;
       channel_gain[ch] = 8'(b);
     end
     $fclose(handle);
@@ -115,10 +119,11 @@ module frontend_tb;
     $fclose(handle);
 
     handle = $fopen("frontend_updates.txt", "r");
-    while ($fscanf(handle, "%d %d %d %d %d", a, b, c, d, e) == 5) begin
+    while ($fscanf(handle, "%d %d %d %d %d %d", a, b, c, d, f, e) == 6) begin
       update_words[a].push_back(b);
       update_words[a].push_back(c);
       update_words[a].push_back(d);
+      update_words[a].push_back(f);
       update_words[a].push_back(e);
     end
     $fclose(handle);
@@ -152,6 +157,7 @@ module frontend_tb;
   int last_take;
   int last_write_channel;
   int last_write_cycle;
+  int next_step [CHANNELS];
 
   task automatic check(string name, int channel, int actual, int wanted);
     if (actual != wanted) begin
@@ -234,12 +240,15 @@ module frontend_tb;
         end else begin
           check("symbol end index", ch, int'(symbol_end_index), expected_symbols[ch].pop_front());
         end
-        if (update_words[ch].size() >= 4) begin
+        // The setting takes its new rate word at once, ahead of the
+        // corrected word, as frame control does.
+        if (update_words[ch].size() >= 5) begin
           int word;
           due_word.push_back(ch);
           due_word.push_back(update_words[ch].pop_front());
           due_word.push_back(update_words[ch].pop_front());
           due_word.push_back(update_words[ch].pop_front());
+          next_step[ch] = update_words[ch].pop_front();
           word = update_words[ch].pop_front();
           due_time.push_back(cycle + word);
         end
@@ -250,6 +259,9 @@ module frontend_tb;
       // Next sample, present once it has arrived. A reset sample holds
       // its channel in reset until it is taken, and the words still
       // due to that channel are dropped.
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        channel_step[ch] = STEP_BITS'(next_step[ch]);
+      end
       sample_avail  = head < sample_count && cycle >= arrival[head];
       channel_reset = '0;
       if (head < sample_count) begin
@@ -258,6 +270,8 @@ module frontend_tb;
         sample_q   = 10'(sample_value_q[head]);
         if (sample_avail && sample_reset[head] != 0) begin
           channel_reset[sample_channel[head]] = 1'b1;
+          next_step[sample_channel[head]]     = config_step[sample_channel[head]];
+          channel_step[sample_channel[head]]  = STEP_BITS'(config_step[sample_channel[head]]);
           for (int k = due_time.size() - 1; k >= 0; k--) begin
             if (due_word[4 * k] == sample_channel[head]) begin
               due_time.delete(k);
