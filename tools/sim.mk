@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------
+# sim.mk    Simulator commands behind the verification targets
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Four-state simulation
+# ==================================================================
+
+# Registers start at X, which is the simulator's own default. The file
+# list is the last word, added by the calling script.
+RESET_SEED      ?= 1
+RESET_SIMULATOR := poppy sim --top reset_xcheck_tb --seed $(RESET_SEED) --timescale 1ns/1ps -f
+
+define RESET_XCHECK_RUN
+	python3 scripts/reset_xcheck.py --simulator "$(RESET_SIMULATOR)" --work build/verify/reset
+endef
