@@ -354,12 +354,25 @@ module oneonta (
   // Test multiplexers
   // ==================================================================
 
-  // Scan inputs share the fe_i pads, which also feed the core.
-  // Scan inputs are held low in functional mode, so the front-end data
-  // pins reach no scan input of a core-clock register there.
-  assign scan_in = fe_i_in[7:0] & {8{test_mode_in}};
+  // Scan inputs share the fe_i pads, which also feed the core. They are
+  // held low in functional mode, so that no front-end pin reaches a scan
+  // input of a core-clock register there. Both gates and the output
+  // multiplexers are kit cells, so that they survive synthesis while the
+  // chains are still unstitched, and the stitching finds them by name.
+  for (genvar k = 0; k < 8; k++) begin : g_scan_port
+    sg13g2_and2_1 u_scan_in_gate (
+      .A (fe_i_in[k]),
+      .B (test_mode_in),
+      .X (scan_in[k])
+    );
 
-  assign host_data_out = test_mode_in ? scan_out : host_data_core;
+    sg13g2_mux2_1 u_scan_out_mux (
+      .A0 (host_data_core[k]),
+      .A1 (scan_out[k]),
+      .S  (test_mode_in),
+      .X  (host_data_out[k])
+    );
+  end
 
   // ==================================================================
   // Core

@@ -18,10 +18,7 @@ out=$(cd "$out" && pwd)
 # Pads and plain cells, from the Liberty functions
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; write_verilog -noattr $out/sg13g2_io_cells.v"
 
-# The corner cell is described only in the kit's dummy pad library.
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_dummy.lib; select sg13g2_Corner; write_verilog -noattr -selected $out/sg13g2_io_corner.v"
-
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; select sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_4; write_verilog -noattr -selected $out/sg13g2_stdcell_cells.v"
+yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; select sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_and2_1 sg13g2_buf_4; write_verilog -noattr -selected $out/sg13g2_stdcell_cells.v"
 
 # SRAMs, from the kit's own models with FUNCTIONAL defined
 for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist; do
@@ -34,7 +31,6 @@ done
   echo "$out/sg13g2_io_cells.v"
   echo "$out/sg13g2_stdcell_cells.v"
   echo "$root/tb/models/sg13g2_slgcp_1.sv"
-  echo "$out/sg13g2_io_corner.v"
   echo "$out/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$out/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   echo "$out/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
