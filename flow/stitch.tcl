@@ -1,0 +1,279 @@
+# ------------------------------------------------------------------
+# stitch.tcl    Scan chains stitched by location
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] library.tcl]
+
+open_stage gplace
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdf* [master_of $inst]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc pad_net {port pin} {
+  set bterm [[block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [master_of $inst]]} {
+      return [$inst findITerm $pin]
+    }
+  }
+  error "no pad on $port"
+}
+
+# ==================================================================
+# Shift groups
+# ==================================================================
+
+# A flop's group is the group clock that reaches its clock pin in
+# test mode: through buffers, inverters and clock gates, and through
+# the test input (A1) of the clock muxes.
+array set group_of {}
+foreach {group pattern} $group_cells {
+  set cells [lsearch -all -inline -glob [lmap inst [[block] getInsts] {$inst getName}] $pattern]
+  if {[llength $cells] != 1} {
+    error "group $group clock cell: [llength $cells] matches of $pattern"
+  }
+  set cell [[block] findInst [lindex $cells 0]]
+  set group_net($group) [[$cell findITerm X] getNet]
+  set pending [list $group_net($group)]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [master_of $inst]
+      if {[is_scan_flop $inst] && $pin eq "CLK"} {
+        if {[info exists group_of($inst)] && $group_of($inst) ne $group} {
+          error "[$inst getName] is clocked from both groups"
+        }
+        set group_of($inst) $group
+      } elseif {[string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2* $master] && $pin eq "A1"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+set flops {}
+foreach inst [[block] getInsts] {
+  if {[is_scan_flop $inst]} {
+    if {![info exists group_of($inst)]} {
+      error "[$inst getName] is clocked by neither shift group"
+    }
+    lappend flops $inst
+  }
+}
+
+# ==================================================================
+# Order over the placement
+# ==================================================================
+
+# The flops of a group are cut by height into equal stripes, one per
+# chain, and each stripe runs west to east in a serpentine over
+# columns. Chains so start near their scan input pads on the west edge
+# and end near the scan output pads on the east edge.
+set column [dbu $scan_band]
+set chains_per_group [expr {$scan_chains / [llength $scan_groups]}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Odd columns run downward
+proc serpentine_key {inst} {
+  lassign [centre $inst] x y
+  set index [expr {$x / $::column}]
+  if {$index % 2 == 1} {
+    set y [expr {1000000000 - $y}]
+  }
+  return [format "%06d %010d" $index $y]
+}
+
+set chain 0
+foreach group $scan_groups {
+  set by_height {}
+  foreach inst $flops {
+    if {$group_of($inst) eq $group} {
+      lappend by_height [list [lindex [centre $inst] 1] $inst]
+    }
+  }
+  set by_height [lmap pair [lsort -integer -index 0 $by_height] {lindex $pair 1}]
+  set total [llength $by_height]
+  set group_size($group) $total
+  for {set part 0} {$part < $chains_per_group} {incr part} {
+    set first [expr {($total * $part) / $chains_per_group}]
+    set last [expr {($total * ($part + 1)) / $chains_per_group - 1}]
+    set keyed [lmap inst [lrange $by_height $first $last] {list [serpentine_key $inst] $inst}]
+    set members($chain) [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
+    set chain_group($chain) $group
+    incr chain
+  }
+}
+
+# A synchronizer's first stage that would end a chain swaps places with
+# the flop before it.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set list $members($chain)
+  set tail [lindex $list end]
+  if {[string match $sync_first [$tail getName]]} {
+    set before [lindex $list end-1]
+    set members($chain) [concat [lrange $list 0 end-2] [list $tail $before]]
+  }
+}
+
+# ==================================================================
+# Stitching
+# ==================================================================
+
+set core [[block] getCoreArea]
+set test_mode_net [[pad_net test_mode p2c] getNet]
+[[block] findNet scan_tie_low] setDoNotTouch 0
+set tie_high_cell [odb::dbInst_create [block] \
+  [[ord::get_db] findMaster [lindex $tie_high 0]] scan_tie_high]
+set tie_high_net [odb::dbNet_create [block] scan_tie_high]
+[$tie_high_cell findITerm [lindex $tie_high 1]] connect $tie_high_net
+set latch_master [[ord::get_db] findMaster $scan_latch]
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set list $members($chain)
+
+  # Scan input from the core side of pad fe_i[k]
+  set previous [[pad_net "fe_i\[$chain\]" p2c] getNet]
+  foreach inst $list {
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $inst Q]
+  }
+
+  # Group B chains end in a latch that opens while clk_group_b is low,
+  # so the scan output changes after the rising edge of core_clk.
+  set latch($chain) ""
+  if {$chain_group($chain) eq "B"} {
+    set tail [lindex $list end]
+    set name "scan_retime_latch_$chain"
+    set latch_inst [odb::dbInst_create [block] $latch_master $name]
+    [$latch_inst findITerm D] connect $previous
+    [$latch_inst findITerm GATE_N] connect $group_net(B)
+    [$latch_inst findITerm RESET_B] connect $tie_high_net
+    $latch_inst setLocation [lindex [$tail getLocation] 0] [lindex [$tail getLocation] 1]
+    $latch_inst setPlacementStatus PLACED
+    set previous [output_net $latch_inst Q]
+    set latch($chain) $name
+  }
+
+  # Scan output through a test multiplexer ahead of pad host_data[k].
+  # Synthesis folds the core's constant scan outputs, so the flow puts
+  # the multiplexer back.
+  set pad_input [pad_net "host_data\[$chain\]" c2p]
+  set functional [$pad_input getNet]
+  set mux [odb::dbInst_create [block] $mux_master "scan_out_mux_$chain"]
+  set mux_net [odb::dbNet_create [block] "scan_out_$chain"]
+  $pad_input disconnect
+  $pad_input connect $mux_net
+  [$mux findITerm X] connect $mux_net
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $previous
+  [$mux findITerm S] connect $test_mode_net
+  set pad_location [[$pad_input getInst] getLocation]
+  set core_edge [expr {[$core xMax] - [dbu 2.0]}]
+  $mux setLocation $core_edge [lindex $pad_location 1]
+  $mux setPlacementStatus PLACED
+}
+
+# The placeholder tie serves nothing now
+set tie_low_inst [[block] findInst scan_tie_low]
+if {$tie_low_inst ne "NULL"} {
+  set tie_low_net [[block] findNet scan_tie_low]
+  if {[llength [$tie_low_net getITerms]] > 1} {
+    error "scan inputs still on the placeholder tie"
+  }
+  odb::dbInst_destroy $tie_low_inst
+  odb::dbNet_destroy $tie_low_net
+}
+
+# ==================================================================
+# Checks and chain description
+# ==================================================================
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach inst $members($chain) {
+    if {$group_of($inst) ne $chain_group($chain)} {
+      error "chain $chain crosses groups at [$inst getName] and has no lockup latch"
+    }
+  }
+  lappend lengths [llength $members($chain)]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+# Balance is reported here and held by the floorplan check
+if {$shortest < (1.0 - $chain_tolerance) * $longest} {
+  puts "stitch: chains of $shortest and $longest flops differ by more than [expr {100 * $chain_tolerance}]%"
+}
+set flop_count [llength $flops]
+foreach group $scan_groups {
+  set share [expr {double($group_size($group)) / $flop_count}]
+  if {abs($share - 0.5) > $group_tolerance / 2} {
+    puts [format "stitch: group %s holds %.1f%% of the flops" $group [expr {100 * $share}]]
+  }
+}
+
+file mkdir $flow_dir/scan
+set handle [open $flow_dir/scan/chains.txt w]
+puts $handle "# chain group scan_in scan_out length retiming_latch lockup_latches"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set retiming [expr {$latch($chain) eq "" ? "none" : $latch($chain)}]
+  puts $handle [format "chain %d %s fe_i\[%d\] host_data\[%d\] %d %s none" \
+    $chain $chain_group($chain) $chain $chain [llength $members($chain)] $retiming]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  puts $handle ""
+  puts $handle "# chain $chain, from scan_in to scan_out"
+  foreach inst $members($chain) {
+    puts $handle "flop $chain [string map {\\ {}} [$inst getName]]"
+  }
+  if {$latch($chain) ne ""} {
+    puts $handle "latch $chain $latch($chain)"
+  }
+}
+close $handle
+
+puts "stitch: $flop_count flops, chains [join $lengths { }]"
+puts "stitch: groups A $group_size(A) B $group_size(B)"
+
+save_stage stitch
