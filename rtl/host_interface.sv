@@ -42,6 +42,7 @@ module host_interface
 
   send_state_t  state;
   logic [7:0]   header [3];
+  logic [7:0]   header_octet;
   logic [1:0]   octet_index;
   logic [10:0]  remaining;
   logic [31:0]  word;
@@ -64,7 +65,8 @@ module host_interface
   assign word_octet = word[8*octet_index +: 8];
   assign octet_full = (write_pointer[3] != read_pointer[3]) && (write_pointer[2:0] == read_pointer[2:0]);
   assign octet_push = !octet_full && ((state == SEND_HEADER) || (state == SEND_UNPACK));
-  assign octet_in   = (state == SEND_HEADER) ? {1'b0, header[octet_index]} : {remaining == 11'd1, word_octet};
+  assign header_octet = (octet_index == 2'd0) ? header[0] : ((octet_index == 2'd1) ? header[1] : header[2]);
+  assign octet_in     = (state == SEND_HEADER) ? {1'b0, header_octet} : {remaining == 11'd1, word_octet};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -439,7 +439,9 @@ module viterbi_decoder
   logic       survivor_bit;
   logic       decoded_bit;
 
-  assign survivor_bit = survivor[trace_index][trace_state];
+  // The trace index never passes the window; the guard keeps the read
+  // inside the array for synthesis and the equivalence proof.
+  assign survivor_bit = (trace_index < 6'(WINDOW)) ? survivor[trace_index][trace_state] : 1'b0;
   assign decoded_bit  = rsc ? (trace_state[2] ^ trace_state[0] ^ survivor_bit) : trace_state[2];
 
   // The best state is registered two cycles after the last step

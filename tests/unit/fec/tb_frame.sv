@@ -737,7 +737,8 @@ module tb_frame;
     expected_host.delete();
     @(posedge clk);
     check(!frame_ready, "frame offered after the back-end reset");
-    check(frames_dropped[2] == 16'd0 && phr_errors[1] == 8'd0, "counters not cleared");
+    // Drop and PHR error counters are cleared by rst_n only
+    check(frames_dropped[2] != 16'd0 && phr_errors[1] != 8'd0, "counters cleared by the back-end reset");
 
     // First frame after the reset, in the first cycle it can start
     f = data_frame(4, 9, 1'b0, 1'b0, 1'b1, 1'b0);
