@@ -72,7 +72,6 @@ module carrier_loop
   logic                     symbol_accept;
   logic signed [1:0]        frequency_sign;
   logic                     decision_changed;
-  logic signed [MAG_BITS:0] timing_difference;
 
   assign symbol_accept = det_valid && !channel_reset[det_channel];
 
@@ -86,17 +85,16 @@ module carrier_loop
     end
   end
 
-  assign decision_changed  = previous_decision[det_channel] != det_decision;
-  assign timing_difference = signed'({1'b0, previous_half[det_channel]})
-                           - signed'({1'b0, det_first_half_mag});
+  assign decision_changed = previous_decision[det_channel] != det_decision;
 
   logic                     error_valid;
   logic [2:0]               error_channel;
   logic [STAMP_BITS-1:0]    error_stamp;
   logic signed [1:0]        error_frequency;
   logic                     error_changed;
-  logic signed [MAG_BITS:0] error_timing;
-  logic [MAG_BITS-4:0]      error_limit;
+  logic [MAG_BITS-1:0]      error_previous;
+  logic [MAG_BITS:0]        error_first_high;
+  logic signed [MAG_BITS:0] error_first_low;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,27 +106,30 @@ module carrier_loop
 
   always_ff @(posedge clk_a) begin
     if (symbol_accept) begin
-      error_channel   <= det_channel;
-      error_stamp     <= det_stamp;
-      error_frequency <= frequency_sign;
-      error_changed   <= decision_changed;
-      error_timing    <= timing_difference;
-      error_limit     <= det_centre_mag[MAG_BITS-1:3];
+      error_channel    <= det_channel;
+      error_stamp      <= det_stamp;
+      error_frequency  <= frequency_sign;
+      error_changed    <= decision_changed;
+      error_previous   <= previous_half[det_channel];
+      error_first_high <= {1'b0, det_first_half_mag} + (MAG_BITS+1)'(det_centre_mag[MAG_BITS-1:3]);
+      error_first_low  <= signed'({1'b0, det_first_half_mag}) - signed'((MAG_BITS+1)'(det_centre_mag[MAG_BITS-1:3]));
     end
   end
 
-  // timing step, taken only on a changed decision
-  logic signed [MAG_BITS:0] limit_positive;
-  logic signed [MAG_BITS:0] limit_negative;
-  logic signed [1:0]        timing_step;
+  // Timing step, taken only on a changed decision. |et| > limit is
+  // tested as |H1| +/- limit against the previous |H2|, so that no sum
+  // follows the channel read.
+  logic              timing_late;
+  logic              timing_early;
+  logic signed [1:0] timing_step;
 
-  assign limit_positive = signed'({4'b0, error_limit});
-  assign limit_negative = -limit_positive;
+  assign timing_late  = {1'b0, error_previous} > error_first_high;
+  assign timing_early = error_first_low > signed'({1'b0, error_previous});
 
   always_comb begin
-    if (error_changed && error_timing > limit_positive) begin
+    if (error_changed && timing_late) begin
       timing_step = 2'sd1;
-    end else if (error_changed && error_timing < limit_negative) begin
+    end else if (error_changed && timing_early) begin
       timing_step = -2'sd1;
     end else begin
       timing_step = 2'sd0;
@@ -177,7 +178,9 @@ module carrier_loop
   // stage 2: products and sums
   logic signed [INTEGRAL_BITS-1:0] apply_integral;
   logic signed [2:0]               apply_count;
-  logic signed [23:0]              offset_product;
+  logic [STEP_BITS+1:0]            low_product;
+  logic [STEP_BITS+1:0]            middle_product;
+  logic signed [STEP_BITS+2:0]     high_product;
   logic signed [6:0]               integral_gain;
   logic signed [8:0]               proportional_gain;
   logic signed [INTEGRAL_BITS:0]   integral_sum;
@@ -185,7 +188,12 @@ module carrier_loop
 
   assign apply_integral = signed'(integral[apply_channel]);
   assign apply_count    = signed'(timing_count[apply_channel]);
-  assign offset_product = apply_offset * signed'({7'b0, apply_step});
+
+  // The offset product is formed from two offset bits at a time and
+  // summed a stage on.
+  assign low_product    = apply_step * apply_offset[1:0];
+  assign middle_product = apply_step * apply_offset[3:2];
+  assign high_product   = signed'({1'b0, apply_step}) * signed'(apply_offset[5:4]);
 
   always_comb begin
     integral_gain     = 7'sd0;
@@ -206,10 +214,13 @@ module carrier_loop
   logic [2:0]                      filter_channel;
   logic [1:0]                      filter_command;
   logic [3:0]                      filter_length;
-  logic [FREQ_BITS-1:0]            filter_offset_freq;
+  logic [STEP_BITS+1:0]            filter_low_product;
+  logic [STEP_BITS+1:0]            filter_middle_product;
+  logic signed [STEP_BITS+2:0]     filter_high_product;
   logic signed [INTEGRAL_BITS:0]   filter_integral_sum;
   logic signed [8:0]               filter_proportional;
   logic signed [3:0]               filter_count_sum;
+  logic [STEP_BITS-1:0]            filter_step;
 
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,18 +232,28 @@ module carrier_loop
 
   always_ff @(posedge clk_b) begin
     if (apply_valid) begin
-      filter_channel      <= apply_channel;
-      filter_command      <= apply_command;
-      filter_length       <= apply_length;
-      filter_offset_freq  <= offset_product[FREQ_BITS+5:6];
-      filter_integral_sum <= integral_sum;
-      filter_proportional <= proportional_gain;
-      filter_count_sum    <= count_sum;
+      filter_channel        <= apply_channel;
+      filter_command        <= apply_command;
+      filter_length         <= apply_length;
+      filter_low_product    <= low_product;
+      filter_middle_product <= middle_product;
+      filter_high_product   <= high_product;
+      filter_integral_sum   <= integral_sum;
+      filter_proportional   <= proportional_gain;
+      filter_count_sum      <= count_sum;
+      filter_step           <= apply_step;
     end
   end
 
-  // stage 3: clamp, timing count and state write
-  logic [STEP_BITS-1:0]            filter_step;
+  // stage 3: offset word, clamp, timing count and state write
+  logic signed [23:0]              offset_product;
+  logic [FREQ_BITS-1:0]            filter_offset_freq;
+
+  assign offset_product     = (24'(filter_high_product) <<< 4)
+                            + (24'(filter_middle_product) << 2)
+                            + 24'(filter_low_product);
+  assign filter_offset_freq = offset_product[FREQ_BITS+5:6];
+
   logic signed [INTEGRAL_BITS:0]   filter_limit;
   logic                            tracking;
   logic signed [INTEGRAL_BITS:0]   integral_clamped;
@@ -240,7 +261,6 @@ module carrier_loop
   logic signed [2:0]               count_next;
   logic [1:0]                      adjust_next;
 
-  assign filter_step  = channel_step[filter_channel];
   assign filter_limit = signed'({2'b0, filter_step[STEP_BITS-1:4]});
   assign tracking     = filter_command == LOOP_TRACK;
 

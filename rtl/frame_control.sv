@@ -25,12 +25,17 @@ module frame_control
   output logic [CHANNELS-1:0][2:0]    channel_state,
   output logic [CHANNELS-1:0]         channel_switched,
 
+  // next symbol of each channel
+  output logic [CHANNELS-1:0]         channel_search,
+  output logic [CHANNELS-1:0]         channel_window,
+
   // detector
   input  logic                        det_valid,
   input  logic [2:0]                  det_channel,
   input  logic [1:0]                  det_best_tone,
   input  logic [3:0]                  det_best_bin,
   input  logic [MAG_BITS-1:0]         det_best_mag,
+  input  logic [MAG_BITS-1:0]         det_best_rank,
   input  logic [SOFT_BITS-1:0]        det_soft0,
   input  logic [SOFT_BITS-1:0]        det_soft1,
   input  logic                        det_hard0,
@@ -68,4 +73,887 @@ module frame_control
   input  logic [1:0]                  phr_switch_entry,
   input  logic                        phr_switch_rsc
 );
+
+  localparam int ROUND        = 4 * WINDOWS;
+  localparam int OUTCOME_BITS = 3 + 2 + 11 + 1 + 2 + 1;
+
+  localparam logic [3:0]  SEARCH_LENGTH = 4'd6;
+  localparam logic [3:0]  TRACK_LENGTH  = 4'd8;
+  localparam logic [4:0]  SYNC_LIMIT    = 5'd31;
+  localparam logic [4:0]  EARLY_LIMIT   = 5'd9;
+
+  // The back end answers an uncoded PHR within about ten cycles. It
+  // stays silent while it is in reset or discarding after one, so the
+  // wait is given up after this many cycles.
+  localparam logic [4:0]  ANSWER_WAIT = 5'd31;
+
+  // Longest frames (2,047 octets). A coded frame whose outcome never
+  // comes is given up at this count.
+  localparam logic [15:0] LONGEST_UNCODED = 16'd16392;
+  localparam logic [15:0] LONGEST_CODED   = 16'd32800;
+
+  // search window centre, in bins
+  function automatic logic signed [5:0] window_offset(input logic window);
+    if (WINDOWS == 1) begin
+      return 6'sd0;
+    end
+    return 6'(-4 + int'(window) * OFFSET_BINS + CENTRE_BIN);
+  endfunction
+
+  // The correlation spans the last 8 eighths, so the first symbol of a
+  // window is made 8 eighths long to keep the previous centre out of it.
+  function automatic logic [3:0] search_length(input logic [2:0] index);
+    if (WINDOWS > 1 && index[1:0] == 2'd0) begin
+      return TRACK_LENGTH;
+    end
+    return SEARCH_LENGTH;
+  endfunction
+
+  // ==================================================================
+  // Per-channel state
+  // ==================================================================
+
+  // The count and the word serve each state differently:
+  //   state      count                       word
+  //   SEARCH     round index                 best rank D* of the round
+  //   SYNC       symbols without 0x55, 0xAA  SHR bits, newest in bit 0
+  //   PHR, PSDU  cycles waiting for the PHR  bits passed, then bits to come
+  logic [CHANNELS-1:0][2:0]          state;
+  logic [CHANNELS-1:0][4:0]          count;
+  logic [CHANNELS-1:0][MAG_BITS-1:0] word;
+  logic [CHANNELS-1:0][5:0]          best_offset;
+  logic [CHANNELS-1:0][2:0]          best_end;
+  logic [CHANNELS-1:0][2:0]          end_position;
+  logic [CHANNELS-1:0][3:0]          symbol_length;
+  logic [CHANNELS-1:0]               window_passed;
+  logic [CHANNELS-1:0]               lead_in;
+  logic [CHANNELS-1:0]               matched;
+  logic [CHANNELS-1:0]               coded;
+  logic [CHANNELS-1:0]               first;
+  logic [CHANNELS-1:0]               end_known;
+  logic [CHANNELS-1:0]               awaiting;
+  logic [CHANNELS-1:0]               switched;
+  logic [CHANNELS-1:0][1:0]          switch_entry;
+  logic [CHANNELS-1:0]               switch_rsc;
+  logic [CHANNELS-1:0]               switch_sfd;
+  logic [CHANNELS-1:0][11:0]         switch_eighths;
+
+  // ==================================================================
+  // Settings in effect
+  // ==================================================================
+
+  logic [CHANNELS-1:0] channel_rsc;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (switched[c]) begin
+        channel_step[c]     = mode_table_step[switch_entry[c]];
+        channel_four_fsk[c] = mode_table_four_fsk[switch_entry[c]];
+        channel_rsc[c]      = switch_rsc[c];
+      end else begin
+        channel_step[c]     = config_step[c];
+        channel_four_fsk[c] = config_four_fsk[c];
+        channel_rsc[c]      = config_fec_rsc[c];
+      end
+      channel_data_mode[c] = state[c] == STATE_PHR || state[c] == STATE_PSDU;
+      channel_search[c]    = state[c] == STATE_SEARCH || state[c] == STATE_RESET;
+      channel_window[c]    = WINDOWS > 1 && channel_search[c] && count[c][2];
+    end
+  end
+
+  assign channel_state    = state;
+  assign channel_switched = switched;
+
+  // ==================================================================
+  // Events
+  // ==================================================================
+
+  // PHR outcomes wait here for a cycle without a symbol
+  logic                    outcome_waiting;
+  logic [OUTCOME_BITS-1:0] outcome_head;
+  logic                    symbol_accept;
+  logic                    outcome_take;
+
+  assign symbol_accept = det_valid && !channel_reset[det_channel];
+  assign outcome_take  = outcome_waiting && !symbol_accept;
+
+  loop_queue #(
+    .WIDTH     (OUTCOME_BITS)
+  ) outcome_queue (
+    .clk       (clk_a),
+    .rst_n     (rst_n),
+    .push      (phr_valid),
+    .push_data ({phr_channel, phr_status, phr_length, phr_coded,
+                 phr_switch_entry, phr_switch_rsc}),
+    .pop       (outcome_take),
+    .head_valid(outcome_waiting),
+    .head_data (outcome_head),
+    .full      ()
+  );
+
+  logic [2:0]  waiting_channel;
+  logic [1:0]  waiting_status;
+  logic [10:0] waiting_length;
+  logic        waiting_coded;
+  logic [1:0]  waiting_entry;
+  logic        waiting_rsc;
+
+  assign {waiting_channel, waiting_status, waiting_length, waiting_coded,
+          waiting_entry, waiting_rsc} = outcome_head;
+
+  // unanswered PHR waits, lowest channel first
+  logic [CHANNELS-1:0] expired;
+  logic                expiry_found;
+  logic [2:0]          expiry_channel;
+  logic                expiry_take;
+
+  always_comb begin
+    expiry_found   = 1'b0;
+    expiry_channel = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      expired[c] = awaiting[c] && count[c] == ANSWER_WAIT;
+      if (expired[c]) begin
+        expiry_found   = 1'b1;
+        expiry_channel = 3'(c);
+      end
+    end
+  end
+
+  assign expiry_take = expiry_found && !symbol_accept && !outcome_waiting;
+
+  // one event a cycle: symbols, then outcomes, then expiries
+  logic                 event_valid;
+  logic [1:0]           event_kind;
+  logic [2:0]           event_channel;
+  logic [3:0]           event_bin;
+  logic [MAG_BITS-1:0]  event_mag;
+  logic [MAG_BITS-1:0]  event_rank;
+  logic [SOFT_BITS-1:0] event_soft0;
+  logic [SOFT_BITS-1:0] event_soft1;
+  logic                 event_hard0;
+  logic                 event_hard1;
+  logic                 event_pair;
+  logic                 event_rsc;
+  logic [1:0]           event_status;
+  logic [15:0]          event_total;
+  logic                 event_coded;
+  logic [1:0]           event_switch_entry;
+  logic                 event_switch_rsc;
+
+  localparam logic [1:0] EVENT_SYMBOL  = 2'd0;
+  localparam logic [1:0] EVENT_OUTCOME = 2'd1;
+  localparam logic [1:0] EVENT_EXPIRY  = 2'd2;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      event_kind  <= EVENT_SYMBOL;
+    end else begin
+      event_valid <= symbol_accept || outcome_take || expiry_take;
+      if (symbol_accept) begin
+        event_kind <= EVENT_SYMBOL;
+      end else if (outcome_take) begin
+        event_kind <= EVENT_OUTCOME;
+      end else begin
+        event_kind <= EVENT_EXPIRY;
+      end
+    end
+  end
+
+  // The settings in effect are taken with the symbol. Only an outcome
+  // can change them before it is handled, and that leaves the channel
+  // searching, where they are not used.
+  always_ff @(posedge clk_a) begin
+    if (symbol_accept) begin
+      event_channel <= det_channel;
+      event_bin     <= det_best_bin;
+      event_mag     <= det_best_mag;
+      event_rank    <= det_best_rank;
+      event_soft0   <= det_soft0;
+      event_soft1   <= det_soft1;
+      event_hard0   <= det_hard0;
+      event_hard1   <= det_hard1;
+      event_pair    <= channel_four_fsk[det_channel];
+      event_rsc     <= channel_rsc[det_channel];
+    end else if (outcome_take) begin
+      event_channel      <= waiting_channel;
+      event_status       <= waiting_status;
+      event_total        <= waiting_coded ? {1'b0, waiting_length + 11'd3, 4'b0}
+                                          : {2'b0, waiting_length + 11'd2, 3'b0};
+      event_coded        <= waiting_coded;
+      event_switch_entry <= waiting_entry;
+      event_switch_rsc   <= waiting_rsc;
+    end else if (expiry_take) begin
+      event_channel <= expiry_channel;
+    end
+  end
+
+  logic symbol_event;
+  logic outcome_event;
+  logic expiry_event;
+
+  assign symbol_event  = event_valid && event_kind == EVENT_SYMBOL;
+  assign outcome_event = event_valid && event_kind == EVENT_OUTCOME;
+  assign expiry_event  = event_valid && event_kind == EVENT_EXPIRY;
+
+  // ==================================================================
+  // Event channel, read
+  // ==================================================================
+
+  // The channel's state is read in the cycle the event is taken. An
+  // event of the same channel in flight writes it at the end of that
+  // cycle, so its next state is taken instead.
+  typedef struct packed {
+    logic [2:0]          state;
+    logic [4:0]          count;
+    logic [MAG_BITS-1:0] word;
+    logic [5:0]          best_offset;
+    logic [2:0]          best_end;
+    logic [2:0]          end_position;
+    logic [3:0]          symbol_length;
+    logic                window_passed;
+    logic                lead_in;
+    logic                matched;
+    logic                coded;
+    logic                first;
+    logic                end_known;
+    logic                awaiting;
+    logic                switched;
+    logic [1:0]          switch_entry;
+    logic                switch_rsc;
+    logic                switch_sfd;
+    logic [11:0]         switch_eighths;
+  } view_t;
+
+  logic [2:0] take_channel;
+  logic       take_any;
+  logic       forward;
+  view_t      stored_view;
+  view_t      next_view;
+  view_t      view;
+
+  assign take_any     = symbol_accept || outcome_take || expiry_take;
+  assign take_channel = symbol_accept ? det_channel : outcome_take ? waiting_channel : expiry_channel;
+  assign forward      = event_valid && event_channel == take_channel && !channel_reset[event_channel];
+
+  always_comb begin
+    stored_view.state          = state[take_channel] == STATE_RESET ? STATE_SEARCH
+                                                                    : state[take_channel];
+    stored_view.count          = count[take_channel];
+    stored_view.word           = word[take_channel];
+    stored_view.best_offset    = best_offset[take_channel];
+    stored_view.best_end       = best_end[take_channel];
+    stored_view.end_position   = end_position[take_channel];
+    stored_view.symbol_length  = symbol_length[take_channel];
+    stored_view.window_passed  = window_passed[take_channel];
+    stored_view.lead_in        = lead_in[take_channel];
+    stored_view.matched        = matched[take_channel];
+    stored_view.coded          = coded[take_channel];
+    stored_view.first          = first[take_channel];
+    stored_view.end_known      = end_known[take_channel];
+    stored_view.awaiting       = awaiting[take_channel];
+    stored_view.switched       = switched[take_channel];
+    stored_view.switch_entry   = switch_entry[take_channel];
+    stored_view.switch_rsc     = switch_rsc[take_channel];
+    stored_view.switch_sfd     = switch_sfd[take_channel];
+    stored_view.switch_eighths = switch_eighths[take_channel];
+  end
+
+  logic [15:0] event_threshold;
+
+  always_ff @(posedge clk_a) begin
+    if (take_any) begin
+      view            <= forward ? next_view : stored_view;
+      event_threshold <= config_threshold[take_channel];
+    end
+  end
+
+  logic [2:0]          now_state;
+  logic [4:0]          now_count;
+  logic [MAG_BITS-1:0] now_word;
+  logic [2:0]          now_index;
+  logic [MAG_BITS-1:0] now_best_rank;
+  logic [5:0]          now_best_offset;
+  logic [2:0]          now_best_end;
+  logic [2:0]          now_end_position;
+  logic [3:0]          now_symbol_length;
+  logic                now_window_passed;
+  logic                now_lead_in;
+  logic                now_matched;
+  logic [15:0]         now_shift;
+  logic                now_coded;
+  logic                now_first;
+  logic                now_end_known;
+  logic                now_awaiting;
+  logic [15:0]         now_frame_bits;
+  logic                now_switched;
+  logic                now_switch_sfd;
+  logic [11:0]         now_switch_eighths;
+  logic [15:0]         now_threshold;
+  logic                now_pair;
+  logic                now_rsc;
+  logic                now_reset;
+
+  assign now_state          = view.state;
+  assign now_count          = view.count;
+  assign now_word           = view.word;
+  assign now_index          = now_count[2:0];
+  assign now_best_rank      = now_word;
+  assign now_best_offset    = view.best_offset;
+  assign now_best_end       = view.best_end;
+  assign now_end_position   = view.end_position;
+  assign now_symbol_length  = view.symbol_length;
+  assign now_window_passed  = view.window_passed;
+  assign now_lead_in        = view.lead_in;
+  assign now_matched        = view.matched;
+  assign now_shift          = now_word[15:0];
+  assign now_coded          = view.coded;
+  assign now_first          = view.first;
+  assign now_end_known      = view.end_known;
+  assign now_awaiting       = view.awaiting;
+  assign now_frame_bits     = now_word[15:0];
+  assign now_switched       = view.switched;
+  assign now_switch_sfd     = view.switch_sfd;
+  assign now_switch_eighths = view.switch_eighths;
+  assign now_threshold      = event_threshold;
+  assign now_pair           = event_pair;
+  assign now_rsc            = event_rsc;
+  assign now_reset          = channel_reset[event_channel];
+
+  // ==================================================================
+  // Search round
+  // ==================================================================
+
+  logic [2:0]        symbol_end;
+  logic              better;
+  logic signed [5:0] candidate_offset;
+  logic              symbol_passes;
+  logic              first_window;
+  logic              passed_so_far;
+  logic              round_taken;
+  logic [2:0]        chosen_end;
+  logic [5:0]        chosen_offset;
+  logic [2:0]        alignment_gap;
+  logic [3:0]        alignment_length;
+  logic [2:0]        next_index;
+
+  assign symbol_end       = now_end_position + now_symbol_length[2:0];
+  assign better           = now_index == 3'd0 || event_rank > now_best_rank;
+  assign candidate_offset = window_offset(now_index[2])
+                          + signed'({2'b0, event_bin})
+                          - 6'(CENTRE_BIN);
+  assign symbol_passes    = event_mag[MAG_BITS-1:3] >= now_threshold;
+  assign first_window     = now_index < 3'd4;
+  assign passed_so_far    = (now_index == 3'd0 || now_window_passed) && symbol_passes;
+  assign round_taken      = WINDOWS > 1 ? now_window_passed : passed_so_far;
+  assign chosen_end       = better ? symbol_end : now_best_end;
+  assign chosen_offset    = better ? candidate_offset : now_best_offset;
+  assign alignment_gap    = chosen_end - symbol_end - 3'd4;
+  assign alignment_length = {1'b0, alignment_gap} + 4'd4;
+  assign next_index       = now_index + 3'd1;
+
+  // ==================================================================
+  // SHR and frame length
+  // ==================================================================
+
+  logic [15:0] shifted;
+  logic        sfd_uncoded;
+  logic        sfd_coded;
+  logic        alternating;
+  logic        sync_expired;
+  logic [1:0]  symbol_bits;
+  logic [15:0] counted_bits;
+  logic        phr_done;
+  logic        frame_done;
+  logic        frame_abandoned;
+  logic [15:0] outcome_total;
+  logic        outcome_passed;
+  logic [11:0] switch_sum;
+
+  assign shifted      = {now_shift[14:0], event_hard0};
+  assign sfd_uncoded  = shifted == SFD_UNCODED;
+  assign sfd_coded    = shifted == SFD_CODED;
+  assign alternating  = shifted[7:0] == 8'h55 || shifted[7:0] == 8'hAA;
+  assign sync_expired = now_count == SYNC_LIMIT || (!now_matched && now_count == EARLY_LIMIT);
+  assign symbol_bits  = now_pair ? 2'd2 : 2'd1;
+  assign counted_bits = now_frame_bits + 16'(symbol_bits);
+
+  // Before the outcome, frame_bits counts passed bits up. From the
+  // outcome on it holds the bits still to come and counts down. The
+  // limits are compared before the sum, which is too slow to decide on.
+  assign phr_done        = now_frame_bits >= (now_coded ? 16'd32 : 16'd16) - 16'(symbol_bits);
+  assign frame_done      = now_frame_bits <= 16'(symbol_bits);
+  assign frame_abandoned = now_frame_bits >= (now_coded ? LONGEST_CODED : LONGEST_UNCODED)
+                                           - 16'(symbol_bits);
+
+  // An outcome's coding is that of its frame, so the total is formed
+  // when the outcome is taken.
+  assign outcome_total  = event_total;
+  assign outcome_passed = outcome_total <= now_frame_bits;
+
+  // eighths since a mode switch, including the symbol just completed
+  assign switch_sum = now_switch_eighths + 12'(now_symbol_length);
+
+  // ==================================================================
+  // Next state of the event channel
+  // ==================================================================
+
+  logic [2:0]          next_state;
+  logic [4:0]          next_count;
+  logic [MAG_BITS-1:0] next_word;
+  logic [5:0]          next_best_offset;
+  logic [2:0]          next_best_end;
+  logic [2:0]          next_end_position;
+  logic [3:0]          next_symbol_length;
+  logic                next_window_passed;
+  logic                next_lead_in;
+  logic                next_matched;
+  logic                next_coded;
+  logic                next_first;
+  logic                next_end_known;
+  logic                next_awaiting;
+  logic                next_switched;
+  logic [1:0]          next_switch_entry;
+  logic                next_switch_rsc;
+  logic                next_switch_sfd;
+  logic [11:0]         next_switch_eighths;
+
+  logic                issue;
+  logic [1:0]          issue_command;
+  logic signed [5:0]   issue_offset;
+  logic [3:0]          issue_length;
+  logic                restart;
+  logic                frame_end;
+  logic                send_bits;
+  logic                send_end;
+  logic                in_frame;
+  logic                outcome_due;
+
+  assign in_frame    = now_state == STATE_PHR || now_state == STATE_PSDU;
+  assign outcome_due = in_frame && !now_end_known && (now_awaiting || now_coded);
+
+  always_comb begin
+    next_state          = now_state;
+    next_count          = now_count;
+    next_word           = now_word;
+    next_best_offset    = now_best_offset;
+    next_best_end       = now_best_end;
+    next_end_position   = now_end_position;
+    next_symbol_length  = now_symbol_length;
+    next_window_passed  = now_window_passed;
+    next_lead_in        = now_lead_in;
+    next_matched        = now_matched;
+    next_coded          = now_coded;
+    next_first          = now_first;
+    next_end_known      = now_end_known;
+    next_awaiting       = now_awaiting;
+    next_switched       = now_switched;
+    next_switch_entry   = view.switch_entry;
+    next_switch_rsc     = view.switch_rsc;
+    next_switch_sfd     = now_switch_sfd;
+    next_switch_eighths = now_switch_eighths;
+
+    issue               = 1'b0;
+    issue_command       = LOOP_TRACK;
+    issue_offset        = 6'sd0;
+    issue_length        = TRACK_LENGTH;
+    restart             = 1'b0;
+    frame_end           = 1'b0;
+    send_bits           = 1'b0;
+    send_end            = 1'b0;
+
+    // symbol
+    if (symbol_event) begin
+      issue             = 1'b1;
+      next_end_position = symbol_end;
+
+      case (now_state)
+        STATE_SYNC: begin
+          next_word = MAG_BITS'(shifted);
+          if (sfd_uncoded || sfd_coded) begin
+            next_state      = STATE_PHR;
+            next_count      = '0;
+            next_word       = '0;
+            next_coded      = sfd_coded;
+            next_first      = 1'b1;
+            next_end_known  = 1'b0;
+            next_awaiting   = 1'b0;
+            next_switch_sfd = 1'b1;
+          end else if (alternating) begin
+            next_count   = '0;
+            next_matched = 1'b1;
+          end else if (sync_expired) begin
+            restart = 1'b1;
+          end else begin
+            next_count = now_count + 5'd1;
+          end
+        end
+
+        STATE_PHR, STATE_PSDU: begin
+          send_bits  = 1'b1;
+          next_first = 1'b0;
+          if (now_end_known && frame_done) begin
+            frame_end = 1'b1;
+          end else if (now_end_known) begin
+            next_word = MAG_BITS'(now_frame_bits - 16'(symbol_bits));
+          end else if (frame_abandoned) begin
+            frame_end = 1'b1;
+          end else begin
+            next_word = MAG_BITS'(counted_bits);
+            if (now_state == STATE_PHR && phr_done && !now_coded) begin
+              // The PHR outcome decides this symbol's command.
+              issue         = 1'b0;
+              next_awaiting = 1'b1;
+              next_count    = '0;
+            end else if (phr_done) begin
+              next_state = STATE_PSDU;
+            end
+          end
+        end
+
+        default: begin
+          if (now_lead_in) begin
+            restart = 1'b1;
+          end else begin
+            next_window_passed = first_window ? passed_so_far : now_window_passed;
+            if (better) begin
+              next_word        = event_rank;
+              next_best_offset = candidate_offset;
+              next_best_end    = symbol_end;
+            end
+            if (now_index != 3'(ROUND - 1)) begin
+              next_count    = 5'(next_index);
+              issue_command = LOOP_SEARCH;
+              issue_offset  = window_offset(next_index[2]);
+              issue_length  = search_length(next_index);
+            end else if (round_taken) begin
+              next_state    = STATE_SYNC;
+              next_count    = '0;
+              next_word     = '0;
+              next_matched  = 1'b0;
+              issue_command = LOOP_ACQUIRE;
+              issue_offset  = chosen_offset;
+              issue_length  = alignment_length;
+            end else begin
+              restart = 1'b1;
+            end
+          end
+        end
+      endcase
+
+      // switched setting without an SFD
+      if (now_switched && !now_switch_sfd) begin
+        next_switch_eighths = switch_sum;
+        if (switch_sum[11]) begin
+          send_bits = 1'b0;
+          frame_end = 1'b1;
+        end
+      end
+    end
+
+    // PHR outcome
+    if (outcome_event && outcome_due) begin
+      issue         = now_awaiting;
+      next_awaiting = 1'b0;
+      case (event_status)
+        PHR_ACCEPTED, PHR_DROPPED: begin
+          send_end = now_coded;
+          if (outcome_passed) begin
+            frame_end = 1'b1;
+          end else begin
+            next_state     = STATE_PSDU;
+            next_end_known = 1'b1;
+            next_word      = MAG_BITS'(outcome_total - now_frame_bits);
+          end
+        end
+
+        PHR_BAD: begin
+          frame_end = 1'b1;
+        end
+
+        default: begin
+          restart             = 1'b1;
+          next_switched       = 1'b1;
+          next_switch_entry   = event_switch_entry;
+          next_switch_rsc     = event_switch_rsc;
+          next_switch_sfd     = 1'b0;
+          next_switch_eighths = '0;
+        end
+      endcase
+    end
+
+    // PHR never answered
+    if (expiry_event && now_awaiting && now_count == ANSWER_WAIT) begin
+      issue         = 1'b1;
+      next_awaiting = 1'b0;
+      next_state    = STATE_PSDU;
+    end
+
+    if (frame_end) begin
+      restart       = 1'b1;
+      next_switched = 1'b0;
+    end
+
+    // An outcome that ends a coded frame comes between symbols, so the
+    // channel's next symbol is let pass before the round starts.
+    if (restart && !symbol_event && !now_awaiting) begin
+      next_state   = STATE_SEARCH;
+      next_count   = '0;
+      next_lead_in = 1'b1;
+    end else if (restart) begin
+      next_state    = STATE_SEARCH;
+      next_count    = '0;
+      next_lead_in  = 1'b0;
+      next_awaiting = 1'b0;
+      issue_command = LOOP_SEARCH;
+      issue_offset  = window_offset(1'b0);
+      issue_length  = search_length(3'd0);
+    end
+
+    if (issue) begin
+      next_symbol_length = issue_length;
+    end
+
+    if (now_reset) begin
+      issue     = 1'b0;
+      send_bits = 1'b0;
+      send_end  = 1'b0;
+    end
+  end
+
+  always_comb begin
+    next_view.state          = next_state;
+    next_view.count          = next_count;
+    next_view.word           = next_word;
+    next_view.best_offset    = next_best_offset;
+    next_view.best_end       = next_best_end;
+    next_view.end_position   = next_end_position;
+    next_view.symbol_length  = next_symbol_length;
+    next_view.window_passed  = next_window_passed;
+    next_view.lead_in        = next_lead_in;
+    next_view.matched        = next_matched;
+    next_view.coded          = next_coded;
+    next_view.first          = next_first;
+    next_view.end_known      = next_end_known;
+    next_view.awaiting       = next_awaiting;
+    next_view.switched       = next_switched;
+    next_view.switch_entry   = next_switch_entry;
+    next_view.switch_rsc     = next_switch_rsc;
+    next_view.switch_sfd     = next_switch_sfd;
+    next_view.switch_eighths = next_switch_eighths;
+  end
+
+  // ==================================================================
+  // Channel registers
+  // ==================================================================
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    logic                clk;
+    logic                write;
+    logic [2:0]          held_state;
+    logic [4:0]          held_count;
+    logic [MAG_BITS-1:0] held_word;
+    logic [5:0]          held_best_offset;
+    logic [2:0]          held_best_end;
+    logic [2:0]          held_end_position;
+    logic [3:0]          held_symbol_length;
+    logic                held_window_passed;
+    logic                held_lead_in;
+    logic                held_matched;
+    logic                held_coded;
+    logic                held_first;
+    logic                held_end_known;
+    logic                held_awaiting;
+    logic                held_switched;
+    logic [1:0]          held_switch_entry;
+    logic                held_switch_rsc;
+    logic                held_switch_sfd;
+    logic [11:0]         held_switch_eighths;
+
+    assign clk   = (c % 2 == 0) ? clk_a : clk_b;
+    assign write = event_valid && event_channel == c;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_state          <= STATE_RESET;
+        held_count          <= '0;
+        held_end_position   <= '0;
+        held_symbol_length  <= SEARCH_LENGTH;
+        held_lead_in        <= 1'b0;
+        held_coded          <= 1'b0;
+        held_first          <= 1'b0;
+        held_end_known      <= 1'b0;
+        held_awaiting       <= 1'b0;
+        held_switched       <= 1'b0;
+        held_switch_entry   <= '0;
+        held_switch_rsc     <= 1'b0;
+        held_switch_sfd     <= 1'b0;
+        held_switch_eighths <= '0;
+      end else if (channel_reset[c]) begin
+        held_state          <= STATE_RESET;
+        held_count          <= '0;
+        held_end_position   <= '0;
+        held_symbol_length  <= SEARCH_LENGTH;
+        held_lead_in        <= 1'b0;
+        held_coded          <= 1'b0;
+        held_first          <= 1'b0;
+        held_end_known      <= 1'b0;
+        held_awaiting       <= 1'b0;
+        held_switched       <= 1'b0;
+        held_switch_entry   <= '0;
+        held_switch_rsc     <= 1'b0;
+        held_switch_sfd     <= 1'b0;
+        held_switch_eighths <= '0;
+      end else if (write) begin
+        held_state          <= next_state;
+        held_count          <= next_count;
+        held_end_position   <= next_end_position;
+        held_symbol_length  <= next_symbol_length;
+        held_lead_in        <= next_lead_in;
+        held_coded          <= next_coded;
+        held_first          <= next_first;
+        held_end_known      <= next_end_known;
+        held_awaiting       <= next_awaiting;
+        held_switched       <= next_switched;
+        held_switch_entry   <= next_switch_entry;
+        held_switch_rsc     <= next_switch_rsc;
+        held_switch_sfd     <= next_switch_sfd;
+        held_switch_eighths <= next_switch_eighths;
+      end else begin
+        if (held_state == STATE_RESET) begin
+          held_state <= STATE_SEARCH;
+        end
+        if (held_awaiting && held_count != ANSWER_WAIT) begin
+          held_count <= held_count + 5'd1;
+        end
+      end
+    end
+
+    // written before use in every state, so no reset
+    always_ff @(posedge clk) begin
+      if (write) begin
+        held_word          <= next_word;
+        held_best_offset   <= next_best_offset;
+        held_best_end      <= next_best_end;
+        held_window_passed <= next_window_passed;
+        held_matched       <= next_matched;
+      end
+    end
+
+    assign state[c]          = held_state;
+    assign count[c]          = held_count;
+    assign word[c]           = held_word;
+    assign best_offset[c]    = held_best_offset;
+    assign best_end[c]       = held_best_end;
+    assign end_position[c]   = held_end_position;
+    assign symbol_length[c]  = held_symbol_length;
+    assign window_passed[c]  = held_window_passed;
+    assign lead_in[c]        = held_lead_in;
+    assign matched[c]        = held_matched;
+    assign coded[c]          = held_coded;
+    assign first[c]          = held_first;
+    assign end_known[c]      = held_end_known;
+    assign awaiting[c]       = held_awaiting;
+    assign switched[c]       = held_switched;
+    assign switch_entry[c]   = held_switch_entry;
+    assign switch_rsc[c]     = held_switch_rsc;
+    assign switch_sfd[c]     = held_switch_sfd;
+    assign switch_eighths[c] = held_switch_eighths;
+  end
+
+  // ==================================================================
+  // Loop command
+  // ==================================================================
+
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (issue) begin
+      command_channel <= event_channel;
+      command         <= issue_command;
+      command_offset  <= issue_offset;
+      command_length  <= issue_length;
+    end
+  end
+
+  // ==================================================================
+  // Bits to the back end and the deinterleaver
+  // ==================================================================
+
+  // A 4-FSK symbol's second bit follows one cycle later. Symbols are
+  // at least 8 cycles apart, so it never meets the next symbol's bits.
+  logic                 second_waiting;
+  logic                 second_coded;
+  logic [2:0]           second_channel;
+  logic                 second_hard;
+  logic [SOFT_BITS-1:0] second_soft;
+  logic                 second_rsc;
+
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_valid      <= 1'b0;
+      code_valid     <= 1'b0;
+      second_waiting <= 1'b0;
+      code_end_valid <= 1'b0;
+    end else begin
+      bit_valid      <= (send_bits && !now_coded) || (second_waiting && !second_coded);
+      code_valid     <= (send_bits && now_coded) || (second_waiting && second_coded);
+      second_waiting <= send_bits && now_pair;
+      code_end_valid <= send_end;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (send_bits) begin
+      bit_channel      <= event_channel;
+      bit_value        <= event_hard0;
+      bit_first        <= now_first;
+      code_channel     <= event_channel;
+      code_soft        <= event_soft0;
+      code_first       <= now_first;
+      code_interleaved <= now_rsc;
+      second_coded     <= now_coded;
+      second_channel   <= event_channel;
+      second_hard      <= event_hard1;
+      second_soft      <= event_soft1;
+      second_rsc       <= now_rsc;
+    end else if (second_waiting) begin
+      bit_channel      <= second_channel;
+      bit_value        <= second_hard;
+      bit_first        <= 1'b0;
+      code_channel     <= second_channel;
+      code_soft        <= second_soft;
+      code_first       <= 1'b0;
+      code_interleaved <= second_rsc;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (send_end) begin
+      code_end_channel <= event_channel;
+      code_end_count   <= outcome_total;
+    end
+  end
+
+  // ==================================================================
+  // Checks
+  // ==================================================================
+
+  second_bit_free : assert property (@(posedge clk_b) disable iff (!rst_n)
+    !send_bits || !second_waiting);
+
+  outcome_coding : assert property (@(posedge clk_a) disable iff (!rst_n)
+    !(outcome_event && outcome_due && !now_reset && event_status != PHR_SWITCH)
+    || event_coded == now_coded);
+
+  // the front end holds the channel until its command is sent
+  no_symbol_while_waiting : assert property (@(posedge clk_a) disable iff (!rst_n)
+    !symbol_event || now_reset || !now_awaiting);
+
 endmodule

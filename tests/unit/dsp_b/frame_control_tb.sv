@@ -1,0 +1,807 @@
+// ------------------------------------------------------------------
+// frame_control_tb.sv    Frame control directed cases
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module frame_control_tb;
+  import oneonta_pkg::*;
+
+  localparam int ROUND     = 4 * WINDOWS;
+  localparam int THRESHOLD = 100;
+  localparam int LOW       = 8 * THRESHOLD - 1;
+  localparam int HIGH      = 8 * THRESHOLD;
+  localparam int START     = WINDOWS > 1 ? 8 : 6;
+
+  logic clk = 1'b0;
+  logic rst_n;
+
+  always #5 clk = ~clk;
+
+  logic [CHANNELS-1:0]                channel_reset;
+  logic [CHANNELS-1:0][STEP_BITS-1:0] config_step;
+  logic [CHANNELS-1:0]                config_four_fsk;
+  logic [CHANNELS-1:0]                config_fec_rsc;
+  logic [CHANNELS-1:0][15:0]          config_threshold;
+  logic [3:0][STEP_BITS-1:0]          mode_table_step;
+  logic [3:0]                         mode_table_four_fsk;
+  logic [CHANNELS-1:0][STEP_BITS-1:0] channel_step;
+  logic [CHANNELS-1:0]                channel_four_fsk;
+  logic [CHANNELS-1:0]                channel_data_mode;
+  logic [CHANNELS-1:0][2:0]           channel_state;
+  logic [CHANNELS-1:0]                channel_switched;
+  logic [CHANNELS-1:0]                channel_search;
+  logic [CHANNELS-1:0]                channel_window;
+  logic                               det_valid;
+  logic [2:0]                         det_channel;
+  logic [1:0]                         det_best_tone;
+  logic [3:0]                         det_best_bin;
+  logic [MAG_BITS-1:0]                det_best_mag;
+  logic [MAG_BITS-1:0]                det_best_rank;
+  logic [SOFT_BITS-1:0]               det_soft0;
+  logic [SOFT_BITS-1:0]               det_soft1;
+  logic                               det_hard0;
+  logic                               det_hard1;
+  logic                               command_valid;
+  logic [2:0]                         command_channel;
+  logic [1:0]                         command;
+  logic signed [5:0]                  command_offset;
+  logic [3:0]                         command_length;
+  logic                               bit_valid;
+  logic [2:0]                         bit_channel;
+  logic                               bit_value;
+  logic                               bit_first;
+  logic                               code_valid;
+  logic [2:0]                         code_channel;
+  logic [SOFT_BITS-1:0]               code_soft;
+  logic                               code_first;
+  logic                               code_interleaved;
+  logic                               code_end_valid;
+  logic [2:0]                         code_end_channel;
+  logic [15:0]                        code_end_count;
+  logic                               phr_valid;
+  logic [2:0]                         phr_channel;
+  logic [1:0]                         phr_status;
+  logic [10:0]                        phr_length;
+  logic                               phr_coded;
+  logic [1:0]                         phr_switch_entry;
+  logic                               phr_switch_rsc;
+
+  frame_control dut (
+    .clk_a              (clk),
+    .clk_b              (clk),
+    .rst_n              (rst_n),
+    .channel_reset      (channel_reset),
+    .config_step        (config_step),
+    .config_four_fsk    (config_four_fsk),
+    .config_fec_rsc     (config_fec_rsc),
+    .config_threshold   (config_threshold),
+    .mode_table_step    (mode_table_step),
+    .mode_table_four_fsk(mode_table_four_fsk),
+    .channel_step       (channel_step),
+    .channel_four_fsk   (channel_four_fsk),
+    .channel_data_mode  (channel_data_mode),
+    .channel_state      (channel_state),
+    .channel_switched   (channel_switched),
+    .channel_search     (channel_search),
+    .channel_window     (channel_window),
+    .det_valid          (det_valid),
+    .det_channel        (det_channel),
+    .det_best_tone      (det_best_tone),
+    .det_best_bin       (det_best_bin),
+    .det_best_mag       (det_best_mag),
+    .det_best_rank      (det_best_rank),
+    .det_soft0          (det_soft0),
+    .det_soft1          (det_soft1),
+    .det_hard0          (det_hard0),
+    .det_hard1          (det_hard1),
+    .command_valid      (command_valid),
+    .command_channel    (command_channel),
+    .command            (command),
+    .command_offset     (command_offset),
+    .command_length     (command_length),
+    .bit_valid          (bit_valid),
+    .bit_channel        (bit_channel),
+    .bit_value          (bit_value),
+    .bit_first          (bit_first),
+    .code_valid         (code_valid),
+    .code_channel       (code_channel),
+    .code_soft          (code_soft),
+    .code_first         (code_first),
+    .code_interleaved   (code_interleaved),
+    .code_end_valid     (code_end_valid),
+    .code_end_channel   (code_end_channel),
+    .code_end_count     (code_end_count),
+    .phr_valid          (phr_valid),
+    .phr_channel        (phr_channel),
+    .phr_status         (phr_status),
+    .phr_length         (phr_length),
+    .phr_coded          (phr_coded),
+    .phr_switch_entry   (phr_switch_entry),
+    .phr_switch_rsc     (phr_switch_rsc)
+  );
+
+  int cycle  = 0;
+  int errors = 0;
+  int checks = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==================================================================
+  // Output capture
+  // ==================================================================
+
+  typedef struct {
+    int cycle;
+    int ch;
+    int order;
+    int offset;
+    int length;
+    int step;
+  } order_t;
+
+  typedef struct {
+    int cycle;
+    int ch;
+    int coded;
+    int value;
+    int first;
+    int interleaved;
+  } bit_t;
+
+  order_t orders[$];
+  bit_t   bits[$];
+  int     end_channels[$];
+  int     end_counts[$];
+
+  always @(negedge clk) begin
+    if (command_valid) begin
+      orders.push_back('{cycle, int'(command_channel), int'(command), int'(command_offset),
+                         int'(command_length), int'(channel_step[command_channel])});
+    end
+    if (bit_valid) begin
+      bits.push_back('{cycle, int'(bit_channel), 0, int'(bit_value), int'(bit_first), 0});
+    end
+    if (code_valid) begin
+      bits.push_back('{cycle, int'(code_channel), 1, int'(signed'(code_soft)), int'(code_first),
+                       int'(code_interleaved)});
+    end
+    if (bit_valid && code_valid) begin
+      $error("bit and code bit together at cycle %0d", cycle);
+      errors++;
+    end
+    if (code_end_valid) begin
+      end_channels.push_back(int'(code_end_channel));
+      end_counts.push_back(int'(code_end_count));
+    end
+  end
+
+  // ==================================================================
+  // Helpers
+  // ==================================================================
+
+  task automatic check(input bit good, input string what);
+    checks++;
+    if (!good) begin
+      $error("cycle %0d: %s", cycle, what);
+      errors++;
+    end
+  endtask
+
+  function automatic int window_offset(input int window);
+    if (OFFSET_BINS >= 8) begin
+      return 0;
+    end
+    return -4 + window * OFFSET_BINS + CENTRE_BIN;
+  endfunction
+
+  function automatic int search_length(input int index);
+    return index % 4 == 0 ? START : 6;
+  endfunction
+
+  // end positions in eighths, from the lengths commanded
+  int length_now [CHANNELS];
+  int end_now    [CHANNELS];
+
+  order_t last_order;
+  int     last_end;
+
+  // rank of the next symbol, or -1 for its M*
+  int next_rank = -1;
+
+  // bits of the frame so far, to know the uncoded PHR's last symbol
+  int frame_bits  [CHANNELS];
+  int frame_coded [CHANNELS];
+  bit deferred    [CHANNELS];
+
+  task automatic take_order(input int ch, input int sent, input string what);
+    int found;
+    found = 0;
+    foreach (orders[i]) begin
+      if (orders[i].ch == ch) begin
+        found++;
+      end
+    end
+    check(found == 1, $sformatf("channel %0d %s gave %0d commands", ch, what, found));
+    last_order = '{0, 0, -1, 0, 0, 0};
+    for (int i = 0; i < orders.size(); i++) begin
+      if (orders[i].ch == ch) begin
+        last_order = orders[i];
+        orders.delete(i);
+        break;
+      end
+    end
+    check(last_order.cycle - sent < 6, $sformatf("command %0d cycles late", last_order.cycle - sent));
+    length_now[ch] = last_order.length;
+  endtask
+
+  // One detector output, then the single command it must produce.
+  task automatic symbol(input int ch, input int bin, input int mag, input int hard0,
+                        input int hard1, input int soft0, input int soft1);
+    int sent;
+    int found;
+    int pair;
+    bit wait_outcome;
+    @(negedge clk);
+    pair         = channel_four_fsk[ch] ? 2 : 1;
+    wait_outcome = channel_state[ch] == STATE_PHR && frame_coded[ch] == 0
+                   && frame_bits[ch] + pair >= 16;
+    if (channel_data_mode[ch]) begin
+      frame_bits[ch] += pair;
+    end
+    sent          = cycle;
+    det_valid     <= 1'b1;
+    det_channel   <= 3'(ch);
+    det_best_tone <= 2'($urandom_range(0, 3));
+    det_best_bin  <= 4'(bin);
+    det_best_mag  <= MAG_BITS'(mag);
+    det_best_rank <= MAG_BITS'(next_rank < 0 ? mag : next_rank);
+    det_hard0     <= 1'(hard0);
+    det_hard1     <= 1'(hard1);
+    det_soft0     <= SOFT_BITS'(soft0);
+    det_soft1     <= SOFT_BITS'(soft1);
+    @(negedge clk);
+    det_valid <= 1'b0;
+    repeat (8) @(negedge clk);
+
+    end_now[ch] = (end_now[ch] + length_now[ch]) % 8;
+    last_end    = end_now[ch];
+    if (wait_outcome) begin
+      found = 0;
+      foreach (orders[i]) begin
+        if (orders[i].ch == ch) begin
+          found++;
+        end
+      end
+      check(found == 0, "the PHR's last symbol waits for the outcome");
+      deferred[ch] = 1'b1;
+    end else begin
+      take_order(ch, sent, "symbol");
+    end
+  endtask
+
+  task automatic expect_order(input int order, input int offset, input int length,
+                              input string what);
+    check(last_order.order == order && last_order.offset == offset
+          && last_order.length == length,
+          $sformatf("%s: command %0d offset %0d length %0d, want %0d %0d %0d", what,
+                    last_order.order, last_order.offset, last_order.length,
+                    order, offset, length));
+  endtask
+
+  task automatic expect_state(input int ch, input int state, input string what);
+    check(int'(channel_state[ch]) == state,
+          $sformatf("%s: channel %0d state %0d, want %0d", what, ch, channel_state[ch], state));
+  endtask
+
+  task automatic outcome(input int ch, input int status, input int length, input int coded,
+                         input int entry, input int rsc);
+    @(negedge clk);
+    phr_valid        <= 1'b1;
+    phr_channel      <= 3'(ch);
+    phr_status       <= 2'(status);
+    phr_length       <= 11'(length);
+    phr_coded        <= 1'(coded);
+    phr_switch_entry <= 2'(entry);
+    phr_switch_rsc   <= 1'(rsc);
+    @(negedge clk);
+    phr_valid <= 1'b0;
+    repeat (4) @(negedge clk);
+    if (deferred[ch]) begin
+      take_order(ch, cycle - 6, "outcome");
+      deferred[ch] = 1'b0;
+    end
+  endtask
+
+  // A search round. The symbol at index take, if any, has the largest
+  // rank. Every symbol of the first window passes the threshold but
+  // the one at index failing, if any; later windows are not tested.
+  task automatic search_round(input int ch, input int take, input int bin, input int failing = -1);
+    int take_end;
+    int mag;
+    int use_bin;
+    for (int i = 0; i < ROUND; i++) begin
+      if (i == failing) begin
+        mag = LOW;
+      end else if (i < 4) begin
+        mag = HIGH + $urandom_range(0, 50);
+      end else begin
+        mag = $urandom_range(0, LOW);
+      end
+      next_rank = i == take ? 60000 + $urandom_range(0, 50) : $urandom_range(0, 50000);
+      use_bin   = i == take ? bin : $urandom_range(0, OFFSET_BINS - 1);
+      check(channel_search[ch] && channel_window[ch] == (WINDOWS > 1 && i >= 4),
+            $sformatf("search %0d: search %0d window %0d", i, channel_search[ch], channel_window[ch]));
+      symbol(ch, use_bin, mag, 0, 0, 0, 0);
+      next_rank = -1;
+      if (i == take) begin
+        take_end = last_end;
+      end
+      if (i < ROUND - 1) begin
+        expect_order(LOOP_SEARCH, window_offset((i + 1) / 4), search_length(i + 1),
+                     $sformatf("search %0d", i));
+        expect_state(ch, STATE_SEARCH, "in round");
+      end else if (take >= 0 && failing < 0) begin
+        expect_order(LOOP_ACQUIRE, window_offset(take / 4) + bin - CENTRE_BIN,
+                     ((take_end - last_end - 4 + 16) % 8) + 4, "acquire");
+        expect_state(ch, STATE_SYNC, "after acquisition");
+        check(!channel_search[ch], "tracking after acquisition");
+      end else begin
+        expect_order(LOOP_SEARCH, window_offset(0), START, "round end");
+        expect_state(ch, STATE_SEARCH, "after a failed round");
+      end
+    end
+  endtask
+
+  // SHR bits, first in the list first
+  task automatic shr_bits(input int ch, input int count, input logic [63:0] pattern);
+    for (int i = count - 1; i >= 0; i--) begin
+      symbol(ch, CENTRE_BIN, 5000, int'(pattern[i]), 0, 0, 0);
+      expect_order(LOOP_TRACK, 0, 8, "SHR tracking");
+    end
+  endtask
+
+  task automatic acquire_and_sfd(input int ch, input logic [15:0] sfd);
+    search_round(ch, $urandom_range(0, ROUND - 1), $urandom_range(0, OFFSET_BINS - 1));
+    shr_bits(ch, 24, 64'h55_55_55);
+    frame_bits[ch]  = 0;
+    frame_coded[ch] = sfd == SFD_CODED;
+    expect_state(ch, STATE_SYNC, "in preamble");
+    shr_bits(ch, 16, 64'(sfd));
+    expect_state(ch, STATE_PHR, "after SFD");
+    check(channel_data_mode[ch], "data mode after SFD");
+  endtask
+
+  // Data symbols. Returns the bits sent, first sent in bit 0.
+  task automatic data_symbols(input int ch, input int count, input int pairs,
+                              output logic [1023:0] sent, output int sent_bits);
+    int hard0;
+    int hard1;
+    sent_bits = 0;
+    sent      = '0;
+    for (int i = 0; i < count; i++) begin
+      hard0 = $urandom_range(0, 1);
+      hard1 = $urandom_range(0, 1);
+      symbol(ch, CENTRE_BIN, 5000, hard0, hard1, hard0 ? 5 : -6, hard1 ? 7 : -3);
+      sent[sent_bits] = 1'(hard0);
+      sent_bits++;
+      if (pairs != 0) begin
+        sent[sent_bits] = 1'(hard1);
+        sent_bits++;
+      end
+    end
+  endtask
+
+  // Compares the captured bits of a channel with what was sent.
+  task automatic expect_bits(input int ch, input int coded, input int first_index,
+                             input logic [1023:0] sent, input int count, input int rsc,
+                             input int pairs);
+    int second;
+    int seen;
+    int want;
+    seen = 0;
+    for (int i = 0; i < bits.size(); i++) begin
+      if (bits[i].ch == ch) begin
+        if (coded != 0) begin
+          second = pairs != 0 && seen % 2 == 1;
+          want   = sent[seen] ? (second ? 7 : 5) : (second ? -3 : -6);
+        end else begin
+          want = int'(sent[seen]);
+        end
+        check(bits[i].coded == coded && bits[i].value == want,
+              $sformatf("bit %0d of channel %0d: coded %0d value %0d, want %0d %0d",
+                        seen, ch, bits[i].coded, bits[i].value, coded, want));
+        check(bits[i].first == (seen == first_index ? 1 : 0),
+              $sformatf("bit %0d first flag %0d", seen, bits[i].first));
+        if (coded != 0) begin
+          check(bits[i].interleaved == rsc, "interleaved flag");
+        end
+        if (pairs != 0 && seen % 2 == 1 && i > 0 && bits[i - 1].ch == ch) begin
+          check(bits[i].cycle == bits[i - 1].cycle + 1, "second code bit one cycle later");
+        end
+        seen++;
+      end
+    end
+    check(seen == count, $sformatf("channel %0d passed %0d bits, want %0d", ch, seen, count));
+    bits = {};
+  endtask
+
+  // Before the first 0x55 or 0xAA the limit is 10, after it 32.
+  task automatic sync_timeout(input int ch, input int limit);
+    for (int i = 0; i < limit; i++) begin
+      symbol(ch, CENTRE_BIN, 5000, 0, 0, 0, 0);
+      if (i < limit - 1) begin
+        expect_order(LOOP_TRACK, 0, 8, "SYNC without pattern");
+        expect_state(ch, STATE_SYNC, "before timeout");
+      end else begin
+        expect_order(LOOP_SEARCH, window_offset(0), START, "SYNC timeout");
+        expect_state(ch, STATE_SEARCH, "after timeout");
+      end
+    end
+  endtask
+
+  // Channel 3's round runs beside channel 0's, its symbols 5 cycles
+  // behind.
+  event second_start;
+  bit   second_done = 1'b0;
+
+  initial begin
+    @(second_start);
+    repeat (5) @(negedge clk);
+    search_round(3, ROUND - 2, 0);
+    second_done = 1'b1;
+  end
+
+  // ==================================================================
+  // Cases
+  // ==================================================================
+
+  logic [1023:0] sent;
+  int            sent_bits;
+  int            start;
+  int            settle;
+
+  initial begin
+    rst_n               = 1'b0;
+    det_valid           = 1'b0;
+    phr_valid           = 1'b0;
+    channel_reset       = '1;
+    config_four_fsk     = 8'b0000_1000;
+    config_fec_rsc      = 8'b0000_1000;
+    mode_table_four_fsk = 4'b0100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_step[c]      = STEP_BITS'(16384 + 1000 * c);
+      config_threshold[c] = 16'(THRESHOLD);
+      length_now[c]       = 6;
+      end_now[c]          = 0;
+      frame_bits[c]       = 0;
+      frame_coded[c]      = 0;
+      deferred[c]         = 1'b0;
+    end
+    for (int e = 0; e < 4; e++) begin
+      mode_table_step[e] = STEP_BITS'(20000 + 7 * e);
+    end
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    expect_state(0, STATE_RESET, "held in reset");
+    channel_reset = '0;
+    repeat (2) @(negedge clk);
+    expect_state(0, STATE_SEARCH, "released");
+    expect_state(3, STATE_SEARCH, "released");
+
+    // search rounds, each first-window symbol failing in turn, then
+    // each index taken in turn, and wrong-tone acquisitions time out
+    for (int failing = 0; failing < 4; failing++) begin
+      search_round(0, (failing + 1) % ROUND, 1, failing);
+    end
+    for (int take = 0; take < ROUND; take++) begin
+      search_round(0, take, (take * 3) % OFFSET_BINS);
+      sync_timeout(0, 10);
+    end
+    search_round(0, 0, OFFSET_BINS - 1);
+    sync_timeout(0, 10);
+    search_round(0, ROUND - 1, 0);
+    sync_timeout(0, 10);
+    $display("search and acquisition done, %0d checks", checks);
+
+    // ties keep the earlier symbol, and M* >>> 3 equal to the threshold is taken
+    for (int i = 0; i < ROUND; i++) begin
+      next_rank = i == 1 || i == 2 ? 9000 : 5;
+      symbol(0, i == 1 ? 1 : 2, i < 4 ? HIGH : 5, 0, 0, 0, 0);
+    end
+    next_rank = -1;
+    expect_order(LOOP_ACQUIRE, window_offset(0) + 1 - CENTRE_BIN, last_order.length,
+                 "tie to the earlier symbol");
+    expect_state(0, STATE_SYNC, "threshold reached exactly");
+
+    // Alternating bits keep SYNC going. Before the first match only 9
+    // symbols may go without one.
+    shr_bits(0, 2, 64'h0);
+    shr_bits(0, 8, 64'h55);
+    shr_bits(0, 32, 64'h0);
+    expect_state(0, STATE_SYNC, "pattern restarts the count");
+    symbol(0, CENTRE_BIN, 5000, 0, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "timeout after pattern");
+    expect_state(0, STATE_SEARCH, "timeout after pattern");
+    $display("SYNC cases done, %0d checks", checks);
+
+    // uncoded 2-FSK frame of 2 octets, 32 bits
+    bits = {};
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 15, 0, sent, sent_bits);
+    expect_state(0, STATE_PHR, "inside the PHR");
+    data_symbols(0, 1, 0, sent, sent_bits);
+    expect_state(0, STATE_PHR, "waiting for the PHR outcome");
+    check(deferred[0], "last PHR symbol waits");
+    outcome(0, PHR_ACCEPTED, 2, 0, 0, 0);
+    expect_order(LOOP_TRACK, 0, 8, "command after the outcome");
+    expect_state(0, STATE_PSDU, "accepted");
+    data_symbols(0, 4, 0, sent, sent_bits);
+    outcome(0, PHR_ACCEPTED, 2, 0, 0, 0);
+    expect_state(0, STATE_PSDU, "second outcome ignored");
+    data_symbols(0, 11, 0, sent, sent_bits);
+    expect_order(LOOP_TRACK, 0, 8, "inside frame");
+    expect_state(0, STATE_PSDU, "one bit to go");
+    symbol(0, CENTRE_BIN, 5000, 1, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "frame end");
+    expect_state(0, STATE_SEARCH, "frame end");
+    check(!channel_data_mode[0], "symbol mode after the frame");
+    check(bits.size() == 32 && bits[0].first == 1 && bits[1].first == 0,
+          $sformatf("uncoded frame passed %0d bits", bits.size()));
+    bits = {};
+    symbol(0, CENTRE_BIN, 100, 1, 0, 0, 0);
+    check(bits.size() == 0, "no bits after the end");
+    expect_order(LOOP_SEARCH, window_offset(1 / 4), 6, "round restarts at index 0");
+    for (int i = 1; i < ROUND; i++) begin
+      symbol(0, CENTRE_BIN, 100, 0, 0, 0, 0);
+    end
+    expect_order(LOOP_SEARCH, window_offset(0), START, "round after frame");
+
+    // uncoded frame, bit values and first flag
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    expect_bits(0, 0, 0, sent, 16, 0, 0);
+    outcome(0, PHR_DROPPED, 1, 0, 0, 0);
+    data_symbols(0, 8, 0, sent, sent_bits);
+    expect_state(0, STATE_SEARCH, "dropped frame runs to its end");
+    expect_bits(0, 0, -1, sent, 8, 0, 0);
+    $display("uncoded frames done, %0d checks", checks);
+
+    // coded 4-FSK RSC frame on channel 3, outcome after the end
+    acquire_and_sfd(3, SFD_CODED);
+    data_symbols(3, 40, 1, sent, sent_bits);
+    expect_bits(3, 1, 0, sent, 80, 1, 1);
+    expect_state(3, STATE_PSDU, "coded frame waits for the decoder");
+    outcome(3, PHR_ACCEPTED, 1, 1, 0, 0);
+    expect_state(3, STATE_SEARCH, "count already passed");
+    check(end_counts.size() == 1 && end_counts[0] == 64 && end_channels[0] == 3,
+          "code end count 64");
+    end_counts   = {};
+    end_channels = {};
+    symbol(3, CENTRE_BIN, HIGH, 0, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "symbol after a late outcome");
+
+    // coded frame of 3 octets, 96 code bits, outcome early
+    acquire_and_sfd(3, SFD_CODED);
+    data_symbols(3, 15, 1, sent, sent_bits);
+    expect_state(3, STATE_PHR, "after 30 code bits");
+    data_symbols(3, 1, 1, sent, sent_bits);
+    expect_state(3, STATE_PSDU, "after 32 code bits");
+    outcome(3, PHR_ACCEPTED, 3, 1, 0, 0);
+    check(end_counts.size() == 1 && end_counts[0] == 96, "code end count 96");
+    end_counts   = {};
+    end_channels = {};
+    data_symbols(3, 31, 1, sent, sent_bits);
+    expect_state(3, STATE_PSDU, "two code bits to go");
+    data_symbols(3, 1, 1, sent, sent_bits);
+    expect_state(3, STATE_SEARCH, "coded frame end");
+    expect_order(LOOP_SEARCH, window_offset(0), START, "coded frame end");
+    bits = {};
+    $display("coded frames done, %0d checks", checks);
+
+    // bad PHR
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    outcome(0, PHR_BAD, 0, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "bad PHR");
+    expect_state(0, STATE_SEARCH, "bad PHR");
+    bits = {};
+
+    // mode switch to entry 2 (4-FSK), then no frame for 256 symbols
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    start = cycle;
+    outcome(0, PHR_SWITCH, 0, 0, 2, 1);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "search after the switch");
+    check(last_order.step == int'(mode_table_step[2]), "switched step sent with the command");
+    settle = 0;
+    for (int i = 0; i < 230 && !channel_switched[0]; i++) begin
+      @(negedge clk);
+    end
+    check(channel_switched[0] && channel_step[0] == mode_table_step[2]
+          && channel_four_fsk[0] == 1'b1, "switched settings");
+    check(cycle - start < 230 - 10, $sformatf("switch took %0d cycles", cycle - start + 10));
+    expect_state(0, STATE_SEARCH, "search after the switch");
+    settle = 0;
+    while (settle + length_now[0] < 2048) begin
+      settle += length_now[0];
+      symbol(0, CENTRE_BIN, 5, 0, 0, 0, 0);
+      check(channel_switched[0], $sformatf("switched after %0d eighths", settle));
+    end
+    symbol(0, CENTRE_BIN, 5, 0, 0, 0, 0);
+    check(!channel_switched[0] && channel_step[0] == config_step[0]
+          && channel_four_fsk[0] == 1'b0, "configured settings after 2,048 eighths");
+    expect_order(LOOP_SEARCH, window_offset(0), START, "search after switch timeout");
+    check(last_order.step == int'(config_step[0]), "configured step sent with the command");
+    for (int i = 0; i < ROUND; i++) begin
+      symbol(0, CENTRE_BIN, 5, 0, 0, 0, 0);
+    end
+    expect_order(LOOP_SEARCH, window_offset(0), START, "round after switch timeout");
+    bits = {};
+
+    // mode switch, then a 4-FSK coded RSC frame at the switched setting
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    outcome(0, PHR_SWITCH, 0, 0, 2, 1);
+    bits = {};
+    acquire_and_sfd(0, SFD_CODED);
+    check(channel_switched[0], "switched during the next frame");
+    data_symbols(0, 16, 1, sent, sent_bits);
+    expect_bits(0, 1, 0, sent, 32, 1, 1);
+    outcome(0, PHR_ACCEPTED, 1, 1, 0, 0);
+    data_symbols(0, 15, 1, sent, sent_bits);
+    check(channel_switched[0], "switched until the frame ends");
+    data_symbols(0, 1, 1, sent, sent_bits);
+    expect_state(0, STATE_SEARCH, "switched frame end");
+    check(!channel_switched[0] && channel_step[0] == config_step[0],
+          "configured settings after the frame");
+    bits = {};
+    end_counts   = {};
+    end_channels = {};
+    // mode switch, then a bad PHR in the switched mode
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    outcome(0, PHR_SWITCH, 0, 0, 1, 0);
+    check(channel_switched[0] && channel_step[0] == mode_table_step[1]
+          && channel_four_fsk[0] == 1'b0, "switched to entry 1");
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    outcome(0, PHR_BAD, 0, 0, 0, 0);
+    expect_state(0, STATE_SEARCH, "bad PHR in the switched mode");
+    check(!channel_switched[0], "bad PHR ends the switched mode");
+    bits = {};
+
+    // coded NRNSC 2-FSK frame on channel 0, two octets, 80 code bits
+    acquire_and_sfd(0, SFD_CODED);
+    data_symbols(0, 32, 0, sent, sent_bits);
+    expect_bits(0, 1, 0, sent, 32, 0, 0);
+    outcome(0, PHR_DROPPED, 2, 1, 0, 0);
+    check(end_counts.size() == 1 && end_counts[0] == 80 && end_channels[0] == 0,
+          "code end count 80");
+    end_counts   = {};
+    end_channels = {};
+    data_symbols(0, 47, 0, sent, sent_bits);
+    expect_state(0, STATE_PSDU, "one code bit to go");
+    expect_bits(0, 1, -1, sent, 47, 0, 0);
+    data_symbols(0, 1, 0, sent, sent_bits);
+    expect_state(0, STATE_SEARCH, "NRNSC frame end");
+    expect_bits(0, 1, -1, sent, 1, 0, 0);
+    $display("mode switch done, %0d checks", checks);
+
+    // coded outcome in the same cycle as a symbol of the same channel
+    acquire_and_sfd(0, SFD_CODED);
+    data_symbols(0, 32, 0, sent, sent_bits);
+    @(negedge clk);
+    det_valid        <= 1'b1;
+    det_channel      <= 3'd0;
+    det_hard0        <= 1'b1;
+    phr_valid        <= 1'b1;
+    phr_channel      <= 3'd0;
+    phr_status       <= PHR_ACCEPTED;
+    phr_length       <= 11'd1;
+    phr_coded        <= 1'b1;
+    @(negedge clk);
+    det_valid <= 1'b0;
+    phr_valid <= 1'b0;
+    repeat (8) @(negedge clk);
+    check(orders.size() == 1 && orders[0].order == LOOP_TRACK, "command beside an outcome");
+    orders = {};
+    length_now[0] = 8;
+    end_now[0]    = (end_now[0] + 8) % 8;
+    data_symbols(0, 30, 0, sent, sent_bits);
+    expect_state(0, STATE_PSDU, "one bit left after the joint cycle");
+    data_symbols(0, 1, 0, sent, sent_bits);
+    expect_state(0, STATE_SEARCH, "frame end after the joint cycle");
+    bits = {};
+    end_counts   = {};
+    end_channels = {};
+
+    // symbol one cycle after a coded outcome of the same channel
+    acquire_and_sfd(0, SFD_CODED);
+    data_symbols(0, 32, 0, sent, sent_bits);
+    @(negedge clk);
+    phr_valid   <= 1'b1;
+    phr_channel <= 3'd0;
+    phr_status  <= PHR_ACCEPTED;
+    phr_length  <= 11'd1;
+    phr_coded   <= 1'b1;
+    @(negedge clk);
+    phr_valid   <= 1'b0;
+    det_valid   <= 1'b1;
+    det_channel <= 3'd0;
+    det_hard0   <= 1'b0;
+    @(negedge clk);
+    det_valid <= 1'b0;
+    repeat (8) @(negedge clk);
+    check(orders.size() == 1 && orders[0].order == LOOP_TRACK, "command after an outcome");
+    orders = {};
+    length_now[0] = 8;
+    end_now[0]    = (end_now[0] + 8) % 8;
+    data_symbols(0, 30, 0, sent, sent_bits);
+    expect_state(0, STATE_PSDU, "one bit left after the outcome");
+    data_symbols(0, 1, 0, sent, sent_bits);
+    expect_state(0, STATE_SEARCH, "frame end after the outcome");
+    bits = {};
+    end_counts   = {};
+    end_channels = {};
+
+    // an uncoded PHR the back end never answers
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 16, 0, sent, sent_bits);
+    check(deferred[0], "unanswered PHR waits");
+    repeat (40) @(negedge clk);
+    take_order(0, cycle, "unanswered PHR");
+    deferred[0] = 1'b0;
+    expect_order(LOOP_TRACK, 0, 8, "command after an unanswered PHR");
+    expect_state(0, STATE_PSDU, "frame runs on without a PHR outcome");
+    bits = {};
+    channel_reset[0] = 1'b1;
+    repeat (3) @(negedge clk);
+    channel_reset[0] = 1'b0;
+    length_now[0]    = 6;
+    end_now[0]       = 0;
+    repeat (2) @(negedge clk);
+
+    // channel reset inside a frame, while channel 3 searches
+    acquire_and_sfd(0, SFD_UNCODED);
+    data_symbols(0, 4, 0, sent, sent_bits);
+    channel_reset[0] = 1'b1;
+    repeat (3) @(negedge clk);
+    expect_state(0, STATE_RESET, "channel reset");
+    check(!channel_data_mode[0], "no data mode in reset");
+    symbol(3, CENTRE_BIN, 5, 0, 0, 0, 0);
+    channel_reset[0] = 1'b0;
+    length_now[0]    = 6;
+    end_now[0]       = 0;
+    repeat (2) @(negedge clk);
+    expect_state(0, STATE_SEARCH, "after channel reset");
+    bits = {};
+    search_round(0, 2 % ROUND, 1);
+    $display("joint events and reset done, %0d checks", checks);
+
+    // both channels at once, symbols interleaved
+    channel_reset[3] = 1'b1;
+    repeat (2) @(negedge clk);
+    channel_reset[3] = 1'b0;
+    length_now[3]    = 6;
+    end_now[3]       = 0;
+    repeat (2) @(negedge clk);
+    sync_timeout(0, 10);
+    -> second_start;
+    search_round(0, 1, 2);
+    wait (second_done);
+
+    repeat (10) @(negedge clk);
+    check(orders.size() == 0, $sformatf("%0d commands left over", orders.size()));
+    $display("frame_control_tb OFFSET_BINS=%0d: %0d checks", OFFSET_BINS, checks);
+    if (errors != 0) begin
+      $fatal(1, "frame_control_tb FAILED with %0d errors", errors);
+    end
+    $display("frame_control_tb PASSED");
+    $finish;
+  end
+
+endmodule
