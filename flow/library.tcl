@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# library.tcl    Views, stage databases and shared queries
+# library.tcl    Views, stage databases and common queries
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -23,14 +23,6 @@ proc read_views {} {
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::rc_script
-}
-
-# Exceptions on the scan pins, which exist only once the chains are
-# stitched, stand in a file of their own.
-proc read_scan_constraints {} {
-  if {$::env(FLOW_SCAN_SDC) ne ""} {
-    read_sdc $::env(FLOW_SCAN_SDC)
-  }
 }
 
 # Each stage reads the database of the stage before it and writes its

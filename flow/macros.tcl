@@ -54,9 +54,11 @@ for {set pair 0} {$pair < 3} {incr pair} {
     $east_x $bottom $frame_height
 }
 
-# North pair 6/7, east of the centre line. Two halos from the column
-# leave its east channel end open too.
-set north_x [expr {$east_x - 2 * $macro_halo - $macro_width}]
+# North pair 6/7, east of the centre line and a street away from the
+# column. The top column pair's channel opens west right under it, and
+# with only two halos between them the halo of pair 6/7 covered that
+# mouth, which left its nets the Metal5 over pair 6/7.
+set north_x [expr {$east_x - $north_street - $macro_width}]
 set north_bottom [expr {$core_top - $macro_halo - $frame_pair}]
 place_pair [sram_by_number frame 6] [sram_by_number frame 7] $north_x $north_bottom $frame_height
 
@@ -91,6 +93,26 @@ foreach inst [insts_of_master RM_IHPSG13_*] {
     set y_min [$box yMin]
   }
   odb::dbBlockage_create [block] $x_min $y_min $x_max $y_max
+}
+
+# The placer packs the capture and pointer logic of the frame store into
+# the open end of each channel, and the channel of pair 4/5 then
+# overflowed at global route. A partial blockage at half density over
+# each mouth, two halos deep on both sides of the open end, spreads it.
+set depth [dbu [expr {2 * $macro_halo}]]
+foreach inst [insts_of_master RM_IHPSG13_*] {
+  if {[$inst getOrient] ne "MX"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] > [$core xMax] - [$box xMax]} {
+    set mouth_x [$box xMin]
+  } else {
+    set mouth_x [$box xMax]
+  }
+  set mouth [odb::dbBlockage_create [block] [expr {$mouth_x - $depth}] [$box yMax] \
+    [expr {$mouth_x + $depth}] [expr {[$box yMax] + [dbu $pin_channel]}]]
+  $mouth setMaxDensity $mouth_density
 }
 
 # ==================================================================

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] library.tcl]
 
 open_stage stitch
-read_scan_constraints
 set_dont_use $dont_use_cells
 
 # ==================================================================

@@ -5,16 +5,20 @@
 source [file join [file dirname [info script]] library.tcl]
 
 open_stage place
-read_scan_constraints
 
 set_routing_layers -signal $route_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router may otherwise squeeze closer tracks onto the upper layers
+# as a last resort, which would hide overflow at the real pitch. A
+# report left by an earlier run is removed, since only one with
+# overflow is written.
 file mkdir $flow_dir/route
 set report $flow_dir/route/congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $report
+file delete -force $report
+global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $report
 
 # Each congested tile is one marker in the report
 set overflow 0
@@ -28,6 +32,7 @@ if {[file exists $report]} {
   close $handle
 }
 puts "route: $overflow congested tiles"
+write_guides $flow_dir/route/oneonta.guide
 
 save_stage route
 if {$overflow > 0} {

@@ -36,7 +36,7 @@ set scan_enable [pad_core_net scan_en]
 # global placement. The net is kept from repair, which would otherwise
 # buffer it for its fanout.
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-set tie_cell [odb::dbInst_create [block] $tie_master scan_tie_low]
+set tie_cell [odb::dbInst_create [block] $tie_master u_scan_tie_low]
 set tie_net [odb::dbNet_create [block] scan_tie_low]
 [$tie_cell findITerm [lindex $tie_low 1]] connect $tie_net
 

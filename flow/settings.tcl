@@ -94,6 +94,8 @@ set frame_master   RM_IHPSG13_1P_512x32_c2_bm_bist
 set softbit_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_halo     40.0
 set pin_channel    80.0
+set north_street   240.0
+set mouth_density  50.0
 set row_cut_margin 1.0
 set manufacturing_grid 0.005
 

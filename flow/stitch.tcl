@@ -24,17 +24,6 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc pad_net {port pin} {
-  set bterm [[block] findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_IOPad* [master_of $inst]]} {
-      return [$inst findITerm $pin]
-    }
-  }
-  error "no pad on $port"
-}
-
 # ==================================================================
 # Shift groups
 # ==================================================================
@@ -158,21 +147,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Stitching
 # ==================================================================
 
-set core [[block] getCoreArea]
-set test_mode_net [[pad_net test_mode p2c] getNet]
+# The scan port cells of the pad logic, by their RTL names
+proc scan_port_cell {chain name} {
+  set wanted "g_scan_port\[$chain\].$name"
+  foreach inst [[block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $wanted} {
+      return $inst
+    }
+  }
+  error "no scan port cell $wanted"
+}
+
 [[block] findNet scan_tie_low] setDoNotTouch 0
 set tie_high_cell [odb::dbInst_create [block] \
-  [[ord::get_db] findMaster [lindex $tie_high 0]] scan_tie_high]
+  [[ord::get_db] findMaster [lindex $tie_high 0]] u_scan_tie_high]
 set tie_high_net [odb::dbNet_create [block] scan_tie_high]
 [$tie_high_cell findITerm [lindex $tie_high 1]] connect $tie_high_net
 set latch_master [[ord::get_db] findMaster $scan_latch]
-set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set list $members($chain)
 
-  # Scan input from the core side of pad fe_i[k]
-  set previous [[pad_net "fe_i\[$chain\]" p2c] getNet]
+  # Chain k starts at the gated fe_i[k] and ends at the test input of
+  # the host_data[k] multiplexer.
+  set scan_in_gate [scan_port_cell $chain u_scan_in_gate]
+  set scan_out_mux [scan_port_cell $chain u_scan_out_mux]
+  set previous [output_net $scan_in_gate X]
   foreach inst $list {
     set scan_input [$inst findITerm SCD]
     $scan_input disconnect
@@ -190,33 +190,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$latch_inst findITerm D] connect $previous
     [$latch_inst findITerm GATE_N] connect $group_net(B)
     [$latch_inst findITerm RESET_B] connect $tie_high_net
-    $latch_inst setLocation [lindex [$tail getLocation] 0] [lindex [$tail getLocation] 1]
+    $latch_inst setLocation {*}[$tail getLocation]
     $latch_inst setPlacementStatus PLACED
+    if {![$tie_high_cell isPlaced]} {
+      $tie_high_cell setLocation {*}[$tail getLocation]
+      $tie_high_cell setPlacementStatus PLACED
+    }
     set previous [output_net $latch_inst Q]
     set latch($chain) $name
   }
 
-  # Scan output through a test multiplexer ahead of pad host_data[k].
-  # Synthesis folds the core's constant scan outputs, so the flow puts
-  # the multiplexer back.
-  set pad_input [pad_net "host_data\[$chain\]" c2p]
-  set functional [$pad_input getNet]
-  set mux [odb::dbInst_create [block] $mux_master "scan_out_mux_$chain"]
-  set mux_net [odb::dbNet_create [block] "scan_out_$chain"]
-  $pad_input disconnect
-  $pad_input connect $mux_net
-  [$mux findITerm X] connect $mux_net
-  [$mux findITerm A0] connect $functional
-  [$mux findITerm A1] connect $previous
-  [$mux findITerm S] connect $test_mode_net
-  set pad_location [[$pad_input getInst] getLocation]
-  set core_edge [expr {[$core xMax] - [dbu 2.0]}]
-  $mux setLocation $core_edge [lindex $pad_location 1]
-  $mux setPlacementStatus PLACED
+  # Synthesis leaves the test input open, since the core drives no
+  # scan output before stitching.
+  set test_input [$scan_out_mux findITerm A1]
+  set open_net [$test_input getNet]
+  $test_input disconnect
+  if {$open_net ne "NULL" && [llength [$open_net getITerms]] == 0 && [llength [$open_net getBTerms]] == 0} {
+    odb::dbNet_destroy $open_net
+  }
+  $test_input connect $previous
 }
 
 # The placeholder tie serves nothing now
-set tie_low_inst [[block] findInst scan_tie_low]
+set tie_low_inst [[block] findInst u_scan_tie_low]
 if {$tie_low_inst ne "NULL"} {
   set tie_low_net [[block] findNet scan_tie_low]
   if {[llength [$tie_low_net getITerms]] > 1} {

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] library.tcl]
 
 open_stage place
-read_scan_constraints
 estimate_parasitics -placement
 
 # Clocks are still ideal here. The constraints carry the 5% derates

@@ -71,6 +71,8 @@ class Design:
         self.special_layers = collections.defaultdict(set)
         self.signal_layers = collections.defaultdict(set)
         self.pad_port = {}
+        self.pin_net = {}
+        self.net_pins = collections.defaultdict(list)
         self.read(path)
 
     def read(self, path):
@@ -116,6 +118,9 @@ class Design:
                     self.signal_layers[net] |= layers
                 # The pad ring's nets are special nets
                 for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+                    if section == "NETS":
+                        self.pin_net[(unescape(inst), pin)] = net
+                        self.net_pins[net].append((unescape(inst), pin))
                     master = self.components.get(unescape(inst), {}).get("master", "")
                     if pin == "pad" and master.startswith("sg13g2_IOPad"):
                         self.pad_port[unescape(inst)] = net
@@ -124,6 +129,32 @@ class Design:
     def section(text, name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
         return match.group(1) if match else ""
+
+    def reaches(self, source, sink):
+        """Whether the output pin source drives the input pin sink, directly
+        or through the buffers and inverter pairs that repair puts on long
+        hops."""
+        target = self.pin_net.get(source)
+        net = self.pin_net.get(sink)
+        inverted = False
+        for _ in range(64):
+            if net is None or target is None:
+                return False
+            if net == target:
+                return not inverted
+            drivers = []
+            for inst, pin in self.net_pins[net]:
+                master = self.components.get(inst, {}).get("master", "")
+                if pin == "X" and re.match(r"sg13g2_(buf|dlygate)", master):
+                    drivers.append((inst, False))
+                elif pin == "Y" and master.startswith("sg13g2_inv"):
+                    drivers.append((inst, True))
+            if len(drivers) != 1:
+                return False
+            inst, inverts = drivers[0]
+            inverted ^= inverts
+            net = self.pin_net.get((inst, "A"))
+        return False
 
     def core(self):
         rows = [row for row in self.rows if row[0] == "CoreSite"]
@@ -241,6 +272,12 @@ def check_macros(design, settings, sizes, checker):
             opening = (low[2], low[3], low[2] + 2 * halo - 0.01, high[1])
         blocked = [name for name, box in boxes.items() if overlaps(opening, box)]
         checker.expect(not blocked, f"{kind} pair {first}/{first + 1} channel opens {mouth}")
+        # Another pair's halo in the mouth leaves the channel only the
+        # metal over that pair.
+        halos = [name for name, box in boxes.items() if name not in (lower, upper)
+                 and overlaps(opening, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))]
+        checker.expect(not halos, f"{kind} pair {first}/{first + 1} mouth is clear of other halos"
+                       + ("" if not halos else ": " + ", ".join(halos)))
 
     # Regions
     centre_x = (core[0] + core[2]) / 2
@@ -386,6 +423,20 @@ def check_scan(design, settings, chains_path, checker):
         tail = members[chain][-1] if members[chain] else ""
         first_stage = settings["sync_first"].strip("*")
         checker.expect(first_stage not in tail, f"chain {chain} does not end on a synchronizer's first stage")
+        # Ends on the scan port cells of the pad logic
+        gate = f"g_scan_port[{chain}].u_scan_in_gate"
+        mux = f"g_scan_port[{chain}].u_scan_out_mux"
+        first = members[chain][0] if members[chain] else ""
+        checker.expect(bool(first) and design.reaches((gate, "X"), (first, "SCD")),
+                       f"chain {chain} enters at {gate}")
+        last = latches[chain][-1] if latches[chain] else tail
+        checker.expect(bool(last) and design.reaches((last, "Q"), (mux, "A1")),
+                       f"chain {chain} leaves through {mux}")
+        if latches[chain]:
+            checker.expect(design.reaches((tail, "Q"), (last, "D")), f"chain {chain} ends in its latch")
+        links = zip(members[chain], members[chain][1:])
+        broken = sum(1 for before, after in links if not design.reaches((before, "Q"), (after, "SCD")))
+        checker.expect(broken == 0, f"chain {chain} runs from Q to SCD through its list ({broken} breaks)")
     total = sum(groups.values())
     for group, size in sorted(groups.items()):
         checker.expect(abs(size - total / 2) <= group_tolerance * total / 2,

@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------
+# Makefile    Synthesis, layout stages and checks of the chip
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Settings
+# ==================================================================
+
+FLOW               := build/flow
+THREADS            := 4
+
+# The core side in um, or auto for the side that gives the target
+# utilization from the synthesized area. It is fixed at RTL freeze.
+CORE_SIDE          ?= auto
+
+OFFSET_BINS        ?=
+SDC                ?= constraints/func.sdc
+SYNTH_DIR          ?= $(FLOW)/synth
+PICTURE_RESOLUTION ?= 2.5
+BINS_RANGE         := 4 5 6 7 8 9 10 11 12
+
+export FLOW_DIR      := $(CURDIR)/$(FLOW)
+export FLOW_SDC      := $(CURDIR)/$(SDC)
+export FLOW_THREADS  := $(THREADS)
+export CORE_SIDE
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan macros scan pdn gplace stitch place timing route flow check \
+        pictures doc-pictures early signoff-test test counts offset-bins clean-flow \
+        scan-sim reset-xcheck acs-check hold-area bist-netlist FORCE
+
+all: place
+
+# All RTL, the package first. A build-time copy of the package carries
+# another OFFSET_BINS; the committed one is never edited.
+PACKAGE := rtl/oneonta_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+ifneq ($(OFFSET_BINS),)
+SYNTH_PACKAGE := $(SYNTH_DIR)/oneonta_pkg.sv
+else
+SYNTH_PACKAGE := $(PACKAGE)
+endif
+SYNTH_RTL := $(patsubst $(PACKAGE),$(SYNTH_PACKAGE),$(RTL))
+
+include tools/tools.mk
+-include tools/equivalence.mk
+include tools/sim.mk
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+
+# A stamp holds the hashes of a stage's inputs and settings, and is
+# rewritten only when they change, so a stage reruns on new content
+# and never on a touched file alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_SCRIPTS := flow/library.tcl flow/settings.tcl
+SDC_FILES    := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+synth: $(SYNTH_DIR)/oneonta.v $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_DIR)/oneonta_pkg.sv: $(PACKAGE) FORCE
+	@mkdir -p $(@D)
+	@sed -E 's/(localparam int OFFSET_BINS *= *)[0-9]+;/\1$(OFFSET_BINS);/' $< > $@.new
+	@grep -q 'OFFSET_BINS = $(OFFSET_BINS);' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_RTL) $(SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RTL))
+
+$(SYNTH_DIR)/oneonta.v: $(SYNTH_DIR)/inputs.sha
+	$(SYNTH_RUN)
+
+$(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/oneonta.v scripts/cell_count.py
+	python3 scripts/cell_count.py $< > $@
+	cat $@
+
+counts: $(SYNTH_DIR)/cell_count.txt
+
+# Per-unit counts over the accepted range of the size parameter
+offset-bins:
+	for bins in $(BINS_RANGE); do \
+	  $(MAKE) --no-print-directory synth OFFSET_BINS=$$bins SYNTH_DIR=$(FLOW)/bins/$$bins || exit 1; \
+	done
+	python3 scripts/cell_count.py --summary $(foreach bins,$(BINS_RANGE),$(FLOW)/bins/$(bins)/oneonta.v) \
+	  | tee $(FLOW)/bins/summary.txt
+
+# ==================================================================
+# Layout stages
+# ==================================================================
+
+# Stage, the stage it starts from, and the file it leaves
+define layout_stage
+$(FLOW)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(FLOW_SCRIPTS) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_FILES),CORE_SIDE=$(CORE_SIDE))
+
+$(FLOW)/$(1)/$(3): $(FLOW)/$(1)/inputs.sha
+	$$(call LAYOUT_RUN,$(1))
+
+$(1): $(FLOW)/$(1)/$(3)
+endef
+
+export FLOW_NETLIST := $(CURDIR)/$(FLOW)/synth/oneonta.v
+
+$(eval $(call layout_stage,floorplan,$(FLOW)/synth/oneonta.v,oneonta.odb))
+$(eval $(call layout_stage,macros,$(FLOW)/floorplan/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,scan,$(FLOW)/macros/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,pdn,$(FLOW)/scan/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,gplace,$(FLOW)/pdn/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,stitch,$(FLOW)/gplace/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,place,$(FLOW)/stitch/oneonta.odb,oneonta.odb))
+$(eval $(call layout_stage,timing,$(FLOW)/place/oneonta.odb,summary.txt))
+$(eval $(call layout_stage,route,$(FLOW)/place/oneonta.odb,oneonta.odb))
+
+# ==================================================================
+# Checks and pictures
+# ==================================================================
+
+# The flow through global route. Each stage fails on a timing gap or a
+# constraint that names nothing, the macro stage on an illegal macro,
+# the grid stage on an open supply and the route on any overflow.
+flow: place timing route
+
+check: $(FLOW)/place/oneonta.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/oneonta.def \
+	  --chains $(FLOW)/scan/chains.txt --settings flow/settings.tcl \
+	  --core-side $(CORE_SIDE) | tee $(FLOW)/check.txt
+
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  PICTURE_RESOLUTION=$(3) \
+  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(basename $(2)).log 2>&1
+
+CONGESTION_MAP = python3 scripts/congestion_map.py --def $(FLOW)/place/oneonta.def \
+  --guides $(FLOW)/route/oneonta.guide --settings flow/settings.tcl --png $(1)
+
+pictures: $(FLOW)/route/oneonta.odb
+	$(call PICTURE,$(FLOW)/macros/oneonta.def,$(CURDIR)/$(FLOW)/floorplan.png,$(PICTURE_RESOLUTION))
+	$(call PICTURE,$(FLOW)/place/oneonta.def,$(CURDIR)/$(FLOW)/placement.png,$(PICTURE_RESOLUTION))
+	$(call CONGESTION_MAP,$(FLOW)/congestion.png)
+
+# Small pictures for the repository, drawn from the DEF, since the
+# layout view at a size that shows the cells is about a megabyte
+doc-pictures: $(FLOW)/route/oneonta.odb
+	python3 scripts/placement_map.py --def $(FLOW)/place/oneonta.def --png doc/images/placement.png
+	$(call CONGESTION_MAP,runs/congestion.png)
+
+# ==================================================================
+# Netlist checks
+# ==================================================================
+
+VERIFY_NETLIST ?= $(FLOW)/place/oneonta.v
+VERIFY_DEF     ?= $(FLOW)/place/oneonta.def
+VERIFY_CHAINS  ?= $(FLOW)/scan/chains.txt
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --netlist $(VERIFY_NETLIST) --chains $(VERIFY_CHAINS) \
+	  --work build/verify/scan --threads $(THREADS)
+
+reset-xcheck:
+	$(RESET_XCHECK_RUN)
+
+acs-check:
+	python3 scripts/acs_check.py --netlist $(FLOW)/synth/oneonta.v --def $(VERIFY_DEF) \
+	  --work build/verify/acs --threads $(THREADS)
+
+hold-area:
+	python3 scripts/hold_area.py $(VERIFY_DEF)
+
+bist-netlist:
+	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --work build/verify/bist --threads $(THREADS)
+
+# ==================================================================
+# Sign-off and tests
+# ==================================================================
+
+signoff-test:
+	signoff run signoff/oneonta.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
+
+early: $(FLOW)/place/oneonta.odb
+	signoff run signoff/oneonta.toml -j $(THREADS) --early $(FLOW)/place/oneonta.def --out build/signoff/early
+
+# Every step runs, in this order, and the test fails if any of them
+# fails.
+TEST_STEPS := signoff-test flow equivalence early check
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
