@@ -56,18 +56,15 @@ read_rtl -top $top -empty_blackboxes -library_file $out_dir/corner_cells.v {*}$s
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-# Instantiated kit cells stay as written
+# Instantiated kit cells stay as written. The scan port gates and
+# multiplexers among them are where the chains are stitched after
+# placement, so all sixteen must be there.
 set kept [get_cells -hierarchical -quiet -filter {ref_name =~ sg13g2_* || ref_name =~ RM_IHPSG13_*}]
-if {[llength $kept] > 0} {
-  set_dont_touch $kept
+set scan_ports [get_cells -hierarchical -quiet {g_scan_port*u_scan_in_gate g_scan_port*u_scan_out_mux}]
+if {[llength $scan_ports] != 16} {
+  error "[llength $scan_ports] scan port cells, 16 wanted"
 }
-
-# The scan outputs stay as nets for the stitching after placement,
-# though the core drives them with constants until then.
-set scan_nets [get_nets -quiet {u_core.scan_out[*]}]
-if {[llength $scan_nets] > 0} {
-  set_dont_touch $scan_nets
-}
+set_dont_touch [concat $kept $scan_ports]
 
 synthesize -stages $out_dir/stages
 

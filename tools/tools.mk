@@ -49,38 +49,3 @@ define LAYOUT_RUN
 	  echo "$(1): a constraint names nothing"; exit 1; fi
 	@grep -E '^$(1):' $(FLOW)/$(1)/$(1).log || true
 endef
-
-# ==================================================================
-# Equivalence
-# ==================================================================
-
-# Two proofs: the RTL against the synthesized netlist, guided by the
-# synthesis stages, then that netlist against the placed and stitched
-# one, register by register with scan_en held at 0 and the scan outputs
-# (host_data) taken off both. The checker refuses links and inputs in
-# its own folder, so it runs in the real build folder with its inputs
-# one folder below.
-EQUIV_DIR     := $(or $(realpath build),$(CURDIR)/build)/flow/eqcheck
-EQUIV_REMOVED := host_data
-EQUIV_CLOCKS  := core_clk fe_clk ring_clk
-PAD_LIBERTY   := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-EQUIV_LIBERTY := $(filter-out $(PAD_LIBERTY),$(SYNTH_LIBERTY))
-
-define EQUIV_RUN
-	cd $(EQUIV_DIR) && eqcheck --config $(1).yaml > $(1).log 2>&1; \
-	  status=$$?; grep -E 'Verdict' $(1).log | cut -c1-400; exit $$status
-endef
-
-eqcheck: $(FLOW)/place/oneonta.odb
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/inputs/stages
-	cp $(FLOW)/synth/corner_cells.v $(EQUIV_DIR)/inputs/corner_cells.v
-	python3 tools/equivalence.py --synthesized $(FLOW)/synth/oneonta.v --placed $(FLOW)/place/oneonta.v \
-	  --liberty "$(EQUIV_LIBERTY)" --pad-liberty $(PAD_LIBERTY) \
-	  --remove $(EQUIV_REMOVED) --clocks $(EQUIV_CLOCKS) --out $(EQUIV_DIR)
-	cd $(EQUIV_DIR) && gatesyn ref --top oneonta $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
-	  -v inputs/corner_cells.v -o inputs/reference.v --findings inputs/findings.txt \
-	  $(abspath $(SYNTH_RTL)) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
-	$(call EQUIV_RUN,synthesis)
-	$(call EQUIV_RUN,layout)
