@@ -1,0 +1,56 @@
+==========================
+Oneonta-DEMOD Layout Runs
+==========================
+
+1 Runs
+======
+
+Every run below is judged at placement and global route, at the slow
+corner (1.08 V, 125 C) with ideal clocks, 5% OCV and the 3% setup
+uncertainty of the functional constraints. No run has reached clock
+tree synthesis or detailed routing, so no DRC count exists yet. Area
+is the standard cell area after placement, without the SRAMs
+(835,713 um2).
+
+The table lists the runs in order. A dash marks a figure that the run
+did not reach or that was not kept.
+
+=====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
+Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Overflow     DRC    Area (um2)
+=====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
+1      Core of 1,710 um            placement    —         —         —         —            —      1,736,319
+2      Scan paths straight from    placement    -8.225    -64.116   -0.405    40 tracks    —      —
+       the fe_i pads                                                          on 37 edges
+3      Scan ports as kit cells,    global       +1.365    0.000     -0.303    0            —      1,767,402
+       north pair beside column    route
+4      North pair a street away    global       +1.263    0.000     -0.303    0            —      1,776,729
+                                   route
+5      Run 4 on later RTL,         global       +1.254    0.000     -0.331    0            —      1,771,132
+       placeholder tie removed     route
+6      Run 5 on RTL of 9419044     global       —         —         —         17 tracks    —      —
+                                   route                                      on 17 edges
+7      Half density over the       global       +1.329    0.000     -0.429    0            —      1,774,169
+       channel mouths              route
+=====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
+
+Hold is the worst hold slack before any clock tree, in ns. The records
+of the runs that decided something are:
+
+* ``core_1710.rst``: the core of the plan cannot hold the netlist.
+* ``scan_inputs.rst``: the scan inputs and outputs, and the group
+  balance of the chains.
+* ``congestion.rst``: the north frame pair and the channel of the top
+  column pair.
+* ``placed_timing.rst``: timing of the placed design.
+
+Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
+differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
+``oneonta_core`` and the new ``loop_queue`` (85,767 cells and 17,353
+flip-flops after synthesis in runs 3 and 4). Run 5 used a later state
+of the same files (84,379 cells, 17,463 flip-flops), and runs 6 and 7
+the RTL of commit 9419044 (84,152 and 84,144 cells, 17,517 and 17,527
+flip-flops, as the working tree moved between them). Run 2 is the
+record of the first placement, on a netlist of 82,100 cells.
+
+``congestion.png`` is the routing demand map of run 7, and
+``doc/images/placement.png`` its placement.
