@@ -80,7 +80,7 @@ module frame_backend
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= (plain_valid | decoded_valid) & !soft_reset;
+      in_valid <= plain_valid | decoded_valid;
     end
   end
 
@@ -99,11 +99,33 @@ module frame_backend
   end
 
   // ================================================================
+  // Back-end reset
+  // ================================================================
+
+  // Frames still arrive while the back end is held in reset. Their PHRs are
+  // parsed and reported, so that frame control ends each frame as its PHR
+  // announces, but nothing of them is stored or counted. Only the rising
+  // edge of soft_reset ends the frames in progress.
+  logic soft_reset_q;
+  logic reset_start;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset_q <= 1'b1;
+    end else begin
+      soft_reset_q <= soft_reset;
+    end
+  end
+
+  assign reset_start = soft_reset & !soft_reset_q;
+
+  // ================================================================
   // Channel state
   // ================================================================
 
   logic [CHANNELS-1:0][1:0]  phase;
   logic [CHANNELS-1:0]       keep;
+  logic [CHANNELS-1:0]       discard;
   logic [CHANNELS-1:0]       coded;
   logic [CHANNELS-1:0][13:0] count;
   logic [CHANNELS-1:0][31:0] word;
@@ -114,7 +136,7 @@ module frame_backend
   logic [CHANNELS-1:0][31:0] crc;
 
   // ================================================================
-  // Bit take_biting
+  // Serving channel
   // ================================================================
 
   logic        take_bit;
@@ -127,7 +149,7 @@ module frame_backend
   logic [8:0]  current_whitening;
   logic [31:0] current_crc;
 
-  assign take_bit           = in_valid & !soft_reset & !channel_reset[in_channel];
+  assign take_bit          = in_valid & !channel_reset[in_channel];
   assign current_phase     = phase[in_channel];
   assign current_count     = count[in_channel];
   assign current_word      = word[in_channel];
@@ -233,12 +255,13 @@ module frame_backend
   logic [15:0] check_header;
   logic [9:0]  check_words;
   logic        check_coded;
+  logic        check_discard;
 
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= header_done;
+      check_valid <= header_done & !reset_start;
     end
   end
 
@@ -248,6 +271,7 @@ module frame_backend
       check_header  <= header;
       check_words   <= 10'((12'(header_length) + 12'd3) >> 2);
       check_coded   <= coded[in_channel];
+      check_discard <= discard[in_channel];
     end
   end
 
@@ -262,7 +286,8 @@ module frame_backend
 
   // A new frame on the same channel in this cycle supersedes the PHR
   assign check_live = check_valid
-                    & !soft_reset
+                    & (check_discard | !soft_reset)
+                    & !reset_start
                     & !channel_reset[check_channel]
                     & !(take_bit & in_first & (in_channel == check_channel));
 
@@ -280,7 +305,7 @@ module frame_backend
                                         | check_header[2]
                                         | (check_length < (check_fcs16 ? 11'd2 : 11'd4)));
 
-  assign store_reserve         = check_live & !check_switch & !check_bad;
+  assign store_reserve         = check_live & !check_switch & !check_bad & !check_discard;
   assign store_reserve_channel = check_channel;
   assign store_reserve_words   = check_words;
 
@@ -291,7 +316,7 @@ module frame_backend
       check_status = PHR_BAD;
     end else if (check_switch) begin
       check_status = PHR_SWITCH;
-    end else if (store_reserve_ok) begin
+    end else if (store_reserve_ok && !check_discard) begin
       check_status = PHR_ACCEPTED;
     end else begin
       check_status = PHR_DROPPED;
@@ -325,9 +350,12 @@ module frame_backend
   logic commit_event;
   logic abort_event;
 
-  assign write_event  = payload_bit & keep[in_channel] & (word_full | payload_last);
-  assign commit_event = payload_bit & keep[in_channel] & payload_last;
-  assign abort_event  = take_bit & in_first & (current_phase == PAYLOAD) & keep[in_channel];
+  // No event reaches the store in reset, because the store clears itself then
+  assign write_event  = payload_bit & keep[in_channel] & (word_full | payload_last)
+                      & !soft_reset;
+  assign commit_event = payload_bit & keep[in_channel] & payload_last & !soft_reset;
+  assign abort_event  = take_bit & in_first & (current_phase == PAYLOAD) & keep[in_channel]
+                      & !soft_reset;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,11 +395,11 @@ module frame_backend
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     logic        clk;
-    logic        clear;
     logic        update;
     logic        checked;
     logic [1:0]  phase_q;
     logic        keep_q;
+    logic        discard_q;
     logic        coded_q;
     logic [13:0] count_q;
     logic [31:0] word_q;
@@ -389,20 +417,25 @@ module frame_backend
       assign clk = clk_b;
     end
 
-    assign clear   = soft_reset | channel_reset[c];
     assign update  = take_bit & (in_channel == c);
     assign checked = check_live & (check_channel == c);
 
+    // A frame that starts in reset stays discarded until the next frame
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        phase_q <= IDLE;
-        keep_q  <= 1'b0;
-      end else if (clear) begin
+        phase_q   <= IDLE;
+        keep_q    <= 1'b0;
+        discard_q <= 1'b0;
+      end else if (channel_reset[c]) begin
         phase_q <= IDLE;
         keep_q  <= 1'b0;
       end else begin
         if (update && in_first) begin
-          phase_q <= HEADER;
+          phase_q   <= HEADER;
+          keep_q    <= 1'b0;
+          discard_q <= soft_reset;
+        end else if (reset_start) begin
+          phase_q <= IDLE;
           keep_q  <= 1'b0;
         end else if (update && header_done) begin
           phase_q <= PAYLOAD;
@@ -436,7 +469,7 @@ module frame_backend
       if (!rst_n) begin
         dropped_q <= '0;
         errors_q  <= '0;
-      end else if (checked && !soft_reset) begin
+      end else if (checked && !check_discard) begin
         if (check_status == PHR_DROPPED && dropped_q != 16'hFFFF) begin
           dropped_q <= dropped_q + 16'd1;
         end
@@ -448,6 +481,7 @@ module frame_backend
 
     assign phase[c]          = phase_q;
     assign keep[c]           = keep_q;
+    assign discard[c]        = discard_q;
     assign coded[c]          = coded_q;
     assign count[c]          = count_q;
     assign word[c]           = word_q;
@@ -467,5 +501,9 @@ module frame_backend
   // The frame store takes every write, since back-end writes win the RAM
   write_taken : assert property (@(posedge clk_a) disable iff (!rst_n)
     !store_write || store_write_ready);
+
+  // A frame begun in reset never gets room in the store
+  discarded_not_kept : assert property (@(posedge clk_a) disable iff (!rst_n)
+    (keep & discard) == '0);
 
 endmodule

@@ -28,5 +28,13 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$rtl/frame_store.sv" "$bench/tb_frame.sv" > "$build/frame_build.log" 2>&1
 "$build/obj_frame/Vtb_frame" +seed=$seed | tee "$build/frame.log"
 
+# PHRs around a back-end reset
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Mdir "$build/obj_backend_reset" --top-module tb_backend_reset \
+  "$rtl/oneonta_pkg.sv" "$rtl/frame_backend.sv" "$rtl/store_channel.sv" \
+  "$rtl/frame_store.sv" "$bench/tb_backend_reset.sv" > "$build/backend_reset_build.log" 2>&1
+"$build/obj_backend_reset/Vtb_backend_reset" +seed=$seed | tee "$build/backend_reset.log"
+
 grep -q "^PASS tb_decoder" "$build/decoder.log"
 grep -q "^PASS tb_frame" "$build/frame.log"
+grep -q "^PASS tb_backend_reset" "$build/backend_reset.log"
