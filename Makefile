@@ -27,7 +27,7 @@ export CORE_SIDE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan macros scan pdn gplace stitch place timing route flow check \
+.PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute fill gds flow check \
         pictures doc-pictures early signoff-test test counts offset-bins clean-flow \
         scan-sim reset-xcheck acs-check hold-area bist-netlist FORCE
 
@@ -123,6 +123,21 @@ $(eval $(call layout_stage,place,$(FLOW)/stitch/oneonta.odb,oneonta.odb))
 $(eval $(call layout_stage,timing,$(FLOW)/place/oneonta.odb,summary.txt))
 $(eval $(call layout_stage,route,$(FLOW)/place/oneonta.odb,oneonta.odb))
 
+# Stages that time every mode at both corners
+define corner_stage
+$(FLOW)/$(1)/inputs.sha: $(2) flow/$(1).tcl flow/corners.tcl $(FLOW_SCRIPTS) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl flow/corners.tcl $(FLOW_SCRIPTS) $(SDC_FILES),CORE_SIDE=$(CORE_SIDE))
+
+$(FLOW)/$(1)/$(3): $(FLOW)/$(1)/inputs.sha
+	$$(call LAYOUT_RUN,$(1))
+
+$(1): $(FLOW)/$(1)/$(3)
+endef
+
+$(eval $(call corner_stage,cts,$(FLOW)/place/oneonta.odb,oneonta.odb))
+$(eval $(call corner_stage,droute,$(FLOW)/cts/oneonta.odb,oneonta.odb))
+$(eval $(call corner_stage,fill,$(FLOW)/droute/oneonta.odb,oneonta.odb))
+
 # ==================================================================
 # Checks and pictures
 # ==================================================================
@@ -184,11 +199,15 @@ bist-netlist:
 # Sign-off and tests
 # ==================================================================
 
+# The sign-off command spreads its simulations and proofs over its own
+# cores; the layout stages keep their pinned thread count.
+SIGNOFF_JOBS ?= 12
+
 signoff-test:
-	signoff run signoff/oneonta.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 early: $(FLOW)/place/oneonta.odb
-	signoff run signoff/oneonta.toml -j $(THREADS) --early $(FLOW)/place/oneonta.def --out build/signoff/early
+	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --early $(FLOW)/place/oneonta.def --out build/signoff/early
 
 # Every step runs, in this order, and the test fails if any of them
 # fails.

@@ -662,4 +662,6 @@ delay on the host data paths to cover it (design review R12).
 The size parameter is OFFSET_BINS, accepted from 4 to 12. It sets the number
 of correlator lanes (4 x OFFSET_BINS), the width of the maximum search and the
 number of search windows. It is set from the first synthesis to the value
-whose cell count comes nearest 32,000 (runs/offset_bins.rst).
+whose cell count comes nearest 32,000. Every size gives more than twice that
+count (77,522 cells at 4 bins, 97,557 at 12), so OFFSET_BINS is 4, with one
+search round of 8 symbols in two windows (runs/offset_bins.rst).
