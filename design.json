@@ -75,7 +75,7 @@
       "+test=backpressure",
       "+test=search",
       "+test=drift",
-      "+test=coded",
+      "+test=noisy",
       "+test=resets",
       "+test=ring",
       "+test=bist"

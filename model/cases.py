@@ -11,8 +11,8 @@ if __package__ in (None, ""):
 
 import numpy as np
 
-from model.channel import Burst, channel_samples
-from model.files import BURST_CYCLES, CHANNELS, read_cfg, read_fe, write_cfg, write_exp, write_fe
+from model.channel import Burst, channel_samples, noise_sigma, quantize
+from model.files import BURST_CYCLES, CHANNELS, format_frame, header, write_cfg, write_exp, write_fe
 from model.tables import SAMPLE_RATE, data_shift, step_word
 from model.transmitter import expected_header, ppdu
 
@@ -37,7 +37,7 @@ def threshold(rate):
 
 class Frame:
     def __init__(self, length, crc16=True, whitened=False, coded=False, rsc=False,
-                 preamble=4, switch=None, survives=True, truncate=None, announce=None):
+                 preamble=4, switch=None, survives=True, truncate=None, announce=None, snr=None):
         self.length = length
         self.crc16 = crc16
         self.whitened = whitened
@@ -48,6 +48,7 @@ class Frame:
         self.survives = survives
         self.truncate = truncate
         self.announce = announce
+        self.snr = snr
 
 
 class Transmission:
@@ -73,12 +74,13 @@ class ChannelPlan:
 
 class Case:
     def __init__(self, name, seed, duration, plans, mode_table=(), events=(), after=(),
-                 host="1", drain=300):
+                 host="1", drain=300, exact=False):
         self.name = name
         self.seed = seed
         self.duration = duration
         self.plans = plans
-        self.mode_table = list(mode_table) + [(200e3, True)] * (4 - len(mode_table))
+        self.mode_table = list(mode_table)
+        self.exact = exact
         self.events = list(events)
         self.after = list(after)
         self.host = host
@@ -93,6 +95,11 @@ def random_octets(rng, count):
     return bytes(int(value) for value in rng.integers(0, 256, max(count, 0)))
 
 
+def symbols_before_psdu(frame, four_fsk):
+    phr = 16 if frame.coded else 8 if four_fsk else 16
+    return 8 * frame.preamble + 16 + phr
+
+
 def build(case):
     rng = np.random.default_rng(case.seed)
     bursts_total = int(round(case.duration * 1e-6 * SAMPLE_RATE))
@@ -101,8 +108,10 @@ def build(case):
     for c in range(CHANNELS):
         plan = case.plans.get(c, ChannelPlan())
         bursts = []
+        noisy = []
         for transmission in plan.transmissions:
             tones = []
+            rate = transmission.rate * (1 + plan.ppm * 1e-6)
             for frame in transmission.frames:
                 payload = random_octets(rng, frame.length - (2 if frame.crc16 else 4))
                 frame_tones, octets = ppdu(transmission.four_fsk, frame.preamble, payload,
@@ -114,17 +123,41 @@ def build(case):
                                           crc16=True, coded=frame.coded, rsc=frame.rsc)
                 if frame.truncate is not None:
                     frame_tones = frame_tones[:frame.truncate]
+                if frame.snr is not None:
+                    first = transmission.start * 1e-6 + (len(tones) + symbols_before_psdu(frame, transmission.four_fsk)) / rate
+                    last = transmission.start * 1e-6 + (len(tones) + len(frame_tones)) / rate
+                    noisy.append((int(first * SAMPLE_RATE), int(last * SAMPLE_RATE), frame.snr))
                 tones += frame_tones
                 if octets is not None and frame.survives and frame.announce is None:
-                    expected.append((transmission.start, c, expected_header(c, octets, frame.crc16, frame.whitened)))
+                    sent = expected_header(c, octets, frame.crc16, frame.whitened)
+                    expected.append((transmission.start, c, sent, frame.snr is None))
             bursts.append(Burst(transmission.start * 1e-6, tones, transmission.rate,
                                 offset=plan.offset, ppm=plan.ppm, phase=rng.uniform(0, 2 * np.pi)))
         dc = complex(rng.uniform(-6, 6), rng.uniform(-6, 6))
-        samples[:, c, :] = channel_samples(bursts_total, bursts, AMPLITUDE, SNR_DB, dc, rng)
+        if noisy:
+            samples[:, c, :] = noisy_samples(bursts_total, bursts, noisy, dc, rng)
+        else:
+            samples[:, c, :] = channel_samples(bursts_total, bursts, AMPLITUDE, SNR_DB, dc, rng)
         for burst in bursts:
             assert burst.end() * 1e6 < case.duration, (case.name, c, burst.end() * 1e6)
     expected.sort(key=lambda item: (item[0], item[1]))
-    return samples, [frame for _, _, frame in expected]
+    return samples, [(frame, clean) for _, _, frame, clean in expected]
+
+
+# Extra noise over the PSDU of a frame, so that the SHR and PHR still
+# come through at SNR_DB.
+def noisy_samples(length, bursts, noisy, dc, rng):
+    signal = np.zeros(length, dtype=np.complex128)
+    for burst in bursts:
+        burst.add(signal, AMPLITUDE)
+    sigma = noise_sigma(AMPLITUDE, SNR_DB)
+    signal += sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+    for first, last, snr in noisy:
+        extra = np.sqrt(noise_sigma(AMPLITUDE, snr) ** 2 - sigma ** 2)
+        count = last - first
+        signal[first:last] += extra * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    signal += dc
+    return quantize(signal)
 
 
 def configuration(case):
@@ -176,16 +209,16 @@ def workload():
 
 
 def fsk2():
-    rates = [100e3, 100e3, 150e3, 137.5e3, 150e3, 137.5e3, 150e3, 137.5e3]
+    rates = [100e3, 72e3, 150e3, 137.5e3, 150e3, 137.5e3, 150e3, 137.5e3]
     setups = [
-        dict(length=8, crc16=True),
-        dict(length=10, crc16=False, preamble=6),
-        dict(length=16, crc16=True, whitened=True),
-        dict(length=16, crc16=False),
-        dict(length=6, crc16=True, coded=True),
-        dict(length=6, crc16=True, coded=True, rsc=True),
-        dict(length=8, crc16=True, whitened=True, coded=True, rsc=True, preamble=5),
-        dict(length=5, crc16=True, coded=True),
+        dict(length=6, crc16=True),
+        dict(length=3, crc16=True),
+        dict(length=12, crc16=True, whitened=True),
+        dict(length=10, crc16=False),
+        dict(length=4, crc16=True, coded=True),
+        dict(length=4, crc16=True, coded=True, rsc=True),
+        dict(length=5, crc16=True, whitened=True, coded=True, rsc=True, preamble=5),
+        dict(length=4, crc16=True, coded=True),
     ]
     offsets = [0.3, -0.25, 0.12, -0.33, 0.2, -0.1, 0.34, -0.2]
     ppms = [25, -30, 40, -12, 5, 33, -40, 18]
@@ -194,45 +227,45 @@ def fsk2():
         setup = dict(setups[c])
         setup.setdefault("preamble", 4)
         rsc = setup.get("rsc", False)
-        start = 70.0 + 9.3 * c
+        start = 30.0 + 5.3 * c
         plans[c] = ChannelPlan(rate=rates[c], four_fsk=False, rsc=rsc, offset=offsets[c], ppm=ppms[c],
                                transmissions=[Transmission(start, rates[c], False, [Frame(**setup)])])
     after = [status_check(c, 1) for c in range(CHANNELS)]
-    return Case("fsk2", 2, 1900.0, plans, after=after)
+    return Case("fsk2", 2, 1320.0, plans, after=after)
 
 
 def modeswitch():
     table = [(200e3, True), (200e3, True), (150e3, False), (50e3, False)]
     plans = {}
-    plans[0] = ChannelPlan(rate=100e3, four_fsk=False, rsc=False, offset=0.15, ppm=12, transmissions=[
-        Transmission(40.0, 100e3, False, [Frame(0, switch=(1, True))]),
-        Transmission(40.0 + 640.0, 200e3, True, [Frame(8, crc16=False, coded=True, rsc=True, preamble=8)]),
-        Transmission(1560.0, 100e3, False, [Frame(6, crc16=True, whitened=True)]),
+    plans[0] = ChannelPlan(rate=150e3, four_fsk=False, rsc=False, offset=0.15, ppm=12, transmissions=[
+        Transmission(30.0, 150e3, False, [Frame(0, switch=(1, True))]),
+        Transmission(470.0, 200e3, True, [Frame(8, crc16=False, coded=True, rsc=True)]),
+        Transmission(1170.0, 150e3, False, [Frame(4, crc16=True, whitened=True)]),
     ])
-    plans[1] = ChannelPlan(rate=100e3, four_fsk=False, rsc=False, offset=-0.2, ppm=-20, transmissions=[
-        Transmission(30.0, 100e3, False, [Frame(0, switch=(1, False))]),
-        Transmission(2010.0, 100e3, False, [Frame(6, crc16=False)]),
+    plans[1] = ChannelPlan(rate=200e3, four_fsk=False, rsc=False, offset=-0.2, ppm=-20, transmissions=[
+        Transmission(25.0, 200e3, False, [Frame(0, switch=(1, False))]),
+        Transmission(1720.0, 200e3, False, [Frame(4, crc16=False)]),
     ])
-    events = [(1200.0, "R 16 08000000 08000000")]
+    events = [(1000.0, "R 16 08000000 08000000")]
     after = [status_check(0, 1), status_check(1, 1)]
-    return Case("modeswitch", 3, 3150.0, plans, mode_table=table, events=events, after=after)
+    return Case("modeswitch", 3, 2240.0, plans, mode_table=table, events=events, after=after)
 
 
 def backpressure():
     plans = {}
     plans[0] = ChannelPlan(offset=0.1, ppm=15, transmissions=[
         Transmission(40.0, 200e3, True, [
-            Frame(120, crc16=False),
-            Frame(0, announce=1980, truncate=32 + 16 + 8 + 8),
+            Frame(8, crc16=False),
+            Frame(0, announce=2044, truncate=32 + 16 + 8 + 8),
         ]),
     ])
     plans[1] = ChannelPlan(offset=-0.22, ppm=-25, transmissions=[
         Transmission(55.0, 200e3, True, [Frame(8, crc16=k % 2 == 0, whitened=k == 2, survives=k < 4)
                                          for k in range(5)]),
     ])
-    events = [(3060.0, "HOST 1")]
+    events = [(2290.0, "HOST 1")]
     after = [status_check(0, 4, dropped=1), status_check(1, 1, dropped=1)]
-    return Case("backpressure", 4, 3120.0, plans, host="0", events=events, after=after, drain=400)
+    return Case("backpressure", 4, 2310.0, plans, host="0", events=events, after=after, drain=400)
 
 
 def search():
@@ -241,57 +274,72 @@ def search():
     for c in range(CHANNELS):
         coded = c in (3, 6)
         frame = Frame(8 + c, crc16=c % 3 != 0, whitened=c in (2, 5), coded=coded, rsc=c == 6)
-        start = 300.0 + 0.61 * c + 1.3 * (c % 4)
+        start = 200.0 + 0.61 * c + 1.3 * (c % 4)
         plans[c] = ChannelPlan(rsc=c == 6, offset=offsets[c], ppm=(-1) ** c * 10.0 * c,
                                transmissions=[Transmission(start, 200e3, True, [frame])])
     after = [status_check(c, 1) for c in range(CHANNELS)]
-    return Case("search", 5, 1300.0, plans, after=after)
+    return Case("search", 5, 1170.0, plans, after=after)
 
 
+# Channel 0 ends with a PHR for 2,000 octets (500 words). It must be
+# taken once the 132-octet frame (33 words) has been read, and the
+# channel reset then ends it without a drop.
 def drift():
     plans = {
-        0: ChannelPlan(offset=0.18, ppm=1000.0,
-                       transmissions=[Transmission(50.0, 200e3, True, [Frame(120, crc16=False)])]),
+        0: ChannelPlan(offset=0.18, ppm=1000.0, transmissions=[
+            Transmission(40.0, 200e3, True, [Frame(132, crc16=False),
+                                             Frame(0, announce=2000, truncate=32 + 16 + 8 + 8)])]),
         1: ChannelPlan(offset=-0.27, ppm=-1000.0,
-                       transmissions=[Transmission(63.0, 200e3, True, [Frame(120, crc16=True)])]),
+                       transmissions=[Transmission(53.0, 200e3, True, [Frame(80, crc16=True)])]),
         2: ChannelPlan(offset=0.05, ppm=500.0,
-                       transmissions=[Transmission(71.0, 200e3, True, [Frame(120, crc16=False, whitened=True)])]),
+                       transmissions=[Transmission(61.0, 200e3, True, [Frame(80, crc16=False, whitened=True)])]),
         3: ChannelPlan(offset=-0.12, ppm=-500.0,
-                       transmissions=[Transmission(44.0, 200e3, True, [Frame(120, crc16=True)])]),
+                       transmissions=[Transmission(44.0, 200e3, True, [Frame(80, crc16=True)])]),
     }
+    events = [
+        (3290.0, "R 12 04000000 0700FFFF"),
+        (3300.0, "W 01 00000100"),
+        (3320.0, "W 01 00000000"),
+    ]
     after = [status_check(c, 1) for c in range(4)]
-    return Case("drift", 6, 2850.0, plans, after=after)
+    return Case("drift", 6, 3340.0, plans, events=events, after=after)
 
 
-def coded():
-    plans = {
-        0: ChannelPlan(rate=50e3, four_fsk=False, rsc=True, offset=0.2, ppm=30, transmissions=[
-            Transmission(40.0, 50e3, False, [Frame(3, crc16=True, coded=True, rsc=True)])]),
-    }
-    setups = {
-        1: (False, [Frame(12, crc16=True, coded=True), Frame(10, crc16=False, whitened=True, coded=True)]),
-        2: (True, [Frame(12, crc16=True, coded=True, rsc=True), Frame(9, crc16=False, coded=True, rsc=True)]),
-        3: (False, [Frame(20, crc16=False, whitened=True, coded=True, preamble=6)]),
-        4: (True, [Frame(20, crc16=True, whitened=True, coded=True, rsc=True, preamble=6)]),
-        5: (True, [Frame(4, crc16=False, coded=True, rsc=True), Frame(14, crc16=True, coded=True, rsc=True)]),
-        6: (False, [Frame(2, crc16=True, coded=True), Frame(15, crc16=True, coded=True, whitened=True)]),
-    }
-    offsets = [0.2, -0.3, 0.25, -0.1, 0.33, -0.21, 0.07]
-    for c, (rsc, frames) in setups.items():
-        plans[c] = ChannelPlan(rsc=rsc, offset=offsets[c], ppm=(-1) ** c * 35.0,
-                               transmissions=[Transmission(45.0 + 7.1 * c, 200e3, True, frames)])
-    after = [status_check(c, 1) for c in range(7)]
-    return Case("coded", 7, 2950.0, plans, after=after)
+# The PSDU of most frames is sent at an SNR low enough for octet errors,
+# so the expected frames are the model's own output and any difference
+# in the datapath reaches the host.
+def noisy():
+    setups = [
+        (200e3, True, False, -1.0, [Frame(20, crc16=True), Frame(12, crc16=False, whitened=True)]),
+        (200e3, True, False, -5.0, [Frame(10, crc16=True, coded=True), Frame(4, crc16=False, coded=True, whitened=True)]),
+        (200e3, True, True, -5.0, [Frame(10, crc16=True, coded=True, rsc=True), Frame(5, crc16=True, coded=True, rsc=True, whitened=True)]),
+        (150e3, False, False, -4.0, [Frame(9, crc16=False, whitened=True)]),
+        (200e3, True, False, -2.0, [Frame(24, crc16=False), Frame(12, crc16=True)]),
+        (200e3, True, True, -6.0, [Frame(9, crc16=True, coded=True, rsc=True), Frame(4, crc16=False, coded=True, rsc=True)]),
+        (200e3, True, False, -6.0, [Frame(9, crc16=True, coded=True), Frame(6, crc16=False, coded=True, whitened=True)]),
+        (137.5e3, False, True, -5.0, [Frame(3, crc16=True, coded=True, rsc=True)]),
+    ]
+    clean = {(0, 1), (2, 1), (5, 1)}
+    rng = np.random.default_rng(109)
+    plans = {}
+    for c, (rate, four_fsk, rsc, snr, frames) in enumerate(setups):
+        for k, frame in enumerate(frames):
+            frame.snr = None if (c, k) in clean else snr
+        plans[c] = ChannelPlan(rate=rate, four_fsk=four_fsk, rsc=rsc, offset=float(rng.uniform(-0.3, 0.3)),
+                               ppm=float(rng.uniform(-40, 40)),
+                               transmissions=[Transmission(40.0 + 6.3 * c, rate, four_fsk, frames)])
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("noisy", 9, 1400.0, plans, after=after, exact=True)
 
 
 def resets():
     def frame(k, c, survives=True):
-        return Frame(8, crc16=(k + c) % 2 == 0, whitened=k == 3, survives=survives)
+        return Frame(6, crc16=(k + c) % 2 == 0, whitened=k == 3, survives=survives)
     offsets = [0.2, -0.15, 0.3, -0.3]
     ppms = [20, -35, 10, -5]
     plans = {c: ChannelPlan(offset=offsets[c], ppm=ppms[c]) for c in range(4)}
     for c in range(4):
-        starts = [50.0, 680.0, 1550.0 if c < 3 else 1450.0, 2100.0, 2700.0]
+        starts = [30.0, 460.0, 960.0 if c < 3 else 870.0, 1400.0, 1900.0]
         for k, start in enumerate(starts):
             survives = True
             if k == 0 and c == 2:
@@ -302,20 +350,20 @@ def resets():
                 survives = False
             plans[c].transmissions.append(Transmission(start + 1.7 * c, 200e3, True, [frame(k, c, survives)]))
     events = [
-        (350.0, "W 01 00000400"),
-        (560.0, "W 01 00000000"),
-        (720.0, "W 01 00000001"),
-        (1160.0, "W 01 00000000"),
-        (1910.0, "W 01 00000004"),
-        (1950.0, "W 01 00000000"),
-        (2450.0, "W 01 00000002"),
-        (2600.0, "W 01 00000000"),
+        (200.0, "W 01 00000400"),
+        (330.0, "W 01 00000000"),
+        (500.0, "W 01 00000001"),
+        (700.0, "W 01 00000000"),
+        (1300.0, "W 01 00000004"),
+        (1330.0, "W 01 00000000"),
+        (1700.0, "W 01 00000002"),
+        (1850.0, "W 01 00000000"),
     ]
     after = [status_check(c, 1) for c in range(CHANNELS)]
-    return Case("resets", 8, 3200.0, plans, events=events, after=after)
+    return Case("resets", 8, 2340.0, plans, events=events, after=after)
 
 
-ALL = [workload, fsk2, modeswitch, backpressure, search, drift, coded, resets]
+ALL = [workload, fsk2, modeswitch, backpressure, search, drift, noisy, resets]
 
 # ==================================================================
 # Writer
@@ -327,8 +375,43 @@ def write_case(case, directory=CASES):
     samples, expected = build(case)
     write_fe(directory / f"{case.name}.fe", samples)
     write_cfg(directory / f"{case.name}.cfg", configuration(case))
-    write_exp(directory / f"{case.name}.exp", expected)
-    return expected
+    if not case.exact:
+        write_exp(directory / f"{case.name}.exp", [frame for frame, _ in expected])
+        return [frame for frame, _ in expected], ""
+    return write_model_exp(case, directory, expected)
+
+
+# The expected frames of an exact case are what the model delivers,
+# errors and bad FCS flags included. Frames sent clean must still come
+# through unchanged.
+def write_model_exp(case, directory, expected):
+    from model.check import run_case
+    from model.tables import package_offset_bins
+    chip = run_case(directory, case.name, package_offset_bins())
+    frames = [list(frame) for frame in chip.frames()]
+    lines = header("Expected host frames")
+    lines.append("# These are the model's own output for this stimulus, not the data")
+    lines.append("# sent: most PSDUs are sent at low SNR and arrive with octet errors.")
+    lines.append("# one frame a line: 3-octet header, PSDU with FCS")
+    lines += [format_frame(frame) for frame in frames]
+    (directory / f"{case.name}.exp").write_text("\n".join(lines) + "\n")
+
+    sent_frames = [frame for frame, _ in expected]
+    for frame, clean in expected:
+        if clean and frame not in frames:
+            raise SystemExit(f"{case.name}: clean frame of channel {frame[0] & 7} not delivered intact")
+    differing = 0
+    total = 0
+    for frame in frames:
+        channel = frame[0] & 7
+        matches = [sent for sent in sent_frames if sent[0] & 7 == channel and len(sent) == len(frame)]
+        total += len(frame) - 3
+        if matches:
+            differing += min(sum(a != b for a, b in zip(sent[3:], frame[3:])) for sent in matches)
+        else:
+            differing += len(frame) - 3
+    bad = sum(1 for frame in frames if not frame[0] & 0x10)
+    return frames, f", {bad} with bad FCS, {differing} of {total} octets differ from the data sent"
 
 
 def main():
@@ -338,10 +421,10 @@ def main():
     failed = 0
     for make in ALL:
         case = make()
-        expected = write_case(case)
+        expected, note = write_case(case)
         ok, message = check_case(CASES, case.name, bins)
         failed += not ok
-        print(f"{case.name:<14}{len(expected):>4} frames  {message}")
+        print(f"{case.name:<14}{len(expected):>4} frames  {message}{note}")
     return 1 if failed else 0
 
 
