@@ -278,8 +278,8 @@ module frame_control
     end else if (outcome_take) begin
       event_channel      <= waiting_channel;
       event_status       <= waiting_status;
-      event_total        <= waiting_coded ? {1'b0, waiting_length + 11'd3, 4'b0}
-                                          : {2'b0, waiting_length + 11'd2, 3'b0};
+      event_total        <= waiting_coded ? {{1'b0, waiting_length} + 12'd3, 4'b0}
+                                          : {1'b0, {1'b0, waiting_length} + 12'd2, 3'b0};
       event_coded        <= waiting_coded;
       event_switch_entry <= waiting_entry;
       event_switch_rsc   <= waiting_rsc;
