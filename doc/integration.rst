@@ -163,8 +163,9 @@ which host_valid and host_ready are both high (interface 3).
 host_valid does not wait for host_ready, and host_data holds while host_valid
 is high and host_ready low. Each frame is a 3-octet header followed by the
 PSDU with its FCS, and host_last marks the final octet (specification 3.12).
-Frames follow each other without a gap, in the order in which they were
-completed. A frame whose FCS failed is still delivered, with bit 4 of its
+Frames follow each other in the order in which they were completed, with a
+gap of a few host_clk cycles between them, because a frame is released only
+once the host has taken its last octet. A frame whose FCS failed is still delivered, with bit 4 of its
 first header octet clear, so the host must check that bit.
 
 The host may hold host_ready low for as long as it needs. Meanwhile each

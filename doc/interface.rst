@@ -61,7 +61,9 @@ at the next rising edge. host_valid does not wait for
 host_ready, and host_data holds while host_valid is high and host_ready low.
 
 A frame is a 3-octet header and the PSDU (specification 3.12). host_last
-marks the final octet. Frames follow one another with no gap. While the host
+marks the final octet. A frame is released in the chip only when the host
+has taken its last octet, so the next frame's header follows after a few
+host_clk cycles with host_valid low. While the host
 interface is in reset, host_valid and host_last are low and host_ready is
 ignored; the frame that was being sent is lost, and frames still queued are
 sent from their header after the reset.

@@ -130,9 +130,13 @@ module host_interface
           end
         end
 
+        // The frame stays held in the store until the host has taken its
+        // last octet, so a frame waiting in the octet FIFO keeps its descriptor.
         SEND_DONE: begin
-          state      <= SEND_IDLE;
-          frame_done <= 1'b1;
+          if (octet_empty && !host_valid) begin
+            state      <= SEND_IDLE;
+            frame_done <= 1'b1;
+          end
         end
 
         default: begin

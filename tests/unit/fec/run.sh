@@ -8,7 +8,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/fec}
 seed=${SEED:-1}
-rtl=$root/rtl
+rtl=${RTL:-$root/rtl}
 bench=$root/tests/unit/fec
 
 mkdir -p "$build"
@@ -35,6 +35,14 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$rtl/frame_store.sv" "$bench/tb_backend_reset.sv" > "$build/backend_reset_build.log" 2>&1
 "$build/obj_backend_reset/Vtb_backend_reset" +seed=$seed | tee "$build/backend_reset.log"
 
+# Frames held in the store until the host takes them
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Mdir "$build/obj_frame_hold" --top-module tb_frame_hold \
+  "$rtl/oneonta_pkg.sv" "$rtl/store_channel.sv" "$rtl/frame_store.sv" \
+  "$rtl/host_interface.sv" "$bench/tb_frame_hold.sv" > "$build/frame_hold_build.log" 2>&1
+"$build/obj_frame_hold/Vtb_frame_hold" +seed=$seed | tee "$build/frame_hold.log"
+
 grep -q "^PASS tb_decoder" "$build/decoder.log"
 grep -q "^PASS tb_frame" "$build/frame.log"
 grep -q "^PASS tb_backend_reset" "$build/backend_reset.log"
+grep -q "^PASS tb_frame_hold" "$build/frame_hold.log"
