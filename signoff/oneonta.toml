@@ -2,8 +2,24 @@
 # oneonta.toml    Oneonta-DEMOD sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/oneonta.limits.toml"
+include = ["signoff/oneonta.limits.toml", "signoff/$variant.toml"]
+name    = "oneonta-$variant"
 design  = "design.json"
+
+# The functional workload (all channels decoding 4-FSK at 200 ksym/s) and
+# the random-fill shift workload at 25 MHz each give power and IR drop;
+# -D variant=shift selects the second.
+[vars]
+variant = "func"
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+[files]
+synth = "build/flow/synth/oneonta.v"
+def   = "build/flow/final/oneonta.def"
+gds   = "build/flow/final/oneonta.gds"
 
 # ==================================================================
 # Macros
