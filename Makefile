@@ -28,7 +28,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute fill gds flow check \
-        pictures doc-pictures early signoff-test test counts offset-bins clean-flow \
+        pictures doc-pictures routed-picture early signoff-test test counts offset-bins clean-flow \
         scan-sim reset-xcheck acs-check hold-area bist-netlist FORCE
 
 all: place
@@ -139,6 +139,46 @@ $(eval $(call corner_stage,droute,$(FLOW)/cts/oneonta.odb,oneonta.odb))
 $(eval $(call corner_stage,fill,$(FLOW)/droute/oneonta.odb,oneonta.odb))
 
 # ==================================================================
+# Stream
+# ==================================================================
+
+# The routed DEF is streamed with the kit's layouts of the cells, pads,
+# bond pad and SRAMs, then the kit's seal ring and its metal fill are
+# added in the top cell. Activ and poly fill are left out, since they
+# run for a long time on a die this size.
+GDS_DIR        := $(FLOW)/gds
+KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+comma          := ,
+space          := $(subst ,, )
+STREAM_LEFS    := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef \
+                  $(foreach sram,$(SRAM_MASTERS),$(KIT_SRAM)/lef/$(sram).lef)
+STREAM_GDS     := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_PLATFORM)/gds/sg13g2_io.gds \
+                  $(KIT_PLATFORM)/gds/bondpad_70x70.gds \
+                  $(foreach sram,$(SRAM_MASTERS),$(KIT_SRAM)/gds/$(sram).gds)
+KIT_SCRIPT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/$(1)
+
+gds: $(FLOW)/final/oneonta.gds
+
+$(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py
+	@mkdir -p $(GDS_DIR)
+	klayout -zz -r scripts/gds_merge.py -rd def=$(FLOW)/final/oneonta.def -rd output=$(GDS_DIR)/merged.gds \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
+	  -rd gds=$(subst $(space),$(comma),$(strip $(STREAM_GDS))) \
+	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd top=oneonta > $(GDS_DIR)/merge.log 2>&1 \
+	  || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+	@grep '^gds_merge:' $(GDS_DIR)/merge.log
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FLOW)/final/oneonta.def); \
+	$(call KIT_SCRIPT,sealring.py) -rd width=$$die -rd height=$$die \
+	  -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1
+	$(call KIT_SCRIPT,filler.py) -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ \
+	  $(GDS_DIR)/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail -20 $(GDS_DIR)/filler.log; exit 1; }
+	mv $(GDS_DIR)/filled.gds $@
+
+# ==================================================================
 # Checks and pictures
 # ==================================================================
 
@@ -169,6 +209,10 @@ pictures: $(FLOW)/route/oneonta.odb
 doc-pictures: $(FLOW)/route/oneonta.odb
 	python3 scripts/placement_map.py --def $(FLOW)/place/oneonta.def --png doc/images/placement.png
 	$(call CONGESTION_MAP,runs/congestion.png)
+
+routed-picture: $(FLOW)/fill/oneonta.odb
+	$(call PICTURE,$(FLOW)/final/oneonta.def,$(CURDIR)/$(FLOW)/routed.png,6)
+	cp $(FLOW)/routed.png doc/images/routed.png
 
 # ==================================================================
 # Netlist checks

@@ -161,3 +161,43 @@ set tie_low         {sg13g2_tielo L_LO}
 # Timing
 set setup_margin   0.05
 set path_count     20
+
+# ==================================================================
+# Corners and modes
+# ==================================================================
+
+# The fast corner of cells, pads and SRAMs. The SRAM views stop at
+# -55 C, the others at -40 C.
+set fast_liberty [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+
+set timing_modes {func capture shift}
+
+# ==================================================================
+# Clock tree and hold
+# ==================================================================
+
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set hold_margin      0.0
+set sram_hold_margin 0.1
+set hold_buffer      sg13g2_dlygate4sd3_1
+
+# Host outputs are held against the forwarded host_clk with this much
+# in hand at each corner
+set host_hold_target 0.1
+set host_outputs     {host_data[*] host_valid host_last}
+
+# ==================================================================
+# Detailed route, fill and stream
+# ==================================================================
+
+set route_hold_margin  0.05
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+set route_time_limit   5400
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules          $platform_dir/rcx_patterns.rules
