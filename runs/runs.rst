@@ -5,12 +5,12 @@ Oneonta-DEMOD Layout Runs
 1 Runs
 ======
 
-Every run below is judged at placement and global route, at the slow
+Runs 1 to 7 are judged at placement and global route, at the slow
 corner (1.08 V, 125 C) with ideal clocks, 5% OCV and the 3% setup
-uncertainty of the functional constraints. No run has reached clock
-tree synthesis or detailed routing, so no DRC count exists yet. Area
-is the standard cell area after placement, without the SRAMs
-(835,713 um2).
+uncertainty of the functional constraints. From run 8 on the clocks
+are propagated, and WNS and hold are the worst over the func, capture
+and shift modes at the slow and fast corners. Area is the standard
+cell area after the run's last stage, without the SRAMs (835,713 um2).
 
 The table lists the runs in order. A dash marks a figure that the run
 did not reach or that was not kept.
@@ -31,10 +31,20 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
                                    route                                      on 17 edges
 7      Half density over the       global       +1.329    0.000     -0.429    0            —      1,774,169
        channel mouths              route
+8      Clock trees, host output    clock tree   -0.733    -0.733    +0.049    —            —      1,854,700
+       delay, hold repair in
+       every mode
+9      Detailed route, fillers,    detailed     -3.443    -3.443    +0.051    0            0      1,856,828
+       extraction and stream       route
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
-Hold is the worst hold slack before any clock tree, in ns. The records
-of the runs that decided something are:
+Hold is the worst hold slack in ns, before any clock tree up to run 7.
+The WNS of runs 8 and 9 is a test-mode miss at ring_do alone, and func
+mode meets setup by 1.187 ns at the tree and 0.971 ns with extracted
+wires. Run 9 is timed on extracted wires, and its DRC column is the
+router's checker, not the kit's deck. The kit's density rules still
+fail on the stream of run 9. The records of the runs that
+decided something are:
 
 * ``core_1710.rst``: the core of the plan cannot hold the netlist.
 * ``scan_inputs.rst``: the scan inputs and outputs, and the group
@@ -42,6 +52,10 @@ of the runs that decided something are:
 * ``congestion.rst``: the north frame pair and the channel of the top
   column pair.
 * ``placed_timing.rst``: timing of the placed design.
+* ``clock_tree.rst``: the clock trees and the hold repair in every
+  mode and corner.
+* ``detailed_route.rst``: the detailed route, the timing on extracted
+  wires and the stream.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
@@ -49,8 +63,10 @@ differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
 flip-flops after synthesis in runs 3 and 4). Run 5 used a later state
 of the same files (84,379 cells, 17,463 flip-flops), and runs 6 and 7
 the RTL of commit 9419044 (84,152 and 84,144 cells, 17,517 and 17,527
-flip-flops, as the working tree moved between them). Run 2 is the
+flip-flops, as the working tree moved between them). Runs 8 and 9 used the
+RTL of commit ae4b3cd (84,291 cells, 17,527 flip-flops). Run 2 is the
 record of the first placement, on a netlist of 82,100 cells.
 
 ``congestion.png`` is the routing demand map of run 7, and
-``doc/images/placement.png`` its placement.
+``doc/images/placement.png`` its placement. ``doc/images/routed.png``
+shows the routed design of run 9 without the supply wires.
