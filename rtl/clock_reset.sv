@@ -59,9 +59,13 @@ module clock_reset (
     .X  (fe_clk)
   );
 
+  // In test mode the ring registers shift with group A, on the rising
+  // edge, because ring_do is a functional output that the tester strobes
+  // in capture mode: launched by group B on the falling edge it came 3.4 ns
+  // late into the 10 pF load after extraction.
   sg13g2_mux2_1 u_ring_clock_mux (
     .A0 (ring_clk_in),
-    .A1 (clk_group_b),
+    .A1 (clk_group_a),
     .S  (test_mode),
     .X  (ring_clk)
   );

@@ -31,6 +31,18 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The pad ring's cells and bond pads are the platform's views; the I/O
+# LEF holds every pad cell, so one entry brings them all in.
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
 # ==================================================================
 # Timing modes
 # ==================================================================
