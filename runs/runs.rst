@@ -36,6 +36,10 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        every mode
 9      Detailed route, fillers,    detailed     -3.443    -3.443    +0.051    0            0      1,856,828
        extraction and stream       route
+10     Ring registers on group A   detailed     -0.709    -1.577    +0.082    0            0      —
+       in test mode                route
+11     rst_n bound of two periods  clock tree   -4.703    -7.078    +0.035    48 tracks    —      —
+       (stopped, reverted)                                                    on 39 edges
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -56,6 +60,8 @@ decided something are:
   mode and corner.
 * ``detailed_route.rst``: the detailed route, the timing on extracted
   wires and the stream.
+* ``test_mode_ports.rst``: ring_do in the test modes and the reset
+  pin's bound (runs 10 and 11).
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
