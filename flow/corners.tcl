@@ -36,7 +36,7 @@ proc open_scenes {stage} {
 }
 
 # Once the tree stands, the constraints are read again with the flag
-# that the signoff helper reads, and every clock is propagated.
+# that the sign-off command's SDC procedures read, and every clock is propagated.
 proc propagate_clocks {} {
   set ::clock_tree_built 1
   read_mode_constraints
