@@ -276,3 +276,52 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Copies of the final stream, netlist and SPEF, the abstract, the
+# constraints of every mode and a timing model at each corner. The
+# extraction rules hold one model, so the one SPEF serves every corner.
+VIEWS_DIR    := $(FLOW)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func capture shift
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oneonta_$(corner).lib) $(VIEW_SDC)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	@for file in $^; do \
+	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	done
+	@ls -l $^
+
+$(VIEWS_DIR)/oneonta.gds: $(FLOW)/final/oneonta.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/oneonta.v $(VIEWS_DIR)/oneonta.spef: $(VIEWS_DIR)/%: $(FLOW)/fill/oneonta.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/final/$* $@
+
+VIEW_ABSTRACT := $(VIEWS_DIR)/oneonta.lef $(VIEW_SDC) $(VIEWS_DIR)/model/func.sdc
+
+$(VIEW_ABSTRACT) &: $(FLOW)/fill/oneonta.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(call LAYOUT_RUN,views)
+	cp $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views_$(FLOW_VIEW).log
+
+# Each timing model is written in a session that loads only its own
+# corner. The sessions share one log, so they run one after another.
+$(VIEWS_DIR)/oneonta_%.lib: $(VIEWS_DIR)/model/func.sdc
+	$(call LAYOUT_RUN,views)
+	cp $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views_$(FLOW_VIEW).log
+
+$(VIEW_ABSTRACT):                 export FLOW_VIEW := abstract
+$(VIEWS_DIR)/oneonta_slow.lib:    export FLOW_VIEW := slow
+$(VIEWS_DIR)/oneonta_typical.lib: export FLOW_VIEW := typical
+$(VIEWS_DIR)/oneonta_fast.lib:    export FLOW_VIEW := fast
+$(VIEWS_DIR)/oneonta_typical.lib: | $(VIEWS_DIR)/oneonta_slow.lib
+$(VIEWS_DIR)/oneonta_fast.lib:    | $(VIEWS_DIR)/oneonta_typical.lib
