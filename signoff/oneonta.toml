@@ -34,9 +34,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # The pad ring's cells and bond pads are the platform's views; the I/O
 # LEF holds every pad cell, so one entry brings them all in.
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["tb/models/bondpad_70x70.v"]
 
 [[macro]]
 name = "sg13g2_Corner"
