@@ -88,7 +88,31 @@ is 65.6% there, after the clock tree, hold and antenna cells, against the
 4 Not run
 =========
 
-DRC and LVS were still running when this record was written, and the shift
-workload's power and IR drop were run separately (``-D variant=shift
---only power,ir``). The kit's density rules are known to fail on this
-stream (runs/detailed_route.rst).
+DRC and LVS were still running when this record was written. The kit's
+density rules are known to fail on this stream (runs/detailed_route.rst).
+
+5 Shift workload
+================
+
+The shift variant ran power and IR alone (``-D variant=shift --only
+power,ir``). Its first run stopped because the bench's shift run took the
+functional period that the command passes to every run:
+
+.. code-block:: text
+
+   fail period/core_clk: the workload test=shift runs core_clk at 8.68 ns, and the mode shift signs it off at 40 ns
+
+With ``+period_ns=40`` in its workload both checks passed. The random-fill
+shift run gives 27.8 mW, with a drop of 0.24% on VDD and 0.22% on VSS:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 292 s
+   PASS  ir           2 of 2 items passed, 545 s
+   Total power      : 2.78e-02 W
+   Percentage drop  : 0.24 %     (VDD)
+   Percentage drop  : 0.22 %     (VSS)
+
+The shift run is short (a few hundred cycles of shifting), so its power is
+that window's, not a full pattern set's. The functional workload sets the
+grid here, against the plan's expectation that shift might.

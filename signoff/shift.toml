@@ -4,5 +4,5 @@
 
 # Random data shifted through every chain at 25 MHz in shift mode
 [power]
-workload = "test=shift"
+workload = "test=shift +period_ns=40"
 mode     = "shift"
