@@ -9,9 +9,10 @@
 FLOW               := build/flow
 THREADS            := 4
 
-# The core side in um, or auto for the side that gives the target
-# utilization from the synthesized area. It is fixed at RTL freeze.
-CORE_SIDE          ?= auto
+# The core side in um, fixed at RTL freeze, where standard cells and
+# SRAMs of the placed design fill 56% of the core. With auto the side
+# follows the synthesized area at the target utilization instead.
+CORE_SIDE          ?= 2160
 
 OFFSET_BINS        ?=
 SDC                ?= constraints/func.sdc
@@ -271,6 +272,47 @@ test:
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ==================================================================
+# Sign-off of the final layout
+# ==================================================================
+
+# From a clean checkout: synthesis, every layout stage, the stream and
+# the hand-off views, then the project's own checks on the final
+# netlist and layout, then the sign-off command once for each power
+# workload. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+SIGNOFF_VARIANTS := func shift
+SIGNOFF_RECORD   ?=
+FINAL_CHECKS     := final-check scan-sim reset-xcheck acs-check hold-area bist-netlist
+FINAL_VERIFY     := VERIFY_NETLIST=$(FLOW)/final/oneonta.v VERIFY_DEF=$(FLOW)/final/oneonta.def
+SIGNOFF_STEPS    := gds views $(FINAL_CHECKS) $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+
+.PHONY: signoff final-check $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $(FINAL_VERIFY); then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  case $$step in gds|views) [ $$result = passed ] || break;; esac; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+final-check: $(FLOW)/fill/oneonta.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/final/oneonta.def \
+	  --chains $(FLOW)/scan/chains.txt --settings flow/settings.tcl \
+	  --core-side $(CORE_SIDE) | tee $(FLOW)/final_check.txt
+
+$(addprefix signoff-,$(SIGNOFF_VARIANTS)): signoff-%: $(FLOW)/final/oneonta.gds
+	signoff run signoff/oneonta.toml -D variant=$* -j $(SIGNOFF_JOBS) --out build/signoff/$* \
+	  $(if $(SIGNOFF_RECORD),--record)
 
 clean-flow:
 	rm -rf $(FLOW)

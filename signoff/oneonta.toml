@@ -144,3 +144,12 @@ reason = "scan flip-flops, chain stitching and the lockup and retiming latches a
 what   = "latch"
 names  = ["scan_retime_latch_*"]
 reason = "each group B scan chain ends in an sg13g2_dllrq_1 retiming latch on clk_group_b, so that every scan output changes after the rising edge"
+
+# ==================================================================
+# Committed views
+# ==================================================================
+
+# The scan chain description, as the stitch stage writes it
+[[rebuilt]]
+committed = "views/oneonta_chains.txt"
+built     = "build/flow/scan/chains.txt"
