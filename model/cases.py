@@ -13,7 +13,8 @@ import numpy as np
 
 from model.channel import Burst, channel_samples, noise_sigma, quantize
 from model.files import BURST_CYCLES, CHANNELS, format_frame, header, write_cfg, write_exp, write_fe
-from model.tables import SAMPLE_RATE, data_shift, step_word
+from model.directed import close_metric_frame, equal_magnitude_frame
+from model.tables import SAMPLE_RATE, data_shift, package_offset_bins, step_word
 from model.transmitter import expected_header, ppdu
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -72,6 +73,17 @@ class ChannelPlan:
         self.thresh = thresh
 
 
+class DirectedPlan:
+    # Input designed symbol by symbol at the derotator output
+    def __init__(self, design, rate=200e3, four_fsk=True, rsc=False, thresh=0):
+        self.design = design
+        self.rate = rate
+        self.four_fsk = four_fsk
+        self.rsc = rsc
+        self.thresh = thresh
+        self.transmissions = []
+
+
 class Case:
     def __init__(self, name, seed, duration, plans, mode_table=(), events=(), after=(),
                  host="1", drain=300, exact=False):
@@ -107,6 +119,11 @@ def build(case):
     expected = []
     for c in range(CHANNELS):
         plan = case.plans.get(c, ChannelPlan())
+        if isinstance(plan, DirectedPlan):
+            samples[:, c, :], frames = plan.design(package_offset_bins(), bursts_total, step_word(plan.rate))
+            for frame in frames:
+                expected.append((0.0, c, [(frame[0] & 0xF8) | c] + list(frame[1:]), True))
+            continue
         bursts = []
         noisy = []
         for transmission in plan.transmissions:
@@ -283,7 +300,9 @@ def search():
 
 # Channel 0 ends with a PHR for 2,000 octets (500 words). It must be
 # taken once the 132-octet frame (33 words) has been read, and the
-# channel reset then ends it without a drop.
+# channel reset then ends it without a drop. Channels 4 and 5 carry
+# designed frames that are received only if equal magnitudes and close
+# path metrics are resolved as specified.
 def drift():
     plans = {
         0: ChannelPlan(offset=0.18, ppm=1000.0, transmissions=[
@@ -295,6 +314,8 @@ def drift():
                        transmissions=[Transmission(61.0, 200e3, True, [Frame(80, crc16=False, whitened=True)])]),
         3: ChannelPlan(offset=-0.12, ppm=-500.0,
                        transmissions=[Transmission(44.0, 200e3, True, [Frame(80, crc16=True)])]),
+        4: DirectedPlan(equal_magnitude_frame),
+        5: DirectedPlan(close_metric_frame, four_fsk=False),
     }
     events = [
         (3290.0, "R 12 04000000 0700FFFF"),
