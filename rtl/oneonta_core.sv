@@ -316,6 +316,7 @@ module oneonta_core
     .clk_b         (clk_group_b),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .channel_reset (channel_reset),
     .write_enable  (buffer_write),
     .write_channel (buffer_write_channel),
     .write_index   (buffer_write_index),

@@ -9,6 +9,7 @@ module sample_buffer
   input  logic                clk_b,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic [CHANNELS-1:0] channel_reset,
 
   input  logic                write_enable,
   input  logic [2:0]          write_channel,
@@ -28,6 +29,7 @@ module sample_buffer
   logic [CHANNELS-1:0]                   channel_clock;
   logic [CHANNELS-1:0][ENTRIES-1:0]      entry_enable;
   logic [CHANNELS-1:0][ENTRIES-1:0]      entry_clock;
+  logic [CHANNELS-1:0][ENTRIES-1:0]      entry_written;
   logic [9:0]                            store_i [CHANNELS][ENTRIES];
   logic [9:0]                            store_q [CHANNELS][ENTRIES];
 
@@ -70,6 +72,18 @@ module sample_buffer
       assign store_q[c][e] = entry_q;
 
     end
+
+    // The entries themselves have no reset, so an entry not written
+    // since the channel's last reset reads as zero through this flag.
+    always_ff @(posedge channel_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_written[c] <= '0;
+      end else if (channel_reset[c]) begin
+        entry_written[c] <= '0;
+      end else begin
+        entry_written[c] <= entry_written[c] | entry_enable[c];
+      end
+    end
   end
 
   // ==================================================================
@@ -80,7 +94,7 @@ module sample_buffer
     if (!rst_n) begin
       read_i <= '0;
     end else begin
-      read_i <= store_i[read_channel][read_index];
+      read_i <= entry_written[read_channel][read_index] ? store_i[read_channel][read_index] : '0;
     end
   end
 
@@ -88,7 +102,7 @@ module sample_buffer
     if (!rst_n) begin
       read_q <= '0;
     end else begin
-      read_q <= store_q[read_channel][read_index];
+      read_q <= entry_written[read_channel][read_index] ? store_q[read_channel][read_index] : '0;
     end
   end
 
