@@ -28,9 +28,9 @@ export CORE_SIDE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute fill gds flow check \
+.PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
         pictures doc-pictures routed-picture early signoff-test test counts offset-bins clean-flow \
-        scan-sim reset-xcheck acs-check hold-area bist-netlist FORCE
+        scan-sim reset-xcheck acs-check hold-area bist-netlist eco FORCE
 
 all: place
 
@@ -137,7 +137,8 @@ endef
 
 $(eval $(call corner_stage,cts,$(FLOW)/place/oneonta.odb,oneonta.odb))
 $(eval $(call corner_stage,droute,$(FLOW)/cts/oneonta.odb,oneonta.odb))
-$(eval $(call corner_stage,fill,$(FLOW)/droute/oneonta.odb,oneonta.odb))
+$(eval $(call corner_stage,eco,$(FLOW)/droute/oneonta.odb,oneonta.odb))
+$(eval $(call corner_stage,fill,$(FLOW)/eco/oneonta.odb,oneonta.odb))
 
 # ==================================================================
 # Stream

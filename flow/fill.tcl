@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-open_scenes droute
+open_scenes eco
 propagate_clocks
 
 set final $flow_dir/final

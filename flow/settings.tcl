@@ -201,3 +201,8 @@ set antenna_margin     10
 set route_time_limit   5400
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# The slow library's default transition limit, held in the ECO with a
+# margin for the slow corner's wire capacitance
+set max_slew_limit     2.5074
+set eco_slew_margin    0.15
