@@ -145,9 +145,8 @@ $(eval $(call corner_stage,fill,$(FLOW)/eco/oneonta.odb,oneonta.odb))
 # ==================================================================
 
 # The routed DEF is streamed with the kit's layouts of the cells, pads,
-# bond pad and SRAMs, then the kit's seal ring and its metal fill are
-# added in the top cell. Activ and poly fill are left out, since they
-# run for a long time on a die this size.
+# bond pad and SRAMs, then the kit's seal ring and the own density fill
+# of every layer are added in the top cell.
 GDS_DIR        := $(FLOW)/gds
 KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -165,7 +164,7 @@ KIT_SCRIPT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -z
 
 gds: $(FLOW)/final/oneonta.gds
 
-$(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py
+$(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py scripts/fill.py
 	@mkdir -p $(GDS_DIR)
 	klayout -zz -r scripts/gds_merge.py -rd def=$(FLOW)/final/oneonta.def -rd output=$(GDS_DIR)/merged.gds \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
@@ -176,8 +175,9 @@ $(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FLOW)/final/oneonta.def); \
 	$(call KIT_SCRIPT,sealring.py) -rd width=$$die -rd height=$$die \
 	  -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1
-	$(call KIT_SCRIPT,filler.py) -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ \
-	  $(GDS_DIR)/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail -20 $(GDS_DIR)/filler.log; exit 1; }
+	klayout -zz -r scripts/fill.py -rd input=$(GDS_DIR)/sealed.gds -rd output=$(GDS_DIR)/filled.gds \
+	  -rd top=oneonta -rd threads=$(THREADS) > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	@grep 'density' $(GDS_DIR)/fill.log
 	mv $(GDS_DIR)/filled.gds $@
 
 # ==================================================================

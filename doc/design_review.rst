@@ -82,7 +82,8 @@ design.json); scripts are in scripts/.
      - Inversion selected by test_mode alone; group B shifts and captures on
        the falling edge; inter-group capture paths are 20-ns half cycles.
      - scan shift simulation on the final netlist counting clk_group_b
-       edges; capture-mode timing at both corners in sign-off
+       edges (``make scan-sim``, part of ``make signoff``); capture-mode
+       timing at both corners in sign-off
    * - R9
      - Group B scan outputs had under 1 ns into 10 pF at the slow corner.
      - serious
@@ -95,8 +96,9 @@ design.json); scripts are in scripts/.
      - minor
      - Groups within 4% of half, or one chain crosses through a lockup
        latch.
-     - chain and group balance in the floorplan check (CI) and on the final
-       netlist
+     - chain and group balance in the floorplan check (``make check`` in
+       CI) and on the final layout (``make final-check``, part of
+       ``make signoff``)
    * - R11
      - A BIST start could meet live traffic in the guard cycles of
        A_BIST_EN, and the collar toggled A_BIST_EN during shift.

@@ -21,6 +21,11 @@ synth = "build/flow/synth/oneonta.v"
 def   = "build/flow/final/oneonta.def"
 gds   = "build/flow/final/oneonta.gds"
 
+# The kit's extra rules run on one core and take over an hour on this
+# die; a release run leaves them out at this size too.
+[decks]
+extra_rules = false
+
 # ==================================================================
 # Macros
 # ==================================================================
