@@ -235,7 +235,6 @@ def write_models(out, netlist=None):
 
     files = [
         os.path.join(out, "sg13g2_io_cells.v"),
-        os.path.join(out, "sg13g2_io_corner.v"),
         stdcells,
         HAND_MODELS,
         os.path.join(out, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
