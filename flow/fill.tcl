@@ -16,6 +16,33 @@ file mkdir $final
 
 # Plain fillers only, since the kit's decap cells break M1.b
 filler_placement $filler_cells
+
+# A row beside an SRAM ends a micron from it, and a filler there put its
+# n-well within 1.8 um of the SRAM's at a corner (NW.b1). Fillers that
+# close to an SRAM are taken out again.
+set reach [dbu 1.8]
+set keepouts {}
+foreach macro [insts_of_master RM_IHPSG13_*] {
+  set box [$macro getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set removed 0
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x_min y_min x_max y_max
+    if {[$cell xMax] > $x_min && [$cell xMin] < $x_max && [$cell yMax] > $y_min && [$cell yMin] < $y_max} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "fill: $removed fillers beside the SRAMs taken out"
 global_connect
 check_placement -verbose
 

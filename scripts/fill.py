@@ -46,12 +46,16 @@ ACTIV_FILL_SPACE = 0.42     # AFil.b
 PWELL_BLOCK_SPACE = 1.5     # AFil.i
 END_CAP = 0.3               # GFil.j asks 0.18
 
-# Fill boxes per pass as (size, pitch), largest first. Sizes keep within
-# the filler widths (Activ and GatPoly 1 to 5, Metal 1 to 5, TopMetal
-# 5 to 10) and the open-area density under the 75 % window limit.
-FEOL_PASSES = [(4.6, 5.6), (2.0, 2.8)]
-METAL_PASSES = [(3.5, 4.5), (1.8, 2.25), (1.05, 1.5)]
-TOP_METAL_PASSES = [(8.0, 11.2), (5.0, 8.4)]
+# Fill boxes per pass as (size, pitch, offset), largest first. Sizes keep
+# within the filler widths (Activ and GatPoly 1 to 5, Metal 1 to 5,
+# TopMetal 5 to 10) and the open-area density under the 75 % window
+# limit. The last metal pass repeats the smallest box on a lattice
+# shifted by half a pitch, which reaches the gaps between routed wires
+# that the first one misses. Without it Metal2 stayed just under 25 %
+# in three 800 um windows beside the frame RAM column.
+FEOL_PASSES = [(4.6, 5.6, 0.0), (2.0, 2.8, 0.0)]
+METAL_PASSES = [(3.5, 4.5, 0.0), (1.8, 2.25, 0.0), (1.05, 1.5, 0.0), (1.05, 1.5, 0.75)]
+TOP_METAL_PASSES = [(8.0, 11.2, 0.0), (5.0, 8.4, 0.0)]
 
 # Global densities in percent (AFil.g/g1, GFil.g, M1.j/k, Mn.j/k,
 # TM1.c/d, TM2.c/d)
@@ -228,12 +232,12 @@ lattice_layer = lattice_layout.layer(1, 0)
 frame_box = frame.bbox()
 
 
-def lattice(size, pitch):
-    box_cell = lattice_layout.create_cell(f"box_{size}_{pitch}")
+def lattice(size, pitch, offset):
+    box_cell = lattice_layout.create_cell(f"box_{size}_{pitch}_{offset}")
     box_cell.shapes(lattice_layer).insert(db.Box(0, 0, units(size), units(size)))
-    grid_cell = lattice_layout.create_cell(f"grid_{size}_{pitch}")
+    grid_cell = lattice_layout.create_cell(f"grid_{size}_{pitch}_{offset}")
     step = units(pitch)
-    gap = units(pitch - size) // 2
+    gap = units(pitch - size) // 2 + units(offset)
     origin = db.Vector(frame_box.left + gap, frame_box.bottom + gap)
     columns = frame_box.width() // step + 1
     rows = frame_box.height() // step + 1
@@ -265,14 +269,15 @@ def run_fill(name, passes, fill_space, reach, inputs, keepout, outputs, densitie
     processor.dbu = dbu
 
     # The tile is a multiple of every pitch and starts at the lattice
-    # origin, so tile edges run through lattice gaps and each box
-    # belongs to exactly one tile. The border holds all that decides
-    # the boxes next to the tile.
+    # origin, so tile edges run through the gaps of the unshifted
+    # lattices and each of their boxes belongs to exactly one tile. A
+    # shifted box across a tile edge belongs to none and is left out.
+    # The border holds all that decides the boxes next to the tile.
     common = 1
-    for _, pitch in passes:
+    for _, pitch, _ in passes:
         common = math.lcm(common, units(pitch))
     tile = common * max(1, round(units(tile_um) / common))
-    border = sum(size + fill_space for size, _ in passes) + reach + 1.0
+    border = sum(size + fill_space for size, _, _ in passes) + reach + 1.0
     processor.tile_size(tile * dbu, tile * dbu)
     processor.tile_origin(frame_box.left * dbu, frame_box.bottom * dbu)
     processor.tiles(frame_box.width() // tile + 1, frame_box.height() // tile + 1)
@@ -288,8 +293,8 @@ def run_fill(name, passes, fill_space, reach, inputs, keepout, outputs, densitie
     script = [f"var inner = frame & _tile.sized({units(border)})",
               f"var keep0 = {keepout}"]
     boxes = []
-    for number, (size, pitch) in enumerate(passes):
-        processor.input(f"lattice{number}", lattice(size, pitch))
+    for number, (size, pitch, offset) in enumerate(passes):
+        processor.input(f"lattice{number}", lattice(size, pitch, offset))
         script.append(f"var boxes{number} = lattice{number}.inside(inner).not_interacting(keep{number})")
         script.append(f"var keep{number + 1} = keep{number} + {sized(f'boxes{number}', fill_space)}")
         boxes.append(f"boxes{number}")
