@@ -107,7 +107,8 @@ design.json); scripts are in scripts/.
        reported); the wrapper guards A_MEN and A_BIST_MEN; A_BIST_EN is 0 and
        A_MEN is off while scanning.
      - bist run (a start refused during traffic, then a full run); the guard
-       assertion in sram_wrapper; the shift power run
+       assertion in sram_wrapper; the shift power run (sign-off, shift
+       variant), in which A_MEN and A_BIST_MEN of all twelve SRAMs stay 0
    * - R12
      - OCV on two 10 pF pad paths made hold at host_data about -0.2 ns at
        the slow corner.

@@ -400,20 +400,21 @@ yet.
 9.1 Outline
 -----------
 
-The core is square and its side follows from the synthesized cell and SRAM
-area at 56% utilization, snapped to the site and row grid. The pad row sits
-140 um inside the die edge and the pads are 180 um deep, so the die is the
-core plus 340 um on each side. The outline is fixed at RTL freeze, and until
-then the flow recomputes it from every synthesis. The plan's estimate and the
-netlist synthesized from the present RTL give the following figures.
+The core is square and was fixed at RTL freeze (commit 37f51c5) at 2,160 um
+on a side, where the placed standard cells and SRAMs fill 56% of it
+(``CORE_SIDE`` in the Makefile). The pad row sits 140 um inside the die edge
+and the pads are 180 um deep, so the die is the core plus 340 um on each
+side. The table compares the plan's estimate with the frozen design (run 14,
+runs/core_outline.rst).
 
 ========================  ==================  ==========================
-Figure                    Plan estimate       Present netlist
+Figure                    Plan estimate       Frozen design
 ========================  ==================  ==========================
-Standard-cell area        0.80 mm2            1.47 mm2
+Standard-cell area        0.80 mm2            1.78 mm2 placed
 SRAM area                 0.84 mm2            0.84 mm2
-Core                      about 1,710 um      2,030.88 x 2,033.64 um
-Die                       about 2,390 um      2,714 um
+Utilization, placed       56%                 56.1%
+Core                      about 1,710 um      2,160.00 x 2,162.16 um
+Die                       about 2,390 um      2,843 um (8.08 mm2)
 ========================  ==================  ==========================
 
 The SRAMs stand in facing pairs with 80 um pin channels and 40 um halos.
@@ -424,35 +425,34 @@ north, east of the centre line, and the soft-bit pairs are in the north-west
 9.2 Hand-off views
 ------------------
 
-The views are built by make into build/flow and are never committed. The
-table gives each view and whether the present Makefile builds it.
+The views are built by make into build/flow and are never committed, except
+the scan chain description, whose copy views/oneonta_chains.txt the sign-off
+run compares with the one just built. ``make views`` collects the final
+views in build/flow/views. The table gives each view and its target.
 
-=================================  ==============================================  ===============
-View                               Source                                          Status
-=================================  ==============================================  ===============
-RTL                                rtl/, in the order of design.json               in repository
-SDC for func, capture and shift    constraints/ (section 8)                        in repository
-Synthesized netlist                ``make synth``, synth/oneonta.v                 built
-Placed netlist with scan chains    ``make place``, place/oneonta.v                 built
-Placement DEF                      ``make place``, place/oneonta.def               built
-Scan chain description             ``make stitch``, scan/chains.txt                built
-Slow-corner timing, placed         ``make timing``, timing/summary.txt             built
-Global route congestion            ``make route``, route/congestion.rpt            built
-Floorplan and placement pictures   ``make pictures``                               built
-Clock tree and detailed route      none                                            not built yet
-Routed netlist                     none                                            not built yet
-GDS with seal ring and fill        none                                            not built yet
-LEF abstract                       none                                            not built yet
-Liberty, slow, typical, fast       none                                            not built yet
-SPEF, slow, typical, fast          none                                            not built yet
-IR-drop reports, func and shift    none                                            not built yet
-=================================  ==============================================  ===============
+=================================  ==============================================
+View                               Source
+=================================  ==============================================
+RTL                                rtl/, in the order of design.json
+SDC for func, capture and shift    ``make views``, views/MODE.sdc (section 8)
+Synthesized netlist                ``make synth``, synth/oneonta.v
+Scan chain description             ``make stitch``, scan/chains.txt
+Routed netlist                     ``make views``, views/oneonta.v
+GDS with seal ring and fill        ``make views``, views/oneonta.gds
+LEF abstract                       ``make views``, views/oneonta.lef
+Liberty, slow, typical, fast       ``make views``, views/oneonta_CORNER.lib
+SPEF                               ``make views``, views/oneonta.spef
+Power and IR drop, func and shift  ``make signoff``, build/signoff/VARIANT
+=================================  ==============================================
 
-The corners of the planned Liberty and SPEF views are those of sign-off:
-slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with
-the I/O supply at 3.0, 3.3 and 3.6 V. The SDC files are delivered as they
-stand. They name one internal pin (the host_div source), which exists in
-every netlist from synthesis on.
+The corners of the Liberty views are those of sign-off: slow (1.08 V,
+125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with the I/O supply
+at 3.0, 3.3 and 3.6 V. Each is written in a session that loads its corner
+alone. The kit's extraction rules hold one nominal model, so one SPEF serves
+every corner, and sign-off derives its slow and fast wires from it by
+scaling the capacitance by 1.12 and 0.88. The SDC files are delivered as
+they stand. They name one internal pin (the host_div source), which exists
+in every netlist from synthesis on.
 
 10 Supply Pads and IR Drop
 ==========================

@@ -40,13 +40,23 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        in test mode                route
 11     rst_n bound of two periods  clock tree   -4.703    -7.078    +0.035    48 tracks    —      —
        (stopped, reverted)                                                    on 39 edges
+12     Run 10 rebuilt on a new     detailed     -0.709    -1.577    +0.082    0            0      —
+       machine                     route
+13     Core of 2,160 um, 56% of    detailed     +0.717    0.000     +0.072    0            0      1,864,135
+       the placed design           route
+14     Frozen RTL, slew ECO,       GDS          +0.446    0.000     +0.076    0            0      1,861,495
+       own density fill
+15     Fillers cleared beside      GDS          +0.446    0.000     +0.076    0            0      1,861,495
+       SRAMs, shifted metal fill
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
 The WNS of runs 8 and 9 is a test-mode miss at ring_do alone, and func
 mode meets setup by 1.187 ns at the tree and 0.971 ns with extracted
 wires. Run 9 is timed on extracted wires, and its DRC column is the
-router's checker, not the kit's deck. The kit's density rules still
+router's checker, not the kit's deck. So is the column of runs 12 to 15;
+the kit's deck found 5 markers on run 14 and 4 on run 15
+(``signoff_run15.rst``). The kit's density rules still
 fail on the stream of run 9. The records of the runs that
 decided something are:
 
@@ -62,6 +72,11 @@ decided something are:
   wires and the stream.
 * ``test_mode_ports.rst``: ring_do in the test modes and the reset
   pin's bound (runs 10 and 11).
+* ``core_outline.rst``: the rebuild of run 10 and the core outline fixed
+  at RTL freeze (runs 12 to 14).
+* ``signoff_run10.rst``: the first sign-off run, on run 10, not whole.
+* ``signoff_run15.rst``: the whole sign-off runs on the frozen design,
+  with both power workloads, and the slew ECO that they called for.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,

@@ -16,13 +16,13 @@ The table lists the views and their sources.
 =======================  ============  ==========================================
 File                     Size          Made from
 =======================  ============  ==========================================
-oneonta.gds              178 MB        copy of the final stream
+oneonta.gds              317 MB        copy of the final stream
 oneonta.lef              14 kB         abstract of the final database
-oneonta.v                26 MB         copy of the final netlist
-oneonta.spef             160 MB        copy of the final extraction
-oneonta_slow.lib         111 kB        timing model, 1.08 V, 125 C
+oneonta.v                27 MB         copy of the final netlist
+oneonta.spef             156 MB        copy of the final extraction
+oneonta_slow.lib         110 kB        timing model, 1.08 V, 125 C
 oneonta_typical.lib      110 kB        timing model, 1.20 V, 25 C
-oneonta_fast.lib         111 kB        timing model, 1.32 V, -40 C
+oneonta_fast.lib         110 kB        timing model, 1.32 V, -40 C
 func.sdc                 5.5 kB        constraints/func.sdc with common.sdc
 capture.sdc              2.8 kB        constraints/capture.sdc with its includes
 shift.sdc                2.8 kB        constraints/shift.sdc with its includes
@@ -33,13 +33,24 @@ read outside the repository. The extraction rules of the kit hold one
 model, so the one SPEF serves every corner, and the temperature and
 process spread of the wires is not modelled.
 
-The abstract is a die of 2,714 um with the 45 signal pins and the four
+The abstract is a die of 2,843 um with the 45 signal pins and the four
 supplies on the bond pads' TopMetal2. Every layer in use is blocked over
 the die, and on TopMetal2 the blockage also covers the pads, so the
 abstract suits floorplanning but not bonding.
 
-2 Run
-=====
+2 Runs
+======
+
+The sizes above are those of run 15 (``make views`` after ``make gds``),
+whose sessions ended with:
+
+.. code-block:: text
+
+   views: slow setup 1.077 ns, hold 0.264 ns
+   views: typical setup 4.025 ns, hold 0.146 ns
+   views: fast setup 4.016 ns, hold 0.076 ns
+
+The first build of the views is described below.
 
 The whole target took 23 s of wall time with four threads, from an empty
 folder. The database was in use by another run, so make was told to take
