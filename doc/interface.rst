@@ -158,9 +158,9 @@ INTAKE_RESET         FIFO emptied, fe_clk side held (samples ignored and   chann
 CHANNEL_RESET[c]     channel c's front-end, loop, frame control state,     committed frames of channel c
                      its queued symbol, its partial frame (words freed,    are still sent; other channels
                      not counted as a drop)                                go on
-BACKEND_RESET        deinterleaver, decoder, back end and frame store:     channels keep demodulating and
-                     every stored frame and descriptor is lost             passing bits, which are dropped
-                                                                           until the next SFD
+BACKEND_RESET        deinterleaver, decoder, back end and frame store:     channels keep demodulating; a
+                     every stored frame and descriptor is lost             frame in progress or begun in it
+                                                                           ends and counts in FRAMES_DROPPED
 HOST_RESET           host interface and its host_div registers; the        frames stay queued
                      frame being sent is lost
 ===================  ====================================================  ==================================

@@ -371,7 +371,9 @@ frame's code bits are 2 x (16 + 8 x length + 3), rounded up to a multiple of
 
 For an uncoded frame the PHR outcome applies to the loop command of the
 symbol that carries the PHR's last bit, so frame control waits for the back
-end's answer before it sends that command. A bad coded PHR ends the frame at
+end's answer before it sends that command. The back end answers within a
+few cycles. An answer that has not come after 31 cycles is given up, and the
+command is sent as for a PSDU symbol. A bad coded PHR ends the frame at
 the symbol whose code bits let the decoder decide the PHR; that moment
 depends on the decoder's turns and is not exact.
 
@@ -473,9 +475,21 @@ end. The back end never writes a word that the host has not read. The
 descriptor queue keeps each queued frame's length and FCS result outside the
 RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16). A
 frame's descriptor and words are held from its PHR until the host has read
-it. FRAMES_DROPPED and PHR_ERRORS are cleared by rst_n only; a PHR that
-arrives while the back end is in reset, or still discarding after it, is not
-counted and the channel runs that frame to its announced end.
+it. FRAMES_DROPPED and PHR_ERRORS are cleared by rst_n only.
+
+Back-end reset. CONTROL.BACKEND_RESET holds the deinterleaver, the decoder,
+the back end and the frame store in reset, and none of them accepts a bit
+while it is held, so frame control passes no bit of any frame then. Frame
+control samples the reset at each of a channel's symbols. A channel that
+completes a symbol in the PHR or PSDU state while the reset is held ends its
+frame at that symbol, and a channel that matches an SFD while the reset is
+held does not start the frame. The same holds for an uncoded PHR whose
+answer is given up (3.8) while the reset is held. In each case the channel
+starts a new search round and the frame is counted once in the channel's
+FRAMES_DROPPED, so that the host learns of every frame that the reset took.
+A frame whose SFD was matched in the reset is therefore refused even if its
+PHR ends after the release. Frames that were committed and not yet read when
+the reset began are lost without being counted.
 
 Octets are packed four to a word, the first octet in bits 7:0. At the
 frame's end the descriptor (start word, length, FCS type, FCS result,
