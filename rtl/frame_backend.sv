@@ -24,6 +24,10 @@ module frame_backend
   input  logic                        decoded_first,
   output logic                        decoded_ready,
 
+  // frames that frame control refused during the reset
+  input  logic                        refused_valid,
+  input  logic [2:0]                  refused_channel,
+
   // PHR outcome to frame control
   output logic                        phr_valid,
   output logic [2:0]                  phr_channel,
@@ -102,10 +106,9 @@ module frame_backend
   // Back-end reset
   // ================================================================
 
-  // Frames still arrive while the back end is held in reset. Their PHRs are
-  // parsed and reported, so that frame control ends each frame as its PHR
-  // announces, but nothing of them is stored or counted. Only the rising
-  // edge of soft_reset ends the frames in progress.
+  // Frame control sends no bits while the back end is in reset and
+  // counts the frames that it refuses. The rising edge of soft_reset
+  // ends the frames in progress here.
   logic soft_reset_q;
   logic reset_start;
 
@@ -125,7 +128,6 @@ module frame_backend
 
   logic [CHANNELS-1:0][1:0]  phase;
   logic [CHANNELS-1:0]       keep;
-  logic [CHANNELS-1:0]       discard;
   logic [CHANNELS-1:0]       coded;
   logic [CHANNELS-1:0][13:0] count;
   logic [CHANNELS-1:0][31:0] word;
@@ -255,13 +257,12 @@ module frame_backend
   logic [15:0] check_header;
   logic [9:0]  check_words;
   logic        check_coded;
-  logic        check_discard;
 
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= header_done & !reset_start;
+      check_valid <= header_done;
     end
   end
 
@@ -271,7 +272,6 @@ module frame_backend
       check_header  <= header;
       check_words   <= 10'((12'(header_length) + 12'd3) >> 2);
       check_coded   <= coded[in_channel];
-      check_discard <= discard[in_channel];
     end
   end
 
@@ -286,8 +286,7 @@ module frame_backend
 
   // A new frame on the same channel in this cycle supersedes the PHR
   assign check_live = check_valid
-                    & (check_discard | !soft_reset)
-                    & !reset_start
+                    & !soft_reset
                     & !channel_reset[check_channel]
                     & !(take_bit & in_first & (in_channel == check_channel));
 
@@ -305,7 +304,7 @@ module frame_backend
                                         | check_header[2]
                                         | (check_length < (check_fcs16 ? 11'd2 : 11'd4)));
 
-  assign store_reserve         = check_live & !check_switch & !check_bad & !check_discard;
+  assign store_reserve         = check_live & !check_switch & !check_bad;
   assign store_reserve_channel = check_channel;
   assign store_reserve_words   = check_words;
 
@@ -316,7 +315,7 @@ module frame_backend
       check_status = PHR_BAD;
     end else if (check_switch) begin
       check_status = PHR_SWITCH;
-    end else if (store_reserve_ok && !check_discard) begin
+    end else if (store_reserve_ok) begin
       check_status = PHR_ACCEPTED;
     end else begin
       check_status = PHR_DROPPED;
@@ -397,9 +396,9 @@ module frame_backend
     logic        clk;
     logic        update;
     logic        checked;
+    logic        refused;
     logic [1:0]  phase_q;
     logic        keep_q;
-    logic        discard_q;
     logic        coded_q;
     logic [13:0] count_q;
     logic [31:0] word_q;
@@ -419,21 +418,19 @@ module frame_backend
 
     assign update  = take_bit & (in_channel == c);
     assign checked = check_live & (check_channel == c);
+    assign refused = refused_valid & (refused_channel == c);
 
-    // A frame that starts in reset stays discarded until the next frame
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        phase_q   <= IDLE;
-        keep_q    <= 1'b0;
-        discard_q <= 1'b0;
+        phase_q <= IDLE;
+        keep_q  <= 1'b0;
       end else if (channel_reset[c]) begin
         phase_q <= IDLE;
         keep_q  <= 1'b0;
       end else begin
         if (update && in_first) begin
-          phase_q   <= HEADER;
-          keep_q    <= 1'b0;
-          discard_q <= soft_reset;
+          phase_q <= HEADER;
+          keep_q  <= 1'b0;
         end else if (reset_start) begin
           phase_q <= IDLE;
           keep_q  <= 1'b0;
@@ -469,11 +466,11 @@ module frame_backend
       if (!rst_n) begin
         dropped_q <= '0;
         errors_q  <= '0;
-      end else if (checked && !check_discard) begin
-        if (check_status == PHR_DROPPED && dropped_q != 16'hFFFF) begin
+      end else begin
+        if (((checked && check_status == PHR_DROPPED) || refused) && dropped_q != 16'hFFFF) begin
           dropped_q <= dropped_q + 16'd1;
         end
-        if (check_status == PHR_BAD && errors_q != 8'hFF) begin
+        if (checked && check_status == PHR_BAD && errors_q != 8'hFF) begin
           errors_q <= errors_q + 8'd1;
         end
       end
@@ -481,7 +478,6 @@ module frame_backend
 
     assign phase[c]          = phase_q;
     assign keep[c]           = keep_q;
-    assign discard[c]        = discard_q;
     assign coded[c]          = coded_q;
     assign count[c]          = count_q;
     assign word[c]           = word_q;
@@ -501,9 +497,5 @@ module frame_backend
   // The frame store takes every write, since back-end writes win the RAM
   write_taken : assert property (@(posedge clk_a) disable iff (!rst_n)
     !store_write || store_write_ready);
-
-  // A frame begun in reset never gets room in the store
-  discarded_not_kept : assert property (@(posedge clk_a) disable iff (!rst_n)
-    (keep & discard) == '0);
 
 endmodule

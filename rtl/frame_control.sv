@@ -9,6 +9,7 @@ module frame_control
   input  logic                        clk_b,
   input  logic                        rst_n,
   input  logic [CHANNELS-1:0]         channel_reset,
+  input  logic                        backend_reset,
 
   // configured settings
   input  logic [CHANNELS-1:0][STEP_BITS-1:0] config_step,
@@ -71,7 +72,11 @@ module frame_control
   input  logic [10:0]                 phr_length,
   input  logic                        phr_coded,
   input  logic [1:0]                  phr_switch_entry,
-  input  logic                        phr_switch_rsc
+  input  logic                        phr_switch_rsc,
+
+  // frames refused while the back end is in reset
+  output logic                        refused_valid,
+  output logic [2:0]                  refused_channel
 );
 
   localparam int ROUND        = 4 * WINDOWS;
@@ -83,8 +88,8 @@ module frame_control
   localparam logic [4:0]  EARLY_LIMIT   = 5'd9;
 
   // The back end answers an uncoded PHR within about ten cycles. It
-  // stays silent while it is in reset or discarding after one, so the
-  // wait is given up after this many cycles.
+  // stays silent while it is in reset, so the wait is given up after
+  // this many cycles.
   localparam logic [4:0]  ANSWER_WAIT = 5'd31;
 
   // Longest frames (2,047 octets). A coded frame whose outcome never
@@ -523,6 +528,7 @@ module frame_control
   logic signed [5:0]   issue_offset;
   logic [3:0]          issue_length;
   logic                restart;
+  logic                refuse;
   logic                frame_end;
   logic                send_bits;
   logic                send_end;
@@ -558,6 +564,7 @@ module frame_control
     issue_offset        = 6'sd0;
     issue_length        = TRACK_LENGTH;
     restart             = 1'b0;
+    refuse              = 1'b0;
     frame_end           = 1'b0;
     send_bits           = 1'b0;
     send_end            = 1'b0;
@@ -687,6 +694,23 @@ module frame_control
       issue         = 1'b1;
       next_awaiting = 1'b0;
       next_state    = STATE_PSDU;
+    end
+
+    // No bit goes to a back end in reset. The frame in progress, or the
+    // one whose SFD was just found, is refused and counted as dropped.
+    if (backend_reset && !now_reset) begin
+      if (symbol_event && (in_frame || (now_state == STATE_SYNC && (sfd_uncoded || sfd_coded)))) begin
+        refuse = 1'b1;
+      end
+      if (expiry_event && now_awaiting && now_count == ANSWER_WAIT) begin
+        refuse = 1'b1;
+      end
+    end
+
+    if (refuse) begin
+      issue     = 1'b1;
+      send_bits = 1'b0;
+      frame_end = 1'b1;
     end
 
     if (frame_end) begin
@@ -870,6 +894,21 @@ module frame_control
       command_valid <= 1'b0;
     end else begin
       command_valid <= issue;
+    end
+  end
+
+  // refused frames, counted by the back end
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_valid <= 1'b0;
+    end else begin
+      refused_valid <= refuse;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (refuse) begin
+      refused_channel <= event_channel;
     end
   end
 

@@ -159,6 +159,8 @@ module oneonta_core
   logic                                phr_coded;
   logic [1:0]                          phr_switch_entry;
   logic                                phr_switch_rsc;
+  logic                                refused_valid;
+  logic [2:0]                          refused_channel;
 
   // deinterleaver and decoder
   logic [3:0]                          softbit_write;
@@ -423,6 +425,7 @@ module oneonta_core
     .clk_b               (clk_group_b),
     .rst_n               (core_rst_n),
     .channel_reset       (channel_reset),
+    .backend_reset       (backend_reset),
     .config_step         (config_step),
     .config_four_fsk     (config_four_fsk),
     .config_fec_rsc      (config_fec_rsc),
@@ -469,7 +472,9 @@ module oneonta_core
     .phr_length          (phr_length),
     .phr_coded           (phr_coded),
     .phr_switch_entry    (phr_switch_entry),
-    .phr_switch_rsc      (phr_switch_rsc)
+    .phr_switch_rsc      (phr_switch_rsc),
+    .refused_valid       (refused_valid),
+    .refused_channel     (refused_channel)
   );
 
   // ==================================================================
@@ -540,6 +545,8 @@ module oneonta_core
     .decoded_value         (decoded_value),
     .decoded_first         (decoded_first),
     .decoded_ready         (decoded_ready),
+    .refused_valid         (refused_valid),
+    .refused_channel       (refused_channel),
     .phr_valid             (phr_valid),
     .phr_channel           (phr_channel),
     .phr_status            (phr_status),
