@@ -18,27 +18,69 @@ file mkdir $final
 filler_placement $filler_cells
 
 # A row beside an SRAM ends a micron from it, and a filler there put its
-# n-well within 1.8 um of the SRAM's at a corner (NW.b1). Fillers that
-# close to an SRAM are taken out again.
+# n-well within 1.8 um of the SRAM's at a corner (NW.b1). The fillers
+# that end such a row are taken out, up to the first cell, so that no
+# gap opens between two cells (NW.b).
 set reach [dbu 1.8]
-set keepouts {}
-foreach macro [insts_of_master RM_IHPSG13_*] {
-  set box [$macro getBBox]
-  lappend keepouts [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
 set removed 0
+set by_row [dict create]
+set gone [dict create]
 foreach inst [[block] getInsts] {
-  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
     continue
   }
   set cell [$inst getBBox]
-  foreach keepout $keepouts {
-    lassign $keepout x_min y_min x_max y_max
-    if {[$cell xMax] > $x_min && [$cell xMin] < $x_max && [$cell yMax] > $y_min && [$cell yMin] < $y_max} {
+  dict lappend by_row [$cell yMin] [list [$cell xMin] $inst]
+}
+foreach macro [insts_of_master RM_IHPSG13_*] {
+  set box [$macro getBBox]
+  set near_x_min [expr {[$box xMin] - $reach}]
+  set near_x_max [expr {[$box xMax] + $reach}]
+  set near_y_min [expr {[$box yMin] - $reach}]
+  set near_y_max [expr {[$box yMax] + $reach}]
+  foreach row [[block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $near_y_min || [$row_box yMin] >= $near_y_max} {
+      continue
+    }
+    # Only rows that end beside the SRAM, left or right of it
+    if {[$row_box xMax] > $near_x_min && [$row_box xMax] <= [$box xMin]} {
+      set side west
+    } elseif {[$row_box xMin] < $near_x_max && [$row_box xMin] >= [$box xMax]} {
+      set side east
+    } else {
+      continue
+    }
+    set cells {}
+    if {[dict exists $by_row [$row_box yMin]]} {
+      foreach entry [dict get $by_row [$row_box yMin]] {
+        if {[lindex $entry 0] >= [$row_box xMin] && [lindex $entry 0] < [$row_box xMax]} {
+          lappend cells $entry
+        }
+      }
+    }
+    set cells [lsort -integer -index 0 $cells]
+    if {$side eq "west"} {
+      set cells [lreverse $cells]
+    }
+    foreach entry $cells {
+      set inst [lindex $entry 1]
+      if {[dict exists $gone $inst]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        break
+      }
+      if {$side eq "west" && [$cell xMax] <= $near_x_min} {
+        break
+      }
+      if {$side eq "east" && [$cell xMin] >= $near_x_max} {
+        break
+      }
+      dict set gone $inst 1
       odb::dbInst_destroy $inst
       incr removed
-      break
     }
   }
 }
