@@ -30,7 +30,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
         pictures doc-pictures routed-picture early signoff-test test counts offset-bins clean-flow \
-        scan-sim reset-xcheck acs-check hold-area bist-netlist eco FORCE
+        scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing eco FORCE
 
 all: place
 
@@ -237,6 +237,21 @@ acs-check:
 
 hold-area:
 	python3 scripts/hold_area.py $(VERIFY_DEF)
+
+# Ring pin timing and the margins of a two-chip chain, on the layout and
+# parasitics of the functional sign-off run
+RING_SIGNOFF := build/signoff/func
+
+ring-timing:
+	@mkdir -p build/verify/ring
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  RING_ROOT=$(CURDIR) RING_CORNER=$$corner RING_ODB=$(RING_SIGNOFF)/layout/final.odb \
+	    RING_SPEF=$(RING_SIGNOFF)/parasitics/$$spef.spef \
+	    openroad -exit -no_splash -threads 1 scripts/ring_timing.tcl > build/verify/ring/$$corner.log 2>&1; \
+	  status=$$?; grep '^ring:' build/verify/ring/$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -5 build/verify/ring/$$corner.log; exit 1; }; \
+	done
 
 bist-netlist:
 	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --work build/verify/bist --threads $(THREADS)
