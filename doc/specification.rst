@@ -598,6 +598,12 @@ rising edge. A chain that crosses groups gets a lockup latch. No chain ends
 on the first stage of a synchronizer. Clock gates are sg13g2_slgcp_1 with
 their test enable on scan_en.
 
+Test mode is left under reset. The tester lowers scan_en, then rst_n, which
+clears every register through the bypassed synchronizers, then test_mode,
+and releases rst_n last. Leaving with rst_n high would run the chip in func
+mode from the state that the last shift loaded, with any SRAM enable or
+A_BIST_EN that this state selects.
+
 7 Physical Plan
 ===============
 
