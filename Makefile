@@ -293,17 +293,33 @@ test:
 # Sign-off of the final layout
 # ==================================================================
 
-# From a clean checkout: synthesis, every layout stage, the stream and
-# the hand-off views, then the project's own checks on the final
-# netlist and layout, then the sign-off command once for each power
-# workload. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# From a clean checkout: synthesis, every layout stage and the stream,
+# then the project's own checks on the final netlist and layout, then
+# the sign-off command once for each power workload, the ring timing on
+# the functional run, and last the hand-off views, whose IR reports are
+# read from the two sign-off runs.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv.
 SIGNOFF_VARIANTS := func shift
 SIGNOFF_RECORD   ?=
 FINAL_CHECKS     := final-check scan-sim reset-xcheck acs-check hold-area bist-netlist
 FINAL_VERIFY     := VERIFY_NETLIST=$(FLOW)/final/oneonta.v VERIFY_DEF=$(FLOW)/final/oneonta.def
-SIGNOFF_STEPS    := gds views $(FINAL_CHECKS) $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+SIGNOFF_STEPS    := gds $(FINAL_CHECKS) signoff-variants ring-timing views
 
-.PHONY: signoff final-check $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+.PHONY: signoff final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+
+# The workloads' runs go side by side on half of the cores each, with
+# their output in build/signoff-VARIANT.log
+SIGNOFF_HALF := 7
+
+signoff-variants: $(FLOW)/final/oneonta.gds
+	@pids=""; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) --no-print-directory signoff-$$variant SIGNOFF_JOBS=$(SIGNOFF_HALF) \
+	    > build/signoff-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do echo "--- $$variant"; tail -4 build/signoff-$$variant.log; done; \
+	exit $$status
 
 signoff:
 	@passed=0; failed=0; \
@@ -316,7 +332,7 @@ signoff:
 	    failed=$$((failed + 1)); result=FAILED; \
 	  fi; \
 	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	  case $$step in gds|views) [ $$result = passed ] || break;; esac; \
+	  case $$step in gds) [ $$result = passed ] || break;; esac; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -339,15 +355,20 @@ FORCE:
 # Hand-off views
 # ==================================================================
 
-# Copies of the final stream, netlist and SPEF, the abstract, the
-# constraints of every mode and a timing model at each corner. The
-# extraction rules hold one model, so the one SPEF serves every corner.
-VIEWS_DIR    := $(FLOW)/views
-VIEW_CORNERS := slow typical fast
-VIEW_MODES   := func capture shift
-VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
-VIEW_FILES   := $(addprefix $(VIEWS_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oneonta_$(corner).lib) $(VIEW_SDC)
+# Copies of the final stream, netlist, SPEF and chain description, the
+# abstract, the constraints of every mode, a timing model at each corner
+# and the static drop of each power workload. The extraction rules hold
+# one model, so the one SPEF serves every corner.
+VIEWS_DIR      := $(FLOW)/views
+VIEW_CORNERS   := slow typical fast
+VIEW_MODES     := func capture shift
+VIEW_WORKLOADS := $(SIGNOFF_VARIANTS)
+VIEW_SUPPLY    := 1.2
+VIEW_IR_FACTOR := 1.25
+VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
+VIEW_IR        := $(foreach workload,$(VIEW_WORKLOADS),$(VIEWS_DIR)/ir_$(workload).txt $(VIEWS_DIR)/ir_$(workload).png)
+VIEW_FILES     := $(addprefix $(VIEWS_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef oneonta_chains.txt) \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oneonta_$(corner).lib) $(VIEW_SDC) $(VIEW_IR)
 
 .PHONY: views
 
@@ -364,6 +385,10 @@ $(VIEWS_DIR)/oneonta.gds: $(FLOW)/final/oneonta.gds
 $(VIEWS_DIR)/oneonta.v $(VIEWS_DIR)/oneonta.spef: $(VIEWS_DIR)/%: $(FLOW)/fill/oneonta.odb
 	@mkdir -p $(@D)
 	cp $(FLOW)/final/$* $@
+
+$(VIEWS_DIR)/oneonta_chains.txt: $(FLOW)/fill/oneonta.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/scan/chains.txt $@
 
 VIEW_ABSTRACT := $(VIEWS_DIR)/oneonta.lef $(VIEW_SDC) $(VIEWS_DIR)/model/func.sdc
 
@@ -383,3 +408,18 @@ $(VIEWS_DIR)/oneonta_typical.lib: export FLOW_VIEW := typical
 $(VIEWS_DIR)/oneonta_fast.lib:    export FLOW_VIEW := fast
 $(VIEWS_DIR)/oneonta_typical.lib: | $(VIEWS_DIR)/oneonta_slow.lib
 $(VIEWS_DIR)/oneonta_fast.lib:    | $(VIEWS_DIR)/oneonta_typical.lib
+
+# Static drop of each rail from a sign-off run's IR analysis, at the
+# typical corner. The run gives it at the workload's own power, and the
+# report adds it at 1.25 times that power, since static drop follows
+# the current.
+$(VIEWS_DIR)/ir_%.txt $(VIEWS_DIR)/ir_%.png: build/signoff/%/report.json scripts/ir_report.py \
+                                             scripts/congestion_map.py $(FLOW)/fill/oneonta.odb
+	@mkdir -p $(@D)
+	python3 scripts/ir_report.py --run build/signoff/$* --name $* --def $(FLOW)/final/oneonta.def \
+	  --supply $(VIEW_SUPPLY) --factor $(VIEW_IR_FACTOR) --skip 'FILLER_*' \
+	  --text $(VIEWS_DIR)/ir_$*.txt --png $(VIEWS_DIR)/ir_$*.png | grep -E '^(Static|Rail|VDD|VSS) '
+
+build/signoff/%/report.json:
+	@echo "views: build/signoff/$* holds no sign-off run; make signoff-$* comes first"
+	@exit 1

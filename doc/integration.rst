@@ -31,7 +31,7 @@ test_mode       tied low                                    tester
 scan_en         tied low                                    tester
 fe_*            front end (section 3)                       scan inputs on fe_i[7:0]
 host_*          host MCU (section 4)                        scan outputs on host_data
-ring_clk        host, to every chip of the ring             tester
+ring_clk        host, to every chip of the ring             not used, held low
 ring_frame      host, to every chip of the ring             tester
 ring_di         host, or ring_do of the chip before         tester
 ring_do         ring_di of the next chip, or the host       tester
@@ -39,8 +39,10 @@ VDD, VSS        1.2 V core supply, six pads each            same
 IOVDD, IOVSS    3.3 V pad supply, four pads each            same
 ==============  ==========================================  ==========================
 
-Every signal pad is a 3.3 V I/O cell of the kit. The edge of each pin is
-given in interface 1 and the pad order in section 10.
+Every signal pad is a 3.3 V I/O cell of the kit, and every output pad
+drives 16 mA. Section 9.2 gives each pad's edge, position and function in
+both modes. The register map is in interface 4.2 and the resets in
+interface 5.
 
 2 Power-Up and Reset
 ====================
@@ -55,6 +57,25 @@ low because its divider is held. Each clock domain leaves reset on the second
 rising edge of its own clock after rst_n rises, so core_clk, fe_clk and
 ring_clk must be running when rst_n is released. The testbench holds rst_n
 low for 317 ns with every clock running.
+
+Each clock domain has its own reset synchronizer. The table gives what
+asserts the reset of each domain, so the front end and the host interface
+can also be reset alone over the register ring. Each reset is released on
+the second rising edge of the domain's clock after the last of its sources
+is released.
+
+===============================  ==========  ==================================
+Domain                           Clock       Reset asserted by
+===============================  ==========  ==================================
+core logic and SRAMs             core_clk    rst_n
+front-end capture, FIFO write    fe_clk      rst_n or INTAKE_RESET
+register ring                    ring_clk    rst_n alone
+host interface registers         host_div    rst_n or HOST_RESET
+===============================  ==========  ==================================
+
+CHANNEL_RESET and BACKEND_RESET act within the core domain (interface 5).
+In test mode every synchronizer is bypassed and the soft resets drop out
+(section 7).
 
 After rst_n, CONTROL reads 0x0000FF07. This holds every soft reset
 (INTAKE_RESET, HOST_RESET, BACKEND_RESET and CHANNEL_RESET of all eight
@@ -267,44 +288,193 @@ the stored frames are lost in BACKEND_RESET anyway.
 7 Test Modes and Scan
 =====================
 
+7.1 Test pins
+-------------
+
 The scan modes are selected at the pins (specification 6). In both of them
 core_clk comes from the tester at 25 MHz and clocks every register,
-including those of the fe_clk, ring_clk and host_div domains. The reset
-synchronizers are bypassed and the soft resets drop out, so rst_n drives
-every asynchronous clear directly and must stay high during shift and
-capture. test_mode alone inverts the clock of group B, so scan_en switches no
-clock. While scan_en is high every clock gate is open and the SRAMs are
-disabled. host_clk carries the clock of group A.
+including those of the fe_clk, ring_clk and host_div domains, through the
+clock multiplexers of the clock and reset unit (rtl/clock_reset.sv). The
+reset synchronizers are bypassed and the soft resets drop out, so rst_n
+drives every asynchronous clear directly. test_mode alone inverts the clock
+of group B, so scan_en switches no clock. Group A shifts and captures on the
+rising edge of core_clk and group B on the falling edge. host_clk carries
+the clock of group A.
 
-The eight chains are used as follows.
+The tester holds the pins below during shift and capture.
 
-=======  =====  ==========  ===============  =======  =============================
-Chain    Group  Scan input  Scan output      Edge     Chain end
-=======  =====  ==========  ===============  =======  =============================
-0 to 3   A      fe_i[0:3]   host_data[0:3]   rising   last flip-flop
-4 to 7   B      fe_i[4:7]   host_data[4:7]   falling  retiming latch on clk_group_b
-=======  =====  ==========  ===============  =======  =============================
+================  =====  =======  ======================================================
+Pin               Shift  Capture  Effect
+================  =====  =======  ======================================================
+test_mode         1      1        selects core_clk for the fe_clk, ring_clk and host_div
+                                  registers, inverts group B, opens the scan-in gates on
+                                  fe_i[7:0] and the scan-out multiplexers on
+                                  host_data[7:0], holds A_BIST_EN of every SRAM low
+scan_en           1      0        selects the scan input of every flip-flop, opens every
+                                  clock gate and holds A_MEN of every SRAM low
+rst_n             1      1        low clears every flip-flop at once
+core_clk          clock  clock    tester clock, 25 MHz (40 ns)
+fe_clk, ring_clk  low    low      not selected in test mode
+================  =====  =======  ======================================================
 
-The retiming latch makes every scan output change after the rising edge of
-core_clk. The tester drives inputs between 2 and 10 ns after the rising
-edge and strobes outputs from 10 ns before the next one, into 10 pF. No chain
-crosses between groups, so the chains hold no lockup latch.
+The chip has no BIST pins. The BIST is started over the register ring and
+refuses a start in test mode (section 6), and the SRAM wrapper keeps
+A_BIST_EN and A_BIST_MEN low while test_mode is high (rtl/sram_wrapper.sv).
+ring_frame, ring_di, host_ready and the fe_* pins that carry no scan input
+are ordinary capture inputs and may take any pattern value.
 
-The testbench pulses rst_n in functional mode, then sets test_mode and
-scan_en together just after a rising edge of core_clk and shifts. A capture
-is a run of core_clk pulses with scan_en low between two shifts. The chip
-leaves test mode with test_mode and scan_en low, and must then be reset with
-rst_n before functional use.
+7.2 Sequence
+------------
 
-The flow writes the chain description to build/flow/scan/chains.txt at
-``make stitch``. Its first lines give, for each chain, the group, scan input,
-scan output, length, retiming latch and lockup latches. Then each chain is
-listed from scan input to scan output, one ``flop`` line per flip-flop and a
-``latch`` line for the retiming latch. The netlist synthesized from the
-present RTL has 17,353 flip-flops, with 2,206 to 2,207 in each group A
-chain and 2,131 to 2,132 in each group B chain. One load then takes 2,207
-shift cycles (88 us at 25 MHz). The flow does not generate test patterns
-yet.
+A scan test runs the steps below, as ``make scan-sim`` applies them. Every
+pin change falls inside the tester's input window after a rising edge of
+core_clk (7.3).
+
+=======  =========  =======  =====  ===========  ===========================================
+Step     test_mode  scan_en  rst_n  Cycles       Action
+=======  =========  =======  =====  ===========  ===========================================
+Entry    1          1        0      4 or more    every flip-flop cleared
+Load     1          1        1      2,265        every chain loaded
+Capture  1          0        1      1            group B captures at the falling edge, group
+                                                 A at the rising edge that ends the cycle
+Unload   1          1        1      2,265        responses out, next load in
+Exit     0          0        0      7.4          rst_n falls before test_mode and rises
+                                                 after it
+=======  =========  =======  =====  ===========  ===========================================
+
+scan_en falls after the rising edge that starts the capture cycle, which is
+the last shift edge of group A. The falling edge in the middle of the cycle
+then captures group B from the state that group A holds after its last
+shift, and the rising edge at its end captures group A from group B's
+captured state. Paths between the groups are therefore half cycles of 20 ns,
+from the rising to the falling edge and from the falling to the next rising
+edge, and the capture constraints time them as such (design review R8). A
+pattern generator must model the capture as these two edges in this order.
+scan_en rises again after the rising edge that ends the capture, so the next
+falling edge already shifts group B.
+
+The SRAMs are not held in capture. A_MEN follows the loaded state while
+scan_en is low, so a macro can be read or written in the capture cycle, and
+the register at each macro's A_DOUT captures the macro's output. A pattern
+generator that does not model the macros must treat those registers as
+unknown in capture.
+
+7.3 Tester timing
+-----------------
+
+The tester timing is that of constraints/common_test.sdc. Inputs, scan_en
+and rst_n included, change between 2 and 10 ns after the rising edge of
+core_clk at the pins (5% to 25% of the period). Outputs are valid from
+10 ns before the next rising edge until that edge, into 10 pF, so they are
+strobed in the last 10 ns of the cycle. This holds for the scan outputs and
+for host_valid, host_last and ring_do. Every scan output changes after the
+rising edge: a group A chain ends in its last flip-flop, and a group B chain
+in a retiming latch on clk_group_b, which is open while core_clk is high.
+host_clk is not strobed. In sign-off on run 15, capture and shift meet
+setup by 8.777 ns and output setup by 18.292 ns at the slow corner, and hold
+by 0.086 ns at the fast corner. All three are estimates, since they rest on
+the nominal extraction at those corners (9.3).
+
+7.4 Leaving test mode
+---------------------
+
+The tester leaves test mode under reset, in this order:
+
+1. scan_en falls.
+2. rst_n falls, which in test mode clears every flip-flop through the
+   synchronizer bypass.
+3. test_mode falls. The clock multiplexers switch to fe_clk, ring_clk and
+   the divider, and group B returns to the rising edge, while every
+   register is held.
+4. core_clk goes to 115.2 MHz, and fe_clk and ring_clk start.
+5. rst_n rises, and the chip starts as in section 2.
+
+Leaving test mode with rst_n high runs the chip in functional mode from the
+scan-loaded state. The shift workload of run 15 leaves that way and resets
+the chip a few cycles later. In that gap A_BIST_EN of soft-bit RAM 3 rose
+for one cycle (two edges and 36 ns high in the workload's activity), because
+the wrapper's loaded BIST select reached the macro as soon as test_mode
+fell. Under reset the wrapper is cleared before test_mode falls.
+
+7.5 Chains
+----------
+
+There are eight chains, each from a scan input on fe_i to a scan output on
+host_data. The table gives them as stitched in run 15.
+
+=======  =====  ==========  ============  ======  =======  =====================  =======
+Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
+=======  =====  ==========  ============  ======  =======  =====================  =======
+0        A      fe_i[0]     host_data[0]  2,264   rising   none                   none
+1        A      fe_i[1]     host_data[1]  2,264   rising   none                   none
+2        A      fe_i[2]     host_data[2]  2,264   rising   none                   none
+3        A      fe_i[3]     host_data[3]  2,265   rising   none                   none
+4        B      fe_i[4]     host_data[4]  2,149   falling  scan_retime_latch_4    none
+5        B      fe_i[5]     host_data[5]  2,150   falling  scan_retime_latch_5    none
+6        B      fe_i[6]     host_data[6]  2,149   falling  scan_retime_latch_6    none
+7        B      fe_i[7]     host_data[7]  2,150   falling  scan_retime_latch_7    none
+=======  =====  ==========  ============  ======  =======  =====================  =======
+
+The chains hold 17,655 flip-flops, 9,057 in group A (51.3%) and 8,598 in
+group B. No chain crosses between groups, so none holds a lockup latch. A
+bit driven on a scan input in cycle n is strobed at the scan output in cycle
+n + length, in both groups. The longest chain sets a load at 2,265 cycles
+(90.6 us at 25 MHz), and the shorter chains take leading bits that are
+shifted out unused.
+
+7.6 Chain description
+---------------------
+
+The chain description is committed as views/oneonta_chains.txt and
+delivered as oneonta_chains.txt among the hand-off views. The stitch stage
+writes it, and the sign-off run compares the committed copy with the one
+that the flow builds. It is a text file of the following lines.
+
+=======  ==================================================================
+Line     Fields, separated by spaces
+=======  ==================================================================
+``#``    comment
+chain    chain number, group (A or B), scan input port, scan output port,
+         length in flip-flops, retiming latch instance or none, lockup
+         latch instances separated by commas or none
+flop     chain number, flip-flop instance
+latch    chain number, retiming latch instance
+=======  ==================================================================
+
+The eight chain lines come first. Each chain then follows with its flop
+lines in order from scan input to scan output, and a group B chain ends with
+its latch line. Instance names are those of the final netlist with the
+hierarchy joined by dots and without the Verilog escape, for example
+``u_core.u_correlator.product_re[194]$_DFF_P_``.
+
+``make scan-sim`` is the evidence for the description. It simulates the
+final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
+tester timing of 7.3, loads and unloads random data around one capture,
+checks that every chain returns its bits at the delay that the description
+gives, and counts the clock edges at one flip-flop of each chain. On run 15
+(``make scan-sim VERIFY_NETLIST=build/flow/final/oneonta.v``) it printed:
+
+.. code-block:: text
+
+   chain  group  length  delay  measured  flush bits  mismatches  captured changes
+       0  A        2264   2264      2264        2362           0              1150
+       3  A        2265   2265      2265        2361           0              1114
+       4  B        2149   2149      2149        2477           0              1078
+       7  B        2150   2150      2150        2476           0              1066
+   core_clk cycles 6896, rising edges 6896, falling edges 6896
+   scan shift simulation passed
+
+Every chain flushed without a mismatch at its listed delay, every capture
+changed about half of a chain's bits, and every probe saw exactly one edge
+in each of the 6,896 cycles.
+
+7.7 Not delivered
+-----------------
+
+Test patterns are not delivered, and no fault coverage has been computed.
+The test engineer generates patterns from the final netlist, the chain
+description and the capture and shift constraints. The SRAMs are tested by
+the memory BIST in functional mode (section 6), not by scan.
 
 8 Timing Constraints
 ====================
@@ -348,19 +518,17 @@ The port budgets are those of specification 7.3, set in the files against
 the clocks below. A zero output delay on the host_clk port only marks it as
 constrained, since no path ends there.
 
-==========================  =========  ==========  ==================  ==================
-Ports                       Mode       Clock       Input (min, max)    Output (min, max)
-==========================  =========  ==========  ==================  ==================
-fe_strobe, fe_tag, fe_i,    func       fe_clk      2, 15 ns
-fe_q
-host_ready                  func       host_clk    0, 14 ns
-host_data, host_valid,      func       host_clk                        0, 14 ns
-host_last
-ring_frame, ring_di         func       ring_clk    45, 45 ns
-ring_do                     func       ring_clk                        0, 40 ns
-every input                 test       core_clk    2, 10 ns
-every output                test       core_clk                        0, 10 ns
-==========================  =========  ==========  ==================  ==================
+=================================  =========  ==========  ==================  ==================
+Ports                              Mode       Clock       Input (min, max)    Output (min, max)
+=================================  =========  ==========  ==================  ==================
+fe_strobe, fe_tag, fe_i, fe_q      func       fe_clk      2, 15 ns
+host_ready                         func       host_clk    0, 14 ns
+host_data, host_valid, host_last   func       host_clk                        0, 14 ns
+ring_frame, ring_di                func       ring_clk    45, 45 ns
+ring_do                            func       ring_clk                        0, 40 ns
+every input                        test       core_clk    2, 10 ns
+every output                       test       core_clk                        0, 10 ns
+=================================  =========  ==========  ==================  ==================
 
 8.3 Asynchronous crossings
 --------------------------
@@ -371,17 +539,17 @@ leave the wire delay of such a crossing unbounded, so each is given a
 maximum delay of one core period instead, measured without clock latency,
 and its hold check is removed because the synchronizer takes any arrival.
 
-===================  ===========  =====  ===========================================
-Crossing             Max delay    Hold   Reason for the bound
-===================  ===========  =====  ===========================================
-fe_clk to core_clk   8.68 ns      none   Gray pointer bits reach the other side
-and back                                 within one cycle, and a FIFO word settles
-                                         before the pointer that announces it
-ring_clk to          8.68 ns      none   the request and acknowledge toggles cross
-core_clk and back                        while the frame and read data stay held
-rst_n to every       8.68 ns      none   the release reaches every domain's
-domain                                   synchronizer within one cycle
-===================  ===========  =====  ===========================================
+==============================  ===========  =====  ===========================================
+Crossing                        Max delay    Hold   Reason for the bound
+==============================  ===========  =====  ===========================================
+fe_clk to core_clk and back     8.68 ns      none   Gray pointer bits reach the other side
+                                                    within one cycle, and a FIFO word settles
+                                                    before the pointer that announces it
+ring_clk to core_clk and back   8.68 ns      none   the request and acknowledge toggles cross
+                                                    while the frame and read data stay held
+rst_n to every domain           8.68 ns      none   the release reaches every domain's
+                                                    synchronizer within one cycle
+==============================  ===========  =====  ===========================================
 
 In the test modes every register runs on core_clk, so these exceptions are
 absent and rst_n is timed as a tester input.
@@ -389,10 +557,14 @@ absent and rst_n is timed as a tester input.
 8.4 Status
 ----------
 
-Timing is checked after placement at the slow corner with ideal clocks. The
-clock tree, hold repair and the added delay on the host data paths that
-covers their hold at the slow corner (design review R12) are not in the flow
-yet.
+Sign-off times every mode at the slow, typical and fast corners with
+propagated clocks and extracted wires, for setup, hold, recovery, removal,
+output timing and pulse width. On run 15 all 63 items pass. The worst setup
+slack is +1.060 ns (func, slow corner) and the worst hold slack +0.074 ns
+(func, fast corner). Both are estimates, because the slow and fast wires
+are the one nominal extraction with its capacitance scaled by 1.12 and 0.88
+(9.3). The added delay on the host data paths that covers their hold at the
+slow corner (design review R12) is in the flow.
 
 9 Physical Views
 ================
@@ -422,43 +594,150 @@ Frame buffer pairs 0/1, 2/3 and 4/5 form the east column, pair 6/7 is in the
 north, east of the centre line, and the soft-bit pairs are in the north-west
 (specification 7.1).
 
-9.2 Hand-off views
+9.2 Pad map
+-----------
+
+The table gives every pad of the ring of run 15 in order along each edge,
+north and south from west to east and east and west from south to north.
+The position is the centre of the pad's bond pad in um from the south-west
+corner of the die, along the edge (x on the north and south edges, y on the
+east and west edges). Inputs are the kit's sg13g2_IOPadIn and outputs its
+sg13g2_IOPadOut16mA, which drives 16 mA. The supply pads are named by their
+netlist instance, whose letter follows the order of the pads in the RTL and
+not the edge on which the pad stands.
+
+==============  ======  =========  ==========  ============================  ==========================
+Pad             Edge    Position   Cell        Functional mode               Test mode
+==============  ======  =========  ==========  ============================  ==========================
+u_pad_vss_e0    North   430        VSS         core ground                   same
+u_pad_vdd_e0    North   650        VDD         1.2 V core supply             same
+u_pad_iovss_e0  North   871        IOVSS       pad ground                    same
+core_clk        North   1,091      in          core clock, 115.2 MHz         tester clock, 25 MHz
+rst_n           North   1,311      in          reset, active low             low clears every flip-flop
+test_mode       North   1,532      in          held low                      held high
+scan_en         North   1,752      in          held low                      1 shift, 0 capture
+u_pad_iovdd_e0  North   1,972      IOVDD       3.3 V pad supply              same
+u_pad_vdd_n0    North   2,193      VDD         1.2 V core supply             same
+u_pad_vss_n0    North   2,413      VSS         core ground                   same
+u_pad_iovss_n0  East    375        IOVSS       pad ground                    same
+ring_clk        East    485        in          ring clock, 10 MHz            not used
+ring_frame      East    595        in          ring frame strobe             captured
+ring_di         East    706        in          ring data in                  captured
+ring_do         East    816        out 16 mA   ring data out                 strobed
+host_ready      East    926        in          host takes octet              captured
+u_pad_vss_n1    East    1,036      VSS         core ground                   same
+host_last       East    1,146      out 16 mA   last octet                    strobed
+host_valid      East    1,256      out 16 mA   octet valid                   strobed
+host_data[0]    East    1,366      out 16 mA   frame octet bit 0             scan output 0
+host_data[1]    East    1,477      out 16 mA   frame octet bit 1             scan output 1
+host_data[2]    East    1,587      out 16 mA   frame octet bit 2             scan output 2
+host_data[3]    East    1,697      out 16 mA   frame octet bit 3             scan output 3
+u_pad_vdd_n1    East    1,807      VDD         1.2 V core supply             same
+host_data[4]    East    1,917      out 16 mA   frame octet bit 4             scan output 4
+host_data[5]    East    2,027      out 16 mA   frame octet bit 5             scan output 5
+host_data[6]    East    2,137      out 16 mA   frame octet bit 6             scan output 6
+host_data[7]    East    2,248      out 16 mA   frame octet bit 7             scan output 7
+host_clk        East    2,358      out 16 mA   host clock, 28.8 MHz          group A clock
+u_pad_iovdd_n0  East    2,468      IOVDD       3.3 V pad supply              same
+u_pad_vss_s0    South   381        VSS         core ground                   same
+fe_i[8]         South   504        in          in-phase sample bit 8         captured
+fe_i[9]         South   626        in          in-phase sample bit 9         captured
+fe_q[0]         South   748        in          quadrature sample bit 0       captured
+fe_q[1]         South   871        in          quadrature sample bit 1       captured
+fe_q[2]         South   993        in          quadrature sample bit 2       captured
+u_pad_vdd_s0    South   1,116      VDD         1.2 V core supply             same
+u_pad_iovss_s0  South   1,238      IOVSS       pad ground                    same
+fe_q[3]         South   1,360      in          quadrature sample bit 3       captured
+fe_q[4]         South   1,483      in          quadrature sample bit 4       captured
+fe_q[5]         South   1,605      in          quadrature sample bit 5       captured
+fe_q[6]         South   1,727      in          quadrature sample bit 6       captured
+u_pad_iovdd_s0  South   1,850      IOVDD       3.3 V pad supply              same
+fe_q[7]         South   1,972      in          quadrature sample bit 7       captured
+fe_q[8]         South   2,095      in          quadrature sample bit 8       captured
+fe_q[9]         South   2,217      in          quadrature sample bit 9       captured
+u_pad_vdd_s1    South   2,339      VDD         1.2 V core supply             same
+u_pad_vss_s1    South   2,462      VSS         core ground                   same
+u_pad_vss_w0    West    385        VSS         core ground                   same
+fe_i[0]         West    514        in          in-phase sample bit 0         scan input 0, captured
+fe_i[1]         West    644        in          in-phase sample bit 1         scan input 1, captured
+fe_i[2]         West    774        in          in-phase sample bit 2         scan input 2, captured
+fe_i[3]         West    903        in          in-phase sample bit 3         scan input 3, captured
+u_pad_vdd_w0    West    1,033      VDD         1.2 V core supply             same
+fe_i[4]         West    1,162      in          in-phase sample bit 4         scan input 4, captured
+fe_i[5]         West    1,292      in          in-phase sample bit 5         scan input 5, captured
+fe_i[6]         West    1,422      in          in-phase sample bit 6         scan input 6, captured
+fe_i[7]         West    1,551      in          in-phase sample bit 7         scan input 7, captured
+u_pad_iovss_w0  West    1,681      IOVSS       pad ground                    same
+fe_tag[0]       West    1,810      in          channel bit 0                 captured
+fe_tag[1]       West    1,940      in          channel bit 1                 captured
+fe_tag[2]       West    2,069      in          channel bit 2                 captured
+fe_strobe       West    2,199      in          sample valid                  captured
+fe_clk          West    2,329      in          front-end clock, 28.8 MHz     not used
+u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              same
+==============  ======  =========  ==========  ============================  ==========================
+
+9.3 Hand-off views
 ------------------
 
-The views are built by make into build/flow and are never committed, except
-the scan chain description, whose copy views/oneonta_chains.txt the sign-off
-run compares with the one just built. ``make views`` collects the final
-views in build/flow/views. The table gives each view and its target.
+``make views`` collects the hand-off views in build/flow/views from the
+final database and from the two sign-off runs, so it runs after both of them
+in ``make signoff``. The views are never committed, except the scan chain
+description. Every view below comes from run 15 (RTL of 37f51c5, flow and
+scripts of daacc24), and the IR reports from its sign-off runs (commit
+8ceccfd). A figure marked as an estimate rests on the kit's one nominal
+extraction at a corner that the extraction does not model.
 
-=================================  ==============================================
-View                               Source
-=================================  ==============================================
-RTL                                rtl/, in the order of design.json
-SDC for func, capture and shift    ``make views``, views/MODE.sdc (section 8)
-Synthesized netlist                ``make synth``, synth/oneonta.v
-Scan chain description             ``make stitch``, scan/chains.txt
-Routed netlist                     ``make views``, views/oneonta.v
-GDS with seal ring and fill        ``make views``, views/oneonta.gds
-LEF abstract                       ``make views``, views/oneonta.lef
-Liberty, slow, typical, fast       ``make views``, views/oneonta_CORNER.lib
-SPEF                               ``make views``, views/oneonta.spef
-Power and IR drop, func and shift  ``make signoff``, build/signoff/VARIANT
-=================================  ==============================================
+===================  =========================================  ============  ========================================
+File                 Holds                                      Made by       Rests on
+===================  =========================================  ============  ========================================
+oneonta.gds          the whole die: routed layout with the      run 15,       final DEF; sign-off DRC with four NW.b
+                     kit's cell, pad, bond pad and SRAM         ``make gds``  markers open (section 11), LVS clean
+                     layouts, seal ring and density fill
+oneonta.v            final netlist with pads, bond pads, scan   run 15,       fill-stage database; LVS against the GDS
+                     chains, retiming latches, clock trees,     fill stage    clean (249,707 instances, 49 ports)
+                     hold buffers and fillers
+oneonta.spef         parasitics of every signal net             run 15,       the kit's one nominal extraction model;
+                                                                fill stage    at the slow and fast corners an estimate
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 15,       the nominal SPEF unscaled at the slow
+                     setup +1.077 ns, hold +0.264 ns,           views         corner, so every arc is an estimate; the
+                     both estimates                                           SRAMs' slow view
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 15,       the nominal SPEF at its own corner; the
+                     setup +4.025 ns, hold +0.146 ns            views         SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 15,       the nominal SPEF unscaled at the fast
+                     setup +4.016 ns, hold +0.076 ns,           views         corner, so every arc is an estimate; the
+                     both estimates                                           SRAMs' fast view, at -55 C
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 15,       final database; every layer blocked over
+                     and four supplies on the bond pads'        views         the die, so it suits floorplanning and
+                     TopMetal2                                                not bonding
+MODE.sdc             constraints of func, capture and shift,    run 15,       constraints/ (section 8)
+                     with included files written in place       views
+oneonta_chains.txt   scan chain description (7.6)               run 15,       equal to views/oneonta_chains.txt, which
+                                                                stitch stage  sign-off compares; ``make scan-sim``
+ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off      power at the typical corner on the
+                     workload: worst drop and place, drop at    func, run 15  nominal extraction, with the workload's
+                     1.25 times the power, ten instances with                 activity on the final netlist
+                     the largest drop, drop map (section 10)
+ir_shift.txt, .png   the same for the shift workload            sign-off      as ir_func
+                                                                shift,
+                                                                run 15
+===================  =========================================  ============  ========================================
 
-The corners of the Liberty views are those of sign-off: slow (1.08 V,
-125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with the I/O supply
-at 3.0, 3.3 and 3.6 V. Each is written in a session that loads its corner
-alone. The kit's extraction rules hold one nominal model, so one SPEF serves
-every corner, and sign-off derives its slow and fast wires from it by
-scaling the capacitance by 1.12 and 0.88. The SDC files are delivered as
-they stand. They name one internal pin (the host_div source), which exists
-in every netlist from synthesis on.
+The timing models come from the functional constraints without the board's
+input drivers, and each is written in a session that loads its corner alone
+(runs/views.rst). The figures in their rows are the worst slack of that
+session. The SRAMs have Liberty views at all three corners, the fast one at
+-55 C rather than -40 C, so no figure rests on a missing SRAM corner. The
+bond pad has one view for every corner, since it is metal only and has no
+timing arc.
 
-10 Supply Pads and IR Drop
-==========================
+The SDC files are delivered as they stand. They name one internal pin (the
+host_div source), which exists in every netlist from synthesis on.
 
-10.1 Pads
----------
+10 Power and IR Drop
+====================
+
+10.1 Supply pads
+----------------
 
 The ring holds 45 signal pads and 20 supply pads, with at least one pair of
 each supply on every edge. The pads are placed as follows.
@@ -476,30 +755,169 @@ All      6      6      4        4        45      65
 An I/O filler stands between every two pads, because the kit's supply pads
 break its rules where they touch another pad.
 
+Each core rail is fed from its own six pads alone. The pads join the core
+ring (flow/pdn.tcl), and sign-off feeds each rail at the TopMetal2 of the
+six bond pads, since signoff/func.toml and signoff/shift.toml name no other
+sources in their [power] tables. IOVDD and IOVSS serve the pad ring alone
+and are not analyzed. The table gives the bond pad centres of each supply
+in um (x on the north and south edges, y on the east and west edges).
+
+=======  =================  ==============  ========  ==============  ========
+Supply   Pad cell           North           East      South           West
+=======  =================  ==============  ========  ==============  ========
+VDD      sg13g2_IOPadVdd    650, 2,193      1,807     1,116, 2,339    1,033
+VSS      sg13g2_IOPadVss    430, 2,413      1,036     381, 2,462      385
+IOVDD    sg13g2_IOPadIOVdd  1,972           2,468     1,850           2,458
+IOVSS    sg13g2_IOPadIOVss  871             375       1,238           1,681
+=======  =================  ==============  ========  ==============  ========
+
 10.2 Core grid
 --------------
 
-The twelve core supply pads feed a ring of 5 um wide TopMetal1 and TopMetal2
-around the core, 4 um from its edge. Straps 2.2 um wide at a pitch of
-75.6 um run vertically on TopMetal1 and horizontally on TopMetal2, and feed
-the 0.44 um Metal1 rails of every row. Over each SRAM, Metal5 stripes 2 um
-wide at a pitch of 20 um cross the macro's Metal4 supply pins and climb to
-the TopMetal1 straps. The SRAM array supply (VDDARRAY!) is joined to VDD.
+The grid is built by flow/pdn.tcl from the values in flow/settings.tcl. The
+table gives each part and the sheet resistance that sign-off takes from the
+kit for its layer.
 
-10.3 IR-drop budget
+=============  =========  ==========  ==========  ==========  ===========  ========
+Part           Layer      Direction   Width (um)  Pitch (um)  Offset (um)  Ohm/sq
+=============  =========  ==========  ==========  ==========  ===========  ========
+Core ring      TopMetal1  vertical    5.0         2.0 apart   4.0 from     0.021
+                                                              the core
+Core ring      TopMetal2  horizontal  5.0         2.0 apart   4.0 from     0.0145
+                                                              the core
+Straps         TopMetal1  vertical    2.2         75.6        13.6         0.021
+Straps         TopMetal2  horizontal  2.2         75.6        13.6         0.0145
+Rails          Metal1     horizontal  0.44        3.78, rows  on the rows  0.135
+SRAM stripes   Metal5     horizontal  2.0         20.0        10.0         0.103
+SRAM pins      Metal4     vertical    macro's     macro's     macro's      0.103
+=============  =========  ==========  ==========  ==========  ===========  ========
+
+The Metal1 rails join the TopMetal1 straps through a via stack at every
+crossing, and the TopMetal1 and TopMetal2 straps join where they cross. Over
+each SRAM the Metal5 stripes cross the macro's Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) and climb to the TopMetal1 straps. The SRAM array supply
+is joined to VDD.
+
+10.3 Workload power
 -------------------
 
-The static drop on each rail must stay within 2% at 1.25 times the larger of
-two powers: random-fill shift at 25 MHz, and eight channels decoding 4-FSK
-at 200 ksym/s. At the power of each workload itself that is 1.6% (19.2 mV
-of 1.2 V), which is the limit that sign-off applies. Shift toggles about half
-of the flip-flops with every clock gate open while the SRAMs stay idle, so
-it may be the larger of the two.
+Sign-off computes the power of each workload on the final netlist with
+extracted wires at the typical corner (1.2 V, 25 C), from the activity of
+the workload's simulation. Glitches are not counted. The table gives the
+figures of run 15 (build/signoff/func and build/signoff/shift, report.json).
+
+The functional workload (func) is all eight channels decoding 4-FSK at
+200 ksym/s, and the shift workload (shift) shifts random data through every
+chain.
+
+========  ========  ==========  ===========  ==========  ==========  =========  ===========
+Workload  Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  Energy a
+                                                                                cycle (nJ)
+========  ========  ==========  ===========  ==========  ==========  =========  ===========
+func      func      115.2 MHz   2,049.6      96.71       30.75       3.65       0.84
+shift     shift     25 MHz      26.86        29.39       8.37        2.29       1.18
+========  ========  ==========  ===========  ==========  ==========  =========  ===========
+
+The functional workload gives the larger power, 3.3 times that of the shift
+workload. It runs core_clk 4.6 times as fast, and its eight channels keep
+the correlators, the detector, the decoder and the frame store busy in every
+cycle. The shift workload toggles about half of the 17,655 flip-flops in
+each cycle with every clock gate open and the SRAMs idle, whose 0.14 mW is
+the internal power of their clock pins. Its window also holds 10.8 us outside
+the 401 shift cycles (scan_en is high for 59.7% of the window), in which
+the chip is reset and idles in functional mode at 25 MHz. The power of the
+shift cycles alone therefore lies between 29.4 mW and 29.4 / 0.597 =
+49.2 mW.
+
+The usual expectation for scan test, a shift power of two to four times the
+functional peak (Scan Shift Frequency Limits, section 1, the power
+constraint), is not met by this chip. Per clock cycle the shift takes
+1.4 times the functional energy as an average over its window, and at most
+2.35 times if all of its energy fell in the shift cycles, which is at the
+lower end of that range. The tester clock of 25 MHz then keeps the shift
+power well below the functional power.
+
+10.4 Static drop
+----------------
+
+The specification sets the static drop on each rail at no more than 2% at
+1.25 times the larger of the two workloads' powers. Sign-off solves the
+drop over the whole grid at each workload's own power, leaving out the
+pads' own power, and compares it with ir_drop_pct = 1.6 in
+signoff/oneonta.limits.toml. It applies no factor to
+the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
+current, so the drop at 1.25 times the power is 1.25 times the solved drop.
+The table gives the drop of run 15.
+
+======  =================  ================  ======================  ============  ======================
+Rail    func               shift             func at 1.25 x power    Limit         Worst place, func (um)
+======  =================  ================  ======================  ============  ======================
+VDD     12.18 mV, 1.015%   3.26 mV, 0.272%   15.23 mV, 1.269%        24.0 mV (2%)  1,399, 1,636
+VSS     10.09 mV, 0.841%   2.72 mV, 0.227%   12.61 mV, 1.051%        24.0 mV (2%)  1,438, 1,535
+======  =================  ================  ======================  ============  ======================
+
+Both rails meet 2% at 1.25 times the functional power, the larger one, with
+8.8 mV and 11.4 mV in hand. If the shift cycles alone drew 49.2 mW (10.3),
+the shift drop on VDD would still be about 0.46%, or 0.57% at 1.25 times the
+power. The worst drop lies near the middle of the core, the point farthest
+from the pads on every edge, in the frame control and register ring logic.
+
+The maps show both rails of each workload, VDD on the left, north up, 24 um
+a cell, from blue at no drop to red at the workload's worst drop, with the
+supply pads as white squares. The SRAMs show dark, since each contributes
+only a few nodes. Both maps of run 15 are kept as runs/ir_func.png and
+runs/ir_shift.png, and the functional one is shown below.
+
+.. image:: ../runs/ir_func.png
+   :width: 504
+   :alt: Static drop of VDD (left) and VSS (right) in the functional
+         workload, run 15, largest in the middle of the core
+
+The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
+NET.voltage.csv gives the voltage at every supply pin of every instance
+(instance, pin, layer, x and y in um, volts), which on VSS is the rise above
+ground. NET.current.csv gives the current in A through every segment of the
+grid between two nodes (layer, x and y of each end). scripts/ir_report.py
+reads both and writes the reports and maps among the views. It stops with a
+message when a file is missing, empty or holds a line that it cannot read.
+
+10.5 Budget
+-----------
 
 The layout is flat, so the whole budget is spent in one level, from the core
 supply pads through the ring and straps to the cell rails. Drop outside the
 pads, in the package and on the board, is not part of it. If the chip is
 later placed as a block under a higher level, the drops of the two levels
 add, so the 2% must be split between them and each level held to its own
-share. The drop has not been analyzed yet, since it needs
-the routed layout and the activity of both workloads.
+share. Dynamic drop and current density are not analyzed.
+
+11 Known Limits
+===============
+
+This release is not signed off. The limits below apply to run 15.
+
+* The kit's DRC deck finds four NW.b markers (n-well space of 0.48 um
+  against 0.62 um) in the pin channels above soft-bit RAM 2 and frame RAM 6,
+  so sign-off fails on drc in both workloads. The fill stage must clear them
+  (signoff/pending), which changes the fillers beside those two SRAMs. The
+  mutation count and the routing check's layer item also stand open in
+  signoff/pending, and neither changes the layout.
+* The kit's extraction rules hold one nominal model, so every figure at the
+  slow and fast corners is an estimate (9.3).
+* The timing models hold functional mode alone, leave out the board's input
+  drivers and the exceptions written with -through or -to, and were not
+  tried at a higher level (runs/views.rst).
+* The LEF abstract blocks TopMetal2 over the pads, so it suits floorplanning
+  but not bonding.
+* The chip has no power-on reset (2.1).
+* A coded frame that starts while the back end is in reset gets no PHR
+  outcome. Its bits are dropped, and the frame is given up at the longest
+  coded length.
+* Test patterns are not delivered (7.7), and test mode must be left under
+  reset (7.4).
+* The supply pads' instance names do not follow their edges (9.2).
+* The static drop leaves out the package and the board and is not
+  dynamic, and the shift workload's window includes reset and idle time
+  (10.3).
+* Sign-off lists the reset pin's crossing with its reason and does not
+  verify it.

@@ -6,10 +6,13 @@ Hand-off Views
 =======
 
 ``make views`` writes the hand-off views of the routed, filled design
-into ``build/flow/views``. The stream, netlist and SPEF are copies of the
-final files, and ``flow/views.tcl`` writes the rest in four router
-sessions (the abstract and constraints, then one timing model a corner).
-The target fails when a file is missing or empty.
+into ``build/flow/views``. The stream, netlist, SPEF and chain description
+are copies of the final files, ``flow/views.tcl`` writes the abstract,
+constraints and timing models in four router sessions (the abstract and
+constraints, then one timing model a corner), and ``scripts/ir_report.py``
+writes the static drop report and map of each sign-off workload. The
+target fails when a file is missing or empty, and the IR reports fail when
+a sign-off run is missing.
 
 The table lists the views and their sources.
 
@@ -26,6 +29,11 @@ oneonta_fast.lib         110 kB        timing model, 1.32 V, -40 C
 func.sdc                 5.5 kB        constraints/func.sdc with common.sdc
 capture.sdc              2.8 kB        constraints/capture.sdc with its includes
 shift.sdc                2.8 kB        constraints/shift.sdc with its includes
+oneonta_chains.txt       1.1 MB        copy of the stitch stage's chain description
+ir_func.txt              2.1 kB        IR drop of build/signoff/func
+ir_func.png              27 kB         drop map of build/signoff/func
+ir_shift.txt             1.9 kB        IR drop of build/signoff/shift
+ir_shift.png             26 kB         drop map of build/signoff/shift
 =======================  ============  ==========================================
 
 Each mode file has its sourced files written in place, so it can be
@@ -49,6 +57,52 @@ whose sessions ended with:
    views: slow setup 1.077 ns, hold 0.264 ns
    views: typical setup 4.025 ns, hold 0.146 ns
    views: fast setup 4.016 ns, hold 0.076 ns
+
+The IR reports were added later on the same run 15 database, with the
+sign-off runs of run 15 (commit 8ceccfd), and ``make signoff`` now builds
+the views after both sign-off runs. The checkout's stream scripts, the
+same as those of daacc24, were newer than the copied stream, so make was
+told to take the stream as it was
+(``make -o build/flow/final/oneonta.gds views``). The target took 81 s,
+and the two reports began:
+
+.. code-block:: text
+
+   Static drop, func workload (build/signoff/func)
+   Rail  Worst drop          At 1.25 x power     Place (um)            Largest segment
+   VDD    12.18 mV  1.015%   15.23 mV  1.269%  ( 1398.7,  1636.3)     22.20 mA on TopMetal2
+   VSS    10.09 mV  0.841%   12.61 mV  1.051%  ( 1437.6,  1534.7)     16.54 mA on TopMetal2
+   Static drop, shift workload (build/signoff/shift)
+   VDD     3.26 mV  0.272%    4.08 mV  0.340%  ( 1386.7,  1470.4)      6.73 mA on TopMetal2
+   VSS     2.72 mV  0.227%    3.40 mV  0.283%  ( 1165.0,  1391.0)      5.27 mA on TopMetal2
+
+The worst drops equal the sign-off figures of both runs. The maps of run
+15 are ``ir_func.png`` and ``ir_shift.png`` in this folder, VDD on the
+left and VSS on the right, north up, from blue at no drop to red at the
+workload's worst drop, with the supply pads in white.
+
+.. image:: ir_func.png
+   :width: 504
+   :alt: Static drop of VDD and VSS in the functional workload, run 15
+
+.. image:: ir_shift.png
+   :width: 504
+   :alt: Static drop of VDD and VSS in the shift workload, run 15
+
+The report script stopped with a message and exit code 1 on broken copies
+of the shift run in /tmp:
+
+.. code-block:: text
+
+   ir_report: missing /tmp/ir_bad/ir/VDD.current.csv
+   ir_report: /tmp/ir_bad/ir/VDD.current.csv is empty
+   ir_report: /tmp/ir_bad/ir/VDD.current.csv:1000: cannot read 'Metal1,327.0250,1954.2600,Metal1,351.7600,1954.2600'
+   ir_report: /tmp/ir_bad/ir/VSS.voltage.csv holds a header and no data
+   ir_report: /tmp/ir_bad/ir/VDD.voltage.csv:777: cannot read 'FILLER_0_835,VDD,Metal1,743.0400,343.9800,1.19x'
+
+With a workload that has no sign-off run, the target stopped with "views:
+build/signoff/nosuch holds no sign-off run; make signoff-nosuch comes
+first".
 
 The first build of the views is described below.
 
@@ -114,6 +168,7 @@ and a design that uses them must add the board's drivers itself.
 The router warns that the models leave out exceptions with -through or
 -to, so they may be too tight on the crossings that the functional
 constraints bound by clock. No model was tried at a higher level. The
-views follow the final database at the time of the run, and the stream
-still fails the kit's density rules. On a checkout whose sources differ
-from that database, ``make views`` reruns the flow first.
+views follow the final database at the time of the run. On a checkout
+whose sources differ from that database, ``make views`` reruns the flow
+first. Where the build is older than the checkout, as here, it also
+restreams the GDS, because make judges the stream scripts by their time.
