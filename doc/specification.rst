@@ -488,8 +488,15 @@ answer is given up (3.8) while the reset is held. In each case the channel
 starts a new search round and the frame is counted once in the channel's
 FRAMES_DROPPED, so that the host learns of every frame that the reset took.
 A frame whose SFD was matched in the reset is therefore refused even if its
-PHR ends after the release. Frames that were committed and not yet read when
-the reset began are lost without being counted.
+PHR ends after the release. A frame whose PHR already found no room is not
+counted again. Frames that had passed their last symbol when the reset
+began, committed or still in the decoder, and were not yet read are lost
+without being counted. The host holds BACKEND_RESET for at least two
+symbol periods of the slowest channel (40 us at 50 ksym/s), so that every
+channel with a frame in progress completes a symbol in the reset. A
+shorter pulse can pass between two symbols of a channel, whose frame then
+runs on, to its announced end or for the longest frame if its PHR was not
+yet answered, without being stored or counted.
 
 Octets are packed four to a word, the first octet in bits 7:0. At the
 frame's end the descriptor (start word, length, FCS type, FCS result,
