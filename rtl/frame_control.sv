@@ -137,6 +137,7 @@ module frame_control
   logic [CHANNELS-1:0]               first;
   logic [CHANNELS-1:0]               end_known;
   logic [CHANNELS-1:0]               awaiting;
+  logic [CHANNELS-1:0]               dropped;
   logic [CHANNELS-1:0]               switched;
   logic [CHANNELS-1:0][1:0]          switch_entry;
   logic [CHANNELS-1:0]               switch_rsc;
@@ -323,6 +324,7 @@ module frame_control
     logic                first;
     logic                end_known;
     logic                awaiting;
+    logic                dropped;
     logic                switched;
     logic [1:0]          switch_entry;
     logic                switch_rsc;
@@ -357,6 +359,7 @@ module frame_control
     stored_view.first          = first[take_channel];
     stored_view.end_known      = end_known[take_channel];
     stored_view.awaiting       = awaiting[take_channel];
+    stored_view.dropped        = dropped[take_channel];
     stored_view.switched       = switched[take_channel];
     stored_view.switch_entry   = switch_entry[take_channel];
     stored_view.switch_rsc     = switch_rsc[take_channel];
@@ -390,6 +393,7 @@ module frame_control
   logic                now_first;
   logic                now_end_known;
   logic                now_awaiting;
+  logic                now_dropped;
   logic [15:0]         now_frame_bits;
   logic                now_switched;
   logic                now_switch_sfd;
@@ -416,6 +420,7 @@ module frame_control
   assign now_first          = view.first;
   assign now_end_known      = view.end_known;
   assign now_awaiting       = view.awaiting;
+  assign now_dropped        = view.dropped;
   assign now_frame_bits     = now_word[15:0];
   assign now_switched       = view.switched;
   assign now_switch_sfd     = view.switch_sfd;
@@ -517,6 +522,7 @@ module frame_control
   logic                next_first;
   logic                next_end_known;
   logic                next_awaiting;
+  logic                next_dropped;
   logic                next_switched;
   logic [1:0]          next_switch_entry;
   logic                next_switch_rsc;
@@ -553,6 +559,7 @@ module frame_control
     next_first          = now_first;
     next_end_known      = now_end_known;
     next_awaiting       = now_awaiting;
+    next_dropped        = now_dropped;
     next_switched       = now_switched;
     next_switch_entry   = view.switch_entry;
     next_switch_rsc     = view.switch_rsc;
@@ -585,6 +592,7 @@ module frame_control
             next_first      = 1'b1;
             next_end_known  = 1'b0;
             next_awaiting   = 1'b0;
+            next_dropped    = 1'b0;
             next_switch_sfd = 1'b1;
           end else if (alternating) begin
             next_count   = '0;
@@ -664,7 +672,8 @@ module frame_control
       next_awaiting = 1'b0;
       case (event_status)
         PHR_ACCEPTED, PHR_DROPPED: begin
-          send_end = now_coded;
+          send_end     = now_coded;
+          next_dropped = event_status == PHR_DROPPED;
           if (outcome_passed) begin
             frame_end = 1'b1;
           end else begin
@@ -760,6 +769,7 @@ module frame_control
     next_view.first          = next_first;
     next_view.end_known      = next_end_known;
     next_view.awaiting       = next_awaiting;
+    next_view.dropped        = next_dropped;
     next_view.switched       = next_switched;
     next_view.switch_entry   = next_switch_entry;
     next_view.switch_rsc     = next_switch_rsc;
@@ -788,6 +798,7 @@ module frame_control
     logic                held_first;
     logic                held_end_known;
     logic                held_awaiting;
+    logic                held_dropped;
     logic                held_switched;
     logic [1:0]          held_switch_entry;
     logic                held_switch_rsc;
@@ -808,6 +819,7 @@ module frame_control
         held_first          <= 1'b0;
         held_end_known      <= 1'b0;
         held_awaiting       <= 1'b0;
+        held_dropped        <= 1'b0;
         held_switched       <= 1'b0;
         held_switch_entry   <= '0;
         held_switch_rsc     <= 1'b0;
@@ -823,6 +835,7 @@ module frame_control
         held_first          <= 1'b0;
         held_end_known      <= 1'b0;
         held_awaiting       <= 1'b0;
+        held_dropped        <= 1'b0;
         held_switched       <= 1'b0;
         held_switch_entry   <= '0;
         held_switch_rsc     <= 1'b0;
@@ -838,6 +851,7 @@ module frame_control
         held_first          <= next_first;
         held_end_known      <= next_end_known;
         held_awaiting       <= next_awaiting;
+        held_dropped        <= next_dropped;
         held_switched       <= next_switched;
         held_switch_entry   <= next_switch_entry;
         held_switch_rsc     <= next_switch_rsc;
@@ -878,6 +892,7 @@ module frame_control
     assign first[c]          = held_first;
     assign end_known[c]      = held_end_known;
     assign awaiting[c]       = held_awaiting;
+    assign dropped[c]        = held_dropped;
     assign switched[c]       = held_switched;
     assign switch_entry[c]   = held_switch_entry;
     assign switch_rsc[c]     = held_switch_rsc;
@@ -897,12 +912,13 @@ module frame_control
     end
   end
 
-  // refused frames, counted by the back end
+  // Refused frames are counted by the back end, once, so not a frame
+  // whose PHR already found no room
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       refused_valid <= 1'b0;
     end else begin
-      refused_valid <= refuse;
+      refused_valid <= refuse && !(in_frame && now_dropped);
     end
   end
 
