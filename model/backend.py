@@ -53,28 +53,28 @@ class BackEnd:
         self.store = store
         self.frames_dropped = 0
         self.phr_errors = 0
-        self.discard = False
         self.in_reset = False
+        self.idle = True
         self.frame = None
 
     def start(self, coded, time):
-        # Each SFD starts a frame; a frame begun in reset is never kept.
+        assert not self.in_reset, "frame control started a frame in back-end reset"
         self.frame = None
         self.phr = []
         self.coded = coded
-        self.discard = self.in_reset
+        self.idle = False
 
+    # A frame that a back-end reset ended, and that its channel ran on
+    # through a reset shorter than its symbol, finds the back end idle.
+    # Its bits are ignored and its PHR is never answered.
     def push(self, bit, time):
-        if self.in_reset or self.discard:
-            if len(self.phr) < 16:
-                self.phr.append(bit)
-                if len(self.phr) == 16:
-                    return self._parse(time, silent=True)
+        assert not self.in_reset, "frame control passed a bit in back-end reset"
+        if self.idle:
             return None
         if len(self.phr) < 16:
             self.phr.append(bit)
             if len(self.phr) == 16:
-                return self._parse(time, silent=False)
+                return self._parse(time)
             return None
         frame = self.frame
         if frame is None:
@@ -92,14 +92,13 @@ class BackEnd:
                 self._commit(time)
         return None
 
-    def _parse(self, time, silent):
+    def _parse(self, time):
         phr = self.phr
         if phr[0]:
             parity = sum(phr) & 1
             entry = phr[1] | (phr[2] << 1)
             if parity:
-                if not silent:
-                    self.phr_errors = min(self.phr_errors + 1, 255)
+                self.phr_errors = min(self.phr_errors + 1, 255)
                 return (BAD, 0, entry, phr[3])
             return (SWITCH, 0, entry, phr[3])
         length = 0
@@ -108,14 +107,11 @@ class BackEnd:
         crc16 = phr[3]
         fcs_length = 2 if crc16 else 4
         if phr[1] or phr[2] or length < fcs_length:
-            if not silent:
-                self.phr_errors = min(self.phr_errors + 1, 255)
+            self.phr_errors = min(self.phr_errors + 1, 255)
             return (BAD, length, 0, 0)
-        if silent:
-            return (DROPPED, length, 0, 0)
         words = (length + 3) // 4
         if not self.store.room(time, words):
-            self.frames_dropped = min(self.frames_dropped + 1, 0xFFFF)
+            self.count_drop()
             return (DROPPED, length, 0, 0)
         self.frame = {
             "channel": self.channel, "length": length, "crc16": crc16,
@@ -133,20 +129,23 @@ class BackEnd:
         self.store.frames.remove(frame)
         self.store.commit(frame, time)
 
-    def abort(self, time):
-        # Channel reset: the partial frame is freed, not counted.
-        if self.frame is not None and self.frame in self.store.frames:
-            self.store.frames.remove(self.frame)
-        self.frame = None
-        self.phr = [0] * 16
-        self.discard = True
+    def count_drop(self):
+        self.frames_dropped = min(self.frames_dropped + 1, 0xFFFF)
 
-    def reset(self, time):
+    def _free(self):
         if self.frame is not None and self.frame in self.store.frames:
             self.store.frames.remove(self.frame)
         self.frame = None
-        self.phr = [0] * 16
-        self.discard = True
+        self.idle = True
+
+    # Channel reset: the partial frame is freed, not counted
+    def abort(self, time):
+        self._free()
+
+    # Back-end reset: the partial frame and every unread frame are lost
+    # uncounted. Frame control counts the frames that it ends or refuses.
+    def reset(self, time):
+        self._free()
         self.in_reset = True
         self.store.clear(time)
 

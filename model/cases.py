@@ -12,9 +12,11 @@ if __package__ in (None, ""):
 import numpy as np
 
 from model.channel import Burst, channel_samples, noise_sigma, quantize
+from model.chip import effective_burst
 from model.files import BURST_CYCLES, CHANNELS, format_frame, header, write_cfg, write_exp, write_fe
 from model.directed import close_metric_frame, equal_magnitude_frame
-from model.tables import SAMPLE_RATE, data_shift, package_offset_bins, step_word
+from model.tables import (SAMPLE_RATE, STATE_PHR, STATE_PSDU, STATE_SYNC, data_shift,
+                          package_offset_bins, step_word)
 from model.transmitter import expected_header, ppdu
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -263,8 +265,22 @@ def modeswitch():
         Transmission(25.0, 200e3, False, [Frame(0, switch=(1, False))]),
         Transmission(1720.0, 200e3, False, [Frame(4, crc16=False)]),
     ])
+    # Outcomes one cycle apart. The coded frames of channels 2 to 4 start
+    # together, so the three are ready for the decoder in one sample
+    # period and take turns of 106 cycles in channel order. Channel 4's
+    # PHR then comes out 322 cycles after channel 2's symbol event, in the
+    # cycle where channel 6, four sample periods and four slots after
+    # channel 2, passes its last two PHR bits. The decoder waits for them,
+    # and the outcome queue takes channel 4's outcome in the cycle that it
+    # hands on channel 6's. The model has no cycles: a change of the turn
+    # or of the slot timing moves the two apart without failing the run.
+    for c, offset in zip((2, 3, 4), (0.18, -0.24, 0.07)):
+        plans[c] = ChannelPlan(offset=offset, ppm=10 * c, transmissions=[
+            Transmission(730.0, 200e3, True, [Frame(3, crc16=c != 3, coded=True)])])
+    plans[6] = ChannelPlan(offset=-0.13, ppm=-15, transmissions=[
+        Transmission(892.5, 200e3, True, [Frame(4, crc16=True, whitened=True)])])
     events = [(1000.0, "R 16 08000000 08000000")]
-    after = [status_check(0, 1), status_check(1, 1)]
+    after = [status_check(c, 1) for c in range(CHANNELS)]
     return Case("modeswitch", 3, 2240.0, plans, mode_table=table, events=events, after=after)
 
 
@@ -354,13 +370,19 @@ def noisy():
 
 
 def resets():
+    # Channel 1's third frame announces 2,044 octets (511 words) while its
+    # first frame waits unread, so the PHR finds no room and is counted.
+    # The back-end reset then ends the frame in PSDU without a second count.
     def frame(k, c, survives=True):
+        if (k, c) == (2, 1):
+            return Frame(0, announce=2044, truncate=32 + 16 + 8 + 16)
         return Frame(6, crc16=(k + c) % 2 == 0, whitened=k == 3, survives=survives)
     offsets = [0.2, -0.15, 0.3, -0.3]
     ppms = [20, -35, 10, -5]
     plans = {c: ChannelPlan(offset=offsets[c], ppm=ppms[c]) for c in range(4)}
     for c in range(4):
-        starts = [30.0, 460.0, 960.0 if c < 3 else 870.0, 1400.0, 1900.0]
+        starts = [30.0 + 1.7 * c, 460.0 + 1.7 * c, 960.0 + 5.0 * c if c < 3 else 875.1,
+                  1400.0 + 1.7 * c, 1900.0 + 1.7 * c]
         for k, start in enumerate(starts):
             survives = True
             if k == 0 and c == 2:
@@ -369,18 +391,46 @@ def resets():
                 survives = False
             if k == 2 and c < 3:
                 survives = False
-            plans[c].transmissions.append(Transmission(start + 1.7 * c, 200e3, True, [frame(k, c, survives)]))
+            plans[c].transmissions.append(Transmission(start, 200e3, True, [frame(k, c, survives)]))
+
+    # Back-end reset traffic: coded frames cut before and after the PHR
+    # is decoded, an SFD found in the reset, and an SFD just after it
+    plans[4] = ChannelPlan(offset=0.12, ppm=15, transmissions=[
+        Transmission(1015.0, 200e3, True, [Frame(3, crc16=True, coded=True, survives=False)]),
+        Transmission(1520.0, 200e3, True, [Frame(3, crc16=False, coded=True)]),
+    ])
+    plans[5] = ChannelPlan(rsc=True, offset=-0.21, ppm=-25, transmissions=[
+        Transmission(815.0, 200e3, True, [Frame(6, crc16=True, coded=True, rsc=True, survives=False)]),
+        Transmission(1450.0, 200e3, True, [Frame(5, crc16=True, whitened=True, coded=True, rsc=True)]),
+    ])
+    plans[6] = ChannelPlan(offset=0.27, ppm=30, transmissions=[
+        Transmission(1090.0, 200e3, True, [Frame(6, crc16=True, survives=False)]),
+        Transmission(1520.0, 200e3, True, [Frame(7, crc16=False)]),
+    ])
+    plans[7] = ChannelPlan(rate=200e3, four_fsk=False, offset=-0.06, ppm=-10, transmissions=[
+        Transmission(1130.0, 200e3, False, [Frame(4, crc16=True)]),
+        Transmission(1700.0, 200e3, False, [Frame(5, crc16=False, whitened=True)]),
+    ])
+
     events = [
         (200.0, "W 01 00000400"),
         (330.0, "W 01 00000000"),
+        # Host held off from before the first frames commit until the
+        # third frames' PHRs are answered, and read before the reset
+        (400.0, "HOST 0"),
         (500.0, "W 01 00000001"),
         (700.0, "W 01 00000000"),
-        (1300.0, "W 01 00000004"),
-        (1330.0, "W 01 00000000"),
+        (1262.0, "HOST 1"),
+        # Back-end reset. The frames' symbols end 0.875 or 1.5 us after
+        # each write and 0.625 or 1.25 us after the model takes it,
+        # outside the window of EDGE_EARLY_US and EDGE_LATE_US.
+        (1303.5, "W 01 00000004"),
+        (1363.5, "W 01 00000000"),
         (1700.0, "W 01 00000002"),
         (1850.0, "W 01 00000000"),
     ]
-    after = [status_check(c, 1) for c in range(CHANNELS)]
+    dropped = [1, 1, 1, 0, 1, 1, 1, 0]
+    after = [status_check(c, 1, dropped=dropped[c]) for c in range(CHANNELS)]
     return Case("resets", 8, 2340.0, plans, events=events, after=after)
 
 
@@ -435,6 +485,70 @@ def write_model_exp(case, directory, expected):
     return frames, f", {bad} with bad FCS, {differing} of {total} octets differ from the data sent"
 
 
+# ==================================================================
+# Back-end reset margins
+# ==================================================================
+
+# The RTL takes a CONTROL write 4.1 to 4.2 us after the bench starts it
+# and samples the back-end reset at each symbol's event, 0.6 to 1.1 us
+# after the burst of the symbol's last sample. The model takes the write
+# at the first burst 5 us after its start. After an intake reset a
+# channel's symbols can also end one sample (0.625 us) away from the
+# model's. A symbol of a channel in SYNC, PHR or PSDU that completes from
+# 1.9 us after the write to 0.5 us after the model's edge could be taken
+# on different sides of the edge, so no case may have one there.
+EDGE_EARLY_US = 1.9
+EDGE_LATE_US = 0.5
+
+
+def backend_edges(case):
+    edges = []
+    control = 0
+    for at_us, text in sorted(case.events, key=lambda item: item[0]):
+        fields = text.split()
+        if fields[:2] != ["W", "01"]:
+            continue
+        value = int(fields[2], 16)
+        if (value ^ control) & 0x4:
+            model_edge = effective_burst(cycles(at_us)) * 1e6 / SAMPLE_RATE
+            edges.append((at_us, at_us + EDGE_EARLY_US, model_edge + EDGE_LATE_US))
+        control = value
+    return edges
+
+
+def edge_problems(case, directory, bins):
+    from model.check import run_case
+    edges = backend_edges(case)
+    if not edges:
+        return []
+    chip = run_case(directory, case.name, bins, trace=range(CHANNELS))
+    problems = []
+    for c in range(CHANNELS):
+        plan = case.plans.get(c, ChannelPlan())
+        spans = [(t.start, t.start + air_us(t)) for t in plan.transmissions]
+        for at_us, first, last in edges:
+            if not any(start <= first and last <= end for start, end in spans):
+                continue
+            for record in chip.channels[c].trace:
+                when = record["time"] * 1e6 / SAMPLE_RATE
+                if record["state"] in (STATE_SYNC, STATE_PHR, STATE_PSDU) and first <= when < last:
+                    problems.append(f"channel {c} symbol at {when:.3f} us, back-end reset write at {at_us} us")
+    return problems
+
+
+def air_us(transmission):
+    symbols = 0
+    for frame in transmission.frames:
+        if frame.truncate is not None:
+            symbols += frame.truncate
+            continue
+        payload = bytes(max(frame.length - (2 if frame.crc16 else 4), 0))
+        tones, _ = ppdu(transmission.four_fsk, frame.preamble, payload, crc16=frame.crc16,
+                        coded=frame.coded, rsc=frame.rsc, switch=frame.switch)
+        symbols += len(tones)
+    return symbols * 1e6 / transmission.rate
+
+
 def main():
     from model.check import check_case
     from model.tables import package_offset_bins
@@ -444,6 +558,10 @@ def main():
         case = make()
         expected, note = write_case(case)
         ok, message = check_case(CASES, case.name, bins)
+        problems = edge_problems(case, CASES, bins)
+        if problems:
+            ok = False
+            message += "; too near a back-end reset edge: " + "; ".join(problems)
         failed += not ok
         print(f"{case.name:<14}{len(expected):>4} frames  {message}{note}")
     return 1 if failed else 0

@@ -14,6 +14,11 @@ from .viterbi import Deinterleaver, ViterbiDecoder
 SYNC_TIMEOUT = 32
 SWITCH_TIMEOUT_EIGHTHS = 256 * 8
 
+# A frame whose PHR is never answered runs as a 2,047-octet frame, in
+# bits counted from the first PHR bit.
+LONGEST_UNCODED = 16 + 8 * 2047
+LONGEST_CODED = coded_bits(2047)
+
 # ==================================================================
 # Search rules
 # ==================================================================
@@ -42,8 +47,6 @@ WINDOW_START = "long"
 # SYNC symbols allowed after an acquisition before the first alternating
 # octet; 0 leaves only SYNC_TIMEOUT.
 EARLY_TIMEOUT = 10
-
-SWITCH_TIMEOUT_EIGHTHS = 256 * 8
 
 
 class Settings:
@@ -80,6 +83,7 @@ class Channel:
         self.switch_eighths = 0
         self.switch_pending = None
         self.coded = False
+        self.dropped = False
 
     # ==================================================================
     # Resets
@@ -171,13 +175,35 @@ class Channel:
             self.switched = False
         return self.start_search()
 
+    # A symbol that finds the back end in reset ends the frame in
+    # progress, or refuses the one whose SFD it completes, and the frame
+    # counts as dropped once. The model moves a reset edge only between
+    # sample bursts, when no PHR answer is pending, so an answer given up
+    # in the reset does not arise here.
+    def refused(self, det):
+        if not self.backend.in_reset:
+            return False
+        if self.state in (STATE_PHR, STATE_PSDU):
+            return True
+        if self.state == STATE_SYNC:
+            return ((self.shift << 1) | det.hard0) & 0xFFFF in (SFD_UNCODED, SFD_CODED)
+        return False
+
     def control(self, det, end_eighth, length, time):
         bits = []
+        refused = self.refused(det)
+        if refused:
+            # A frame whose PHR found no room was counted then
+            counted = self.state in (STATE_PHR, STATE_PSDU) and self.dropped
+            if not counted:
+                self.backend.count_drop()
         if self.switched and not self.switch_sfd:
             self.switch_eighths += length
             if self.switch_eighths >= SWITCH_TIMEOUT_EIGHTHS:
                 command, offset, next_length = self.end_frame()
                 return command, offset, next_length, bits
+        if refused:
+            return self.end_frame() + (bits,)
 
         if self.state == STATE_SEARCH:
             return self.search(det, end_eighth) + (bits,)
@@ -263,6 +289,7 @@ class Channel:
         self.coded = coded
         self.frame_bits = 0
         self.frame_total = None
+        self.dropped = False
         self.switch_pending = None
         if self.switched:
             self.switch_sfd = True
@@ -281,6 +308,7 @@ class Channel:
             self.switch_pending = (entry, rsc)
             return True
         self.state = STATE_PSDU
+        self.dropped = status == DROPPED
         if self.coded:
             self.frame_total = coded_bits(length)
             self.decoder.set_end(16 + 8 * length + 3, 16 + 8 * length)
@@ -294,7 +322,10 @@ class Channel:
         if outcome is not None:
             if self.phr_outcome(outcome):
                 return True
-        return self.frame_total is not None and self.frame_bits >= self.frame_total
+        elif self.frame_bits == 16:
+            # unanswered PHR, given up
+            self.state = STATE_PSDU
+        return self.frame_bits >= (self.frame_total or LONGEST_UNCODED)
 
     def code_bit(self, soft, time):
         self.frame_bits += 1
@@ -313,7 +344,7 @@ class Channel:
                 return True
             if not decided:
                 break
-        return self.frame_total is not None and self.frame_bits >= self.frame_total
+        return self.frame_bits >= (self.frame_total or LONGEST_CODED)
 
     # ==================================================================
     # Status

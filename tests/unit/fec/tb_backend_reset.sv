@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// tb_backend_reset.sv    PHRs around a back-end reset
+// tb_backend_reset.sv    PHRs and drop counts around a back-end reset
 // ------------------------------------------------------------------
 
 module tb_backend_reset;
@@ -25,6 +25,8 @@ module tb_backend_reset;
   logic                       decoded_value = 1'b0;
   logic                       decoded_first = 1'b0;
   logic                       decoded_ready;
+  logic                       refused_valid = 1'b0;
+  logic [2:0]                 refused_channel = '0;
   logic                       phr_valid;
   logic [2:0]                 phr_channel;
   logic [1:0]                 phr_status;
@@ -83,6 +85,8 @@ module tb_backend_reset;
     .decoded_value         (decoded_value),
     .decoded_first         (decoded_first),
     .decoded_ready         (decoded_ready),
+    .refused_valid         (refused_valid),
+    .refused_channel       (refused_channel),
     .phr_valid             (phr_valid),
     .phr_channel           (phr_channel),
     .phr_status            (phr_status),
@@ -186,11 +190,10 @@ module tb_backend_reset;
   } report_t;
 
   report_t reports[$];
-  int      reserves = 0;
+  int      reserves = 0;         // room checks, granted or not
   int      writes = 0;
   int      commits = 0;
   int      aborts = 0;
-  int      starts_on_edge = 0;
   int      checks_on_edge = 0;
   int      errors = 0;
 
@@ -209,7 +212,6 @@ module tb_backend_reset;
     if (rst_n && store_write) writes++;
     if (rst_n && store_commit) commits++;
     if (rst_n && store_abort) aborts++;
-    if (rst_n && u_backend.reset_start && u_backend.take_bit && u_backend.in_first) starts_on_edge++;
     if (rst_n && u_backend.reset_start && u_backend.check_valid) checks_on_edge++;
   end
 
@@ -218,6 +220,33 @@ module tb_backend_reset;
       $display("ERROR %s", what);
       errors++;
     end
+  endtask
+
+  // ================================================================
+  // Counters
+  // ================================================================
+
+  int dropped_expected [CHANNELS];
+  int errors_expected [CHANNELS];
+
+  task automatic expect_counters(string what);
+    repeat (2) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(int'(frames_dropped[c]) == dropped_expected[c],
+            $sformatf("%s: channel %0d drops %0d, expected %0d", what, c, frames_dropped[c],
+                      dropped_expected[c]));
+      check(int'(phr_errors[c]) == errors_expected[c],
+            $sformatf("%s: channel %0d PHR errors %0d, expected %0d", what, c, phr_errors[c],
+                      errors_expected[c]));
+    end
+  endtask
+
+  // One strobe a cycle from frame control, each a refused frame
+  task automatic refuse(int channel, int strobes);
+    refused_valid   <= 1'b1;
+    refused_channel <= 3'(channel);
+    repeat (strobes) @(posedge clk);
+    refused_valid <= 1'b0;
   endtask
 
   // ================================================================
@@ -254,7 +283,7 @@ module tb_backend_reset;
     return header;
   endfunction
 
-  // PHR, then a whitened PSDU with a good FCS
+  // PHR, then a PSDU with a good FCS
   function automatic void data_frame(int length, bit fcs16, bit whitened,
                                      ref bit frame_bits[$], ref byte octets[$]);
     bit [31:0] crc;
@@ -286,9 +315,11 @@ module tb_backend_reset;
     end
   endfunction
 
-  function automatic void header_bits(bit [15:0] header, ref bit frame_bits[$]);
+  // PHR followed by random PSDU bits
+  function automatic void header_bits(bit [15:0] header, int payload, ref bit frame_bits[$]);
     frame_bits.delete();
     for (int i = 0; i < 16; i++) frame_bits.push_back(header[i]);
+    repeat (payload) frame_bits.push_back(1'($urandom));
   endfunction
 
   // ================================================================
@@ -340,33 +371,70 @@ module tb_backend_reset;
       errors++;
     end
     $display("%s: status %0d", what, (reports.size() > 0) ? reports[0].status : -1);
+    reports.delete();
   endtask
 
   task automatic expect_switch(string what, int channel, int entry, bit rsc);
-    expect_report(what, channel, int'(PHR_SWITCH), -1, 1'b0);
-    if (reports.size() == 1) begin
-      check(reports[0].entry == entry && reports[0].rsc == rsc,
-            $sformatf("%s: entry %0d rsc %0b", what, reports[0].entry, reports[0].rsc));
-    end
+    repeat (6) @(posedge clk);
+    check(reports.size() == 1 && reports[0].channel == channel
+          && reports[0].status == int'(PHR_SWITCH)
+          && reports[0].entry == entry && reports[0].rsc == rsc,
+          $sformatf("%s: %0d reports, expected a switch to entry %0d rsc %0b on channel %0d",
+                    what, reports.size(), entry, rsc, channel));
+    $display("%s: status %0d", what, (reports.size() > 0) ? reports[0].status : -1);
+    reports.delete();
   endtask
 
   task automatic expect_silence(string what);
     repeat (6) @(posedge clk);
     check(reports.size() == 0, $sformatf("%s: %0d PHR reports, expected none", what, reports.size()));
     $display("%s: no report", what);
+    reports.delete();
   endtask
 
-  // Nothing of a discarded frame reaches the store or the counters
-  task automatic expect_untouched(string what, int reserves_before, int writes_before,
-                                  int commits_before);
-    check(reserves == reserves_before && writes == writes_before && commits == commits_before
+  task automatic expect_store(string what, int reserves_wanted, int writes_wanted,
+                              int commits_wanted);
+    check(reserves == reserves_wanted && writes == writes_wanted && commits == commits_wanted
           && aborts == 0,
           $sformatf("%s: reserves %0d writes %0d commits %0d aborts %0d, expected %0d %0d %0d 0",
-                    what, reserves, writes, commits, aborts, reserves_before, writes_before,
-                    commits_before));
+                    what, reserves, writes, commits, aborts, reserves_wanted, writes_wanted,
+                    commits_wanted));
+  endtask
+
+  task automatic expect_empty_store(string what);
+    check(!frame_ready, $sformatf("%s: a frame is offered", what));
     for (int c = 0; c < CHANNELS; c++) begin
-      check(frames_dropped[c] == 16'd0, $sformatf("%s: channel %0d drops %0d", what, c,
-                                                  frames_dropped[c]));
+      check(u_store.free[c] == 10'd512, $sformatf("%s: channel %0d has %0d free words", what, c,
+                                                  u_store.free[c]));
+    end
+  endtask
+
+  // ================================================================
+  // Host read
+  // ================================================================
+
+  task automatic read_frame(int channel, int length, ref byte octets[$]);
+    byte received[$];
+    check(frame_ready && frame_channel == 3'(channel) && frame_length == 11'(length)
+          && frame_fcs_good, $sformatf("channel %0d frame of %0d octets not offered", channel, length));
+    frame_taken <= 1'b1;
+    @(posedge clk);
+    frame_taken <= 1'b0;
+    for (int w = 0; w < (length + 3) / 4; w++) begin
+      read_request <= 1'b1;
+      @(posedge clk);
+      read_request <= 1'b0;
+      while (!read_valid) @(posedge clk);
+      for (int b = 0; b < 4; b++) received.push_back(read_data[8 * b +: 8]);
+      @(posedge clk);
+    end
+    frame_done <= 1'b1;
+    @(posedge clk);
+    frame_done <= 1'b0;
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < length; i++) begin
+      check(received[i] == octets[i], $sformatf("channel %0d octet %0d is %h, expected %h", channel,
+                                                i, received[i], octets[i]));
     end
   endtask
 
@@ -377,11 +445,13 @@ module tb_backend_reset;
   initial begin
     int  seed;
     bit  frame_bits[$];
+    bit  cut_bits[$];
+    bit  plain_pending[$];
+    bit  coded_pending[$];
+    bit  held_bits[$];
     byte octets[$];
+    byte lost_octets[$];
     byte kept_octets[$];
-    byte received[$];
-    bit  long_bits[$];
-    bit  pending_bits[$];
     int  reserves_before;
     int  writes_before;
     int  commits_before;
@@ -394,180 +464,142 @@ module tb_backend_reset;
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
-    // Counted bad PHR out of reset
-    header_bits(data_header(1'b1, 1'b0, 1'b1, 1'b0, 20), frame_bits);
+    // Traffic before the reset
+    header_bits(data_header(1'b1, 1'b0, 1'b1, 1'b0, 20), 0, frame_bits);
     send_all(1, 1'b0, frame_bits);
     expect_report("bad PHR before the reset", 1, int'(PHR_BAD), 20, 1'b0);
-    reports.delete();
-    check(phr_errors[1] == 8'd1, $sformatf("channel 1 PHR errors %0d before the reset", phr_errors[1]));
+    errors_expected[1]++;
+
+    data_frame(8, 1'b1, 1'b0, frame_bits, lost_octets);
+    send_all(2, 1'b0, frame_bits);
+    expect_report("frame left unread", 2, int'(PHR_ACCEPTED), 8, 1'b0);
+
+    // 511 words do not fit beside the unread frame
+    header_bits(data_header(1'b0, 1'b0, 1'b1, 1'b0, 2044), 40, frame_bits);
+    send_all(2, 1'b0, frame_bits);
+    expect_report("PHR without room", 2, int'(PHR_DROPPED), 2044, 1'b0);
+    dropped_expected[2]++;
+    expect_counters("before the reset");
+    expect_store("before the reset", 2, 2, 1);
+    check(frame_ready && frame_channel == 3'd2, "unread frame not offered before the reset");
 
     // Frames in progress when the reset starts
-    data_frame(40, 1'b0, 1'b1, long_bits, octets);
-    send(3, 1'b0, long_bits, 0, 115);
-    expect_report("accepted PHR before the reset", 3, int'(PHR_ACCEPTED), 40, 1'b0);
-    reports.delete();
-    check(reserves == 1 && writes == 3, $sformatf("before the reset: reserves %0d writes %0d",
-                                                  reserves, writes));
-    data_frame(12, 1'b1, 1'b0, pending_bits, octets);
-    send(4, 1'b0, pending_bits, 0, 7);
-    soft_reset <= 1'b1;
+    data_frame(40, 1'b0, 1'b1, cut_bits, octets);
+    send(3, 1'b0, cut_bits, 0, 115);
+    expect_report("PHR accepted before the reset", 3, int'(PHR_ACCEPTED), 40, 1'b0);
+    expect_store("frame cut later", 3, 5, 1);
+    data_frame(12, 1'b1, 1'b0, plain_pending, octets);
+    send(4, 1'b0, plain_pending, 0, 7);
+    data_frame(9, 1'b0, 1'b0, coded_pending, octets);
+    send(7, 1'b1, coded_pending, 0, 9);
+
+    // PHR checked in the cycle the reset starts
+    header_bits(data_header(1'b1, 1'b1, 1'b0, 1'b0, 6), 0, frame_bits);
+    send_all(5, 1'b0, frame_bits);
     @(posedge clk);
-    send(4, 1'b0, pending_bits, 8, pending_bits.size() - 1);
-    send(3, 1'b0, long_bits, 116, long_bits.size() - 1);
-    expect_silence("PHR cut by the reset");
-    check(commits == 0 && writes == 3 && aborts == 0,
-          $sformatf("frame cut by the reset: writes %0d commits %0d aborts %0d", writes, commits, aborts));
+    soft_reset <= 1'b1;
+    expect_silence("PHR checked as the reset starts");
+    check(checks_on_edge == 1, $sformatf("%0d PHR checks on the reset edge", checks_on_edge));
     reserves_before = reserves;
     writes_before   = writes;
     commits_before  = commits;
 
-    // PHRs while the back end is held in reset
-    data_frame(20, 1'b1, 1'b1, frame_bits, octets);
-    send(0, 1'b0, frame_bits, 0, 15);
-    expect_report("data PHR in reset", 0, int'(PHR_DROPPED), 20, 1'b0);
-    reports.delete();
-    send(0, 1'b0, frame_bits, 16, frame_bits.size() - 1);
-    expect_silence("PSDU in reset");
-
-    header_bits(data_header(1'b0, 1'b1, 1'b0, 1'b0, 30), frame_bits);
+    // Bits sent in reset reach no report, counter or store
+    data_frame(20, 1'b1, 1'b1, held_bits, octets);
+    send(0, 1'b0, held_bits, 0, 40);
+    header_bits(data_header(1'b0, 1'b1, 1'b0, 1'b0, 30), 0, frame_bits);
     send_all(1, 1'b0, frame_bits);
-    expect_report("bad PHR in reset", 1, int'(PHR_BAD), 30, 1'b0);
-    reports.delete();
-
-    header_bits(switch_header(2, 1'b1, 1'b1), frame_bits);
-    send_all(2, 1'b0, frame_bits);
-    expect_switch("mode switch PHR in reset", 2, 2, 1'b1);
-    reports.delete();
-
-    header_bits(switch_header(1, 1'b0, 1'b0), frame_bits);
-    send_all(5, 1'b0, frame_bits);
-    expect_report("mode switch PHR with bad parity in reset", 5, int'(PHR_BAD), -1, 1'b0);
-    reports.delete();
-
-    header_bits(data_header(1'b0, 1'b0, 1'b0, 1'b0, 3), frame_bits);
+    header_bits(switch_header(2, 1'b1, 1'b1), 0, frame_bits);
     send_all(6, 1'b1, frame_bits);
-    expect_report("short coded PHR in reset", 6, int'(PHR_BAD), 3, 1'b1);
-    reports.delete();
+    expect_silence("PHRs in reset");
+    expect_store("in reset", reserves_before, writes_before, commits_before);
+    expect_counters("PHRs in reset");
 
-    data_frame(9, 1'b0, 1'b0, frame_bits, octets);
-    send_all(7, 1'b1, frame_bits);
-    expect_report("coded data PHR in reset", 7, int'(PHR_DROPPED), 9, 1'b1);
-    reports.delete();
+    // Refused frames, one count a strobe
+    refuse(3, 1);
+    refuse(4, 1);
+    refuse(7, 1);
+    dropped_expected[3]++;
+    dropped_expected[4]++;
+    dropped_expected[7]++;
+    expect_counters("single strobes");
+    refuse(6, 3);
+    dropped_expected[6] += 3;
+    expect_counters("three strobes");
+    refuse(2, 1);
+    dropped_expected[2]++;
+    expect_counters("strobe on a channel already counted");
 
-    expect_untouched("in reset", reserves_before, writes_before, commits_before);
-    check(phr_errors == {8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd1, 8'd0},
-          "PHR errors counted in reset");
-
-    // PHRs begun in reset and finished after it
-    data_frame(24, 1'b0, 1'b1, pending_bits, octets);
-    send(0, 1'b0, pending_bits, 0, 4);
-    header_bits(data_header(1'b1, 1'b1, 1'b1, 1'b0, 8), long_bits);
-    send(1, 1'b0, long_bits, 0, 9);
-    header_bits(switch_header(3, 1'b0, 1'b1), frame_bits);
-    send(2, 1'b0, frame_bits, 0, 0);
+    // The last strobe may come a cycle after the release
+    refused_valid   <= 1'b1;
+    refused_channel <= 3'd5;
+    soft_reset      <= 1'b0;
     @(posedge clk);
-    soft_reset <= 1'b0;
-    send(2, 1'b0, frame_bits, 1, 15);
-    expect_switch("mode switch PHR after the reset", 2, 3, 1'b0);
-    reports.delete();
-    send(1, 1'b0, long_bits, 10, 15);
-    expect_report("bad PHR after the reset", 1, int'(PHR_BAD), 8, 1'b0);
-    reports.delete();
-    send(0, 1'b0, pending_bits, 5, 15);
-    expect_report("data PHR after the reset", 0, int'(PHR_DROPPED), 24, 1'b0);
-    reports.delete();
-    send(0, 1'b0, pending_bits, 16, pending_bits.size() - 1);
-    expect_silence("PSDU after the reset");
-    expect_untouched("after the reset", reserves_before, writes_before, commits_before);
-    check(phr_errors[1] == 8'd1, $sformatf("channel 1 PHR errors %0d after the reset", phr_errors[1]));
+    refused_valid <= 1'b0;
+    dropped_expected[5]++;
+    expect_counters("strobe in the first cycle after the release");
 
-    // A second reset cuts a discarded PHR
-    header_bits(data_header(1'b0, 1'b0, 1'b1, 1'b0, 16), pending_bits);
-    soft_reset <= 1'b1;
-    repeat (2) @(posedge clk);
-    send(5, 1'b0, pending_bits, 0, 5);
-    soft_reset <= 1'b0;
-    repeat (2) @(posedge clk);
-    soft_reset <= 1'b1;
-    send(5, 1'b0, pending_bits, 6, 15);
-    expect_silence("discarded PHR cut by a second reset");
+    // Unread and partial frames are gone, uncounted
+    expect_empty_store("after the release");
+    expect_store("after the release", reserves_before, writes_before, commits_before);
 
-    // A second reset in the cycle a discarded PHR is checked
-    data_frame(10, 1'b1, 1'b0, pending_bits, octets);
-    send(7, 1'b0, pending_bits, 0, 3);
-    soft_reset <= 1'b0;
-    send(7, 1'b0, pending_bits, 4, 15);
-    @(posedge clk);
-    soft_reset <= 1'b1;
-    expect_silence("discarded PHR checked as a second reset starts");
-    check(checks_on_edge == 1, $sformatf("%0d PHR checks on the reset edge", checks_on_edge));
+    // Bits of frames begun before the release are ignored
+    send(3, 1'b0, cut_bits, 116, cut_bits.size() - 1);
+    send(4, 1'b0, plain_pending, 8, plain_pending.size() - 1);
+    send(7, 1'b1, coded_pending, 10, coded_pending.size() - 1);
+    send(0, 1'b0, held_bits, 41, held_bits.size() - 1);
+    expect_silence("frames begun before the release");
+    expect_store("frames begun before the release", reserves_before, writes_before, commits_before);
+    expect_counters("frames begun before the release");
 
-    // A frame that starts with the reset is discarded. The first bit spends
-    // a cycle in the input register, so soft_reset rises a cycle later.
-    header_bits(switch_header(0, 1'b1, 1'b1), frame_bits);
-    soft_reset <= 1'b0;
-    repeat (3) @(posedge clk);
-    plain_valid   <= 1'b1;
-    plain_channel <= 3'd6;
-    plain_value   <= frame_bits[0];
-    plain_first   <= 1'b1;
-    @(posedge clk);
-    plain_valid <= 1'b0;
-    soft_reset  <= 1'b1;
-    send(6, 1'b0, frame_bits, 1, 15);
-    soft_reset <= 1'b0;
-    expect_switch("mode switch PHR begun with the reset", 6, 0, 1'b1);
-    check(starts_on_edge == 1, $sformatf("%0d frame starts on the reset edge", starts_on_edge));
-    reports.delete();
-    expect_untouched("second reset", reserves_before, writes_before, commits_before);
-
-    // Normal service in the first cycle after the reset
-    soft_reset <= 1'b1;
-    repeat (3) @(posedge clk);
+    // Frames begun after the release are parsed as usual
     data_frame(14, 1'b1, 1'b1, frame_bits, kept_octets);
-    soft_reset <= 1'b0;
     send(3, 1'b0, frame_bits, 0, 15);
-    expect_report("data PHR in the first cycle after the reset", 3, int'(PHR_ACCEPTED), 14, 1'b0);
-    reports.delete();
+    expect_report("data PHR after the release", 3, int'(PHR_ACCEPTED), 14, 1'b0);
     send(3, 1'b0, frame_bits, 16, frame_bits.size() - 1);
-    header_bits(data_header(1'b0, 1'b1, 1'b1, 1'b0, 5), frame_bits);
-    send_all(4, 1'b0, frame_bits);
-    expect_report("bad PHR after the reset, counted", 4, int'(PHR_BAD), 5, 1'b0);
-    reports.delete();
     repeat (4) @(posedge clk);
-    check(reserves == reserves_before + 1 && commits == 1,
-          $sformatf("frame after the reset: reserves %0d commits %0d", reserves, commits));
-    check(phr_errors == {8'd0, 8'd0, 8'd0, 8'd1, 8'd0, 8'd0, 8'd1, 8'd0},
-          "PHR errors after the reset");
-    check(frames_dropped == '0, "frames dropped after the reset");
+    expect_store("frame after the release", reserves_before + 1, writes_before + 4,
+                 commits_before + 1);
 
-    // The host gets exactly that frame
-    check(frame_ready && frame_channel == 3'd3 && frame_length == 11'd14 && frame_fcs_good
-          && frame_fcs_type && frame_whitened, "stored frame after the reset");
-    frame_taken <= 1'b1;
-    @(posedge clk);
-    frame_taken <= 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      read_request <= 1'b1;
-      @(posedge clk);
-      read_request <= 1'b0;
-      while (!read_valid) @(posedge clk);
-      for (int b = 0; b < 4; b++) received.push_back(read_data[8 * b +: 8]);
-      @(posedge clk);
-    end
-    frame_done <= 1'b1;
-    @(posedge clk);
-    frame_done <= 1'b0;
+    header_bits(data_header(1'b0, 1'b0, 1'b1, 1'b0, 2044), 24, frame_bits);
+    send_all(3, 1'b0, frame_bits);
+    expect_report("PHR without room after the release", 3, int'(PHR_DROPPED), 2044, 1'b0);
+    dropped_expected[3]++;
+
+    header_bits(data_header(1'b0, 1'b1, 1'b1, 1'b0, 5), 0, frame_bits);
+    send_all(4, 1'b0, frame_bits);
+    expect_report("bad PHR after the release", 4, int'(PHR_BAD), 5, 1'b0);
+    errors_expected[4]++;
+
+    header_bits(data_header(1'b0, 1'b0, 1'b0, 1'b0, 3), 0, frame_bits);
+    send_all(7, 1'b1, frame_bits);
+    expect_report("short coded PHR after the release", 7, int'(PHR_BAD), 3, 1'b1);
+    errors_expected[7]++;
+
+    header_bits(switch_header(3, 1'b0, 1'b1), 0, frame_bits);
+    send_all(6, 1'b0, frame_bits);
+    expect_switch("mode switch PHR after the release", 6, 3, 1'b0);
+    expect_counters("after the release");
+
+    read_frame(3, 14, kept_octets);
+    expect_empty_store("after the read");
+
+    // Saturation
+    refuse(0, 65540);
+    dropped_expected[0] = 16'hFFFF;
+    expect_counters("saturated drops");
+
+    // Only rst_n clears the counters
+    soft_reset <= 1'b1;
     repeat (4) @(posedge clk);
-    for (int i = 0; i < 14; i++) begin
-      check(received[i] == kept_octets[i], $sformatf("octet %0d is %h, expected %h", i,
-                                                      received[i], kept_octets[i]));
-    end
-    check(!frame_ready, "second frame offered after the reset");
-    for (int c = 0; c < CHANNELS; c++) begin
-      check(u_store.free[c] == 10'd512, $sformatf("channel %0d has %0d free words", c,
-                                                  u_store.free[c]));
-    end
+    soft_reset <= 1'b0;
+    expect_counters("after a second reset");
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    rst_n <= 1'b1;
+    dropped_expected = '{default: 0};
+    errors_expected  = '{default: 0};
+    expect_counters("after rst_n");
 
     $display("reserves %0d, writes %0d, commits %0d, aborts %0d", reserves, writes, commits, aborts);
     if (errors == 0) begin
