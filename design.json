@@ -78,7 +78,8 @@
       "+test=noisy",
       "+test=resets",
       "+test=ring",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist +sram_fault=u_frame_ram5:0x1a3:17:0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -15,6 +16,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_netlist  # noqa: E402
 
 ROOT = scan_netlist.ROOT
+
+# BIST register fail bits: frame buffers 0 to 7, then soft-bit buffers 0 to 3
+FAIL_FIELD = 16
+SRAMS = [f"u_frame_ram{index}" for index in range(8)] + [f"u_softbit_ram{index}" for index in range(4)]
+FAULT = re.compile(r"^(\w+):(0x[0-9a-fA-F]+|\d+):(\d+):([01])$")
 
 
 def build(args, work, netlist_copy, model_list, bench_files, bench_top):
@@ -56,6 +62,67 @@ def build(args, work, netlist_copy, model_list, bench_files, bench_top):
     return binary
 
 
+def bench_fault(bench):
+    """The fault of the bench's own faulty BIST run."""
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        if "+test=bist" in words:
+            for word in words:
+                if word.startswith("+sram_fault="):
+                    return word[len("+sram_fault="):]
+    return None
+
+
+def expected_map(fault):
+    """BIST fail bits for a fault, one bit per SRAM."""
+    if fault is None:
+        return 0
+    match = FAULT.match(fault)
+    if not match or match.group(1) not in SRAMS:
+        raise SystemExit(f"FAIL fault {fault} is not INSTANCE:ADDRESS:BIT:VALUE with one of {', '.join(SRAMS)}")
+    return 1 << SRAMS.index(match.group(1))
+
+
+def simulate(binary, work, name, seed, period, fault):
+    log_path = os.path.join(work, f"sim_{name}.log")
+    command = [binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+test=bist", f"+period_ns={period}"]
+    if fault:
+        command.insert(-1, f"+sram_fault={fault}")
+    log = open(log_path, "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT), log, log_path
+
+
+def judge(name, process, log, log_path, wanted):
+    """Passes when the bench passes and BIST flags exactly the SRAMs in wanted."""
+    result = process.wait()
+    log.close()
+    with open(log_path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    for line in lines:
+        if line.startswith(("note: bit", "BIST done", "BENCH")) or "%Error" in line:
+            print(f"{name}: {line}")
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    problems = []
+    if (result != 0 or not verdicts or verdicts[-1] != "BENCH PASS"
+            or any(line.startswith("BENCH FAIL") for line in lines)
+            or any("%Error" in line or "Assertion failed" in line for line in lines)):
+        problems.append(f"the bench did not pass (exit {result})")
+    registers = [int(match.group(1), 16) for line in lines
+                 if (match := re.match(r"^BIST done, register ([0-9a-fA-F]{8})\b", line))]
+    if not registers:
+        problems.append("no BIST result")
+    else:
+        seen = (registers[-1] >> FAIL_FIELD) & 0xFFF
+        failed = (registers[-1] >> 3) & 1
+        if seen != wanted or failed != (wanted != 0):
+            named = [SRAMS[index] for index in range(12) if seen >> index & 1] or ["none"]
+            problems.append(f"BIST flagged {', '.join(named)} with FAIL {failed}, expected "
+                            f"{', '.join(SRAMS[index] for index in range(12) if wanted >> index & 1) or 'none'}")
+    for problem in problems:
+        print(f"FAIL {name} BIST run: {problem}, see {log_path}")
+    return not problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Memory BIST run of the testbench on a netlist")
     parser.add_argument("--netlist", default="build/flow/place/oneonta.v")
@@ -63,6 +130,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--optimize", default="-O0", help="C++ optimization of the model")
+    parser.add_argument("--fault", help="INSTANCE:ADDRESS:BIT:VALUE, default the bench's faulty BIST run")
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):
@@ -77,40 +145,47 @@ def main():
     bench = design["bench"]
     bench_files = [os.path.join(ROOT, path) for path in bench["files"]]
     period = design["clocks"][0]["period_ns"]
+    fault = args.fault or bench_fault(bench)
+    if not fault:
+        print("FAIL no +sram_fault in the bench's BIST runs and no --fault given")
+        return 1
+    wanted = expected_map(fault)
 
     netlist = scan_netlist.Netlist(args.netlist)
     netlist_copy = os.path.join(work, "netlist.v")
     for name in scan_netlist.simulation_copy(args.netlist, netlist, netlist_copy):
         print(f"note: instance {name} shares its name with a net and is renamed in the simulation copy")
     scan_netlist.write_models(os.path.join(work, "models"), netlist)
-    model_list = os.path.join(work, "models", "netlist_models.f")
+
+    # The SRAM models of the sign-off configuration, which carry the
+    # test-mode guard and the fault, stand in for the kit's
+    model_list = os.path.join(work, "models", "bist_models.f")
+    with open(os.path.join(work, "models", "netlist_models.f")) as handle:
+        kit_models = [line.strip() for line in handle if line.strip()]
+    shells = [path for path in kit_models if os.path.basename(path).startswith("RM_") and "_core_" not in path]
+    if len(shells) != 2:
+        raise SystemExit(f"expected the kit's two SRAM models in the model list, found {len(shells)}")
+    with open(model_list, "w") as handle:
+        for path in kit_models:
+            if path not in shells:
+                handle.write(path + "\n")
+        handle.write(os.path.join(ROOT, "tb", "models", "sram_macros.sv") + "\n")
 
     binary = build(args, work, netlist_copy, model_list, bench_files, bench["top"])
     built = time.time()
 
-    # Run from the project's root, as the bench reads its cases from there
-    log_path = os.path.join(work, "sim.log")
-    command = [binary, f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2",
-               "+test=bist", f"+period_ns={period}"]
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
-    with open(log_path) as handle:
-        lines = [line.rstrip("\n") for line in handle]
-
-    for line in lines:
-        if line.startswith(("BIST done", "BENCH")) or "%Error" in line:
-            print(line)
-    print(f"build {built - started:.0f} s, run {time.time() - built:.0f} s, seed {args.seed}")
-    verdicts = [line for line in lines if line.startswith("BENCH ")]
-    failed = (result.returncode != 0
-              or not verdicts
-              or verdicts[-1] != "BENCH PASS"
-              or any(line.startswith("BENCH FAIL") for line in lines)
-              or any("%Error" in line or "Assertion failed" in line for line in lines))
-    if failed:
-        print(f"FAIL memory BIST run on {args.netlist} (exit {result.returncode}), see {log_path}")
+    # Clean and faulty runs side by side, from the project's root as the
+    # bench reads its cases from there
+    runs = [("clean", None, 0), ("faulty", fault, wanted)]
+    started_runs = [(name, *simulate(binary, work, name, args.seed, period, planted), expected)
+                    for name, planted, expected in runs]
+    passed = [judge(name, process, log, log_path, expected)
+              for name, process, log, log_path, expected in started_runs]
+    print(f"build {built - started:.0f} s, runs {time.time() - built:.0f} s, seed {args.seed}, fault {fault}")
+    if not all(passed):
+        print(f"FAIL memory BIST on {args.netlist}")
         return 1
-    print(f"memory BIST passed on {args.netlist}")
+    print(f"memory BIST passed on {args.netlist}: clean run without fail, {fault} flagged alone")
     return 0
 
 

@@ -30,11 +30,15 @@ extra_rules = false
 # Macros
 # ==================================================================
 
+# Own shells around the kit's behavioural core carry the R11 test-mode
+# guard and the stuck bit of the bench's +sram_fault run.
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_macros.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/sram_macros.sv"]
 
 # The pad ring's cells and bond pads are the platform's views; the I/O
 # LEF holds every pad cell, so one entry brings them all in.
