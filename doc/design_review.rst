@@ -107,8 +107,16 @@ design.json); scripts are in scripts/.
        reported); the wrapper guards A_MEN and A_BIST_MEN; A_BIST_EN is 0 and
        A_MEN is off while scanning.
      - bist run (a start refused during traffic, then a full run); the guard
-       assertion in sram_wrapper; the shift power run (sign-off, shift
-       variant), in which A_MEN and A_BIST_MEN of all twelve SRAMs stay 0
+       assertion in sram_wrapper; the check in the SRAM models of the
+       sign-off configuration (tb/models/sram_macros.sv), which fails any
+       bench run, on the RTL and in the sign-off gate simulation of both
+       netlists, if A_MEN, A_BIST_MEN or A_BIST_EN of an SRAM is high while
+       test_mode and scan_en are, or A_BIST_EN while test_mode is; the shift power run (sign-off, shift
+       variant), which now leaves test mode under reset (specification 6).
+       Run 15's shift run left test mode with rst_n high, and A_BIST_EN of
+       soft-bit RAM 3 was high for one func-mode cycle after test_mode fell,
+       from the scan-loaded bist_selected flip-flop through its AND gate
+       (u_core.u_softbit_ram3._063_ in the final netlist)
    * - R12
      - OCV on two 10 pF pad paths made hold at host_data about -0.2 ns at
        the slow corner.
