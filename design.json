@@ -79,7 +79,7 @@
       "+test=resets",
       "+test=ring",
       "+test=bist",
-      "+test=bist +sram_fault=u_frame_ram5:0x1a3:17:0"
+      "+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"
     ]
   },
   "spec": "doc/specification.rst",
