@@ -311,11 +311,13 @@ SIGNOFF_STEPS    := gds $(FINAL_CHECKS) signoff-variants ring-timing views
 # their output in build/signoff-VARIANT.log
 SIGNOFF_HALF := 7
 
+# The stream is brought up to date once, before the two runs start, so
+# that they never check its stamps at the same time.
 signoff-variants: $(FLOW)/final/oneonta.gds
 	@pids=""; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  $(MAKE) --no-print-directory signoff-$$variant SIGNOFF_JOBS=$(SIGNOFF_HALF) \
-	    > build/signoff-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/oneonta.toml -D variant=$$variant -j $(SIGNOFF_HALF) --out build/signoff/$$variant \
+	    $(if $(SIGNOFF_RECORD),--record) > build/signoff-$$variant.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for variant in $(SIGNOFF_VARIANTS); do echo "--- $$variant"; tail -4 build/signoff-$$variant.log; done; \

@@ -85,7 +85,13 @@ def expected_map(fault):
 
 def simulate(binary, work, name, seed, period, fault):
     log_path = os.path.join(work, f"sim_{name}.log")
-    command = [binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+test=bist", f"+period_ns={period}"]
+    # Registers start at zero. From a random start, the flip-flop models
+    # from Liberty, which clear only on an edge of RESET_B or of the
+    # clock, left the host interface of the run-17 netlist uncleared under
+    # the first reset in three seeds of four, where silicon clears on the
+    # level. Random starts are the sign-off gate simulation's to judge,
+    # and unknown states after reset the four-state reset check's.
+    command = [binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+0", "+test=bist", f"+period_ns={period}"]
     if fault:
         command.insert(-1, f"+sram_fault={fault}")
     log = open(log_path, "w")
