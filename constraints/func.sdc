@@ -66,12 +66,12 @@ set_output_delay -clock host_div 0.0 [get_ports host_clk]
 # ==================================================================
 
 # In a chain the inputs come from the ring_do of another Oneonta-DEMOD.
-# Its shortest clock-to-output is 2.55 ns (fast corner, 10 pF, 5% OCV,
-# sign-off parasitics of layout run 15, scripts/ring_timing.tcl), so the
-# hold check takes 2.5 ns and credits no board delay.
+# Its shortest clock-to-output is 2.40 ns (fast corner, 10 pF, 5% OCV,
+# sign-off parasitics of layout run 18, scripts/ring_timing.tcl), so the
+# hold check takes 2.4 ns and credits no board delay.
 set ring_inputs [get_ports {ring_frame ring_di}]
 set_input_delay  -clock ring_clk -max 45.0 $ring_inputs
-set_input_delay  -clock ring_clk -min 2.5  $ring_inputs
+set_input_delay  -clock ring_clk -min 2.4  $ring_inputs
 
 set_output_delay -clock ring_clk -max 40.0 [get_ports ring_do]
 set_output_delay -clock ring_clk -min 0.0  [get_ports ring_do]
