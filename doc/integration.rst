@@ -233,12 +233,30 @@ A chip that the host does not address in a transfer gets the NOP frame
 periods of ring_clk, 4.8 us for one chip and 16.8 us for four.
 
 The ring inputs are timed for a driver that changes ring_frame and ring_di
-45 ns after the rising edge of ring_clk at the pins, which the testbench
-does. ring_do changes after the rising edge and is valid 40 ns before the
-next one, where the host samples it. Note that between two chained chips
-ring_do may arrive up to 60 ns after the edge, while the input budget of the
-next chip assumes 45 ns. The budgets do not cover that chip-to-chip path, so
-it must be checked at board level.
+between 2.4 ns and 45 ns after the rising edge of ring_clk at the pins. The
+testbench drives them at 45 ns. The lower bound stands for the shortest
+clock-to-output of ring_do, so that one chip can drive the next with no
+board delay, and the hold check at the inputs takes it with no delay
+credited. ring_do changes after the rising edge and is valid 40 ns before
+the next one, where the host samples it.
+
+Between two chained chips at the same corner the margins are as follows,
+with 10 pF on ring_do, 5% OCV and no board delay (``make ring-timing`` on
+the layout and parasitics of the functional sign-off run of layout run
+19). The setup margin is that of the next chip's inputs when the
+previous chip's latest ring_do replaces the 45 ns budget, and the hold
+margin is that of its inputs when the earliest ring_do replaces 2.4 ns.
+
+======  ======================  ======================  ============  ===========
+Corner  ring_do earliest (ns)   ring_do latest (ns)     Setup (ns)    Hold (ns)
+======  ======================  ======================  ============  ===========
+slow    6.183                   7.409                   84.417        6.786
+fast    2.400                   3.128                   91.952        2.556
+======  ======================  ======================  ============  ===========
+
+Both corners rest on the nominal extraction, so every figure of the table is
+an estimate (9.3). A board trace adds to both ring_do figures. The hold margin covers any
+trace, and the setup margin leaves most of the 100 ns period for it.
 
 5.2 Reads and writes
 --------------------
@@ -370,9 +388,9 @@ strobed in the last 10 ns of the cycle. This holds for the scan outputs and
 for host_valid, host_last and ring_do. Every scan output changes after the
 rising edge: a group A chain ends in its last flip-flop, and a group B chain
 in a retiming latch on clk_group_b, which is open while core_clk is high.
-host_clk is not strobed. In sign-off on run 15, capture and shift meet
-setup by 8.777 ns and output setup by 18.292 ns at the slow corner, and hold
-by 0.086 ns at the fast corner. All three are estimates, since they rest on
+host_clk is not strobed. In sign-off on run 19, capture and shift meet
+setup by 8.56 ns and output setup by 18.131 ns at the slow corner, and hold
+by 0.083 ns at the fast corner. All three are estimates, since they rest on
 the nominal extraction at those corners (9.3).
 
 7.4 Leaving test mode
@@ -390,32 +408,38 @@ The tester leaves test mode under reset, in this order:
 5. rst_n rises, and the chip starts as in section 2.
 
 Leaving test mode with rst_n high runs the chip in functional mode from the
-scan-loaded state. The shift workload of run 15 leaves that way and resets
-the chip a few cycles later. In that gap A_BIST_EN of soft-bit RAM 3 rose
-for one cycle (two edges and 36 ns high in the workload's activity), because
-the wrapper's loaded BIST select reached the macro as soon as test_mode
-fell. Under reset the wrapper is cleared before test_mode falls.
+scan-loaded state, and a BIST select loaded by the shift then reaches its
+SRAM as soon as test_mode falls. Under reset the wrapper is cleared before
+test_mode falls.
+
+The shift workload of run 19 leaves test mode under reset, in the order
+above. The SRAM models of the sign-off configuration check design review R11
+in every run of the testbench. A_BIST_EN must be low while test_mode is
+high, and A_MEN and A_BIST_MEN must be low while scan_en is also high. In
+the activity of run 19's shift workload no enable of any SRAM changes. The
+shift workload of run 15 still left test mode with rst_n high, and A_BIST_EN
+of soft-bit RAM 3 rose for one cycle in the gap before its reset.
 
 7.5 Chains
 ----------
 
 There are eight chains, each from a scan input on fe_i to a scan output on
-host_data. The table gives them as stitched in run 15.
+host_data. The table gives them as stitched in run 19.
 
 =======  =====  ==========  ============  ======  =======  =====================  =======
 Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
 =======  =====  ==========  ============  ======  =======  =====================  =======
 0        A      fe_i[0]     host_data[0]  2,264   rising   none                   none
-1        A      fe_i[1]     host_data[1]  2,264   rising   none                   none
+1        A      fe_i[1]     host_data[1]  2,265   rising   none                   none
 2        A      fe_i[2]     host_data[2]  2,264   rising   none                   none
 3        A      fe_i[3]     host_data[3]  2,265   rising   none                   none
-4        B      fe_i[4]     host_data[4]  2,149   falling  scan_retime_latch_4    none
+4        B      fe_i[4]     host_data[4]  2,150   falling  scan_retime_latch_4    none
 5        B      fe_i[5]     host_data[5]  2,150   falling  scan_retime_latch_5    none
-6        B      fe_i[6]     host_data[6]  2,149   falling  scan_retime_latch_6    none
-7        B      fe_i[7]     host_data[7]  2,150   falling  scan_retime_latch_7    none
+6        B      fe_i[6]     host_data[6]  2,150   falling  scan_retime_latch_6    none
+7        B      fe_i[7]     host_data[7]  2,151   falling  scan_retime_latch_7    none
 =======  =====  ==========  ============  ======  =======  =====================  =======
 
-The chains hold 17,655 flip-flops, 9,057 in group A (51.3%) and 8,598 in
+The chains hold 17,659 flip-flops, 9,058 in group A (51.3%) and 8,601 in
 group B. No chain crosses between groups, so none holds a lockup latch. A
 bit driven on a scan input in cycle n is strobed at the scan output in cycle
 n + length, in both groups. The longest chain sets a load at 2,265 cycles
@@ -451,16 +475,16 @@ hierarchy joined by dots and without the Verilog escape, for example
 final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
 tester timing of 7.3, loads and unloads random data around one capture,
 checks that every chain returns its bits at the delay that the description
-gives, and counts the clock edges at one flip-flop of each chain. On run 15
-(``make scan-sim VERIFY_NETLIST=build/flow/final/oneonta.v``) it printed:
+gives, and counts the clock edges at one flip-flop of each chain. In the
+``make signoff`` of run 19 it printed:
 
 .. code-block:: text
 
    chain  group  length  delay  measured  flush bits  mismatches  captured changes
-       0  A        2264   2264      2264        2362           0              1150
-       3  A        2265   2265      2265        2361           0              1114
-       4  B        2149   2149      2149        2477           0              1078
-       7  B        2150   2150      2150        2476           0              1066
+       0  A        2264   2264      2264        2362           0              1106
+       1  A        2265   2265      2265        2361           0              1104
+       4  B        2150   2150      2150        2476           0              1064
+       7  B        2151   2151      2151        2475           0              1061
    core_clk cycles 6896, rising edges 6896, falling edges 6896
    scan shift simulation passed
 
@@ -559,12 +583,13 @@ absent and rst_n is timed as a tester input.
 
 Sign-off times every mode at the slow, typical and fast corners with
 propagated clocks and extracted wires, for setup, hold, recovery, removal,
-output timing and pulse width. On run 15 all 63 items pass. The worst setup
-slack is +1.060 ns (func, slow corner) and the worst hold slack +0.074 ns
-(func, fast corner). Both are estimates, because the slow and fast wires
-are the one nominal extraction with its capacitance scaled by 1.12 and 0.88
-(9.3). The added delay on the host data paths that covers their hold at the
-slow corner (design review R12) is in the flow.
+output timing and pulse width. On run 19 all 63 items pass in both sign-off
+runs. The worst setup slack is +1.108 ns (func, slow corner) and the worst
+hold slack +0.083 ns (func and capture alike, fast corner). Both are
+estimates, because the slow and fast wires are the one nominal extraction
+with its capacitance scaled by 1.12 and 0.88 (9.3). The added delay on the
+host data paths that covers their hold at the slow corner (design review
+R12) is in the flow.
 
 9 Physical Views
 ================
@@ -597,7 +622,7 @@ north, east of the centre line, and the soft-bit pairs are in the north-west
 9.2 Pad map
 -----------
 
-The table gives every pad of the ring of run 15 in order along each edge,
+The table gives every pad of the ring of run 19 in order along each edge,
 north and south from west to east and east and west from south to north.
 The position is the centre of the pad's bond pad in um from the south-west
 corner of the die, along the edge (x on the north and south edges, y on the
@@ -682,44 +707,44 @@ u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              sam
 ``make views`` collects the hand-off views in build/flow/views from the
 final database and from the two sign-off runs, so it runs after both of them
 in ``make signoff``. The views are never committed, except the scan chain
-description. Every view below comes from run 15 (RTL of 37f51c5, flow and
-scripts of daacc24), and the IR reports from its sign-off runs (commit
-8ceccfd). A figure marked as an estimate rests on the kit's one nominal
-extraction at a corner that the extraction does not model.
+description. Every view below comes from run 19, one ``make signoff`` from a
+clean clone of commit 0f15f0b, and the IR reports from the two sign-off runs
+of that same run. A figure marked as an estimate rests on the kit's one
+nominal extraction at a corner that the extraction does not model.
 
 ===================  =========================================  ============  ========================================
 File                 Holds                                      Made by       Rests on
 ===================  =========================================  ============  ========================================
-oneonta.gds          the whole die: routed layout with the      run 15,       final DEF; sign-off DRC with four NW.b
-                     kit's cell, pad, bond pad and SRAM         ``make gds``  markers open (section 11), LVS clean
+oneonta.gds          the whole die: routed layout with the      run 19,       final DEF; sign-off DRC clean with no
+                     kit's cell, pad, bond pad and SRAM         ``make gds``  NW.b marker left, LVS clean
                      layouts, seal ring and density fill
-oneonta.v            final netlist with pads, bond pads, scan   run 15,       fill-stage database; LVS against the GDS
-                     chains, retiming latches, clock trees,     fill stage    clean (249,707 instances, 49 ports)
+oneonta.v            final netlist with pads, bond pads, scan   run 19,       fill-stage database; LVS against the GDS
+                     chains, retiming latches, clock trees,     fill stage    clean (251,159 instances, 49 ports)
                      hold buffers and fillers
-oneonta.spef         parasitics of every signal net             run 15,       the kit's one nominal extraction model;
+oneonta.spef         parasitics of every signal net             run 19,       the kit's one nominal extraction model;
                                                                 fill stage    at the slow and fast corners an estimate
-oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 15,       the nominal SPEF unscaled at the slow
-                     setup +1.077 ns, hold +0.264 ns,           views         corner, so every arc is an estimate; the
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 19,       the nominal SPEF unscaled at the slow
+                     setup +1.125 ns, hold +0.203 ns,           views         corner, so every arc is an estimate; the
                      both estimates                                           SRAMs' slow view
-oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 15,       the nominal SPEF at its own corner; the
-                     setup +4.025 ns, hold +0.146 ns            views         SRAMs' typical view
-oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 15,       the nominal SPEF unscaled at the fast
-                     setup +4.016 ns, hold +0.076 ns,           views         corner, so every arc is an estimate; the
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 19,       the nominal SPEF at its own corner; the
+                     setup +4.056 ns, hold +0.127 ns            views         SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 19,       the nominal SPEF unscaled at the fast
+                     setup +4.039 ns, hold +0.078 ns,           views         corner, so every arc is an estimate; the
                      both estimates                                           SRAMs' fast view, at -55 C
-oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 15,       final database; every layer blocked over
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 19,       final database; every layer blocked over
                      and four supplies on the bond pads'        views         the die, so it suits floorplanning and
                      TopMetal2                                                not bonding
-MODE.sdc             constraints of func, capture and shift,    run 15,       constraints/ (section 8)
+MODE.sdc             constraints of func, capture and shift,    run 19,       constraints/ (section 8)
                      with included files written in place       views
-oneonta_chains.txt   scan chain description (7.6)               run 15,       equal to views/oneonta_chains.txt, which
+oneonta_chains.txt   scan chain description (7.6)               run 19,       equal to views/oneonta_chains.txt, which
                                                                 stitch stage  sign-off compares; ``make scan-sim``
 ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off      power at the typical corner on the
-                     workload: worst drop and place, drop at    func, run 15  nominal extraction, with the workload's
+                     workload: worst drop and place, drop at    func, run 19  nominal extraction, with the workload's
                      1.25 times the power, ten instances with                 activity on the final netlist
                      the largest drop, drop map (section 10)
 ir_shift.txt, .png   the same for the shift workload            sign-off      as ir_func
                                                                 shift,
-                                                                run 15
+                                                                run 19
 ===================  =========================================  ============  ========================================
 
 The timing models come from the functional constraints without the board's
@@ -804,36 +829,37 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of run 15 (build/signoff/func and build/signoff/shift, report.json).
+figures of run 19 (build/signoff/func and build/signoff/shift, report.json).
 
 The functional workload (func) is all eight channels decoding 4-FSK at
 200 ksym/s, and the shift workload (shift) shifts random data through every
 chain.
 
-========  ========  ==========  ===========  ==========  ==========  =========  ===========
-Workload  Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  Energy a
-                                                                                cycle (nJ)
-========  ========  ==========  ===========  ==========  ==========  =========  ===========
-func      func      115.2 MHz   2,049.6      96.71       30.75       3.65       0.84
-shift     shift     25 MHz      26.86        29.39       8.37        2.29       1.18
-========  ========  ==========  ===========  ==========  ==========  =========  ===========
+========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
+Workload  Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
+                                                                                (mW)       cycle (nJ)
+========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
+func      func      115.2 MHz   1,995.3      98.32       32.16       3.65       0.01       0.85
+shift     shift     25 MHz      26.74        29.63       8.63        2.24       0.15       1.19
+========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
 The functional workload gives the larger power, 3.3 times that of the shift
 workload. It runs core_clk 4.6 times as fast, and its eight channels keep
 the correlators, the detector, the decoder and the frame store busy in every
-cycle. The shift workload toggles about half of the 17,655 flip-flops in
-each cycle with every clock gate open and the SRAMs idle, whose 0.14 mW is
-the internal power of their clock pins. Its window also holds 10.8 us outside
-the 401 shift cycles (scan_en is high for 59.7% of the window), in which
-the chip is reset and idles in functional mode at 25 MHz. The power of the
-shift cycles alone therefore lies between 29.4 mW and 29.4 / 0.597 =
-49.2 mW.
+cycle. The clock trees take 33% of the functional power and 29% of the shift
+power, and the pads 3.7% and 7.6%. The shift workload toggles about half of
+the 17,659 flip-flops in each cycle with every clock gate open and the SRAMs
+idle, whose 0.15 mW is the internal power of their clock pins. Its window
+also holds 10.7 us outside the 401 shift cycles (scan_en is high for 60.0%
+of the window), in which the chip is reset and idles in functional mode at
+25 MHz. The power of the shift cycles alone therefore lies between 29.6 mW
+and 29.63 / 0.600 = 49.4 mW.
 
 The usual expectation for scan test, a shift power of two to four times the
 functional peak (Scan Shift Frequency Limits, section 1, the power
 constraint), is not met by this chip. Per clock cycle the shift takes
 1.4 times the functional energy as an average over its window, and at most
-2.35 times if all of its energy fell in the shift cycles, which is at the
+2.31 times if all of its energy fell in the shift cycles, which is at the
 lower end of that range. The tester clock of 25 MHz then keeps the shift
 power well below the functional power.
 
@@ -847,31 +873,37 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of run 15.
+The table gives the drop of run 19 (ir_func.txt and ir_shift.txt among the
+views).
 
 ======  =================  ================  ======================  ============  ======================
 Rail    func               shift             func at 1.25 x power    Limit         Worst place, func (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     12.18 mV, 1.015%   3.26 mV, 0.272%   15.23 mV, 1.269%        24.0 mV (2%)  1,399, 1,636
-VSS     10.09 mV, 0.841%   2.72 mV, 0.227%   12.61 mV, 1.051%        24.0 mV (2%)  1,438, 1,535
+VDD     12.39 mV, 1.032%   3.32 mV, 0.277%   15.49 mV, 1.290%        24.0 mV (2%)  1,277, 1,728
+VSS     10.42 mV, 0.869%   2.75 mV, 0.229%   13.03 mV, 1.086%        24.0 mV (2%)  1,380, 1,678
 ======  =================  ================  ======================  ============  ======================
 
 Both rails meet 2% at 1.25 times the functional power, the larger one, with
-8.8 mV and 11.4 mV in hand. If the shift cycles alone drew 49.2 mW (10.3),
-the shift drop on VDD would still be about 0.46%, or 0.57% at 1.25 times the
-power. The worst drop lies near the middle of the core, the point farthest
-from the pads on every edge, in the frame control and register ring logic.
+8.5 mV and 11.0 mV in hand. If the shift cycles alone drew 49.4 mW (10.3),
+the shift drop on VDD would still be about 0.46%, or 0.58% at 1.25 times the
+power. The worst drop lies in the middle of the core, some 250 to 310 um
+north of its centre and far from the pads on every edge. The worst
+instances on VDD are the clock buffer clkbuf_4_0_0__040_ and cells of frame
+control in the row at y = 1,728 um, and on VSS the clock buffer
+clkbuf_leaf_260_u_core__2759_ and cells of frame control at y = 1,678 um.
+In the shift workload the worst places lie nearer the centre, at x = 1,389
+and y = 1,486 um on VDD and at x = 1,229 and y = 1,436 um on VSS.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Both maps of run 15 are kept as runs/ir_func.png and
+only a few nodes. Both maps of run 19 are kept as runs/ir_func.png and
 runs/ir_shift.png, and the functional one is shown below.
 
 .. image:: ../runs/ir_func.png
    :width: 504
    :alt: Static drop of VDD (left) and VSS (right) in the functional
-         workload, run 15, largest in the middle of the core
+         workload, run 19, largest near the middle of the core
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -894,14 +926,14 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-This release is not signed off. The limits below apply to run 15.
+This release is not signed off. The limits below apply to run 19.
 
-* The kit's DRC deck finds four NW.b markers (n-well space of 0.48 um
-  against 0.62 um) in the pin channels above soft-bit RAM 2 and frame RAM 6,
-  so sign-off fails on drc in both workloads. The fill stage must clear them
-  (signoff/pending), which changes the fillers beside those two SRAMs. The
-  mutation count and the routing check's layer item also stand open in
-  signoff/pending, and neither changes the layout.
+* Both sign-off runs of run 19 fail on the macros check alone. That check
+  builds each SRAM model by itself, and the R11 check in
+  tb/models/sram_macros.sv names the chip's top level (oneonta.test_mode),
+  which such a build cannot find. The bench, gate simulation and activity
+  runs build the models with the chip and pass. The routing check's layer
+  item stands open in signoff/pending. Neither item changes the layout.
 * The kit's extraction rules hold one nominal model, so every figure at the
   slow and fast corners is an estimate (9.3).
 * The timing models hold functional mode alone, leave out the board's input
@@ -910,9 +942,6 @@ This release is not signed off. The limits below apply to run 15.
 * The LEF abstract blocks TopMetal2 over the pads, so it suits floorplanning
   but not bonding.
 * The chip has no power-on reset (2.1).
-* A coded frame that starts while the back end is in reset gets no PHR
-  outcome. Its bits are dropped, and the frame is given up at the longest
-  coded length.
 * Test patterns are not delivered (7.7), and test mode must be left under
   reset (7.4).
 * The supply pads' instance names do not follow their edges (9.2).

@@ -19,20 +19,20 @@ The table lists the views and their sources.
 =======================  ============  ==========================================
 File                     Size          Made from
 =======================  ============  ==========================================
-oneonta.gds              317 MB        copy of the final stream
+oneonta.gds              318 MB        copy of the final stream
 oneonta.lef              14 kB         abstract of the final database
 oneonta.v                27 MB         copy of the final netlist
-oneonta.spef             156 MB        copy of the final extraction
-oneonta_slow.lib         110 kB        timing model, 1.08 V, 125 C
+oneonta.spef             157 MB        copy of the final extraction
+oneonta_slow.lib         111 kB        timing model, 1.08 V, 125 C
 oneonta_typical.lib      110 kB        timing model, 1.20 V, 25 C
 oneonta_fast.lib         110 kB        timing model, 1.32 V, -40 C
-func.sdc                 5.5 kB        constraints/func.sdc with common.sdc
+func.sdc                 5.8 kB        constraints/func.sdc with common.sdc
 capture.sdc              2.8 kB        constraints/capture.sdc with its includes
 shift.sdc                2.8 kB        constraints/shift.sdc with its includes
 oneonta_chains.txt       1.1 MB        copy of the stitch stage's chain description
-ir_func.txt              2.1 kB        IR drop of build/signoff/func
+ir_func.txt              2.0 kB        IR drop of build/signoff/func
 ir_func.png              27 kB         drop map of build/signoff/func
-ir_shift.txt             1.9 kB        IR drop of build/signoff/shift
+ir_shift.txt             2.0 kB        IR drop of build/signoff/shift
 ir_shift.png             26 kB         drop map of build/signoff/shift
 =======================  ============  ==========================================
 
@@ -49,48 +49,70 @@ abstract suits floorplanning but not bonding.
 2 Runs
 ======
 
-The sizes above are those of run 15 (``make views`` after ``make gds``),
-whose sessions ended with:
+The sizes above are those of run 19, one ``SIGNOFF_RECORD=1 make signoff``
+from a clean clone of commit 0f15f0b. Its views step ran last, after both
+sign-off runs and the ring timing, and built every file from an empty
+folder in 76 s. The step reads the sign-off runs' report.json and ir
+folders, which both runs wrote in full, although each of them failed on the
+macros check (doc/integration.rst, section 11), so signoff-variants was the
+one step of the ten that failed. The sessions ended with:
 
 .. code-block:: text
 
-   views: slow setup 1.077 ns, hold 0.264 ns
-   views: typical setup 4.025 ns, hold 0.146 ns
-   views: fast setup 4.016 ns, hold 0.076 ns
+   views: abstract written
+   views: constraints of func capture shift written
+   views: slow setup 1.125 ns, hold 0.203 ns
+   views: typical setup 4.056 ns, hold 0.127 ns
+   views: fast setup 4.039 ns, hold 0.078 ns
 
-The IR reports were added later on the same run 15 database, with the
-sign-off runs of run 15 (commit 8ceccfd), and ``make signoff`` now builds
-the views after both sign-off runs. The checkout's stream scripts, the
-same as those of daacc24, were newer than the copied stream, so make was
-told to take the stream as it was
-(``make -o build/flow/final/oneonta.gds views``). The target took 81 s,
-and the two reports began:
+The two IR reports of run 19 began:
 
 .. code-block:: text
 
    Static drop, func workload (build/signoff/func)
    Rail  Worst drop          At 1.25 x power     Place (um)            Largest segment
-   VDD    12.18 mV  1.015%   15.23 mV  1.269%  ( 1398.7,  1636.3)     22.20 mA on TopMetal2
-   VSS    10.09 mV  0.841%   12.61 mV  1.051%  ( 1437.6,  1534.7)     16.54 mA on TopMetal2
+   VDD    12.39 mV  1.032%   15.49 mV  1.290%  ( 1276.8,  1727.5)     22.50 mA on TopMetal2
+   VSS    10.42 mV  0.869%   13.03 mV  1.086%  ( 1380.0,  1678.3)     16.78 mA on TopMetal2
    Static drop, shift workload (build/signoff/shift)
-   VDD     3.26 mV  0.272%    4.08 mV  0.340%  ( 1386.7,  1470.4)      6.73 mA on TopMetal2
-   VSS     2.72 mV  0.227%    3.40 mV  0.283%  ( 1165.0,  1391.0)      5.27 mA on TopMetal2
+   VDD     3.32 mV  0.277%    4.15 mV  0.346%  ( 1388.6,  1485.5)      6.76 mA on TopMetal2
+   VSS     2.75 mV  0.229%    3.43 mV  0.286%  ( 1229.3,  1436.4)      5.27 mA on TopMetal2
 
-The worst drops equal the sign-off figures of both runs. The maps of run
-15 are ``ir_func.png`` and ``ir_shift.png`` in this folder, VDD on the
+The worst drops equal the ir check's figures in the report.json of both
+sign-off runs (1.0323% and 0.86858% in func, 0.27683% and 0.22875% in
+shift). The maps of run 19 are ``ir_func.png`` and ``ir_shift.png`` in this
+folder, copied unchanged (504 x 238 pixels, under 27 kB each), VDD on the
 left and VSS on the right, north up, from blue at no drop to red at the
 workload's worst drop, with the supply pads in white.
 
 .. image:: ir_func.png
    :width: 504
-   :alt: Static drop of VDD and VSS in the functional workload, run 15
+   :alt: Static drop of VDD and VSS in the functional workload, run 19
 
 .. image:: ir_shift.png
    :width: 504
-   :alt: Static drop of VDD and VSS in the shift workload, run 15
+   :alt: Static drop of VDD and VSS in the shift workload, run 19
 
-The report script stopped with a message and exit code 1 on broken copies
-of the shift run in /tmp:
+The table compares the figures with those of run 15. Its views came from
+``make views`` after ``make gds``, and its IR reports were added later on
+the same database from the sign-off runs of commit 8ceccfd, with
+``make -o build/flow/final/oneonta.gds views`` because the checkout's
+stream scripts were newer than the stream.
+
+===========================  ==============  ==============
+Figure                       Run 15          Run 19
+===========================  ==============  ==============
+Slow model setup, hold       1.077, 0.264    1.125, 0.203
+Typical model setup, hold    4.025, 0.146    4.056, 0.127
+Fast model setup, hold       4.016, 0.076    4.039, 0.078
+VDD drop, func               12.18 mV        12.39 mV
+VSS drop, func               10.09 mV        10.42 mV
+VDD drop, shift              3.26 mV         3.32 mV
+VSS drop, shift              2.72 mV         2.75 mV
+===========================  ==============  ==============
+
+The model figures are slacks in ns, and those of the slow and fast models
+are estimates. The report script stopped with a message and exit code 1 on
+broken copies of the shift run of run 15 in /tmp:
 
 .. code-block:: text
 
@@ -170,5 +192,6 @@ The router warns that the models leave out exceptions with -through or
 constraints bound by clock. No model was tried at a higher level. The
 views follow the final database at the time of the run. On a checkout
 whose sources differ from that database, ``make views`` reruns the flow
-first. Where the build is older than the checkout, as here, it also
-restreams the GDS, because make judges the stream scripts by their time.
+first. Where the build is older than the checkout, as it was for run 15,
+it also restreams the GDS, because make judges the stream scripts by their
+time.
