@@ -48,6 +48,20 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        own density fill
 15     Fillers cleared beside      GDS          +0.446    0.000     +0.076    0            0      1,861,495
        SRAMs, shifted metal fill
+16a    Rows cut 2 um from SRAMs    global       +1.334    0.000     —         4 tracks     —      —
+                                   route                                      on 4 edges
+16b    Run 16a, inner channel at   placement    -4.310    -65.186   —         —            —      —
+       70% density (stopped)
+16c    Run 16a, Metal3 adjustment  global       —         —         —         2 tracks     —      —
+       0.35                        route                                      on 2 edges
+16     Row-end fillers only, RTL   GDS          +1.116    0.000     +0.058    0            0      1,853,166
+       of 1fb8441, ring hold
+17     Clean make signoff on       GDS          +1.125    0.000     +0.072    0            —      —
+       aa91b04 (steps failed)
+18     Clean make signoff on       GDS          +1.125    0.000     +0.072    0            0      1,872,020
+       1f2c416 (macros failed)
+19     Clean make signoff on       GDS          +1.125    0.000     +0.072    0            0      1,872,129
+       0f15f0b, release 1.0
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -55,8 +69,8 @@ The WNS of runs 8 and 9 is a test-mode miss at ring_do alone, and func
 mode meets setup by 1.187 ns at the tree and 0.971 ns with extracted
 wires. Run 9 is timed on extracted wires, and its DRC column is the
 router's checker, not the kit's deck. So is the column of runs 12 to 15;
-the kit's deck found 5 markers on run 14 and 4 on run 15
-(``signoff_run15.rst``). The kit's density rules still
+the kit's deck found 5 markers on run 14, 4 on run 15
+(``signoff_run15.rst``) and none on runs 16, 18 and 19. The kit's density rules still
 fail on the stream of run 9. The records of the runs that
 decided something are:
 
@@ -77,6 +91,10 @@ decided something are:
 * ``signoff_run10.rst``: the first sign-off run, on run 10, not whole.
 * ``signoff_run15.rst``: the whole sign-off runs on the frozen design,
   with both power workloads, and the slew ECO that they called for.
+* ``row_ends.rst``: the n-well markers at the SRAM row ends and the
+  trials of runs 16a to 16c.
+* ``signoff_run17.rst``: the clean ``make signoff`` runs 17 to 19 with
+  both workloads, the release runs and the figures before and after.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
