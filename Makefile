@@ -29,7 +29,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
-        pictures doc-pictures routed-picture early signoff-test test counts offset-bins clean-flow \
+        pictures doc-pictures routed-picture early signoff-test test docs counts offset-bins clean-flow \
         scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing eco FORCE
 
 all: place
@@ -270,9 +270,15 @@ signoff-test:
 early: $(FLOW)/place/oneonta.odb
 	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --early $(FLOW)/place/oneonta.def --out build/signoff/early
 
+# Every document of the project parses without a warning.
+DOC_FILES = $(shell git ls-files '*.rst' 2> /dev/null || find . -name '*.rst' -not -path './build/*')
+
+docs:
+	python3 scripts/check_docs.py $(DOC_FILES)
+
 # Every step runs, in this order, and the test fails if any of them
 # fails.
-TEST_STEPS := signoff-test flow equivalence early check
+TEST_STEPS := docs signoff-test flow equivalence early check
 
 test:
 	@passed=0; failed=0; \

@@ -18,7 +18,7 @@ scan_en         in     N     1 shifts the scan chains (test mode only)
 fe_clk          in     W     front-end bus clock, 28.8 MHz
 fe_strobe       in     W     sample valid
 fe_tag[2:0]     in     W     channel of the sample
-fe_i[9:0]       in     W/S  in-phase sample, two's complement; fe_i[7:0] are
+fe_i[9:0]       in     W/S   in-phase sample, two's complement; fe_i[7:0] are
                              scan inputs 0 to 7 in test mode; fe_i[9:8] south
 fe_q[9:0]       in     S     quadrature sample, two's complement
 host_clk        out    E     forwarded host clock, 28.8 MHz

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Oneonta-DEMOD Eight-Channel MR-FSK Receiver
-==========================================
+===========================================
 
 1 Description
 =============
@@ -271,7 +271,7 @@ window centres; the others stay 6. The first symbol after a reset is 6.
 
 Each search symbol is ranked. In 4-FSK the rank D* is M*, with b* and t*
 those of the lane maximum. In 2-FSK the detector forms the tone contrast
-D(b) = |M(t2, b) - M(t1, b)| for every bin b inside the span; D* is the
+D(b) = \|M(t2, b) - M(t1, b)\| for every bin b inside the span; D* is the
 largest, b* its bin (the lower on a tie), and t* is t2 when M(t2, b*) >
 M(t1, b*), else t1. A window that straddles two alternating preamble
 symbols correlates almost as well at their mean frequency as an aligned one
@@ -312,7 +312,7 @@ A positive soft value means bit 1. The hard bit is 1 when s >= 0.
 
 The loop is decision-directed and runs once per symbol in tracking. The
 decision is t^ = the decision tone with the largest Mt (ties to the lower
-tone). The loop keeps the decision and |H2| of every symbol of the channel,
+tone). The loop keeps the decision and \|H2\| of every symbol of the channel,
 whatever the command, and uses them only in tracking. Acquisition clears I
 and the timing count.
 

@@ -40,19 +40,19 @@ copy of the package. The table is from the RTL of commit 9614ad1. Cells are
 logic cells and flip-flops; buffers and ties are counted apart, and the
 area is that of all standard cells.
 
-====  ======  ======  =======  ====  ======  ======  ===========
-Bins  Logic   Flops   Buffers  Ties  Cells   All     Area (um2)
-====  ======  ======  =======  ====  ======  ======  ===========
-4     59,995  17,527  6,515    30    77,522  84,067  1,472,351
-5     61,946  17,950  6,931    30    79,896  86,857  1,516,207
-6     63,811  18,370  7,321    30    82,181  89,532  1,558,778
-7     67,571  19,424  7,708    30    86,995  94,733  1,649,420
-8     69,552  19,697  7,954    31    89,249  97,234  1,682,141
-9     71,592  20,261  8,227    31    91,853  100,111 1,734,409
-10    73,008  20,537  8,163    31    93,545  101,739 1,758,669
-11    74,643  21,101  8,461    31    95,744  104,236 1,805,390
-12    76,180  21,377  8,614    31    97,557  106,202 1,836,046
-====  ======  ======  =======  ====  ======  ======  ===========
+====  ======  ======  =======  ====  ======  =======  ===========
+Bins  Logic   Flops   Buffers  Ties  Cells   All      Area (um2)
+====  ======  ======  =======  ====  ======  =======  ===========
+4     59,995  17,527  6,515    30    77,522  84,067   1,472,351
+5     61,946  17,950  6,931    30    79,896  86,857   1,516,207
+6     63,811  18,370  7,321    30    82,181  89,532   1,558,778
+7     67,571  19,424  7,708    30    86,995  94,733   1,649,420
+8     69,552  19,697  7,954    31    89,249  97,234   1,682,141
+9     71,592  20,261  8,227    31    91,853  100,111  1,734,409
+10    73,008  20,537  8,163    31    93,545  101,739  1,758,669
+11    74,643  21,101  8,461    31    95,744  104,236  1,805,390
+12    76,180  21,377  8,614    31    97,557  106,202  1,836,046
+====  ======  ======  =======  ====  ======  =======  ===========
 
 Each bin adds about 2,500 cells, against the plan's 1,600.
 

@@ -1,6 +1,6 @@
-===================================
+======================================
 Sign-off on the Routed Design (run 10)
-===================================
+======================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-========================================
+=========================================
 Run 10: ring_do in Test Mode, rst_n Bound
-========================================
+=========================================
 
 1 ring_do
 =========
