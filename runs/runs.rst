@@ -62,15 +62,20 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        1f2c416 (macros failed)
 19     Clean make signoff on       GDS          +1.125    0.000     +0.072    0            0      1,872,129
        0f15f0b, release 1.0
+20     Release runs on run 19's    GDS          +1.108    0.000     +0.083    0            0      1,872,129
+       build, files of 14faaa5
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
+Run 20 built nothing: it is the two release runs of the sign-off command
+on run 19's build, and its WNS and hold are the sign-off command's slack
+check (run 19's sign-off runs gave the same figures).
 The WNS of runs 8 and 9 is a test-mode miss at ring_do alone, and func
 mode meets setup by 1.187 ns at the tree and 0.971 ns with extracted
 wires. Run 9 is timed on extracted wires, and its DRC column is the
 router's checker, not the kit's deck. So is the column of runs 12 to 15;
 the kit's deck found 5 markers on run 14, 4 on run 15
-(``signoff_run15.rst``) and none on runs 16, 18 and 19. The kit's density rules still
+(``signoff_run15.rst``) and none on runs 16, 18, 19 and 20. The kit's density rules still
 fail on the stream of run 9. The records of the runs that
 decided something are:
 
@@ -94,7 +99,8 @@ decided something are:
 * ``row_ends.rst``: the n-well markers at the SRAM row ends and the
   trials of runs 16a to 16c.
 * ``signoff_run17.rst``: the clean ``make signoff`` runs 17 to 19 with
-  both workloads, the release runs and the figures before and after.
+  both workloads, the release runs (run 20) and the figures before and
+  after.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,

@@ -1,6 +1,6 @@
-=========================================
-Clean Sign-off Runs (runs 17 to 19)
-=========================================
+=============================================================
+Clean Sign-off Runs (runs 17 to 19) and Release Runs (run 20)
+=============================================================
 
 1 What Changed Since Run 15
 ===========================
@@ -120,8 +120,8 @@ The verdict lines of the two sign-off runs:
 
 .. code-block:: text
 
-   SIGNOFF OPEN oneonta-func (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, 
-   SIGNOFF OPEN oneonta-shift (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults,
+   SIGNOFF OPEN oneonta-func (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
+   SIGNOFF OPEN oneonta-shift (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record
 
 The own checks gave the following (from the same log).
 
@@ -159,19 +159,43 @@ Flip-flops                     17,655                17,659
 Bench runs, time               11, 50 s loaded       12, 41 s loaded
 =============================  ====================  ====================
 
-5 Release Runs
-==============
+5 Release Runs (run 20)
+=======================
 
-The release runs, ``signoff run signoff/oneonta.toml --release -D
-variant=VARIANT`` with their own ``--out``, were started on the build of run
-17, whose synthesized netlist, final netlist and DEF are byte for byte those
-of run 19, with the files of commit 29a719c (the design files of 0f15f0b).
-They ran beside run 19 at the lowest priority for the out-of-memory killer
-and were paused twice when the free memory fell below 2.5 GB. They were
-stopped unfinished so that run 19 could end within the session, and give
-no verdict. Up to then the functional release run had passed 19 checks (lock
-to rtl, macros included) and the shift one 21 (lock to rtl, with exceptions,
-constrained, clocks and sdc). They found nothing that the ordinary runs did
-not: no check failed, and no note differed from the ordinary runs' notes.
-Since a release run allows no open row, both would end in SIGNOFF FAIL on
-the routing row as long as it stands.
+Run 20 is the two release runs, ``signoff run signoff/oneonta.toml
+--release -D variant=VARIANT -j 7`` with ``--out
+build/signoff/release-VARIANT``, side by side on run 19's build (its
+synthesized netlist, final netlist, DEF, GDS and parasitics) with commit
+14faaa5 checked out; 14faaa5 differs from 0f15f0b in documents only. Both
+ran with sign-off command 1.6d, as run 19 did. The functional run took 69
+minutes and the shift run 80; the free memory stayed above 2.5 GB, so
+neither was paused.
+
+.. code-block:: text
+
+   SIGNOFF FAIL oneonta-func (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+   SIGNOFF FAIL oneonta-shift (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+   FAIL  routing      5 of 6 items passed
+           fail top_layer: 45 nets above Metal5: core_clk on TopMetal2 at 1091.000 2738.000 um,
+           fe_clk on TopMetal2 at 105.000 2329.000 um, ... and 40 more
+
+Both runs fail on the routing check's top_layer item alone, the open row
+of signoff/pending, which a release does not allow. Every other check
+passed, with the same item counts as run 19's ordinary runs. What the
+release runs did beyond the ordinary ones:
+
+* record: the release compares the 19 recorded figures with
+  runs/signoff.csv instead of writing them; all 19 are within their
+  tolerance in both runs (run 19's ordinary runs list it as not
+  applicable, having written the file).
+* drc: the kit's extra rules are not run in a release of over 10,000 cells
+  either; the note gives that as its reason, where the ordinary runs give
+  ``decks.extra_rules``. No other note differs.
+
+They found nothing that the ordinary runs did not.
+
+The routing row was tried again with the same command version:
+``signoff run signoff/oneonta.toml --only routing -D variant=func`` on run
+19's build (755 s) gave the same 45 ports on TopMetal2 and nothing else,
+so the row's 'tool:' reason stands. The chip stays not signed off while it
+does.
