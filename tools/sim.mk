@@ -14,3 +14,11 @@ RESET_SIMULATOR := poppy sim --top reset_xcheck_tb --seed $(RESET_SEED) --timesc
 define RESET_XCHECK_RUN
 	python3 scripts/reset_xcheck.py --simulator "$(RESET_SIMULATOR)" --work build/verify/reset
 endef
+
+# ==================================================================
+# Unit benches
+# ==================================================================
+
+# The unit benches' scripts take Verilator's options; the simulator
+# builds them through its Verilator interface.
+UNIT_VERILATE := poppy verilate
