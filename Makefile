@@ -29,7 +29,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
-        pictures doc-pictures routed-picture early signoff-test test docs counts offset-bins clean-flow \
+        pictures doc-pictures routed-picture early signoff-test test docs unit counts offset-bins clean-flow \
         scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing eco FORCE
 
 all: place
@@ -276,9 +276,32 @@ DOC_FILES = $(shell git ls-files '*.rst' 2> /dev/null || find . -name '*.rst' -n
 docs:
 	python3 scripts/check_docs.py $(DOC_FILES)
 
+# The unit benches of the front end, correlator and detector (dsp_a),
+# the carrier loop and frame control (dsp_b), the decoder and frame
+# store (fec) and the whole core (sys), each from its own script, built
+# by the simulator. Each script takes its output folder under its own
+# name; the sys script takes it as its argument.
+UNIT_BENCHES := dsp_a dsp_b fec sys
+UNIT_DIR     := build/unit
+
+unit:
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  dir=$(UNIT_DIR)/$$bench; log=$(UNIT_DIR)/$$bench.log; mkdir -p $$dir; \
+	  args=; [ $$bench = sys ] && args=$$dir; \
+	  start=$$(date +%s); \
+	  if VERILATE="$(UNIT_VERILATE)" WORK=$$dir BUILD_DIR=$$dir BUILD=$$dir \
+	     sh tests/unit/$$bench/run.sh $$args > $$log 2>&1; then \
+	    echo "unit: $$bench passed in $$(( $$(date +%s) - start )) s ($$log)"; \
+	  else \
+	    tail -n 20 $$log; echo "unit: $$bench FAILED ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Every step runs, in this order, and the test fails if any of them
 # fails.
-TEST_STEPS := docs signoff-test flow equivalence early check
+TEST_STEPS := docs unit signoff-test flow equivalence early check
 
 test:
 	@passed=0; failed=0; \

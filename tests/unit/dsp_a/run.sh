@@ -19,7 +19,7 @@ mkdir -p "$work"
 folder=$work/frontend
 mkdir -p "$folder"
 python3 "$here/frontend_cases.py" --out "$folder"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+${VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module frontend_tb -Mdir "$folder/obj" -o frontend_tb \
   "$rtl/oneonta_pkg.sv" "$rtl/channel_frontend.sv" "$here/frontend_tb.sv" > "$folder/build.log"
 (cd "$folder" && ./obj/frontend_tb)
@@ -30,7 +30,7 @@ for size in $bins; do
   sed "s/localparam int OFFSET_BINS = [0-9]*;/localparam int OFFSET_BINS = $size;/" \
     "$rtl/oneonta_pkg.sv" > "$folder/oneonta_pkg.sv"
   python3 "$here/bank_cases.py" --bins "$size" --out "$folder"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  ${VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --top-module bank_tb -Mdir "$folder/obj" -o bank_tb \
     "$folder/oneonta_pkg.sv" "$here/clock_gate_model.sv" \
     "$rtl/sample_buffer.sv" "$rtl/corr_lane.sv" "$rtl/correlator.sv" \

@@ -16,7 +16,7 @@ for bins in ${@:-8}; do
   sed "s/OFFSET_BINS = [0-9]*;/OFFSET_BINS = $bins;/" "$root/rtl/oneonta_pkg.sv" > "$work/oneonta_pkg.sv"
 
   for bench in carrier_loop frame_control; do
-    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    ${VERILATE:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
       --top-module ${bench}_tb -Mdir "$work/$bench" \
       "$work/oneonta_pkg.sv" "$root/rtl/loop_queue.sv" "$root/rtl/$bench.sv" \
       "$root/tests/unit/dsp_b/${bench}_tb.sv" > "$work/$bench.build.log" 2>&1

@@ -14,7 +14,7 @@ bench=$root/tests/unit/fec
 mkdir -p "$build"
 
 # Deinterleaver and decoder
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build/obj_decoder" --top-module tb_decoder \
   "$rtl/oneonta_pkg.sv" "$rtl/deinterleaver.sv" \
   "$rtl/viterbi_acs.sv" "$rtl/viterbi_best.sv" "$rtl/viterbi_channel.sv" \
@@ -22,21 +22,21 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 "$build/obj_decoder/Vtb_decoder" +seed=$seed | tee "$build/decoder.log"
 
 # Back end and frame store
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build/obj_frame" --top-module tb_frame \
   "$rtl/oneonta_pkg.sv" "$rtl/frame_backend.sv" "$rtl/store_channel.sv" \
   "$rtl/frame_store.sv" "$bench/tb_frame.sv" > "$build/frame_build.log" 2>&1
 "$build/obj_frame/Vtb_frame" +seed=$seed | tee "$build/frame.log"
 
 # PHRs around a back-end reset
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build/obj_backend_reset" --top-module tb_backend_reset \
   "$rtl/oneonta_pkg.sv" "$rtl/frame_backend.sv" "$rtl/store_channel.sv" \
   "$rtl/frame_store.sv" "$bench/tb_backend_reset.sv" > "$build/backend_reset_build.log" 2>&1
 "$build/obj_backend_reset/Vtb_backend_reset" +seed=$seed | tee "$build/backend_reset.log"
 
 # Frames held in the store until the host takes them
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$build/obj_frame_hold" --top-module tb_frame_hold \
   "$rtl/oneonta_pkg.sv" "$rtl/store_channel.sv" "$rtl/frame_store.sv" \
   "$rtl/host_interface.sv" "$bench/tb_frame_hold.sv" > "$build/frame_hold_build.log" 2>&1

@@ -11,7 +11,7 @@ out=${1:-$root/build/sys/unit}
 "$root/scripts/sim_models.sh" "$out/models"
 
 cd "$root"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+${VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --timescale 1ns/1ps -j 4 \
   --Mdir "$out/obj" --top-module oneonta_sys_tb \
   -f "$out/models/models.f" \
