@@ -30,7 +30,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
         pictures doc-pictures routed-picture early signoff-test test docs unit counts offset-bins clean-flow \
-        scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing eco FORCE
+        scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing antenna-deck eco FORCE
 
 all: place
 
@@ -255,6 +255,13 @@ ring-timing:
 
 bist-netlist:
 	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --work build/verify/bist --threads $(THREADS)
+
+# The kit's antenna rules on the final stream, with a driver counted as
+# protection only at the layers that join it to the net. Sign-off's own
+# antenna check cannot see the gates behind the pads' inputs. About an
+# hour on one core, so make signoff leaves it out.
+antenna-deck: $(FLOW)/final/oneonta.gds
+	python3 scripts/antenna_deck.py --gds $< --top oneonta --work build/verify/antenna
 
 # ==================================================================
 # Sign-off and tests

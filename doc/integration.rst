@@ -928,12 +928,16 @@ share. Dynamic drop and current density are not analyzed.
 
 This release is not signed off. The limits below apply to run 19.
 
-* Both sign-off runs of run 19 fail on the macros check alone. That check
-  builds each SRAM model by itself, and the R11 check in
-  tb/models/sram_macros.sv names the chip's top level (oneonta.test_mode),
-  which such a build cannot find. The bench, gate simulation and activity
-  runs build the models with the chip and pass. The routing check's layer
-  item stands open in signoff/pending. Neither item changes the layout.
+* Both sign-off runs of run 19 end in SIGNOFF OPEN, with 29 checks passed
+  and none failed, and the release runs of run 20 in SIGNOFF FAIL: the
+  routing check's layer item counts the 45 signal ports on the bond pads'
+  TopMetal2 as wires above Metal5 (signoff/pending). No signal wire runs
+  above Metal5, and the item does not change the layout.
+* Sign-off's antenna check cannot see the gates behind the inputs of the
+  output pads and bond pads, whose LEF holds no gate area. The kit's
+  antenna deck, with a driver counted as protection only at the layers
+  that join it (make antenna-deck), stands in for those nets: on run 19's
+  stream it gave no marker (runs/signoff_run17.rst, section 6).
 * The kit's extraction rules hold one nominal model, so every figure at the
   slow and fast corners is an estimate (9.3).
 * The timing models hold functional mode alone, leave out the board's input

@@ -199,3 +199,25 @@ The routing row was tried again with the same command version:
 19's build (755 s) gave the same 45 ports on TopMetal2 and nothing else,
 so the row's 'tool:' reason stands. The chip stays not signed off while it
 does.
+
+6 Antenna Deck on the Final Stream
+==================================
+
+Sign-off's antenna check notes that it does not check the inputs of
+bondpad_70x70 and sg13g2_IOPadOut16mA, whose LEF gives no gate area.
+``make antenna-deck`` (scripts/antenna_deck.py) runs a run-time copy of
+the kit's antenna deck on the final stream, in which a driver protects a
+net only at the layers that join it to the net. It was run on run 19's
+stream (build/flow/final/oneonta.gds of the clean build), 56 minutes in
+5.2 GB:
+
+.. code-block:: text
+
+   antenna_deck: 31 rules on .../flow/final/oneonta.gds (oneonta), 3291282 gate poly and 6896370 Metal1 polygons read
+   antenna_deck: 0 markers
+
+On a test stream of one inverter whose input carries an unprotected
+40 x 40 um Metal1 plate, the same script gave 14 markers (Ant.b on every
+metal) and failed. It also fails on a missing stream and on a top cell
+that the stream does not hold.
+
