@@ -187,11 +187,13 @@ module bank_tb;
     end
   end
 
-  // The detector samples the flags at this edge, so they move on at
-  // the falling edge.
+  // The detector samples the flags at the rising edge. They move on
+  // 2 ns after it, as frame control's registered flags do, and away
+  // from both edges, since logic on the falling edge reads them too.
   int pops [$];
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #2;
     while (pops.size() > 0) begin
       void'(flags[pops.pop_front()].pop_front());
     end
