@@ -49,3 +49,13 @@ define LAYOUT_RUN
 	  echo "$(1): a constraint names nothing"; exit 1; fi
 	@grep -E '^$(1):' $(FLOW)/$(1)/$(1).log || true
 endef
+
+# A layout script of its own, with the log where the caller names it:
+# the ECO of release 1.1 and the hand-off views
+define LAYOUT_SCRIPT
+	@mkdir -p $(dir $(2))
+	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(2); then \
+	  echo "$(1): a constraint names nothing"; exit 1; fi
+endef
