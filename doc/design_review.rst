@@ -7,9 +7,12 @@ Design Review
 
 The plan was reviewed before design work by reviewers who took no part in it
 and had only the requirements and the plan. Rows R1 to R13 are the first
-review's findings; R14 to R16 are from a second reading of the plan. Each row
-gives the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. Test names are the testbench runs (+test=NAME in
+review's findings; R14 to R16 are from a second reading of the plan. R17
+and R18 are faults of release 1.0, found by reading its RTL against the
+back-end reset rule of the specification (3.11) and the reset table of the
+interface (section 5), and fixed in release 1.1. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Test names are the testbench runs (+test=NAME in
 design.json); scripts are in scripts/.
 
 .. list-table::
@@ -154,3 +157,39 @@ design.json); scripts are in scripts/.
      - A descriptor queue of 4 per channel outside the RAM; a frame needs a
        free descriptor and room at its PHR (specification 3.11).
      - backpressure run, channel 1 (five short frames, the fifth dropped)
+   * - R17
+     - BACKEND_RESET came while the host interface was sending a frame whose
+       last word it had not yet read from the store (host_ready low, or a
+       long frame). The reset cleared the store's read state, but the host
+       interface, reset by HOST_RESET alone, waited for a word that never
+       came. The host saw a header and some octets without host_last, then
+       nothing. The descriptors filled, every later frame was dropped at its
+       PHR, and only HOST_RESET or rst_n recovered the bus. A held reset did
+       the same.
+     - serious
+     - Release 1.1 ECO. BACKEND_RESET holds the send sequencer and the
+       host_div registers as HOST_RESET does, so host_valid and host_last
+       are low and the frame being sent is cut without host_last. The next
+       frame sent is the next one committed, from its header
+       (specification 3.12, interface 5).
+     - the sign-off bench's resets run, release 1.1: one pulse while a
+       committed multi-word frame is being sent with host_ready low
+   * - R18
+     - A BACKEND_RESET pulse shorter than a channel's symbol period passed
+       between two of its symbols. Frame control read the bit only at a
+       symbol or at the expiry of a PHR wait, so the frame ran on, unstored
+       and uncounted, to its announced end, or for the longest frame if its
+       PHR was unanswered. The
+       specification asked the host to hold the bit for two symbol periods
+       of the slowest channel (40 us), which a host that sets it in one ring
+       write and clears it in the next does not do.
+     - serious
+     - Release 1.1 ECO. A channel in PHR or PSDU in any cycle of the reset
+       keeps a mark until its next symbol or PHR wait expiry, where the
+       frame ends and is counted once in FRAMES_DROPPED. Only the bit itself
+       refuses an SFD. A pulse of any length ends every frame in progress
+       (specification 3.11).
+     - the sign-off bench's resets run, release 1.1: BACKEND_RESET set and
+       cleared in consecutive ring writes while channels at 50, 100 and 200
+       ksym/s are in PHR and PSDU; one pulse ending within a symbol before
+       an SFD match

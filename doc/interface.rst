@@ -65,8 +65,10 @@ marks the final octet. A frame is released in the chip only when the host
 has taken its last octet, so the next frame's header follows after a few
 host_clk cycles with host_valid low. While the host
 interface is in reset, host_valid and host_last are low and host_ready is
-ignored; the frame that was being sent is lost, and frames still queued are
-sent from their header after the reset.
+ignored, and the frame that was being sent is lost. Frames still queued are
+sent from their header after HOST_RESET. BACKEND_RESET, which from release
+1.1 resets the host interface too, loses them with the frame store (section
+5).
 
 4 Register Ring
 ===============
@@ -158,19 +160,69 @@ INTAKE_RESET         FIFO emptied, fe_clk side held (samples ignored and   chann
 CHANNEL_RESET[c]     channel c's front-end, loop, frame control state,     committed frames of channel c
                      its queued symbol, its partial frame (words freed,    are still sent; other channels
                      not counted as a drop)                                go on
-BACKEND_RESET        deinterleaver, decoder, back end and frame store:     channels keep demodulating; a
-                     every stored frame and descriptor is lost             frame in progress or begun in it
-                                                                           ends and counts in FRAMES_DROPPED
+BACKEND_RESET        deinterleaver, decoder, back end and frame store:     channels keep demodulating; every
+                     every stored frame and descriptor is lost; from       frame in progress during it, or
+                     release 1.1 also the host interface and its           whose SFD completes in it, ends
+                     host_div registers, as in HOST_RESET                  and counts in FRAMES_DROPPED; the
+                                                                           frame being sent is cut
 HOST_RESET           host interface and its host_div registers; the        frames stay queued
                      frame being sent is lost
 ===================  ====================================================  ==================================
 
 No port accepts a transfer while the logic behind it is in reset: fe_strobe
-is ignored in INTAKE_RESET, host_valid is low in HOST_RESET, and ring frames
-are ignored in rst_n. After a reset ends, the first transfer is accepted as
-follows: the intake as in section 2, the host interface offers its next
-frame's header from the third rising edge of host_clk, and a channel starts
-a search round with its next completed symbol.
+is ignored in INTAKE_RESET, host_valid is low in HOST_RESET and, from release
+1.1, in BACKEND_RESET, and ring frames are ignored in rst_n. After a reset
+ends, the first transfer is accepted as follows: the intake as in section 2,
+the host interface offers its next frame's header from the third rising edge
+of host_clk (after BACKEND_RESET, the header of the next frame committed),
+and a channel starts a search round with its next completed symbol.
+
+From release 1.1, a BACKEND_RESET pulse of any length ends every frame in
+progress, so the host may set the bit in one write of CONTROL and clear it
+in the next. Each frame
+that the pulse ends is counted once in its channel's FRAMES_DROPPED by the
+channel's next symbol after the bit clears. A frame cut on the host bus ends
+without host_last. The host discards what it took of that frame and takes
+the first octet after the reset as a header. The host sees the following
+outcome for each order of events (specification 3.11 gives them cycle by
+cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Order
+     - Outcome
+   * - The bit is set in one write and cleared in the next while channels
+       at any rates are in PHR or PSDU.
+     - Every such frame ends and is counted once. None of them is
+       delivered.
+   * - An SFD completes while the bit is 1.
+     - No frame starts, and the refused frame is counted once.
+   * - An SFD completes after the bit has cleared, however shortly after.
+     - The frame is delivered as usual.
+   * - A PHR waits for its answer when the bit rises.
+     - The frame is counted once.
+   * - The frame's PHR found no room before the bit rose.
+     - The frame was counted at its PHR and is not counted again.
+   * - A second pulse comes before the channel's next symbol.
+     - The frame is still counted once.
+   * - The host holds host_ready low in mid-frame when the bit rises.
+     - The frame is cut without host_last. The next frame sent is the next
+       one committed after the reset, from its header.
+   * - Frames committed and not yet sent, or past their last symbol.
+     - They are lost without a count.
+
+Note that release 1.0 differs in two ways. Its BACKEND_RESET does not reset
+the host interface, so a reset during a frame whose last word has not been
+read from the store leaves the host interface waiting for it. The host sees
+the frame stop without host_last, and no further frame comes until HOST_RESET
+or rst_n. From the RTL, a release 1.0 host should avoid this by setting
+HOST_RESET in the same write as BACKEND_RESET and clearing both together,
+which has not been simulated. Release 1.0 also reads
+BACKEND_RESET only at each symbol, so the host must hold it for at least two
+symbol periods of the slowest channel (40 us at 50 ksym/s). A shorter pulse
+can let a frame run on unstored and uncounted.
 
 6 Resource Conflicts
 ====================

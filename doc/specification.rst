@@ -477,30 +477,104 @@ RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16). A
 frame's descriptor and words are held from its PHR until the host has read
 it. FRAMES_DROPPED and PHR_ERRORS are cleared by rst_n only.
 
-Back-end reset. CONTROL.BACKEND_RESET holds the deinterleaver, the decoder,
-the back end and the frame store in reset, and none of them accepts a bit
-while it is held, so frame control passes no bit of any frame then. Frame
-control samples the reset at each of a channel's symbols. A channel that
-completes a symbol in the PHR or PSDU state while the reset is held ends its
-frame at that symbol, and a channel that matches an SFD while the reset is
-held does not start the frame. The same holds for an uncoded PHR whose
-answer is given up (3.8) while the reset is held. In each case the channel
-starts a new search round and the frame is counted once in the channel's
-FRAMES_DROPPED, so that the host learns of every frame that the reset took.
-A frame whose SFD was matched in the reset is therefore refused even if its
-PHR ends after the release. A frame whose PHR already found no room is not
-counted again. Frames that had passed their last symbol when the reset
-began, committed or still in the decoder, and were not yet read are lost
-without being counted. The host holds BACKEND_RESET for at least two
-symbol periods of the slowest channel (40 us at 50 ksym/s), so that every
-channel with a frame in progress completes a symbol in the reset. A
-shorter pulse can pass between two symbols of a channel, whose frame then
-runs on, to its announced end or for the longest frame if its PHR was not
-yet answered, without being stored or counted.
-
 Octets are packed four to a word, the first octet in bits 7:0. At the
 frame's end the descriptor (start word, length, FCS type, FCS result,
 whitening) is committed, and the channel number joins the completion queue.
+
+Back-end reset. CONTROL.BACKEND_RESET holds the deinterleaver, the decoder,
+the back end and the frame store in reset while it is 1. Every stored frame
+and descriptor is lost, and from release 1.1 the host interface is held with
+them (3.12). None of these units accepts a bit in the reset, so frame
+control passes no bit of any frame then, and it ends every frame that the
+reset meets. From release 1.1, a channel that is in the PHR or PSDU state
+in any cycle while the bit is 1, a PHR waiting for its answer (3.8)
+included, keeps a reset mark until its next symbol or the expiry of that
+wait. At that event frame
+control ends the frame and passes none of its bits, the channel starts a new
+search round, and the frame is counted once in the channel's FRAMES_DROPPED,
+so that the host learns of every frame that the reset took. A symbol that
+completes an SFD while the bit is 1 starts no frame and is counted in the
+same way. A frame whose PHR already found no room was counted at its room
+check and is not counted again.
+
+The mark acts in frame control alone. The deinterleaver, the decoder, the
+back end and the frame store are reset only while the bit is 1, and only the
+bit refuses an SFD. The mark is set only while the channel is in PHR or
+PSDU, and a symbol of the channel in any other state clears it, so a channel
+in SYNC has none, and an SFD matched after the pulse starts its frame as
+usual. A pulse of any length ends every frame in progress, so the host may
+set the bit in one ring write and clear it in the next.
+
+The bit is a core-clock register of the ring. Frame control handles one
+event a cycle (a symbol, a PHR outcome or the expiry of a PHR wait) and
+reads the bit and the channel's mark in the cycle in which it handles a
+symbol or an expiry. The outcome of each order of a pulse and a channel's
+events is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Order
+     - Outcome
+   * - The whole pulse falls between two symbols of a channel in PHR or
+       PSDU.
+     - The mark ends the frame at the next symbol, and the frame is counted
+       once. No bit of the frame reaches the back end after the pulse.
+   * - The pulse ends in the cycle in which frame control handles a symbol
+       of a channel in PHR or PSDU.
+     - If the bit is still 1 in that cycle, the bit ends the frame. If it
+       fell at the start of that cycle, the mark set in the pulse's last
+       cycle ends it. The frame ends at that symbol either way and is counted
+       once.
+   * - A symbol that completes an SFD is handled while the bit is 1.
+     - The match is refused, no frame starts and the channel starts a new
+       search round. The refused frame is counted once.
+   * - The pulse ends in the cycle before the one in which the symbol that
+       completes an SFD is handled, or earlier.
+     - The frame starts, is stored and is delivered as usual. A mode-switch
+       PPDU takes its switch.
+   * - The bit rises in the cycle after the one in which a channel's SFD
+       match is handled, or later in its frame.
+     - The channel is in PHR or PSDU during the pulse, so its frame ends at
+       its next symbol and is counted once.
+   * - The pulse comes while an uncoded PHR waits for its answer.
+     - The back end gives no answer in the reset, and its state is lost.
+       The wait expires (3.8), the expiry ends the frame, and the frame is
+       counted once.
+   * - The back end answered the PHR before the bit rose, and the answer
+       still waits in frame control's outcome queue.
+     - The queue is cleared by rst_n alone, so the answer is handled as
+       usual. An accepted PHR takes the channel to PSDU with its command,
+       and the next symbol ends the frame, counted once. A PHR without room
+       was counted at its room check and is not counted again. A bad PHR
+       ends the frame at the answer and counts in PHR_ERRORS only. A
+       mode-switch PHR takes its switch, and nothing is counted.
+   * - A second pulse comes before the channel's next symbol or expiry.
+     - The mark is already set. The frame ends at that event and is counted
+       once.
+   * - CHANNEL_RESET of the channel rises before its next symbol.
+     - The channel reset ends the frame without a count, as it does any
+       partial frame. The channel's first symbol after it is a search
+       symbol, which clears the mark and is not affected by it.
+   * - The frame's last symbol has passed when the bit rises.
+     - The frame is lost without a count, whether it is still in the back
+       end or the decoder or already committed. A frame being sent is cut
+       (3.12). Frame control ends a coded frame at its last symbol only if
+       the frame's PHR outcome has come by then. A coded frame so short
+       that its outcome comes later is still in progress until the outcome,
+       and a pulse in that gap ends it at the channel's next symbol,
+       counted.
+
+Release 1.0 keeps no mark. Its frame control reads the bit alone, at each
+symbol and at the expiry of a PHR wait, so a frame ends only if its channel
+completes a symbol, or its wait expires, while the bit is 1. The host must
+hold the bit for at least two symbol periods of the slowest channel (40 us
+at 50 ksym/s). A shorter pulse can pass between two symbols of a channel,
+whose frame then runs on, to its announced end or for the longest frame if
+its PHR was not yet answered, without being stored or counted (design
+review R18). Release 1.0 also leaves the host interface out of the reset,
+which can hang the host bus (3.12).
 
 3.12 Host interface
 -------------------
@@ -519,6 +593,25 @@ Octet    Content
 =======  =====================================================================
 
 A frame with a bad FCS is delivered with bit 4 clear.
+
+The host interface is reset by CONTROL.HOST_RESET and, from release 1.1, by
+BACKEND_RESET as well. Either reset holds the send sequencer and the host_div
+registers, so host_valid and host_last are low, and the host_clk divider runs
+on. The frame being sent is cut, and the host sees it end without host_last,
+whatever it does with host_ready. This includes a frame whose words have all
+left the store but whose last octet the host has not yet taken. After
+HOST_RESET the frames still queued are sent, each from its header.
+BACKEND_RESET empties the frame store, so the next frame sent after it is the
+next one committed, from its header.
+
+In release 1.0 BACKEND_RESET does not reach the host interface. A frame whose
+words have all been read from the store is still delivered whole. A frame
+whose last word has not yet been read, because host_ready is low or the frame
+is long, waits for a word that the reset has cancelled with the store's read
+state. The host sees its header and some octets without host_last and then
+nothing. The descriptors fill, every later frame is dropped at its PHR, and
+only HOST_RESET or rst_n recovers the bus. A held reset has the same effect
+(design review R17).
 
 4 Memories
 ==========
