@@ -164,21 +164,27 @@ KIT_SCRIPT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -z
 
 gds: $(FLOW)/final/oneonta.gds
 
-$(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py scripts/fill.py
-	@mkdir -p $(GDS_DIR)
-	klayout -zz -r scripts/gds_merge.py -rd def=$(FLOW)/final/oneonta.def -rd output=$(GDS_DIR)/merged.gds \
+# Stream of a DEF: the merge, the seal ring and the fill, in a work
+# folder of its own, with the finished stream moved to its place last
+define STREAM
+	@mkdir -p $(2)
+	klayout -zz -r scripts/gds_merge.py -rd def=$(1) -rd output=$(2)/merged.gds \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
 	  -rd gds=$(subst $(space),$(comma),$(strip $(STREAM_GDS))) \
-	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd top=oneonta > $(GDS_DIR)/merge.log 2>&1 \
-	  || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
-	@grep '^gds_merge:' $(GDS_DIR)/merge.log
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FLOW)/final/oneonta.def); \
+	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd top=oneonta > $(2)/merge.log 2>&1 \
+	  || { tail -20 $(2)/merge.log; exit 1; }
+	@grep '^gds_merge:' $(2)/merge.log
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1)); \
 	$(call KIT_SCRIPT,sealring.py) -rd width=$$die -rd height=$$die \
-	  -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1
-	klayout -zz -r scripts/fill.py -rd input=$(GDS_DIR)/sealed.gds -rd output=$(GDS_DIR)/filled.gds \
-	  -rd top=oneonta -rd threads=$(THREADS) > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
-	@grep 'density' $(GDS_DIR)/fill.log
-	mv $(GDS_DIR)/filled.gds $@
+	  -rd input=$(2)/merged.gds -rd output=$(2)/sealed.gds > $(2)/sealring.log 2>&1
+	klayout -zz -r scripts/fill.py -rd input=$(2)/sealed.gds -rd output=$(2)/filled.gds \
+	  -rd top=oneonta -rd threads=$(THREADS) > $(2)/fill.log 2>&1 || { tail -20 $(2)/fill.log; exit 1; }
+	@grep 'density' $(2)/fill.log
+	mv $(2)/filled.gds $(3)
+endef
+
+$(FLOW)/final/oneonta.gds: $(FLOW)/fill/oneonta.odb scripts/gds_merge.py scripts/fill.py
+	$(call STREAM,$(FLOW)/final/oneonta.def,$(GDS_DIR),$@)
 
 # ==================================================================
 # Checks and pictures
@@ -220,19 +226,27 @@ routed-picture: $(FLOW)/fill/oneonta.odb
 # Netlist checks
 # ==================================================================
 
+# The layout stage's netlist by default. The sign-off sequences give
+# the final netlist and layout of their release, and release 1.1 its
+# own synthesis and the patched RTL.
 VERIFY_NETLIST ?= $(FLOW)/place/oneonta.v
 VERIFY_DEF     ?= $(FLOW)/place/oneonta.def
 VERIFY_CHAINS  ?= $(FLOW)/scan/chains.txt
+VERIFY_SYNTH   ?= $(FLOW)/synth/oneonta.v
+VERIFY_TREE    ?=
 
 scan-sim:
 	python3 scripts/scan_shift_sim.py --netlist $(VERIFY_NETLIST) --chains $(VERIFY_CHAINS) \
 	  --work build/verify/scan --threads $(THREADS)
 
+# With a patched copy of the tree, each RTL file is taken from the copy
+RESET_XCHECK_ARGS = $(if $(VERIFY_TREE),$(foreach file,$(RTL),--replace $(file)=$(VERIFY_TREE)/$(file)))
+
 reset-xcheck:
 	$(RESET_XCHECK_RUN)
 
 acs-check:
-	python3 scripts/acs_check.py --netlist $(FLOW)/synth/oneonta.v --def $(VERIFY_DEF) \
+	python3 scripts/acs_check.py --netlist $(VERIFY_SYNTH) --def $(VERIFY_DEF) \
 	  --work build/verify/acs --threads $(THREADS)
 
 hold-area:
@@ -240,7 +254,7 @@ hold-area:
 
 # Ring pin timing and the margins of a two-chip chain, on the layout and
 # parasitics of the functional sign-off run
-RING_SIGNOFF := build/signoff/func
+RING_SIGNOFF ?= build/signoff/func
 
 ring-timing:
 	@mkdir -p build/verify/ring
@@ -259,8 +273,11 @@ bist-netlist:
 # The kit's antenna rules on the final stream, with a driver counted as
 # protection only at the layers that join it to the net. Sign-off's own
 # antenna check cannot see the gates behind the pads' inputs. About an
-# hour on one core, so make signoff leaves it out.
-antenna-deck: $(FLOW)/final/oneonta.gds
+# hour on one core, so make signoff leaves it out. It reads release
+# 1.1's stream unless ANTENNA_GDS names another.
+ANTENNA_GDS ?= $(ECO_FINAL)/oneonta.gds
+
+antenna-deck: $(ANTENNA_GDS)
 	python3 scripts/antenna_deck.py --gds $< --top oneonta --work build/verify/antenna
 
 # ==================================================================
@@ -271,8 +288,15 @@ antenna-deck: $(FLOW)/final/oneonta.gds
 # cores; the layout stages keep their pinned thread count.
 SIGNOFF_JOBS ?= 12
 
-signoff-test:
-	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+# The bench, coverage and mutants of release 1.1, whose RTL is the
+# patched copy, and of release 1.0 on its own
+SIGNOFF_TEST_GROUPS := lock,design,bench,coverage,mutants
+
+signoff-test: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test
+
+signoff-test-1.0:
+	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test-1.0
 
 early: $(FLOW)/place/oneonta.odb
 	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --early $(FLOW)/place/oneonta.def --out build/signoff/early
@@ -326,22 +350,101 @@ test:
 	[ $$failed -eq 0 ]
 
 # ==================================================================
+# Release 1.1, an ECO on the routed release 1.0
+# ==================================================================
+
+# The RTL, model, cases and bench of release 1.1 are a patch, applied
+# to a copy of the tree, since release 1.0's database must still come
+# from the committed files. The copy is renewed when the patch or a
+# copied file changes.
+ECO          := build/eco
+ECO_PATCH    := eco/release_1_1.patch
+ECO_SCRIPT   := eco/release_1_1.tcl
+ECO_TREE     := $(ECO)/tree
+ECO_SYNTH    := $(ECO)/synth
+ECO_FINAL    := $(ECO)/final
+ECO_DESIGN   := $(ECO)/design.json
+ECO_CONFIG   := signoff/oneonta_1_1.toml
+ECO_COPIED   := design.json $(sort $(shell find rtl tb model tests scripts -type f -not -path '*/__pycache__/*'))
+ECO_RTL      := $(addprefix $(ECO_TREE)/,$(RTL))
+
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-picture
+
+$(ECO)/tree.sha: FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_COPIED),)
+
+$(ECO_DESIGN): $(ECO)/tree.sha scripts/tree_design.py
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	@tar -cf - $(ECO_COPIED) | tar -C $(ECO_TREE) -xf -
+	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
+	python3 scripts/tree_design.py --tree $(ECO_TREE) --out $@
+
+eco-tree: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, the reference of the sign-off's proof
+$(ECO_SYNTH)/inputs.sha: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,$(ECO_RTL))
+
+$(ECO_SYNTH)/oneonta.v: SYNTH_RTL = $(ECO_RTL)
+$(ECO_SYNTH)/oneonta.v: $(ECO_SYNTH)/inputs.sha
+	$(SYNTH_RUN)
+
+eco-synth: $(ECO_SYNTH)/oneonta.v
+
+# The edit, placement and route of the new cells on release 1.0's
+# filled database, with the final views of release 1.1 beside them
+$(ECO_FINAL)/inputs.sha: $(FLOW)/fill/oneonta.odb FORCE
+	$(call stamp,$(FLOW)/fill/oneonta.odb $(FLOW)/scan/chains.txt $(ECO_SCRIPT) flow/corners.tcl \
+	  $(FLOW_SCRIPTS) $(SDC_FILES),CORE_SIDE=$(CORE_SIDE))
+
+$(ECO_FINAL)/oneonta.odb: export ECO_DIR := $(CURDIR)/$(ECO_FINAL)
+$(ECO_FINAL)/oneonta.odb: $(ECO_FINAL)/inputs.sha
+	$(call LAYOUT_SCRIPT,$(ECO_SCRIPT),$(ECO_FINAL)/eco.log)
+	@grep -E '^eco:' $(ECO_FINAL)/eco.log
+
+eco-layout: $(ECO_FINAL)/oneonta.odb
+
+$(ECO_FINAL)/oneonta.gds: $(ECO_FINAL)/oneonta.odb scripts/gds_merge.py scripts/fill.py
+	$(call STREAM,$(ECO_FINAL)/oneonta.def,$(ECO)/gds,$@)
+
+eco-gds: $(ECO_FINAL)/oneonta.gds $(ECO_SYNTH)/oneonta.v
+
+# The new cells in orange over the cell density of the layout
+eco-picture: $(ECO_FINAL)/oneonta.odb
+	python3 scripts/placement_map.py --def $(ECO_FINAL)/oneonta.def --png doc/images/eco_cells.png \
+	  --mark 'eco_*' --mark 'u_core.u_frame_control.reset_pending*'
+
+# ==================================================================
 # Sign-off of the final layout
 # ==================================================================
 
-# From a clean checkout: synthesis, every layout stage and the stream,
-# then the project's own checks on the final netlist and layout, then
-# the sign-off command once for each power workload, the ring timing on
-# the functional run, and last the hand-off views, whose IR reports are
-# read from the two sign-off runs.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# From a clean checkout: synthesis, every layout stage of release 1.0
+# and the ECO of release 1.1, then the project's own checks on the
+# final netlist and layout, then the sign-off command once for each
+# power workload, the ring timing on the functional run, and last the
+# hand-off views, whose IR reports are read from the two sign-off runs.
+# make signoff judges release 1.1 and make signoff-1.0 release 1.0
+# alone. SIGNOFF_RECORD=1 renews runs/signoff.csv.
 SIGNOFF_VARIANTS := func shift
 SIGNOFF_RECORD   ?=
 FINAL_CHECKS     := final-check scan-sim reset-xcheck acs-check hold-area bist-netlist
-FINAL_VERIFY     := VERIFY_NETLIST=$(FLOW)/final/oneonta.v VERIFY_DEF=$(FLOW)/final/oneonta.def
-SIGNOFF_STEPS    := gds $(FINAL_CHECKS) signoff-variants ring-timing views
 
-.PHONY: signoff final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+SIGNOFF_STEPS_1_0 := gds $(FINAL_CHECKS) signoff-variants ring-timing views
+FINAL_VERIFY_1_0  := VERIFY_NETLIST=$(FLOW)/final/oneonta.v VERIFY_DEF=$(FLOW)/final/oneonta.def
+
+SIGNOFF_STEPS_1_1 := eco-gds $(FINAL_CHECKS) signoff-variants ring-timing eco-views
+FINAL_VERIFY_1_1  := VERIFY_NETLIST=$(ECO_FINAL)/oneonta.v VERIFY_DEF=$(ECO_FINAL)/oneonta.def \
+                     VERIFY_CHAINS=$(ECO_FINAL)/chains.txt VERIFY_SYNTH=$(ECO_SYNTH)/oneonta.v \
+                     VERIFY_TREE=$(ECO_TREE) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_STREAM=$(ECO_FINAL)/oneonta.gds \
+                     SIGNOFF_PREFIX=eco- RING_SIGNOFF=build/signoff/eco-func
+
+# The configuration, stream and output folders of the sign-off runs
+SIGNOFF_CONFIG ?= signoff/oneonta.toml
+SIGNOFF_STREAM ?= $(FLOW)/final/oneonta.gds
+SIGNOFF_PREFIX ?=
+
+.PHONY: signoff signoff-1.0 final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
 
 # The workloads' runs go side by side on half of the cores each, with
 # their output in build/signoff-VARIANT.log
@@ -349,39 +452,51 @@ SIGNOFF_HALF := 7
 
 # The stream is brought up to date once, before the two runs start, so
 # that they never check its stamps at the same time.
-signoff-variants: $(FLOW)/final/oneonta.gds
+signoff-variants: $(SIGNOFF_STREAM)
 	@pids=""; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  signoff run signoff/oneonta.toml -D variant=$$variant -j $(SIGNOFF_HALF) --out build/signoff/$$variant \
-	    $(if $(SIGNOFF_RECORD),--record) > build/signoff-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j $(SIGNOFF_HALF) \
+	    --out build/signoff/$(SIGNOFF_PREFIX)$$variant $(if $(SIGNOFF_RECORD),--record) \
+	    > build/signoff-$(SIGNOFF_PREFIX)$$variant.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for variant in $(SIGNOFF_VARIANTS); do echo "--- $$variant"; tail -4 build/signoff-$$variant.log; done; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  echo "--- $(SIGNOFF_PREFIX)$$variant"; tail -4 build/signoff-$(SIGNOFF_PREFIX)$$variant.log; \
+	done; \
 	exit $$status
 
-signoff:
+# Each step runs with the release's settings, and a failed stream ends
+# the sequence.
+define signoff_sequence
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(FINAL_VERIFY); then \
+	  if $(MAKE) --no-print-directory $$step $(2); then \
 	    passed=$$((passed + 1)); result=passed; \
 	  else \
 	    failed=$$((failed + 1)); result=FAILED; \
 	  fi; \
 	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	  case $$step in gds) [ $$result = passed ] || break;; esac; \
+	  case $$step in gds|eco-gds) [ $$result = passed ] || break;; esac; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+signoff:
+	$(call signoff_sequence,$(SIGNOFF_STEPS_1_1),$(FINAL_VERIFY_1_1))
+
+signoff-1.0:
+	$(call signoff_sequence,$(SIGNOFF_STEPS_1_0),$(FINAL_VERIFY_1_0))
 
 final-check: $(FLOW)/fill/oneonta.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/final/oneonta.def \
-	  --chains $(FLOW)/scan/chains.txt --settings flow/settings.tcl \
-	  --core-side $(CORE_SIDE) | tee $(FLOW)/final_check.txt
+	python3 scripts/check_floorplan.py --def $(VERIFY_DEF) \
+	  --chains $(VERIFY_CHAINS) --settings flow/settings.tcl \
+	  --core-side $(CORE_SIDE) | tee $(dir $(VERIFY_DEF))final_check.txt
 
-$(addprefix signoff-,$(SIGNOFF_VARIANTS)): signoff-%: $(FLOW)/final/oneonta.gds
-	signoff run signoff/oneonta.toml -D variant=$* -j $(SIGNOFF_JOBS) --out build/signoff/$* \
+$(addprefix signoff-,$(SIGNOFF_VARIANTS)): signoff-%: $(SIGNOFF_STREAM)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_PREFIX)$* \
 	  $(if $(SIGNOFF_RECORD),--record)
 
 clean-flow:
@@ -396,67 +511,75 @@ FORCE:
 # Copies of the final stream, netlist, SPEF and chain description, the
 # abstract, the constraints of every mode, a timing model at each corner
 # and the static drop of each power workload. The extraction rules hold
-# one model, so the one SPEF serves every corner.
-VIEWS_DIR      := $(FLOW)/views
+# one model, so the one SPEF serves every corner. Release 1.0's views
+# come from the flow's folder, release 1.1's from the ECO's.
 VIEW_CORNERS   := slow typical fast
 VIEW_MODES     := func capture shift
 VIEW_WORKLOADS := $(SIGNOFF_VARIANTS)
 VIEW_SUPPLY    := 1.2
 VIEW_IR_FACTOR := 1.25
-VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
-VIEW_IR        := $(foreach workload,$(VIEW_WORKLOADS),$(VIEWS_DIR)/ir_$(workload).txt $(VIEWS_DIR)/ir_$(workload).png)
-VIEW_FILES     := $(addprefix $(VIEWS_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef oneonta_chains.txt) \
-                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oneonta_$(corner).lib) $(VIEW_SDC) $(VIEW_IR)
 
-.PHONY: views
+# Target, layout folder (its final/ holds the database), chain
+# description and the prefix of the sign-off runs
+define view_rules
+$(1)_DIR      := $(2)/views
+$(1)_SDC      := $$(foreach mode,$$(VIEW_MODES),$$($(1)_DIR)/$$(mode).sdc)
+$(1)_IR       := $$(foreach workload,$$(VIEW_WORKLOADS),$$($(1)_DIR)/ir_$$(workload).txt $$($(1)_DIR)/ir_$$(workload).png)
+$(1)_FILES    := $$(addprefix $$($(1)_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef oneonta_chains.txt) \
+                 $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_DIR)/oneonta_$$(corner).lib) $$($(1)_SDC) $$($(1)_IR)
+$(1)_ABSTRACT := $$($(1)_DIR)/oneonta.lef $$($(1)_SDC) $$($(1)_DIR)/model/func.sdc
 
-views: $(VIEW_FILES)
-	@for file in $^; do \
-	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+.PHONY: $(1)
+
+$(1): $$($(1)_FILES)
+	@for file in $$^; do \
+	  if [ ! -s $$$$file ]; then echo "$(1): $$$$file is missing or empty"; exit 1; fi; \
 	done
-	@ls -l $^
+	@ls -l $$^
 
-$(VIEWS_DIR)/oneonta.gds: $(FLOW)/final/oneonta.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$$($(1)_DIR)/oneonta.gds: $(2)/final/oneonta.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/oneonta.v $(VIEWS_DIR)/oneonta.spef: $(VIEWS_DIR)/%: $(FLOW)/fill/oneonta.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final/$* $@
+$$($(1)_DIR)/oneonta.v $$($(1)_DIR)/oneonta.spef: $$($(1)_DIR)/%: $(2)/final/oneonta.gds
+	@mkdir -p $$(@D)
+	cp $(2)/final/$$* $$@
 
-$(VIEWS_DIR)/oneonta_chains.txt: $(FLOW)/fill/oneonta.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/scan/chains.txt $@
+$$($(1)_DIR)/oneonta_chains.txt: $(2)/final/oneonta.gds
+	@mkdir -p $$(@D)
+	cp $(3) $$@
 
-VIEW_ABSTRACT := $(VIEWS_DIR)/oneonta.lef $(VIEW_SDC) $(VIEWS_DIR)/model/func.sdc
-
-$(VIEW_ABSTRACT) &: $(FLOW)/fill/oneonta.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-	$(call LAYOUT_RUN,views)
-	cp $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views_$(FLOW_VIEW).log
+$$($(1)_ABSTRACT) &: $(2)/final/oneonta.gds flow/views.tcl $$(FLOW_SCRIPTS) $$(SDC_FILES)
+	$$(call LAYOUT_SCRIPT,flow/views.tcl,$$($(1)_DIR)/views_$$(FLOW_VIEW).log)
 
 # Each timing model is written in a session that loads only its own
-# corner. The sessions share one log, so they run one after another.
-$(VIEWS_DIR)/oneonta_%.lib: $(VIEWS_DIR)/model/func.sdc
-	$(call LAYOUT_RUN,views)
-	cp $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views_$(FLOW_VIEW).log
+# corner, one after another.
+$$($(1)_DIR)/oneonta_%.lib: $$($(1)_DIR)/model/func.sdc
+	$$(call LAYOUT_SCRIPT,flow/views.tcl,$$($(1)_DIR)/views_$$(FLOW_VIEW).log)
 
-$(VIEW_ABSTRACT):                 export FLOW_VIEW := abstract
-$(VIEWS_DIR)/oneonta_slow.lib:    export FLOW_VIEW := slow
-$(VIEWS_DIR)/oneonta_typical.lib: export FLOW_VIEW := typical
-$(VIEWS_DIR)/oneonta_fast.lib:    export FLOW_VIEW := fast
-$(VIEWS_DIR)/oneonta_typical.lib: | $(VIEWS_DIR)/oneonta_slow.lib
-$(VIEWS_DIR)/oneonta_fast.lib:    | $(VIEWS_DIR)/oneonta_typical.lib
+$$($(1)_ABSTRACT):                    export FLOW_DIR := $$(CURDIR)/$(2)
+$$($(1)_DIR)/oneonta_%.lib:           export FLOW_DIR := $$(CURDIR)/$(2)
+$$($(1)_ABSTRACT):                    export FLOW_VIEW := abstract
+$$($(1)_DIR)/oneonta_slow.lib:        export FLOW_VIEW := slow
+$$($(1)_DIR)/oneonta_typical.lib:     export FLOW_VIEW := typical
+$$($(1)_DIR)/oneonta_fast.lib:        export FLOW_VIEW := fast
+$$($(1)_DIR)/oneonta_typical.lib:     | $$($(1)_DIR)/oneonta_slow.lib
+$$($(1)_DIR)/oneonta_fast.lib:        | $$($(1)_DIR)/oneonta_typical.lib
 
 # Static drop of each rail from a sign-off run's IR analysis, at the
 # typical corner. The run gives it at the workload's own power, and the
 # report adds it at 1.25 times that power, since static drop follows
 # the current.
-$(VIEWS_DIR)/ir_%.txt $(VIEWS_DIR)/ir_%.png: build/signoff/%/report.json scripts/ir_report.py \
-                                             scripts/congestion_map.py $(FLOW)/fill/oneonta.odb
-	@mkdir -p $(@D)
-	python3 scripts/ir_report.py --run build/signoff/$* --name $* --def $(FLOW)/final/oneonta.def \
-	  --supply $(VIEW_SUPPLY) --factor $(VIEW_IR_FACTOR) --skip 'FILLER_*' \
-	  --text $(VIEWS_DIR)/ir_$*.txt --png $(VIEWS_DIR)/ir_$*.png | grep -E '^(Static|Rail|VDD|VSS) '
+$$($(1)_DIR)/ir_%.txt $$($(1)_DIR)/ir_%.png: build/signoff/$(4)%/report.json scripts/ir_report.py \
+                                             scripts/congestion_map.py $(2)/final/oneonta.gds
+	@mkdir -p $$(@D)
+	python3 scripts/ir_report.py --run build/signoff/$(4)$$* --name $$* --def $(2)/final/oneonta.def \
+	  --supply $$(VIEW_SUPPLY) --factor $$(VIEW_IR_FACTOR) --skip 'FILLER_*' \
+	  --text $$($(1)_DIR)/ir_$$*.txt --png $$($(1)_DIR)/ir_$$*.png | grep -E '^(Static|Rail|VDD|VSS) '
+endef
+
+$(eval $(call view_rules,views,$(FLOW),$(FLOW)/scan/chains.txt,))
+$(eval $(call view_rules,eco-views,$(ECO),$(ECO_FINAL)/chains.txt,eco-))
 
 build/signoff/%/report.json:
 	@echo "views: build/signoff/$* holds no sign-off run; make signoff-$* comes first"

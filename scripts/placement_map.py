@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -16,6 +17,7 @@ BACKGROUND = (10, 10, 20)
 CORE = (30, 30, 45)
 SRAM = (150, 210, 90)
 PAD = (230, 110, 160)
+MARK = (255, 140, 0)
 
 
 def main():
@@ -23,6 +25,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--tile", type=float, default=4.0, help="um a pixel")
+    parser.add_argument("--mark", action="append", default=[], metavar="PATTERN",
+                        help="instances drawn in orange over the density, by name")
     arguments = parser.parse_args()
 
     sizes = read_sizes()
@@ -45,9 +49,12 @@ def main():
             for line in range(int(y / tile), int((y + 3.78) / tile) + 1):
                 paint[line][column] = CORE
 
-    pattern = r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+    pattern = r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for master, x, y, orient in re.findall(pattern, section, re.M):
+    marks = []
+    for name, master, x, y, orient in re.findall(pattern, section, re.M):
+        if any(fnmatch.fnmatchcase(name.replace("\\", ""), mark) for mark in arguments.mark):
+            marks.append((int(x) / units, int(y) / units))
         if master not in sizes:
             continue
         width, height = sizes[master]
@@ -69,6 +76,16 @@ def main():
                 level = min(1.0, area[line][column] / (tile * tile))
                 grey = round(60 + 180 * level)
                 paint[line][column] = (grey, grey, grey)
+
+    # Marked cells as squares of five tiles, so that a single cell shows
+    for x, y in marks:
+        for line in range(int(y / tile) - 2, int(y / tile) + 3):
+            for column in range(int(x / tile) - 2, int(x / tile) + 3):
+                if 0 <= line < lines and 0 <= column < columns:
+                    paint[line][column] = MARK
+    if arguments.mark and not marks:
+        sys.exit(f"placement_map: no instance matches {' '.join(arguments.mark)}")
+    print(f"placement_map: {len(marks)} marked instances")
     write_png(arguments.png, list(reversed(paint)))
 
 
