@@ -310,23 +310,27 @@ docs:
 # The unit benches of the front end, correlator and detector (dsp_a),
 # the carrier loop and frame control (dsp_b), the decoder and frame
 # store (fec) and the whole core (sys), each from its own script, built
-# by the simulator. Each script takes its output folder under its own
+# by the simulator, on the RTL of release 1.0 and on the patched copy
+# of release 1.1. Each script takes its output folder under its own
 # name; the sys script takes it as its argument.
 UNIT_BENCHES := dsp_a dsp_b fec sys
 UNIT_DIR     := build/unit
 
-unit:
+unit: $(ECO_DESIGN)
 	@failed=0; \
-	for bench in $(UNIT_BENCHES); do \
-	  dir=$(UNIT_DIR)/$$bench; log=$(UNIT_DIR)/$$bench.log; mkdir -p $$dir; \
-	  args=; [ $$bench = sys ] && args=$$dir; \
-	  start=$$(date +%s); \
-	  if VERILATE="$(UNIT_VERILATE)" WORK=$$dir BUILD_DIR=$$dir BUILD=$$dir \
-	     sh tests/unit/$$bench/run.sh $$args > $$log 2>&1; then \
-	    echo "unit: $$bench passed in $$(( $$(date +%s) - start )) s ($$log)"; \
-	  else \
-	    tail -n 20 $$log; echo "unit: $$bench FAILED ($$log)"; failed=$$((failed + 1)); \
-	  fi; \
+	for release in 1.0 1.1; do \
+	  case $$release in 1.0) tree=.;; 1.1) tree=$(ECO_TREE);; esac; \
+	  for bench in $(UNIT_BENCHES); do \
+	    dir=$(CURDIR)/$(UNIT_DIR)/$$release/$$bench; log=$(UNIT_DIR)/$$release/$$bench.log; mkdir -p $$dir; \
+	    args=; [ $$bench = sys ] && args=$$dir; \
+	    start=$$(date +%s); \
+	    if VERILATE="$(UNIT_VERILATE)" WORK=$$dir BUILD_DIR=$$dir BUILD=$$dir \
+	       sh $$tree/tests/unit/$$bench/run.sh $$args > $$log 2>&1; then \
+	      echo "unit: $$bench of release $$release passed in $$(( $$(date +%s) - start )) s ($$log)"; \
+	    else \
+	      tail -n 20 $$log; echo "unit: $$bench of release $$release FAILED ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
 	done; \
 	[ $$failed -eq 0 ]
 
