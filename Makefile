@@ -20,6 +20,16 @@ SYNTH_DIR          ?= $(FLOW)/synth
 PICTURE_RESOLUTION ?= 2.5
 BINS_RANGE         := 4 5 6 7 8 9 10 11 12
 
+# Release 1.1, the ECO on release 1.0's routed database
+ECO            := build/eco
+ECO_PATCH      := eco/release_1_1.patch
+ECO_SCRIPT     := eco/release_1_1.tcl
+ECO_TREE       := $(ECO)/tree
+ECO_SYNTH      := $(ECO)/synth
+ECO_FINAL      := $(ECO)/final
+ECO_DESIGN     := $(ECO)/design.json
+ECO_CONFIG     := signoff/oneonta_1_1.toml
+
 export FLOW_DIR      := $(CURDIR)/$(FLOW)
 export FLOW_SDC      := $(CURDIR)/$(SDC)
 export FLOW_THREADS  := $(THREADS)
@@ -218,9 +228,9 @@ doc-pictures: $(FLOW)/route/oneonta.odb
 	python3 scripts/placement_map.py --def $(FLOW)/place/oneonta.def --png doc/images/placement.png
 	$(call CONGESTION_MAP,runs/congestion.png)
 
-routed-picture: $(FLOW)/fill/oneonta.odb
-	$(call PICTURE,$(FLOW)/final/oneonta.def,$(CURDIR)/$(FLOW)/routed.png,6)
-	cp $(FLOW)/routed.png doc/images/routed.png
+routed-picture: $(ECO_FINAL)/oneonta.odb
+	$(call PICTURE,$(ECO_FINAL)/oneonta.def,$(CURDIR)/$(ECO)/routed.png,6)
+	cp $(ECO)/routed.png doc/images/routed.png
 
 # ==================================================================
 # Netlist checks
@@ -361,14 +371,6 @@ test:
 # to a copy of the tree, since release 1.0's database must still come
 # from the committed files. The copy is renewed when the patch or a
 # copied file changes.
-ECO          := build/eco
-ECO_PATCH    := eco/release_1_1.patch
-ECO_SCRIPT   := eco/release_1_1.tcl
-ECO_TREE     := $(ECO)/tree
-ECO_SYNTH    := $(ECO)/synth
-ECO_FINAL    := $(ECO)/final
-ECO_DESIGN   := $(ECO)/design.json
-ECO_CONFIG   := signoff/oneonta_1_1.toml
 ECO_COPIED   := design.json $(sort $(shell find rtl tb model tests scripts -type f -not -path '*/__pycache__/*'))
 ECO_RTL      := $(addprefix $(ECO_TREE)/,$(RTL))
 
