@@ -452,21 +452,21 @@ SIGNOFF_PREFIX ?=
 
 .PHONY: signoff signoff-1.0 final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
 
-# The workloads' runs go side by side on half of the cores each, with
-# their output in build/signoff-VARIANT.log
-SIGNOFF_HALF := 7
+# The workloads' runs go one after the other on SIGNOFF_JOBS cores each,
+# with their output in build/signoff-VARIANT.log. Side by side, each run
+# held about 13 GB while both ran their DRC and LVS jobs, and on a machine
+# of 47 GB the kernel's out-of-memory killer ended one of the two
+# (runs/release_1_1.rst).
+# A failed run does not stop the next one.
 
-# The stream is brought up to date once, before the two runs start, so
-# that they never check its stamps at the same time.
+# The stream is brought up to date once, before the runs start, so that
+# no run checks its stamps while another reads it.
 signoff-variants: $(SIGNOFF_STREAM)
-	@pids=""; \
+	@status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j $(SIGNOFF_HALF) \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$(SIGNOFF_PREFIX)$$variant $(if $(SIGNOFF_RECORD),--record) \
-	    > build/signoff-$(SIGNOFF_PREFIX)$$variant.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for variant in $(SIGNOFF_VARIANTS); do \
+	    > build/signoff-$(SIGNOFF_PREFIX)$$variant.log 2>&1 || status=1; \
 	  echo "--- $(SIGNOFF_PREFIX)$$variant"; tail -4 build/signoff-$(SIGNOFF_PREFIX)$$variant.log; \
 	done; \
 	exit $$status
