@@ -15,6 +15,10 @@ delivers every received frame with a 3-octet header to a host MCU over an
 ring, which several chips can share. All of the core runs from one 115.2 MHz
 clock.
 
+This is release 1.1, an ECO on the routed layout of release 1.0. It changes
+what the back-end reset does (section 12) and keeps the pins, the outline,
+the floorplan, every cell of release 1.0 and the clock tree.
+
 The function is defined in the specification (Oneonta-DEMOD Eight-Channel
 MR-FSK Receiver) and the pins, registers and bus protocols in the interface
 document (Oneonta-DEMOD Interface), cited here by section (for example
@@ -70,10 +74,12 @@ Domain                           Clock       Reset asserted by
 core logic and SRAMs             core_clk    rst_n
 front-end capture, FIFO write    fe_clk      rst_n or INTAKE_RESET
 register ring                    ring_clk    rst_n alone
-host interface registers         host_div    rst_n or HOST_RESET
+host interface registers         host_div    rst_n, HOST_RESET or BACKEND_RESET
 ===============================  ==========  ==================================
 
-CHANNEL_RESET and BACKEND_RESET act within the core domain (interface 5).
+CHANNEL_RESET and BACKEND_RESET act within the core domain (interface 5),
+and BACKEND_RESET holds the host interface as HOST_RESET does. In release
+1.0 the host interface registers were reset by rst_n or HOST_RESET alone.
 In test mode every synchronizer is bypassed and the soft resets drop out
 (section 7).
 
@@ -198,10 +204,13 @@ uncoded, so it fills its buffer in about 41 ms, and four short frames take
 all descriptors sooner. The bus moves up to 28.8 Moctet/s, about 70 times
 what eight such channels deliver.
 
-host_clk stays low while rst_n is low and keeps running during HOST_RESET.
-HOST_RESET drops the frame being sent, while the queued frames stay and are
-sent from their header after the reset. The next header is offered from the
-third rising edge of host_clk after HOST_RESET ends.
+host_clk stays low while rst_n is low and keeps running during HOST_RESET
+and BACKEND_RESET. Either reset drops the frame being sent, which ends
+without host_last, so the host discards what it took of it and takes the
+next octet as a header. After HOST_RESET the queued frames stay and are sent
+from their header. BACKEND_RESET empties the frame store, so the next frame
+after it is the next one committed. The next header is offered from the
+third rising edge of host_clk after the reset ends.
 
 5 Register Ring
 ===============
@@ -424,14 +433,15 @@ of soft-bit RAM 3 rose for one cycle in the gap before its reset.
 ----------
 
 There are eight chains, each from a scan input on fe_i to a scan output on
-host_data. The table gives them as stitched in run 19.
+host_data. The table gives them as stitched in run 19 and grown by the ECO
+of release 1.1 in run 22, which put its eight new flip-flops into chain 2.
 
 =======  =====  ==========  ============  ======  =======  =====================  =======
 Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
 =======  =====  ==========  ============  ======  =======  =====================  =======
 0        A      fe_i[0]     host_data[0]  2,264   rising   none                   none
 1        A      fe_i[1]     host_data[1]  2,265   rising   none                   none
-2        A      fe_i[2]     host_data[2]  2,264   rising   none                   none
+2        A      fe_i[2]     host_data[2]  2,272   rising   none                   none
 3        A      fe_i[3]     host_data[3]  2,265   rising   none                   none
 4        B      fe_i[4]     host_data[4]  2,150   falling  scan_retime_latch_4    none
 5        B      fe_i[5]     host_data[5]  2,150   falling  scan_retime_latch_5    none
@@ -439,20 +449,23 @@ Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch       
 7        B      fe_i[7]     host_data[7]  2,151   falling  scan_retime_latch_7    none
 =======  =====  ==========  ============  ======  =======  =====================  =======
 
-The chains hold 17,659 flip-flops, 9,058 in group A (51.3%) and 8,601 in
-group B. No chain crosses between groups, so none holds a lockup latch. A
-bit driven on a scan input in cycle n is strobed at the scan output in cycle
-n + length, in both groups. The longest chain sets a load at 2,265 cycles
-(90.6 us at 25 MHz), and the shorter chains take leading bits that are
-shifted out unused.
+The chains hold 17,667 flip-flops, 9,066 in group A (51.3%) and 8,601 in
+group B (release 1.0: 17,659, with chain 2 at 2,264). No chain crosses
+between groups, so none holds a lockup latch. A bit driven on a scan input
+in cycle n is strobed at the scan output in cycle n + length, in both
+groups. The longest chain sets a load at 2,272 cycles (90.9 us at 25 MHz),
+and the shorter chains take leading bits that are shifted out unused.
 
 7.6 Chain description
 ---------------------
 
-The chain description is committed as views/oneonta_chains.txt and
-delivered as oneonta_chains.txt among the hand-off views. The stitch stage
-writes it, and the sign-off run compares the committed copy with the one
-that the flow builds. It is a text file of the following lines.
+The chain description of release 1.1 is committed as
+views/oneonta_chains_1_1.txt, and release 1.0's as views/oneonta_chains.txt.
+Each is delivered as oneonta_chains.txt among its release's hand-off views.
+The stitch stage writes release 1.0's, the ECO script inserts its new
+flip-flops into a copy of it, and each sign-off configuration compares its
+committed copy with the one that its build writes. It is a text file of the
+following lines.
 
 =======  ==================================================================
 Line     Fields, separated by spaces
@@ -476,21 +489,22 @@ final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
 tester timing of 7.3, loads and unloads random data around one capture,
 checks that every chain returns its bits at the delay that the description
 gives, and counts the clock edges at one flip-flop of each chain. In the
-``make signoff`` of run 19 it printed:
+``make signoff`` of run 22 it printed, on release 1.1's netlist:
 
 .. code-block:: text
 
    chain  group  length  delay  measured  flush bits  mismatches  captured changes
-       0  A        2264   2264      2264        2362           0              1106
-       1  A        2265   2265      2265        2361           0              1104
-       4  B        2150   2150      2150        2476           0              1064
-       7  B        2151   2151      2151        2475           0              1061
-   core_clk cycles 6896, rising edges 6896, falling edges 6896
+       0  A        2264   2264      2264        2376           0              1082
+       2  A        2272   2272      2272        2368           0              1115
+       4  B        2150   2150      2150        2490           0              1097
+       7  B        2151   2151      2151        2489           0              1075
+   core_clk cycles 6917, rising edges 6917, falling edges 6917
    scan shift simulation passed
 
 Every chain flushed without a mismatch at its listed delay, every capture
 changed about half of a chain's bits, and every probe saw exactly one edge
-in each of the 6,896 cycles.
+in each of the 6,917 cycles. Chain 2 carries the eight flip-flops of the
+ECO.
 
 7.7 Not delivered
 -----------------
@@ -704,47 +718,51 @@ u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              sam
 9.3 Hand-off views
 ------------------
 
-``make views`` collects the hand-off views in build/flow/views from the
-final database and from the two sign-off runs, so it runs after both of them
-in ``make signoff``. The views are never committed, except the scan chain
-description. Every view below comes from run 19, one ``make signoff`` from a
-clean clone of commit 0f15f0b, and the IR reports from the two sign-off runs
-of that same run. A figure marked as an estimate rests on the kit's one
-nominal extraction at a corner that the extraction does not model.
+``make eco-views`` collects the hand-off views of release 1.1 in
+build/eco/views from the ECO's final database and from the two sign-off
+runs, so it runs after both of them in ``make signoff``. The views are
+never committed, except the scan chain descriptions. Every view below
+comes from run 22, one ``make signoff`` from a clean clone of commit
+ac6edbe, and the IR reports from the two sign-off runs of that same run.
+Release 1.0's views come from ``make views`` in build/flow/views, and
+runs/views.rst gives them as run 19 made them. A figure marked as an
+estimate rests on the kit's one nominal extraction at a corner that the
+extraction does not model.
 
 ===================  =========================================  ============  ========================================
 File                 Holds                                      Made by       Rests on
 ===================  =========================================  ============  ========================================
-oneonta.gds          the whole die: routed layout with the      run 19,       final DEF; sign-off DRC clean with no
-                     kit's cell, pad, bond pad and SRAM         ``make gds``  NW.b marker left, LVS clean
-                     layouts, seal ring and density fill
-oneonta.v            final netlist with pads, bond pads, scan   run 19,       fill-stage database; LVS against the GDS
-                     chains, retiming latches, clock trees,     fill stage    clean (251,159 instances, 49 ports)
+oneonta.gds          the whole die: routed layout with the      run 22,       the ECO's final DEF; sign-off DRC and
+                     kit's cell, pad, bond pad and SRAM         ``make        LVS clean
+                     layouts, seal ring and density fill        eco-gds``
+oneonta.v            final netlist with pads, bond pads, scan   run 22,       the ECO's database; LVS against the GDS
+                     chains, retiming latches, clock trees,     ECO route     clean (251,063 instances, 49 ports)
                      hold buffers and fillers
-oneonta.spef         parasitics of every signal net             run 19,       the kit's one nominal extraction model;
-                                                                fill stage    at the slow and fast corners an estimate
-oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 19,       the nominal SPEF unscaled at the slow
-                     setup +1.125 ns, hold +0.203 ns,           views         corner, so every arc is an estimate; the
+oneonta.spef         parasitics of every signal net             run 22,       the kit's one nominal extraction model;
+                                                                ECO route     at the slow and fast corners an estimate
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 22,       the nominal SPEF unscaled at the slow
+                     setup +1.125 ns, hold +0.203 ns,           eco-views     corner, so every arc is an estimate; the
                      both estimates                                           SRAMs' slow view
-oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 19,       the nominal SPEF at its own corner; the
-                     setup +4.056 ns, hold +0.127 ns            views         SRAMs' typical view
-oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 19,       the nominal SPEF unscaled at the fast
-                     setup +4.039 ns, hold +0.078 ns,           views         corner, so every arc is an estimate; the
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 22,       the nominal SPEF at its own corner; the
+                     setup +4.056 ns, hold +0.127 ns            eco-views     SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 22,       the nominal SPEF unscaled at the fast
+                     setup +4.039 ns, hold +0.078 ns,           eco-views     corner, so every arc is an estimate; the
                      both estimates                                           SRAMs' fast view, at -55 C
-oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 19,       final database; every layer blocked over
-                     and four supplies on the bond pads'        views         the die, so it suits floorplanning and
-                     TopMetal2                                                not bonding
-MODE.sdc             constraints of func, capture and shift,    run 19,       constraints/ (section 8)
-                     with included files written in place       views
-oneonta_chains.txt   scan chain description (7.6)               run 19,       equal to views/oneonta_chains.txt, which
-                                                                stitch stage  sign-off compares; ``make scan-sim``
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 22,       the ECO's database; every layer blocked
+                     and four supplies on the bond pads'        eco-views     over the die, so it suits floorplanning
+                     TopMetal2; byte for byte release 1.0's                   and not bonding
+MODE.sdc             constraints of func, capture and shift,    run 22,       constraints/ (section 8)
+                     with included files written in place       eco-views
+oneonta_chains.txt   scan chain description (7.6)               run 22,       equal to views/oneonta_chains_1_1.txt,
+                                                                ECO           which sign-off compares; ``make
+                                                                              scan-sim``
 ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off      power at the typical corner on the
-                     workload: worst drop and place, drop at    func, run 19  nominal extraction, with the workload's
+                     workload: worst drop and place, drop at    func, run 22  nominal extraction, with the workload's
                      1.25 times the power, ten instances with                 activity on the final netlist
                      the largest drop, drop map (section 10)
 ir_shift.txt, .png   the same for the shift workload            sign-off      as ir_func
                                                                 shift,
-                                                                run 19
+                                                                run 22
 ===================  =========================================  ============  ========================================
 
 The timing models come from the functional constraints without the board's
@@ -829,7 +847,9 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of run 19 (build/signoff/func and build/signoff/shift, report.json).
+figures of release 1.1 in run 22 (build/signoff/eco-func and
+build/signoff/eco-shift, report.json); release 1.0's of run 19 differ by
+less than 0.1 mW (runs/release_1_1.rst, section 6).
 
 The functional workload (func) is all eight channels decoding 4-FSK at
 200 ksym/s, and the shift workload (shift) shifts random data through every
@@ -839,8 +859,8 @@ chain.
 Workload  Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
                                                                                 (mW)       cycle (nJ)
 ========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-func      func      115.2 MHz   1,995.3      98.32       32.16       3.65       0.01       0.85
-shift     shift     25 MHz      26.74        29.63       8.63        2.24       0.15       1.19
+func      func      115.2 MHz   1,995.3      98.38       32.17       3.65       0.01       0.85
+shift     shift     25 MHz      26.74        29.64       8.63        2.24       0.15       1.19
 ========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
 The functional workload gives the larger power, 3.3 times that of the shift
@@ -853,7 +873,7 @@ idle, whose 0.15 mW is the internal power of their clock pins. Its window
 also holds 10.7 us outside the 401 shift cycles (scan_en is high for 60.0%
 of the window), in which the chip is reset and idles in functional mode at
 25 MHz. The power of the shift cycles alone therefore lies between 29.6 mW
-and 29.63 / 0.600 = 49.4 mW.
+and 29.64 / 0.600 = 49.4 mW.
 
 The usual expectation for scan test, a shift power of two to four times the
 functional peak (Scan Shift Frequency Limits, section 1, the power
@@ -873,14 +893,15 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of run 19 (ir_func.txt and ir_shift.txt among the
-views).
+The table gives the drop of release 1.1 in run 22 (ir_func.txt and
+ir_shift.txt among the views); release 1.0's of run 19 differs by 0.01 mV
+at most.
 
 ======  =================  ================  ======================  ============  ======================
 Rail    func               shift             func at 1.25 x power    Limit         Worst place, func (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     12.39 mV, 1.032%   3.32 mV, 0.277%   15.49 mV, 1.290%        24.0 mV (2%)  1,277, 1,728
-VSS     10.42 mV, 0.869%   2.75 mV, 0.229%   13.03 mV, 1.086%        24.0 mV (2%)  1,380, 1,678
+VDD     12.40 mV, 1.033%   3.32 mV, 0.277%   15.50 mV, 1.291%        24.0 mV (2%)  1,277, 1,728
+VSS     10.43 mV, 0.869%   2.75 mV, 0.229%   13.04 mV, 1.087%        24.0 mV (2%)  1,380, 1,678
 ======  =================  ================  ======================  ============  ======================
 
 Both rails meet 2% at 1.25 times the functional power, the larger one, with
@@ -891,19 +912,21 @@ north of its centre and far from the pads on every edge. The worst
 instances on VDD are the clock buffer clkbuf_4_0_0__040_ and cells of frame
 control in the row at y = 1,728 um, and on VSS the clock buffer
 clkbuf_leaf_260_u_core__2759_ and cells of frame control at y = 1,678 um.
-In the shift workload the worst places lie nearer the centre, at x = 1,389
+In the shift workload the worst places lie nearer the centre, at x = 1,404
 and y = 1,486 um on VDD and at x = 1,229 and y = 1,436 um on VSS.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Both maps of run 19 are kept as runs/ir_func.png and
-runs/ir_shift.png, and the functional one is shown below.
+only a few nodes. Both maps of run 22 are kept as runs/ir_func_1_1.png
+and runs/ir_shift_1_1.png (copies of the views' maps, which
+scripts/ir_report.py wrote), and the functional one is shown below;
+runs/ir_func.png and runs/ir_shift.png are release 1.0's of run 19.
 
-.. image:: ../runs/ir_func.png
+.. image:: ../runs/ir_func_1_1.png
    :width: 504
    :alt: Static drop of VDD (left) and VSS (right) in the functional
-         workload, run 19, largest near the middle of the core
+         workload, run 22, largest near the middle of the core
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -926,18 +949,27 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-This release is not signed off. The limits below apply to run 19.
+This release is not signed off. The limits below apply to release 1.1
+(run 22) unless release 1.0 is named.
 
-* Both sign-off runs of run 19 end in SIGNOFF OPEN, with 29 checks passed
-  and none failed, and the release runs of run 20 in SIGNOFF FAIL: the
-  routing check's layer item counts the 45 signal ports on the bond pads'
-  TopMetal2 as wires above Metal5 (signoff/pending). No signal wire runs
-  above Metal5, and the item does not change the layout.
+* Both sign-off runs of run 22 end in SIGNOFF OPEN, with 30 checks passed
+  and none failed, as did release 1.0's runs of run 19 (29 passed; the
+  frozen check is release 1.1's alone), and release 1.0's release runs of
+  run 20 in SIGNOFF FAIL: the routing check's layer item counts the 45
+  signal ports on the bond pads' TopMetal2 as wires above Metal5
+  (signoff/pending). No signal wire runs above Metal5, and the item does
+  not change the layout.
 * Sign-off's antenna check cannot see the gates behind the inputs of the
   output pads and bond pads, whose LEF holds no gate area. The kit's
   antenna deck, with a driver counted as protection only at the layers
-  that join it (make antenna-deck), stands in for those nets: on run 19's
-  stream it gave no marker (runs/signoff_run17.rst, section 6).
+  that join it (make antenna-deck), stands in for those nets: on release
+  1.1's stream it gave no marker (runs/release_1_1.rst, section 7), nor
+  on run 19's (runs/signoff_run17.rst, section 6).
+* Release 1.0's known fault is the host bus hang of design review R17: a
+  BACKEND_RESET while a frame is being sent leaves the host bus without
+  host_last and without any later frame until HOST_RESET or rst_n
+  (interface 5 gives the workaround for release 1.0 hosts, which was not
+  simulated).
 * The kit's extraction rules hold one nominal model, so every figure at the
   slow and fast corners is an estimate (9.3).
 * The timing models hold functional mode alone, leave out the board's input
@@ -954,3 +986,78 @@ This release is not signed off. The limits below apply to run 19.
   (10.3).
 * Sign-off lists the reset pin's crossing with its reason and does not
   verify it.
+
+12 Changes in Release 1.1
+=========================
+
+12.1 Function
+-------------
+
+Release 1.1 mends two faults of release 1.0 around CONTROL.BACKEND_RESET
+(design review R17 and R18). In release 1.0 the back-end reset cleared the
+frame store's read state but not the host interface, so a frame whose last
+word had not yet been read when the reset came left the host bus waiting
+for ever: the host saw a header and some octets without host_last, and
+then nothing until HOST_RESET or rst_n. Release 1.0 also read the reset
+only at each symbol of a channel, so a pulse shorter than a symbol period
+could let a frame run on, unstored and uncounted.
+
+In release 1.1 BACKEND_RESET holds the host interface exactly as HOST_RESET
+does, and a channel that is in PHR or PSDU while the bit is 1 keeps a mark
+until its next symbol, where the frame ends and is counted once in
+FRAMES_DROPPED. The host may therefore set the bit in one write of CONTROL
+and clear it in the next. The outcome of each order of events is given in
+specification 3.11 and interface 5. The frame on the host bus at the reset
+is cut without host_last, and the frames committed but not yet sent are
+lost, as they were in release 1.0.
+
+12.2 Views
+----------
+
+The chip is pin-compatible with release 1.0. The sign-off's frozen check
+holds the ports, the pin shapes, the pin order along each edge, the die and
+core outline, the place of every release 1.0 cell and the clock tree
+against release 1.0's final layout, and all were unchanged (sign-off's frozen check in both runs of run 22: 7 of 7 items, 0
+changes).
+The abstract LEF of release 1.1 is byte for byte that of release 1.0
+(SHA-256 35ab7ac5...; both written by ``make views`` and ``make
+eco-views`` from the final databases of one build of commit 9fcc081), so
+an integrator who holds release 1.0's LEF keeps it. The constraints of
+every mode are unchanged.
+
+The views below replace those of release 1.0.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         64 new cells in place of fillers, 144 nets routed
+                    again, new metal fill
+oneonta.v           the 64 new cells and their nets
+oneonta.spef        parasitics of the routed nets
+oneonta_*.lib       timing models from the new database
+oneonta_chains.txt  chain 2 holds the 8 new reset_pending flip-flops after
+                    u_core.u_frame_control.event_valid, 2,272 long
+ir_*.txt, .png      the IR reports of both workloads on release 1.1
+==================  =====================================================
+
+The chain description of release 1.1 is committed as
+views/oneonta_chains_1_1.txt. Release 1.1's views come from ``make
+eco-views`` in build/eco/views, and ``make views`` still builds release
+1.0's in build/flow/views.
+
+12.3 Layout
+-----------
+
+The ECO (eco/release_1_1.tcl) edits the filled database of release 1.0. It
+adds 64 cells: a NAND gate and an inverter that join the two reset bits for
+the host interface and the host_div reset request, and for frame control
+8 flip-flops (reset_pending), their next-state gates, a multiplexer by
+event channel and an OR gate at the one gate that refuses a frame. Each new
+cell takes the place of fillers of exactly its width, so no release 1.0 cell
+moves, and the new flip-flops are clocked from existing leaves of the group A
+tree. The picture shows where they went (orange, over the cell density).
+
+.. image:: images/eco_cells.png
+   :width: 420
+   :alt: Release 1.1's 64 new cells in orange over the layout's cell
+         density, most of them in the middle north of the core

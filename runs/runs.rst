@@ -64,9 +64,18 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        0f15f0b, release 1.0
 20     Release runs on run 19's    GDS          +1.108    0.000     +0.083    0            0      1,872,129
        build, files of 14faaa5
+21a    ECO trials on run 19's      ECO route    +1.125    0.000     +0.072    0            0      —
+       database (polarity, names)
+22     Clean make signoff on       GDS          +1.108    0.000     +0.083    0            0      1,873,350
+       ac6edbe, release 1.1 ECO
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
+Run 21a is the ECO script's trials on run 19's filled database, timed by
+the flow's report after the ECO's route, and its DRC column is the
+router's checker. Run 22 is release 1.1: release 1.0 rebuilt
+with run 19's netlist and DEF, then the ECO, and its figures are the
+sign-off command's slack check and placement area.
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
 check (run 19's sign-off runs gave the same figures).
@@ -101,6 +110,8 @@ decided something are:
 * ``signoff_run17.rst``: the clean ``make signoff`` runs 17 to 19 with
   both workloads, the release runs (run 20) and the figures before and
   after.
+* ``release_1_1.rst``: the back-end reset ECO of release 1.1, its trials
+  on run 19's database (run 21a) and the clean ``make signoff`` of run 22.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,

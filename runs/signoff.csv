@@ -33,3 +33,37 @@ oneonta-shift,setup_slack_ns,1.10791
 oneonta-shift,synth_cells,84793
 oneonta-shift,timed_endpoints,124544
 oneonta-shift,wire_length_um,5.49929e+06
+oneonta_1_1-func,bench_corr_cycles,14
+oneonta_1_1-func,bench_dropped_samples,0
+oneonta_1_1-func,bench_loop_cycles,42
+oneonta_1_1-func,bench_sample_rate_msps,12.8163
+oneonta_1_1-func,cell_area_um2,1.87335e+06
+oneonta_1_1-func,core_area_um2,4.67027e+06
+oneonta_1_1-func,die_area_um2,8.08265e+06
+oneonta_1_1-func,excepted_endpoints,1234
+oneonta_1_1-func,exceptions,16
+oneonta_1_1-func,hold_slack_ns,0.083027
+oneonta_1_1-func,max_delays_ns,8.68
+oneonta_1_1-func,period_ns,8.68
+oneonta_1_1-func,power_mw,98.3778
+oneonta_1_1-func,setup_slack_ns,1.10816
+oneonta_1_1-func,synth_cells,84810
+oneonta_1_1-func,timed_endpoints,124616
+oneonta_1_1-func,wire_length_um,5.51361e+06
+oneonta_1_1-shift,bench_corr_cycles,14
+oneonta_1_1-shift,bench_dropped_samples,0
+oneonta_1_1-shift,bench_loop_cycles,42
+oneonta_1_1-shift,bench_sample_rate_msps,12.8163
+oneonta_1_1-shift,cell_area_um2,1.87335e+06
+oneonta_1_1-shift,core_area_um2,4.67027e+06
+oneonta_1_1-shift,die_area_um2,8.08265e+06
+oneonta_1_1-shift,excepted_endpoints,1234
+oneonta_1_1-shift,exceptions,16
+oneonta_1_1-shift,hold_slack_ns,0.083027
+oneonta_1_1-shift,max_delays_ns,8.68
+oneonta_1_1-shift,period_ns,8.68
+oneonta_1_1-shift,power_mw,29.6369
+oneonta_1_1-shift,setup_slack_ns,1.10816
+oneonta_1_1-shift,synth_cells,84810
+oneonta_1_1-shift,timed_endpoints,124616
+oneonta_1_1-shift,wire_length_um,5.51361e+06
