@@ -48,6 +48,11 @@ set units {
   viterbi_decoder frame_backend frame_store host_interface config_ring
   memory_bist sram_wrapper
 }
+# Release 1.2's gated RTL has a module for each place of a unit that
+# is placed several times, and names its units by patterns instead.
+if {[info exists env(SYNTH_UNITS)]} {
+  set units $env(SYNTH_UNITS)
+}
 set_keep_hierarchy -in_place {*}$units
 
 # The pad ring's corner cells have no Liberty. Their models, cut from
@@ -66,10 +71,16 @@ if {[llength $scan_ports] != 16} {
 }
 set_dont_touch [concat $kept $scan_ports]
 
-synthesize -stages $out_dir/stages
+# Release 1.2's first step writes the elaborated RTL, with the units
+# kept, for the clock gates to be inferred in it, and stops there.
+if {[info exists env(SYNTH_ELABORATED)]} {
+  write_elaborated_rtl -keep_hier $env(SYNTH_ELABORATED)
+} else {
+  synthesize -stages $out_dir/stages
 
-# Results
-report_results
-write_netlist -flat -paths $out_dir/oneonta.v
-report_cell_usage -flat > $out_dir/cell_usage.rpt
-report_checks -path_count 20 > $out_dir/timing.rpt
+  # Results
+  report_results
+  write_netlist -flat -paths $out_dir/oneonta.v
+  report_cell_usage -flat > $out_dir/cell_usage.rpt
+  report_checks -path_count 20 > $out_dir/timing.rpt
+}

@@ -28,9 +28,27 @@ define SYNTH_RUN
 	SYNTH_DIR=$(abspath $(@D)) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	$(if $(SYNTH_UNITS),SYNTH_UNITS="$(SYNTH_UNITS)") \
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(Note: \[FLOW-040\]|cells|registers|area|worst slack)' $(@D)/synth.log
+endef
+
+# The elaborated RTL, with the units kept, in which release 1.2's clock
+# gates are inferred before synthesis
+define ELABORATE_RUN
+	@mkdir -p $(@D)
+	sed -n '/^module sg13g2_Corner/,/^endmodule/p' $(IO_MODELS) > $(@D)/corner_cells.v
+	DESIGN_TOP=oneonta \
+	SYNTH_SOURCES="$(abspath $(SYNTH_RTL))" \
+	SYNTH_SDC=$(abspath $(SDC)) \
+	SYNTH_DIR=$(abspath $(@D)) \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_ELABORATED=$(abspath $@).new \
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/elaborate.log 2>&1 \
+	  || { tail -20 $(@D)/elaborate.log; exit 1; }
+	mv $@.new $@
 endef
 
 # ==================================================================
