@@ -265,17 +265,43 @@ hold-area:
 # Ring pin timing and the margins of a two-chip chain, on the layout and
 # parasitics of the functional sign-off run
 RING_SIGNOFF ?= build/signoff/func
+RING_OUT     ?= build/verify/ring
 
 ring-timing:
-	@mkdir -p build/verify/ring
+	@mkdir -p $(RING_OUT)
 	@for corner in slow fast; do \
 	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
 	  RING_ROOT=$(CURDIR) RING_CORNER=$$corner RING_ODB=$(RING_SIGNOFF)/layout/final.odb \
 	    RING_SPEF=$(RING_SIGNOFF)/parasitics/$$spef.spef \
-	    openroad -exit -no_splash -threads 1 scripts/ring_timing.tcl > build/verify/ring/$$corner.log 2>&1; \
-	  status=$$?; grep '^ring:' build/verify/ring/$$corner.log; \
-	  [ $$status -eq 0 ] || { tail -5 build/verify/ring/$$corner.log; exit 1; }; \
+	    openroad -exit -no_splash -threads 1 scripts/ring_timing.tcl > $(RING_OUT)/$$corner.log 2>&1; \
+	  status=$$?; grep '^ring:' $(RING_OUT)/$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(RING_OUT)/$$corner.log; exit 1; }; \
 	done
+
+# A release 1.2 chip driving a release 1.1 chip and the reverse, at both
+# corners. Both releases are timed here on their final DEF and the
+# flow's own SPEF, since release 1.1 has no sign-off run in this build.
+RING_CHAINS := build/verify/ring_chains
+
+ring-chains: $(ECO_FINAL)/oneonta.odb $(R12)/fill/oneonta.odb
+	@mkdir -p $(RING_CHAINS)
+	@for release in 1.1 1.2; do \
+	  case $$release in 1.1) dir=$(ECO_FINAL);; 1.2) dir=$(R12)/final;; esac; \
+	  for corner in slow fast; do \
+	    log=$(RING_CHAINS)/$${release}_$$corner.log; \
+	    RING_ROOT=$(CURDIR) RING_CORNER=$$corner RING_DEF=$$dir/oneonta.def RING_SPEF=$$dir/oneonta.spef \
+	      openroad -exit -no_splash -threads 1 scripts/ring_timing.tcl > $$log 2>&1; \
+	    grep -q '^ring: chain hold margin' $$log || { tail -5 $$log; exit 1; }; \
+	  done; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	  python3 scripts/ring_chain.py --label "1.2 into 1.1, $$corner" \
+	    --driver $(RING_CHAINS)/1.2_$$corner.log --receiver $(RING_CHAINS)/1.1_$$corner.log || status=1; \
+	  python3 scripts/ring_chain.py --label "1.1 into 1.2, $$corner" \
+	    --driver $(RING_CHAINS)/1.1_$$corner.log --receiver $(RING_CHAINS)/1.2_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 bist-netlist:
 	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --work build/verify/bist --threads $(THREADS)
@@ -326,11 +352,15 @@ docs:
 UNIT_BENCHES := dsp_a dsp_b fec sys
 UNIT_DIR     := build/unit
 
+# The directed cases of release 1.1's back-end reset memory (resets) run
+# on the patched copy only, since release 1.0's frame control has none.
+UNIT_BENCHES_1_1 := $(UNIT_BENCHES) resets
+
 unit: $(ECO_DESIGN)
 	@failed=0; \
 	for release in 1.0 1.1; do \
-	  case $$release in 1.0) tree=.;; 1.1) tree=$(ECO_TREE);; esac; \
-	  for bench in $(UNIT_BENCHES); do \
+	  case $$release in 1.0) tree=.; benches="$(UNIT_BENCHES)";; 1.1) tree=$(ECO_TREE); benches="$(UNIT_BENCHES_1_1)";; esac; \
+	  for bench in $$benches; do \
 	    dir=$(CURDIR)/$(UNIT_DIR)/$$release/$$bench; log=$(UNIT_DIR)/$$release/$$bench.log; mkdir -p $$dir; \
 	    args=; [ $$bench = sys ] && args=$$dir; \
 	    start=$$(date +%s); \
@@ -422,16 +452,179 @@ eco-picture: $(ECO_FINAL)/oneonta.odb
 	  --mark 'eco_*' --mark 'u_core.u_frame_control.reset_pending*'
 
 # ==================================================================
+# Release 1.2, a new layout of release 1.1's RTL with clock gates
+# ==================================================================
+
+# Release 1.2 is built by the ordinary flow from release 1.1's patched
+# copy of the tree, in a folder of its own, with its own constraints,
+# clock gate settings and two stage scripts of its own (the scan swap,
+# which joins every gate's test enable to scan_en, and the tree). The
+# other stages are release 1.0's scripts on release 1.2's database, so
+# no stage of release 1.0 or 1.1 changes.
+R12             := build/r12
+R12_SDC         := constraints/release_1_2/func.sdc
+R12_SDC_FILES   := $(sort $(wildcard constraints/release_1_2/*.sdc) $(wildcard constraints/*.sdc))
+R12_GATING      := flow/release_1_2/gating.toml
+R12_SETTINGS    := flow/release_1_2/settings.tcl
+R12_CONFIG      := signoff/oneonta_1_2.toml
+R12_UNITS        = $(subst sram_wrapper,sram_wrapper*,$(EQUIVALENCE_UNITS))
+
+.PHONY: r12-elaborate r12-gating r12-synth r12-flow r12-gds
+
+# The elaborated RTL of release 1.1's patched copy, with its units kept.
+# Synthesis reads the functional constraints from their own folder,
+# since release 1.2's functional file only sources them.
+$(R12)/elab/inputs.sha: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(R12_SDC_FILES) tools/synth.tcl,$(ECO_RTL))
+
+$(R12)/elab/oneonta.v: SYNTH_RTL = $(ECO_RTL)
+$(R12)/elab/oneonta.v: SDC = constraints/func.sdc
+$(R12)/elab/oneonta.v: $(R12)/elab/inputs.sha
+	$(ELABORATE_RUN)
+
+r12-elaborate: $(R12)/elab/oneonta.v
+
+# Clock gates inferred from its enable registers
+$(R12)/gating/inputs.sha: $(R12)/elab/oneonta.v FORCE
+	$(call stamp,$(R12)/elab/oneonta.v scripts/clock_gating.py $(R12_GATING),)
+
+$(R12)/gating/gated.v: $(R12)/gating/inputs.sha
+	python3 scripts/clock_gating.py --elaborated $(R12)/elab/oneonta.v --liberty $(SYNTH_LIBERTY) \
+	  --corner-cells $(R12)/elab/corner_cells.v --settings $(R12_GATING) --out $(@D) > $(@D)/gating.out 2>&1 \
+	  || { tail -20 $(@D)/gating.out; exit 1; }
+	tail -2 $(@D)/gating.txt
+
+r12-gating: $(R12)/gating/gated.v
+
+# Synthesis of the gated RTL
+$(R12)/synth/inputs.sha: $(R12)/gating/gated.v FORCE
+	$(call stamp,$(R12)/gating/gated.v $(R12_SDC_FILES) tools/synth.tcl,$(R12_UNITS))
+
+$(R12)/synth/oneonta.v: SYNTH_RTL = $(R12)/gating/gated.v
+$(R12)/synth/oneonta.v: SDC = constraints/func.sdc
+$(R12)/synth/oneonta.v: SYNTH_UNITS = $(R12_UNITS)
+$(R12)/synth/oneonta.v: $(R12)/synth/inputs.sha
+	$(SYNTH_RUN)
+
+r12-synth: $(R12)/synth/oneonta.v
+
+# Layout stages: stage, the file it starts from, the file it leaves and
+# its script
+R12_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl
+
+define r12_stage
+$(R12)/$(1)/inputs.sha: $(2) $(4) FORCE
+	$$(call stamp,$(2) $(4) $(R12_SCRIPTS) $(R12_SDC_FILES),CORE_SIDE=$(CORE_SIDE))
+
+$(R12)/$(1)/$(3): export FLOW_DIR := $(CURDIR)/$(R12)
+$(R12)/$(1)/$(3): export FLOW_NETLIST := $(CURDIR)/$(R12)/synth/oneonta.v
+$(R12)/$(1)/$(3): export FLOW_SDC := $(CURDIR)/$(R12_SDC)
+$(R12)/$(1)/$(3): $(R12)/$(1)/inputs.sha
+	$$(call LAYOUT_SCRIPT,$(lastword $(4)),$(R12)/$(1)/$(1).log)
+	@grep -E '^$(1):' $(R12)/$(1)/$(1).log || true
+
+r12-$(1): $(R12)/$(1)/$(3)
+endef
+
+$(eval $(call r12_stage,floorplan,$(R12)/synth/oneonta.v,oneonta.odb,flow/floorplan.tcl))
+$(eval $(call r12_stage,macros,$(R12)/floorplan/oneonta.odb,oneonta.odb,flow/macros.tcl))
+$(eval $(call r12_stage,scan,$(R12)/macros/oneonta.odb,oneonta.odb,flow/scan.tcl $(R12_SETTINGS) flow/release_1_2/scan.tcl))
+$(eval $(call r12_stage,pdn,$(R12)/scan/oneonta.odb,oneonta.odb,flow/pdn.tcl))
+$(eval $(call r12_stage,gplace,$(R12)/pdn/oneonta.odb,oneonta.odb,flow/gplace.tcl))
+$(eval $(call r12_stage,stitch,$(R12)/gplace/oneonta.odb,oneonta.odb,flow/stitch.tcl))
+$(eval $(call r12_stage,place,$(R12)/stitch/oneonta.odb,oneonta.odb,flow/place.tcl))
+$(eval $(call r12_stage,timing,$(R12)/place/oneonta.odb,summary.txt,flow/timing.tcl))
+$(eval $(call r12_stage,route,$(R12)/place/oneonta.odb,oneonta.odb,flow/route.tcl))
+$(eval $(call r12_stage,cts,$(R12)/place/oneonta.odb,oneonta.odb,$(R12_SETTINGS) flow/release_1_2/tree_report.tcl flow/release_1_2/cts.tcl))
+$(eval $(call r12_stage,droute,$(R12)/cts/oneonta.odb,oneonta.odb,flow/droute.tcl))
+$(eval $(call r12_stage,eco,$(R12)/droute/oneonta.odb,oneonta.odb,flow/eco.tcl))
+$(eval $(call r12_stage,fill,$(R12)/eco/oneonta.odb,oneonta.odb,flow/fill.tcl))
+
+r12-flow: r12-place r12-timing r12-route
+
+$(R12)/final/oneonta.gds: $(R12)/fill/oneonta.odb scripts/gds_merge.py scripts/fill.py
+	$(call STREAM,$(R12)/final/oneonta.def,$(R12)/gds,$@)
+
+r12-gds: $(R12)/final/oneonta.gds $(R12)/synth/oneonta.v
+
+
+# ==================================================================
+# Release 1.2 checks beside sign-off
+# ==================================================================
+
+# Releases 1.0 and 1.1 as recorded: the final netlist and DEF of release
+# 1.0 (run 19) and of the release 1.1 ECO (run 22), by SHA-256
+RELEASE_HASHES := \
+  $(FLOW)/final/oneonta.v=2b20bb3d064a729ed32a \
+  $(FLOW)/final/oneonta.def=996b1c45d1ced2d2eacf \
+  $(ECO_FINAL)/oneonta.v=7bc3b1bd3bf91f363909 \
+  $(ECO_FINAL)/oneonta.def=c439cbfa982e6d6494d1
+
+.PHONY: release-hashes abstract-compare tree-latency gating-coverage
+
+release-hashes: $(ECO_FINAL)/oneonta.odb
+	@status=0; \
+	for entry in $(RELEASE_HASHES); do \
+	  file=$${entry%%=*}; wanted=$${entry##*=}; \
+	  found=$$(sha256sum $$file | cut -c1-20); \
+	  if [ "$$found" = "$$wanted" ]; then echo "release-hashes: $$file $$found as recorded"; \
+	  else echo "release-hashes: $$file is $$found, $$wanted recorded"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Release 1.2's abstract must be release 1.1's, byte for byte, so that a
+# board or a top level keeps it.
+ABSTRACT_1_1 := 35ab7ac532be72526c905d056981481210036d12542f2dda036ab6320a41a133
+
+abstract-compare: $(R12)/views/oneonta.lef
+	@found=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$found" = "$(ABSTRACT_1_1)" ]; then echo "abstract-compare: $< equals release 1.1's abstract"; \
+	else echo "abstract-compare: $< is $$found, release 1.1's is $(ABSTRACT_1_1)"; exit 1; fi
+
+# The core_clk tree by branch and its latency at the slow corner, on the
+# final database and SPEF of releases 1.1 and 1.2, with release 1.2's
+# goal of 2.5 ns on the latest register clock pin
+TREE_LATENCY_GOAL := 2.5
+TREE_DIR          := build/verify/tree
+
+define tree_latency_rules
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export FLOW_DIR := $(CURDIR)/$(TREE_DIR)/$(1)
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export FLOW_SDC := $(CURDIR)/$(3)
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_SKEW := built
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_LABEL := tree
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_DB := $(CURDIR)/$(2)/oneonta.odb
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_SPEF := $(CURDIR)/$(2)/oneonta.spef
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: $(4) flow/release_1_2/tree_trial.tcl flow/release_1_2/tree_report.tcl
+	$$(call LAYOUT_SCRIPT,flow/release_1_2/tree_trial.tcl,$(TREE_DIR)/$(1).log)
+endef
+
+$(eval $(call tree_latency_rules,1.1,$(ECO_FINAL),$(SDC),$(ECO_FINAL)/oneonta.odb))
+$(eval $(call tree_latency_rules,1.2,$(R12)/final,$(R12_SDC),$(R12)/fill/oneonta.odb))
+
+tree-latency: $(TREE_DIR)/1.1/tree_trial/tree_latency.txt $(TREE_DIR)/1.2/tree_trial/tree_latency.txt
+	python3 scripts/tree_latency.py --goal $(TREE_LATENCY_GOAL) \
+	  --release 1.1=$(TREE_DIR)/1.1/tree_trial/tree_latency.txt --release 1.2=$(TREE_DIR)/1.2/tree_trial/tree_latency.txt
+
+# Registers behind clock gates by unit, and the gates' mean enable
+# activity in the functional workload's sign-off run
+gating-coverage: $(R12)/fill/oneonta.odb
+	python3 scripts/gating_report.py --netlist $(R12)/final/oneonta.v \
+	  --activity build/signoff/r12-func/activity/activity.tcl --out $(R12)/gating_coverage.txt
+
+# ==================================================================
 # Sign-off of the final layout
 # ==================================================================
 
-# From a clean checkout: synthesis, every layout stage of release 1.0
-# and the ECO of release 1.1, then the project's own checks on the
-# final netlist and layout, then the sign-off command once for each
-# power workload, the ring timing on the functional run, and last the
-# hand-off views, whose IR reports are read from the two sign-off runs.
-# make signoff judges release 1.1 and make signoff-1.0 release 1.0
-# alone. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+# From a clean checkout: synthesis and every layout stage of release
+# 1.0, the ECO of release 1.1 and release 1.2's own build, a check that
+# releases 1.0 and 1.1 came out as recorded, then the project's own
+# checks on release 1.2's final netlist and layout, the sign-off command
+# once for each power workload, the ring timing on the functional run
+# and between releases, the hand-off views, whose IR reports are read
+# from the two sign-off runs, the abstract's comparison with release
+# 1.1's, and the tree's latency and the gating coverage. make signoff
+# judges release 1.2, make signoff-1.1 and make signoff-1.0 the earlier
+# releases. SIGNOFF_RECORD=1 renews runs/signoff.csv.
 SIGNOFF_VARIANTS := func shift
 SIGNOFF_RECORD   ?=
 FINAL_CHECKS     := final-check scan-sim reset-xcheck acs-check hold-area bist-netlist
@@ -445,12 +638,23 @@ FINAL_VERIFY_1_1  := VERIFY_NETLIST=$(ECO_FINAL)/oneonta.v VERIFY_DEF=$(ECO_FINA
                      VERIFY_TREE=$(ECO_TREE) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_STREAM=$(ECO_FINAL)/oneonta.gds \
                      SIGNOFF_PREFIX=eco- RING_SIGNOFF=build/signoff/eco-func
 
+# Release 1.2's workloads are the functional one and the shift cycles
+# alone (signoff/shift_cycles.toml).
+R12_VARIANTS      := func shift_cycles
+SIGNOFF_STEPS_1_2 := eco-gds release-hashes r12-gds $(FINAL_CHECKS) signoff-variants ring-timing ring-chains \
+                     r12-views abstract-compare tree-latency gating-coverage
+FINAL_VERIFY_1_2  := VERIFY_NETLIST=$(R12)/final/oneonta.v VERIFY_DEF=$(R12)/final/oneonta.def \
+                     VERIFY_CHAINS=$(R12)/scan/chains.txt VERIFY_SYNTH=$(R12)/synth/oneonta.v \
+                     VERIFY_TREE=$(ECO_TREE) SIGNOFF_CONFIG=$(R12_CONFIG) SIGNOFF_STREAM=$(R12)/final/oneonta.gds \
+                     SIGNOFF_PREFIX=r12- SIGNOFF_VARIANTS="$(R12_VARIANTS)" RING_SIGNOFF=build/signoff/r12-func \
+                     RING_OUT=build/verify/ring_1_2
+
 # The configuration, stream and output folders of the sign-off runs
 SIGNOFF_CONFIG ?= signoff/oneonta.toml
 SIGNOFF_STREAM ?= $(FLOW)/final/oneonta.gds
 SIGNOFF_PREFIX ?=
 
-.PHONY: signoff signoff-1.0 final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
+.PHONY: signoff signoff-1.1 signoff-1.0 final-check signoff-variants $(addprefix signoff-,$(SIGNOFF_VARIANTS))
 
 # The workloads' runs go one after the other on SIGNOFF_JOBS cores each,
 # with their output in build/signoff-VARIANT.log. Side by side, each run
@@ -484,13 +688,16 @@ define signoff_sequence
 	    failed=$$((failed + 1)); result=FAILED; \
 	  fi; \
 	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	  case $$step in gds|eco-gds) [ $$result = passed ] || break;; esac; \
+	  case $$step in gds|eco-gds|r12-gds) [ $$result = passed ] || break;; esac; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef
 
 signoff:
+	$(call signoff_sequence,$(SIGNOFF_STEPS_1_2),$(FINAL_VERIFY_1_2))
+
+signoff-1.1:
 	$(call signoff_sequence,$(SIGNOFF_STEPS_1_1),$(FINAL_VERIFY_1_1))
 
 signoff-1.0:
@@ -526,11 +733,12 @@ VIEW_SUPPLY    := 1.2
 VIEW_IR_FACTOR := 1.25
 
 # Target, layout folder (its final/ holds the database), chain
-# description and the prefix of the sign-off runs
+# description, the prefix of the sign-off runs, their workloads and the
+# functional constraints, beside which the other modes' files lie
 define view_rules
 $(1)_DIR      := $(2)/views
 $(1)_SDC      := $$(foreach mode,$$(VIEW_MODES),$$($(1)_DIR)/$$(mode).sdc)
-$(1)_IR       := $$(foreach workload,$$(VIEW_WORKLOADS),$$($(1)_DIR)/ir_$$(workload).txt $$($(1)_DIR)/ir_$$(workload).png)
+$(1)_IR       := $$(foreach workload,$(5),$$($(1)_DIR)/ir_$$(workload).txt $$($(1)_DIR)/ir_$$(workload).png)
 $(1)_FILES    := $$(addprefix $$($(1)_DIR)/,oneonta.gds oneonta.lef oneonta.v oneonta.spef oneonta_chains.txt) \
                  $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_DIR)/oneonta_$$(corner).lib) $$($(1)_SDC) $$($(1)_IR)
 $(1)_ABSTRACT := $$($(1)_DIR)/oneonta.lef $$($(1)_SDC) $$($(1)_DIR)/model/func.sdc
@@ -565,6 +773,8 @@ $$($(1)_DIR)/oneonta_%.lib: $$($(1)_DIR)/model/func.sdc
 
 $$($(1)_ABSTRACT):                    export FLOW_DIR := $$(CURDIR)/$(2)
 $$($(1)_DIR)/oneonta_%.lib:           export FLOW_DIR := $$(CURDIR)/$(2)
+$$($(1)_ABSTRACT):                    export FLOW_SDC := $$(CURDIR)/$(6)
+$$($(1)_DIR)/oneonta_%.lib:           export FLOW_SDC := $$(CURDIR)/$(6)
 $$($(1)_ABSTRACT):                    export FLOW_VIEW := abstract
 $$($(1)_DIR)/oneonta_slow.lib:        export FLOW_VIEW := slow
 $$($(1)_DIR)/oneonta_typical.lib:     export FLOW_VIEW := typical
@@ -584,8 +794,9 @@ $$($(1)_DIR)/ir_%.txt $$($(1)_DIR)/ir_%.png: build/signoff/$(4)%/report.json scr
 	  --text $$($(1)_DIR)/ir_$$*.txt --png $$($(1)_DIR)/ir_$$*.png | grep -E '^(Static|Rail|VDD|VSS) '
 endef
 
-$(eval $(call view_rules,views,$(FLOW),$(FLOW)/scan/chains.txt,))
-$(eval $(call view_rules,eco-views,$(ECO),$(ECO_FINAL)/chains.txt,eco-))
+$(eval $(call view_rules,views,$(FLOW),$(FLOW)/scan/chains.txt,,$(VIEW_WORKLOADS),$(SDC)))
+$(eval $(call view_rules,eco-views,$(ECO),$(ECO_FINAL)/chains.txt,eco-,$(VIEW_WORKLOADS),$(SDC)))
+$(eval $(call view_rules,r12-views,$(R12),$(R12)/scan/chains.txt,r12-,$(R12_VARIANTS),$(R12_SDC)))
 
 build/signoff/%/report.json:
 	@echo "views: build/signoff/$* holds no sign-off run; make signoff-$* comes first"

@@ -17,7 +17,16 @@ foreach lib $libraries {
   read_liberty $lib
 }
 read_liberty [file join $::env(RING_ROOT) views bondpad_70x70.lib]
-read_db $::env(RING_ODB)
+# A sign-off run's database, or a release's final DEF
+if {[info exists ::env(RING_DEF)]} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_def $::env(RING_DEF)
+} else {
+  read_db $::env(RING_ODB)
+}
 read_spef $::env(RING_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join $::env(RING_ROOT) constraints func.sdc]

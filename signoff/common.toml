@@ -31,22 +31,6 @@ lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
 # ==================================================================
-# Timing modes
-# ==================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ==================================================================
 # Corners
 # ==================================================================
 

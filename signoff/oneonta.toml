@@ -2,7 +2,7 @@
 # oneonta.toml    Release 1.0 sign-off configuration
 # ------------------------------------------------------------------
 
-include = ["signoff/oneonta.limits.toml", "signoff/common.toml", "signoff/$variant.toml"]
+include = ["signoff/oneonta.limits.toml", "signoff/common.toml", "signoff/modes.toml", "signoff/$variant.toml"]
 name    = "oneonta-$variant"
 design  = "design.json"
 

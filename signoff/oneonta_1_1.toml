@@ -2,7 +2,7 @@
 # oneonta_1_1.toml    Release 1.1 sign-off configuration
 # ------------------------------------------------------------------
 
-include = ["signoff/oneonta.limits.toml", "signoff/common.toml", "signoff/$variant.toml"]
+include = ["signoff/oneonta.limits.toml", "signoff/common.toml", "signoff/modes.toml", "signoff/$variant.toml"]
 name    = "oneonta_1_1-$variant"
 design  = "build/eco/design.json"
 
