@@ -496,15 +496,17 @@ $(R12)/gating/gated.v: $(R12)/gating/inputs.sha
 
 r12-gating: $(R12)/gating/gated.v
 
-# Synthesis of the gated RTL
+# Synthesis of the gated RTL, whose registers must be release 1.1's
+# under the same names
 $(R12)/synth/inputs.sha: $(R12)/gating/gated.v FORCE
 	$(call stamp,$(R12)/gating/gated.v $(R12_SDC_FILES) tools/synth.tcl,$(R12_UNITS))
 
 $(R12)/synth/oneonta.v: SYNTH_RTL = $(R12)/gating/gated.v
 $(R12)/synth/oneonta.v: SDC = constraints/func.sdc
 $(R12)/synth/oneonta.v: SYNTH_UNITS = $(R12_UNITS)
-$(R12)/synth/oneonta.v: $(R12)/synth/inputs.sha
+$(R12)/synth/oneonta.v: $(R12)/synth/inputs.sha | $(ECO_SYNTH)/oneonta.v
 	$(SYNTH_RUN)
+	python3 scripts/compare_registers.py $(ECO_SYNTH)/oneonta.v $@
 
 r12-synth: $(R12)/synth/oneonta.v
 
@@ -560,7 +562,7 @@ RELEASE_HASHES := \
   $(ECO_FINAL)/oneonta.v=7bc3b1bd3bf91f363909 \
   $(ECO_FINAL)/oneonta.def=c439cbfa982e6d6494d1
 
-.PHONY: release-hashes abstract-compare tree-latency gating-coverage
+.PHONY: release-hashes abstract-compare tree-latency gating-coverage scan-enable
 
 release-hashes: $(ECO_FINAL)/oneonta.odb
 	@status=0; \
@@ -581,9 +583,12 @@ abstract-compare: $(R12)/views/oneonta.lef
 	if [ "$$found" = "$(ABSTRACT_1_1)" ]; then echo "abstract-compare: $< equals release 1.1's abstract"; \
 	else echo "abstract-compare: $< is $$found, release 1.1's is $(ABSTRACT_1_1)"; exit 1; fi
 
-# The core_clk tree by branch and its latency at the slow corner, on the
-# final database and SPEF of releases 1.1 and 1.2, with release 1.2's
-# goal of 2.5 ns on the latest register clock pin
+# The core_clk tree by branch and its latency at the slow corner in
+# functional mode, with the constraints' derates: on each release's tree
+# stage database with the placement's parasitics, where release 1.1's
+# baseline of 3.84 ns was taken and the goal of 2.5 ns is judged, and on
+# its final database with its SPEF, which is reported. Release 1.1's
+# tree is release 1.0's, which its ECO kept.
 TREE_LATENCY_GOAL := 2.5
 TREE_DIR          := build/verify/tree
 
@@ -592,18 +597,38 @@ $(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export FLOW_DIR := $(CURDIR)/$(TRE
 $(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export FLOW_SDC := $(CURDIR)/$(3)
 $(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_SKEW := built
 $(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_LABEL := tree
-$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_DB := $(CURDIR)/$(2)/oneonta.odb
-$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_SPEF := $(CURDIR)/$(2)/oneonta.spef
+$(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: export TREE_DB := $(CURDIR)/$(2)
 $(TREE_DIR)/$(1)/tree_trial/tree_latency.txt: $(4) flow/release_1_2/tree_trial.tcl flow/release_1_2/tree_report.tcl
 	$$(call LAYOUT_SCRIPT,flow/release_1_2/tree_trial.tcl,$(TREE_DIR)/$(1).log)
+
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export FLOW_DIR := $(CURDIR)/$(TREE_DIR)/$(1)_routed
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export FLOW_SDC := $(CURDIR)/$(3)
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export TREE_SKEW := built
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export TREE_LABEL := tree
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export TREE_DB := $(CURDIR)/$(5)/oneonta.odb
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: export TREE_SPEF := $(CURDIR)/$(5)/oneonta.spef
+$(TREE_DIR)/$(1)_routed/tree_trial/tree_latency.txt: $(6) flow/release_1_2/tree_trial.tcl flow/release_1_2/tree_report.tcl
+	$$(call LAYOUT_SCRIPT,flow/release_1_2/tree_trial.tcl,$(TREE_DIR)/$(1)_routed.log)
 endef
 
-$(eval $(call tree_latency_rules,1.1,$(ECO_FINAL),$(SDC),$(ECO_FINAL)/oneonta.odb))
-$(eval $(call tree_latency_rules,1.2,$(R12)/final,$(R12_SDC),$(R12)/fill/oneonta.odb))
+$(eval $(call tree_latency_rules,1.1,$(FLOW)/cts/oneonta.odb,$(SDC),$(FLOW)/cts/oneonta.odb,$(ECO_FINAL),$(ECO_FINAL)/oneonta.odb))
+$(eval $(call tree_latency_rules,1.2,$(R12)/cts/oneonta.odb,$(R12_SDC),$(R12)/cts/oneonta.odb,$(R12)/final,$(R12)/fill/oneonta.odb))
 
-tree-latency: $(TREE_DIR)/1.1/tree_trial/tree_latency.txt $(TREE_DIR)/1.2/tree_trial/tree_latency.txt
+TREE_REPORTS = $(foreach release,1.1 1.2,$(TREE_DIR)/$(release)$(1)/tree_trial/tree_latency.txt)
+
+tree-latency: $(call TREE_REPORTS,) $(call TREE_REPORTS,_routed)
+	python3 scripts/tree_latency.py \
+	  $(foreach release,1.1 1.2,--release $(release)=$(TREE_DIR)/$(release)_routed/tree_trial/tree_latency.txt)
 	python3 scripts/tree_latency.py --goal $(TREE_LATENCY_GOAL) \
-	  --release 1.1=$(TREE_DIR)/1.1/tree_trial/tree_latency.txt --release 1.2=$(TREE_DIR)/1.2/tree_trial/tree_latency.txt
+	  $(foreach release,1.1 1.2,--release $(release)=$(TREE_DIR)/$(release)/tree_trial/tree_latency.txt)
+
+# The worst scan_en paths to each group's flip-flop and clock gate scan
+# enables in capture, at both corners, on the final layout
+scan-enable: export FLOW_DIR := $(CURDIR)/$(R12)
+scan-enable: export FLOW_SDC := $(CURDIR)/$(R12_SDC)
+scan-enable: $(R12)/fill/oneonta.odb
+	$(call LAYOUT_SCRIPT,flow/release_1_2/scan_enable.tcl,$(R12)/scan_enable.log)
+	@sed -n '/^scan_enable:/,/^wrote/p' $(R12)/scan_enable.log | grep -v '^wrote'
 
 # Registers behind clock gates by unit, and the gates' mean enable
 # activity in the functional workload's sign-off run
@@ -642,7 +667,7 @@ FINAL_VERIFY_1_1  := VERIFY_NETLIST=$(ECO_FINAL)/oneonta.v VERIFY_DEF=$(ECO_FINA
 # alone (signoff/shift_cycles.toml).
 R12_VARIANTS      := func shift_cycles
 SIGNOFF_STEPS_1_2 := eco-gds release-hashes r12-gds $(FINAL_CHECKS) signoff-variants ring-timing ring-chains \
-                     r12-views abstract-compare tree-latency gating-coverage
+                     r12-views abstract-compare tree-latency gating-coverage scan-enable
 FINAL_VERIFY_1_2  := VERIFY_NETLIST=$(R12)/final/oneonta.v VERIFY_DEF=$(R12)/final/oneonta.def \
                      VERIFY_CHAINS=$(R12)/scan/chains.txt VERIFY_SYNTH=$(R12)/synth/oneonta.v \
                      VERIFY_TREE=$(ECO_TREE) SIGNOFF_CONFIG=$(R12_CONFIG) SIGNOFF_STREAM=$(R12)/final/oneonta.gds \

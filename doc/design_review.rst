@@ -10,7 +10,10 @@ and had only the requirements and the plan. Rows R1 to R13 are the first
 review's findings; R14 to R16 are from a second reading of the plan. R17
 and R18 are faults of release 1.0, found by reading its RTL against the
 back-end reset rule of the specification (3.11) and the reset table of the
-interface (section 5), and fixed in release 1.1. Each row gives the failing
+interface (section 5), and fixed in release 1.1. P1 to P5 are the findings
+of a reading of release 1.2's plan (power recovery) by two reviewers, with
+the requirements, the plan and the project's gating, clock, scan and
+constraint files, and no run. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Test names are the testbench runs (+test=NAME in
 design.json); scripts are in scripts/.
@@ -193,3 +196,66 @@ design.json); scripts are in scripts/.
        cleared in consecutive ring writes while channels at 50, 100 and 200
        ksym/s are in PHR and PSDU; one pulse ending within a symbol before
        an SFD match
+   * - P1
+     - Folding release 1.1's patch into the tree left make no way to rebuild
+       release 1.0's database or to replay the release 1.1 ECO, the earlier
+       commits failed a lock that holds release 1.1's bench, and nothing
+       compared release 1.2's pins with release 1.1's.
+     - serious
+     - No fold. The tree keeps release 1.0's sources and the patch, and
+       release 1.2 is built from the patched copy in a folder of its own
+       with its own constraints and settings files. make signoff rebuilds
+       release 1.0 and the 1.1 ECO and checks their hashes
+       (release-hashes). Release 1.2's sign-off has a [frozen] table
+       against release 1.1's final DEF (ports, pins, pin order, outline),
+       and its abstract is compared with release 1.1's
+       (abstract-compare).
+     - release-hashes and abstract-compare in make signoff; sign-off's lock
+       and frozen checks of release 1.2
+   * - P2
+     - The tree targets assumed that most of release 1.1's 26 levels
+       balanced delay, but with no skew bound the tree was still 24 to 25
+       cells deep; the buffer estimate ignored the drive-1 gate and
+       part-filled leaves.
+     - serious
+     - A trial tree on the first gated placement, with no skew bound and
+       at 0.15 ns, reported by branch; the depth's cause is written down
+       (runs/release_1_2.rst, section 4). Buffers, levels and skew are
+       reported against release 1.1's, and gated nets that the builder
+       leaves without a tree get a buffer in the tree stage.
+     - flow/release_1_2/tree_trial.tcl and tree_report.tcl; tree-latency
+       in make signoff
+   * - P3
+     - A functional goal of 55 mW passed on gating alone, and the shift
+       figure averaged 40% of reset and functional idle, which gating
+       lowers, so shift-cycle power could rise unseen.
+     - serious
+     - Functional goal of 45 mW from the parts, clock network at most
+       18 mW, and shift power taken over the shift cycles alone
+       (signoff/shift_cycles.toml), with release 1.1 measured the same way
+       as the baseline (34.823 mW, run 23).
+     - goals of signoff/goals_1_2_func.toml and
+       goals_1_2_shift_cycles.toml
+   * - P4
+     - Every scene held scan_en by case analysis. A group B gate samples it
+       until the falling edge at 20 ns, so a late scan_en lets its bank
+       load functional data with its enable low, and the zero-delay scan
+       simulation cannot see it.
+     - serious
+     - Release 1.2's capture constraints hold only test_mode and time
+       scan_en as a tester input (2 to 10 ns) to every flip-flop and gate
+       scan enable at both corners; the tree stage's repair mends setup
+       and hold on it in that scene.
+     - capture-scene setup and hold at both corners in the flow and in
+       sign-off; scan-sim
+   * - P5
+     - RTL changed for gating had no proof against release 1.1; a retimed
+       enable not cleared by CHANNEL_RESET would load stale data after
+       the reset.
+     - serious
+     - Gates are inferred from release 1.1's unchanged RTL. No bank had a
+       late enable (the gating checks of every gate are met), so none is
+       narrowed or left ungated; the lock keeps the RTL equal to release
+       1.1's.
+     - sign-off's lock, equiv and rtl checks of release 1.2 against
+       release 1.1's RTL

@@ -686,7 +686,19 @@ bypassed, so the tester controls every register from core_clk and rst_n.
 The scan flip-flops form two shift groups. Group A is clocked by clk_group_a
 and group B by clk_group_b; both leave clock_reset through matched cells. In
 test mode clk_group_b is inverted, selected by test_mode alone, so group B
-shifts and captures on the falling edge and scan_en never switches a clock.
+shifts and captures on the falling edge. In releases 1.0 and 1.1 scan_en
+never switches a clock.
+
+Release 1.2 adds clock gates that synthesis infers from the enable
+registers, each with its test enable on scan_en like the RTL's own gates.
+scan_en therefore opens and closes the gated clocks: every gate is open
+while it is high, and in capture a gated register loads only when its own
+enable is high. A gate on group A samples scan_en while core_clk is low and
+closes at the rising edge; a gate on group B samples it while core_clk is
+high and closes at the falling edge at 20 ns. scan_en must settle at every
+gate and flip-flop scan enable before the edge that closes it, which
+release 1.2's capture constraints time from the tester's input window (2
+to 10 ns after the rising edge).
 Groups are assigned by instance: per-channel state alternates by channel
 number, and shared units are split.
 

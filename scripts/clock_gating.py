@@ -310,8 +310,11 @@ def finish(args, out, design, enable_design, min_bits, max_bits, ungated, reader
         all_gated = sum(gated.values())
         handle.write(f"{'total':<20} {total:>9} {sum(enabled.values()):>8} {all_gated:>8} "
                      f"{100.0 * all_gated / total:>6.1f}%\n")
-        handle.write(f"gates: {len(rows)} ({split} from splitting sets wider than {max_bits}), "
-                     f"bank widths {min(widths)} to {max(widths)}, mean {all_gated / len(rows):.1f}\n")
+        if rows:
+            handle.write(f"gates: {len(rows)} ({split} from splitting sets wider than {max_bits}), "
+                         f"bank widths {min(widths)} to {max(widths)}, mean {all_gated / len(rows):.1f}\n")
+        else:
+            handle.write("gates: none\n")
     os.replace(f"{out}/gated.v.new", f"{out}/gated.v")
     sys.stdout.write(open(f"{out}/gating.txt").read())
 

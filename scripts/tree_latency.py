@@ -10,8 +10,8 @@ import sys
 
 def core_latency(path):
     # The timer's clock latency report: per clock and edge, the earliest
-    # and latest arrival at register clock pins, counted here from the
-    # core_clk pad's output
+    # and latest arrival at register clock pins from the core_clk port,
+    # derates included, and the arrival at the pad's core-side output
     with open(path) as handle:
         text = handle.read()
     block = re.search(r"^Clock core_clk\n(.*?)(?=^Clock |\Z)", text, re.S | re.M)
@@ -25,22 +25,23 @@ def core_latency(path):
     pad = re.search(r"^pad output arrival (-?[\d.]+) ns$", text, re.M)
     if not latency or not skew or not pad:
         sys.exit(f"tree_latency: {path}: the latency, skew or pad line of core_clk is missing")
-    offset = float(pad.group(1))
-    return float(latency.group(1)) - offset, float(latency.group(2)) - offset, float(skew.group(1))
+    return float(latency.group(1)), float(latency.group(2)), float(skew.group(1)), float(pad.group(1))
 
 
 def main():
     parser = argparse.ArgumentParser(description="core_clk latency against a goal")
     parser.add_argument("--release", action="append", required=True, help="NAME=REPORT; the last is judged")
-    parser.add_argument("--goal", type=float, required=True, help="latest register clock arrival, ns")
+    parser.add_argument("--goal", type=float, help="latest register clock arrival, ns; none: report only")
     args = parser.parse_args()
 
-    print(f"{'release':<8} {'earliest_ns':>11} {'latest_ns':>9} {'skew_ns':>7}")
+    print(f"{'release':<8} {'earliest_ns':>11} {'latest_ns':>9} {'skew_ns':>7} {'pad_ns':>6}")
     latest = None
     for entry in args.release:
         name, _, path = entry.partition("=")
-        earliest, latest, skew = core_latency(path)
-        print(f"{name:<8} {earliest:>11.3f} {latest:>9.3f} {skew:>7.3f}")
+        earliest, latest, skew, pad = core_latency(path)
+        print(f"{name:<8} {earliest:>11.3f} {latest:>9.3f} {skew:>7.3f} {pad:>6.3f}")
+    if args.goal is None:
+        return
     if latest > args.goal:
         print(f"tree_latency: release {name} reaches its last register clock pin at {latest:.3f} ns, "
               f"over the goal of {args.goal:.3f} ns")

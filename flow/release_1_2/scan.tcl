@@ -31,28 +31,42 @@ foreach gate [insts_of_master $clock_gate_master] {
   incr joined
 }
 
+# A freed net that nothing reads any more goes with its driver: a tie
+# cell, or a buffer or inverter whose input is then freed in turn.
 set removed 0
-foreach net $freed {
-  set loads 0
+proc remove_unread {net} {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      incr loads
-    } else {
-      lappend drivers [$iterm getInst]
+      return
     }
+    lappend drivers $iterm
   }
-  if {$loads > 0} {
-    continue
-  }
-  foreach inst $drivers {
-    if {[lsearch -exact [concat [lindex $tie_low 0] [lindex $tie_high 0]] [[$inst getMaster] getName]] < 0} {
-      error "[$inst getName] drove a gate's test enable and is no tie cell"
+  set tie_masters [list [lindex $::tie_low 0] [lindex $::tie_high 0]]
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set inputs {}
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [$pin getNet]
+        }
+      }
+    } elseif {[lsearch -exact $tie_masters $master] < 0} {
+      error "[$inst getName] ($master) drove a gate's test enable and is neither a tie cell nor a buffer"
     }
     odb::dbInst_destroy $inst
-    incr removed
+    incr ::removed
+    foreach input $inputs {
+      remove_unread $input
+    }
   }
   odb::dbNet_destroy $net
+}
+
+foreach net $freed {
+  remove_unread $net
 }
 
 # No gate may be left off scan_en
@@ -62,6 +76,6 @@ foreach gate [insts_of_master $clock_gate_master] {
   }
 }
 puts "scan: [llength [insts_of_master $clock_gate_master]] clock gates on scan_en, $joined joined here,\
- $removed tie cells removed"
+ $removed tie cells and buffers removed"
 
 save_stage scan

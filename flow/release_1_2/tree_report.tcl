@@ -67,11 +67,20 @@ proc pin_arrival {inst pin} {
   if {[llength $sta_pin] == 0} {
     return ""
   }
-  set value [get_property $sta_pin arrival_max_rise]
-  if {$value eq "" || abs($value) > 1e6} {
+  # Behind an odd number of inverters the clock's rising edge arrives
+  # as a fall; the other transition is the falling edge, half a period
+  # later.
+  set values {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $sta_pin $property]
+    if {$value ne "" && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
     return ""
   }
-  return $value
+  return [tcl::mathfunc::min {*}$values]
 }
 
 proc report_tree {file} {

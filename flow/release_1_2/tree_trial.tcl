@@ -51,12 +51,6 @@ if {[info exists ::env(TREE_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Latency without on-chip variation, as the tree builder reports it,
-# and from the pad's core-side output, since the pad's own delay comes
-# from the board driver of the constraints and the bond pad's wire
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-
 file mkdir $flow_dir/tree_trial
 report_tree $flow_dir/tree_trial/$::env(TREE_LABEL).txt
 set latency_file $flow_dir/tree_trial/$::env(TREE_LABEL)_latency.txt
