@@ -30,6 +30,9 @@ ECO_FINAL      := $(ECO)/final
 ECO_DESIGN     := $(ECO)/design.json
 ECO_CONFIG     := signoff/oneonta_1_1.toml
 
+# Release 1.2, a new layout of release 1.1's RTL with clock gates
+R12            := build/r12
+
 export FLOW_DIR      := $(CURDIR)/$(FLOW)
 export FLOW_SDC      := $(CURDIR)/$(SDC)
 export FLOW_THREADS  := $(THREADS)
@@ -461,7 +464,6 @@ eco-picture: $(ECO_FINAL)/oneonta.odb
 # which joins every gate's test enable to scan_en, and the tree). The
 # other stages are release 1.0's scripts on release 1.2's database, so
 # no stage of release 1.0 or 1.1 changes.
-R12             := build/r12
 R12_SDC         := constraints/release_1_2/func.sdc
 R12_SDC_FILES   := $(sort $(wildcard constraints/release_1_2/*.sdc) $(wildcard constraints/*.sdc))
 R12_GATING      := flow/release_1_2/gating.toml
@@ -548,6 +550,16 @@ $(R12)/final/oneonta.gds: $(R12)/fill/oneonta.odb scripts/gds_merge.py scripts/f
 	$(call STREAM,$(R12)/final/oneonta.def,$(R12)/gds,$@)
 
 r12-gds: $(R12)/final/oneonta.gds $(R12)/synth/oneonta.v
+
+# Release 1.2's routed layout, and its clock gates in orange over the
+# cell density
+.PHONY: r12-pictures
+
+r12-pictures: $(R12)/fill/oneonta.odb
+	$(call PICTURE,$(R12)/final/oneonta.def,$(CURDIR)/$(R12)/routed.png,6)
+	cp $(R12)/routed.png doc/images/routed_1_2.png
+	python3 scripts/placement_map.py --def $(R12)/final/oneonta.def --png doc/images/gates_1_2.png \
+	  --mark '*clock_gate_*' --mark '*u_gate'
 
 
 # ==================================================================

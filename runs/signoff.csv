@@ -67,3 +67,20 @@ oneonta_1_1-shift,setup_slack_ns,1.10816
 oneonta_1_1-shift,synth_cells,84810
 oneonta_1_1-shift,timed_endpoints,124616
 oneonta_1_1-shift,wire_length_um,5.51361e+06
+oneonta_1_2-func,bench_corr_cycles,14
+oneonta_1_2-func,bench_dropped_samples,0
+oneonta_1_2-func,bench_loop_cycles,42
+oneonta_1_2-func,bench_sample_rate_msps,12.8163
+oneonta_1_2-func,cell_area_um2,1.73718e+06
+oneonta_1_2-func,core_area_um2,4.67027e+06
+oneonta_1_2-func,die_area_um2,8.08265e+06
+oneonta_1_2-func,excepted_endpoints,828
+oneonta_1_2-func,exceptions,15
+oneonta_1_2-func,hold_slack_ns,0.057041
+oneonta_1_2-func,max_delays_ns,8.68
+oneonta_1_2-func,period_ns,8.68
+oneonta_1_2-func,power_mw,41.0567
+oneonta_1_2-func,setup_slack_ns,1.14456
+oneonta_1_2-func,synth_cells,69939
+oneonta_1_2-func,timed_endpoints,144901
+oneonta_1_2-func,wire_length_um,4.99498e+06
