@@ -949,8 +949,14 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-This release is not signed off. The limits below apply to release 1.1
-(run 22) unless release 1.0 is named.
+No release is signed off. The limits below apply to release 1.1 (run 22)
+unless release 1.0 or 1.2 is named.
+
+* Release 1.2's sign-off runs of run 25 leave the same routing 'tool:'
+  row open (oneonta_1_2:routing:top_layer), and its core_clk latency goal
+  of 2.5 ns is missed (3.51 ns, runs/release_1_2.rst). Run 25 built it in
+  a working build folder; no ``make signoff`` from a clean checkout has
+  run on it yet, and the kit's antenna deck has not run on its stream.
 
 * Both sign-off runs of run 22 end in SIGNOFF OPEN, with 30 checks passed
   and none failed, as did release 1.0's runs of run 19 (29 passed; the
@@ -1061,3 +1067,106 @@ tree. The picture shows where they went (orange, over the cell density).
    :width: 420
    :alt: Release 1.1's 64 new cells in orange over the layout's cell
          density, most of them in the middle north of the core
+
+13 Changes in Release 1.2
+=========================
+
+13.1 Function
+-------------
+
+Release 1.2 is release 1.1's RTL laid out again with clock gates, to
+lower the functional power. Synthesis puts 627 sg13g2_slgcp_1 gates
+beside the RTL's 140, so that 13,392 of the 17,667 flip-flops (76%) are
+clocked only in the cycles in which they load. Every register keeps its
+release 1.1 name. The behaviour at the pins is release 1.1's in every
+mode: sign-off proves the netlist against release 1.1's RTL (rtl check)
+and against its own synthesis (equiv check), and the twelve testbench
+runs pass on both netlists (runs/release_1_2.rst).
+
+13.2 Views
+----------
+
+The chip replaces release 1.1 on a board. The die, the ports, their pin
+shapes and their order along each edge are release 1.1's (sign-off's
+frozen check against release 1.1's final layout), and the abstract LEF
+is byte for byte release 1.1's (SHA-256 35ab7ac5..., ``make
+abstract-compare``), so an integrator keeps it. The views below replace
+release 1.1's; they come from ``make r12-views`` in build/r12/views.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         a new layout of the core on release 1.1's floorplan
+oneonta.v           767 clock gates, a new clock tree and new hold cells
+oneonta.spef        parasitics of the new layout
+oneonta_*.lib       timing models from the new layout: clock latency and
+                    port timing differ
+capture.sdc         scan_en is timed as a tester input (13.4) and no
+                    longer held at 0
+oneonta_chains.txt  the chains of the new placement, 2,150 to 2,267 long
+                    (views/oneonta_chains_1_2.txt)
+ir_*.txt, .png      the IR reports of the functional workload and of the
+                    shift cycles
+==================  =====================================================
+
+func.sdc and shift.sdc are unchanged. The register ring's input hold
+budget stays 2.4 ns: release 1.2's fastest ring_do is 2.404 ns at the
+fast corner in its sign-off parasitics, and a chain of a release 1.1 and
+a release 1.2 chip meets setup and hold in both directions (13.5).
+
+13.3 Power
+----------
+
+The table gives release 1.2's power in run 25 beside release 1.1's, both
+from sign-off's power check at the typical corner. The shift workload is
+now judged over its 401 shift cycles alone (16.04 us with scan_en high),
+and release 1.1 was measured over the same window (run 23).
+
+============================  ===========  ===========
+Figure                        Release 1.1  Release 1.2
+============================  ===========  ===========
+Functional power              98.38 mW     41.06 mW
+Clock network, functional     32.17 mW     13.85 mW
+Shift cycles                  34.82 mW     33.63 mW
+Static drop, functional, VDD  1.033%       0.396%
+Static drop, shift cycles     0.277% [1]   0.307%
+============================  ===========  ===========
+
+[1] Release 1.1's figure is over the whole shift run of run 22.
+
+The functional workload still sets the grid, since it draws 1.22 times
+the power of the shift cycles. The clock gates are open in shift, so the
+shift cycles save only the smaller tree's share. Both workloads' drop
+stays far inside 1.6% at their own power.
+
+13.4 Clock gates in test
+------------------------
+
+Every clock gate is an sg13g2_slgcp_1, a latch that is open while its
+clock input is low, followed by an AND with the clock; its enable is the
+OR of its GATE and SCE inputs. SCE is joined to scan_en on all 767 gates,
+so in shift every gate is open and every chain shifts as in release 1.1.
+In capture (scan_en low) a gated register loads only when its gate's
+functional enable is high at the capture edge, and a pattern generator
+must model the gates as such, from the netlist (oneonta.v), whose enable
+logic is driven by scan registers like any other logic. The gates of
+group B are clocked by clk_group_b, which test mode inverts, so they open
+while core_clk is high and close at its falling edge.
+
+The tester moves scan_en 2 to 10 ns after the rising edge of core_clk.
+It must settle at every scan enable before the edge that closes it: the
+rising edge at 40 ns for group A and the falling edge at 20 ns for group
+B. Release 1.2's capture constraints (views/capture.sdc) time it so, with
+5.58 ns in hand at the slowest group B gate at the slow corner, and hold
+met by 0.84 ns at group A's flip-flops. Releases 1.0 and 1.1 hold scan_en
+at 0 in capture and do not time it.
+
+13.5 Register ring
+------------------
+
+A chain of a release 1.2 chip into a release 1.1 chip, and the reverse,
+meets its setup and hold at both corners (``make ring-chains``, on each
+release's final layout with the flow's SPEF): setup margins of at least
+81.4 ns at the slow corner and hold margins of at least 3.1 ns at the
+fast one. Release 1.2's own two-chip chain has 86.5 ns and 2.3 ns on its
+sign-off parasitics.

@@ -68,6 +68,13 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        database (polarity, names)
 22     Clean make signoff on       GDS          +1.108    0.000     +0.083    0            0      1,873,350
        ac6edbe, release 1.1 ECO
+23     Release 1.1's power over    power        —         —         —         —            —      —
+       the shift cycles
+24     Trial trees on release      clock tree   —         —         —         —            —      —
+       1.2's first placement
+25a    Release 1.2, first          GDS          +1.306    0.000     +0.066    0            —      —
+       sign-off (gatesim failed)
+25     Release 1.2 on d1a5afd      GDS          +1.145    0.000     +0.057    0            0      1,737,185
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -75,6 +82,13 @@ Run 21a is the ECO script's trials on run 19's filled database, timed by
 the flow's report after the ECO's route, and its DRC column is the
 router's checker. Run 22 is release 1.1: release 1.0 rebuilt
 with run 19's netlist and DEF, then the ECO, and its figures are the
+sign-off command's slack check and placement area.
+Run 23 built nothing: it is release 1.1's power over the 401 shift cycles
+alone, by the sign-off command's power check on a rebuild of 941fd20.
+Run 24's trees were built and reported by flow/release_1_2/tree_trial.tcl
+and not kept. Runs 25a and 25 are release 1.2, built stage by stage in a
+working build folder; run 25a's figures are the flow's timing of its
+final layout, since its sign-off run was stopped, and run 25's are the
 sign-off command's slack check and placement area.
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
@@ -112,6 +126,9 @@ decided something are:
   after.
 * ``release_1_1.rst``: the back-end reset ECO of release 1.1, its trials
   on run 19's database (run 21a) and the clean ``make signoff`` of run 22.
+* ``release_1_2.rst``: release 1.2's clock gates, scan_en timing and
+  clock tree, the shift-cycle baseline (run 23), the trial trees (run 24)
+  and the sign-off runs of runs 25a and 25.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
