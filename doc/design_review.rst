@@ -255,7 +255,9 @@ design.json); scripts are in scripts/.
      - serious
      - Gates are inferred from release 1.1's unchanged RTL. No bank had a
        late enable (the gating checks of every gate are met), so none is
-       narrowed or left ungated; the lock keeps the RTL equal to release
-       1.1's.
+       narrowed for timing. One bank of the host bus (12 registers on
+       host_div) is left ungated, because its enable comes from the core
+       clock's side of host_div's divider (runs/release_1_2.rst, section
+       2.4). The lock keeps the RTL equal to release 1.1's.
      - sign-off's lock, equiv and rtl checks of release 1.2 against
        release 1.1's RTL
