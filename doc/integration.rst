@@ -303,7 +303,8 @@ Step    Frame                 Value           Action
 
 The test takes about 11,000 core cycles (96 us), and the testbench polls
 with a limit of 1 ms. A good part reads DONE with FAIL clear and bits 27:16
-at 0. Bits 23:16 flag frame buffers 0 to 7 and bits 27:24 soft-bit buffers
+at 0. An accepted start clears DONE, FAIL and the failure bits, and DONE is
+set at the end of the test and kept until the next accepted start. Bits 23:16 flag frame buffers 0 to 7 and bits 27:24 soft-bit buffers
 0 to 3.
 
 A start is accepted only while the host interface, the back end and all

@@ -43,6 +43,8 @@ Samples are taken on the rising edge of fe_clk when fe_strobe is high. The
 front end drives fe_i, fe_q, fe_tag and fe_strobe from its own fe_clk edge,
 valid from 15 ns after one rising edge to 2 ns after the next, measured at the
 pins. The rate, burst and order rules are in the specification (2.2, 2.3).
+fe_clk may stop between strobes, once the rising edge after a strobe has
+written its sample into the intake FIFO.
 
 Samples are not taken while the intake is in reset. The intake takes the
 first strobe that arrives after its reset has been released on fe_clk, which
@@ -62,8 +64,10 @@ host_ready, and host_data holds while host_valid is high and host_ready low.
 
 A frame is a 3-octet header and the PSDU (specification 3.12). host_last
 marks the final octet. A frame is released in the chip only when the host
-has taken its last octet, so the next frame's header follows after a few
-host_clk cycles with host_valid low. While the host
+has taken its last octet, so when the next frame is already committed, its
+header follows the last octet after one host_clk cycle with host_valid low.
+A frame is being sent from the first cycle in which its header is offered,
+whether or not the host has taken an octet. While the host
 interface is in reset, host_valid and host_last are low and host_ready is
 ignored, and the frame that was being sent is lost. Frames still queued are
 sent from their header after HOST_RESET. BACKEND_RESET, which from release
@@ -97,8 +101,9 @@ executes its own frame. A write takes effect in the core within 1 us. A read
 loads the register's value into bits 31:0 of the shift register, and the
 address and the read bit stay in bits 39:32; the host collects them while it
 shifts the next frame. ring_frame must stay low for at least 8 rising edges
-of ring_clk between frames. Address 0x7F does nothing, and is used for chips
-that a frame does not address.
+of ring_clk between frames, and ring_clk may stop once those 8 edges have
+passed. Address 0x7F does nothing, and is used for chips that a frame does
+not address.
 
 The ring is reset by rst_n alone. While rst_n is low, ring_do is low and no
 frame is executed.
@@ -107,7 +112,9 @@ frame is executed.
 -------------
 
 The register file is in the core domain. Registers read as 0 in bits that are
-not listed. Writes to read-only registers are ignored.
+not listed. Addresses that the table does not list read as 0 and ignore
+writes. Write-only fields (MONITOR_CLEAR, BIST bit 0) read as 0. Writes to
+read-only registers are ignored.
 
 ========  ===============  ====  ===========  ===============================================
 Address   Name             Type  Reset        Fields
@@ -134,7 +141,8 @@ Address   Name             Type  Reset        Fields
 0x7F      NOP              -     -            no operation
 ========  ===============  ====  ===========  ===============================================
 
-CH_CONFIG resets to 200 ksym/s (STEP = 65,536), 2-FSK and NRNSC.
+CH_CONFIG resets to 200 ksym/s (STEP = 65,536), 2-FSK and NRNSC. CH_CONFIG is
+written only while its channel is held in CHANNEL_RESET.
 
 FEC_RSC selects the code of coded frames: 0 NRNSC without interleaving, 1
 RSC with interleaving. A coded frame is recognised by its SFD (specification
@@ -159,12 +167,14 @@ INTAKE_RESET         FIFO emptied, fe_clk side held (samples ignored and   chann
                      not counted)
 CHANNEL_RESET[c]     channel c's front-end, loop, frame control state,     committed frames of channel c
                      its queued symbol, its partial frame (words freed,    are still sent; other channels
-                     not counted as a drop)                                go on
+                     not counted as a drop); a frame is partial until it   go on
+                     is committed, which for a coded frame is after the
+                     decoder has finished it; ends a switched setting
 BACKEND_RESET        deinterleaver, decoder, back end and frame store:     channels keep demodulating; every
                      every stored frame and descriptor is lost; from       frame in progress during it, or
                      release 1.1 also the host interface and its           whose SFD completes in it, ends
-                     host_div registers, as in HOST_RESET                  and counts in FRAMES_DROPPED; the
-                                                                           frame being sent is cut
+                     host_div registers, as in HOST_RESET; a switched      and counts in FRAMES_DROPPED; the
+                     setting stays                                         frame being sent is cut
 HOST_RESET           host interface and its host_div registers; the        frames stay queued
                      frame being sent is lost
 ===================  ====================================================  ==================================

@@ -77,6 +77,7 @@ Samples of one channel arrive in time order, 1.6 MS/s per channel, tagged by
 fe_tag. Samples of different channels may be interleaved in any order. The
 chip assumes nothing about the order of channels and keeps the state of each
 channel apart. Two samples of one channel must be at least 4 strobes apart.
+The front end may pause, and each channel's timing follows its own samples.
 
 3 Receive Chain
 ===============
@@ -360,7 +361,8 @@ SYNC       Tracking; hard bits of the SHR enter a 16-bit register that starts
            such match after an acquisition the limit is 10, so a
            wrong-tone acquisition restarts the search early. An SFD match
            takes precedence.
-PHR        16 PHR bits are passed on; coded frames pass their code bits.
+PHR        16 PHR bits are passed on; coded frames pass their code bits. A
+           coded frame is in PHR while its 32 PHR code bits are passed.
 PSDU       Data bits or code bits are passed on until the frame's length is
            reached, then back to SEARCH.
 =========  ===================================================================
@@ -382,7 +384,8 @@ b2, and is taken as a mode switch whether it came coded or uncoded. The
 channel then takes the rate and modulation of that entry of the MODE_TABLE
 register for the next frame, and its FEC scheme bit. The new setting takes
 effect within 2 us of the last write of the symbol that carries the PHR's
-last bit. The following PPDU may begin as soon as the mode-switch PPDU ends,
+last bit. The 2 us holds for an uncoded mode-switch PHR, and a coded one
+takes effect when the decoder has decided the PHR. The following PPDU may begin as soon as the mode-switch PPDU ends,
 so the receiver must be ready for the new mode within the gap between the
 two (IEEE Std 802.15.4-2020, clause 19 SUN FSK PHY, mode switch mechanism);
 2 us is a small part of the shortest such gap. The
@@ -391,8 +394,11 @@ when the next frame ends, is dropped or has a bad PHR, or when 256 symbol
 periods of the switched rate pass without an SFD (design review R15). The
 timeout adds the length in eighths of every symbol that completes after the
 switch until an SFD is found; at 2,048 the channel returns to its configured
-setting and starts a new round. A dropped switched frame keeps the switched
-setting to its end.
+setting and starts a new round. The count starts with the symbol after the
+one that carries the PHR's last bit, and a symbol that brings it to 2,048
+ends the switch even if it completes an SFD. A mode-switch PHR received
+while switched replaces the switched setting and restarts the timeout. A
+dropped switched frame keeps the switched setting to its end.
 
 3.9 PHR
 -------
@@ -471,7 +477,8 @@ Room check. At the PHR of a data frame the back end needs ceil(length / 4)
 free words in the channel's 512-word frame buffer and a free entry in the
 channel's descriptor queue of 4 entries. If either is missing, the frame is
 dropped whole and counted in FRAMES_DROPPED; it is still demodulated to its
-end. The back end never writes a word that the host has not read. The
+end. A bad PHR is counted in PHR_ERRORS alone, and no room check is made for
+it. The back end never writes a word that the host has not read. The
 descriptor queue keeps each queued frame's length and FCS result outside the
 RAM, so a 2,047-octet PSDU still fits its 512 words (design review R16). A
 frame's descriptor and words are held from its PHR until the host has read
