@@ -15,6 +15,16 @@ define RESET_XCHECK_RUN
 	python3 scripts/reset_xcheck.py --simulator "$(RESET_SIMULATOR)" --work build/verify/reset $(RESET_XCHECK_ARGS)
 endef
 
+# A netlist runs with the kit's cell models. It carries no delays, so
+# their paths and timing checks are off.
+RESET_NETLIST_SIMULATOR := poppy sim --top reset_xcheck_tb --seed $(RESET_SEED) --timescale 1ns/1ps -nospecify \
+                           --threads $(THREADS) --build-threads $(THREADS) -f
+
+define RESET_XCHECK_NETLIST_RUN
+	python3 scripts/reset_xcheck.py --simulator "$(RESET_NETLIST_SIMULATOR)" --work build/verify/reset_netlist \
+	  --netlist $(VERIFY_NETLIST)
+endef
+
 # ==================================================================
 # Unit benches
 # ==================================================================
