@@ -43,7 +43,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
         pictures doc-pictures routed-picture early signoff-test test docs unit counts offset-bins clean-flow \
-        scan-sim reset-xcheck acs-check hold-area bist-netlist ring-timing antenna-deck eco FORCE
+        scan-sim reset-xcheck reset-xcheck-netlist acs-check hold-area bist-netlist ring-timing antenna-deck eco \
+        FORCE
 
 all: place
 
@@ -257,6 +258,10 @@ RESET_XCHECK_ARGS = $(if $(VERIFY_TREE),$(foreach file,$(RTL),--replace $(file)=
 
 reset-xcheck:
 	$(RESET_XCHECK_RUN)
+
+# The same bench on the netlist, from an X start with the kit's cell models
+reset-xcheck-netlist:
+	$(RESET_XCHECK_NETLIST_RUN)
 
 acs-check:
 	python3 scripts/acs_check.py --netlist $(VERIFY_SYNTH) --def $(VERIFY_DEF) \
@@ -664,7 +669,7 @@ gating-coverage: $(R12)/fill/oneonta.odb
 # releases. SIGNOFF_RECORD=1 renews runs/signoff.csv.
 SIGNOFF_VARIANTS := func shift
 SIGNOFF_RECORD   ?=
-FINAL_CHECKS     := final-check scan-sim reset-xcheck acs-check hold-area bist-netlist
+FINAL_CHECKS     := final-check scan-sim reset-xcheck reset-xcheck-netlist acs-check hold-area bist-netlist
 
 SIGNOFF_STEPS_1_0 := gds $(FINAL_CHECKS) signoff-variants ring-timing views
 FINAL_VERIFY_1_0  := VERIFY_NETLIST=$(FLOW)/final/oneonta.v VERIFY_DEF=$(FLOW)/final/oneonta.def
