@@ -42,7 +42,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros scan pdn gplace stitch place timing route cts droute eco fill gds flow check \
-        pictures doc-pictures routed-picture early signoff-test test docs unit counts offset-bins clean-flow \
+        pictures doc-pictures routed-picture early signoff-test signoff-test-1.1 test docs unit counts offset-bins clean-flow \
         scan-sim reset-xcheck reset-xcheck-netlist acs-check hold-area bist-netlist ring-timing antenna-deck eco \
         FORCE
 
@@ -337,7 +337,10 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_TEST_GROUPS := lock,design,bench,coverage,mutants
 
 signoff-test: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test
+	signoff run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test
+
+signoff-test-1.1: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test-1.1
 
 signoff-test-1.0:
 	signoff run signoff/oneonta.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TEST_GROUPS) --out build/signoff/test-1.0
@@ -383,8 +386,9 @@ unit: $(ECO_DESIGN)
 	[ $$failed -eq 0 ]
 
 # Every step runs, in this order, and the test fails if any of them
-# fails.
-TEST_STEPS := docs unit signoff-test flow equivalence early check
+# fails. The layout steps place release 1.2, the release handed off;
+# flow, early and check still place release 1.0 on demand.
+TEST_STEPS := docs unit signoff-test r12-flow equivalence r12-early r12-check
 
 test:
 	@passed=0; failed=0; \
@@ -476,7 +480,7 @@ R12_SETTINGS    := flow/release_1_2/settings.tcl
 R12_CONFIG      := signoff/oneonta_1_2.toml
 R12_UNITS        = $(subst sram_wrapper,sram_wrapper*,$(EQUIVALENCE_UNITS))
 
-.PHONY: r12-elaborate r12-gating r12-synth r12-flow r12-gds
+.PHONY: r12-elaborate r12-gating r12-synth r12-flow r12-gds r12-early r12-check
 
 # The elaborated RTL of release 1.1's patched copy, with its units kept.
 # Synthesis reads the functional constraints from their own folder,
@@ -550,6 +554,16 @@ $(eval $(call r12_stage,eco,$(R12)/droute/oneonta.odb,oneonta.odb,flow/eco.tcl))
 $(eval $(call r12_stage,fill,$(R12)/eco/oneonta.odb,oneonta.odb,flow/fill.tcl))
 
 r12-flow: r12-place r12-timing r12-route
+
+# The placed database against the early sign-off checks, and against
+# the floorplan and scan targets
+r12-early: $(R12)/place/oneonta.odb
+	signoff run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --early $(R12)/place/oneonta.def --out build/signoff/r12-early
+
+r12-check: $(R12)/place/oneonta.odb
+	python3 scripts/check_floorplan.py --def $(R12)/place/oneonta.def \
+	  --chains $(R12)/scan/chains.txt --settings flow/settings.tcl \
+	  --core-side $(CORE_SIDE) | tee $(R12)/check.txt
 
 $(R12)/final/oneonta.gds: $(R12)/fill/oneonta.odb scripts/gds_merge.py scripts/fill.py
 	$(call STREAM,$(R12)/final/oneonta.def,$(R12)/gds,$@)
