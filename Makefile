@@ -365,7 +365,9 @@ UNIT_DIR     := build/unit
 
 # The directed cases of release 1.1's back-end reset memory (resets) run
 # on the patched copy only, since release 1.0's frame control has none.
-UNIT_BENCHES_1_1 := $(UNIT_BENCHES) resets
+# So do the acquisition cases, whose known misses the bench lists in
+# tests/unit/acquisition/misses.txt.
+UNIT_BENCHES_1_1 := $(UNIT_BENCHES) resets acquisition
 
 unit: $(ECO_DESIGN)
 	@failed=0; \

@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# acquisition_cases.py    Directed acquisition cases from the model
+# ------------------------------------------------------------------
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
+
+from model.channel import Burst, quantize  # noqa: E402
+from model.loop import ACQUIRE, SEARCH  # noqa: E402
+from model.receiver import Settings  # noqa: E402
+from model.single import run_channel  # noqa: E402
+from model.tables import SAMPLE_RATE, STATE_SYNC, data_shift, package_offset_bins  # noqa: E402
+from model.transmitter import expected_header, ppdu  # noqa: E402
+
+NOISE_LSB    = 2.0
+PREAMBLE     = 4
+LEAD_US      = 60.0
+TAIL_US      = 60.0
+GAIN         = 64
+FE_GAP       = 17
+CONTROL_HELD = 0x0000FF00
+
+# Two search rounds and the alignment symbol, in symbol periods from the
+# preamble's start, at B = 4 to 7 and at B = 8 to 12
+BOUND_WINDOWS = 14.5
+BOUND_SINGLE  = 7.5
+
+
+class Transmission:
+    def __init__(self, start_us, tones, offset, ppm, phase):
+        self.start_us = start_us
+        self.tones = tones
+        self.offset = offset
+        self.ppm = ppm
+        self.phase = phase
+
+
+class Case:
+    def __init__(self, name, channel, step, four_fsk, amplitude, seed):
+        self.name = name
+        self.channel = channel
+        self.step = step
+        self.four_fsk = four_fsk
+        self.amplitude = amplitude
+        self.rng = np.random.default_rng(seed)
+        self.transmissions = []
+        self.expected = []
+        self.timed = None
+        self.timed_frame = None
+        self.bounded = False
+
+    def rate(self):
+        return self.step * SAMPLE_RATE / (8 * 65536)
+
+    def symbol_us(self, ppm=0.0):
+        return 1e6 / (self.rate() * (1 + ppm * 1e-6))
+
+    def threshold(self):
+        eighth = min(self.amplitude * 65536 / self.step / (1 << data_shift(self.step)), 511)
+        return int(0.3 * 15 * eighth)
+
+    # Sends a frame with a 2-octet payload and CRC-16 unless told otherwise
+    def frame(self, start_us, offset, ppm=0.0, octets=4, timed=False):
+        payload = bytes(int(value) for value in self.rng.integers(0, 256, octets - 2))
+        tones, psdu = ppdu(bool(self.four_fsk), PREAMBLE, payload, crc16=True)
+        self.send(start_us, tones, offset, ppm)
+        self.expected.append(expected_header(self.channel, psdu, True, False))
+        if timed:
+            self.timed = len(self.transmissions) - 1
+            self.timed_frame = len(self.expected) - 1
+        return start_us + len(tones) * self.symbol_us(ppm)
+
+    def foreign(self, start_us, symbols, offset, ppm=0.0):
+        tones = [int(tone) for tone in self.rng.integers(0, 4 if self.four_fsk else 2, symbols)]
+        if not self.four_fsk:
+            tones = [tone + 1 for tone in tones]
+        self.send(start_us, tones, offset, ppm)
+        return start_us + symbols * self.symbol_us(ppm)
+
+    def send(self, start_us, tones, offset, ppm):
+        phase = self.rng.uniform(0, 2 * math.pi)
+        self.transmissions.append(Transmission(start_us, tones, offset, ppm, phase))
+
+    def samples(self):
+        last_us = max(t.start_us + len(t.tones) * self.symbol_us(t.ppm) for t in self.transmissions)
+        length = int((last_us + TAIL_US) * 1e-6 * SAMPLE_RATE)
+        signal = np.zeros(length, dtype=np.complex128)
+        for t in self.transmissions:
+            burst = Burst(t.start_us * 1e-6, t.tones, self.rate(), offset=t.offset, ppm=t.ppm, phase=t.phase)
+            burst.add(signal, self.amplitude)
+        noise = self.rng.standard_normal((2, length)) * NOISE_LSB
+        signal += noise[0] + 1j * noise[1]
+        return quantize(signal)
+
+    def preamble_sample(self):
+        return self.transmissions[self.timed].start_us * 1e-6 * SAMPLE_RATE
+
+    def symbol_samples(self):
+        return self.symbol_us(self.transmissions[self.timed].ppm) * 1e-6 * SAMPLE_RATE
+
+# ==================================================================
+# Cases
+# ==================================================================
+
+# Each seed is one at which the reference model loses the frame in the
+# way that its case describes. The model and the RTL agree bit for bit,
+# so another seed would likely make a case that passes today.
+
+# A 2-FSK frame at -0.5 cycle per symbol leaves a DC residue that the
+# next frame, 7 to 12 symbol periods later, must survive.
+def dc_residue():
+    case = Case("dc_residue", 0, 65536, 0, 180.0, 22)
+    end = case.frame(LEAD_US + case.rng.uniform(0, 30), -0.5, octets=29)
+    gap = case.rng.uniform(7, 12) * case.symbol_us()
+    case.frame(end + gap, case.rng.uniform(-0.3, 0.3), timed=True)
+    return case
+
+
+# A 2-FSK preamble 0.0019 cycle per symbol inside the lower span edge
+def span_edge():
+    case = Case("span_edge", 3, 49152, 0, 335.0, 198)
+    case.frame(LEAD_US + case.rng.uniform(0, 40), -0.4981, ppm=-6.9, timed=True)
+    case.bounded = True
+    return case
+
+
+# A 4-FSK transmission without an SFD, one symbol period before a frame
+# at another offset
+def foreign_sync():
+    case = Case("foreign_sync", 5, 22491, 1, 180.0, 302)
+    end = case.foreign(LEAD_US + case.rng.uniform(0, 30), 42, 0.059)
+    case.frame(end + case.symbol_us(), -0.297, timed=True)
+    return case
+
+
+CASES = {
+    "dc_residue":   dc_residue,
+    "span_edge":    span_edge,
+    "foreign_sync": foreign_sync,
+}
+
+# ==================================================================
+# Files
+# ==================================================================
+
+
+def write_case(case, samples, folder, bins):
+    lines = ["# gap tag i q"]
+    lines += [f"{FE_GAP} {case.channel} {i} {q}" for i, q in samples]
+    (folder / f"{case.name}.fe").write_text("\n".join(lines) + "\n")
+
+    config = case.step | (case.four_fsk << 17)
+    lines = [
+        "# op args",
+        f"W {0x10 + 4 * case.channel:02x} {config:08x}",
+        f"W {0x11 + 4 * case.channel:02x} {(case.threshold() << 16) | GAIN:08x}",
+        f"W 01 {CONTROL_HELD & ~(0x100 << case.channel):08x}",
+        f"CHANNEL {case.channel}",
+        f"PREAMBLE {case.preamble_sample():.3f}",
+        f"SYMBOL {case.symbol_samples():.5f}",
+        f"FRAME {case.timed_frame}",
+    ]
+    if case.bounded:
+        lines.append(f"BOUND {BOUND_WINDOWS if bins < 8 else BOUND_SINGLE:.1f}")
+    (folder / f"{case.name}.cfg").write_text("\n".join(lines) + "\n")
+
+    lines = ["# one frame a line: 3-octet header, PSDU with FCS"]
+    lines += [" ".join(f"{octet:02x}" for octet in frame) for frame in case.expected]
+    (folder / f"{case.name}.exp").write_text("\n".join(lines) + "\n")
+
+# ==================================================================
+# Model
+# ==================================================================
+
+
+# Frames and acquisitions of the model, times in symbol periods from the
+# timed frame's preamble
+def model_run(case, samples, bins):
+    settings = Settings(case.step, case.four_fsk, 0)
+    channel, frames = run_channel(samples, settings, case.threshold(), bins, gain=GAIN, trace=True)
+    frames = [[(frame[0] & 0xF8) | case.channel] + frame[1:] for frame in frames]
+    start = case.preamble_sample()
+    period = case.symbol_samples()
+    events = []
+    for record in channel.trace:
+        at = (record["sample"] - start) / period
+        if record["command"] == ACQUIRE:
+            events.append(f"acquire {at:.1f}")
+        elif record["sfd"]:
+            events.append(f"SFD {at:.1f}")
+        elif record["state"] == STATE_SYNC and record["command"] == SEARCH:
+            events.append(f"search {at:.1f}")
+    delivered = [frame for frame in case.expected if frame in frames]
+    return frames == case.expected, len(delivered), events
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the acquisition cases.")
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--model", action="store_true", help="also run the reference model")
+    parser.add_argument("--bins", type=int, default=None)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    bins = arguments.bins or package_offset_bins()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+
+    for name in arguments.names or CASES:
+        case = CASES[name]()
+        samples = case.samples()
+        write_case(case, samples, arguments.out, bins)
+        if arguments.model:
+            good, delivered, events = model_run(case, samples, bins)
+            verdict = "delivers" if good else "loses"
+            print(f"{name}: model {verdict} ({delivered} of {len(case.expected)} frames); " + ", ".join(events))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
