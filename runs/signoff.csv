@@ -67,6 +67,7 @@ oneonta_1_1-shift,setup_slack_ns,1.10816
 oneonta_1_1-shift,synth_cells,84810
 oneonta_1_1-shift,timed_endpoints,124616
 oneonta_1_1-shift,wire_length_um,5.51361e+06
+oneonta_1_1-shift_cycles,power_mw,69.5131
 oneonta_1_2-func,bench_corr_cycles,14
 oneonta_1_2-func,bench_dropped_samples,0
 oneonta_1_2-func,bench_loop_cycles,42
