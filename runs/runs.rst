@@ -129,6 +129,9 @@ decided something are:
 * ``release_1_2.rst``: release 1.2's clock gates, scan_en timing and
   clock tree, the shift-cycle baseline (run 23), the trial trees (run 24)
   and the sign-off runs of runs 25a and 25.
+* ``acquisition.rst``: the frames that acquisition loses in releases 1.1
+  and 1.2, with the directed cases, the model's edge, pair and foreign
+  sweeps and a study of candidate rules (no layout run).
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
