@@ -848,41 +848,39 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of release 1.1 in run 22 (build/signoff/eco-func and
-build/signoff/eco-shift, report.json); release 1.0's of run 19 differ by
-less than 0.1 mW (runs/release_1_1.rst, section 6).
+figures of release 1.2 in run 27 (build/signoff/r12-func and
+build/signoff/r12-shift_cycles, report.json).
 
 The functional workload (func) is all eight channels decoding 4-FSK at
-200 ksym/s, and the shift workload (shift) shifts random data through every
-chain.
+200 ksym/s. The shift workload (shift_cycles) fills every chain with
+random data in 2,560 cycles, enough for a chain 10% above the mean
+length, shifts 400 more, and is judged over those last 400 cycles, in
+which every flip-flop holds a random bit.
 
-========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-Workload  Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
-                                                                                (mW)       cycle (nJ)
-========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-func      func      115.2 MHz   1,995.3      98.38       32.17       3.65       0.01       0.85
-shift     shift     25 MHz      26.74        29.64       8.63        2.24       0.15       1.19
-========  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
+============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
+Workload      Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
+                                                                                    (mW)       cycle (nJ)
+============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
+func          func      115.2 MHz   1,995.3      41.06       13.85       3.65       0.01       0.36
+shift_cycles  shift     25 MHz      16.0         66.39       8.81        11.56      1.09       2.66
+============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
-The functional workload gives the larger power, 3.3 times that of the shift
-workload. It runs core_clk 4.6 times as fast, and its eight channels keep
-the correlators, the detector, the decoder and the frame store busy in every
-cycle. The clock trees take 33% of the functional power and 29% of the shift
-power, and the pads 3.7% and 7.6%. The shift workload toggles about half of
-the 17,659 flip-flops in each cycle with every clock gate open and the SRAMs
-idle, whose 0.15 mW is the internal power of their clock pins. Its window
-also holds 10.7 us outside the 401 shift cycles (scan_en is high for 60.0%
-of the window), in which the chip is reset and idles in functional mode at
-25 MHz. The power of the shift cycles alone therefore lies between 29.6 mW
-and 29.64 / 0.600 = 49.4 mW.
+The shift cycles give the larger power, 1.62 times that of the functional
+workload, so the shift workload sets the grid. In shift every clock gate
+is open, since scan_en holds its test enable high, and about half of the
+17,667 flip-flops change in each cycle, with the logic behind them and
+the eight scan outputs' pads. In the functional workload the gates stop
+the clock of most registers (runs/release_1_2.rst, section 2.3). The
+clock network takes 34% of the functional power and 13% of the shift
+power, and the pads 8.9% and 17%. The SRAMs idle in shift, and their
+1.09 mW is the internal power of their clock pins.
 
-The usual expectation for scan test, a shift power of two to four times the
-functional peak (Scan Shift Frequency Limits, section 1, the power
-constraint), is not met by this chip. Per clock cycle the shift takes
-1.4 times the functional energy as an average over its window, and at most
-2.31 times if all of its energy fell in the shift cycles, which is at the
-lower end of that range. The tester clock of 25 MHz then keeps the shift
-power well below the functional power.
+The usual expectation for scan test, a shift power of two to four times
+the functional peak (Scan Shift Frequency Limits, section 1, the power
+constraint), is not quite met: the shift cycles draw 1.62 times the
+functional power at 25 MHz, and take 7.5 times the functional energy per
+clock cycle. A faster tester clock raises the shift power in proportion,
+and with it the drop of 10.4.
 
 10.4 Static drop
 ----------------
@@ -894,40 +892,39 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of release 1.1 in run 22 (ir_func.txt and
-ir_shift.txt among the views); release 1.0's of run 19 differs by 0.01 mV
-at most.
+The table gives the drop of release 1.2 in run 27 (ir_func.txt and
+ir_shift_cycles.txt among the views).
 
 ======  =================  ================  ======================  ============  ======================
-Rail    func               shift             func at 1.25 x power    Limit         Worst place, func (um)
+Rail    func               shift_cycles      shift_cycles at 1.25 x  Limit         Worst place,
+                                             power                                 shift_cycles (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     12.40 mV, 1.033%   3.32 mV, 0.277%   15.50 mV, 1.291%        24.0 mV (2%)  1,277, 1,728
-VSS     10.43 mV, 0.869%   2.75 mV, 0.229%   13.04 mV, 1.087%        24.0 mV (2%)  1,380, 1,678
+VDD     4.75 mV, 0.396%    6.72 mV, 0.560%   8.39 mV, 0.699%         24.0 mV (2%)  1,477, 1,433
+VSS     4.08 mV, 0.340%    5.54 mV, 0.462%   6.93 mV, 0.577%         24.0 mV (2%)  1,307, 1,278
 ======  =================  ================  ======================  ============  ======================
 
-Both rails meet 2% at 1.25 times the functional power, the larger one, with
-8.5 mV and 11.0 mV in hand. If the shift cycles alone drew 49.4 mW (10.3),
-the shift drop on VDD would still be about 0.46%, or 0.58% at 1.25 times the
-power. The worst drop lies in the middle of the core, some 250 to 310 um
-north of its centre and far from the pads on every edge. The worst
-instances on VDD are the clock buffer clkbuf_4_0_0__040_ and cells of frame
-control in the row at y = 1,728 um, and on VSS the clock buffer
-clkbuf_leaf_260_u_core__2759_ and cells of frame control at y = 1,678 um.
-In the shift workload the worst places lie nearer the centre, at x = 1,404
-and y = 1,486 um on VDD and at x = 1,229 and y = 1,436 um on VSS.
+Both rails meet 2% at 1.25 times the shift cycles' power, the larger one,
+with 15.6 mV and 17.1 mV in hand. The worst drop lies within 150 um of the
+core's centre (1,420, 1,421 um), far from the pads on every edge. The
+worst instances on VDD are a gated clock buffer and cells of frame control
+in the row at y = 1,433 um, and on VSS a clock buffer and cells of the
+carrier loop at y = 1,278 um. In the functional workload the worst places
+lie south-west of the centre, at x = 1,186 and y = 1,183 um on VDD and at
+x = 838 and y = 1,232 um on VSS.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Both maps of run 22 are kept as runs/ir_func_1_1.png
-and runs/ir_shift_1_1.png (copies of the views' maps, which
-scripts/ir_report.py wrote), and the functional one is shown below;
-runs/ir_func.png and runs/ir_shift.png are release 1.0's of run 19.
+only a few nodes. Both maps of run 27 are kept as runs/ir_func_1_2.png
+and runs/ir_shift_cycles_1_2.png (copies of the views' maps, which
+scripts/ir_report.py wrote), and the shift map is shown below.
+runs/ir_func_1_1.png and runs/ir_shift_1_1.png are release 1.1's of run
+22, and runs/ir_func.png and runs/ir_shift.png release 1.0's of run 19.
 
-.. image:: ../runs/ir_func_1_1.png
+.. image:: ../runs/ir_shift_cycles_1_2.png
    :width: 504
-   :alt: Static drop of VDD (left) and VSS (right) in the functional
-         workload, run 22, largest near the middle of the core
+   :alt: Static drop of VDD (left) and VSS (right) over the shift cycles,
+         run 27, largest near the core's centre
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -989,8 +986,7 @@ unless release 1.0 or 1.2 is named.
   reset (7.4).
 * The supply pads' instance names do not follow their edges (9.2).
 * The static drop leaves out the package and the board and is not
-  dynamic, and the shift workload's window includes reset and idle time
-  (10.3).
+  dynamic (10.4).
 * Sign-off lists the reset pin's crossing with its reason and does not
   verify it.
 
@@ -1118,27 +1114,29 @@ a release 1.2 chip meets setup and hold in both directions (13.5).
 13.3 Power
 ----------
 
-The table gives release 1.2's power in run 25 beside release 1.1's, both
+The table gives release 1.2's power in run 27 beside release 1.1's, both
 from sign-off's power check at the typical corner. The shift workload is
-now judged over its 401 shift cycles alone (16.04 us with scan_en high),
-and release 1.1 was measured over the same window (run 23).
+judged over its last 400 shift cycles (16.0 us with scan_en high), after
+the bench has filled every chain with random data, and release 1.1 was
+measured over the same window of the same bench (run 26).
 
 ============================  ===========  ===========
 Figure                        Release 1.1  Release 1.2
 ============================  ===========  ===========
 Functional power              98.38 mW     41.06 mW
 Clock network, functional     32.17 mW     13.85 mW
-Shift cycles                  34.82 mW     33.63 mW
+Shift cycles                  69.51 mW     66.39 mW
 Static drop, functional, VDD  1.033%       0.396%
-Static drop, shift cycles     0.277% [1]   0.307%
+Static drop, shift, VDD       0.277% [1]   0.560%
 ============================  ===========  ===========
 
-[1] Release 1.1's figure is over the whole shift run of run 22.
+[1] Release 1.1's figure is over the whole shift run of the earlier bench,
+which shifted 401 cycles from reset and filled few flip-flops.
 
-The functional workload still sets the grid, since it draws 1.22 times
-the power of the shift cycles. The clock gates are open in shift, so the
+The shift workload now sets the grid, since the shift cycles draw 1.62
+times the functional power. The clock gates are open in shift, so the
 shift cycles save only the smaller tree's share. Both workloads' drop
-stays far inside 1.6% at their own power.
+stays far inside 1.6% at their own power (10.4).
 
 13.4 Clock gates in test
 ------------------------

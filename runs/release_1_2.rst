@@ -1,31 +1,40 @@
 ============================================================
-Release 1.2: Power Recovery with Clock Gates (runs 23 to 25)
+Release 1.2: Power Recovery with Clock Gates (runs 23 to 27)
 ============================================================
 
 1 Baseline
 ==========
 
 Release 1.2 is release 1.1's RTL at lower functional power. Its shift
-workload is judged over the shift cycles alone, so release 1.1 was
-measured first over the same window (run 23): ``signoff run
-signoff/oneonta_1_1.toml -D variant=shift_cycles --only power`` on a
-rebuild of commit 941fd20 whose final netlist and DEF carry run 22's
-hashes. The window is the 401 core_clk periods with scan_en high, from
-225.3 to 16,265.3 ns of the bench's 26,741.3 ns shift run
-(``signoff/shift_cycles.toml``).
-
-============================  =============  ==================
-Figure                        Whole run      Shift cycles only
-                              (run 22)       (run 23)
-============================  =============  ==================
-power_mw                      29.64          34.823
-clock_power_mw                not recorded   9.669
-sequential_power_mw           not recorded   20.800
-pad_power_mw                  not recorded   3.184
-============================  =============  ==================
-
-34.823 mW is release 1.2's goal for the shift cycles
+workload is judged over the shift cycles alone, and release 1.1 over the
+same window of the same bench gives the goal
 (``signoff/goals_1_2_shift_cycles.toml``).
+
+The bench's shift run now fills every chain with 2,560 cycles of random
+data, enough for a chain 10% above the mean length, and shifts 400 more,
+and the window is those last 400 core_clk periods, from 102,665.3 to
+118,665.3 ns of the 129,141 ns run (``signoff/shift_cycles.toml``). Run 26
+measured release 1.1 there: ``signoff run signoff/oneonta_1_1.toml -D
+variant=shift_cycles --only power --record`` on a rebuild of commit
+b6eae21, whose final netlist and DEF carry run 22's hashes. Run 23 had
+measured it over the first 401 shift cycles of the earlier bench, which
+shifted only 401 cycles, so that most flip-flops shifted their reset
+values then.
+
+============================  =============  ==================  ==================
+Figure                        Whole run      First 401 shift     Last 400 shift
+                              (run 22)       cycles (run 23)     cycles (run 26)
+============================  =============  ==================  ==================
+power_mw                      29.64          34.823              69.513
+clock_power_mw                not recorded   9.669               9.676
+sequential_power_mw           not recorded   20.800              37.808
+combinational_power_mw        not recorded   not recorded        9.380
+pad_power_mw                  not recorded   3.184               11.566
+============================  =============  ==================  ==================
+
+With random data in every flip-flop, the registers, the logic behind them
+and the scan outputs' pads draw about twice the power they drew over the
+earlier window. 69.513 mW is release 1.2's goal for the shift cycles.
 
 2 Clock Gates
 =============
@@ -322,7 +331,7 @@ releases alike.
 =======
 
 The functional workload's power falls from 98.38 mW (release 1.1, run
-22) to 41.06 mW (run 25), and the clock network's from 32.17 mW to
+22) to 41.06 mW (runs 25 and 27), and the clock network's from 32.17 mW to
 13.85 mW, both within their goals of 45 mW and 18 mW. The table splits
 each run's instance powers (power/instances.tsv) by part with
 ``scripts/power_parts.py``: enable registers are the 10,015 registers
@@ -353,53 +362,82 @@ open. The other registers (the sample buffer's data behind its own
 gates, the shift and history registers that load in every cycle) and the
 pads are as before.
 
-The shift workload is judged over its shift cycles alone (section 1).
-There every gate is open, since scan_en holds its test enable high, so
-the registers toggle as in release 1.1, and only the smaller always-on
-tree saves power.
+The shift workload is judged over its last 400 shift cycles (section
+1). There every gate is open, since scan_en holds its test enable high,
+so the registers toggle as in release 1.1, and only the smaller
+always-on tree and the fewer buffers save power.
 
 ============================  ===========  ===========
 Part, shift cycles            Release 1.1  Release 1.2
-                              (run 23)     (run 25)
+                              (run 26)     (run 27)
 ============================  ===========  ===========
-Enable registers              11.52        11.19
-Other registers               9.28         9.43
-Clock tree and gates          9.68         8.66
-Pads                          3.18         3.26
-Other logic, hold cells,      1.16         1.08
+Enable registers              21.49        21.00
+Other registers               16.31        16.19
+Clock tree and gates          9.69         8.82
+Pads                          11.57        11.56
+Other logic, hold cells,      10.46        8.82
 SRAMs and fill
-Total (mW)                    34.82        33.63
+Total (mW)                    69.51        66.39
 ============================  ===========  ===========
 
-The functional workload still draws the most, 41.06 mW against 33.63 mW
-over the shift cycles, so it still sets the grid, now by a factor of
-1.22 rather than the 2.8 of release 1.1's functional power over its
-shift cycles. The static drop is judged at each workload's own power, as
-before: the worst rail drops 4.75 mV (0.396%) in the functional
-workload and 3.68 mV (0.307%) over the shift cycles, against 1.6%
-(build/r12/views/ir_func.txt and ir_shift_cycles.txt, and the maps
-runs/ir_func_1_2.png and runs/ir_shift_cycles_1_2.png).
+The shift cycles now draw the most, 66.39 mW against 41.06 mW in the
+functional workload, so the shift workload sets the grid, by a factor of
+1.62. The static drop is judged at each workload's own power, as before:
+the worst rail drops 4.75 mV (0.396%) in the functional workload and
+6.72 mV (0.560%) over the shift cycles, 0.699% at 1.25 times that power,
+against 1.6% (build/r12/views/ir_func.txt and ir_shift_cycles.txt, and
+the maps runs/ir_func_1_2.png and runs/ir_shift_cycles_1_2.png).
 
 6 Sign-Off
 ==========
 
-Run 25 is the build of commit d1a5afd in a working build folder: release
-1.2's elaboration, gating, synthesis and every layout stage from
-``make r12-gds``, then the project's own checks and the sign-off command
-once for each workload (``signoff/oneonta_1_2.toml``, build/signoff/r12-func
-and r12-shift_cycles). Releases 1.0 and 1.1 were not rebuilt in it: their
-stage stamps did not change, and the one stage of theirs whose script
-changed, synthesis, ran again for both and wrote netlists equal to the
-old ones (SHA-256 a32992eb... for release 1.0, 02dc0629... for the
-ECO's reference).
+Run 27 is ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=10`` on a clone of
+commit 80b418b. Run 27a, the same command on the same clone, started with
+an empty build folder: it rebuilt release 1.0, the ECO of release 1.1 and
+release 1.2, and passed every own check, and its functional sign-off run
+passed 29 checks with the lock check not applicable, because the clone's
+folder had no lock beside it. It was stopped during the shift-cycle run,
+the lock was put beside the clone, and run 27 ran the whole sequence again
+in the same build folder. Its stamps found every layout stage up to date,
+so its layout is run 27a's.
+
+=====================  =====================  ==================
+Step                   Run 27a (empty         Run 27
+                       folder), s             s
+=====================  =====================  ==================
+eco-gds                574                    1
+release-hashes         2                      2
+r12-gds                567                    0
+final-check            10                     12
+scan-sim               91                     14
+reset-xcheck           0                      0
+reset-xcheck-netlist   2                      3
+acs-check              11                     10
+hold-area              1                      1
+bist-netlist           105                    26
+signoff-variants       stopped                3,177
+ring-timing            -                      40
+ring-chains            -                      112
+r12-views              -                      27
+abstract-compare       -                      0
+tree-latency           -                      7, failed
+gating-coverage        -                      5
+scan-enable            -                      6
+=====================  =====================  ==================
+
+Run 27 took 3,443 s. Its functional sign-off run took about 26 minutes
+and the shift-cycle run about 27 (their last checks, LVS and DRC, ended
+at 1,590 s and 1,568 s). The memory in use on the machine, sampled every
+30 s, peaked at 25.8 GB, with an acquisition sweep of the model beside
+the run. ``make signoff`` ends with ``signoff: 17 passed, 1 failed``, the
+failed step being tree-latency on its goal (section 4.3).
 
 ===================  ============================================  ===================
-Check                Release 1.2, run 25                           Release 1.1, run 22
+Check                Release 1.2, run 27                           Release 1.1, run 22
 ===================  ============================================  ===================
 Setup, all scenes    +1.145 ns (func, slow), 63 of 63 scenes met   +1.108 ns
 Hold, all scenes     +0.057 ns (capture and shift, fast)           +0.083 ns
 Capture setup, slow  +3.344 ns, scan_en timed                      scan_en held
-Clock latency        4.237 ns (host_div, slow), skew 1.176 ns      4.675 ns
 Cell area            1,737,185 um2, 55.1% of the core              1,873,350 um2
 Wire                 4,994,981 um, 0 router violations             5,513,610 um
 DRC, LVS             clean, clean                                  clean, clean
@@ -409,49 +447,59 @@ Coverage             97.4% lines, 96.6% branches                   97.4%, 96.6%
 Mutants              26 of 30, 16 of 20                            26 of 30, 16 of 20
 Frozen               against 1.1's DEF: 4 of 4 items               against 1.0's: 7 of 7
 Goals, func          power 41.06 mW (45), clock 13.85 mW (18)      -
-Goal, shift cycles   power 33.63 mW (34.823)                       -
-IR, worst rail       0.396% func, 0.307% shift cycles              1.033%, 0.277%
+Goal, shift cycles   power 66.39 mW (69.513)                       -
+IR, worst rail       0.396% func, 0.560% shift cycles              1.033%, 0.277% [1]
 ===================  ============================================  ===================
+
+[1] Release 1.1's shift figure is over the whole shift run of the earlier
+bench.
 
 The last lines of the two runs:
 
 .. code-block:: text
 
-   SIGNOFF FAIL oneonta_1_2-func (not signed off): 30 passed; failed: record;
-     open: routing; not applicable: levels, faults
+   SIGNOFF OPEN oneonta_1_2-func (not signed off): 30 passed; open: routing;
+     not applicable: levels, faults, record
    SIGNOFF OPEN oneonta_1_2-shift_cycles (not signed off): 30 passed; open:
      routing; not applicable: levels, faults, record
 
-The functional run ended in SIGNOFF FAIL with 30 checks passed: its
-record check failed because runs/signoff.csv held no row for the new
-configuration, and the routing 'tool:' row stayed open. The rows were
-then written by a second run of the checks that give the recorded
-figures (``--only bench,size,placement,routing,power,slack,exceptions,
-constrained,record --record``), with the same 17 figures. The
-shift-cycle run ran with ``--record`` and ended in SIGNOFF OPEN with 30
-checks passed, on the routing 'tool:' row alone.
+Both runs ended in SIGNOFF OPEN with 30 checks passed, on the routing
+'tool:' row alone, which was tried again and named the same 45 ports on
+the bond pads' TopMetal2. ``--record`` wrote 17 figures of each run to
+runs/signoff.csv. The functional figures equal run 25's, and of the
+shift-cycle figures only the power changed (33.63 to 66.39 mW), with the
+bench.
 
 The own checks passed on the final netlist and layout: final-check (130
-items), scan-sim (8 chains, 6,902 cycles), reset-xcheck (922 checks),
-acs-check (one cycle, +1.825 ns), hold-area (0.718% of the cell area),
-bist-netlist (clean, and the planted fault flagged alone), ring-timing on
-the functional run (chain setup 86.465 ns at the slow corner, hold
-2.336 ns at the fast one), ring-chains, abstract-compare, scan-enable and
-the gating coverage. tree-latency fails on its goal (section 4.3).
+items), scan-sim (8 chains, 6,902 cycles), reset-xcheck (922 checks on
+release 1.1's RTL), reset-xcheck-netlist (922 checks on the final netlist
+with the kit's cell models, every flip-flop and 766 of the 767 clock gate
+latches unknown at the start, 0 unknown outputs), acs-check (one cycle,
++1.825 ns), hold-area (0.718% of the cell area), bist-netlist (clean, and
+the planted fault flagged alone), ring-timing on the functional run (chain
+setup 86.465 ns at the slow corner, hold 2.336 ns at the fast one),
+ring-chains, abstract-compare, scan-enable and the gating coverage.
+tree-latency fails on its goal (section 4.3). The one clock gate latch
+that is known at the start of the reset check is the ring's shift
+register gate, whose enable comes from ring_frame, held low by the bench.
 
-Run 25a, on the build of commit 2162b65 with the gate names of d1a5afd,
-is the first sign-off run: it failed gatesim as section 2.4 tells, and
-its power and IR checks, which run the workload on the final netlist,
-stopped on the same fault. Its equiv, rtl, mutants and frozen checks
-passed. It was stopped during DRC once the fault was found, and the
-layout was built again.
+Run 25 built commit d1a5afd stage by stage in a working build folder,
+with the earlier bench. Its functional run gave the same figures as run
+27, and failed only the record check, since runs/signoff.csv held no row
+for the new configuration yet; its shift-cycle run gave 33.63 mW over the
+earlier window. Run 25a, on the build of commit 2162b65 with the gate
+names of d1a5afd, is the first sign-off run: it failed gatesim as section
+2.4 tells, and its power and IR checks, which run the workload on the
+final netlist, stopped on the same fault. Its equiv, rtl, mutants and
+frozen checks passed. It was stopped during DRC once the fault was found,
+and the layout was built again.
 
 7 Releases 1.0 and 1.1
 ======================
 
 ``make release-hashes`` holds release 1.0's final netlist and DEF and
 release 1.1's ECO netlist and DEF against the hashes of runs 19 and 22,
-and all four match in run 25's build folder:
+and all four match in runs 25, 26 and 27:
 
 .. code-block:: text
 
@@ -470,9 +518,6 @@ With a hash changed on the command line it fails, as it must:
 8 Open
 ======
 
-* No ``make signoff`` of release 1.2 from a clean checkout has run yet.
-  Run 25's figures come from the stages of one working build folder,
-  each run on the files of commit d1a5afd.
 * The core_clk latency goal of 2.5 ns is missed (3.51 ns, section 4.3),
   after three changes to the tree, and ``make tree-latency`` fails.
 * The scan_en tree is the buffer tree that placement's repair builds
@@ -494,4 +539,8 @@ With a hash changed on the command line it fails, as it must:
 * The trial trees of run 24 ran on the first gated placement, before the
   host bus bank was left ungated.
 * The bench's twelve runs took 45 to 49 s in run 25 under the load of
-  the other checks, on the same RTL and bench as release 1.1.
+  the other checks, on the same RTL and bench as release 1.1, and 33 and
+  30 s in run 27.
+* The reset check on the netlist has no delays, so it says nothing of
+  races in the clock tree, and like the RTL check it sees only an unknown
+  value that reaches a chip output.

@@ -75,6 +75,12 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
 25a    Release 1.2, first          GDS          +1.306    0.000     +0.066    0            —      —
        sign-off (gatesim failed)
 25     Release 1.2 on d1a5afd      GDS          +1.145    0.000     +0.057    0            0      1,737,185
+26     Release 1.1's power over    power        —         —         —         —            —      —
+       the filled chains' shift
+27a    Clean make signoff on       GDS          +1.145    0.000     +0.057    0            0      1,737,185
+       80b418b, stopped
+27     make signoff on 80b418b,    GDS          +1.145    0.000     +0.057    0            0      1,737,185
+       run 27a's layout
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -90,6 +96,13 @@ and not kept. Runs 25a and 25 are release 1.2, built stage by stage in a
 working build folder; run 25a's figures are the flow's timing of its
 final layout, since its sign-off run was stopped, and run 25's are the
 sign-off command's slack check and placement area.
+Run 26 built nothing new: it is release 1.1's power over the last 400
+shift cycles of the bench that fills every chain first, on a rebuild of
+b6eae21. Runs 27a and 27 are release 1.2 by ``make signoff`` on a clone
+of 80b418b, run 27a from an empty build folder and stopped in its
+shift-cycle sign-off run, run 27 in the same folder on run 27a's layout,
+and their figures are the sign-off command's slack check and placement
+area (runs/release_1_2.rst, section 6).
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
 check (run 19's sign-off runs gave the same figures).
@@ -127,8 +140,8 @@ decided something are:
 * ``release_1_1.rst``: the back-end reset ECO of release 1.1, its trials
   on run 19's database (run 21a) and the clean ``make signoff`` of run 22.
 * ``release_1_2.rst``: release 1.2's clock gates, scan_en timing and
-  clock tree, the shift-cycle baseline (run 23), the trial trees (run 24)
-  and the sign-off runs of runs 25a and 25.
+  clock tree, the shift-cycle baselines (runs 23 and 26), the trial trees
+  (run 24) and the sign-off runs of runs 25a, 25, 27a and 27.
 * ``acquisition.rst``: the frames that acquisition loses in releases 1.1
   and 1.2, with the directed cases, the model's edge, pair and foreign
   sweeps and a study of candidate rules (no layout run).

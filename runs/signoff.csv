@@ -97,7 +97,7 @@ oneonta_1_2-shift_cycles,exceptions,15
 oneonta_1_2-shift_cycles,hold_slack_ns,0.057041
 oneonta_1_2-shift_cycles,max_delays_ns,8.68
 oneonta_1_2-shift_cycles,period_ns,8.68
-oneonta_1_2-shift_cycles,power_mw,33.6262
+oneonta_1_2-shift_cycles,power_mw,66.3921
 oneonta_1_2-shift_cycles,setup_slack_ns,1.14456
 oneonta_1_2-shift_cycles,synth_cells,69939
 oneonta_1_2-shift_cycles,timed_endpoints,144901
