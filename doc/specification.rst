@@ -606,7 +606,9 @@ BACKEND_RESET as well. Either reset holds the send sequencer and the host_div
 registers, so host_valid and host_last are low, and the host_clk divider runs
 on. The frame being sent is cut, and the host sees it end without host_last,
 whatever it does with host_ready. This includes a frame whose words have all
-left the store but whose last octet the host has not yet taken. After
+left the store but whose last octet the host has not yet taken. A frame is
+being sent from the first cycle in which its header is offered, whether or
+not the host has taken an octet. After
 HOST_RESET the frames still queued are sent, each from its header.
 BACKEND_RESET empties the frame store, so the next frame sent after it is the
 next one committed, from its header.
