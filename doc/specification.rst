@@ -148,6 +148,18 @@ The time constant is 1,024 samples, 32 symbols at 50 ksym/s. A shorter one
 removes the line that the alternating preamble has at its mean frequency and
 spoils 2-FSK acquisition near zero offset at the lowest rates.
 
+DC clear. Each channel keeps a flag that is set when it loads (3.7) the
+corrected words of a tracking symbol (ACQUIRE or TRACK) and cleared when it
+loads those of a search symbol or is reset. When the words of a search
+symbol are loaded while the flag is set, and ``|dc_i >>> 10|`` or
+``|dc_q >>> 10|`` is 16 or more, both accumulators are set to 0 before the
+DC removal of that input sample. A 2-FSK frame at -0.5 cycle per symbol has
+its '1' tone on the channel centre, and the DC removal gives it back after
+the frame as a residue of about half the tone amplitude, which the search
+would take for a tone and which biases the hard bits of a frame that
+follows. A front-end DC offset of 16 LSB or more in I or Q is cleared with
+it and is removed again over the time constant.
+
 Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity)::
 
     z    = sat10((y * GAIN) >>> 6)
@@ -279,23 +291,46 @@ symbols correlates almost as well at their mean frequency as an aligned one
 does on a tone, but it shows no contrast between the tones.
 
 The best symbol of a round is the first with the largest D*. The round is
-taken only if each of its first four symbols (its first window) had
-``M* >>> 3 >= ACQ_THRESH``; otherwise a new round starts. A round that
-starts on a preamble's last few eighths would otherwise align the boundary
-mid-symbol. When taken, the NCO moves to the best bin's offset, ``freq =
-((o_w + b* - B0) * STEP) >>> 6``, and the next symbol gets the alignment
+taken if each of its first four symbols (its first window) had ``M* >>> 3
+>= ACQ_THRESH``. When W > 1 it is also taken if its first symbol and each
+symbol of the window that holds the best symbol had ``M* >>> 3 >=
+ACQ_THRESH``. Otherwise a new round starts. A round that starts on a
+preamble's last few eighths would otherwise align the boundary mid-symbol.
+
+Restart. A round that ends while the channel's restart flag is set is not
+taken. The flag is set when the channel returns to SEARCH from SYNC, and is
+cleared at the end of every round and by a reset. The first round after a
+SYNC exit often spans the end of the signal that SYNC followed.
+
+Edge lanes. In a 2-FSK round the channel keeps two 8-bit values, E_low,
+the largest ``M(t1, b) >>> 11`` over the round's symbols whose window holds
+the bin b of offset -4, and E_high, the largest ``M(t2, b) >>> 11`` over
+those whose window holds the bin of offset +3. Both start at 0 with the
+round. When the round is taken with its best symbol at offset +3 and E_low
+> E_high, the offset taken is -4, and when it is taken at -4 and E_high >
+E_low, it is +3. The alignment length is unchanged. Near one edge of the
+span the other tone's lane at the opposite edge lies about one bin from the
+true tone and often has the largest contrast.
+
+When a round is taken, the NCO moves to the offset taken, ``freq =
+(offset * STEP) >>> 6`` with offset = o_w + b* - B0 unless the edge lanes
+change it, and the next symbol gets the alignment
 length L = ((e_best - e_last - 4) mod 8) + 4 eighths, where e_best and
 e_last are the end positions, in eighths, of the best and the last symbol of
 the round. The alignment symbol is an ordinary tracking symbol: its bit
 enters the SFD register and the loop runs on it. All later symbols are 8
 eighths long.
 
-Acquisition time. A preamble that starts during a round is found by that
-round or the next. A round is 24 eighths (3 symbol periods) at B = 8 to 12
-and 52 eighths (6.5 symbol periods) at B = 4 to 7, so two rounds and the
-alignment symbol take at most 7.5 and 14.5 symbol periods, against the
-32-symbol shortest preamble. The model gives the measured times and margins
-at every size (model/README.rst).
+Acquisition time. A preamble that starts after silence is found by the
+round during which it starts or by the next. A round is 24 eighths (3
+symbol periods) at B = 8 to 12 and 52 eighths (6.5 symbol periods) at B = 4
+to 7, so two rounds and the alignment symbol take 7.5 and 14.5 symbol
+periods, against the 32-symbol shortest preamble. After the end of a frame
+or of a signal that the channel cannot use, a first acquisition on the end
+of that signal, its exit from SYNC and the refused round can come first,
+and the same happens in rare cases after silence when the first round
+takes a lane about 2 bins off. The worst measured times, at most 26.3 symbol
+periods, are given at every size in model/README.rst, section 5.1.
 
 Soft symbols. With Mt = M(t, B0), Mc = max over the decision tones of Mt
 (all four in 4-FSK, also during the SHR; t1 and t2 in 2-FSK), and
@@ -355,17 +390,43 @@ State      Action
 RESET      Held by the channel's soft reset. Accepts no symbol.
 SEARCH     Search rounds (3.6).
 SYNC       Tracking; hard bits of the SHR enter a 16-bit register that starts
-           at 0 and is matched against both SFDs. A timeout count is cleared
-           whenever the register's low 8 bits are 0x55 or 0xAA and counts up
-           otherwise; at 32 the state returns to SEARCH. Until the first
-           such match after an acquisition the limit is 10, so a
-           wrong-tone acquisition restarts the search early. An SFD match
-           takes precedence.
+           at 0 with each acquisition and is matched against both SFDs. The
+           rules below decide each symbol's command.
 PHR        16 PHR bits are passed on; coded frames pass their code bits. A
            coded frame is in PHR while its 32 PHR code bits are passed.
 PSDU       Data bits or code bits are passed on until the frame's length is
            reached, then back to SEARCH.
 =========  ===================================================================
+
+In SYNC an SFD match takes precedence. For every other symbol the rules
+below are applied in this order, and the first that returns the channel to
+SEARCH ends the symbol. SHR bits are counted from the round's acquisition,
+so a half-cycle step (rule 5) restarts none of the counts.
+
+1. A symbol with ``M* >>> 3 < ACQ_THRESH`` returns the channel to SEARCH.
+2. When at least six SHR bits have been taken and the register's six newest
+   bits are all 0 or all 1, the channel returns to SEARCH. Neither SFD holds
+   six equal bits.
+3. Until the first match (rule 4), an SHR bit equal to the bit before it is
+   a repeat. The first bit is not tested. The second repeat returns the
+   channel to SEARCH.
+4. A timeout count is cleared whenever the register's low 8 bits are 0x55
+   or 0xAA (a match) and counts up otherwise. The channel returns to SEARCH
+   when it reaches 32, or 10 before the first match, so a wrong-tone
+   acquisition restarts the search early.
+5. On a 4-FSK channel, with o the offset of the channel's last ACQUIRE
+   command, a symbol is half-cycle evidence when o >= 0, t^ = t2 and the
+   hard bit is 1, or when o < 0, t^ = t1 and the hard bit is 0. The count
+   of evidence starts at 0 with each acquisition and after each step. At
+   the third piece of evidence the command is ACQUIRE with offset o - 4 (o
+   >= 0) or o + 4 (o < 0) and a length of 8 eighths. The register, the
+   timeout count and the match are kept.
+
+Otherwise the command is TRACK. Rules 1 to 3 end a SYNC held on a signal
+that the channel cannot use, whose symbol timing straddles the preamble's
+symbols. The outer-tone search can take a line half a cycle from a 4-FSK
+preamble, whose SHR still decodes because M3 - M0 keeps its sign, so
+without rule 5 the SFD is found and the PHR is read one tone off.
 
 The SFD selects the frame's coding: 0x904E uncoded, 0x6F4E coded. A coded
 frame's code bits are 2 x (16 + 8 x length + 3), rounded up to a multiple of

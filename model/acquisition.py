@@ -36,10 +36,15 @@ SWITCHED_STEP = 65536
 SCENARIOS = ("single", "edge", "pair", "foreign")
 
 RULES = {
-    "model": ("first", "span", "shr", "contrast", "long", 10),
+    "model": ("lead", "span", "shr", "contrast", "long", 10),
     "c1-c3": ("every", "span", "shr", "lane", "short", 0),
     "spec": ("best", "all", "all", "lane", "short", 0),
 }
+
+
+# Two search rounds and the alignment symbol, in symbol periods, at
+# OFFSET_BINS 4 to 7 and 8 to 12 (specification 3.6)
+TWO_ROUNDS = (14.5, 7.5)
 
 
 def acquisition_threshold(amplitude, step):
@@ -197,7 +202,9 @@ def events(trace, step, start_sample, samples_per_symbol, context):
         if time < context:
             continue
         state = record["state"]
-        if record["command"] == ACQUIRE:
+        if record["command"] == ACQUIRE and state == STATE_SYNC:
+            found.append(f"half {time:.1f} bin {acquired_bin(record['freq'], step)}")
+        elif record["command"] == ACQUIRE:
             found.append(f"acquire {time:.1f} bin {acquired_bin(record['freq'], step)}")
         elif state == STATE_SYNC and record["command"] == SEARCH:
             found.append(f"timeout {time:.1f}")
@@ -230,13 +237,16 @@ def scenario_trial(job):
     start_sample = judged.start * SAMPLE_RATE
     samples_per_symbol = SAMPLE_RATE / rate
     used = None
+    settled = None
     sfd_target = start_sample + SFD_SYMBOLS * samples_per_symbol
     sfds = [k for k, r in enumerate(channel.trace) if r["sfd"]]
     if good and sfds:
         nearest = min(sfds, key=lambda k: abs(channel.trace[k]["sample"] - sfd_target))
-        taken = [r for r in channel.trace[:nearest] if r["command"] == ACQUIRE]
+        taken = [r for r in channel.trace[:nearest] if r["command"] == ACQUIRE and r["state"] != STATE_SYNC]
         if taken:
             used = (taken[-1]["sample"] - start_sample) / samples_per_symbol
+            steps = [r for r in channel.trace[:nearest] if r["command"] == ACQUIRE]
+            settled = (steps[-1]["sample"] - start_sample) / samples_per_symbol
 
     happened = events(channel.trace, step, start_sample, samples_per_symbol,
                       (context * SAMPLE_RATE - start_sample) / samples_per_symbol)
@@ -244,9 +254,10 @@ def scenario_trial(job):
     summary = (f"{scenario} bins {bins} seed {seed}  {'4-FSK' if four_fsk else '2-FSK'} "
                f"{rate / 1e3:.2f} ksym/s STEP {step} A {amplitude:.0f} thresh {threshold}  "
                + "  ".join(notes) + "  | " + "; ".join(happened)
-               + f"; {len(frames)} frames, {phr_errors} PHR errors")
+               + f"; {len(frames)} frames, {phr_errors} PHR errors"
+               + (f", {channel.half_steps} half steps" if channel.half_steps else ""))
     return {
-        "seed": seed, "good": good, "used": used, "four_fsk": four_fsk, "summary": summary,
+        "seed": seed, "good": good, "used": used, "settled": settled, "four_fsk": four_fsk, "summary": summary,
         "trace": channel.trace if keep else None,
     }
 
@@ -267,7 +278,11 @@ def scenario_sweep(scenario, bins_list, rule, modulation, rates, amplitudes, noi
             mean = sum(used) / len(used) if used else float("nan")
             worst_seed = max(timed, key=lambda r: r["used"])["seed"] if timed else None
             missed = sum(1 for r in part if not r["good"])
-            rows.append((bins, name, len(part), missed, mean, worst, PREAMBLE_SYMBOLS - worst, worst_seed))
+            settled = max((r["settled"] for r in timed), default=float("nan"))
+            bound = TWO_ROUNDS[0] if bins < 8 else TWO_ROUNDS[1]
+            over = sum(1 for r in timed if r["used"] > bound)
+            rows.append((bins, name, len(part), missed, mean, worst, PREAMBLE_SYMBOLS - worst, worst_seed, settled,
+                         over))
         lost += [r["summary"] for r in results if not r["good"]]
     return rows, lost
 
@@ -318,10 +333,10 @@ def main():
         with multiprocessing.Pool(args.threads) as pool:
             rows, lost = scenario_sweep(args.scenario, args.bins, rule, *settings, seeds, pool)
         print(f"{'bins':>5} {'mod':>6} {'trials':>7} {'lost':>5} {'mean sym':>9} {'worst sym':>10} {'margin':>7} "
-              f"{'worst seed':>11}")
-        for bins, name, trials, missed, mean, worst, margin, worst_seed in rows:
+              f"{'worst seed':>11} {'settled':>8} {'over':>5}")
+        for bins, name, trials, missed, mean, worst, margin, worst_seed, settled, over in rows:
             print(f"{bins:>5} {name:>6} {trials:>7} {missed:>5} {mean:>9.1f} {worst:>10.1f} {margin:>7.1f} "
-                  f"{worst_seed!s:>11}")
+                  f"{worst_seed!s:>11} {settled:>8.1f} {over:>5}")
         for line in lost:
             print("lost  " + line)
         return 0

@@ -64,13 +64,9 @@ class BackEnd:
         self.coded = coded
         self.idle = False
 
-    # A frame that a back-end reset ended, and that its channel ran on
-    # through a reset shorter than its symbol, finds the back end idle.
-    # Its bits are ignored and its PHR is never answered.
     def push(self, bit, time):
         assert not self.in_reset, "frame control passed a bit in back-end reset"
-        if self.idle:
-            return None
+        assert not self.idle, "frame control passed a bit of a frame that a reset ended"
         if len(self.phr) < 16:
             self.phr.append(bit)
             if len(self.phr) == 16:

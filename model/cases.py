@@ -20,7 +20,7 @@ from model.tables import (SAMPLE_RATE, STATE_PHR, STATE_PSDU, STATE_SYNC, data_s
 from model.transmitter import expected_header, ppdu
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-CASES = ROOT / "tests" / "cases"
+CASES = ROOT / "build" / "cases"
 AMPLITUDE = 180.0
 SNR_DB = 20.0
 CYCLES_PER_US = SAMPLE_RATE * BURST_CYCLES / 1e6
@@ -379,10 +379,9 @@ def resets():
         return Frame(6, crc16=(k + c) % 2 == 0, whitened=k == 3, survives=survives)
     offsets = [0.2, -0.15, 0.3, -0.3]
     ppms = [20, -35, 10, -5]
-    plans = {c: ChannelPlan(offset=offsets[c], ppm=ppms[c]) for c in range(4)}
-    for c in range(4):
-        starts = [30.0 + 1.7 * c, 460.0 + 1.7 * c, 960.0 + 5.0 * c if c < 3 else 875.1,
-                  1400.0 + 1.7 * c, 1900.0 + 1.7 * c]
+    plans = {c: ChannelPlan(offset=offsets[c], ppm=ppms[c]) for c in range(1, 4)}
+    for c in range(1, 4):
+        starts = [30.0 + 1.7 * c, 460.0 + 1.7 * c, 960.0 + 5.0 * c if c < 3 else 875.1, 1400.0 + 1.7 * c]
         for k, start in enumerate(starts):
             survives = True
             if k == 0 and c == 2:
@@ -393,25 +392,48 @@ def resets():
                 survives = False
             plans[c].transmissions.append(Transmission(start, 200e3, True, [frame(k, c, survives)]))
 
-    # Back-end reset traffic: coded frames cut before and after the PHR
-    # is decoded, an SFD found in the reset, and an SFD just after it
+    # Long back-end reset: coded frames cut before and after the PHR is
+    # decoded, an SFD found in the reset (channel 6, at 100 ksym/s), and
+    # an SFD just after it
     plans[4] = ChannelPlan(offset=0.12, ppm=15, transmissions=[
         Transmission(1015.0, 200e3, True, [Frame(3, crc16=True, coded=True, survives=False)]),
-        Transmission(1520.0, 200e3, True, [Frame(3, crc16=False, coded=True)]),
+        Transmission(1470.0, 200e3, True, [Frame(3, crc16=False, coded=True)]),
     ])
     plans[5] = ChannelPlan(rsc=True, offset=-0.21, ppm=-25, transmissions=[
         Transmission(815.0, 200e3, True, [Frame(6, crc16=True, coded=True, rsc=True, survives=False)]),
         Transmission(1450.0, 200e3, True, [Frame(5, crc16=True, whitened=True, coded=True, rsc=True)]),
     ])
-    plans[6] = ChannelPlan(offset=0.27, ppm=30, transmissions=[
-        Transmission(1090.0, 200e3, True, [Frame(6, crc16=True, survives=False)]),
-        Transmission(1520.0, 200e3, True, [Frame(7, crc16=False)]),
+    plans[6] = ChannelPlan(rate=100e3, four_fsk=False, offset=0.27, ppm=30, transmissions=[
+        Transmission(850.0, 100e3, False, [Frame(6, crc16=True, survives=False, truncate=32 + 16 + 8)]),
     ])
     plans[7] = ChannelPlan(rate=200e3, four_fsk=False, offset=-0.06, ppm=-10, transmissions=[
         Transmission(1130.0, 200e3, False, [Frame(4, crc16=True)]),
         Transmission(1700.0, 200e3, False, [Frame(5, crc16=False, whitened=True)]),
     ])
 
+    # Two short back-end resets, each two writes in a row. The first
+    # comes over frames in PSDU at 50 ksym/s (channel 0) and 200 ksym/s
+    # (2), and in PHR at 100 ksym/s (6) and 200 ksym/s (4, coded). It
+    # falls between two symbols of channels 0 and 6, whose frames must
+    # still end at their next symbol. The second also falls before
+    # channel 0's next symbol, which still counts its frame once.
+    # Channel 1's three-word frame waits on the host bus with host_ready
+    # low and is lost uncounted. Channel 3's SFD ends in the first symbol
+    # after the second reset, and its frame is the next one sent.
+    pulse = 2278.5
+    cut = Frame(9, crc16=False, survives=False)
+    plans[0] = ChannelPlan(rate=50e3, offset=0.2, ppm=20, transmissions=[
+        Transmission(1140.0, 50e3, True, [Frame(6, crc16=True, survives=False, truncate=32 + 16 + 8 + 4)]),
+    ])
+    plans[1].transmissions.append(Transmission(1804.0, 200e3, True, [cut]))
+    plans[2].transmissions.append(Transmission(1960.2, 200e3, True, [Frame(6, crc16=True, survives=False)]))
+    plans[3].transmissions.append(Transmission(2060.7, 200e3, True, [Frame(6, crc16=False)]))
+    plans[4].transmissions.append(Transmission(2005.0, 200e3, True, [
+        Frame(3, crc16=True, coded=True, survives=False, truncate=32 + 16 + 20)]))
+    plans[6].transmissions.append(Transmission(1740.4, 100e3, False, [
+        Frame(6, crc16=True, survives=False, truncate=32 + 16 + 16 + 2)]))
+
+    offer = 1 | (int(cut.crc16) << 3) | 0x10 | (int(cut.whitened) << 5)
     events = [
         (200.0, "W 01 00000400"),
         (330.0, "W 01 00000000"),
@@ -421,17 +443,30 @@ def resets():
         (500.0, "W 01 00000001"),
         (700.0, "W 01 00000000"),
         (1262.0, "HOST 1"),
-        # Back-end reset. The frames' symbols end 0.875 or 1.5 us after
-        # each write and 0.625 or 1.25 us after the model takes it,
+        # Long back-end reset. The frames' symbols end 0.875 or 1.5 us
+        # after each write and 0.625 or 1.25 us after the model takes it,
         # outside the window of EDGE_EARLY_US and EDGE_LATE_US.
         (1303.5, "W 01 00000004"),
         (1363.5, "W 01 00000000"),
         (1700.0, "W 01 00000002"),
         (1850.0, "W 01 00000000"),
+        # Short back-end resets, 4.9 us high and 4.9 us apart. Symbols
+        # end 0.875 or 1.5 us after the first write and 0.625 or 1.25 us
+        # after the model takes it, channel 6's 0.625 us after the model
+        # takes the second write, and channel 0's and channel 3's SFD
+        # 0.625 and 1.25 us after it takes the fourth.
+        (2235.0, "HOST 0"),
+        (pulse - 1.0, f"OFFER {offer:02x}"),
+        (pulse, "W 01 00000004"),
+        (pulse + 4.9, "W 01 00000000"),
+        (pulse + 9.8, "W 01 00000004"),
+        (pulse + 14.7, "W 01 00000000"),
+        (pulse + 30.0, "HOST 1"),
     ]
-    dropped = [1, 1, 1, 0, 1, 1, 1, 0]
+    # Frames ended or refused by the two back-end resets
+    dropped = [1, 1, 2, 0, 2, 1, 2, 0]
     after = [status_check(c, 1, dropped=dropped[c]) for c in range(CHANNELS)]
-    return Case("resets", 8, 2340.0, plans, events=events, after=after)
+    return Case("resets", 8, 2480.0, plans, events=events, after=after)
 
 
 ALL = [workload, fsk2, modeswitch, backpressure, search, drift, noisy, resets]
@@ -490,15 +525,21 @@ def write_model_exp(case, directory, expected):
 # ==================================================================
 
 # The RTL takes a CONTROL write 4.1 to 4.2 us after the bench starts it
-# and samples the back-end reset at each symbol's event, 0.6 to 1.1 us
-# after the burst of the symbol's last sample. The model takes the write
-# at the first burst 5 us after its start. After an intake reset a
-# channel's symbols can also end one sample (0.625 us) away from the
-# model's. A symbol of a channel in SYNC, PHR or PSDU that completes from
-# 1.9 us after the write to 0.5 us after the model's edge could be taken
-# on different sides of the edge, so no case may have one there.
+# and handles a symbol 0.6 to 1.1 us after the burst of its last sample.
+# The model takes the write at the first burst 5 us after its start.
+# After an intake reset a channel's symbols can also end one sample
+# (0.625 us) away from the model's. A symbol that completes from 1.9 us
+# after the write to 0.5 us after the model's edge could be taken on
+# different sides of the edge. Near a rising edge that matters for a
+# symbol in PHR or PSDU, which may be the frame's last, and for an SFD.
+# Near a falling edge only an SFD matters, because a frame in PHR or
+# PSDU ends at its next symbol either way.
 EDGE_EARLY_US = 1.9
 EDGE_LATE_US = 0.5
+
+# A frame read within this time before a rising edge could still be in
+# the decoder or on the host bus in the RTL, where the reset cuts it.
+READ_EARLY_US = 10.0
 
 
 def backend_edges(case):
@@ -511,7 +552,7 @@ def backend_edges(case):
         value = int(fields[2], 16)
         if (value ^ control) & 0x4:
             model_edge = effective_burst(cycles(at_us)) * 1e6 / SAMPLE_RATE
-            edges.append((at_us, at_us + EDGE_EARLY_US, model_edge + EDGE_LATE_US))
+            edges.append((at_us, at_us + EDGE_EARLY_US, model_edge + EDGE_LATE_US, bool(value & 0x4)))
         control = value
     return edges
 
@@ -526,13 +567,21 @@ def edge_problems(case, directory, bins):
     for c in range(CHANNELS):
         plan = case.plans.get(c, ChannelPlan())
         spans = [(t.start, t.start + air_us(t)) for t in plan.transmissions]
-        for at_us, first, last in edges:
+        for at_us, first, last, rising in edges:
             if not any(start <= first and last <= end for start, end in spans):
                 continue
             for record in chip.channels[c].trace:
                 when = record["time"] * 1e6 / SAMPLE_RATE
-                if record["state"] in (STATE_SYNC, STATE_PHR, STATE_PSDU) and first <= when < last:
+                in_frame = record["state"] in (STATE_PHR, STATE_PSDU)
+                if (record["sfd"] or (rising and in_frame)) and first <= when < last:
                     problems.append(f"channel {c} symbol at {when:.3f} us, back-end reset write at {at_us} us")
+        for frame in chip.channels[c].backend.store.frames:
+            if "commit" not in frame or frame["lost"]:
+                continue
+            read = frame["read"] * 1e6 / SAMPLE_RATE
+            for at_us, first, last, rising in edges:
+                if rising and at_us - READ_EARLY_US <= read < last:
+                    problems.append(f"channel {c} frame read at {read:.3f} us, back-end reset write at {at_us} us")
     return problems
 
 

@@ -10,7 +10,9 @@ from .chip import Chip
 from .files import read_cfg, read_exp, read_fe
 from .tables import package_offset_bins
 
-CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+# The bench tree's cases: the committed ones with release 1.1's resets
+# case, as make tree applies it
+CASES = pathlib.Path(__file__).resolve().parent.parent / "build" / "tree" / "copy" / "tests" / "cases"
 
 
 def by_channel(frames):
@@ -44,6 +46,12 @@ def check_case(directory, name, bins):
             problems.append(f"timed R {address:02x}: model {value & mask:08x}, expected {data:08x}")
     if len(chip.timed_results) != len(chip.timed_checks):
         problems.append("a timed read falls after the stimulus")
+    for header, offered in chip.offer_results:
+        if offered != header:
+            seen = "none" if offered is None else f"{offered:02x}"
+            problems.append(f"OFFER: model offers {seen}, expected {header:02x}")
+    if len(chip.offer_results) != len(chip.offer_checks):
+        problems.append("an offer check falls after the stimulus")
     for address, data, mask in chip.checks:
         value = chip.read(address)
         if value & mask != data:

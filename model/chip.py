@@ -10,6 +10,7 @@ from .receiver import Channel, Settings
 from .tables import STATE_RESET
 
 CONTROL_RESET = 0x0000FF07
+HOST_HELD = 0x00000006
 
 # A ring write reaches the core about 5 us after the bench starts it
 # (40 ring bits at 10 MHz and the crossing). Only frames that a case
@@ -41,6 +42,8 @@ class Chip:
         self.checks = []
         self.timed_checks = []
         self.timed_results = []
+        self.offer_checks = []
+        self.offer_results = []
         self.end_at = None
         host_low = []
         host_state_since = None
@@ -71,6 +74,8 @@ class Chip:
                     host_state_since = None
             elif op == "R":
                 self.timed_checks.append((effective_burst(at), tuple(int(a, 16) for a in args)))
+            elif op == "OFFER":
+                self.offer_checks.append((at // BURST_CYCLES, int(args[0], 16)))
             elif op == "END":
                 self.end_at = at
         if host_state_since is not None:
@@ -82,16 +87,18 @@ class Chip:
         for burst, value in control_events:
             self.changes.setdefault(burst, []).append((control, value))
             control = value
+
+        # HOST_RESET and BACKEND_RESET both hold the host interface
         busy = list(host_low)
         start = 0
         control = CONTROL_RESET
         for burst, value in control_events:
-            if (control >> 1) & 1 and not (value >> 1) & 1:
+            if control & HOST_HELD and not value & HOST_HELD:
                 busy.append((start, burst))
-            if not (control >> 1) & 1 and (value >> 1) & 1:
+            if not control & HOST_HELD and value & HOST_HELD:
                 start = burst
             control = value
-        if (control >> 1) & 1:
+        if control & HOST_HELD:
             busy.append((start, float("inf")))
         self.host = Host(busy)
 
@@ -117,10 +124,10 @@ class Chip:
         self.intake_reset = bool(new & 1)
         if (new >> 2) & 1 and not (old >> 2) & 1:
             for channel in self.channels:
-                channel.backend.reset(burst)
+                channel.backend_reset(burst)
         if not (new >> 2) & 1 and (old >> 2) & 1:
             for channel in self.channels:
-                channel.backend.release(burst)
+                channel.backend_release(burst)
         for c, channel in enumerate(self.channels):
             held_before = (old >> (8 + c)) & 1
             held_now = (new >> (8 + c)) & 1
@@ -140,6 +147,9 @@ class Chip:
             for when, (address, data, mask) in self.timed_checks:
                 if when == burst:
                     self.timed_results.append((address, data, mask, self.read(address)))
+            for when, header in self.offer_checks:
+                if when == burst:
+                    self.offer_results.append((header, self.offered(burst)))
             while position < len(order) and bursts[order[position]] == burst:
                 k = order[position]
                 position += 1
@@ -159,6 +169,16 @@ class Chip:
                     delivered.append((frame["read"], frame["channel"], host_frame(frame)))
         delivered.sort(key=lambda item: (item[0], item[1]))
         return [octets for _, _, octets in delivered]
+
+    # Frames go to the host in the order they were committed, so the
+    # oldest committed frame not yet read waits on the bus.
+    def offered(self, time):
+        waiting = []
+        for channel in self.channels:
+            for frame in channel.backend.store.frames:
+                if "commit" in frame and frame["commit"] <= time < frame["read"]:
+                    waiting.append((frame["commit"], frame["channel"], host_frame(frame)[0]))
+        return min(waiting)[2] if waiting else None
 
     def status(self, channel):
         return self.channels[channel].status()

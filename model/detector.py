@@ -53,7 +53,7 @@ def soft_value(s, top):
 class Detection:
     __slots__ = ("best_tone", "best_bin", "best_mag", "rank", "decision", "centre_mag",
                  "lower_mag", "upper_mag", "first_half", "second_half",
-                 "soft0", "soft1", "hard0", "hard1", "tone_mags")
+                 "soft0", "soft1", "hard0", "hard1", "tone_mags", "mags")
 
 
 def detect(corr, bins, four_fsk, data_mode, span=None, search_tones=None, contrast=False):
@@ -62,6 +62,7 @@ def detect(corr, bins, four_fsk, data_mode, span=None, search_tones=None, contra
     tones = (0, 1, 2, 3) if four_fsk else (1, 2)
     mags = [magnitude(corr_re[lane], corr_im[lane]) for lane in range(4 * bins)]
     result = Detection()
+    result.mags = mags
     searched = range(bins) if span is None else span
 
     # Lane maximum, lower lane on a tie

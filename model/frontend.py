@@ -10,6 +10,10 @@ SEARCH_LENGTH = 6
 # DC removal shift of the specification, changed only by experiments
 DC_SHIFT = 10
 
+# An estimate at least this far from 0 on the return to search is
+# cleared (input LSB)
+DC_CLEAR_LIMIT = 16
+
 
 class FrontEnd:
     def __init__(self, step, gain):
@@ -19,6 +23,7 @@ class FrontEnd:
     def reset(self, step):
         self.dc_i = 0
         self.dc_q = 0
+        self.tracking = False
         self.phase = 0
         self.freq = 0
         self.tphase = 0
@@ -38,13 +43,25 @@ class FrontEnd:
 
     # Corrected words apply from the input sample two after the one
     # that completed the symbol.
-    def schedule(self, sample, freq, adjust, length, step=None):
-        self.pending[sample + 2] = (freq, adjust, length, step)
+    def schedule(self, sample, freq, adjust, length, step=None, tracking=False):
+        self.pending[sample + 2] = (freq, adjust, length, step, tracking)
+
+    # A frame whose tone lies near the channel centre leaves a residue of
+    # about half its amplitude in the estimate, which the search would
+    # take for a tone, so the first search word after tracking clears an
+    # estimate that is that far from 0.
+    def clear_dc(self, tracking):
+        if self.tracking and not tracking:
+            if abs(self.dc_i >> DC_SHIFT) >= DC_CLEAR_LIMIT or abs(self.dc_q >> DC_SHIFT) >= DC_CLEAR_LIMIT:
+                self.dc_i = 0
+                self.dc_q = 0
+        self.tracking = tracking
 
     def sample(self, x_i, x_q):
         update = self.pending.pop(self.index, None)
         if update is not None:
-            freq, adjust, length, step = update
+            freq, adjust, length, step, tracking = update
+            self.clear_dc(tracking)
             self.freq = freq
             self.adjust = adjust
             self.length = length

@@ -23,10 +23,11 @@ LONGEST_CODED = coded_bits(2047)
 # Search rules
 # ==================================================================
 
-# Round acceptance: "first" takes a round when every symbol of its first
-# window passes the threshold, "every" when every symbol of the round
+# Round acceptance: "lead" takes a round when every symbol of its first
+# window passes the threshold, or its first symbol and every symbol of
+# the best symbol's window do; "every" when every symbol of the round
 # does, and "best" tests the best symbol alone.
-ROUND_RULE = "first"
+ROUND_RULE = "lead"
 
 # Search lanes: "span" keeps the maximum to bins whose offset lies in the
 # search span (-4 to +3); "all" uses every bin of the bank.
@@ -47,6 +48,21 @@ WINDOW_START = "long"
 # SYNC symbols allowed after an acquisition before the first alternating
 # octet; 0 leaves only SYNC_TIMEOUT.
 EARLY_TIMEOUT = 10
+
+# ==================================================================
+# SYNC exits and the half-cycle step
+# ==================================================================
+
+# Equal SHR bits in a row that end SYNC; neither SFD holds six
+RUN_LIMIT = 6
+
+# Repeated SHR bits before the first alternating octet that end SYNC
+REPEAT_LIMIT = 2
+
+# 4-FSK symbols decided on the inner tone beside the SHR tone before the
+# channel reacquires half a cycle over
+HALF_LIMIT = 3
+HALF_STEP = 4
 
 
 class Settings:
@@ -75,6 +91,7 @@ class Channel:
         self.backend = BackEnd(number, store)
         self.trace = [] if trace else None
         self.acquisitions = 0
+        self.half_steps = 0
         self.sfds = 0
         self.state = STATE_RESET
         self.setting = config
@@ -84,6 +101,7 @@ class Channel:
         self.switch_pending = None
         self.coded = False
         self.dropped = False
+        self.reset_pending = False
 
     # ==================================================================
     # Resets
@@ -103,6 +121,18 @@ class Channel:
         self.round = 0
         self.best = None
         self.window_passed = []
+        self.restart = False
+
+    # A frame in PHR or PSDU at a back-end reset keeps it until the
+    # channel's next symbol, so a pulse that falls between two symbols
+    # still ends the frame there.
+    def backend_reset(self, time):
+        self.backend.reset(time)
+        if self.state in (STATE_PHR, STATE_PSDU):
+            self.reset_pending = True
+
+    def backend_release(self, time):
+        self.backend.release(time)
 
     # ==================================================================
     # Samples and symbols
@@ -132,15 +162,18 @@ class Channel:
                 search_tones = (0, 3)
             contrast = SEARCH_METRIC == "contrast" and not self.setting.four_fsk
         det = detect(corr, self.bins, self.setting.four_fsk, data_mode, span, search_tones, contrast)
+        sfd = self.sfd_match(det)
 
         command, offset, next_length, bits = self.control(det, end_eighth, length, time)
+        if state_before == STATE_SYNC and self.state == STATE_SEARCH:
+            self.restart = True
         freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
-        fe.schedule(index, freq, adjust, next_length, self.setting.step)
+        fe.schedule(index, freq, adjust, next_length, self.setting.step, tracking=command != SEARCH)
 
         if self.trace is not None:
             self.trace.append({
                 "sample": index, "time": time, "eighth": end_eighth, "length": length,
-                "state": state_before, "best_tone": det.best_tone, "best_bin": det.best_bin,
+                "state": state_before, "sfd": sfd, "best_tone": det.best_tone, "best_bin": det.best_bin,
                 "best_mag": det.best_mag, "rank": det.rank, "decision": det.decision, "centre_mag": det.centre_mag,
                 "lower": det.lower_mag, "upper": det.upper_mag, "h1": det.first_half,
                 "h2": det.second_half, "soft0": det.soft0, "soft1": det.soft1,
@@ -175,23 +208,27 @@ class Channel:
             self.switched = False
         return self.start_search()
 
-    # A symbol that finds the back end in reset ends the frame in
-    # progress, or refuses the one whose SFD it completes, and the frame
-    # counts as dropped once. The model moves a reset edge only between
-    # sample bursts, when no PHR answer is pending, so an answer given up
-    # in the reset does not arise here.
-    def refused(self, det):
-        if not self.backend.in_reset:
+    def sfd_match(self, det):
+        if self.state != STATE_SYNC:
             return False
+        return ((self.shift << 1) | det.hard0) & 0xFFFF in (SFD_UNCODED, SFD_CODED)
+
+    # A symbol ends the frame in progress while the back end is in reset,
+    # and also after a reset that came and went since the channel's last
+    # symbol. A symbol that completes an SFD is refused only while the
+    # reset is held. Either way the frame counts as dropped once. The
+    # model moves a reset edge only between sample bursts, when no PHR
+    # answer is pending, so an answer given up in the reset does not
+    # arise here.
+    def refused(self, det):
         if self.state in (STATE_PHR, STATE_PSDU):
-            return True
-        if self.state == STATE_SYNC:
-            return ((self.shift << 1) | det.hard0) & 0xFFFF in (SFD_UNCODED, SFD_CODED)
-        return False
+            return self.backend.in_reset or self.reset_pending
+        return self.backend.in_reset and self.sfd_match(det)
 
     def control(self, det, end_eighth, length, time):
         bits = []
         refused = self.refused(det)
+        self.reset_pending = False
         if refused:
             # A frame whose PHR found no room was counted then
             counted = self.state in (STATE_PHR, STATE_PSDU) and self.dropped
@@ -209,19 +246,7 @@ class Channel:
             return self.search(det, end_eighth) + (bits,)
 
         if self.state == STATE_SYNC:
-            self.shift = ((self.shift << 1) | det.hard0) & 0xFFFF
-            bits.append(det.hard0)
-            if self.shift in (SFD_UNCODED, SFD_CODED):
-                self.start_frame(self.shift == SFD_CODED, time)
-            elif (self.shift & 0xFF) in (0x55, 0xAA):
-                self.idle = 0
-                self.matched = True
-            else:
-                self.idle += 1
-                early = EARLY_TIMEOUT and not self.matched and self.idle >= EARLY_TIMEOUT
-                if self.idle >= SYNC_TIMEOUT or early:
-                    return self.start_search() + (bits,)
-            return TRACK, 0, 8, bits
+            return self.sync(det, time) + (bits,)
 
         # PHR and PSDU
         if self.setting.four_fsk:
@@ -252,9 +277,79 @@ class Channel:
             return self.end_frame() + (bits,)
         return TRACK, 0, 8, bits
 
+    # An SFD match comes first. The other rules run in this order, and
+    # the first that ends SYNC ends the symbol. SHR bits count from the
+    # acquisition, so a half-cycle step restarts none of the counts.
+    def sync(self, det, time):
+        self.shift = ((self.shift << 1) | det.hard0) & 0xFFFF
+        self.bits_seen += 1
+        if self.shift in (SFD_UNCODED, SFD_CODED):
+            self.start_frame(self.shift == SFD_CODED, time)
+            return TRACK, 0, 8
+
+        # Weak symbol, a run of equal bits, repeats before the first match
+        if (det.best_mag >> 3) < self.threshold:
+            return self.start_search()
+        run_mask = (1 << RUN_LIMIT) - 1
+        if self.bits_seen >= RUN_LIMIT and (self.shift & run_mask) in (0, run_mask):
+            return self.start_search()
+        if not self.matched and self.bits_seen >= 2 and ((self.shift >> 1) & 1) == (self.shift & 1):
+            self.repeats += 1
+            if self.repeats >= REPEAT_LIMIT:
+                return self.start_search()
+
+        # Preamble matches and timeouts
+        if (self.shift & 0xFF) in (0x55, 0xAA):
+            self.idle = 0
+            self.matched = True
+        else:
+            self.idle += 1
+            early = EARLY_TIMEOUT and not self.matched and self.idle >= EARLY_TIMEOUT
+            if self.idle >= SYNC_TIMEOUT or early:
+                return self.start_search()
+
+        # A 4-FSK search can take a line half a cycle from the preamble,
+        # whose SHR still decodes; the symbols of one SHR value are then
+        # decided on the inner tone beside it.
+        if self.setting.four_fsk:
+            if self.acquired_offset >= 0:
+                evidence = det.hard0 == 1 and det.decision == 2
+                target = self.acquired_offset - HALF_STEP
+            else:
+                evidence = det.hard0 == 0 and det.decision == 1
+                target = self.acquired_offset + HALF_STEP
+            if evidence:
+                self.half_count += 1
+            if self.half_count >= HALF_LIMIT:
+                self.half_count = 0
+                self.half_steps += 1
+                self.acquired_offset = target
+                return ACQUIRE, target, 8
+        return TRACK, 0, 8
+
+    # Near one span edge the other 2-FSK tone's lane at the opposite edge
+    # lies about one bin from the true tone, so each round keeps the
+    # largest magnitude of lanes (t1, -4) and (t2, +3), in units of 2^11.
+    def edge_evidence(self, det, window):
+        centre = window_centre(self.bins, window)
+        low = -4 - centre + self.centre
+        high = 3 - centre + self.centre
+        span = self.search_bins[window]
+        if self.round == 0:
+            self.edge_low = 0
+            self.edge_high = 0
+        if low in span:
+            self.edge_low = max(self.edge_low, det.mags[1 * self.bins + low] >> 11)
+        if high in span:
+            self.edge_high = max(self.edge_high, det.mags[2 * self.bins + high] >> 11)
+
     def search(self, det, end_eighth):
         window = self.round // 4
+        if not self.setting.four_fsk:
+            self.edge_evidence(det, window)
         passed = (det.best_mag >> 3) >= self.threshold
+        if self.round == 0:
+            self.lead_passed = passed
         if self.round % 4 == 0:
             self.window_passed.append(passed)
         else:
@@ -266,20 +361,36 @@ class Channel:
             self.round += 1
             return SEARCH, window_centre(self.bins, self.round // 4), self.search_length(self.round)
         best_mag, best_bin, best_window, best_eighth = self.best
-        if ROUND_RULE == "every":
+
+        # The first round after a SYNC exit often spans the end of the
+        # transmission that SYNC followed, so it is never taken.
+        restart = self.restart
+        self.restart = False
+        if restart:
+            taken = False
+        elif ROUND_RULE == "every":
             taken = all(self.window_passed)
-        elif ROUND_RULE == "first":
-            taken = self.window_passed[0]
+        elif ROUND_RULE == "lead":
+            taken = self.window_passed[0] or (self.lead_passed and self.window_passed[best_window])
         else:
             taken = (best_mag >> 3) >= self.threshold
         if taken:
             self.acquisitions += 1
             offset = window_centre(self.bins, best_window) + best_bin - self.centre
+            if not self.setting.four_fsk:
+                if offset == 3 and self.edge_low > self.edge_high:
+                    offset = -4
+                elif offset == -4 and self.edge_high > self.edge_low:
+                    offset = 3
             align = ((best_eighth - end_eighth - 4) % 8) + 4
             self.state = STATE_SYNC
             self.shift = 0
             self.idle = 0
             self.matched = False
+            self.bits_seen = 0
+            self.repeats = 0
+            self.half_count = 0
+            self.acquired_offset = offset
             return ACQUIRE, offset, align
         return self.start_search()
 

@@ -35,6 +35,7 @@ module carrier_loop
   output logic [FREQ_BITS-1:0]        update_freq,
   output logic [1:0]                  update_adjust,
   output logic [3:0]                  update_length,
+  output logic                        update_search,    // word of a search command
 
   input  logic [STAMP_BITS-1:0]       cycle_count,
   output logic                        latency_valid,
@@ -293,6 +294,7 @@ module carrier_loop
   logic                            word_valid;
   logic [2:0]                      word_channel;
   logic                            word_tracking;
+  logic                            word_search;
   logic [3:0]                      word_length;
   logic [1:0]                      word_adjust;
   logic [FREQ_BITS-1:0]            word_offset_freq;
@@ -311,6 +313,7 @@ module carrier_loop
     if (filter_valid) begin
       word_channel      <= filter_channel;
       word_tracking     <= tracking;
+      word_search       <= filter_command == LOOP_SEARCH;
       word_length       <= tracking ? TRACK_LENGTH : filter_length;
       word_adjust       <= adjust_next;
       word_offset_freq  <= filter_offset_freq;
@@ -340,6 +343,7 @@ module carrier_loop
       update_freq    <= word_tracking ? tracked_freq : word_offset_freq;
       update_adjust  <= word_adjust;
       update_length  <= word_length;
+      update_search  <= word_search;
     end
   end
 

@@ -37,10 +37,13 @@ module frame_control
   input  logic [3:0]                  det_best_bin,
   input  logic [MAG_BITS-1:0]         det_best_mag,
   input  logic [MAG_BITS-1:0]         det_best_rank,
+  input  logic [1:0]                  det_decision,
   input  logic [SOFT_BITS-1:0]        det_soft0,
   input  logic [SOFT_BITS-1:0]        det_soft1,
   input  logic                        det_hard0,
   input  logic                        det_hard1,
+  input  logic [7:0]                  det_edge_low,
+  input  logic [7:0]                  det_edge_high,
 
   // loop command for the same symbol
   output logic                        command_valid,
@@ -87,6 +90,13 @@ module frame_control
   localparam logic [4:0]  SYNC_LIMIT    = 5'd31;
   localparam logic [4:0]  EARLY_LIMIT   = 5'd9;
 
+  // SYNC exits and the 4-FSK half-cycle step
+  localparam int          RUN_LENGTH    = 6;
+  localparam logic [1:0]  HALF_LIMIT    = 2'd3;
+
+  // lowest offset of the second search window
+  localparam logic signed [5:0] SECOND_LOWEST = 6'(OFFSET_BINS - 4);
+
   // The back end answers an uncoded PHR within about ten cycles. It
   // stays silent while it is in reset, so the wait is given up after
   // this many cycles.
@@ -123,6 +133,11 @@ module frame_control
   //   SEARCH     round index                 best rank D* of the round
   //   SYNC       symbols without 0x55, 0xAA  SHR bits, newest in bit 0
   //   PHR, PSDU  cycles waiting for the PHR  bits passed, then bits to come
+  // In SYNC the word also holds the half-cycle evidence count in bits
+  // 17:16 and the repeat flag in bit 18. The search registers best_end
+  // and best_offset are idle there, so best_end counts SHR bits since
+  // the acquisition, up to RUN_LENGTH - 1, and best_offset holds the
+  // offset of the last ACQUIRE command.
   logic [CHANNELS-1:0][2:0]          state;
   logic [CHANNELS-1:0][4:0]          count;
   logic [CHANNELS-1:0][MAG_BITS-1:0] word;
@@ -131,6 +146,9 @@ module frame_control
   logic [CHANNELS-1:0][2:0]          end_position;
   logic [CHANNELS-1:0][3:0]          symbol_length;
   logic [CHANNELS-1:0]               window_passed;
+  logic [CHANNELS-1:0]               lead_passed;
+  logic [CHANNELS-1:0]               second_passed;
+  logic [CHANNELS-1:0]               sync_exit;
   logic [CHANNELS-1:0]               lead_in;
   logic [CHANNELS-1:0]               matched;
   logic [CHANNELS-1:0]               coded;
@@ -143,6 +161,8 @@ module frame_control
   logic [CHANNELS-1:0]               switch_rsc;
   logic [CHANNELS-1:0]               switch_sfd;
   logic [CHANNELS-1:0][11:0]         switch_eighths;
+  logic [CHANNELS-1:0][7:0]          edge_low;
+  logic [CHANNELS-1:0][7:0]          edge_high;
 
   // ==================================================================
   // Settings in effect
@@ -234,10 +254,13 @@ module frame_control
   logic [3:0]           event_bin;
   logic [MAG_BITS-1:0]  event_mag;
   logic [MAG_BITS-1:0]  event_rank;
+  logic [1:0]           event_decision;
   logic [SOFT_BITS-1:0] event_soft0;
   logic [SOFT_BITS-1:0] event_soft1;
   logic                 event_hard0;
   logic                 event_hard1;
+  logic [7:0]           event_edge_low;
+  logic [7:0]           event_edge_high;
   logic                 event_pair;
   logic                 event_rsc;
   logic [1:0]           event_status;
@@ -271,16 +294,19 @@ module frame_control
   // searching, where they are not used.
   always_ff @(posedge clk_a) begin
     if (symbol_accept) begin
-      event_channel <= det_channel;
-      event_bin     <= det_best_bin;
-      event_mag     <= det_best_mag;
-      event_rank    <= det_best_rank;
-      event_soft0   <= det_soft0;
-      event_soft1   <= det_soft1;
-      event_hard0   <= det_hard0;
-      event_hard1   <= det_hard1;
-      event_pair    <= channel_four_fsk[det_channel];
-      event_rsc     <= channel_rsc[det_channel];
+      event_channel   <= det_channel;
+      event_bin       <= det_best_bin;
+      event_mag       <= det_best_mag;
+      event_rank      <= det_best_rank;
+      event_decision  <= det_decision;
+      event_soft0     <= det_soft0;
+      event_soft1     <= det_soft1;
+      event_hard0     <= det_hard0;
+      event_hard1     <= det_hard1;
+      event_edge_low  <= det_edge_low;
+      event_edge_high <= det_edge_high;
+      event_pair      <= channel_four_fsk[det_channel];
+      event_rsc       <= channel_rsc[det_channel];
     end else if (outcome_take) begin
       event_channel      <= waiting_channel;
       event_status       <= waiting_status;
@@ -303,6 +329,32 @@ module frame_control
   assign expiry_event  = event_valid && event_kind == EVENT_EXPIRY;
 
   // ==================================================================
+  // Back-end reset memory
+  // ==================================================================
+
+  // A channel in PHR or PSDU while the back-end reset is high keeps it
+  // until its next symbol or expiry, so that a pulse between two symbols
+  // still ends the frame. An SFD is refused on the bit alone.
+  logic [CHANNELS-1:0] reset_pending;
+  logic                reset_held;
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_pending <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (backend_reset && channel_data_mode[c]) begin
+          reset_pending[c] <= 1'b1;
+        end else if ((symbol_event || expiry_event) && event_channel == 3'(c)) begin
+          reset_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign reset_held = backend_reset || reset_pending[event_channel];
+
+  // ==================================================================
   // Event channel, read
   // ==================================================================
 
@@ -318,6 +370,9 @@ module frame_control
     logic [2:0]          end_position;
     logic [3:0]          symbol_length;
     logic                window_passed;
+    logic                lead_passed;
+    logic                second_passed;
+    logic                sync_exit;
     logic                lead_in;
     logic                matched;
     logic                coded;
@@ -330,6 +385,8 @@ module frame_control
     logic                switch_rsc;
     logic                switch_sfd;
     logic [11:0]         switch_eighths;
+    logic [7:0]          edge_low;
+    logic [7:0]          edge_high;
   } view_t;
 
   logic [2:0] take_channel;
@@ -353,6 +410,9 @@ module frame_control
     stored_view.end_position   = end_position[take_channel];
     stored_view.symbol_length  = symbol_length[take_channel];
     stored_view.window_passed  = window_passed[take_channel];
+    stored_view.lead_passed    = lead_passed[take_channel];
+    stored_view.second_passed  = second_passed[take_channel];
+    stored_view.sync_exit      = sync_exit[take_channel];
     stored_view.lead_in        = lead_in[take_channel];
     stored_view.matched        = matched[take_channel];
     stored_view.coded          = coded[take_channel];
@@ -365,6 +425,8 @@ module frame_control
     stored_view.switch_rsc     = switch_rsc[take_channel];
     stored_view.switch_sfd     = switch_sfd[take_channel];
     stored_view.switch_eighths = switch_eighths[take_channel];
+    stored_view.edge_low       = edge_low[take_channel];
+    stored_view.edge_high      = edge_high[take_channel];
   end
 
   logic [15:0] event_threshold;
@@ -386,6 +448,9 @@ module frame_control
   logic [2:0]          now_end_position;
   logic [3:0]          now_symbol_length;
   logic                now_window_passed;
+  logic                now_lead_passed;
+  logic                now_second_passed;
+  logic                now_sync_exit;
   logic                now_lead_in;
   logic                now_matched;
   logic [15:0]         now_shift;
@@ -398,6 +463,12 @@ module frame_control
   logic                now_switched;
   logic                now_switch_sfd;
   logic [11:0]         now_switch_eighths;
+  logic [7:0]          now_edge_low;
+  logic [7:0]          now_edge_high;
+  logic [2:0]          now_shr_bits;
+  logic [1:0]          now_half_count;
+  logic                now_repeated;
+  logic [5:0]          now_sync_offset;
   logic [15:0]         now_threshold;
   logic                now_pair;
   logic                now_rsc;
@@ -413,6 +484,9 @@ module frame_control
   assign now_end_position   = view.end_position;
   assign now_symbol_length  = view.symbol_length;
   assign now_window_passed  = view.window_passed;
+  assign now_lead_passed    = view.lead_passed;
+  assign now_second_passed  = view.second_passed;
+  assign now_sync_exit      = view.sync_exit;
   assign now_lead_in        = view.lead_in;
   assign now_matched        = view.matched;
   assign now_shift          = now_word[15:0];
@@ -425,6 +499,12 @@ module frame_control
   assign now_switched       = view.switched;
   assign now_switch_sfd     = view.switch_sfd;
   assign now_switch_eighths = view.switch_eighths;
+  assign now_edge_low       = view.edge_low;
+  assign now_edge_high      = view.edge_high;
+  assign now_shr_bits       = view.best_end;
+  assign now_half_count     = now_word[17:16];
+  assign now_repeated       = now_word[18];
+  assign now_sync_offset    = view.best_offset;
   assign now_threshold      = event_threshold;
   assign now_pair           = event_pair;
   assign now_rsc            = event_rsc;
@@ -440,12 +520,18 @@ module frame_control
   logic              symbol_passes;
   logic              first_window;
   logic              passed_so_far;
+  logic              second_so_far;
+  logic              best_second;
+  logic              lead_taken;
   logic              round_taken;
   logic [2:0]        chosen_end;
   logic [5:0]        chosen_offset;
   logic [2:0]        alignment_gap;
   logic [3:0]        alignment_length;
   logic [2:0]        next_index;
+  logic [7:0]        round_edge_low;
+  logic [7:0]        round_edge_high;
+  logic [5:0]        taken_offset;
 
   assign symbol_end       = now_end_position + now_symbol_length[2:0];
   assign better           = now_index == 3'd0 || event_rank > now_best_rank;
@@ -455,12 +541,44 @@ module frame_control
   assign symbol_passes    = event_mag[MAG_BITS-1:3] >= now_threshold;
   assign first_window     = now_index < 3'd4;
   assign passed_so_far    = (now_index == 3'd0 || now_window_passed) && symbol_passes;
-  assign round_taken      = WINDOWS > 1 ? now_window_passed : passed_so_far;
+  assign round_taken      = (WINDOWS > 1 ? now_window_passed || lead_taken : passed_so_far) && !now_sync_exit;
   assign chosen_end       = better ? symbol_end : now_best_end;
   assign chosen_offset    = better ? candidate_offset : now_best_offset;
   assign alignment_gap    = chosen_end - symbol_end - 3'd4;
   assign alignment_length = {1'b0, alignment_gap} + 4'd4;
   assign next_index       = now_index + 3'd1;
+
+  // With two windows a round is also taken when its first symbol and
+  // the whole second window passed, if the best symbol lies there. The
+  // windows do not share offsets, so the best offset gives the window.
+  assign second_so_far    = (now_index == 3'd4 || now_second_passed) && symbol_passes;
+  assign best_second      = better || signed'(now_best_offset) >= SECOND_LOWEST;
+  assign lead_taken       = now_lead_passed && best_second && second_so_far;
+
+  // Largest edge lanes of the round, this symbol included
+  always_comb begin
+    round_edge_low  = now_index == 3'd0 ? '0 : now_edge_low;
+    round_edge_high = now_index == 3'd0 ? '0 : now_edge_high;
+    if (event_edge_low > round_edge_low) begin
+      round_edge_low = event_edge_low;
+    end
+    if (event_edge_high > round_edge_high) begin
+      round_edge_high = event_edge_high;
+    end
+  end
+
+  // Near one span edge, the other 2-FSK tone's lane at the opposite
+  // edge lies about one bin from the true tone and can win the round.
+  // A 2-FSK round taken at an edge moves to the other edge when that
+  // edge's own lane was stronger.
+  always_comb begin
+    taken_offset = chosen_offset;
+    if (!now_pair && chosen_offset == 6'(3) && round_edge_low > round_edge_high) begin
+      taken_offset = 6'(-4);
+    end else if (!now_pair && chosen_offset == 6'(-4) && round_edge_high > round_edge_low) begin
+      taken_offset = 6'(3);
+    end
+  end
 
   // ==================================================================
   // SHR and frame length
@@ -471,6 +589,14 @@ module frame_control
   logic        sfd_coded;
   logic        alternating;
   logic        sync_expired;
+  logic        equal_run;
+  logic        shr_repeat;
+  logic        repeat_limit;
+  logic [2:0]  shr_bits;
+  logic        half_evidence;
+  logic        half_step;
+  logic [1:0]  half_count;
+  logic [5:0]  half_offset;
   logic [1:0]  symbol_bits;
   logic [15:0] counted_bits;
   logic        phr_done;
@@ -485,6 +611,27 @@ module frame_control
   assign sfd_coded    = shifted == SFD_CODED;
   assign alternating  = shifted[7:0] == 8'h55 || shifted[7:0] == 8'hAA;
   assign sync_expired = now_count == SYNC_LIMIT || (!now_matched && now_count == EARLY_LIMIT);
+
+  // SHR bits of a wrong acquisition repeat. Six equal bits in a row end
+  // SYNC, and so does a second bit equal to its predecessor before the
+  // first match. The first bit after the acquisition has none.
+  assign equal_run    = now_shr_bits == 3'(RUN_LENGTH - 1)
+                     && (shifted[RUN_LENGTH-1:0] == '0 || shifted[RUN_LENGTH-1:0] == '1);
+  assign shr_repeat   = !now_matched && now_shr_bits != 3'd0 && shifted[1] == shifted[0];
+  assign repeat_limit = shr_repeat && now_repeated;
+  assign shr_bits     = now_shr_bits == 3'(RUN_LENGTH - 1) ? now_shr_bits : now_shr_bits + 3'd1;
+
+  // The outer-tone search can lock half a cycle from a 4-FSK preamble,
+  // whose SHR still decodes, so the PHR fails later. Such a channel
+  // decides the symbols of one SHR value on the next inner tone, and at
+  // the third of those it is acquired again 4 bins toward the span
+  // centre.
+  assign half_evidence = now_pair && (now_sync_offset[5] ? !event_hard0 && event_decision == 2'd1
+                                                         : event_hard0 && event_decision == 2'd2);
+  assign half_step     = half_evidence && now_half_count == HALF_LIMIT - 2'd1;
+  assign half_count    = half_step ? 2'd0 : now_half_count + 2'(half_evidence);
+  assign half_offset   = now_sync_offset[5] ? now_sync_offset + 6'd4 : now_sync_offset - 6'd4;
+
   assign symbol_bits  = now_pair ? 2'd2 : 2'd1;
   assign counted_bits = now_frame_bits + 16'(symbol_bits);
 
@@ -516,6 +663,9 @@ module frame_control
   logic [2:0]          next_end_position;
   logic [3:0]          next_symbol_length;
   logic                next_window_passed;
+  logic                next_lead_passed;
+  logic                next_second_passed;
+  logic                next_sync_exit;
   logic                next_lead_in;
   logic                next_matched;
   logic                next_coded;
@@ -528,6 +678,8 @@ module frame_control
   logic                next_switch_rsc;
   logic                next_switch_sfd;
   logic [11:0]         next_switch_eighths;
+  logic [7:0]          next_edge_low;
+  logic [7:0]          next_edge_high;
 
   logic                issue;
   logic [1:0]          issue_command;
@@ -553,6 +705,9 @@ module frame_control
     next_end_position   = now_end_position;
     next_symbol_length  = now_symbol_length;
     next_window_passed  = now_window_passed;
+    next_lead_passed    = now_lead_passed;
+    next_second_passed  = now_second_passed;
+    next_sync_exit      = now_sync_exit;
     next_lead_in        = now_lead_in;
     next_matched        = now_matched;
     next_coded          = now_coded;
@@ -565,6 +720,8 @@ module frame_control
     next_switch_rsc     = view.switch_rsc;
     next_switch_sfd     = now_switch_sfd;
     next_switch_eighths = now_switch_eighths;
+    next_edge_low       = now_edge_low;
+    next_edge_high      = now_edge_high;
 
     issue               = 1'b0;
     issue_command       = LOOP_TRACK;
@@ -583,7 +740,8 @@ module frame_control
 
       case (now_state)
         STATE_SYNC: begin
-          next_word = MAG_BITS'(shifted);
+          next_word     = {now_repeated || shr_repeat, half_count, shifted};
+          next_best_end = shr_bits;
           if (sfd_uncoded || sfd_coded) begin
             next_state      = STATE_PHR;
             next_count      = '0;
@@ -594,6 +752,13 @@ module frame_control
             next_awaiting   = 1'b0;
             next_dropped    = 1'b0;
             next_switch_sfd = 1'b1;
+          end else if (!symbol_passes) begin
+            // A symbol below the acquisition threshold ends SYNC, so
+            // that a channel held by a signal that has ended returns
+            // to search even while the preamble pattern keeps matching.
+            restart = 1'b1;
+          end else if (equal_run || repeat_limit) begin
+            restart = 1'b1;
           end else if (alternating) begin
             next_count   = '0;
             next_matched = 1'b1;
@@ -601,6 +766,13 @@ module frame_control
             restart = 1'b1;
           end else begin
             next_count = now_count + 5'd1;
+          end
+
+          // The register, the counts and the match flag are kept.
+          if (half_step && !restart && next_state == STATE_SYNC) begin
+            next_best_offset = half_offset;
+            issue_command    = LOOP_ACQUIRE;
+            issue_offset     = half_offset;
           end
         end
 
@@ -631,6 +803,14 @@ module frame_control
             restart = 1'b1;
           end else begin
             next_window_passed = first_window ? passed_so_far : now_window_passed;
+            next_edge_low      = round_edge_low;
+            next_edge_high     = round_edge_high;
+            if (WINDOWS > 1 && now_index == 3'd0) begin
+              next_lead_passed = symbol_passes;
+            end
+            if (WINDOWS > 1 && !first_window) begin
+              next_second_passed = second_so_far;
+            end
             if (better) begin
               next_word        = event_rank;
               next_best_offset = candidate_offset;
@@ -642,15 +822,18 @@ module frame_control
               issue_offset  = window_offset(next_index[2]);
               issue_length  = search_length(next_index);
             end else if (round_taken) begin
-              next_state    = STATE_SYNC;
-              next_count    = '0;
-              next_word     = '0;
-              next_matched  = 1'b0;
-              issue_command = LOOP_ACQUIRE;
-              issue_offset  = chosen_offset;
-              issue_length  = alignment_length;
+              next_state       = STATE_SYNC;
+              next_count       = '0;
+              next_word        = '0;
+              next_matched     = 1'b0;
+              next_best_offset = taken_offset;
+              next_best_end    = '0;
+              issue_command    = LOOP_ACQUIRE;
+              issue_offset     = taken_offset;
+              issue_length     = alignment_length;
             end else begin
-              restart = 1'b1;
+              next_sync_exit = 1'b0;
+              restart        = 1'b1;
             end
           end
         end
@@ -707,7 +890,9 @@ module frame_control
 
     // No bit goes to a back end in reset. The frame in progress, or the
     // one whose SFD was just found, is refused and counted as dropped.
-    if (backend_reset && !now_reset) begin
+    // A frame that was in progress during a reset pulse ends at its
+    // channel's next symbol or expiry, however short the pulse.
+    if (reset_held && !now_reset) begin
       if (symbol_event && (in_frame || (now_state == STATE_SYNC && (sfd_uncoded || sfd_coded)))) begin
         refuse = 1'b1;
       end
@@ -725,6 +910,12 @@ module frame_control
     if (frame_end) begin
       restart       = 1'b1;
       next_switched = 1'b0;
+    end
+
+    // The first round after SYNC often still holds the transmission
+    // that was left, so it is not taken.
+    if (restart && now_state == STATE_SYNC) begin
+      next_sync_exit = 1'b1;
     end
 
     // An outcome that ends a coded frame comes between symbols, so the
@@ -763,6 +954,9 @@ module frame_control
     next_view.end_position   = next_end_position;
     next_view.symbol_length  = next_symbol_length;
     next_view.window_passed  = next_window_passed;
+    next_view.lead_passed    = next_lead_passed;
+    next_view.second_passed  = next_second_passed;
+    next_view.sync_exit      = next_sync_exit;
     next_view.lead_in        = next_lead_in;
     next_view.matched        = next_matched;
     next_view.coded          = next_coded;
@@ -775,6 +969,8 @@ module frame_control
     next_view.switch_rsc     = next_switch_rsc;
     next_view.switch_sfd     = next_switch_sfd;
     next_view.switch_eighths = next_switch_eighths;
+    next_view.edge_low       = next_edge_low;
+    next_view.edge_high      = next_edge_high;
   end
 
   // ==================================================================
@@ -792,6 +988,9 @@ module frame_control
     logic [2:0]          held_end_position;
     logic [3:0]          held_symbol_length;
     logic                held_window_passed;
+    logic                held_lead_passed;
+    logic                held_second_passed;
+    logic                held_sync_exit;
     logic                held_lead_in;
     logic                held_matched;
     logic                held_coded;
@@ -804,6 +1003,8 @@ module frame_control
     logic                held_switch_rsc;
     logic                held_switch_sfd;
     logic [11:0]         held_switch_eighths;
+    logic [7:0]          held_edge_low;
+    logic [7:0]          held_edge_high;
 
     assign clk   = (c % 2 == 0) ? clk_a : clk_b;
     assign write = event_valid && event_channel == c;
@@ -814,6 +1015,7 @@ module frame_control
         held_count          <= '0;
         held_end_position   <= '0;
         held_symbol_length  <= SEARCH_LENGTH;
+        held_sync_exit      <= 1'b0;
         held_lead_in        <= 1'b0;
         held_coded          <= 1'b0;
         held_first          <= 1'b0;
@@ -830,6 +1032,7 @@ module frame_control
         held_count          <= '0;
         held_end_position   <= '0;
         held_symbol_length  <= SEARCH_LENGTH;
+        held_sync_exit      <= 1'b0;
         held_lead_in        <= 1'b0;
         held_coded          <= 1'b0;
         held_first          <= 1'b0;
@@ -846,6 +1049,7 @@ module frame_control
         held_count          <= next_count;
         held_end_position   <= next_end_position;
         held_symbol_length  <= next_symbol_length;
+        held_sync_exit      <= next_sync_exit;
         held_lead_in        <= next_lead_in;
         held_coded          <= next_coded;
         held_first          <= next_first;
@@ -874,7 +1078,11 @@ module frame_control
         held_best_offset   <= next_best_offset;
         held_best_end      <= next_best_end;
         held_window_passed <= next_window_passed;
+        held_lead_passed   <= next_lead_passed;
+        held_second_passed <= next_second_passed;
         held_matched       <= next_matched;
+        held_edge_low      <= next_edge_low;
+        held_edge_high     <= next_edge_high;
       end
     end
 
@@ -886,6 +1094,9 @@ module frame_control
     assign end_position[c]   = held_end_position;
     assign symbol_length[c]  = held_symbol_length;
     assign window_passed[c]  = held_window_passed;
+    assign lead_passed[c]    = held_lead_passed;
+    assign second_passed[c]  = held_second_passed;
+    assign sync_exit[c]      = held_sync_exit;
     assign lead_in[c]        = held_lead_in;
     assign matched[c]        = held_matched;
     assign coded[c]          = held_coded;
@@ -898,6 +1109,8 @@ module frame_control
     assign switch_rsc[c]     = held_switch_rsc;
     assign switch_sfd[c]     = held_switch_sfd;
     assign switch_eighths[c] = held_switch_eighths;
+    assign edge_low[c]       = held_edge_low;
+    assign edge_high[c]      = held_edge_high;
   end
 
   // ==================================================================

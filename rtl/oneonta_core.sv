@@ -51,6 +51,7 @@ module oneonta_core
   logic                                intake_reset;
   logic                                host_reset;
   logic                                backend_reset;
+  logic                                host_send_reset;
   logic [CHANNELS-1:0]                 channel_reset;
   logic                                bist_start;
   logic                                monitor_clear;
@@ -124,6 +125,8 @@ module oneonta_core
   logic [SOFT_BITS-1:0]                det_soft1;
   logic                                det_hard0;
   logic                                det_hard1;
+  logic [7:0]                          det_edge_low;
+  logic [7:0]                          det_edge_high;
 
   // loop
   logic                                loop_command_valid;
@@ -136,6 +139,7 @@ module oneonta_core
   logic [FREQ_BITS-1:0]                update_freq;
   logic [1:0]                          update_adjust;
   logic [3:0]                          update_length;
+  logic                                update_search;
   logic                                loop_latency_valid;
   logic [STAMP_BITS-1:0]               loop_latency;
 
@@ -242,6 +246,10 @@ module oneonta_core
   // Clocks and resets
   // ==================================================================
 
+  // The host bus side is held in the back-end reset too, since the
+  // frame it is sending leaves the store with that reset.
+  assign host_send_reset = host_reset | backend_reset;
+
   clock_reset u_clock_reset (
     .core_clk     (core_clk),
     .fe_clk_in    (fe_clk),
@@ -249,7 +257,7 @@ module oneonta_core
     .rst_n_in     (rst_n),
     .test_mode    (test_mode),
     .intake_reset (intake_reset),
-    .host_reset   (host_reset),
+    .host_reset   (host_send_reset),
     .clk_group_a  (clk_group_a),
     .clk_group_b  (clk_group_b),
     .fe_clk       (fe_capture_clk),
@@ -303,6 +311,7 @@ module oneonta_core
     .update_freq      (update_freq),
     .update_adjust    (update_adjust),
     .update_length    (update_length),
+    .update_search    (update_search),
     .write_enable     (buffer_write),
     .write_channel    (buffer_write_channel),
     .write_index      (buffer_write_index),
@@ -387,7 +396,9 @@ module oneonta_core
     .det_soft0           (det_soft0),
     .det_soft1           (det_soft1),
     .det_hard0           (det_hard0),
-    .det_hard1           (det_hard1)
+    .det_hard1           (det_hard1),
+    .det_edge_low        (det_edge_low),
+    .det_edge_high       (det_edge_high)
   );
 
   carrier_loop u_carrier_loop (
@@ -415,6 +426,7 @@ module oneonta_core
     .update_freq         (update_freq),
     .update_adjust       (update_adjust),
     .update_length       (update_length),
+    .update_search       (update_search),
     .cycle_count         (cycle_count),
     .latency_valid       (loop_latency_valid),
     .latency             (loop_latency)
@@ -445,10 +457,13 @@ module oneonta_core
     .det_best_bin        (det_best_bin),
     .det_best_mag        (det_best_mag),
     .det_best_rank       (det_best_rank),
+    .det_decision        (det_decision),
     .det_soft0           (det_soft0),
     .det_soft1           (det_soft1),
     .det_hard0           (det_hard0),
     .det_hard1           (det_hard1),
+    .det_edge_low        (det_edge_low),
+    .det_edge_high       (det_edge_high),
     .command_valid       (loop_command_valid),
     .command_channel     (loop_command_channel),
     .command             (loop_command),
@@ -622,7 +637,7 @@ module oneonta_core
   host_interface u_host_interface (
     .clk            (clk_group_a),
     .rst_n          (core_rst_n),
-    .soft_reset     (host_reset),
+    .soft_reset     (host_send_reset),
     .host_div       (host_div),
     .host_rst_n     (host_rst_n),
     .frame_ready    (frame_ready),

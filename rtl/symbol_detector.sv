@@ -39,7 +39,9 @@ module symbol_detector
   output logic [SOFT_BITS-1:0]        det_soft0,
   output logic [SOFT_BITS-1:0]        det_soft1,
   output logic                        det_hard0,
-  output logic                        det_hard1
+  output logic                        det_hard1,
+  output logic [7:0]                  det_edge_low,        // M(t1, -4) >>> 11
+  output logic [7:0]                  det_edge_high        // M(t2, +3) >>> 11
 );
 
   // Values stream through the magnitude units bin by bin, one or two
@@ -84,6 +86,15 @@ module symbol_detector
   endfunction
 
   localparam logic [1:0][15:0] SPAN = {span_mask(1), span_mask(0)};
+
+  // Bin of offset -4 or +3 in a window, or -1 when the window has none
+  function automatic int edge_bin(int window, int offset);
+    int centre;
+    int bin;
+    centre = (OFFSET_BINS >= 8) ? 0 : -4 + window * OFFSET_BINS + CENTRE_BIN;
+    bin    = offset - centre + CENTRE_BIN;
+    return (window < WINDOWS && bin >= 0 && bin < OFFSET_BINS) ? bin : -1;
+  endfunction
 
   // Lane order: a later bin wins on a larger value, or on an equal
   // value with a lower tone
@@ -448,6 +459,59 @@ module symbol_detector
     end
   end
 
+  // ==================================================================
+  // Edge lanes
+  // ==================================================================
+
+  // Lane (t1, -4) and lane (t2, +3) of the symbol's window, for the
+  // choice between the two span edges. An edge outside the window
+  // reads 0.
+  logic [7:0] edge_low_record;
+  logic [7:0] edge_high_record;
+  logic [7:0] edge_low_result;
+  logic [7:0] edge_high_result;
+
+  for (genvar w = 0; w < 2; w++) begin : g_edge
+    localparam int LOW_BIN  = edge_bin(w, -4);
+    localparam int HIGH_BIN = edge_bin(w, 3);
+
+    if (LOW_BIN >= 0) begin : g_low
+      always_ff @(posedge clk_a) begin
+        if (magnitude_valid && magnitude_symbol.window == 1'(w) && magnitude_step == 3'(LOW_BIN / GROUP)) begin
+          edge_low_record <= magnitude[4 * (LOW_BIN % GROUP) + 1][MAG_BITS-1:11];
+        end
+      end
+    end
+
+    if (HIGH_BIN >= 0) begin : g_high
+      always_ff @(posedge clk_b) begin
+        if (magnitude_valid && magnitude_symbol.window == 1'(w) && magnitude_step == 3'(HIGH_BIN / GROUP)) begin
+          edge_high_record <= magnitude[4 * (HIGH_BIN % GROUP) + 2][MAG_BITS-1:11];
+        end
+      end
+    end
+  end
+
+  // Taken at the last step, when both records are complete. The result
+  // holds for STEPS cycles, at least 5, which covers the outputs.
+  logic edge_low_used;
+  logic edge_high_used;
+
+  assign edge_low_used  = magnitude_symbol.window ? edge_bin(1, -4) >= 0 : edge_bin(0, -4) >= 0;
+  assign edge_high_used = magnitude_symbol.window ? edge_bin(1, 3) >= 0 : edge_bin(0, 3) >= 0;
+
+  always_ff @(posedge clk_a) begin
+    if (magnitude_valid && magnitude_step == 3'(STEPS - 1)) begin
+      edge_low_result <= edge_low_used ? edge_low_record : '0;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (magnitude_valid && magnitude_step == 3'(STEPS - 1)) begin
+      edge_high_result <= edge_high_used ? edge_high_record : '0;
+    end
+  end
+
   // The records hold for at least three cycles after the last step,
   // before the next symbol's values arrive.
   logic    final_valid;
@@ -741,6 +805,8 @@ module symbol_detector
       det_soft1           <= '0;
       det_hard0           <= 1'b0;
       det_hard1           <= 1'b0;
+      det_edge_low        <= '0;
+      det_edge_high       <= '0;
     end else begin
       det_valid <= shift_valid;
       if (shift_valid) begin
@@ -760,6 +826,8 @@ module symbol_detector
         det_soft1           <= soft_clamp(shift_scaled1);
         det_hard0           <= shift_hard0;
         det_hard1           <= shift_hard1;
+        det_edge_low        <= edge_low_result;
+        det_edge_high       <= edge_high_result;
       end
     end
   end

@@ -318,7 +318,10 @@ module frame_control_tb;
   // A search round. The symbol at index take, if any, has the largest
   // rank. Every symbol of the first window passes the threshold but
   // the one at index failing, if any; later windows are not tested.
-  task automatic search_round(input int ch, input int take, input int bin, input int failing = -1);
+  // The first round after a return from SYNC is refused however it
+  // passes.
+  task automatic search_round(input int ch, input int take, input int bin, input int failing = -1,
+                              input bit refused = 1'b0);
     int take_end;
     int mag;
     int use_bin;
@@ -343,7 +346,7 @@ module frame_control_tb;
         expect_order(LOOP_SEARCH, window_offset((i + 1) / 4), search_length(i + 1),
                      $sformatf("search %0d", i));
         expect_state(ch, STATE_SEARCH, "in round");
-      end else if (take >= 0 && failing < 0) begin
+      end else if (take >= 0 && failing < 0 && !refused) begin
         expect_order(LOOP_ACQUIRE, window_offset(take / 4) + bin - CENTRE_BIN,
                      ((take_end - last_end - 4 + 16) % 8) + 4, "acquire");
         expect_state(ch, STATE_SYNC, "after acquisition");
@@ -428,10 +431,14 @@ module frame_control_tb;
     bits = {};
   endtask
 
-  // Before the first 0x55 or 0xAA the limit is 10, after it 32.
+  // Before the first 0x55 or 0xAA the limit is 10, after it 32. The
+  // bits hold one repeat and no run, so that only the limit ends SYNC,
+  // and the round after it is refused.
+  localparam logic [9:0] NO_PATTERN = 10'b0101001010;
+
   task automatic sync_timeout(input int ch, input int limit);
     for (int i = 0; i < limit; i++) begin
-      symbol(ch, CENTRE_BIN, 5000, 0, 0, 0, 0);
+      symbol(ch, CENTRE_BIN, 5000, int'(NO_PATTERN[9 - i % 10]), 0, 0, 0);
       if (i < limit - 1) begin
         expect_order(LOOP_TRACK, 0, 8, "SYNC without pattern");
         expect_state(ch, STATE_SYNC, "before timeout");
@@ -440,6 +447,7 @@ module frame_control_tb;
         expect_state(ch, STATE_SEARCH, "after timeout");
       end
     end
+    search_round(ch, 0, 1, -1, 1'b1);
   endtask
 
   // Channel 3's round runs beside channel 0's, its symbols 5 cycles
@@ -518,14 +526,16 @@ module frame_control_tb;
     expect_state(0, STATE_SYNC, "threshold reached exactly");
 
     // Alternating bits keep SYNC going. Before the first match only 9
-    // symbols may go without one.
-    shr_bits(0, 2, 64'h0);
-    shr_bits(0, 8, 64'h55);
-    shr_bits(0, 32, 64'h0);
+    // symbols may go without one. After it, bits without a run of six
+    // go on for 31 symbols.
+    shr_bits(0, 2, 64'h1);
+    shr_bits(0, 8, 64'hAA);
+    shr_bits(0, 31, 64'h33333333);
     expect_state(0, STATE_SYNC, "pattern restarts the count");
     symbol(0, CENTRE_BIN, 5000, 0, 0, 0, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "timeout after pattern");
     expect_state(0, STATE_SEARCH, "timeout after pattern");
+    search_round(0, 0, 1, -1, 1'b1);
     $display("SYNC cases done, %0d checks", checks);
 
     // uncoded 2-FSK frame of 2 octets, 32 bits
