@@ -151,8 +151,8 @@ def check_timing(def_path, sdc, work, threads):
 
 def main():
     parser = argparse.ArgumentParser(description="Viterbi add-compare-select closes in one cycle")
-    parser.add_argument("--netlist", default="build/flow/synth/oneonta.v", help="netlist for the structure")
-    parser.add_argument("--def", dest="def_path", default="build/flow/place/oneonta.def",
+    parser.add_argument("--netlist", default="build/layout/synth/oneonta.v", help="netlist for the structure")
+    parser.add_argument("--def", dest="def_path", default="build/layout/final/oneonta.def",
                         help="placed layout for the timing; 'none' skips it")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--work", default="build/verify/acs")

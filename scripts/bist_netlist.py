@@ -131,7 +131,7 @@ def judge(name, process, log, log_path, wanted):
 
 def main():
     parser = argparse.ArgumentParser(description="Memory BIST run of the testbench on a netlist")
-    parser.add_argument("--netlist", default="build/flow/place/oneonta.v")
+    parser.add_argument("--netlist", default="build/layout/final/oneonta.v")
     parser.add_argument("--work", default="build/verify/bist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)

@@ -65,7 +65,7 @@ def read_components(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold buffer area as a share of the standard cell area")
-    parser.add_argument("def_file", nargs="?", default="build/flow/place/oneonta.def")
+    parser.add_argument("def_file", nargs="?", default="build/layout/final/oneonta.def")
     parser.add_argument("--prefix", action="append", default=None,
                         help="instance name prefix of hold repair cells (default hold)")
     parser.add_argument("--limit", type=float, default=8.0, help="largest share in percent")

@@ -287,8 +287,8 @@ def check(chains, probes, rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist")
-    parser.add_argument("--netlist", default="build/flow/place/oneonta.v")
-    parser.add_argument("--chains", default="build/flow/scan/chains.txt")
+    parser.add_argument("--netlist", default="build/layout/final/oneonta.v")
+    parser.add_argument("--chains", default="build/layout/scan/chains.txt")
     parser.add_argument("--work", default="build/verify/scan")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)

@@ -2,8 +2,9 @@
 # shift_cycles.toml    Shift workload, power over the shift cycles only
 # ------------------------------------------------------------------
 
-# The shift run of shift.toml, with the power taken over its last 400
-# shift cycles. The locked bench's timing fixes the window: core_clk
+# The bench's shift run, random data shifted through every chain at
+# 25 MHz, with the power taken over its last 400 shift cycles. The
+# locked bench's timing fixes the window: core_clk
 # rises first at 21.3 ns and then every 40 ns; rst_n is released at
 # 200 ns and scan_en rises 4 ns after the rising edge at 221.3 ns. The
 # bench fills the chains in 2,560 cycles and shifts 400 more, so scan_en

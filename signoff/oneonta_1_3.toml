@@ -1,15 +1,15 @@
 # ------------------------------------------------------------------
-# oneonta_1_2.toml    Release 1.2 sign-off configuration
+# oneonta_1_3.toml    Release 1.3 sign-off configuration
 # ------------------------------------------------------------------
 
 include = ["signoff/oneonta.limits.toml", "signoff/common.toml", "signoff/modes_1_2.toml",
            "signoff/$variant.toml", "signoff/goals_1_2_$variant.toml"]
-name    = "oneonta_1_2-$variant"
-design  = "build/eco/design.json"
+name    = "oneonta_1_3-$variant"
+design  = "build/tree/design.json"
 
-# Release 1.2 is a new layout of release 1.1's RTL, the patched copy
-# that the design description names, with clock gates inferred by
-# synthesis. Its workloads are func and shift_cycles.
+# Release 1.3 is a new layout of the RTL with the mended acquisition,
+# with release 1.2's clock gates, constraints and goals. Its bench is
+# the bench tree's. Its workloads are func and shift_cycles.
 [vars]
 variant = "func"
 
@@ -18,9 +18,9 @@ variant = "func"
 # ==================================================================
 
 [files]
-synth = "build/r12/synth/oneonta.v"
-def   = "build/r12/final/oneonta.def"
-gds   = "build/r12/final/oneonta.gds"
+synth = "build/layout/synth/oneonta.v"
+def   = "build/layout/final/oneonta.def"
+gds   = "build/layout/final/oneonta.gds"
 
 [decks]
 extra_rules = false
@@ -29,12 +29,13 @@ extra_rules = false
 # Frozen layout
 # ==================================================================
 
-# Release 1.2 replaces release 1.1 on a board: the die, the ports and
-# their pins stay as release 1.1 has them.
+# Release 1.3 replaces release 1.2 on a board: the die, the ports and
+# their pins stay as releases 1.1 and 1.2 have them. The start is the
+# die, rows, pins and pad ring of release 1.2's final DEF.
 [frozen]
-start  = "build/eco/final/oneonta.def"
+start  = "views/oneonta_pins_1_2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout of release 1.1's RTL on its floorplan, with the same die, ports, pins and pin order"
+reason = "release 1.3 is a new layout on release 1.2's floorplan, with the same die, ports, pins and pin order"
 
 # ==================================================================
 # Committed views
@@ -42,5 +43,5 @@ reason = "release 1.2 is a new layout of release 1.1's RTL on its floorplan, wit
 
 # The scan chain description, as the stitch writes it
 [[rebuilt]]
-committed = "views/oneonta_chains_1_2.txt"
-built     = "build/r12/scan/chains.txt"
+committed = "views/oneonta_chains_1_3.txt"
+built     = "build/layout/scan/chains.txt"
