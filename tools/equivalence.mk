@@ -17,15 +17,6 @@ EQUIVALENCE_BUDGET  ?= 240
 # Units are those that synthesis keeps in place
 EQUIVALENCE_UNITS   := $(shell sed -n '/^set units {/,/}/p' tools/synth.tcl | tr -d '{}' | sed 's/set units//')
 
-# Set to 1 to add the placed and stitched netlist, with scan_en held
-# at 0 and the scan outputs taken off both sides.
-EQUIVALENCE_PLACED  ?=
-EQUIVALENCE_REMOVED := host_data
-
-ifeq ($(EQUIVALENCE_PLACED),1)
-EQUIVALENCE_INPUTS  := $(FLOW)/place/oneonta.odb
-EQUIVALENCE_LAYOUT  := --placed $(FLOW)/place/oneonta.v --remove $(EQUIVALENCE_REMOVED)
-endif
 
 # ==================================================================
 # Same build with the units kept
@@ -51,11 +42,10 @@ $(EQUIVALENCE_DIR)/synth/oneonta_units.v: $(SYNTH_DIR)/oneonta.v tools/equivalen
 # Proofs
 # ==================================================================
 
-equivalence: $(EQUIVALENCE_DIR)/synth/oneonta_units.v $(EQUIVALENCE_INPUTS)
+equivalence: $(EQUIVALENCE_DIR)/synth/oneonta_units.v
 	python3 tools/equivalence.py \
 	  --synthesized $(SYNTH_DIR)/oneonta.v \
 	  --hierarchical $(EQUIVALENCE_DIR)/synth/oneonta_units.v \
-	  $(EQUIVALENCE_LAYOUT) \
 	  --rtl $(abspath $(SYNTH_RTL)) \
 	  --liberty "$(EQUIVALENCE_LIBERTY)" \
 	  --pad-liberty $(EQUIVALENCE_PAD_LIB) \

@@ -12,7 +12,7 @@ RESET_SEED      ?= 1
 RESET_SIMULATOR := poppy sim --top reset_xcheck_tb --seed $(RESET_SEED) --timescale 1ns/1ps -f
 
 define RESET_XCHECK_RUN
-	python3 scripts/reset_xcheck.py --simulator "$(RESET_SIMULATOR)" --work build/verify/reset $(RESET_XCHECK_ARGS)
+	python3 scripts/reset_xcheck.py --simulator "$(RESET_SIMULATOR)" --work build/verify/reset
 endef
 
 # A netlist runs with the kit's cell models. It carries no delays, so

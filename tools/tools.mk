@@ -59,17 +59,7 @@ endef
 # The stage fails on it here, as on any error.
 LAYOUT_UNMATCHED := STA-0(349|363|366|367|368|471|472|473)
 
-define LAYOUT_RUN
-	@mkdir -p $(FLOW)/$(1)
-	laypnr -exit -no_splash -threads $(THREADS) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 \
-	  || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }
-	@if grep -E '$(LAYOUT_UNMATCHED)' $(FLOW)/$(1)/$(1).log; then \
-	  echo "$(1): a constraint names nothing"; exit 1; fi
-	@grep -E '^$(1):' $(FLOW)/$(1)/$(1).log || true
-endef
-
-# A layout script of its own, with the log where the caller names it:
-# the ECO of release 1.1 and the hand-off views
+# A layout script with the log where the caller names it
 define LAYOUT_SCRIPT
 	@mkdir -p $(dir $(2))
 	laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
