@@ -296,7 +296,7 @@ CONGESTION_MAP = python3 scripts/congestion_map.py --def $(LAYOUT)/place/oneonta
 # The floorplan, placement and congestion in build/, and for the
 # repository the routed layout and the clock gates in orange over the
 # cell density, drawn small from the DEF
-pictures: $(LAYOUT)/fill/oneonta.odb
+pictures: $(LAYOUT)/fill/oneonta.odb $(LAYOUT)/route/oneonta.odb
 	$(call PICTURE,$(LAYOUT)/macros/oneonta.def,$(CURDIR)/$(LAYOUT)/floorplan.png,$(PICTURE_RESOLUTION))
 	$(call PICTURE,$(LAYOUT)/place/oneonta.def,$(CURDIR)/$(LAYOUT)/placement.png,$(PICTURE_RESOLUTION))
 	$(call CONGESTION_MAP,$(LAYOUT)/congestion.png)

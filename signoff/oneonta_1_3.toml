@@ -45,3 +45,17 @@ reason = "release 1.3 is a new layout on release 1.2's floorplan, with the same 
 [[rebuilt]]
 committed = "views/oneonta_chains_1_3.txt"
 built     = "build/layout/scan/chains.txt"
+
+# ==================================================================
+# Extra bench
+# ==================================================================
+
+# The directed acquisition cases drive the whole chip at its pins: a
+# frame after a DC residue, a 2-FSK frame at the span edge and a frame
+# after a foreign transmission. The top-level runs hold none of them.
+[[extra_bench]]
+top      = "acquisition_tb"
+files    = ["tests/unit/acquisition/acquisition_tb.sv"]
+plusargs = ["+case=tests/unit/acquisition/cases/dc_residue",
+            "+case=tests/unit/acquisition/cases/span_edge",
+            "+case=tests/unit/acquisition/cases/foreign_sync"]

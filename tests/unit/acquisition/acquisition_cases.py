@@ -109,9 +109,9 @@ class Case:
 # Cases
 # ==================================================================
 
-# Each seed is one at which the reference model loses the frame in the
-# way that its case describes. The model and the RTL agree bit for bit,
-# so another seed would likely make a case that passes today.
+# Each seed is one at which the acquisition rules before the DC clear,
+# the edge lanes and the SYNC exits of the specification lost the frame
+# in the way that its case describes (runs/acquisition.rst).
 
 # A 2-FSK frame at -0.5 cycle per symbol leaves a DC residue that the
 # next frame, 7 to 12 symbol periods later, must survive.
@@ -151,13 +151,17 @@ CASES = {
 # ==================================================================
 
 
+WRITTEN_BY = "# Written by tests/unit/acquisition/acquisition_cases.py"
+
+
 def write_case(case, samples, folder, bins):
-    lines = ["# gap tag i q"]
+    lines = [WRITTEN_BY, "# gap tag i q"]
     lines += [f"{FE_GAP} {case.channel} {i} {q}" for i, q in samples]
     (folder / f"{case.name}.fe").write_text("\n".join(lines) + "\n")
 
     config = case.step | (case.four_fsk << 17)
     lines = [
+        WRITTEN_BY,
         "# op args",
         f"W {0x10 + 4 * case.channel:02x} {config:08x}",
         f"W {0x11 + 4 * case.channel:02x} {(case.threshold() << 16) | GAIN:08x}",
@@ -171,7 +175,7 @@ def write_case(case, samples, folder, bins):
         lines.append(f"BOUND {BOUND_WINDOWS if bins < 8 else BOUND_SINGLE:.1f}")
     (folder / f"{case.name}.cfg").write_text("\n".join(lines) + "\n")
 
-    lines = ["# one frame a line: 3-octet header, PSDU with FCS"]
+    lines = [WRITTEN_BY, "# one frame a line: 3-octet header, PSDU with FCS"]
     lines += [" ".join(f"{octet:02x}" for octet in frame) for frame in case.expected]
     (folder / f"{case.name}.exp").write_text("\n".join(lines) + "\n")
 

@@ -105,8 +105,15 @@ module acquisition_tb;
   int          expected_start [$];
   int          expected_length [$];
 
+  // The verdict line is read by run.sh, the last line by the sign-off
+  // command, which runs the cases as an extra bench.
+  task automatic report(input bit passed, input string text);
+    $display("VERDICT %s %s", passed ? "PASS" : "FAIL", text);
+    $display("BENCH %s", passed ? "PASS" : "FAIL");
+  endtask
+
   task automatic fatal(input string reason);
-    $display("VERDICT FAIL %s", reason);
+    report(1'b0, reason);
     $finish;
   endtask
 
@@ -447,16 +454,16 @@ module acquisition_tb;
     history = state_history(6);
 
     if (frame_problem != "") begin
-      $display("VERDICT FAIL %s; %s", frame_problem, history);
+      report(1'b0, $sformatf("%s; %s", frame_problem, history));
       return;
     end
     if (!frame_seen[timed_frame]) begin
-      $display("VERDICT FAIL frame missing; %s", history);
+      report(1'b0, $sformatf("frame missing; %s", history));
       return;
     end
     for (int frame = 0; frame < expected_start.size(); frame++) begin
       if (!frame_seen[frame]) begin
-        $display("VERDICT FAIL frame %0d of %0d missing; %s", frame + 1, expected_start.size(), history);
+        report(1'b0, $sformatf("frame %0d of %0d missing; %s", frame + 1, expected_start.size(), history));
         return;
       end
     end
@@ -474,18 +481,18 @@ module acquisition_tb;
       end
     end
     if (phr < 0 || search < 0 || state_seen[search + 1] != STATE_SYNC) begin
-      $display("VERDICT FAIL acquisition of the frame not seen; %s", history);
+      report(1'b0, $sformatf("acquisition of the frame not seen; %s", history));
       return;
     end
     earliest = periods(state_strobes[search]);
     latest = periods(state_strobes[search + 1]);
     if (bound >= 0.0 && earliest > bound) begin
-      $display("VERDICT FAIL acquired late at %0.1f to %0.1f symbol periods, bound %0.1f; %s", earliest,
-               latest, bound, history);
+      report(1'b0, $sformatf("acquired late at %0.1f to %0.1f symbol periods, bound %0.1f; %s", earliest,
+                             latest, bound, history));
       return;
     end
-    $display("VERDICT PASS acquired at %0.1f to %0.1f symbol periods%s", earliest, latest,
-             (bound >= 0.0) ? $sformatf(", bound %0.1f", bound) : "");
+    report(1'b1, $sformatf("acquired at %0.1f to %0.1f symbol periods%s", earliest, latest,
+                           (bound >= 0.0) ? $sformatf(", bound %0.1f", bound) : ""));
   endtask
 
   // ================================================================

@@ -18,9 +18,13 @@ out=$(cd "$out" && pwd)
 
 "$root/scripts/sim_models.sh" "$out/models"
 
-# Stimulus and expected frames
+# Stimulus and expected frames, which the committed cases must equal
 rm -rf "$out/cases"
 python3 "$here/acquisition_cases.py" --out "$out/cases" --model > "$out/model.log"
+if ! diff -r "$here/cases" "$out/cases" > "$out/cases.diff"; then
+  echo "FAIL the committed cases differ from the generator's ($out/cases.diff)"
+  exit 1
+fi
 
 cd "$root"
 ${VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
@@ -47,7 +51,7 @@ for config in "$out"/cases/*.cfg; do
   name=$(basename "$config" .cfg)
 
   # Registers start from random values, as they would in silicon.
-  "$out/obj/acquisition_tb" +case="$out/cases/$name" \
+  "$out/obj/acquisition_tb" +case="$here/cases/$name" \
     +verilator+rand+reset+2 +verilator+seed+${SEED:-1} > "$out/$name.log" 2>&1 || true
   verdict=$(sed -n 's/^VERDICT //p' "$out/$name.log" | tail -n 1)
   reason=${verdict#* }
