@@ -81,6 +81,10 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        80b418b, stopped
 27     make signoff on 80b418b,    GDS          +1.145    0.000     +0.057    0            0      1,737,185
        run 27a's layout
+28a    Release 1.3, clean make     GDS          +1.216    0.000     +0.065    0            —      —
+       signoff on 5ea0134
+28     make signoff on 483dd34,    GDS          +1.208    0.000     +0.056    0            0      1,765,477
+       run 28a's layout
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -102,7 +106,11 @@ b6eae21. Runs 27a and 27 are release 1.2 by ``make signoff`` on a clone
 of 80b418b, run 27a from an empty build folder and stopped in its
 shift-cycle sign-off run, run 27 in the same folder on run 27a's layout,
 and their figures are the sign-off command's slack check and placement
-area (runs/release_1_2.rst, section 6).
+area (runs/release_1_2.rst, section 6). Runs 28a and 28 are release 1.3
+the same way: run 28a built the layout from an empty build folder on
+5ea0134 and was stopped during its own checks, its figures being the
+flow's timing of the final layout, and run 28 ran on 483dd34 in the same
+folder (runs/release_1_3.rst, section 3).
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
 check (run 19's sign-off runs gave the same figures).
@@ -142,9 +150,12 @@ decided something are:
 * ``release_1_2.rst``: release 1.2's clock gates, scan_en timing and
   clock tree, the shift-cycle baselines (runs 23 and 26), the trial trees
   (run 24) and the sign-off runs of runs 25a, 25, 27a and 27.
-* ``acquisition.rst``: the frames that acquisition loses in releases 1.1
+* ``acquisition.rst``: the frames that acquisition lost in releases 1.1
   and 1.2, with the directed cases, the model's edge, pair and foreign
-  sweeps and a study of candidate rules (no layout run).
+  sweeps, the study of candidate rules and the rules of release 1.3 (no
+  layout run).
+* ``release_1_3.rst``: release 1.3, a new layout of the mended RTL, and
+  the sign-off runs of runs 28a and 28.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
@@ -158,4 +169,5 @@ record of the first placement, on a netlist of 82,100 cells.
 
 ``congestion.png`` is the routing demand map of run 7, and
 ``doc/images/placement.png`` its placement. ``doc/images/routed.png``
-shows the routed design of run 9 without the supply wires.
+shows release 1.3's routed, filled layout of run 28, and
+``doc/images/gates.png`` its clock gates.

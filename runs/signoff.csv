@@ -102,3 +102,37 @@ oneonta_1_2-shift_cycles,setup_slack_ns,1.14456
 oneonta_1_2-shift_cycles,synth_cells,69939
 oneonta_1_2-shift_cycles,timed_endpoints,144901
 oneonta_1_2-shift_cycles,wire_length_um,4.99498e+06
+oneonta_1_3-func,bench_corr_cycles,14
+oneonta_1_3-func,bench_dropped_samples,0
+oneonta_1_3-func,bench_loop_cycles,42
+oneonta_1_3-func,bench_sample_rate_msps,12.8163
+oneonta_1_3-func,cell_area_um2,1.76548e+06
+oneonta_1_3-func,core_area_um2,4.67027e+06
+oneonta_1_3-func,die_area_um2,8.08265e+06
+oneonta_1_3-func,excepted_endpoints,780
+oneonta_1_3-func,exceptions,15
+oneonta_1_3-func,hold_slack_ns,0.055619
+oneonta_1_3-func,max_delays_ns,8.68
+oneonta_1_3-func,period_ns,8.68
+oneonta_1_3-func,power_mw,42.0867
+oneonta_1_3-func,setup_slack_ns,1.20828
+oneonta_1_3-func,synth_cells,70912
+oneonta_1_3-func,timed_endpoints,146930
+oneonta_1_3-func,wire_length_um,5.17821e+06
+oneonta_1_3-shift_cycles,bench_corr_cycles,14
+oneonta_1_3-shift_cycles,bench_dropped_samples,0
+oneonta_1_3-shift_cycles,bench_loop_cycles,42
+oneonta_1_3-shift_cycles,bench_sample_rate_msps,12.8163
+oneonta_1_3-shift_cycles,cell_area_um2,1.76548e+06
+oneonta_1_3-shift_cycles,core_area_um2,4.67027e+06
+oneonta_1_3-shift_cycles,die_area_um2,8.08265e+06
+oneonta_1_3-shift_cycles,excepted_endpoints,780
+oneonta_1_3-shift_cycles,exceptions,15
+oneonta_1_3-shift_cycles,hold_slack_ns,0.055619
+oneonta_1_3-shift_cycles,max_delays_ns,8.68
+oneonta_1_3-shift_cycles,period_ns,8.68
+oneonta_1_3-shift_cycles,power_mw,66.8618
+oneonta_1_3-shift_cycles,setup_slack_ns,1.20828
+oneonta_1_3-shift_cycles,synth_cells,70912
+oneonta_1_3-shift_cycles,timed_endpoints,146930
+oneonta_1_3-shift_cycles,wire_length_um,5.17821e+06
