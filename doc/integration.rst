@@ -15,9 +15,11 @@ delivers every received frame with a 3-octet header to a host MCU over an
 ring, which several chips can share. All of the core runs from one 115.2 MHz
 clock.
 
-This is release 1.1, an ECO on the routed layout of release 1.0. It changes
-what the back-end reset does (section 12) and keeps the pins, the outline,
-the floorplan, every cell of release 1.0 and the clock tree.
+This is release 1.3, a new layout of the RTL with mended acquisition rules
+(section 14). It keeps release 1.2's die, ports, pins and pin order, its
+constraints and its clock gate settings, and it replaces releases 1.1 and
+1.2 on a board. Releases 1.0 to 1.2 build at commit 2343b55, and sections
+12 and 13 give what releases 1.1 and 1.2 changed.
 
 The function is defined in the specification (Oneonta-DEMOD Eight-Channel
 MR-FSK Receiver) and the pins, registers and bus protocols in the interface
@@ -250,22 +252,25 @@ credited. ring_do changes after the rising edge and is valid 40 ns before
 the next one, where the host samples it.
 
 Between two chained chips at the same corner the margins are as follows,
-with 10 pF on ring_do, 5% OCV and no board delay (``make ring-timing`` on
-the layout and parasitics of the functional sign-off run of layout run
-19). The setup margin is that of the next chip's inputs when the
-previous chip's latest ring_do replaces the 45 ns budget, and the hold
-margin is that of its inputs when the earliest ring_do replaces 2.4 ns.
+with 10 pF on ring_do, 5% OCV and no board delay (``make ring-timing`` in
+run 28, on the layout and parasitics of its functional sign-off run). The
+setup margin is that of the next chip's inputs when the previous chip's
+latest ring_do replaces the 45 ns budget, and the hold margin is that of
+its inputs when the earliest ring_do replaces 2.4 ns.
 
 ======  ======================  ======================  ============  ===========
 Corner  ring_do earliest (ns)   ring_do latest (ns)     Setup (ns)    Hold (ns)
 ======  ======================  ======================  ============  ===========
-slow    6.183                   7.409                   84.417        6.786
-fast    2.400                   3.128                   91.952        2.556
+slow    6.323                   7.341                   86.805        6.275
+fast    2.428                   3.078                   92.785        2.371
 ======  ======================  ======================  ============  ===========
 
 Both corners rest on the nominal extraction, so every figure of the table is
-an estimate (9.3). A board trace adds to both ring_do figures. The hold margin covers any
-trace, and the setup margin leaves most of the 100 ns period for it.
+an estimate (9.3). A board trace adds to both ring_do figures. The hold
+margin covers any trace, and the setup margin leaves most of the 100 ns
+period for it. The earliest ring_do, 2.428 ns at the fast corner, stays
+above the 2.4 ns that the input hold budget assumes. Section 14.4 gives
+the margins of a ring that mixes release 1.2 and 1.3 chips.
 
 5.2 Reads and writes
 --------------------
@@ -362,10 +367,10 @@ core_clk (7.3).
 Step     test_mode  scan_en  rst_n  Cycles       Action
 =======  =========  =======  =====  ===========  ===========================================
 Entry    1          1        0      4 or more    every flip-flop cleared
-Load     1          1        1      2,265        every chain loaded
+Load     1          1        1      2,306        every chain loaded
 Capture  1          0        1      1            group B captures at the falling edge, group
                                                  A at the rising edge that ends the cycle
-Unload   1          1        1      2,265        responses out, next load in
+Unload   1          1        1      2,306        responses out, next load in
 Exit     0          0        0      7.4          rst_n falls before test_mode and rises
                                                  after it
 =======  =========  =======  =====  ===========  ===========================================
@@ -398,10 +403,12 @@ strobed in the last 10 ns of the cycle. This holds for the scan outputs and
 for host_valid, host_last and ring_do. Every scan output changes after the
 rising edge: a group A chain ends in its last flip-flop, and a group B chain
 in a retiming latch on clk_group_b, which is open while core_clk is high.
-host_clk is not strobed. In sign-off on run 19, capture and shift meet
-setup by 8.56 ns and output setup by 18.131 ns at the slow corner, and hold
-by 0.083 ns at the fast corner. All three are estimates, since they rest on
-the nominal extraction at those corners (9.3).
+host_clk is not strobed. In the sign-off of run 28, capture meets setup
+by 5.349 ns (at a scan enable, 13.4) and shift by 8.735 ns at the slow
+corner. In both modes rst_n meets recovery by 4.131 ns and the outputs
+meet setup by 18.682 ns at the slow corner, and hold is met by 0.056 ns
+at the fast corner. These figures are estimates, since they rest on the
+nominal extraction at those corners (9.3).
 
 7.4 Leaving test mode
 ---------------------
@@ -422,51 +429,51 @@ scan-loaded state, and a BIST select loaded by the shift then reaches its
 SRAM as soon as test_mode falls. Under reset the wrapper is cleared before
 test_mode falls.
 
-The shift workload of run 19 leaves test mode under reset, in the order
+The testbench's shift run leaves test mode under reset, in the order
 above. The SRAM models of the sign-off configuration check design review R11
 in every run of the testbench. A_BIST_EN must be low while test_mode is
 high, and A_MEN and A_BIST_MEN must be low while scan_en is also high. In
-the activity of run 19's shift workload no enable of any SRAM changes. The
-shift workload of run 15 still left test mode with rst_n high, and A_BIST_EN
-of soft-bit RAM 3 rose for one cycle in the gap before its reset.
+the activity of run 28's shift cycles none of the 36 enables of the twelve
+SRAMs changes. The shift workload of run 15 still left test mode with rst_n
+high, and A_BIST_EN of soft-bit RAM 3 rose for one cycle in the gap before
+its reset.
 
 7.5 Chains
 ----------
 
 There are eight chains, each from a scan input on fe_i to a scan output on
-host_data. The table gives them as stitched in run 19 and grown by the ECO
-of release 1.1 in run 22, which put its eight new flip-flops into chain 2.
+host_data. The table gives them as the stitch of release 1.3 built them
+(views/oneonta_chains_1_3.txt).
 
 =======  =====  ==========  ============  ======  =======  =====================  =======
 Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
 =======  =====  ==========  ============  ======  =======  =====================  =======
-0        A      fe_i[0]     host_data[0]  2,264   rising   none                   none
-1        A      fe_i[1]     host_data[1]  2,265   rising   none                   none
-2        A      fe_i[2]     host_data[2]  2,272   rising   none                   none
-3        A      fe_i[3]     host_data[3]  2,265   rising   none                   none
-4        B      fe_i[4]     host_data[4]  2,150   falling  scan_retime_latch_4    none
-5        B      fe_i[5]     host_data[5]  2,150   falling  scan_retime_latch_5    none
-6        B      fe_i[6]     host_data[6]  2,150   falling  scan_retime_latch_6    none
-7        B      fe_i[7]     host_data[7]  2,151   falling  scan_retime_latch_7    none
+0        A      fe_i[0]     host_data[0]  2,306   rising   none                   none
+1        A      fe_i[1]     host_data[1]  2,306   rising   none                   none
+2        A      fe_i[2]     host_data[2]  2,306   rising   none                   none
+3        A      fe_i[3]     host_data[3]  2,306   rising   none                   none
+4        B      fe_i[4]     host_data[4]  2,175   falling  scan_retime_latch_4    none
+5        B      fe_i[5]     host_data[5]  2,176   falling  scan_retime_latch_5    none
+6        B      fe_i[6]     host_data[6]  2,175   falling  scan_retime_latch_6    none
+7        B      fe_i[7]     host_data[7]  2,176   falling  scan_retime_latch_7    none
 =======  =====  ==========  ============  ======  =======  =====================  =======
 
-The chains hold 17,667 flip-flops, 9,066 in group A (51.3%) and 8,601 in
-group B (release 1.0: 17,659, with chain 2 at 2,264). No chain crosses
+The chains hold 17,926 flip-flops, 9,224 in group A (51.5%) and 8,702 in
+group B (release 1.2: 17,667, with 9,066 and 8,601). No chain crosses
 between groups, so none holds a lockup latch. A bit driven on a scan input
 in cycle n is strobed at the scan output in cycle n + length, in both
-groups. The longest chain sets a load at 2,272 cycles (90.9 us at 25 MHz),
+groups. The longest chains set a load at 2,306 cycles (92.2 us at 25 MHz),
 and the shorter chains take leading bits that are shifted out unused.
 
 7.6 Chain description
 ---------------------
 
-The chain description of release 1.1 is committed as
-views/oneonta_chains_1_1.txt, and release 1.0's as views/oneonta_chains.txt.
-Each is delivered as oneonta_chains.txt among its release's hand-off views.
-The stitch stage writes release 1.0's, the ECO script inserts its new
-flip-flops into a copy of it, and each sign-off configuration compares its
-committed copy with the one that its build writes. It is a text file of the
-following lines.
+The chain description of release 1.3 is committed as
+views/oneonta_chains_1_3.txt and delivered as oneonta_chains.txt among the
+hand-off views. The stitch stage writes it (build/layout/scan/chains.txt),
+and sign-off compares the committed copy with each rebuild. The
+descriptions of releases 1.0 to 1.2 are at commit 2343b55. It is a text
+file of the following lines.
 
 =======  ==================================================================
 Line     Fields, separated by spaces
@@ -489,23 +496,26 @@ hierarchy joined by dots and without the Verilog escape, for example
 final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
 tester timing of 7.3, loads and unloads random data around one capture,
 checks that every chain returns its bits at the delay that the description
-gives, and counts the clock edges at one flip-flop of each chain. In the
-``make signoff`` of run 22 it printed, on release 1.1's netlist:
+gives, and counts the clock edges at one flip-flop of each chain. In run 28
+it printed:
 
 .. code-block:: text
 
    chain  group  length  delay  measured  flush bits  mismatches  captured changes
-       0  A        2264   2264      2264        2376           0              1082
-       2  A        2272   2272      2272        2368           0              1115
-       4  B        2150   2150      2150        2490           0              1097
-       7  B        2151   2151      2151        2489           0              1075
-   core_clk cycles 6917, rising edges 6917, falling edges 6917
+       0  A        2306   2306      2306        2402           0              1152
+       1  A        2306   2306      2306        2402           0              1116
+       2  A        2306   2306      2306        2402           0              1112
+       3  A        2306   2306      2306        2402           0              1154
+       4  B        2175   2175      2175        2533           0              1122
+       5  B        2176   2176      2176        2532           0              1119
+       6  B        2175   2175      2175        2533           0              1043
+       7  B        2176   2176      2176        2532           0              1109
+   core_clk cycles 7019, rising edges 7019, falling edges 7019
    scan shift simulation passed
 
 Every chain flushed without a mismatch at its listed delay, every capture
 changed about half of a chain's bits, and every probe saw exactly one edge
-in each of the 6,917 cycles. Chain 2 carries the eight flip-flops of the
-ECO.
+in each of the 7,019 cycles.
 
 7.7 Not delivered
 -----------------
@@ -521,11 +531,14 @@ the memory BIST in functional mode (section 6), not by scan.
 8.1 Modes and clocks
 --------------------
 
-Each mode has its own constraint file: constraints/func.sdc, capture.sdc and
-shift.sdc. The two test files set test_mode to 1 and scan_en to 0 or 1 and
-read common_test.sdc, and func.sdc sets both pins to 0. Sign-off requires
-setup at the slow corner and hold at the slow and fast corners, in every
-mode.
+Each mode has its own constraint file, and the layout and sign-off of
+release 1.3 read those of constraints/release_1_2 (func.sdc, capture.sdc and
+shift.sdc). func.sdc and shift.sdc there source constraints/func.sdc and
+shift.sdc unchanged. func.sdc sets test_mode and scan_en to 0, and
+shift.sdc sets both to 1. capture.sdc sets test_mode to 1 and times scan_en
+as a tester input (13.4). The two test files read common_test.sdc. Sign-off
+requires setup at the slow corner and hold at the slow and fast corners, in
+every mode.
 
 common.sdc sets 5% on-chip variation (derates of 0.95 and 1.05), drives
 every input from sg13g2_buf_4 and loads every output with 10 pF.
@@ -598,13 +611,13 @@ absent and rst_n is timed as a tester input.
 
 Sign-off times every mode at the slow, typical and fast corners with
 propagated clocks and extracted wires, for setup, hold, recovery, removal,
-output timing and pulse width. On run 19 all 63 items pass in both sign-off
-runs. The worst setup slack is +1.108 ns (func, slow corner) and the worst
-hold slack +0.083 ns (func and capture alike, fast corner). Both are
-estimates, because the slow and fast wires are the one nominal extraction
-with its capacitance scaled by 1.12 and 0.88 (9.3). The added delay on the
-host data paths that covers their hold at the slow corner (design review
-R12) is in the flow.
+output timing and pulse width. In run 28 all 63 items pass in both
+sign-off runs. The worst setup slack is +1.208 ns (func, slow corner) and
+the worst hold slack +0.056 ns (func, capture and shift alike, fast
+corner). Both are estimates, because the slow and fast wires are the one
+nominal extraction with its capacitance scaled by 1.12 and 0.88 (9.3). The
+added delay on the host data paths that covers their hold at the slow
+corner (design review R12) is in the flow.
 
 9 Physical Views
 ================
@@ -637,8 +650,10 @@ north, east of the centre line, and the soft-bit pairs are in the north-west
 9.2 Pad map
 -----------
 
-The table gives every pad of the ring of run 19 in order along each edge,
-north and south from west to east and east and west from south to north.
+The table gives every pad of the ring in order along each edge, north and
+south from west to east and east and west from south to north. The ring is
+that of run 19, and releases 1.1 to 1.3 keep its ports, pins, pin order and
+outline (sign-off's frozen check in run 28, 0 changes in each).
 The position is the centre of the pad's bond pad in um from the south-west
 corner of the die, along the edge (x on the north and south edges, y on the
 east and west edges). Inputs are the kit's sg13g2_IOPadIn and outputs its
@@ -719,52 +734,54 @@ u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              sam
 9.3 Hand-off views
 ------------------
 
-``make eco-views`` collects the hand-off views of release 1.1 in
-build/eco/views from the ECO's final database and from the two sign-off
-runs, so it runs after both of them in ``make signoff``. The views are
-never committed, except the scan chain descriptions. Every view below
-comes from run 22, one ``make signoff`` from a clean clone of commit
-ac6edbe, and the IR reports from the two sign-off runs of that same run.
-Release 1.0's views come from ``make views`` in build/flow/views, and
-runs/views.rst gives them as run 19 made them. A figure marked as an
-estimate rests on the kit's one nominal extraction at a corner that the
-extraction does not model.
+``make views`` collects the hand-off views of release 1.3 in
+build/layout/views from the final database and from the two sign-off runs,
+so it runs after both of them in ``make signoff``. The views are never
+committed, except the scan chain description. Every view below comes from
+run 28, ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=10`` on a clone of
+commit 483dd34, and the IR reports from the two sign-off runs of that same
+run. Run 28 ran in the build folder of run 28a, the same command from an
+empty build folder on commit 5ea0134, which built the layout and was
+stopped during its own checks. Run 28's stamps found every layout stage up
+to date. A figure marked as an estimate rests on the kit's one nominal
+extraction at a corner that the extraction does not model.
 
-===================  =========================================  ============  ========================================
-File                 Holds                                      Made by       Rests on
-===================  =========================================  ============  ========================================
-oneonta.gds          the whole die: routed layout with the      run 22,       the ECO's final DEF; sign-off DRC and
-                     kit's cell, pad, bond pad and SRAM         ``make        LVS clean
-                     layouts, seal ring and density fill        eco-gds``
-oneonta.v            final netlist with pads, bond pads, scan   run 22,       the ECO's database; LVS against the GDS
-                     chains, retiming latches, clock trees,     ECO route     clean (251,063 instances, 49 ports)
-                     hold buffers and fillers
-oneonta.spef         parasitics of every signal net             run 22,       the kit's one nominal extraction model;
-                                                                ECO route     at the slow and fast corners an estimate
-oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 22,       the nominal SPEF unscaled at the slow
-                     setup +1.125 ns, hold +0.203 ns,           eco-views     corner, so every arc is an estimate; the
-                     both estimates                                           SRAMs' slow view
-oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 22,       the nominal SPEF at its own corner; the
-                     setup +4.056 ns, hold +0.127 ns            eco-views     SRAMs' typical view
-oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 22,       the nominal SPEF unscaled at the fast
-                     setup +4.039 ns, hold +0.078 ns,           eco-views     corner, so every arc is an estimate; the
-                     both estimates                                           SRAMs' fast view, at -55 C
-oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 22,       the ECO's database; every layer blocked
-                     and four supplies on the bond pads'        eco-views     over the die, so it suits floorplanning
-                     TopMetal2; byte for byte release 1.0's                   and not bonding
-MODE.sdc             constraints of func, capture and shift,    run 22,       constraints/ (section 8)
-                     with included files written in place       eco-views
-oneonta_chains.txt   scan chain description (7.6)               run 22,       equal to views/oneonta_chains_1_1.txt,
-                                                                ECO           which sign-off compares; ``make
-                                                                              scan-sim``
-ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off      power at the typical corner on the
-                     workload: worst drop and place, drop at    func, run 22  nominal extraction, with the workload's
-                     1.25 times the power, ten instances with                 activity on the final netlist
+===================  =========================================  ==============  ========================================
+File                 Holds                                      Made by         Rests on
+===================  =========================================  ==============  ========================================
+oneonta.gds          the whole die: routed layout with the      run 28a,        the final DEF; sign-off DRC and LVS
+                     kit's cell, pad, bond pad and SRAM         ``make gds``    clean in run 28
+                     layouts, seal ring and density fill
+oneonta.v            final netlist with pads, bond pads, scan   run 28a,        the final database; LVS against the GDS
+                     chains, retiming latches, clock gates,     layout          clean (238,149 instances, 49 ports)
+                     clock trees, hold buffers and fillers
+oneonta.spef         parasitics of every signal net             run 28a,        the kit's one nominal extraction model;
+                                                                layout          at the slow and fast corners an estimate
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 28,         the nominal SPEF unscaled at the slow
+                     setup +1.216 ns, hold +0.217 ns,           views           corner, so every arc is an estimate; the
+                     both estimates                                             SRAMs' slow view
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 28,         the nominal SPEF at its own corner; the
+                     setup +3.703 ns, hold +0.130 ns            views           SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 28,         the nominal SPEF unscaled at the fast
+                     setup +3.826 ns, hold +0.065 ns,           views           corner, so every arc is an estimate; the
+                     both estimates                                             SRAMs' fast view, at -55 C
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 28,         the final database; every layer blocked
+                     and four supplies on the bond pads'        views           over the die, so it suits floorplanning
+                     TopMetal2; byte for byte release 1.1's                     and not bonding
+                     and 1.2's
+MODE.sdc             constraints of func, capture and shift,    run 28,         constraints/release_1_2 (section 8)
+                     with included files written in place       views
+oneonta_chains.txt   scan chain description (7.6)               run 28a,        equal to views/oneonta_chains_1_3.txt,
+                                                                stitch          which sign-off compares; ``make
+                                                                                scan-sim``
+ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off        power at the typical corner on the
+                     workload: worst drop and place, drop at    func, run 28    nominal extraction, with the workload's
+                     1.25 times the power, ten instances with                   activity on the final netlist
                      the largest drop, drop map (section 10)
-ir_shift.txt, .png   the same for the shift workload            sign-off      as ir_func
-                                                                shift,
-                                                                run 22
-===================  =========================================  ============  ========================================
+ir_shift_cycles.txt  the same for the shift cycles              sign-off        as ir_func
+and .png                                                        shift_cycles,
+                                                                run 28
+===================  =========================================  ==============  ========================================
 
 The timing models come from the functional constraints without the board's
 input drivers, and each is written in a session that loads its corner alone
@@ -801,7 +818,7 @@ break its rules where they touch another pad.
 
 Each core rail is fed from its own six pads alone. The pads join the core
 ring (flow/pdn.tcl), and sign-off feeds each rail at the TopMetal2 of the
-six bond pads, since signoff/func.toml and signoff/shift.toml name no other
+six bond pads, since signoff/func.toml and shift_cycles.toml name no other
 sources in their [power] tables. IOVDD and IOVSS serve the pad ring alone
 and are not analyzed. The table gives the bond pad centres of each supply
 in um (x on the north and south edges, y on the east and west edges).
@@ -848,8 +865,8 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of release 1.2 in run 27 (build/signoff/r12-func and
-build/signoff/r12-shift_cycles, report.json).
+figures of release 1.3 in run 28 (report.json of build/signoff/func and
+build/signoff/shift_cycles), and 14.3 compares them with release 1.2's.
 
 The functional workload (func) is all eight channels decoding 4-FSK at
 200 ksym/s. The shift workload (shift_cycles) fills every chain with
@@ -861,24 +878,25 @@ which every flip-flop holds a random bit.
 Workload      Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
                                                                                     (mW)       cycle (nJ)
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-func          func      115.2 MHz   1,995.3      41.06       13.85       3.65       0.01       0.36
-shift_cycles  shift     25 MHz      16.0         66.39       8.81        11.56      1.09       2.66
+func          func      115.2 MHz   1,995.3      42.09       14.79       3.65       0.01       0.37
+shift_cycles  shift     25 MHz      16.0         66.86       8.61        11.53      1.09       2.67
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
-The shift cycles give the larger power, 1.62 times that of the functional
+The shift cycles give the larger power, 1.59 times that of the functional
 workload, so the shift workload sets the grid. In shift every clock gate
 is open, since scan_en holds its test enable high, and about half of the
-17,667 flip-flops change in each cycle, with the logic behind them and
-the eight scan outputs' pads. In the functional workload the gates stop
-the clock of most registers (runs/release_1_2.rst, section 2.3). The
-clock network takes 34% of the functional power and 13% of the shift
-power, and the pads 8.9% and 17%. The SRAMs idle in shift, and their
-1.09 mW is the internal power of their clock pins.
+17,926 flip-flops change in each cycle, with the logic behind them and
+the eight scan outputs' pads. In the functional workload the 788 gates
+stop the clock of most registers: 13,624 of the 17,926 (76.0%) sit
+behind a gate (``make gating-coverage`` in run 28). The clock network
+takes 35% of the functional power and 13% of the shift power, and the
+pads 8.7% and 17%. The SRAMs idle in shift, and their 1.09 mW is the
+internal power of their clock pins.
 
 The usual expectation for scan test, a shift power of two to four times
 the functional peak (Scan Shift Frequency Limits, section 1, the power
-constraint), is not quite met: the shift cycles draw 1.62 times the
-functional power at 25 MHz, and take 7.5 times the functional energy per
+constraint), is not quite met: the shift cycles draw 1.59 times the
+functional power at 25 MHz, and take 7.3 times the functional energy per
 clock cycle. A faster tester clock raises the shift power in proportion,
 and with it the drop of 10.4.
 
@@ -892,39 +910,41 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of release 1.2 in run 27 (ir_func.txt and
+The table gives the drop of release 1.3 in run 28 (ir_func.txt and
 ir_shift_cycles.txt among the views).
 
 ======  =================  ================  ======================  ============  ======================
 Rail    func               shift_cycles      shift_cycles at 1.25 x  Limit         Worst place,
                                              power                                 shift_cycles (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     4.75 mV, 0.396%    6.72 mV, 0.560%   8.39 mV, 0.699%         24.0 mV (2%)  1,477, 1,433
-VSS     4.08 mV, 0.340%    5.54 mV, 0.462%   6.93 mV, 0.577%         24.0 mV (2%)  1,307, 1,278
+VDD     4.90 mV, 0.408%    6.80 mV, 0.566%   8.50 mV, 0.708%         24.0 mV (2%)  1,491, 1,281
+VSS     4.20 mV, 0.350%    5.62 mV, 0.469%   7.03 mV, 0.586%         24.0 mV (2%)  1,283, 1,520
 ======  =================  ================  ======================  ============  ======================
 
 Both rails meet 2% at 1.25 times the shift cycles' power, the larger one,
-with 15.6 mV and 17.1 mV in hand. The worst drop lies within 150 um of the
+with 15.5 mV and 17.0 mV in hand. The worst drop lies within 170 um of the
 core's centre (1,420, 1,421 um), far from the pads on every edge. The
-worst instances on VDD are a gated clock buffer and cells of frame control
-in the row at y = 1,433 um, and on VSS a clock buffer and cells of the
-carrier loop at y = 1,278 um. In the functional workload the worst places
-lie south-west of the centre, at x = 1,186 and y = 1,183 um on VDD and at
-x = 838 and y = 1,232 um on VSS.
+worst instances on VDD are a clock buffer and cells of frame control and
+the register ring in the row at y = 1,281 um, and on VSS clock buffers and
+cells of frame control at y = 1,519 um. In the functional workload the
+worst place on VDD lies west of the centre, at x = 936 and y = 1,297 um,
+and on VSS beside the shift cycles' place, at x = 1,295 and y = 1,519 um.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Both maps of run 27 are kept as runs/ir_func_1_2.png
-and runs/ir_shift_cycles_1_2.png (copies of the views' maps, which
-scripts/ir_report.py wrote), and the shift map is shown below.
-runs/ir_func_1_1.png and runs/ir_shift_1_1.png are release 1.1's of run
-22, and runs/ir_func.png and runs/ir_shift.png release 1.0's of run 19.
+only a few nodes. Run 28's maps are kept as runs/ir_func_1_3.png and
+runs/ir_shift_cycles_1_3.png (copies of the views' maps, which
+scripts/ir_report.py wrote), and the shift map is shown below. Release
+1.2's maps of run 27 are runs/ir_func_1_2.png and
+runs/ir_shift_cycles_1_2.png, release 1.1's of run 22 runs/ir_func_1_1.png
+and runs/ir_shift_1_1.png, and release 1.0's of run 19 runs/ir_func.png
+and runs/ir_shift.png.
 
-.. image:: ../runs/ir_shift_cycles_1_2.png
+.. image:: ../runs/ir_shift_cycles_1_3.png
    :width: 504
    :alt: Static drop of VDD (left) and VSS (right) over the shift cycles,
-         run 27, largest near the core's centre
+         release 1.3, run 28, largest near the core's centre
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -947,28 +967,34 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-No release is signed off. The limits below apply to release 1.1 (run 22)
-unless release 1.0 or 1.2 is named.
+No release is signed off. The limits below apply to release 1.3 (run 28)
+unless another release is named.
 
-* Release 1.2's sign-off runs of run 25 leave the same routing 'tool:'
-  row open (oneonta_1_2:routing:top_layer), and its core_clk latency goal
-  of 2.5 ns is missed (3.51 ns, runs/release_1_2.rst). Run 25 built it in
-  a working build folder; no ``make signoff`` from a clean checkout has
-  run on it yet, and the kit's antenna deck has not run on its stream.
-
-* Both sign-off runs of run 22 end in SIGNOFF OPEN, with 30 checks passed
-  and none failed, as did release 1.0's runs of run 19 (29 passed; the
-  frozen check is release 1.1's alone), and release 1.0's release runs of
-  run 20 in SIGNOFF FAIL: the routing check's layer item counts the 45
-  signal ports on the bond pads' TopMetal2 as wires above Metal5
-  (signoff/pending). No signal wire runs above Metal5, and the item does
-  not change the layout.
+* Both sign-off runs of run 28 end in SIGNOFF OPEN, with 30 checks passed
+  and none failed, on the routing check's 'tool:' row alone
+  (oneonta_1_3:routing:top_layer in signoff/pending). Its layer item
+  counts the 45 signal ports on the bond pads' TopMetal2 as wires above
+  Metal5. No signal wire runs above Metal5 (``make final-check``), and the
+  item does not change the layout. The runs of releases 1.0 to 1.2 ended
+  in the same way (runs 19, 22 and 27).
+* The core_clk latency goal of 2.5 ns at the slow corner is missed. The
+  last register clock pin is reached at 3.43 ns at the tree stage
+  (release 1.2: 3.51 ns), and 3.86 to 4.84 ns is the latency on the final
+  layout with its SPEF. ``make tree-latency`` fails on the goal, the one
+  failed step of run 28 (``signoff: 15 passed, 1 failed``).
 * Sign-off's antenna check cannot see the gates behind the inputs of the
   output pads and bond pads, whose LEF holds no gate area. The kit's
   antenna deck, with a driver counted as protection only at the layers
-  that join it (make antenna-deck), stands in for those nets: on release
-  1.1's stream it gave no marker (runs/release_1_1.rst, section 7), nor
-  on run 19's (runs/signoff_run17.rst, section 6).
+  that join it (make antenna-deck), stands in for those nets. It gave no
+  marker on release 1.1's stream (runs/release_1_1.rst, section 7) nor on
+  run 19's (runs/signoff_run17.rst, section 6), and it has not run on the
+  streams of releases 1.2 and 1.3.
+* In the model's hardest sweeps at 4 bins one frame of 30,000 is lost
+  after a signal that the channel cannot use, and 137 of those 30,000
+  frames are acquired later than 14.5 symbol periods, at up to 24.7
+  (14.1).
+* The ring margins between releases 1.2 and 1.3 rest on each release's
+  final DEF and the flow's own SPEF (14.4).
 * Release 1.0's known fault is the host bus hang of design review R17: a
   BACKEND_RESET while a frame is being sent leaves the host bus without
   host_last and without any later frame until HOST_RESET or rst_n
@@ -1043,15 +1069,17 @@ oneonta_chains.txt  chain 2 holds the 8 new reset_pending flip-flops after
 ir_*.txt, .png      the IR reports of both workloads on release 1.1
 ==================  =====================================================
 
-The chain description of release 1.1 is committed as
-views/oneonta_chains_1_1.txt. Release 1.1's views come from ``make
-eco-views`` in build/eco/views, and ``make views`` still builds release
-1.0's in build/flow/views.
+The chain description of release 1.1 was committed as
+views/oneonta_chains_1_1.txt, and its views came from ``make eco-views``
+in build/eco/views, beside release 1.0's from ``make views`` in
+build/flow/views. Both releases, their chain descriptions and these
+targets are at commit 2343b55.
 
 12.3 Layout
 -----------
 
-The ECO (eco/release_1_1.tcl) edits the filled database of release 1.0. It
+The ECO (eco/release_1_1.tcl, which builds at commit 2343b55) edits the
+filled database of release 1.0. It
 adds 64 cells: a NAND gate and an inverter that join the two reset bits for
 the host interface and the host_div reset request, and for frame control
 8 flip-flops (reset_pending), their next-state gates, a multiplexer by
@@ -1088,7 +1116,8 @@ shapes and their order along each edge are release 1.1's (sign-off's
 frozen check against release 1.1's final layout), and the abstract LEF
 is byte for byte release 1.1's (SHA-256 35ab7ac5..., ``make
 abstract-compare``), so an integrator keeps it. The views below replace
-release 1.1's; they come from ``make r12-views`` in build/r12/views.
+release 1.1's. They came from ``make r12-views`` in build/r12/views, which
+builds at commit 2343b55.
 
 ==================  =====================================================
 View                Change
@@ -1101,7 +1130,7 @@ oneonta_*.lib       timing models from the new layout: clock latency and
 capture.sdc         scan_en is timed as a tester input (13.4) and no
                     longer held at 0
 oneonta_chains.txt  the chains of the new placement, 2,150 to 2,267 long
-                    (views/oneonta_chains_1_2.txt)
+                    (views/oneonta_chains_1_2.txt at commit 2343b55)
 ir_*.txt, .png      the IR reports of the functional workload and of the
                     shift cycles
 ==================  =====================================================
@@ -1155,17 +1184,192 @@ while core_clk is high and close at its falling edge.
 The tester moves scan_en 2 to 10 ns after the rising edge of core_clk.
 It must settle at every scan enable before the edge that closes it: the
 rising edge at 40 ns for group A and the falling edge at 20 ns for group
-B. Release 1.2's capture constraints (views/capture.sdc) time it so, with
-5.58 ns in hand at the slowest group B gate at the slow corner, and hold
-met by 0.84 ns at group A's flip-flops. Releases 1.0 and 1.1 hold scan_en
-at 0 in capture and do not time it.
+B. Release 1.2's capture constraints (constraints/release_1_2/capture.sdc)
+time it so, with 5.58 ns in hand at the slowest group B gate at the slow
+corner, and hold met by 0.84 ns at group A's flip-flops. Releases 1.0 and
+1.1 hold scan_en at 0 in capture and do not time it.
 
 13.5 Register ring
 ------------------
 
 A chain of a release 1.2 chip into a release 1.1 chip, and the reverse,
-meets its setup and hold at both corners (``make ring-chains``, on each
-release's final layout with the flow's SPEF): setup margins of at least
+meets its setup and hold at both corners (``make ring-chains`` at commit
+2343b55, on each release's final layout with the flow's SPEF): setup
+margins of at least
 81.4 ns at the slow corner and hold margins of at least 3.1 ns at the
 fast one. Release 1.2's own two-chip chain has 86.5 ns and 2.3 ns on its
 sign-off parasitics.
+
+14 Changes in Release 1.3
+=========================
+
+14.1 Function
+-------------
+
+Release 1.3 changes how a channel acquires a frame. Releases 1.1 and 1.2
+can lose an uncoded frame with the shortest preamble (32 symbols) in three
+cases: a 2-FSK frame that soon follows a frame at -0.5 cycle per symbol,
+whose DC residue the search takes for a tone, a 2-FSK frame near one edge
+of the search span, and a frame that closely follows a signal that the
+channel cannot use (runs/acquisition.rst, section 1). Release 1.3 mends
+them with the rules below.
+
+========================  =============  ===================================================
+Rule                      Specification  Effect
+========================  =============  ===================================================
+DC clear                  3.3            the first search symbol after tracking clears both
+                                         DC accumulators when either estimate is 16 LSB or
+                                         more from 0
+Edge lanes                3.6            a 2-FSK round taken at one edge of the span moves to
+                                         the other edge when that edge's lane is larger
+Lead window               3.6            with two windows a round is also taken when its
+                                         first symbol and the best symbol's window pass
+Restart flag              3.6            the first round after a return from SYNC to SEARCH
+                                         is not taken
+SYNC exits                3.8, rules     a weak symbol, six equal SHR bits, or a second
+                          1 to 3         repeated SHR bit before the first match returns the
+                                         channel to SEARCH
+Half-cycle step           3.8, rule 5    on a 4-FSK channel the third symbol decided on the
+                                         inner tone beside the SHR tone reacquires 4 bins over
+========================  =============  ===================================================
+
+The host sees the rules in the state field of CH_STATUS (bits 26:24). A
+channel leaves SYNC for SEARCH sooner on weak symbols or on a signal that
+it cannot use, and after each such exit it stays in SEARCH for at least one
+more round, so a host that polls the state reads more changes between 1
+(SEARCH) and 2 (SYNC) than with release 1.2. The registers, their fields
+and the host interface are unchanged.
+
+The DC clear also acts on the front end's own DC. An offset of 16 LSB or
+more in I or Q is cleared with the residue whenever a channel returns from
+tracking to search, and the DC removal takes it out again over its time
+constant of 1,024 samples (32 symbols at 50 ksym/s).
+
+The chip is built with OFFSET_BINS = 4, so a search round has two windows
+and takes 6.5 symbol periods. A preamble that starts after silence is
+found by the round in which it starts or by the next, within 14.5 symbol
+periods with the alignment symbol. After a frame, or after a signal that
+the channel cannot use, a first acquisition on the end of that signal, its
+SYNC exit and the refused round can come first (specification 3.6). The
+model's sweeps of 30,000 trials each at 4 bins give the frames lost, the
+worst acquisition time in symbol periods and the frames acquired later
+than 14.5 symbol periods (model/README.rst, section 5.1). The frames lost
+by the rules of releases 1.1 and 1.2 in the same sweeps are beside them
+(runs/acquisition.rst, section 7.2).
+
+=================================  ===========  ===========  ============  ==========
+Sweep at 4 bins                    Lost, 1.2    Lost, 1.3    Worst time    Late
+=================================  ===========  ===========  ============  ==========
+edge: one frame near a span edge   106          0            12.3          0
+pair: a frame after a frame at     708          0            26.3          1
+the span edges
+foreign: a frame after 40 to 200   93           1            24.7          137
+symbols without an SFD
+=================================  ===========  ===========  ============  ==========
+
+The worst time of any size is 26.3 symbol periods, which leaves 5.7 of the
+shortest preamble. The single-frame sweep, 300 trials of each of 4-FSK at
+20 and 10 dB and 2-FSK at five rates from 50 to 200 ksym/s, decodes every
+frame at 4 bins, each acquired within 12.4 symbol periods.
+
+The RTL equals the model symbol by symbol in 123 sweep cases and in the
+three directed cases (runs/acquisition.rst, section 7.3), and the model's
+output for every committed case of the top-level testbench is unchanged.
+In run 28 the twelve testbench runs pass on the RTL and on both netlists.
+Sign-off proves the final netlist against its synthesis for all 17,926
+registers (equiv check) and against the RTL for the next states of 17,856
+of 17,900 registers, with the other compare points held over 64 random
+runs of 20,000 cycles (rtl check). The directed cases run in sign-off as
+an extra bench, and they catch a mutant of the edge-lane choice that the
+top-level runs leave alive (26 of 30 mutants caught).
+
+14.2 Views
+----------
+
+The chip replaces release 1.2 on a board. The die, the ports, their pin
+shapes and their order along each edge are release 1.2's (sign-off's
+frozen check in both runs of run 28 against views/oneonta_pins_1_2.def,
+which holds the die, rows, pins and pad ring of release 1.2's final DEF
+of run 27: 0 changes in each of ports, pins, pin order and outline). The abstract LEF is byte for byte release 1.1's,
+and so release 1.2's (``abstract-compare: build/layout/views/oneonta.lef
+equals release 1.1's abstract`` in run 28), so an integrator keeps it.
+The views below replace release 1.2's.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         a new layout of the core on release 1.2's floorplan
+oneonta.v           17,926 flip-flops (release 1.2: 17,667) and 788
+                    clock gates (767), a new clock tree and new hold
+                    cells
+oneonta.spef        parasitics of the new layout
+oneonta_*.lib       timing models from the new layout: clock latency and
+                    port timing differ
+oneonta_chains.txt  the chains of the new placement, 2,175 to 2,306 long
+                    (views/oneonta_chains_1_3.txt)
+ir_*.txt, .png      the IR reports of the functional workload and of the
+                    shift cycles
+==================  =====================================================
+
+The SDC files are written from release 1.2's constraints
+(constraints/release_1_2), which release 1.3 keeps unchanged. A pattern
+generator must take the new netlist and chain description, and a load is
+now 2,306 cycles long (7.2).
+
+14.3 Power and IR
+-----------------
+
+The table gives release 1.3's power in run 28 beside release 1.2's in run
+27, both from sign-off's power check at the typical corner, and the static
+drop of the worse rail (10.4). Both workloads are the same bench runs over
+the same windows.
+
+============================  ===========  ===========
+Figure                        Release 1.2  Release 1.3
+============================  ===========  ===========
+Functional power              41.06 mW     42.09 mW
+Clock network, functional     13.85 mW     14.79 mW
+Shift cycles                  66.39 mW     66.86 mW
+Static drop, functional, VDD  0.396%       0.408%
+Static drop, shift, VDD       0.560%       0.566%
+============================  ===========  ===========
+
+The acquisition rules add 259 flip-flops (189 in frame control, 52 in
+the symbol detector, 16 in the channel front end and 2 in the carrier
+loop) and 21 clock gates (``make gating-coverage`` in run 28 against
+runs/release_1_2.rst, section 2.3). The functional power rises by
+1.03 mW, about 0.9 mW of it in the clock network. Every figure stays
+within release 1.2's goals (45 mW and 18 mW for the functional workload,
+69.513 mW for the shift cycles), and both workloads' drop stays far inside
+1.6% at their own power.
+
+14.4 Register ring
+------------------
+
+A chain of a release 1.3 chip into a release 1.2 chip, and the reverse,
+meets its setup and hold at both corners (``make ring-chains`` in run 28,
+release 1.3's final layout with the flow's SPEF against release 1.2's ring
+figures of run 27 in views/ring_1_2_slow.txt and ring_1_2_fast.txt). The
+margins are given below.
+
+=================  ======  ===========================  ==========  =========
+Chain              Corner  Driver's ring_do (ns)        Setup (ns)  Hold (ns)
+=================  ======  ===========================  ==========  =========
+1.3 into 1.2       slow    8.170 to 9.387               83.103      8.111
+1.2 into 1.3       slow    8.106 to 9.310               83.523      7.897
+1.3 into 1.2       fast    3.227 to 3.968               91.220      3.140
+1.2 into 1.3       fast    3.206 to 3.944               91.326      3.099
+=================  ======  ===========================  ==========  =========
+
+The register ring's input hold budget stays 2.4 ns, since release 1.3's
+earliest ring_do is 2.428 ns at the fast corner on its sign-off
+parasitics (5.1).
+
+14.5 Integration
+----------------
+
+An integrator changes nothing for release 1.3. The board, the pins, the
+abstract, the constraints, the register map and the host software of
+release 1.2 serve it as they stand, and ACQ_THRESH is set as before. The
+views of 14.2 replace release 1.2's, and test patterns must be generated
+again from the new netlist and chain description.
