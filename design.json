@@ -92,9 +92,9 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/capture.sdc",
-      "constraints/shift.sdc"
+      "constraints/release_1_2/func.sdc",
+      "constraints/release_1_2/capture.sdc",
+      "constraints/release_1_2/shift.sdc"
     ]
   },
   "goal": null,
