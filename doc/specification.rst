@@ -148,17 +148,18 @@ The time constant is 1,024 samples, 32 symbols at 50 ksym/s. A shorter one
 removes the line that the alternating preamble has at its mean frequency and
 spoils 2-FSK acquisition near zero offset at the lowest rates.
 
-DC clear. Each channel keeps a flag that is set when it loads (3.7) the
-corrected words of a tracking symbol (ACQUIRE or TRACK) and cleared when it
-loads those of a search symbol or is reset. When the words of a search
-symbol are loaded while the flag is set, and ``|dc_i >>> 10|`` or
-``|dc_q >>> 10|`` is 16 or more, both accumulators are set to 0 before the
-DC removal of that input sample. A 2-FSK frame at -0.5 cycle per symbol has
-its '1' tone on the channel centre, and the DC removal gives it back after
-the frame as a residue of about half the tone amplitude, which the search
-would take for a tone and which biases the hard bits of a frame that
-follows. A front-end DC offset of 16 LSB or more in I or Q is cleared with
-it and is removed again over the time constant.
+DC hold. The corrected words of every symbol (3.7) carry a hold flag, set
+for a tracking symbol (ACQUIRE or TRACK) when the offset of the channel's
+last ACQUIRE command is -4 or -3 bins. From the input sample that loads
+words with the flag set, up to the one that loads words without it, the
+accumulators keep their value: ``y`` is formed as above and ``dc`` is not
+updated. A reset clears the flag. A frame near -0.5 cycle per symbol has a
+tone (the 2-FSK '1', the 4-FSK t2) within a bin of the channel centre,
+which the DC removal would learn during the frame and give back after it
+as a residue of about half the tone amplitude. The search would take that
+residue for a tone, and it would bias the hard bits of a frame that
+follows. The front end's own DC is learned in search, so its removal is
+unchanged.
 
 Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity)::
 
@@ -402,33 +403,57 @@ PSDU       Data bits or code bits are passed on until the frame's length is
 
 In SYNC an SFD match takes precedence. For every other symbol the rules
 below are applied in this order, and the first that returns the channel to
-SEARCH ends the symbol. SHR bits are counted from the round's acquisition,
-so a half-cycle step (rule 5) restarts none of the counts.
+SEARCH or issues an ACQUIRE command (a step) ends the symbol. The SHR tones
+are t0 and t3 in 4-FSK and t1 and t2 in 2-FSK, and the SHR tone of a symbol
+is the one of its hard bit (t3 or t2 for 1). With o the offset of the
+channel's last ACQUIRE command, a step to offset o' sets o to o'. Rules 2,
+3 and 7 keep evidence counts, which start at 0 with each acquisition and
+timing step and are cleared together whenever rule 3 or 7 reaches its
+limit.
 
 1. A symbol with ``M* >>> 3 < ACQ_THRESH`` returns the channel to SEARCH.
-2. When at least six SHR bits have been taken and the register's six newest
+2. Timing step. Until the first match (rule 6), and once per acquisition, a
+   symbol whose SHR tones' centre magnitudes differ by less than
+   ``Mc >>> 1`` counts, and any other symbol clears the count. At the
+   second in a row the command is ACQUIRE with offset o and a length of 4
+   eighths, and SYNC starts again as at an acquisition (the register at 0,
+   no bit taken, no repeat, the timeout count at 0, no match).
+3. Bin step. On a symbol whose t^ is its SHR tone, with ``S = M(t^, B0+1)
+   - M(t^, B0-1)``, a count goes up by one when ``S > Mc >>> 2`` and down by
+   one when ``-S > Mc >>> 2``. When it reaches +3 or -3 the evidence counts
+   are cleared, and the command is ACQUIRE with offset o + 1 or o - 1 and a
+   length of 8 eighths, unless that offset lies outside -4 to +3. The
+   register, the bits taken, the repeats, the timeout count and the match
+   are kept, and rules 4 to 7 are not applied to a symbol that steps.
+4. When at least six SHR bits have been taken and the register's six newest
    bits are all 0 or all 1, the channel returns to SEARCH. Neither SFD holds
    six equal bits.
-3. Until the first match (rule 4), an SHR bit equal to the bit before it is
+5. Until the first match (rule 6), an SHR bit equal to the bit before it is
    a repeat. The first bit is not tested. The second repeat returns the
    channel to SEARCH.
-4. A timeout count is cleared whenever the register's low 8 bits are 0x55
+6. A timeout count is cleared whenever the register's low 8 bits are 0x55
    or 0xAA (a match) and counts up otherwise. The channel returns to SEARCH
    when it reaches 32, or 10 before the first match, so a wrong-tone
    acquisition restarts the search early.
-5. On a 4-FSK channel, with o the offset of the channel's last ACQUIRE
-   command, a symbol is half-cycle evidence when o >= 0, t^ = t2 and the
-   hard bit is 1, or when o < 0, t^ = t1 and the hard bit is 0. The count
-   of evidence starts at 0 with each acquisition and after each step. At
-   the third piece of evidence the command is ACQUIRE with offset o - 4 (o
-   >= 0) or o + 4 (o < 0) and a length of 8 eighths. The register, the
-   timeout count and the match are kept.
+7. Half-cycle step, on a 4-FSK channel. A symbol with hard bit 0 and t^ =
+   t1 is upward evidence, one with hard bit 1 and t^ = t2 downward
+   evidence, each with its own count. At the third piece of one kind the
+   evidence counts are cleared, and the command is ACQUIRE with a length of
+   8 eighths and offset o + 4 (upward) or o - 4 (downward) where that lies
+   in -4 to +3, otherwise o + 2 or o - 2 limited to -4 to +3, unless that
+   is o. The register, the bits taken, the repeats, the timeout count and
+   the match are kept.
 
-Otherwise the command is TRACK. Rules 1 to 3 end a SYNC held on a signal
-that the channel cannot use, whose symbol timing straddles the preamble's
-symbols. The outer-tone search can take a line half a cycle from a 4-FSK
-preamble, whose SHR still decodes because M3 - M0 keeps its sign, so
-without rule 5 the SFD is found and the PHR is read one tone off.
+Otherwise the command is TRACK. Rules 1, 4, 5 and 6 end a SYNC held on a
+signal that the channel cannot use. A round that spans the end of another
+transmission and the start of a preamble can take that transmission's
+timing, so every window straddles two preamble symbols (rule 2), or its
+offset a few bins from the preamble's (rule 3). The outer-tone search can
+take a line half a cycle from a 4-FSK preamble, or a lane a few bins off at
+rates where an eighth holds one or two input samples. Its SHR still decodes
+because M3 - M0 keeps its sign, while the symbols of one SHR value are
+decided on the inner tone beside it (rule 7), and without the step the PHR
+would be read one tone off.
 
 The SFD selects the frame's coding: 0x904E uncoded, 0x6F4E coded. A coded
 frame's code bits are 2 x (16 + 8 x length + 3), rounded up to a multiple of

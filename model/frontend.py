@@ -10,9 +10,16 @@ SEARCH_LENGTH = 6
 # DC removal shift of the specification, changed only by experiments
 DC_SHIFT = 10
 
-# An estimate at least this far from 0 on the return to search is
-# cleared (input LSB)
+# Release 1.3's clear (DC_RULE "clear") took an estimate at least this
+# far from 0 on the return to search (input LSB)
 DC_CLEAR_LIMIT = 16
+
+# "hold" keeps the estimate while the words loaded last carry the hold
+# flag (a tracking symbol acquired near the lower span edge); "clear"
+# (release 1.3) clears an estimate of DC_CLEAR_LIMIT or more at the
+# first search word after tracking; "track" (release 1.2) does neither.
+# Only "hold" is the specification's.
+DC_RULE = "hold"
 
 
 class FrontEnd:
@@ -24,6 +31,7 @@ class FrontEnd:
         self.dc_i = 0
         self.dc_q = 0
         self.tracking = False
+        self.hold = False
         self.phase = 0
         self.freq = 0
         self.tphase = 0
@@ -43,15 +51,12 @@ class FrontEnd:
 
     # Corrected words apply from the input sample two after the one
     # that completed the symbol.
-    def schedule(self, sample, freq, adjust, length, step=None, tracking=False):
-        self.pending[sample + 2] = (freq, adjust, length, step, tracking)
+    def schedule(self, sample, freq, adjust, length, step=None, tracking=False, hold=False):
+        self.pending[sample + 2] = (freq, adjust, length, step, tracking, hold)
 
-    # A frame whose tone lies near the channel centre leaves a residue of
-    # about half its amplitude in the estimate, which the search would
-    # take for a tone, so the first search word after tracking clears an
-    # estimate that is that far from 0.
+    # Release 1.3's rule, for experiments only
     def clear_dc(self, tracking):
-        if self.tracking and not tracking:
+        if DC_RULE == "clear" and self.tracking and not tracking:
             if abs(self.dc_i >> DC_SHIFT) >= DC_CLEAR_LIMIT or abs(self.dc_q >> DC_SHIFT) >= DC_CLEAR_LIMIT:
                 self.dc_i = 0
                 self.dc_q = 0
@@ -60,8 +65,9 @@ class FrontEnd:
     def sample(self, x_i, x_q):
         update = self.pending.pop(self.index, None)
         if update is not None:
-            freq, adjust, length, step, tracking = update
+            freq, adjust, length, step, tracking, hold = update
             self.clear_dc(tracking)
+            self.hold = hold
             self.freq = freq
             self.adjust = adjust
             self.length = length
@@ -69,11 +75,14 @@ class FrontEnd:
                 self.step = step
                 self.shift = data_shift(step)
 
-        # DC removal
+        # DC removal. A frame acquired near the lower span edge has a tone
+        # within a bin of the channel centre, which the estimate would
+        # learn and give back after the frame, so it is held then.
         y_i = x_i - (self.dc_i >> DC_SHIFT)
         y_q = x_q - (self.dc_q >> DC_SHIFT)
-        self.dc_i = saturate(self.dc_i + y_i, DC_SHIFT + 10)
-        self.dc_q = saturate(self.dc_q + y_q, DC_SHIFT + 10)
+        if not (DC_RULE == "hold" and self.hold):
+            self.dc_i = saturate(self.dc_i + y_i, DC_SHIFT + 10)
+            self.dc_q = saturate(self.dc_q + y_q, DC_SHIFT + 10)
 
         # Gain
         z_i = saturate((y_i * self.gain) >> 6, 10)

@@ -63,6 +63,25 @@ REPEAT_LIMIT = 2
 # channel reacquires half a cycle over
 HALF_LIMIT = 3
 HALF_STEP = 4
+HALF_NEAR = 2
+
+# Timing step: SHR symbols in a row whose two SHR tones differ by less
+# than half the largest decision-tone magnitude, after which the boundary moves
+# by half a symbol (0 turns the rule off)
+STRADDLE_LIMIT = 2
+STRADDLE_LENGTH = 4
+STRADDLE_STEPS = 1
+
+# Bin step: net count of SHR symbols whose SHR tone is stronger one bin
+# up than one bin down (or the reverse) by more than 1/4 of its centre
+# magnitude, after which the channel reacquires one bin over (0 turns
+# the rule off)
+SLOPE_LIMIT = 3
+SLOPE_SHIFT = 2
+
+# The DC estimate is held while the channel tracks at an acquired offset
+# of this or lower, where a tone lies within a bin of the centre
+HOLD_OFFSET = -3
 
 
 class Settings:
@@ -92,6 +111,8 @@ class Channel:
         self.trace = [] if trace else None
         self.acquisitions = 0
         self.half_steps = 0
+        self.timing_steps = 0
+        self.bin_steps = 0
         self.sfds = 0
         self.state = STATE_RESET
         self.setting = config
@@ -122,6 +143,7 @@ class Channel:
         self.best = None
         self.window_passed = []
         self.restart = False
+        self.acquired_offset = 0
 
     # A frame in PHR or PSDU at a back-end reset keeps it until the
     # channel's next symbol, so a pulse that falls between two symbols
@@ -168,7 +190,8 @@ class Channel:
         if state_before == STATE_SYNC and self.state == STATE_SEARCH:
             self.restart = True
         freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
-        fe.schedule(index, freq, adjust, next_length, self.setting.step, tracking=command != SEARCH)
+        hold = command != SEARCH and self.acquired_offset <= HOLD_OFFSET
+        fe.schedule(index, freq, adjust, next_length, self.setting.step, tracking=command != SEARCH, hold=hold)
 
         if self.trace is not None:
             self.trace.append({
@@ -278,8 +301,8 @@ class Channel:
         return TRACK, 0, 8, bits
 
     # An SFD match comes first. The other rules run in this order, and
-    # the first that ends SYNC ends the symbol. SHR bits count from the
-    # acquisition, so a half-cycle step restarts none of the counts.
+    # the first that ends SYNC or steps ends the symbol. SHR bits count
+    # from the acquisition or the last timing step.
     def sync(self, det, time):
         self.shift = ((self.shift << 1) | det.hard0) & 0xFFFF
         self.bits_seen += 1
@@ -287,18 +310,57 @@ class Channel:
             self.start_frame(self.shift == SFD_CODED, time)
             return TRACK, 0, 8
 
-        # Weak symbol, a run of equal bits, repeats before the first match
+        # 1. Weak symbol
         if (det.best_mag >> 3) < self.threshold:
             return self.start_search()
+
+        # 2. Timing step. A window across two SHR symbols shows little
+        # contrast between the SHR tones. Before the first match, two
+        # such symbols in a row move the boundary by half a symbol, once
+        # per acquisition, and SYNC starts again on the same offset.
+        m = det.tone_mags
+        low, high = (0, 3) if self.setting.four_fsk else (1, 2)
+        if STRADDLE_LIMIT and self.straddle_stepped < STRADDLE_STEPS and not self.matched:
+            if abs(m[high] - m[low]) < (det.centre_mag >> 1):
+                self.straddles += 1
+            else:
+                self.straddles = 0
+            if self.straddles >= STRADDLE_LIMIT:
+                self.straddle_stepped += 1
+                self.timing_steps += 1
+                self.enter_sync(self.acquired_offset)
+                return ACQUIRE, self.acquired_offset, STRADDLE_LENGTH
+
+        # 3. Bin step. On a symbol decided on the SHR tone of its bit, the
+        # lanes one bin either side of the centre show the offset error.
+        tone = high if det.hard0 else low
+        if SLOPE_LIMIT and det.decision == tone:
+            limit = det.centre_mag >> SLOPE_SHIFT
+            slope = det.upper_mag - det.lower_mag
+            if slope > limit:
+                self.slope += 1
+            elif -slope > limit:
+                self.slope -= 1
+            if abs(self.slope) >= SLOPE_LIMIT:
+                target = max(-4, min(3, self.acquired_offset + (1 if self.slope > 0 else -1)))
+                self.clear_evidence()
+                if target != self.acquired_offset:
+                    self.bin_steps += 1
+                    self.acquired_offset = target
+                    return ACQUIRE, target, 8
+
+        # 4. A run of equal bits
         run_mask = (1 << RUN_LIMIT) - 1
         if self.bits_seen >= RUN_LIMIT and (self.shift & run_mask) in (0, run_mask):
             return self.start_search()
+
+        # 5. Repeats before the first match
         if not self.matched and self.bits_seen >= 2 and ((self.shift >> 1) & 1) == (self.shift & 1):
             self.repeats += 1
             if self.repeats >= REPEAT_LIMIT:
                 return self.start_search()
 
-        # Preamble matches and timeouts
+        # 6. Preamble matches and timeouts
         if (self.shift & 0xFF) in (0x55, 0xAA):
             self.idle = 0
             self.matched = True
@@ -308,23 +370,27 @@ class Channel:
             if self.idle >= SYNC_TIMEOUT or early:
                 return self.start_search()
 
-        # A 4-FSK search can take a line half a cycle from the preamble,
-        # whose SHR still decodes; the symbols of one SHR value are then
-        # decided on the inner tone beside it.
+        # 7. Half-cycle step. A 4-FSK search can take a line half a cycle
+        # from the preamble, whose SHR still decodes, or a lane a few bins
+        # off: an SHR 0 decided on t1 says the offset is too low, an SHR 1
+        # decided on t2 that it is too high. The step is 4 bins where that
+        # stays inside the span, else 2 bins, kept inside it.
         if self.setting.four_fsk:
-            if self.acquired_offset >= 0:
-                evidence = det.hard0 == 1 and det.decision == 2
-                target = self.acquired_offset - HALF_STEP
-            else:
-                evidence = det.hard0 == 0 and det.decision == 1
-                target = self.acquired_offset + HALF_STEP
-            if evidence:
-                self.half_count += 1
-            if self.half_count >= HALF_LIMIT:
-                self.half_count = 0
-                self.half_steps += 1
-                self.acquired_offset = target
-                return ACQUIRE, target, 8
+            if det.hard0 == 0 and det.decision == 1:
+                self.half_up += 1
+            elif det.hard0 == 1 and det.decision == 2:
+                self.half_down += 1
+            if self.half_up >= HALF_LIMIT or self.half_down >= HALF_LIMIT:
+                o = self.acquired_offset
+                d = 1 if self.half_up >= HALF_LIMIT else -1
+                target = o + d * HALF_STEP
+                if not -4 <= target <= 3:
+                    target = max(-4, min(3, o + d * HALF_NEAR))
+                self.clear_evidence()
+                if target != o:
+                    self.half_steps += 1
+                    self.acquired_offset = target
+                    return ACQUIRE, target, 8
         return TRACK, 0, 8
 
     # Near one span edge the other 2-FSK tone's lane at the opposite edge
@@ -383,16 +449,28 @@ class Channel:
                 elif offset == -4 and self.edge_high > self.edge_low:
                     offset = 3
             align = ((best_eighth - end_eighth - 4) % 8) + 4
-            self.state = STATE_SYNC
-            self.shift = 0
-            self.idle = 0
-            self.matched = False
-            self.bits_seen = 0
-            self.repeats = 0
-            self.half_count = 0
-            self.acquired_offset = offset
+            self.enter_sync(offset)
+            self.straddle_stepped = 0
             return ACQUIRE, offset, align
         return self.start_search()
+
+    # An acquisition or a timing step starts the SHR afresh
+    def enter_sync(self, offset):
+        self.state = STATE_SYNC
+        self.shift = 0
+        self.idle = 0
+        self.matched = False
+        self.bits_seen = 0
+        self.repeats = 0
+        self.acquired_offset = offset
+        self.clear_evidence()
+
+    # Every step clears the evidence of rules 2, 3 and 7
+    def clear_evidence(self):
+        self.straddles = 0
+        self.slope = 0
+        self.half_up = 0
+        self.half_down = 0
 
     def start_frame(self, coded, time):
         self.sfds += 1

@@ -28,6 +28,7 @@ module carrier_loop
   input  logic [1:0]                  command,          // LOOP_SEARCH, LOOP_ACQUIRE, LOOP_TRACK
   input  logic signed [5:0]           command_offset,   // bins, k
   input  logic [3:0]                  command_length,   // eighths of the next symbol
+  input  logic                        command_hold,     // DC estimate held from this word on
 
   // corrected words to the front end
   output logic                        update_valid,
@@ -35,7 +36,7 @@ module carrier_loop
   output logic [FREQ_BITS-1:0]        update_freq,
   output logic [1:0]                  update_adjust,
   output logic [3:0]                  update_length,
-  output logic                        update_search,    // word of a search command
+  output logic                        update_hold,      // DC estimate held from this word on
 
   input  logic [STAMP_BITS-1:0]       cycle_count,
   output logic                        latency_valid,
@@ -152,6 +153,7 @@ module carrier_loop
   logic [1:0]            apply_command;
   logic signed [5:0]     apply_offset;
   logic [3:0]            apply_length;
+  logic                  apply_hold;
   logic signed [1:0]     apply_frequency;
   logic signed [1:0]     apply_timing;
   logic [STEP_BITS-1:0]  apply_step;
@@ -170,6 +172,7 @@ module carrier_loop
       apply_command   <= command;
       apply_offset    <= command_offset;
       apply_length    <= command_length;
+      apply_hold      <= command_hold;
       apply_frequency <= signed'(waiting_frequency[command_channel]);
       apply_timing    <= signed'(waiting_timing[command_channel]);
       apply_step      <= channel_step[command_channel];
@@ -215,6 +218,7 @@ module carrier_loop
   logic [2:0]                      filter_channel;
   logic [1:0]                      filter_command;
   logic [3:0]                      filter_length;
+  logic                            filter_hold;
   logic [STEP_BITS+1:0]            filter_low_product;
   logic [STEP_BITS+1:0]            filter_middle_product;
   logic signed [STEP_BITS+2:0]     filter_high_product;
@@ -236,6 +240,7 @@ module carrier_loop
       filter_channel        <= apply_channel;
       filter_command        <= apply_command;
       filter_length         <= apply_length;
+      filter_hold           <= apply_hold;
       filter_low_product    <= low_product;
       filter_middle_product <= middle_product;
       filter_high_product   <= high_product;
@@ -294,7 +299,7 @@ module carrier_loop
   logic                            word_valid;
   logic [2:0]                      word_channel;
   logic                            word_tracking;
-  logic                            word_search;
+  logic                            word_hold;
   logic [3:0]                      word_length;
   logic [1:0]                      word_adjust;
   logic [FREQ_BITS-1:0]            word_offset_freq;
@@ -313,7 +318,7 @@ module carrier_loop
     if (filter_valid) begin
       word_channel      <= filter_channel;
       word_tracking     <= tracking;
-      word_search       <= filter_command == LOOP_SEARCH;
+      word_hold         <= filter_hold;
       word_length       <= tracking ? TRACK_LENGTH : filter_length;
       word_adjust       <= adjust_next;
       word_offset_freq  <= filter_offset_freq;
@@ -343,7 +348,7 @@ module carrier_loop
       update_freq    <= word_tracking ? tracked_freq : word_offset_freq;
       update_adjust  <= word_adjust;
       update_length  <= word_length;
-      update_search  <= word_search;
+      update_hold    <= word_hold;
     end
   end
 

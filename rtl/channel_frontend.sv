@@ -27,7 +27,7 @@ module channel_frontend
   input  logic [FREQ_BITS-1:0]        update_freq,
   input  logic [1:0]                  update_adjust,   // 01 advance, 11 retard, 00 none
   input  logic [3:0]                  update_length,
-  input  logic                        update_search,
+  input  logic                        update_hold,
 
   // sample buffer write
   output logic                        write_enable,
@@ -43,9 +43,6 @@ module channel_frontend
 );
 
   localparam logic [3:0] SEARCH_LENGTH = 4'd6;
-
-  // Smallest DC estimate, in steps of dc >>> 10, that the next search clears
-  localparam logic signed [9:0] DC_CLEAR_LIMIT = 10'sd16;
 
   // Derotation quarter wave, Q1.7, k = 0 to 16
   function automatic logic signed [7:0] quarter_cosine(logic [4:0] k);
@@ -92,12 +89,6 @@ module channel_frontend
     end
   endfunction
 
-  function automatic logic far_from_zero(logic signed [19:0] estimate);
-    logic signed [9:0] level;
-    level = estimate[19:10];
-    return level >= DC_CLEAR_LIMIT || level <= -DC_CLEAR_LIMIT;
-  endfunction
-
   function automatic logic [19:0] saturate20(logic signed [20:0] value);
     if (value > 21'sd524287) begin
       return 20'h7FFFF;
@@ -125,7 +116,7 @@ module channel_frontend
     logic [3:0]           write_index;
     logic [3:0]           count;
     logic [3:0]           length;
-    logic                 tracking;         // last word applied was not a search word
+    logic                 hold;             // DC estimate held, from the last word applied
     logic                 pending;          // symbol done, its word not yet applied
     logic                 settled;          // one sample taken since then
     logic                 shadow_valid;
@@ -133,7 +124,7 @@ module channel_frontend
     logic [1:0]           shadow_adjust;
     logic [3:0]           shadow_length;
     logic [STEP_BITS-1:0] shadow_step;
-    logic                 shadow_search;
+    logic                 shadow_hold;
   } channel_t;
 
   channel_t state [CHANNELS];
@@ -150,7 +141,6 @@ module channel_frontend
   logic [CHANNELS-1:0] blocked;
   logic [CHANNELS-1:0] apply;
   logic [CHANNELS-1:0] take_channel;
-  logic [CHANNELS-1:0] dc_far;
   logic                head_apply;
   logic                accept;
   channel_t            head;
@@ -161,7 +151,6 @@ module channel_frontend
     assign apply[c]        = state[c].pending && state[c].settled;
     assign blocked[c]      = apply[c] && !state[c].shadow_valid && !channel_reset[c];
     assign take_channel[c] = sample_avail && busy == '0 && sample_tag == 3'(c) && !blocked[c] && !channel_reset[c];
-    assign dc_far[c]       = far_from_zero(state[c].dc_i) || far_from_zero(state[c].dc_q);
   end
 
   assign head        = state[sample_tag];
@@ -734,16 +723,7 @@ module channel_frontend
             current.pending      <= 1'b0;
             current.settled      <= 1'b0;
             current.shadow_valid <= 1'b0;
-            current.tracking     <= !current.shadow_search;
-
-            // A frame at -0.5 cycle per symbol puts a 2-FSK tone on the
-            // channel centre, and the DC estimate would give it back
-            // after the frame. The first search word after tracking
-            // clears a large estimate, from this sample on.
-            if (current.tracking && current.shadow_search && dc_far[c]) begin
-              current.dc_i <= '0;
-              current.dc_q <= '0;
-            end
+            current.hold         <= current.shadow_hold;
           end else if (current.pending) begin
             current.settled <= 1'b1;
           end
@@ -755,7 +735,7 @@ module channel_frontend
           current.shadow_adjust <= update_adjust;
           current.shadow_length <= update_length;
           current.shadow_step   <= channel_step[c];
-          current.shadow_search <= update_search;
+          current.shadow_hold   <= update_hold;
         end
 
         // NCO phase
@@ -763,8 +743,11 @@ module channel_frontend
           current.phase <= phase2 + freq2;
         end
 
-        // DC estimate
-        if (valid3 && channel3 == 3'(c)) begin
+        // DC estimate. A frame acquired near the lower span edge has a
+        // tone within a bin of the channel centre, which the estimate
+        // would learn and give back after the frame, so it is held
+        // from the sample that applies a word with the hold flag.
+        if (valid3 && channel3 == 3'(c) && !current.hold) begin
           current.dc_i <= dc_next_i3;
           current.dc_q <= dc_next_q3;
         end

@@ -44,6 +44,9 @@ module frame_control
   input  logic                        det_hard1,
   input  logic [7:0]                  det_edge_low,
   input  logic [7:0]                  det_edge_high,
+  input  logic                        det_straddle,
+  input  logic                        det_slope_up,
+  input  logic                        det_slope_down,
 
   // loop command for the same symbol
   output logic                        command_valid,
@@ -51,6 +54,7 @@ module frame_control
   output logic [1:0]                  command,
   output logic signed [5:0]           command_offset,
   output logic [3:0]                  command_length,
+  output logic                        command_hold,     // DC estimate held from this word on
 
   // uncoded bits to the back end
   output logic                        bit_valid,
@@ -90,9 +94,18 @@ module frame_control
   localparam logic [4:0]  SYNC_LIMIT    = 5'd31;
   localparam logic [4:0]  EARLY_LIMIT   = 5'd9;
 
-  // SYNC exits and the 4-FSK half-cycle step
+  // SYNC exits and steps
   localparam int          RUN_LENGTH    = 6;
   localparam logic [1:0]  HALF_LIMIT    = 2'd3;
+  localparam logic [3:0]  STEP_LENGTH   = 4'd4;
+  localparam logic signed [2:0] SLOPE_LIMIT = 3'sd3;
+
+  // A tone lies within a bin of the channel centre at these offsets
+  localparam logic signed [5:0] HOLD_OFFSET = -6'sd3;
+
+  // span of the search, in bins
+  localparam logic signed [5:0] LOWEST_OFFSET  = -6'sd4;
+  localparam logic signed [5:0] HIGHEST_OFFSET = 6'sd3;
 
   // lowest offset of the second search window
   localparam logic signed [5:0] SECOND_LOWEST = 6'(OFFSET_BINS - 4);
@@ -133,11 +146,12 @@ module frame_control
   //   SEARCH     round index                 best rank D* of the round
   //   SYNC       symbols without 0x55, 0xAA  SHR bits, newest in bit 0
   //   PHR, PSDU  cycles waiting for the PHR  bits passed, then bits to come
-  // In SYNC the word also holds the half-cycle evidence count in bits
-  // 17:16 and the repeat flag in bit 18. The search registers best_end
-  // and best_offset are idle there, so best_end counts SHR bits since
-  // the acquisition, up to RUN_LENGTH - 1, and best_offset holds the
-  // offset of the last ACQUIRE command.
+  // In SYNC the word also holds the upward half-cycle evidence count in
+  // bits 17:16 and the repeat flag in bit 18. The search registers
+  // best_end and best_offset are idle there, so best_end counts SHR bits
+  // since the acquisition or timing step, up to RUN_LENGTH - 1, and
+  // best_offset holds the offset of the last ACQUIRE command, which
+  // PHR and PSDU keep.
   logic [CHANNELS-1:0][2:0]          state;
   logic [CHANNELS-1:0][4:0]          count;
   logic [CHANNELS-1:0][MAG_BITS-1:0] word;
@@ -163,6 +177,10 @@ module frame_control
   logic [CHANNELS-1:0][11:0]         switch_eighths;
   logic [CHANNELS-1:0][7:0]          edge_low;
   logic [CHANNELS-1:0][7:0]          edge_high;
+  logic [CHANNELS-1:0][1:0]          half_down;
+  logic [CHANNELS-1:0][2:0]          slope;
+  logic [CHANNELS-1:0]               straddle_prev;
+  logic [CHANNELS-1:0]               straddle_stepped;
 
   // ==================================================================
   // Settings in effect
@@ -261,6 +279,9 @@ module frame_control
   logic                 event_hard1;
   logic [7:0]           event_edge_low;
   logic [7:0]           event_edge_high;
+  logic                 event_straddle;
+  logic                 event_slope_up;
+  logic                 event_slope_down;
   logic                 event_pair;
   logic                 event_rsc;
   logic [1:0]           event_status;
@@ -305,6 +326,9 @@ module frame_control
       event_hard1     <= det_hard1;
       event_edge_low  <= det_edge_low;
       event_edge_high <= det_edge_high;
+      event_straddle  <= det_straddle;
+      event_slope_up  <= det_slope_up;
+      event_slope_down <= det_slope_down;
       event_pair      <= channel_four_fsk[det_channel];
       event_rsc       <= channel_rsc[det_channel];
     end else if (outcome_take) begin
@@ -387,6 +411,10 @@ module frame_control
     logic [11:0]         switch_eighths;
     logic [7:0]          edge_low;
     logic [7:0]          edge_high;
+    logic [1:0]          half_down;
+    logic [2:0]          slope;
+    logic                straddle_prev;
+    logic                straddle_stepped;
   } view_t;
 
   logic [2:0] take_channel;
@@ -427,6 +455,10 @@ module frame_control
     stored_view.switch_eighths = switch_eighths[take_channel];
     stored_view.edge_low       = edge_low[take_channel];
     stored_view.edge_high      = edge_high[take_channel];
+    stored_view.half_down      = half_down[take_channel];
+    stored_view.slope          = slope[take_channel];
+    stored_view.straddle_prev  = straddle_prev[take_channel];
+    stored_view.straddle_stepped = straddle_stepped[take_channel];
   end
 
   logic [15:0] event_threshold;
@@ -466,7 +498,11 @@ module frame_control
   logic [7:0]          now_edge_low;
   logic [7:0]          now_edge_high;
   logic [2:0]          now_shr_bits;
-  logic [1:0]          now_half_count;
+  logic [1:0]          now_half_up;
+  logic [1:0]          now_half_down;
+  logic signed [2:0]   now_slope;
+  logic                now_straddle_prev;
+  logic                now_straddle_stepped;
   logic                now_repeated;
   logic [5:0]          now_sync_offset;
   logic [15:0]         now_threshold;
@@ -502,7 +538,11 @@ module frame_control
   assign now_edge_low       = view.edge_low;
   assign now_edge_high      = view.edge_high;
   assign now_shr_bits       = view.best_end;
-  assign now_half_count     = now_word[17:16];
+  assign now_half_up        = now_word[17:16];
+  assign now_half_down      = view.half_down;
+  assign now_slope          = signed'(view.slope);
+  assign now_straddle_prev  = view.straddle_prev;
+  assign now_straddle_stepped = view.straddle_stepped;
   assign now_repeated       = now_word[18];
   assign now_sync_offset    = view.best_offset;
   assign now_threshold      = event_threshold;
@@ -593,10 +633,19 @@ module frame_control
   logic        shr_repeat;
   logic        repeat_limit;
   logic [2:0]  shr_bits;
-  logic        half_evidence;
+  logic        straddle_armed;
+  logic        timing_step;
+  logic signed [2:0] slope_sum;
+  logic        slope_reached;
+  logic signed [5:0] slope_target;
+  logic        bin_step;
+  logic        half_up_evidence;
+  logic        half_down_evidence;
+  logic [1:0]  half_up_base;
+  logic [1:0]  half_down_base;
+  logic        half_reached;
+  logic signed [5:0] half_target;
   logic        half_step;
-  logic [1:0]  half_count;
-  logic [5:0]  half_offset;
   logic [1:0]  symbol_bits;
   logic [15:0] counted_bits;
   logic        phr_done;
@@ -621,16 +670,62 @@ module frame_control
   assign repeat_limit = shr_repeat && now_repeated;
   assign shr_bits     = now_shr_bits == 3'(RUN_LENGTH - 1) ? now_shr_bits : now_shr_bits + 3'd1;
 
-  // The outer-tone search can lock half a cycle from a 4-FSK preamble,
-  // whose SHR still decodes, so the PHR fails later. Such a channel
-  // decides the symbols of one SHR value on the next inner tone, and at
-  // the third of those it is acquired again 4 bins toward the span
-  // centre.
-  assign half_evidence = now_pair && (now_sync_offset[5] ? !event_hard0 && event_decision == 2'd1
-                                                         : event_hard0 && event_decision == 2'd2);
-  assign half_step     = half_evidence && now_half_count == HALF_LIMIT - 2'd1;
-  assign half_count    = half_step ? 2'd0 : now_half_count + 2'(half_evidence);
-  assign half_offset   = now_sync_offset[5] ? now_sync_offset + 6'd4 : now_sync_offset - 6'd4;
+  // Timing step. A window across two SHR symbols shows little contrast
+  // between the SHR tones. Before the first match, two such symbols in
+  // a row move the boundary by half a symbol, once per acquisition, and
+  // SYNC starts again on the same offset.
+  assign straddle_armed = !now_straddle_stepped && !now_matched;
+  assign timing_step    = straddle_armed && event_straddle && now_straddle_prev;
+
+  // Bin step. The lanes one bin either side of the SHR tone show the
+  // offset error; at a net count of three the channel is acquired again
+  // one bin over, inside the span.
+  assign slope_sum     = now_slope + (event_slope_up ? 3'sd1 : event_slope_down ? -3'sd1 : 3'sd0);
+  assign slope_reached = slope_sum == SLOPE_LIMIT || slope_sum == -SLOPE_LIMIT;
+  assign bin_step      = slope_reached && slope_target != signed'(now_sync_offset);
+
+  always_comb begin
+    if (slope_sum[2]) begin
+      slope_target = signed'(now_sync_offset) == LOWEST_OFFSET ? LOWEST_OFFSET
+                                                               : signed'(now_sync_offset) - 6'sd1;
+    end else begin
+      slope_target = signed'(now_sync_offset) == HIGHEST_OFFSET ? HIGHEST_OFFSET
+                                                                : signed'(now_sync_offset) + 6'sd1;
+    end
+  end
+
+  // Half-cycle step. The outer-tone search can lock half a cycle from a
+  // 4-FSK preamble, whose SHR still decodes, or a few bins off. An SHR
+  // 0 decided on t1 says the offset is too low, an SHR 1 decided on t2
+  // that it is too high. At the third of one kind the offset moves 4
+  // bins, or 2 where 4 would leave the span.
+  assign half_up_evidence   = now_pair && !event_hard0 && event_decision == 2'd1;
+  assign half_down_evidence = now_pair && event_hard0 && event_decision == 2'd2;
+  assign half_up_base       = slope_reached ? 2'd0 : now_half_up;
+  assign half_down_base     = slope_reached ? 2'd0 : now_half_down;
+  assign half_reached       = (half_up_evidence && half_up_base == HALF_LIMIT - 2'd1)
+                           || (half_down_evidence && half_down_base == HALF_LIMIT - 2'd1);
+  assign half_step          = half_reached && half_target != signed'(now_sync_offset);
+
+  always_comb begin
+    if (half_up_evidence) begin
+      if (signed'(now_sync_offset) <= -6'sd1) begin
+        half_target = signed'(now_sync_offset) + 6'sd4;
+      end else if (signed'(now_sync_offset) >= HIGHEST_OFFSET - 6'sd1) begin
+        half_target = HIGHEST_OFFSET;
+      end else begin
+        half_target = signed'(now_sync_offset) + 6'sd2;
+      end
+    end else begin
+      if (signed'(now_sync_offset) >= 6'sd0) begin
+        half_target = signed'(now_sync_offset) - 6'sd4;
+      end else if (signed'(now_sync_offset) <= LOWEST_OFFSET + 6'sd1) begin
+        half_target = LOWEST_OFFSET;
+      end else begin
+        half_target = signed'(now_sync_offset) - 6'sd2;
+      end
+    end
+  end
 
   assign symbol_bits  = now_pair ? 2'd2 : 2'd1;
   assign counted_bits = now_frame_bits + 16'(symbol_bits);
@@ -680,6 +775,10 @@ module frame_control
   logic [11:0]         next_switch_eighths;
   logic [7:0]          next_edge_low;
   logic [7:0]          next_edge_high;
+  logic [1:0]          next_half_down;
+  logic [2:0]          next_slope;
+  logic                next_straddle_prev;
+  logic                next_straddle_stepped;
 
   logic                issue;
   logic [1:0]          issue_command;
@@ -722,6 +821,10 @@ module frame_control
     next_switch_eighths = now_switch_eighths;
     next_edge_low       = now_edge_low;
     next_edge_high      = now_edge_high;
+    next_half_down      = now_half_down;
+    next_slope          = now_slope;
+    next_straddle_prev  = now_straddle_prev;
+    next_straddle_stepped = now_straddle_stepped;
 
     issue               = 1'b0;
     issue_command       = LOOP_TRACK;
@@ -740,8 +843,11 @@ module frame_control
 
       case (now_state)
         STATE_SYNC: begin
-          next_word     = {now_repeated || shr_repeat, half_count, shifted};
-          next_best_end = shr_bits;
+          next_word          = {now_repeated || shr_repeat, half_up_base + 2'(half_up_evidence), shifted};
+          next_best_end      = shr_bits;
+          next_half_down     = half_down_base + 2'(half_down_evidence);
+          next_slope         = slope_reached ? 3'd0 : slope_sum;
+          next_straddle_prev = slope_reached ? 1'b0 : straddle_armed ? event_straddle : now_straddle_prev;
           if (sfd_uncoded || sfd_coded) begin
             next_state      = STATE_PHR;
             next_count      = '0;
@@ -757,22 +863,50 @@ module frame_control
             // that a channel held by a signal that has ended returns
             // to search even while the preamble pattern keeps matching.
             restart = 1'b1;
+          end else if (timing_step) begin
+            next_count            = '0;
+            next_word             = '0;
+            next_matched          = 1'b0;
+            next_best_end         = '0;
+            next_half_down        = '0;
+            next_slope            = '0;
+            next_straddle_prev    = 1'b0;
+            next_straddle_stepped = 1'b1;
+            issue_command         = LOOP_ACQUIRE;
+            issue_offset          = now_sync_offset;
+            issue_length          = STEP_LENGTH;
+          end else if (bin_step) begin
+            // The register, the counts and the match flag are kept, and
+            // the exits below wait for the next symbol.
+            next_word        = {now_repeated, 2'd0, shifted};
+            next_half_down   = '0;
+            next_best_offset = slope_target;
+            issue_command    = LOOP_ACQUIRE;
+            issue_offset     = slope_target;
           end else if (equal_run || repeat_limit) begin
             restart = 1'b1;
-          end else if (alternating) begin
-            next_count   = '0;
-            next_matched = 1'b1;
-          end else if (sync_expired) begin
-            restart = 1'b1;
           end else begin
-            next_count = now_count + 5'd1;
-          end
+            if (alternating) begin
+              next_count   = '0;
+              next_matched = 1'b1;
+            end else if (sync_expired) begin
+              restart = 1'b1;
+            end else begin
+              next_count = now_count + 5'd1;
+            end
 
-          // The register, the counts and the match flag are kept.
-          if (half_step && !restart && next_state == STATE_SYNC) begin
-            next_best_offset = half_offset;
-            issue_command    = LOOP_ACQUIRE;
-            issue_offset     = half_offset;
+            // The register, the counts and the match flag are kept.
+            if (half_reached && !restart) begin
+              next_word          = {now_repeated || shr_repeat, 2'd0, shifted};
+              next_half_down     = '0;
+              next_slope         = '0;
+              next_straddle_prev = 1'b0;
+              if (half_step) begin
+                next_best_offset = half_target;
+                issue_command    = LOOP_ACQUIRE;
+                issue_offset     = half_target;
+              end
+            end
           end
         end
 
@@ -828,6 +962,10 @@ module frame_control
               next_matched     = 1'b0;
               next_best_offset = taken_offset;
               next_best_end    = '0;
+              next_half_down   = '0;
+              next_slope       = '0;
+              next_straddle_prev    = 1'b0;
+              next_straddle_stepped = 1'b0;
               issue_command    = LOOP_ACQUIRE;
               issue_offset     = taken_offset;
               issue_length     = alignment_length;
@@ -971,6 +1109,10 @@ module frame_control
     next_view.switch_eighths = next_switch_eighths;
     next_view.edge_low       = next_edge_low;
     next_view.edge_high      = next_edge_high;
+    next_view.half_down      = next_half_down;
+    next_view.slope          = next_slope;
+    next_view.straddle_prev  = next_straddle_prev;
+    next_view.straddle_stepped = next_straddle_stepped;
   end
 
   // ==================================================================
@@ -1005,6 +1147,10 @@ module frame_control
     logic [11:0]         held_switch_eighths;
     logic [7:0]          held_edge_low;
     logic [7:0]          held_edge_high;
+    logic [1:0]          held_half_down;
+    logic [2:0]          held_slope;
+    logic                held_straddle_prev;
+    logic                held_straddle_stepped;
 
     assign clk   = (c % 2 == 0) ? clk_a : clk_b;
     assign write = event_valid && event_channel == c;
@@ -1083,6 +1229,10 @@ module frame_control
         held_matched       <= next_matched;
         held_edge_low      <= next_edge_low;
         held_edge_high     <= next_edge_high;
+        held_half_down     <= next_half_down;
+        held_slope         <= next_slope;
+        held_straddle_prev <= next_straddle_prev;
+        held_straddle_stepped <= next_straddle_stepped;
       end
     end
 
@@ -1111,6 +1261,10 @@ module frame_control
     assign switch_eighths[c] = held_switch_eighths;
     assign edge_low[c]       = held_edge_low;
     assign edge_high[c]      = held_edge_high;
+    assign half_down[c]      = held_half_down;
+    assign slope[c]          = held_slope;
+    assign straddle_prev[c]  = held_straddle_prev;
+    assign straddle_stepped[c] = held_straddle_stepped;
   end
 
   // ==================================================================
@@ -1147,6 +1301,7 @@ module frame_control
       command         <= issue_command;
       command_offset  <= issue_offset;
       command_length  <= issue_length;
+      command_hold    <= issue_command != LOOP_SEARCH && signed'(next_best_offset) <= HOLD_OFFSET;
     end
   end
 

@@ -127,6 +127,9 @@ module oneonta_core
   logic                                det_hard1;
   logic [7:0]                          det_edge_low;
   logic [7:0]                          det_edge_high;
+  logic                                det_straddle;
+  logic                                det_slope_up;
+  logic                                det_slope_down;
 
   // loop
   logic                                loop_command_valid;
@@ -134,12 +137,13 @@ module oneonta_core
   logic [1:0]                          loop_command;
   logic signed [5:0]                   loop_command_offset;
   logic [3:0]                          loop_command_length;
+  logic                                loop_command_hold;
   logic                                update_valid;
   logic [2:0]                          update_channel;
   logic [FREQ_BITS-1:0]                update_freq;
   logic [1:0]                          update_adjust;
   logic [3:0]                          update_length;
-  logic                                update_search;
+  logic                                update_hold;
   logic                                loop_latency_valid;
   logic [STAMP_BITS-1:0]               loop_latency;
 
@@ -311,7 +315,7 @@ module oneonta_core
     .update_freq      (update_freq),
     .update_adjust    (update_adjust),
     .update_length    (update_length),
-    .update_search    (update_search),
+    .update_hold      (update_hold),
     .write_enable     (buffer_write),
     .write_channel    (buffer_write_channel),
     .write_index      (buffer_write_index),
@@ -398,7 +402,10 @@ module oneonta_core
     .det_hard0           (det_hard0),
     .det_hard1           (det_hard1),
     .det_edge_low        (det_edge_low),
-    .det_edge_high       (det_edge_high)
+    .det_edge_high       (det_edge_high),
+    .det_straddle        (det_straddle),
+    .det_slope_up        (det_slope_up),
+    .det_slope_down      (det_slope_down)
   );
 
   carrier_loop u_carrier_loop (
@@ -421,12 +428,13 @@ module oneonta_core
     .command             (loop_command),
     .command_offset      (loop_command_offset),
     .command_length      (loop_command_length),
+    .command_hold        (loop_command_hold),
     .update_valid        (update_valid),
     .update_channel      (update_channel),
     .update_freq         (update_freq),
     .update_adjust       (update_adjust),
     .update_length       (update_length),
-    .update_search       (update_search),
+    .update_hold         (update_hold),
     .cycle_count         (cycle_count),
     .latency_valid       (loop_latency_valid),
     .latency             (loop_latency)
@@ -464,11 +472,15 @@ module oneonta_core
     .det_hard1           (det_hard1),
     .det_edge_low        (det_edge_low),
     .det_edge_high       (det_edge_high),
+    .det_straddle        (det_straddle),
+    .det_slope_up        (det_slope_up),
+    .det_slope_down      (det_slope_down),
     .command_valid       (loop_command_valid),
     .command_channel     (loop_command_channel),
     .command             (loop_command),
     .command_offset      (loop_command_offset),
     .command_length      (loop_command_length),
+    .command_hold        (loop_command_hold),
     .bit_valid           (plain_valid),
     .bit_channel         (plain_channel),
     .bit_value           (plain_value),

@@ -41,7 +41,10 @@ module symbol_detector
   output logic                        det_hard0,
   output logic                        det_hard1,
   output logic [7:0]                  det_edge_low,        // M(t1, -4) >>> 11
-  output logic [7:0]                  det_edge_high        // M(t2, +3) >>> 11
+  output logic [7:0]                  det_edge_high,       // M(t2, +3) >>> 11
+  output logic                        det_straddle,        // SHR tones within Mc / 2
+  output logic                        det_slope_up,        // M(t^, B0+1) - M(t^, B0-1) > Mc / 4
+  output logic                        det_slope_down       // on the SHR tone of the hard bit
 );
 
   // Values stream through the magnitude units bin by bin, one or two
@@ -746,6 +749,27 @@ module symbol_detector
   logic signed [MAG_BITS:0] shift_scaled1;
   logic                     shift_hard0;
   logic                     shift_hard1;
+  logic                     shift_straddle;
+  logic                     shift_slope_up;
+  logic                     shift_slope_down;
+
+  // SHR evidence of SYNC: the contrast between the two SHR tones, and
+  // the slope across the centre bin when the decision is the SHR tone
+  // of the hard bit
+  logic                     scale_hard0;
+  logic [1:0]               scale_shr_tone;
+  logic signed [MAG_BITS:0] scale_contrast;
+  logic signed [MAG_BITS:0] scale_slope;
+  logic signed [MAG_BITS:0] scale_slope_limit;
+  logic                     scale_on_tone;
+
+  assign scale_hard0       = !scale_difference0[MAG_BITS];
+  assign scale_shr_tone    = scale_symbol.four_fsk ? (scale_hard0 ? 2'd3 : 2'd0)
+                                                   : (scale_hard0 ? 2'd2 : 2'd1);
+  assign scale_contrast    = scale_difference0[MAG_BITS] ? -scale_difference0 : scale_difference0;
+  assign scale_slope       = (MAG_BITS + 1)'(scale_upper) - (MAG_BITS + 1)'(scale_lower);
+  assign scale_slope_limit = (MAG_BITS + 1)'(scale_centre >> 2);
+  assign scale_on_tone     = scale_tone == scale_shr_tone;
 
   always_ff @(posedge clk_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -763,7 +787,10 @@ module symbol_detector
       shift_lower   <= scale_lower;
       shift_upper   <= scale_upper;
       shift_scaled0 <= soft_shift(scale_difference0, scale_exponent);
-      shift_hard0   <= !scale_difference0[MAG_BITS];
+      shift_hard0   <= scale_hard0;
+      shift_straddle   <= scale_contrast < (MAG_BITS + 1)'(scale_centre >> 1);
+      shift_slope_up   <= scale_on_tone && scale_slope > scale_slope_limit;
+      shift_slope_down <= scale_on_tone && -scale_slope > scale_slope_limit;
     end
   end
 
@@ -807,6 +834,9 @@ module symbol_detector
       det_hard1           <= 1'b0;
       det_edge_low        <= '0;
       det_edge_high       <= '0;
+      det_straddle        <= 1'b0;
+      det_slope_up        <= 1'b0;
+      det_slope_down      <= 1'b0;
     end else begin
       det_valid <= shift_valid;
       if (shift_valid) begin
@@ -828,6 +858,9 @@ module symbol_detector
         det_hard1           <= shift_hard1;
         det_edge_low        <= edge_low_result;
         det_edge_high       <= edge_high_result;
+        det_straddle        <= shift_straddle;
+        det_slope_up        <= shift_slope_up;
+        det_slope_down      <= shift_slope_down;
       end
     end
   end
