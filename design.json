@@ -77,6 +77,7 @@
       "+test=drift",
       "+test=noisy",
       "+test=resets",
+      "+test=acquisition",
       "+test=ring",
       "+test=bist",
       "+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"

@@ -54,18 +54,27 @@ class Frame:
         self.snr = snr
 
 
+# Random symbols of the transmission's modulation, sent with no SHR
+class Foreign:
+    def __init__(self, symbols):
+        self.symbols = symbols
+
+
 class Transmission:
-    # Frames sent back to back from start (us) at one rate and modulation.
-    def __init__(self, start, rate, four_fsk, frames):
+    # Frames sent back to back from start (us) at one rate and modulation,
+    # at the plan's offset unless given one of its own
+    def __init__(self, start, rate, four_fsk, frames, offset=None):
         self.start = start
         self.rate = rate
         self.four_fsk = four_fsk
         self.frames = frames
+        self.offset = offset
 
 
 class ChannelPlan:
+    # A front-end DC (complex, input LSB) replaces the small random one
     def __init__(self, rate=200e3, four_fsk=True, rsc=False, offset=0.0, ppm=0.0,
-                 transmissions=(), thresh=None):
+                 transmissions=(), thresh=None, dc=None):
         self.rate = rate
         self.four_fsk = four_fsk
         self.rsc = rsc
@@ -73,6 +82,7 @@ class ChannelPlan:
         self.ppm = ppm
         self.transmissions = list(transmissions)
         self.thresh = thresh
+        self.dc = dc
 
 
 class DirectedPlan:
@@ -109,6 +119,12 @@ def random_octets(rng, count):
     return bytes(int(value) for value in rng.integers(0, 256, max(count, 0)))
 
 
+def foreign_tones(rng, symbols, four_fsk):
+    if four_fsk:
+        return [int(tone) for tone in rng.integers(0, 4, symbols)]
+    return [int(tone) + 1 for tone in rng.integers(0, 2, symbols)]
+
+
 def symbols_before_psdu(frame, four_fsk):
     phr = 16 if frame.coded else 8 if four_fsk else 16
     return 8 * frame.preamble + 16 + phr
@@ -132,6 +148,9 @@ def build(case):
             tones = []
             rate = transmission.rate * (1 + plan.ppm * 1e-6)
             for frame in transmission.frames:
+                if isinstance(frame, Foreign):
+                    tones += foreign_tones(rng, frame.symbols, transmission.four_fsk)
+                    continue
                 payload = random_octets(rng, frame.length - (2 if frame.crc16 else 4))
                 frame_tones, octets = ppdu(transmission.four_fsk, frame.preamble, payload,
                                            crc16=frame.crc16, whitened=frame.whitened,
@@ -150,9 +169,12 @@ def build(case):
                 if octets is not None and frame.survives and frame.announce is None:
                     sent = expected_header(c, octets, frame.crc16, frame.whitened)
                     expected.append((transmission.start, c, sent, frame.snr is None))
+            offset = plan.offset if transmission.offset is None else transmission.offset
             bursts.append(Burst(transmission.start * 1e-6, tones, transmission.rate,
-                                offset=plan.offset, ppm=plan.ppm, phase=rng.uniform(0, 2 * np.pi)))
+                                offset=offset, ppm=plan.ppm, phase=rng.uniform(0, 2 * np.pi)))
         dc = complex(rng.uniform(-6, 6), rng.uniform(-6, 6))
+        if plan.dc is not None:
+            dc = plan.dc
         if noisy:
             samples[:, c, :] = noisy_samples(bursts_total, bursts, noisy, dc, rng)
         else:
@@ -469,7 +491,45 @@ def resets():
     return Case("resets", 8, 2480.0, plans, events=events, after=after)
 
 
-ALL = [workload, fsk2, modeswitch, backpressure, search, drift, noisy, resets]
+# Frames at both ends of the search span in each modulation, a frame
+# after an edge frame, frames straight after foreign transmissions and a
+# 2-FSK channel with a front-end DC of 0.44 of the tone amplitude.
+# Channel 1 runs at 137.5 ksym/s, where a 2-FSK frame at the upper edge
+# depends on the edge lanes; at seed 29 it is lost without them.
+def acquisition():
+    edges = [
+        (200e3,   False, -0.4982,  17.0),
+        (137.5e3, False,  0.3731, -22.0),
+        (200e3,   True,  -0.4979,   9.0),
+        (200e3,   True,   0.3727, -31.0),
+    ]
+    plans = {}
+    for c, (rate, four_fsk, offset, ppm) in enumerate(edges):
+        frame = Frame(4 + c, crc16=c % 2 == 0, whitened=c == 1)
+        plans[c] = ChannelPlan(rate=rate, four_fsk=four_fsk, offset=offset, ppm=ppm,
+                               transmissions=[Transmission(40.0 + 3.7 * c, rate, four_fsk, [frame])])
+
+    # Edge frame, then a frame 9 symbol periods after it
+    first = Transmission(46.0, 200e3, False, [Frame(6, crc16=True)])
+    second = Transmission(air_end(first, 12.0) + 9 * 5.0, 200e3, False, [Frame(4, crc16=False)], offset=0.21)
+    plans[4] = ChannelPlan(four_fsk=False, offset=-0.4996, ppm=12.0, transmissions=[first, second])
+
+    # Foreign symbols, then a frame one symbol period or none after them
+    foreign = Transmission(50.0, 150e3, True, [Foreign(60)], offset=0.104)
+    frame = Transmission(air_end(foreign, -14.0) + 1e6 / 150e3, 150e3, True, [Frame(5, crc16=True)])
+    plans[5] = ChannelPlan(rate=150e3, offset=-0.122, ppm=-14.0, transmissions=[foreign, frame])
+    foreign = Transmission(44.0, 200e3, False, [Foreign(78)], offset=-0.019)
+    frame = Transmission(air_end(foreign, 6.0), 200e3, False, [Frame(4, crc16=True, whitened=True)])
+    plans[6] = ChannelPlan(four_fsk=False, offset=-0.021, ppm=6.0, transmissions=[foreign, frame])
+
+    # Front-end DC from the release on
+    plans[7] = ChannelPlan(four_fsk=False, offset=0.16, ppm=-9.0, dc=complex(-70.0, 38.0),
+                           transmissions=[Transmission(600.0, 200e3, False, [Frame(4, crc16=True)])])
+    after = [status_check(c, 1) for c in range(CHANNELS)]
+    return Case("acquisition", 29, 1240.0, plans, after=after)
+
+
+ALL = [workload, fsk2, modeswitch, backpressure, search, drift, noisy, resets, acquisition]
 
 # ==================================================================
 # Writer
@@ -588,6 +648,9 @@ def edge_problems(case, directory, bins):
 def air_us(transmission):
     symbols = 0
     for frame in transmission.frames:
+        if isinstance(frame, Foreign):
+            symbols += frame.symbols
+            continue
         if frame.truncate is not None:
             symbols += frame.truncate
             continue
@@ -596,6 +659,10 @@ def air_us(transmission):
                         coded=frame.coded, rsc=frame.rsc, switch=frame.switch)
         symbols += len(tones)
     return symbols * 1e6 / transmission.rate
+
+
+def air_end(transmission, ppm):
+    return transmission.start + air_us(transmission) / (1 + ppm * 1e-6)
 
 
 def main():

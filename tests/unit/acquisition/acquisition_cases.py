@@ -26,6 +26,7 @@ TAIL_US      = 60.0
 GAIN         = 64
 FE_GAP       = 17
 CONTROL_HELD = 0x0000FF00
+SAMPLE_US    = 1e6 / SAMPLE_RATE
 
 # Two search rounds and the alignment symbol, in symbol periods from the
 # preamble's start, at B = 4 to 7 and at B = 8 to 12
@@ -43,12 +44,15 @@ class Transmission:
 
 
 class Case:
-    def __init__(self, name, channel, step, four_fsk, amplitude, seed):
+    def __init__(self, name, channel, step, four_fsk, amplitude, seed, gain=GAIN, thresh=None, dc=0j):
         self.name = name
         self.channel = channel
         self.step = step
         self.four_fsk = four_fsk
         self.amplitude = amplitude
+        self.gain = gain
+        self.thresh = thresh
+        self.dc = dc
         self.rng = np.random.default_rng(seed)
         self.transmissions = []
         self.expected = []
@@ -63,13 +67,16 @@ class Case:
         return 1e6 / (self.rate() * (1 + ppm * 1e-6))
 
     def threshold(self):
+        if self.thresh is not None:
+            return self.thresh
         eighth = min(self.amplitude * 65536 / self.step / (1 << data_shift(self.step)), 511)
         return int(0.3 * 15 * eighth)
 
-    # Sends a frame with a 2-octet payload and CRC-16 unless told otherwise
-    def frame(self, start_us, offset, ppm=0.0, octets=4, timed=False):
+    # Sends an uncoded frame with a 2-octet payload and CRC-16 unless told
+    # otherwise. A coded frame is NRNSC, as CH_CONFIG leaves FEC_RSC at 0.
+    def frame(self, start_us, offset, ppm=0.0, octets=4, timed=False, coded=False):
         payload = bytes(int(value) for value in self.rng.integers(0, 256, octets - 2))
-        tones, psdu = ppdu(bool(self.four_fsk), PREAMBLE, payload, crc16=True)
+        tones, psdu = ppdu(bool(self.four_fsk), PREAMBLE, payload, crc16=True, coded=coded)
         self.send(start_us, tones, offset, ppm)
         self.expected.append(expected_header(self.channel, psdu, True, False))
         if timed:
@@ -97,6 +104,8 @@ class Case:
             burst.add(signal, self.amplitude)
         noise = self.rng.standard_normal((2, length)) * NOISE_LSB
         signal += noise[0] + 1j * noise[1]
+        if self.dc:
+            signal += self.dc
         return quantize(signal)
 
     def preamble_sample(self):
@@ -140,10 +149,52 @@ def foreign_sync():
     return case
 
 
+# Release 1.3's rules lost the frames of the cases below at their seeds.
+
+# Two 2-FSK frames 100 samples apart, NRNSC coded then uncoded, over a
+# front-end DC of -136 + 48j LSB with tones of 81 LSB
+def frontend_dc():
+    case = Case("frontend_dc", 1, 32768, 0, 81.0, 0, gain=244, thresh=1111, dc=complex(-136, 48))
+    offset = case.rng.uniform(-0.42, 0.28)
+    end = case.frame(5000 * SAMPLE_US, offset, octets=13, coded=True)
+    case.frame(end + 100 * SAMPLE_US, offset, octets=8, timed=True)
+    return case
+
+
+# 78 random 2-FSK symbols at -0.019 cycle per symbol, without an SFD,
+# and straight after them a frame at -0.021
+def foreign_timing():
+    case = Case("foreign_timing", 2, 32768, 0, 180.0, 15)
+    end = case.foreign(LEAD_US, 78, -0.019)
+    case.frame(end, -0.021, timed=True)
+    return case
+
+
+# A 4-FSK frame at +0.3209 cycle per symbol and -8.6 ppm, its preamble
+# 442 samples after the release
+def edge_4fsk():
+    case = Case("edge_4fsk", 6, 58278, 1, 359.0, 0)
+    case.frame(442 * SAMPLE_US, 0.3209, ppm=-8.6, timed=True)
+    return case
+
+
+# 104 random 4-FSK symbols at +0.104 cycle per symbol, without an SFD,
+# one symbol period before a frame at -0.122
+def foreign_offset():
+    case = Case("foreign_offset", 7, 46885, 1, 180.0, 1167)
+    end = case.foreign(LEAD_US, 104, 0.104)
+    case.frame(end + case.symbol_us(), -0.122, timed=True)
+    return case
+
+
 CASES = {
-    "dc_residue":   dc_residue,
-    "span_edge":    span_edge,
-    "foreign_sync": foreign_sync,
+    "dc_residue":     dc_residue,
+    "span_edge":      span_edge,
+    "foreign_sync":   foreign_sync,
+    "frontend_dc":    frontend_dc,
+    "foreign_timing": foreign_timing,
+    "edge_4fsk":      edge_4fsk,
+    "foreign_offset": foreign_offset,
 }
 
 # ==================================================================
@@ -164,7 +215,7 @@ def write_case(case, samples, folder, bins):
         WRITTEN_BY,
         "# op args",
         f"W {0x10 + 4 * case.channel:02x} {config:08x}",
-        f"W {0x11 + 4 * case.channel:02x} {(case.threshold() << 16) | GAIN:08x}",
+        f"W {0x11 + 4 * case.channel:02x} {(case.threshold() << 16) | case.gain:08x}",
         f"W 01 {CONTROL_HELD & ~(0x100 << case.channel):08x}",
         f"CHANNEL {case.channel}",
         f"PREAMBLE {case.preamble_sample():.3f}",
@@ -188,7 +239,7 @@ def write_case(case, samples, folder, bins):
 # timed frame's preamble
 def model_run(case, samples, bins):
     settings = Settings(case.step, case.four_fsk, 0)
-    channel, frames = run_channel(samples, settings, case.threshold(), bins, gain=GAIN, trace=True)
+    channel, frames = run_channel(samples, settings, case.threshold(), bins, gain=case.gain, trace=True)
     frames = [[(frame[0] & 0xF8) | case.channel] + frame[1:] for frame in frames]
     start = case.preamble_sample()
     period = case.symbol_samples()
