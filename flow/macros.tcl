@@ -98,20 +98,25 @@ foreach inst [insts_of_master RM_IHPSG13_*] {
 # The placer packs the capture and pointer logic of the frame store into
 # the open end of each channel, and the channel of pair 4/5 then
 # overflowed at global route. A partial blockage at half density over
-# each mouth, two halos deep on both sides of the open end, spreads it.
-set depth [dbu [expr {2 * $macro_halo}]]
+# each mouth, two halos deep outside the open end and four inside it,
+# spreads it. With two halos inside, that channel's logic piled up at
+# the blockage's inner edge and overflowed there instead.
+set outer_depth [dbu [expr {2 * $macro_halo}]]
+set inner_depth [dbu [expr {4 * $macro_halo}]]
 foreach inst [insts_of_master RM_IHPSG13_*] {
   if {[$inst getOrient] ne "MX"} {
     continue
   }
   set box [$inst getBBox]
   if {[$box xMin] - [$core xMin] > [$core xMax] - [$box xMax]} {
-    set mouth_x [$box xMin]
+    set x_min [expr {[$box xMin] - $outer_depth}]
+    set x_max [expr {[$box xMin] + $inner_depth}]
   } else {
-    set mouth_x [$box xMax]
+    set x_min [expr {[$box xMax] - $inner_depth}]
+    set x_max [expr {[$box xMax] + $outer_depth}]
   }
-  set mouth [odb::dbBlockage_create [block] [expr {$mouth_x - $depth}] [$box yMax] \
-    [expr {$mouth_x + $depth}] [expr {[$box yMax] + [dbu $pin_channel]}]]
+  set mouth [odb::dbBlockage_create [block] $x_min [$box yMax] $x_max \
+    [expr {[$box yMax] + [dbu $pin_channel]}]]
   $mouth setMaxDensity $mouth_density
 }
 

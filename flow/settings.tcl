@@ -155,6 +155,7 @@ set group_tolerance 0.04
 set scan_latch      sg13g2_dllrq_1
 set group_cells     {A *u_group_a_cell B *u_group_b_cell}
 set sync_first      *first_stage*
+set apart_clocks    {fe u_pad_fe_clk ring u_pad_ring_clk}
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 

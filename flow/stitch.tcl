@@ -132,6 +132,87 @@ foreach group $scan_groups {
   }
 }
 
+# ==================================================================
+# Functional clocks
+# ==================================================================
+
+# Scan flops that a clock pad reaches in function: through buffers,
+# inverters and clock gates, and through the functional input (A0) of
+# the clock muxes
+proc function_flops {pad} {
+  set inst [[block] findInst $pad]
+  set pending [list [[$inst findITerm p2c] getNet]]
+  set seen {}
+  set found {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [master_of $inst]
+      if {[is_scan_flop $inst] && $pin eq "CLK"} {
+        lappend found $inst
+      } elseif {[string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2* $master] && $pin eq "A0"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The front-end and ring clocks share no functional path and have no
+# common period, so a chain never joins their flops directly, which
+# the functional mode would time as a path between them. A flop of
+# another clock, the next one along the chain, goes between.
+array set domain_of {}
+foreach {domain pad} $apart_clocks {
+  foreach inst [function_flops $pad] {
+    set domain_of($inst) $domain
+  }
+}
+
+proc unrelated {first second} {
+  return [expr {[info exists ::domain_of($first)] && [info exists ::domain_of($second)]
+                && $::domain_of($first) ne $::domain_of($second)}]
+}
+
+set moved 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set list $members($chain)
+  for {set index 0} {$index < [llength $list] - 1} {incr index} {
+    if {![unrelated [lindex $list $index] [lindex $list $index+1]]} {
+      continue
+    }
+    set other [expr {$index + 2}]
+    while {$other < [llength $list] && [info exists domain_of([lindex $list $other])]} {
+      incr other
+    }
+    if {$other >= [llength $list]} {
+      error "chain $chain: no flop to put between [[lindex $list $index] getName] and [[lindex $list $index+1] getName]"
+    }
+    set flop [lindex $list $other]
+    set list [linsert [lreplace $list $other $other] [expr {$index + 1}] $flop]
+    incr moved
+  }
+  set members($chain) $list
+}
+
 # A synchronizer's first stage that would end a chain swaps places with
 # the flop before it.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -141,7 +222,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set before [lindex $list end-1]
     set members($chain) [concat [lrange $list 0 end-2] [list $tail $before]]
   }
+  set list $members($chain)
+  for {set index 0} {$index < [llength $list] - 1} {incr index} {
+    if {[unrelated [lindex $list $index] [lindex $list $index+1]]} {
+      error "chain $chain joins [[lindex $list $index] getName] and [[lindex $list $index+1] getName]"
+    }
+  }
 }
+puts "stitch: [array size domain_of] flops on the front-end and ring clocks, $moved moved between them"
 
 # ==================================================================
 # Stitching
