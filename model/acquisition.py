@@ -33,7 +33,20 @@ FOREIGN_HIGH = 0.28
 # STEP of every mode table entry in run_channel
 SWITCHED_STEP = 65536
 
-SCENARIOS = ("single", "edge", "pair", "foreign")
+SCENARIOS = ("single", "edge", "pair", "foreign", "dc")
+
+# Gap after a foreign transmission, in symbol periods
+FOREIGN_GAP = (0.0, 40.0)
+
+# Front-end DC of the dc scenario, as a fraction of the tone amplitude
+DC_RATIO = (0.2, 1.0)
+
+# The dc scenario's first frame starts this many samples after the
+# channel's release, and its second frame after a gap of 0 to 12 symbols
+DC_LEAD_SAMPLES = (4000, 6000)
+
+# Largest input sample (10-bit signed)
+INPUT_LIMIT = 511
 
 RULES = {
     "model": ("lead", "span", "shr", "contrast", "long", 10),
@@ -93,10 +106,10 @@ def sweep(bins_list, rule, rate, four_fsk, snr_db, trials, pool):
 # Edge, pair and foreign scenarios
 # ==================================================================
 
-def edge_offset(rng):
+def edge_offset(rng, width=EDGE_WIDTH):
     if rng.random() < 0.5:
-        return rng.uniform(LOW_EDGE, LOW_EDGE + EDGE_WIDTH)
-    return rng.uniform(HIGH_EDGE - EDGE_WIDTH, HIGH_EDGE)
+        return rng.uniform(LOW_EDGE, LOW_EDGE + width)
+    return rng.uniform(HIGH_EDGE - width, HIGH_EDGE)
 
 
 # The first frame of a pair sits on an edge exactly in half the trials,
@@ -148,7 +161,8 @@ def burst(rng, start, tones, rate, offset):
     return Burst(start, tones, rate, offset=offset, ppm=rng.uniform(-40, 40), phase=rng.uniform(0, 2 * np.pi))
 
 
-def stimulus(scenario, rng, modulation, rates, amplitudes):
+def stimulus(scenario, rng, modulation, rates, amplitudes, gap_range=FOREIGN_GAP, edge_width=EDGE_WIDTH,
+             in_range=False):
     if modulation == "both":
         four_fsk = bool(rng.integers(2))
     else:
@@ -161,8 +175,10 @@ def stimulus(scenario, rng, modulation, rates, amplitudes):
     tones, octets = frame(rng, four_fsk, 4)
     bursts = []
     notes = []
+    dc = 0.0
+    required = []
     if scenario == "edge":
-        judged = burst(rng, lead, tones, rate, edge_offset(rng))
+        judged = burst(rng, lead, tones, rate, edge_offset(rng, edge_width))
         context = judged.start
     elif scenario == "pair":
         first_octets = int(rng.integers(4, 33))
@@ -173,16 +189,40 @@ def stimulus(scenario, rng, modulation, rates, amplitudes):
         bursts.append(first)
         notes.append(f"first {first.offset:+.4f} {first_octets} oct gap {gap:.1f}")
         context = first.end() - 4 * period
-    else:
+    elif scenario == "foreign":
         foreign = burst(rng, lead, foreign_tones(rng, four_fsk), rate, rng.uniform(FOREIGN_LOW, FOREIGN_HIGH))
-        gap = rng.uniform(0, 40)
+        gap = rng.uniform(*gap_range)
         judged = burst(rng, foreign.end() + gap * period, tones, rate, rng.uniform(FOREIGN_LOW, FOREIGN_HIGH))
         bursts.append(foreign)
         notes.append(f"foreign {len(foreign.tones)} sym {foreign.offset:+.4f} gap {gap:.1f}")
         context = foreign.start
+    elif scenario == "dc":
+        # A front-end DC from the release on, then two frames, both judged
+        ratio = rng.uniform(*DC_RATIO)
+        angle = rng.uniform(0, 2 * np.pi)
+        dc = ratio * amplitude * complex(math.cos(angle), math.sin(angle))
+
+        # With in_range, the tone and the DC are scaled together so that
+        # no input sample clips
+        peak = amplitude + max(abs(dc.real), abs(dc.imag))
+        if in_range and peak > INPUT_LIMIT - 8:
+            scale = (INPUT_LIMIT - 8) / peak
+            amplitude *= scale
+            dc *= scale
+        first_octets = int(rng.integers(4, 17))
+        first_tones, first_psdu = frame(rng, four_fsk, first_octets)
+        first_start = rng.uniform(*DC_LEAD_SAMPLES) / SAMPLE_RATE
+        first = burst(rng, first_start, first_tones, rate, rng.uniform(FOREIGN_LOW, FOREIGN_HIGH))
+        gap = rng.uniform(0, 12)
+        judged = burst(rng, first.end() + gap * period, tones, rate, rng.uniform(FOREIGN_LOW, FOREIGN_HIGH))
+        bursts.append(first)
+        required.append(first_psdu)
+        notes.append(f"dc {ratio:.2f} A ({dc.real:+.0f}{dc.imag:+.0f}j) first {first.offset:+.4f} "
+                     f"{first_octets} oct gap {gap:.1f}")
+        context = first.start
     bursts.append(judged)
     notes.append(f"frame {judged.offset:+.4f} ({judged.offset * 8:+.2f} bins) {judged.ppm:+.1f} ppm")
-    return four_fsk, step, rate, amplitude, bursts, octets, context, notes
+    return four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required
 
 
 # A false mode switch leaves the channel on the mode table's STEP, so
@@ -218,20 +258,20 @@ def events(trace, step, start_sample, samples_per_symbol, context):
 
 
 def scenario_trial(job):
-    scenario, bins, (rule, dc_shift), modulation, rates, amplitudes, noise, seed, keep = job
+    scenario, bins, (rule, dc_shift), modulation, rates, amplitudes, noise, options, seed, keep = job
     frontend.DC_SHIFT = dc_shift
     (receiver.ROUND_RULE, receiver.SEARCH_LANES, receiver.SEARCH_TONES,
      receiver.SEARCH_METRIC, receiver.WINDOW_START, receiver.EARLY_TIMEOUT) = rule
     rng = np.random.default_rng([SCENARIOS.index(scenario), seed])
-    four_fsk, step, rate, amplitude, bursts, octets, context, notes = stimulus(
-        scenario, rng, modulation, rates, amplitudes)
+    four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required = stimulus(
+        scenario, rng, modulation, rates, amplitudes, *options)
     judged = bursts[-1]
     length = int(math.ceil((judged.end() + 4 / rate) * SAMPLE_RATE))
     snr_db = 10 * math.log10(amplitude ** 2 / (2 * noise ** 2))
-    samples = simulate(bursts, length, amplitude, snr_db, int(rng.integers(1 << 62)))
+    samples = simulate(bursts, length, amplitude, snr_db, int(rng.integers(1 << 62)), dc=dc)
     threshold = acquisition_threshold(amplitude, step)
     channel, frames = run_channel(samples, Settings(step, int(four_fsk), 0), threshold, bins, trace=True)
-    good = expected_header(0, octets, True, False) in frames
+    good = all(expected_header(0, psdu, True, False) in frames for psdu in required + [octets])
 
     # Acquisition behind the judged frame's SFD
     start_sample = judged.start * SAMPLE_RATE
@@ -262,11 +302,11 @@ def scenario_trial(job):
     }
 
 
-def scenario_sweep(scenario, bins_list, rule, modulation, rates, amplitudes, noise, seeds, pool):
+def scenario_sweep(scenario, bins_list, rule, modulation, rates, amplitudes, noise, options, seeds, pool):
     rows = []
     lost = []
     for bins in bins_list:
-        jobs = [(scenario, bins, rule, modulation, rates, amplitudes, noise, seed, False) for seed in seeds]
+        jobs = [(scenario, bins, rule, modulation, rates, amplitudes, noise, options, seed, False) for seed in seeds]
         results = list(pool.imap(scenario_trial, jobs, chunksize=8))
         for name, chosen in (("2-FSK", False), ("4-FSK", True), ("all", None)):
             part = [r for r in results if chosen is None or r["four_fsk"] == chosen]
@@ -287,9 +327,9 @@ def scenario_sweep(scenario, bins_list, rule, modulation, rates, amplitudes, noi
     return rows, lost
 
 
-def show_trial(scenario, bins_list, rule, modulation, rates, amplitudes, noise, seed, symbols):
+def show_trial(scenario, bins_list, rule, modulation, rates, amplitudes, noise, options, seed, symbols):
     for bins in bins_list:
-        result = scenario_trial((scenario, bins, rule, modulation, rates, amplitudes, noise, seed, True))
+        result = scenario_trial((scenario, bins, rule, modulation, rates, amplitudes, noise, options, seed, True))
         print(("received  " if result["good"] else "lost  ") + result["summary"])
         if result["used"] is not None:
             print(f"acquired {result['used']:.1f} symbol periods after the preamble start")
@@ -316,6 +356,14 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--seed", type=int, default=None)
     parser.add_argument("--symbols", action="store_true")
+    parser.add_argument("--dc-rule", choices=("hold", "clear", "track"), default=None,
+                        help="DC removal while tracking (experiments)")
+    parser.add_argument("--gap", type=float, nargs=2, default=list(FOREIGN_GAP),
+                        help="foreign scenario: gap before the frame, in symbol periods")
+    parser.add_argument("--edge-width", type=float, default=EDGE_WIDTH,
+                        help="edge scenario: width of each edge band, in cycles per symbol")
+    parser.add_argument("--in-range", action="store_true",
+                        help="dc scenario: scale tone and DC so that no input sample clips")
     args = parser.parse_args()
 
     # The single-frame sweep keeps its shift of 8 so that earlier tables can
@@ -323,9 +371,12 @@ def main():
     if args.dc_shift is None:
         args.dc_shift = 8 if args.scenario == "single" else frontend.DC_SHIFT
     rule = (RULES[args.rule], args.dc_shift)
+    if args.dc_rule is not None:
+        frontend.DC_RULE = args.dc_rule
 
     if args.scenario != "single":
-        settings = (args.modulation, tuple(args.rates), tuple(args.amplitude), args.noise)
+        options = (tuple(args.gap), args.edge_width, args.in_range)
+        settings = (args.modulation, tuple(args.rates), tuple(args.amplitude), args.noise, options)
         if args.seed is not None:
             show_trial(args.scenario, args.bins, rule, *settings, args.seed, args.symbols)
             return 0
