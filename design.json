@@ -79,8 +79,7 @@
       "+test=resets",
       "+test=acquisition",
       "+test=ring",
-      "+test=bist",
-      "+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

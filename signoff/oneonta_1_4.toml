@@ -48,8 +48,17 @@ committed = "views/oneonta_chains_1_4.txt"
 built     = "build/layout/scan/chains.txt"
 
 # ==================================================================
-# Extra bench
+# Extra benches
 # ==================================================================
+
+# The bench holds twelve runs at most. With the acquisition run among
+# them, the BIST run with a planted fault moves here; it still runs in
+# every sign-off run, and make bist-netlist repeats it on the final
+# netlist.
+[[extra_bench]]
+top      = "oneonta_tb"
+files    = ["tb/ring_chip.sv", "tb/oneonta_tb.sv"]
+plusargs = ["+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"]
 
 # The directed acquisition cases drive the whole chip at its pins: a
 # frame after a DC residue, 2-FSK and 4-FSK frames at the span edges,
