@@ -339,7 +339,8 @@ hold-area:
 	python3 scripts/hold_area.py $(VERIFY_DEF)
 
 bist-netlist:
-	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --work build/verify/bist --threads $(THREADS)
+	python3 scripts/bist_netlist.py --netlist $(VERIFY_NETLIST) --config $(CONFIG) --work build/verify/bist \
+	  --threads $(THREADS)
 
 # Ring pin timing and the margins of a two-chip chain, on the layout and
 # parasitics of the functional sign-off run

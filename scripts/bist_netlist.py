@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_netlist  # noqa: E402
@@ -62,15 +63,26 @@ def build(args, work, netlist_copy, model_list, bench_files, bench_top):
     return binary
 
 
-def bench_fault(bench):
+def bench_fault(plusargs):
     """The fault of the bench's own faulty BIST run."""
-    for entry in bench["plusargs"]:
+    for entry in plusargs:
         words = entry.split()
         if "+test=bist" in words:
             for word in words:
                 if word.startswith("+sram_fault="):
                     return word[len("+sram_fault="):]
     return None
+
+
+def config_runs(path, top):
+    """Runs of the sign-off configuration's extra benches of the bench's top."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    runs = []
+    for extra in config.get("extra_bench", []):
+        if extra.get("top") == top:
+            runs += extra.get("plusargs", [])
+    return runs
 
 
 def expected_map(fault):
@@ -137,6 +149,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--optimize", default="-O0", help="C++ optimization of the model")
     parser.add_argument("--fault", help="INSTANCE:ADDRESS:BIT:VALUE, default the bench's faulty BIST run")
+    parser.add_argument("--config", help="sign-off configuration whose extra benches may hold that run")
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):
@@ -151,7 +164,10 @@ def main():
     bench = design["bench"]
     bench_files = [os.path.join(ROOT, path) for path in bench["files"]]
     period = design["clocks"][0]["period_ns"]
-    fault = args.fault or bench_fault(bench)
+    runs = list(bench["plusargs"])
+    if args.config:
+        runs += config_runs(os.path.join(ROOT, args.config), bench["top"])
+    fault = args.fault or bench_fault(runs)
     if not fault:
         print("FAIL no +sram_fault in the bench's BIST runs and no --fault given")
         return 1
