@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
 from model.detector import Correlator, detect  # noqa: E402
+from model.receiver import SLOPE_SHIFT  # noqa: E402
 from model.tables import window_centre, windows  # noqa: E402
 
 # Channel settings held for the whole run: four_fsk, data_mode
@@ -22,9 +23,10 @@ PRELOAD = 1
 DONE_ONLY = 2
 
 
-def tone_samples(rng, bins, amplitude):
+def tone_samples(rng, bins, amplitude, offset=None):
     tone = rng.randrange(4)
-    offset = rng.uniform(-0.6, 0.6) * bins / 8
+    if offset is None:
+        offset = rng.uniform(-0.6, 0.6) * bins / 8
     frequency = (2 * tone - 3) / 2 + offset
     start = rng.uniform(0, 2 * math.pi)
     samples = []
@@ -36,8 +38,29 @@ def tone_samples(rng, bins, amplitude):
     return samples
 
 
+# A window across two SHR symbols, one SHR tone, then the other
+def straddle_samples(rng, amplitude):
+    first, second = rng.choice([(0, 3), (3, 0), (1, 2), (2, 1)])
+    split = rng.randrange(2, 7)
+    start = rng.uniform(0, 2 * math.pi)
+    samples = []
+    for n in range(8):
+        frequency = (2 * (first if n < split else second) - 3) / 2
+        angle = start + 2 * math.pi * frequency * n / 8
+        i = int(round(amplitude * math.cos(angle) + rng.gauss(0, amplitude / 8)))
+        q = int(round(amplitude * math.sin(angle) + rng.gauss(0, amplitude / 8)))
+        samples.append((max(-512, min(511, i)), max(-512, min(511, q))))
+    return samples
+
+
 def random_samples(rng, bins):
-    kind = rng.randrange(10)
+    kind = rng.randrange(14)
+    if kind >= 12:
+        # 1.5 to 4 bins off, across the offset where the slope flags change
+        offset = rng.choice([-1, 1]) * rng.uniform(1.5, 4) / 8
+        return tone_samples(rng, bins, rng.choice([30, 200, 511]), offset)
+    if kind >= 10:
+        return straddle_samples(rng, rng.choice([30, 200, 511]))
     if kind == 0:
         return [(0, 0)] * 8
     if kind == 1:
@@ -53,7 +76,7 @@ def random_samples(rng, bins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bins", type=int, required=True)
-    parser.add_argument("--symbols", type=int, default=600)
+    parser.add_argument("--symbols", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     arguments = parser.parse_args()
@@ -66,6 +89,8 @@ def main():
     span_bins = [[b for b in range(bins) if -4 <= window_centre(bins, w) + b - centre <= 3]
                  for w in range(window_count)]
     rule_hits = {"span": 0, "shr tones": 0, "contrast": 0, "decision": 0}
+    flag_counts = {(four_fsk, flag, value): 0 for four_fsk in (0, 1)
+                   for flag in ("straddle", "slope up", "slope down") for value in (0, 1)}
     end_index = [rng.randrange(16) for _ in range(8)]
     stimulus = []
     expected = []
@@ -123,11 +148,19 @@ def main():
             s0, s1 = m3 - m0, 0
         else:
             s0, s1 = m2 - m1, 0
+
+        # SHR evidence of SYNC, from the centre magnitudes of the SHR
+        # tones and the decision's neighbour bins
+        low, high = (0, 3) if four_fsk else (1, 2)
+        straddle = abs(tone_mags[high] - tone_mags[low]) < top // 2
+        on_tone = decision == (high if tone_mags[high] >= tone_mags[low] else low)
+        slope = mags[lane + 1] - mags[lane - 1]
         return [best_tone, best_bin, mags[best], rank, decision, top,
                 mags[lane - 1], mags[lane + 1],
                 magnitude(half_re[decision], half_im[decision]),
                 magnitude(corr_re[lane] - half_re[decision], corr_im[lane] - half_im[decision]),
-                soft(s0, top), soft(s1, top), int(s0 >= 0), int(s1 >= 0)]
+                soft(s0, top), soft(s1, top), int(s0 >= 0), int(s1 >= 0),
+                int(straddle), int(on_tone and slope > top // 4), int(on_tone and -slope > top // 4)]
 
     # Search symbols only in SEARCH, where the data mode is off
     def symbol_flags(channel):
@@ -152,8 +185,27 @@ def main():
                  result.centre_mag, result.lower_mag, result.upper_mag,
                  result.first_half, result.second_half,
                  result.soft0, result.soft1, result.hard0, result.hard1]
-        if model != fields:
-            raise SystemExit(f"reference and model differ: {fields} {model}")
+
+        # The flags as the receiver model's SYNC rules form them. They
+        # are read only from SHR symbols, which are neither searched nor
+        # in data mode, and are written as 0 for the others.
+        shr = not search and not data_mode
+        if shr:
+            low, high = (0, 3) if four_fsk else (1, 2)
+            m = result.tone_mags
+            tone = high if result.hard0 else low
+            limit = result.centre_mag >> SLOPE_SHIFT
+            slope = result.upper_mag - result.lower_mag
+            flags = [int(abs(m[high] - m[low]) < (result.centre_mag >> 1)),
+                     int(result.decision == tone and slope > limit),
+                     int(result.decision == tone and -slope > limit)]
+            for name, value in zip(("straddle", "slope up", "slope down"), flags):
+                flag_counts[(four_fsk, name, value)] += 1
+        else:
+            flags = [0, 0, 0]
+            fields = fields[:-3] + flags
+        if model + flags != fields:
+            raise SystemExit(f"reference and model differ: {fields} {model + flags}")
 
         corr_re, corr_im, half_re, half_im = corr
         line = [channel]
@@ -161,7 +213,7 @@ def main():
             line += [int(corr_re[lane]), int(corr_im[lane])]
         for tone in range(4):
             line += [int(half_re[tone]), int(half_im[tone])]
-        expected.append(" ".join(str(f) for f in line + [search, window] + fields))
+        expected.append(" ".join(str(f) for f in line + [search, window] + fields + [int(shr)]))
 
     # Only the new eighths of a symbol are written, as the front end
     # does, so the window of a queued symbol is never overwritten.
@@ -219,8 +271,15 @@ def main():
         del rule_hits["span"]
     hits = ", ".join(f"{name} {count}" for name, count in rule_hits.items())
     print(f"{len(expected)} symbols, {bins} bins, rules that changed a result: {hits}")
+    for four_fsk in (1, 0):
+        counts = ", ".join(f"{name} {flag_counts[(four_fsk, name, 1)]} of "
+                           f"{flag_counts[(four_fsk, name, 0)] + flag_counts[(four_fsk, name, 1)]}"
+                           for name in ("straddle", "slope up", "slope down"))
+        print(f"{'4-FSK' if four_fsk else '2-FSK'} SHR symbols set {counts}")
     if min(rule_hits.values()) == 0:
         raise SystemExit("a search or decision rule was never exercised")
+    if min(flag_counts.values()) == 0:
+        raise SystemExit("an SHR flag was never 0 or never 1")
 
 
 if __name__ == "__main__":

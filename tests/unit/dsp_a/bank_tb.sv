@@ -7,7 +7,7 @@
 module bank_tb;
   import oneonta_pkg::*;
 
-  localparam int FIELDS   = 1 + 2 * LANES + 8 + 2 + 14;
+  localparam int FIELDS   = 1 + 2 * LANES + 8 + 2 + 18;
   localparam int MAXIMUM  = 4096;
 
   logic clk = 1'b0;
@@ -66,6 +66,11 @@ module bank_tb;
   logic [SOFT_BITS-1:0]  det_soft1;
   logic                  det_hard0;
   logic                  det_hard1;
+  logic [7:0]            det_edge_low;
+  logic [7:0]            det_edge_high;
+  logic                  det_straddle;
+  logic                  det_slope_up;
+  logic                  det_slope_down;
 
   sample_buffer u_buffer (
     .clk_a         (clk),
@@ -140,7 +145,12 @@ module bank_tb;
     .det_soft0           (det_soft0),
     .det_soft1           (det_soft1),
     .det_hard0           (det_hard0),
-    .det_hard1           (det_hard1)
+    .det_hard1           (det_hard1),
+    .det_edge_low        (det_edge_low),
+    .det_edge_high       (det_edge_high),
+    .det_straddle        (det_straddle),
+    .det_slope_up        (det_slope_up),
+    .det_slope_down      (det_slope_down)
   );
 
   // ==================================================================
@@ -318,6 +328,7 @@ module bank_tb;
   int corr_cycles [$];
   int largest_detector_delay;
   int search_symbols;
+  int shr_symbols [2];
 
   function automatic int signed_field(logic [CORR_BITS-1:0] value);
     return int'(signed'(value));
@@ -396,6 +407,14 @@ module bank_tb;
       check("soft1", det_index, int'(signed'(det_soft1)), expected[det_index][base + 11]);
       check("hard0", det_index, int'(det_hard0), expected[det_index][base + 12]);
       check("hard1", det_index, int'(det_hard1), expected[det_index][base + 13]);
+
+      // SHR evidence, on the symbols that SYNC reads it from
+      if (expected[det_index][base + 17] != 0) begin
+        check("straddle", det_index, int'(det_straddle), expected[det_index][base + 14]);
+        check("slope up", det_index, int'(det_slope_up), expected[det_index][base + 15]);
+        check("slope down", det_index, int'(det_slope_down), expected[det_index][base + 16]);
+        shr_symbols[channel_four_fsk[det_channel]]++;
+      end
       det_index++;
     end
 
@@ -408,8 +427,12 @@ module bank_tb;
       if (search_symbols == 0) begin
         check("search symbols", -1, 0, 1);
       end
-      $display("bank: %0d bins, %0d symbols (%0d search), %0d queued in bursts, largest latency %0d cycles, detector %0d cycles, %0d errors",
-               OFFSET_BINS, det_index, search_symbols, burst_symbols, largest_latency, largest_detector_delay, errors);
+      if (shr_symbols[0] == 0 || shr_symbols[1] == 0) begin
+        check("SHR symbols of both modulations", -1, 0, 1);
+      end
+      $display("bank: %0d bins, %0d symbols (%0d search, %0d 2-FSK and %0d 4-FSK SHR), %0d queued in bursts, largest latency %0d cycles, detector %0d cycles, %0d errors",
+               OFFSET_BINS, det_index, search_symbols, shr_symbols[0], shr_symbols[1], burst_symbols,
+               largest_latency, largest_detector_delay, errors);
       if (errors != 0) begin
         $fatal(1, "bank test failed");
       end
@@ -424,6 +447,7 @@ module bank_tb;
     largest_latency = 0;
     largest_detector_delay = 0;
     search_symbols  = 0;
+    shr_symbols     = '{0, 0};
   end
 
 endmodule

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
-from model.frontend import FrontEnd  # noqa: E402
+from model.frontend import DC_SHIFT, FrontEnd  # noqa: E402
 
 # Rate words: 200, 50, 100 and 150 ksym/s, two below the 50 ksym/s
 # word (one low enough that a retard takes the timing sum below 0)
@@ -19,6 +19,11 @@ from model.frontend import FrontEnd  # noqa: E402
 STEPS = [65536, 16384, 32768, 49152, 24575, 3000, 70000, 65536]
 GAINS = [64, 255, 10, 128, 64, 32, 64, 200]
 ADJUST_CODES = {0: 0, 8192: 1, -8192: 3}
+
+# Words come in runs with the DC hold flag up or down, of 1 to
+# HOLD_RUN words each, as frame control sends them for frames near and
+# away from the lower span edge.
+HOLD_RUN = 12
 
 
 def main():
@@ -39,13 +44,24 @@ def main():
     writes = [[] for _ in range(8)]
     symbols = [[] for _ in range(8)]
     stimulus = []
+    estimates = []
+    holding = [False] * 8
+    run_left = [0] * 8
+
+    def hold_flag(channel):
+        if run_left[channel] == 0:
+            holding[channel] = not holding[channel]
+            run_left[channel] = rng.randrange(1, HOLD_RUN + 1)
+        run_left[channel] -= 1
+        return holding[channel]
 
     def update_word(channel):
         freq = rng.randrange(65536) if rng.randrange(3) else rng.randrange(-400, 400) & 0xFFFF
+        hold = hold_flag(channel)
         if STEPS[channel] < 8192:
             # Short symbols and frequent retards take the timing sum of
             # this slow channel below 0 now and then
-            return freq, rng.choice([-8192, -8192, 0]), 4, word_steps[channel]
+            return freq, rng.choice([-8192, -8192, 0]), 4, word_steps[channel], hold
         adjust = rng.choice([0, 0, 8192, 8192, -8192])
         length = rng.choice([8, 8, 8, 6, 4, 5, 7, 9, 10, 11])
 
@@ -54,11 +70,15 @@ def main():
         if since_reset[channel] > 0 and STEPS[channel] >= 16384 and rng.randrange(4) == 0:
             word_steps[channel] = rng.choice([16384, 32768, 49152, 65536])
         since_reset[channel] += 1
-        return freq, adjust, length, word_steps[channel]
+        return freq, adjust, length, word_steps[channel], hold
 
     clamps = 0
     resets = 0
     step_changes = 0
+    held = 0
+    held_moves = 0
+    tracked_moves = 0
+    releases = 0
 
     for n in range(arguments.samples):
         channel = rng.choice([0, 1, 2, 3, 4, 5, 5, 5, 5, 6, 7])
@@ -69,9 +89,12 @@ def main():
         # channel, so none of this channel's writes is in flight.
         if n > 0 and stimulus[-1][1] != channel and rng.randrange(600) == 0:
             stimulus.append((rng.choice([0, 9]), channel, 0, 0, 1))
+            estimates.append((0, 0))
             unit.reset(STEPS[channel])
             word_steps[channel] = STEPS[channel]
             since_reset[channel] = 0
+            holding[channel] = False
+            run_left[channel] = 0
             resets += 1
             continue
 
@@ -90,7 +113,19 @@ def main():
         gap = rng.choice([0, 0, 0, 2, 5, 9, 9, 12, 30])
         stimulus.append((gap, channel, x_i, x_q, 0))
 
+        # The DC estimate when the sample is taken, and whether the hold
+        # kept it from a change
+        before = (unit.dc_i, unit.dc_q)
+        was_held = unit.hold
+        estimates.append(before)
+        would_move = x_i != unit.dc_i >> DC_SHIFT or x_q != unit.dc_q >> DC_SHIFT
         completed, sample_index, count = unit.sample(x_i, x_q)
+        if unit.hold:
+            held += 1
+            held_moves += would_move
+        elif (unit.dc_i, unit.dc_q) != before:
+            tracked_moves += 1
+        releases += was_held and not unit.hold
         for k in range(count):
             entry = (unit.write_index - count + k) & 15
             writes[channel].append((entry, unit.store_i[entry], unit.store_q[entry]))
@@ -102,7 +137,8 @@ def main():
                 step_changes += 1
             updates[channel].append(word)
             used[channel] += 1
-            unit.schedule(sample_index, *word)
+            freq, adjust, length, step, hold = word
+            unit.schedule(sample_index, freq, adjust, length, step, hold=hold)
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     with open(arguments.out / "frontend_config.txt", "w") as handle:
@@ -112,9 +148,9 @@ def main():
             handle.write(f"{gap} {channel} {x_i} {x_q} {reset}\n")
     with open(arguments.out / "frontend_updates.txt", "w") as handle:
         for channel in range(8):
-            for freq, adjust, length, step in updates[channel]:
+            for freq, adjust, length, step, hold in updates[channel]:
                 delay = rng.choice([20, 40, 60, 90, 150, 400])
-                handle.write(f"{channel} {freq} {ADJUST_CODES[adjust]} {length} {step} {delay}\n")
+                handle.write(f"{channel} {freq} {ADJUST_CODES[adjust]} {length} {step} {int(hold)} {delay}\n")
     with open(arguments.out / "frontend_writes.txt", "w") as handle:
         for channel in range(8):
             for entry, value_i, value_q in writes[channel]:
@@ -123,11 +159,19 @@ def main():
         for channel in range(8):
             for end_index in symbols[channel]:
                 handle.write(f"{channel} {end_index}\n")
+    with open(arguments.out / "frontend_dc.txt", "w") as handle:
+        for dc_i, dc_q in estimates:
+            handle.write(f"{dc_i} {dc_q}\n")
+        for unit in channels:
+            handle.write(f"{unit.dc_i} {unit.dc_q}\n")
     print(f"{len(stimulus)} samples, {sum(len(w) for w in writes)} writes, "
           f"{sum(len(s) for s in symbols)} symbols, {clamps} timing sums below 0, {resets} channel resets, "
-          f"{step_changes} rate changes")
+          f"{step_changes} rate changes, {held} samples with the DC estimate held "
+          f"({held_moves} that would have moved it), {tracked_moves} that moved it, {releases} releases")
     if step_changes == 0:
         raise SystemExit("no rate change")
+    if held_moves == 0 or tracked_moves == 0 or releases == 0:
+        raise SystemExit("the DC hold was not exercised")
 
 
 if __name__ == "__main__":

@@ -30,6 +30,7 @@ module frontend_tb;
   logic [FREQ_BITS-1:0]               update_freq;
   logic [1:0]                         update_adjust;
   logic [3:0]                         update_length;
+  logic                               update_hold;
   logic                               write_enable;
   logic [2:0]                         write_channel;
   logic [3:0]                         write_index;
@@ -56,6 +57,7 @@ module frontend_tb;
     .update_freq      (update_freq),
     .update_adjust    (update_adjust),
     .update_length    (update_length),
+    .update_hold      (update_hold),
     .write_enable     (write_enable),
     .write_channel    (write_channel),
     .write_index      (write_index),
@@ -79,10 +81,16 @@ module frontend_tb;
   logic [CHANNELS-1:0] channel_reset;
   int resets;
 
-  int update_words [CHANNELS][$];     // freq, adjust, length, step, delay in turn
+  int update_words [CHANNELS][$];     // freq, adjust, length, step, hold, delay in turn
   int config_step [CHANNELS];
   int expected_writes [CHANNELS][$];  // index, i, q in turn
   int expected_symbols [CHANNELS][$];
+
+  // model DC estimates when each sample is taken, and at the end
+  int dc_expected_i [MAXIMUM];
+  int dc_expected_q [MAXIMUM];
+  int dc_final_i [CHANNELS];
+  int dc_final_q [CHANNELS];
 
   initial begin
     int handle;
@@ -92,6 +100,7 @@ module frontend_tb;
     int d;
     int e;
     int f;
+    int g;
     int time_now;
 
     handle = $fopen("frontend_config.txt", "r");
@@ -119,11 +128,12 @@ module frontend_tb;
     $fclose(handle);
 
     handle = $fopen("frontend_updates.txt", "r");
-    while ($fscanf(handle, "%d %d %d %d %d %d", a, b, c, d, f, e) == 6) begin
+    while ($fscanf(handle, "%d %d %d %d %d %d %d", a, b, c, d, f, g, e) == 7) begin
       update_words[a].push_back(b);
       update_words[a].push_back(c);
       update_words[a].push_back(d);
       update_words[a].push_back(f);
+      update_words[a].push_back(g);
       update_words[a].push_back(e);
     end
     $fclose(handle);
@@ -141,6 +151,15 @@ module frontend_tb;
       expected_symbols[a].push_back(b);
     end
     $fclose(handle);
+
+    handle = $fopen("frontend_dc.txt", "r");
+    for (int n = 0; n < sample_count; n++) begin
+      void'($fscanf(handle, "%d %d", dc_expected_i[n], dc_expected_q[n]));
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      void'($fscanf(handle, "%d %d", dc_final_i[ch], dc_final_q[ch]));
+    end
+    $fclose(handle);
   end
 
   // ==================================================================
@@ -150,7 +169,7 @@ module frontend_tb;
   int cycle;
   int head;
   int due_time [$];
-  int due_word [$];   // channel, freq, adjust, length packed in turn
+  int due_word [$];   // channel, freq, adjust, length, hold packed in turn
   int errors;
   int waits;
   int double_writes;
@@ -158,6 +177,13 @@ module frontend_tb;
   int last_write_channel;
   int last_write_cycle;
   int next_step [CHANNELS];
+  int dc_checked;
+
+  // DC estimate of a channel, read inside the front end
+  function automatic int dc_estimate(int channel, bit quadrature);
+    return quadrature ? int'(signed'(u_frontend.state[channel].dc_q))
+                      : int'(signed'(u_frontend.state[channel].dc_i));
+  endfunction
 
   task automatic check(string name, int channel, int actual, int wanted);
     if (actual != wanted) begin
@@ -189,6 +215,8 @@ module frontend_tb;
     update_freq    = '0;
     update_adjust  = '0;
     update_length  = '0;
+    update_hold    = 1'b0;
+    dc_checked     = 0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
   end
@@ -197,10 +225,17 @@ module frontend_tb;
     if (rst_n) begin
       cycle++;
 
-      // Intake
+      // Intake. The channel's previous sample has updated the DC
+      // estimate by the time the next one is taken.
       if (sample_take) begin
         if (sample_reset[head] != 0) begin
           resets++;
+        end else begin
+          check("dc_i at the take", sample_channel[head], dc_estimate(sample_channel[head], 0),
+                dc_expected_i[head]);
+          check("dc_q at the take", sample_channel[head], dc_estimate(sample_channel[head], 1),
+                dc_expected_q[head]);
+          dc_checked++;
         end
         if (cycle - last_take < 8) begin
           check("cycles between takes", sample_channel[head], cycle - last_take, 8);
@@ -242,13 +277,14 @@ module frontend_tb;
         end
         // The setting takes its new rate word at once, ahead of the
         // corrected word, as frame control does.
-        if (update_words[ch].size() >= 5) begin
+        if (update_words[ch].size() >= 6) begin
           int word;
           due_word.push_back(ch);
           due_word.push_back(update_words[ch].pop_front());
           due_word.push_back(update_words[ch].pop_front());
           due_word.push_back(update_words[ch].pop_front());
           next_step[ch] = update_words[ch].pop_front();
+          due_word.push_back(update_words[ch].pop_front());
           word = update_words[ch].pop_front();
           due_time.push_back(cycle + word);
         end
@@ -273,10 +309,10 @@ module frontend_tb;
           next_step[sample_channel[head]]     = config_step[sample_channel[head]];
           channel_step[sample_channel[head]]  = STEP_BITS'(config_step[sample_channel[head]]);
           for (int k = due_time.size() - 1; k >= 0; k--) begin
-            if (due_word[4 * k] == sample_channel[head]) begin
+            if (due_word[5 * k] == sample_channel[head]) begin
               due_time.delete(k);
-              for (int r = 0; r < 4; r++) begin
-                due_word.delete(4 * k);
+              for (int r = 0; r < 5; r++) begin
+                due_word.delete(5 * k);
               end
             end
           end
@@ -288,13 +324,14 @@ module frontend_tb;
       for (int k = 0; k < due_time.size(); k++) begin
         if (due_time[k] <= cycle) begin
           update_valid   = 1'b1;
-          update_channel = 3'(due_word[4 * k]);
-          update_freq    = FREQ_BITS'(due_word[4 * k + 1]);
-          update_adjust  = 2'(due_word[4 * k + 2]);
-          update_length  = 4'(due_word[4 * k + 3]);
+          update_channel = 3'(due_word[5 * k]);
+          update_freq    = FREQ_BITS'(due_word[5 * k + 1]);
+          update_adjust  = 2'(due_word[5 * k + 2]);
+          update_length  = 4'(due_word[5 * k + 3]);
+          update_hold    = 1'(due_word[5 * k + 4]);
           due_time.delete(k);
-          for (int r = 0; r < 4; r++) begin
-            due_word.delete(4 * k);
+          for (int r = 0; r < 5; r++) begin
+            due_word.delete(5 * k);
           end
           break;
         end
@@ -310,6 +347,8 @@ module frontend_tb;
         for (int ch = 0; ch < CHANNELS; ch++) begin
           check("writes left", ch, expected_writes[ch].size() / 3, 0);
           check("symbols left", ch, expected_symbols[ch].size(), 0);
+          check("dc_i at the end", ch, dc_estimate(ch, 0), dc_final_i[ch]);
+          check("dc_q at the end", ch, dc_estimate(ch, 1), dc_final_q[ch]);
         end
         if (double_writes == 0) begin
           check("double writes seen", -1, 0, 1);
@@ -317,8 +356,8 @@ module frontend_tb;
         if (waits == 0) begin
           check("waits for a word", -1, 0, 1);
         end
-        $display("frontend: %0d samples in %0d cycles, %0d double writes, %0d cycles waiting, %0d channel resets, %0d errors",
-                 sample_count, cycle, double_writes, waits, resets, errors);
+        $display("frontend: %0d samples in %0d cycles, %0d double writes, %0d cycles waiting, %0d channel resets, %0d DC estimates checked, %0d errors",
+                 sample_count, cycle, double_writes, waits, resets, dc_checked, errors);
         if (errors != 0) begin
           $fatal(1, "front-end test failed");
         end

@@ -30,11 +30,13 @@ module carrier_loop_tb;
   logic [1:0]                          command;
   logic signed [5:0]                   command_offset;
   logic [3:0]                          command_length;
+  logic                                command_hold;
   logic                                update_valid;
   logic [2:0]                          update_channel;
   logic [FREQ_BITS-1:0]                update_freq;
   logic [1:0]                          update_adjust;
   logic [3:0]                          update_length;
+  logic                                update_hold;
   logic [STAMP_BITS-1:0]               cycle_count;
   logic                                latency_valid;
   logic [STAMP_BITS-1:0]               latency;
@@ -59,11 +61,13 @@ module carrier_loop_tb;
     .command            (command),
     .command_offset     (command_offset),
     .command_length     (command_length),
+    .command_hold       (command_hold),
     .update_valid       (update_valid),
     .update_channel     (update_channel),
     .update_freq        (update_freq),
     .update_adjust      (update_adjust),
     .update_length      (update_length),
+    .update_hold        (update_hold),
     .cycle_count        (cycle_count),
     .latency_valid      (latency_valid),
     .latency            (latency)
@@ -86,6 +90,7 @@ module carrier_loop_tb;
     int freq;
     int adjust;
     int length;
+    int hold;
     int stamp;
     int det_cycle;
   } word_t;
@@ -98,6 +103,7 @@ module carrier_loop_tb;
     int order;
     int offset;
     int length;
+    int hold;
     int decision;
     int centre;
     int lower;
@@ -119,6 +125,7 @@ module carrier_loop_tb;
   int advances = 0;
   int wraps    = 0;
   int late     = 0;
+  int holds [3][2];
 
   function automatic int sign(input int value);
     return value > 0 ? 1 : (value < 0 ? -1 : 0);
@@ -145,6 +152,8 @@ module carrier_loop_tb;
     word.ch     = ch;
     word.adjust = 0;
     word.length = symbol.length;
+    word.hold   = symbol.hold;
+    holds[symbol.order][symbol.hold]++;
     if (symbol.order == LOOP_TRACK) begin
       ef    = sign(symbol.upper - symbol.lower);
       limit = step >>> 4;
@@ -220,6 +229,7 @@ module carrier_loop_tb;
       command         <= 2'(pending[pick].order);
       command_offset  <= 6'(pending[pick].offset);
       command_length  <= 4'(pending[pick].length);
+      command_hold    <= 1'(pending[pick].hold);
       expected.push_back(model_step(pending[pick]));
       pending.delete(pick);
     end
@@ -248,10 +258,11 @@ module carrier_loop_tb;
       end else begin
         want = expected.pop_front();
         if (int'(update_channel) != want.ch || int'(update_freq) != want.freq
-            || int'(update_adjust) != want.adjust || int'(update_length) != want.length) begin
-          $error("cycle %0d: got ch %0d freq %0d adj %0d len %0d, want ch %0d freq %0d adj %0d len %0d",
-                 cycle, update_channel, update_freq, update_adjust, update_length,
-                 want.ch, want.freq, want.adjust, want.length);
+            || int'(update_adjust) != want.adjust || int'(update_length) != want.length
+            || int'(update_hold) != want.hold) begin
+          $error("cycle %0d: got ch %0d freq %0d adj %0d len %0d hold %0d, want ch %0d freq %0d adj %0d len %0d hold %0d",
+                 cycle, update_channel, update_freq, update_adjust, update_length, update_hold,
+                 want.ch, want.freq, want.adjust, want.length, want.hold);
           errors++;
         end
         measured = reported.pop_front();
@@ -329,6 +340,10 @@ module carrier_loop_tb;
     symbol.det_cycle = cycle;
     symbol.due       = cycle + delay;
     symbol.order     = next_order(ch, symbol.offset, symbol.length);
+
+    // The loop carries the DC hold flag of every command, whatever
+    // the command.
+    symbol.hold = $urandom_range(0, 1);
 
     det_valid           <= 1'b1;
     det_channel         <= 3'(ch);
@@ -410,8 +425,16 @@ module carrier_loop_tb;
              retards, advances, clamps, wraps, late);
       errors++;
     end
-    $display("carrier_loop_tb OFFSET_BINS=%0d: %0d updates checked, %0d retards, %0d advances, %0d clamps, %0d wraps, %0d passed, worst latency %0d",
-             OFFSET_BINS, checked, retards, advances, clamps, wraps, late, worst_total);
+    for (int order = 0; order < 3; order++) begin
+      if (holds[order][0] < 5 || holds[order][1] < 5) begin
+        $error("weak stimulus: command %0d sent %0d words without hold, %0d with", order,
+               holds[order][0], holds[order][1]);
+        errors++;
+      end
+    end
+    $display("carrier_loop_tb OFFSET_BINS=%0d: %0d updates checked, %0d retards, %0d advances, %0d clamps, %0d wraps, %0d passed, worst latency %0d, %0d with hold",
+             OFFSET_BINS, checked, retards, advances, clamps, wraps, late, worst_total,
+             holds[0][1] + holds[1][1] + holds[2][1]);
     if (errors != 0) begin
       $fatal(1, "carrier_loop_tb FAILED with %0d errors", errors);
     end

@@ -13,12 +13,17 @@ module frame_control_tb;
   localparam int HIGH      = 8 * THRESHOLD;
   localparam int START     = WINDOWS > 1 ? 8 : 6;
 
+  // channels of the SYNC step cases
+  localparam int TWO_FSK   = 1;
+  localparam int FOUR_FSK  = 5;
+
   logic clk = 1'b0;
   logic rst_n;
 
   always #5 clk = ~clk;
 
   logic [CHANNELS-1:0]                channel_reset;
+  logic                               backend_reset;
   logic [CHANNELS-1:0][STEP_BITS-1:0] config_step;
   logic [CHANNELS-1:0]                config_four_fsk;
   logic [CHANNELS-1:0]                config_fec_rsc;
@@ -38,15 +43,22 @@ module frame_control_tb;
   logic [3:0]                         det_best_bin;
   logic [MAG_BITS-1:0]                det_best_mag;
   logic [MAG_BITS-1:0]                det_best_rank;
+  logic [1:0]                         det_decision;
   logic [SOFT_BITS-1:0]               det_soft0;
   logic [SOFT_BITS-1:0]               det_soft1;
   logic                               det_hard0;
   logic                               det_hard1;
+  logic [7:0]                         det_edge_low;
+  logic [7:0]                         det_edge_high;
+  logic                               det_straddle;
+  logic                               det_slope_up;
+  logic                               det_slope_down;
   logic                               command_valid;
   logic [2:0]                         command_channel;
   logic [1:0]                         command;
   logic signed [5:0]                  command_offset;
   logic [3:0]                         command_length;
+  logic                               command_hold;
   logic                               bit_valid;
   logic [2:0]                         bit_channel;
   logic                               bit_value;
@@ -66,12 +78,15 @@ module frame_control_tb;
   logic                               phr_coded;
   logic [1:0]                         phr_switch_entry;
   logic                               phr_switch_rsc;
+  logic                               refused_valid;
+  logic [2:0]                         refused_channel;
 
   frame_control dut (
     .clk_a              (clk),
     .clk_b              (clk),
     .rst_n              (rst_n),
     .channel_reset      (channel_reset),
+    .backend_reset      (backend_reset),
     .config_step        (config_step),
     .config_four_fsk    (config_four_fsk),
     .config_fec_rsc     (config_fec_rsc),
@@ -91,15 +106,22 @@ module frame_control_tb;
     .det_best_bin       (det_best_bin),
     .det_best_mag       (det_best_mag),
     .det_best_rank      (det_best_rank),
+    .det_decision       (det_decision),
     .det_soft0          (det_soft0),
     .det_soft1          (det_soft1),
     .det_hard0          (det_hard0),
     .det_hard1          (det_hard1),
+    .det_edge_low       (det_edge_low),
+    .det_edge_high      (det_edge_high),
+    .det_straddle       (det_straddle),
+    .det_slope_up       (det_slope_up),
+    .det_slope_down     (det_slope_down),
     .command_valid      (command_valid),
     .command_channel    (command_channel),
     .command            (command),
     .command_offset     (command_offset),
     .command_length     (command_length),
+    .command_hold       (command_hold),
     .bit_valid          (bit_valid),
     .bit_channel        (bit_channel),
     .bit_value          (bit_value),
@@ -118,7 +140,9 @@ module frame_control_tb;
     .phr_length         (phr_length),
     .phr_coded          (phr_coded),
     .phr_switch_entry   (phr_switch_entry),
-    .phr_switch_rsc     (phr_switch_rsc)
+    .phr_switch_rsc     (phr_switch_rsc),
+    .refused_valid      (refused_valid),
+    .refused_channel    (refused_channel)
   );
 
   int cycle  = 0;
@@ -140,6 +164,7 @@ module frame_control_tb;
     int offset;
     int length;
     int step;
+    int hold;
   } order_t;
 
   typedef struct {
@@ -155,11 +180,13 @@ module frame_control_tb;
   bit_t   bits[$];
   int     end_channels[$];
   int     end_counts[$];
+  int     refused = 0;
 
   always @(negedge clk) begin
     if (command_valid) begin
       orders.push_back('{cycle, int'(command_channel), int'(command), int'(command_offset),
-                         int'(command_length), int'(channel_step[command_channel])});
+                         int'(command_length), int'(channel_step[command_channel]),
+                         int'(command_hold)});
     end
     if (bit_valid) begin
       bits.push_back('{cycle, int'(bit_channel), 0, int'(bit_value), int'(bit_first), 0});
@@ -175,6 +202,9 @@ module frame_control_tb;
     if (code_end_valid) begin
       end_channels.push_back(int'(code_end_channel));
       end_counts.push_back(int'(code_end_count));
+    end
+    if (refused_valid) begin
+      refused++;
     end
   end
 
@@ -201,12 +231,31 @@ module frame_control_tb;
     return index % 4 == 0 ? START : 6;
   endfunction
 
+  // search window that holds the bin of an offset
+  function automatic bit window_holds(input int window, input int offset);
+    int bin;
+    bin = offset - window_offset(window) + CENTRE_BIN;
+    return bin >= 0 && bin < OFFSET_BINS;
+  endfunction
+
+  // SHR tone of a hard bit, t3 or t0 in 4-FSK, t2 or t1 in 2-FSK
+  function automatic int shr_tone(input int ch, input int hard);
+    if (channel_four_fsk[ch]) begin
+      return hard != 0 ? 3 : 0;
+    end
+    return hard != 0 ? 2 : 1;
+  endfunction
+
   // end positions in eighths, from the lengths commanded
   int length_now [CHANNELS];
   int end_now    [CHANNELS];
 
   order_t last_order;
   int     last_end;
+
+  // offset of each channel's last ACQUIRE command, and the hold flags seen
+  int acquired [CHANNELS];
+  int holds    [3][2];
 
   // rank of the next symbol, or -1 for its M*
   int next_rank = -1;
@@ -225,7 +274,7 @@ module frame_control_tb;
       end
     end
     check(found == 1, $sformatf("channel %0d %s gave %0d commands", ch, what, found));
-    last_order = '{0, 0, -1, 0, 0, 0};
+    last_order = '{0, 0, -1, 0, 0, 0, 0};
     for (int i = 0; i < orders.size(); i++) begin
       if (orders[i].ch == ch) begin
         last_order = orders[i];
@@ -235,11 +284,26 @@ module frame_control_tb;
     end
     check(last_order.cycle - sent < 6, $sformatf("command %0d cycles late", last_order.cycle - sent));
     length_now[ch] = last_order.length;
+
+    // DC hold, for ACQUIRE and TRACK near the lower span edge
+    if (last_order.order >= 0) begin
+      if (last_order.order == LOOP_ACQUIRE) begin
+        acquired[ch] = last_order.offset;
+      end
+      check(last_order.hold == int'(last_order.order != LOOP_SEARCH && acquired[ch] <= -3),
+            $sformatf("channel %0d %s: command %0d hold %0d, last ACQUIRE offset %0d", ch, what,
+                      last_order.order, last_order.hold, acquired[ch]));
+      holds[last_order.order][last_order.hold != 0]++;
+    end
   endtask
 
-  // One detector output, then the single command it must produce.
+  // One detector output, then the single command it must produce. The
+  // decision is the SHR tone of hard0 unless given, and a slope of +1
+  // or -1 sets det_slope_up or det_slope_down.
   task automatic symbol(input int ch, input int bin, input int mag, input int hard0,
-                        input int hard1, input int soft0, input int soft1);
+                        input int hard1, input int soft0, input int soft1,
+                        input int decision = -1, input bit straddle = 1'b0, input int slope = 0,
+                        input int edge_low = 0, input int edge_high = 0);
     int sent;
     int found;
     int pair;
@@ -262,6 +326,12 @@ module frame_control_tb;
     det_hard1     <= 1'(hard1);
     det_soft0     <= SOFT_BITS'(soft0);
     det_soft1     <= SOFT_BITS'(soft1);
+    det_decision  <= 2'(decision < 0 ? shr_tone(ch, hard0) : decision);
+    det_straddle  <= straddle;
+    det_slope_up  <= slope > 0;
+    det_slope_down <= slope < 0;
+    det_edge_low  <= 8'(edge_low);
+    det_edge_high <= 8'(edge_high);
     @(negedge clk);
     det_valid <= 1'b0;
     repeat (8) @(negedge clk);
@@ -315,16 +385,185 @@ module frame_control_tb;
     end
   endtask
 
+  // ==================================================================
+  // SYNC rules
+  // ==================================================================
+
+  localparam int RULE_TRACK   = 0;
+  localparam int RULE_SFD     = 1;
+  localparam int RULE_WEAK    = 2;
+  localparam int RULE_TIMING  = 3;
+  localparam int RULE_BIN     = 4;
+  localparam int RULE_RUN     = 5;
+  localparam int RULE_REPEAT  = 6;
+  localparam int RULE_TIMEOUT = 7;
+  localparam int RULE_HALF    = 8;
+
+  typedef struct {
+    int order;
+    int offset;
+    int length;
+    int state;
+    int rule;
+  } expected_t;
+
+  // Reference state of each channel in SYNC, with the evidence counts
+  // of rules 2, 3 and 7
+  int shr_register     [CHANNELS];
+  int shr_taken        [CHANNELS];
+  int shr_timeout      [CHANNELS];
+  bit shr_matched      [CHANNELS];
+  int shr_repeats      [CHANNELS];
+  int shr_offset       [CHANNELS];
+  int straddles        [CHANNELS];
+  bit straddle_stepped [CHANNELS];
+  int slope_count      [CHANNELS];
+  int half_up          [CHANNELS];
+  int half_down        [CHANNELS];
+  bit restart_due      [CHANNELS];
+  int rules_seen       [9];
+  int edge_moves = 0;
+
+  function automatic void evidence_clear(input int ch);
+    straddles[ch]   = 0;
+    slope_count[ch] = 0;
+    half_up[ch]     = 0;
+    half_down[ch]   = 0;
+  endfunction
+
+  // An acquisition or a timing step starts the SHR afresh.
+  function automatic void sync_start(input int ch, input int offset);
+    shr_register[ch] = 0;
+    shr_taken[ch]    = 0;
+    shr_timeout[ch]  = 0;
+    shr_matched[ch]  = 1'b0;
+    shr_repeats[ch]  = 0;
+    shr_offset[ch]   = offset;
+    evidence_clear(ch);
+  endfunction
+
+  function automatic expected_t sync_leave(input int rule);
+    expected_t result;
+    result = '{LOOP_SEARCH, window_offset(0), START, STATE_SEARCH, rule};
+    return result;
+  endfunction
+
+  // Expected command of one SYNC symbol. An SFD match comes first, then
+  // rules 1 to 7 in order, and the first that leaves SYNC or steps ends
+  // the symbol.
+  function automatic expected_t sync_rules(input int ch, input int hard, input int decision,
+                                           input bit straddle, input int slope, input int mag);
+    expected_t result;
+    int        newest;
+    int        target;
+    int        direction;
+    result = '{LOOP_TRACK, 0, 8, STATE_SYNC, RULE_TRACK};
+    shr_register[ch] = ((shr_register[ch] << 1) | hard) & 'hFFFF;
+    shr_taken[ch]++;
+    if (shr_register[ch] == int'(SFD_UNCODED) || shr_register[ch] == int'(SFD_CODED)) begin
+      result.state = STATE_PHR;
+      result.rule  = RULE_SFD;
+      return result;
+    end
+
+    // 1, weak symbol
+    if ((mag >>> 3) < THRESHOLD) begin
+      return sync_leave(RULE_WEAK);
+    end
+
+    // 2, timing step
+    if (!straddle_stepped[ch] && !shr_matched[ch]) begin
+      straddles[ch] = straddle ? straddles[ch] + 1 : 0;
+      if (straddles[ch] == 2) begin
+        straddle_stepped[ch] = 1'b1;
+        sync_start(ch, shr_offset[ch]);
+        result = '{LOOP_ACQUIRE, shr_offset[ch], 4, STATE_SYNC, RULE_TIMING};
+        return result;
+      end
+    end
+
+    // 3, bin step
+    slope_count[ch] += slope;
+    if (slope_count[ch] == 3 || slope_count[ch] == -3) begin
+      target = shr_offset[ch] + slope_count[ch] / 3;
+      evidence_clear(ch);
+      if (target >= -4 && target <= 3) begin
+        shr_offset[ch] = target;
+        result = '{LOOP_ACQUIRE, target, 8, STATE_SYNC, RULE_BIN};
+        return result;
+      end
+    end
+
+    // 4, six equal bits
+    newest = shr_register[ch] & 'h3F;
+    if (shr_taken[ch] >= 6 && (newest == 0 || newest == 'h3F)) begin
+      return sync_leave(RULE_RUN);
+    end
+
+    // 5, repeats before the first match
+    if (!shr_matched[ch] && shr_taken[ch] >= 2
+        && ((shr_register[ch] >> 1) & 1) == (shr_register[ch] & 1)) begin
+      shr_repeats[ch]++;
+      if (shr_repeats[ch] == 2) begin
+        return sync_leave(RULE_REPEAT);
+      end
+    end
+
+    // 6, match and timeout
+    if ((shr_register[ch] & 'hFF) == 'h55 || (shr_register[ch] & 'hFF) == 'hAA) begin
+      shr_timeout[ch] = 0;
+      shr_matched[ch] = 1'b1;
+    end else begin
+      shr_timeout[ch]++;
+      if (shr_timeout[ch] == 32 || (!shr_matched[ch] && shr_timeout[ch] == 10)) begin
+        return sync_leave(RULE_TIMEOUT);
+      end
+    end
+
+    // 7, half-cycle step
+    if (channel_four_fsk[ch]) begin
+      if (hard == 0 && decision == 1) begin
+        half_up[ch]++;
+      end else if (hard == 1 && decision == 2) begin
+        half_down[ch]++;
+      end
+      if (half_up[ch] == 3 || half_down[ch] == 3) begin
+        direction = half_up[ch] == 3 ? 1 : -1;
+        target    = shr_offset[ch] + 4 * direction;
+        if (target < -4 || target > 3) begin
+          target = shr_offset[ch] + 2 * direction;
+          target = target < -4 ? -4 : (target > 3 ? 3 : target);
+        end
+        evidence_clear(ch);
+        if (target != shr_offset[ch]) begin
+          shr_offset[ch] = target;
+          result = '{LOOP_ACQUIRE, target, 8, STATE_SYNC, RULE_HALF};
+          return result;
+        end
+      end
+    end
+    return result;
+  endfunction
+
   // A search round. The symbol at index take, if any, has the largest
   // rank. Every symbol of the first window passes the threshold but
   // the one at index failing, if any; later windows are not tested.
   // The first round after a return from SYNC is refused however it
-  // passes.
+  // passes. The edge lanes are 0 (edges 0), larger at offset -4 (1),
+  // larger at +3 (2), equal (3) or random (4), and a window without the
+  // bin of an edge gives 0 there, as the detector does.
   task automatic search_round(input int ch, input int take, input int bin, input int failing = -1,
-                              input bit refused = 1'b0);
+                              input bit refused = 1'b0, input int edges = 0);
     int take_end;
     int mag;
     int use_bin;
+    int low;
+    int high;
+    int low_most;
+    int high_most;
+    int taken;
+    low_most  = 0;
+    high_most = 0;
     for (int i = 0; i < ROUND; i++) begin
       if (i == failing) begin
         mag = LOW;
@@ -335,9 +574,20 @@ module frame_control_tb;
       end
       next_rank = i == take ? 60000 + $urandom_range(0, 50) : $urandom_range(0, 50000);
       use_bin   = i == take ? bin : $urandom_range(0, OFFSET_BINS - 1);
+      case (edges)
+        1:       begin low = $urandom_range(100, 255); high = $urandom_range(0, 99);    end
+        2:       begin low = $urandom_range(0, 99);    high = $urandom_range(100, 255); end
+        3:       begin low = 60;                       high = 60;                       end
+        4:       begin low = $urandom_range(0, 255);   high = $urandom_range(0, 255);   end
+        default: begin low = 0;                        high = 0;                        end
+      endcase
+      low  = window_holds(i / 4, -4) ? low : 0;
+      high = window_holds(i / 4, 3) ? high : 0;
+      low_most  = low > low_most ? low : low_most;
+      high_most = high > high_most ? high : high_most;
       check(channel_search[ch] && channel_window[ch] == (WINDOWS > 1 && i >= 4),
             $sformatf("search %0d: search %0d window %0d", i, channel_search[ch], channel_window[ch]));
-      symbol(ch, use_bin, mag, 0, 0, 0, 0);
+      symbol(ch, use_bin, mag, 0, 0, 0, 0, -1, 1'b0, 0, low, high);
       next_rank = -1;
       if (i == take) begin
         take_end = last_end;
@@ -347,10 +597,22 @@ module frame_control_tb;
                      $sformatf("search %0d", i));
         expect_state(ch, STATE_SEARCH, "in round");
       end else if (take >= 0 && failing < 0 && !refused) begin
-        expect_order(LOOP_ACQUIRE, window_offset(take / 4) + bin - CENTRE_BIN,
-                     ((take_end - last_end - 4 + 16) % 8) + 4, "acquire");
+        // A 2-FSK round taken at one edge moves to the other when that
+        // edge's lane was larger.
+        taken = window_offset(take / 4) + bin - CENTRE_BIN;
+        if (!channel_four_fsk[ch] && taken == 3 && low_most > high_most) begin
+          taken = -4;
+          edge_moves++;
+        end else if (!channel_four_fsk[ch] && taken == -4 && high_most > low_most) begin
+          taken = 3;
+          edge_moves++;
+        end
+        expect_order(LOOP_ACQUIRE, taken, ((take_end - last_end - 4 + 16) % 8) + 4,
+                     $sformatf("acquire, edge lanes %0d and %0d", low_most, high_most));
         expect_state(ch, STATE_SYNC, "after acquisition");
         check(!channel_search[ch], "tracking after acquisition");
+        sync_start(ch, taken);
+        straddle_stepped[ch] = 1'b0;
       end else begin
         expect_order(LOOP_SEARCH, window_offset(0), START, "round end");
         expect_state(ch, STATE_SEARCH, "after a failed round");
@@ -450,6 +712,49 @@ module frame_control_tb;
     search_round(ch, 0, 1, -1, 1'b1);
   endtask
 
+  // One SHR symbol, checked against the SYNC rules
+  task automatic shr(input int ch, input int hard, input bit straddle = 1'b0, input int slope = 0,
+                     input int decision = -1, input int mag = 5000);
+    expected_t want;
+    want = sync_rules(ch, hard, decision < 0 ? shr_tone(ch, hard) : decision, straddle, slope, mag);
+    symbol(ch, CENTRE_BIN, mag, hard, 0, 0, 0, decision, straddle, slope);
+    expect_order(want.order, want.offset, want.length,
+                 $sformatf("channel %0d SHR bit %0d, rule %0d", ch, shr_taken[ch], want.rule));
+    expect_state(ch, want.state, $sformatf("channel %0d SHR bit, rule %0d", ch, want.rule));
+    if (want.state == STATE_SEARCH) begin
+      restart_due[ch] = 1'b1;
+    end
+    rules_seen[want.rule]++;
+  endtask
+
+  task automatic alternate(input int ch, input int count, input int first);
+    for (int i = 0; i < count; i++) begin
+      shr(ch, (first + i) % 2);
+    end
+  endtask
+
+  task automatic weak_symbol(input int ch);
+    shr(ch, 0, 1'b0, 0, -1, LOW);
+  endtask
+
+  // A round taken at an offset, after the refused round that follows a
+  // return from SYNC
+  task automatic acquire_at(input int ch, input int offset, input int edges = 0);
+    int window;
+    if (restart_due[ch]) begin
+      search_round(ch, 0, CENTRE_BIN, -1, 1'b1);
+      restart_due[ch] = 1'b0;
+    end
+    window = 0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (window_holds(w, offset)) begin
+        window = w;
+      end
+    end
+    search_round(ch, 4 * window + $urandom_range(0, 3), offset - window_offset(window) + CENTRE_BIN,
+                 -1, 1'b0, edges);
+  endtask
+
   // Channel 3's round runs beside channel 0's, its symbols 5 cycles
   // behind.
   event second_start;
@@ -470,13 +775,15 @@ module frame_control_tb;
   int            sent_bits;
   int            start;
   int            settle;
+  int            hard;
 
   initial begin
     rst_n               = 1'b0;
     det_valid           = 1'b0;
     phr_valid           = 1'b0;
+    backend_reset       = 1'b0;
     channel_reset       = '1;
-    config_four_fsk     = 8'b0000_1000;
+    config_four_fsk     = 8'b0010_1000;
     config_fec_rsc      = 8'b0000_1000;
     mode_table_four_fsk = 4'b0100;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -487,6 +794,8 @@ module frame_control_tb;
       frame_bits[c]       = 0;
       frame_coded[c]      = 0;
       deferred[c]         = 1'b0;
+      acquired[c]         = 0;
+      restart_due[c]      = 1'b0;
     end
     for (int e = 0; e < 4; e++) begin
       mode_table_step[e] = STEP_BITS'(20000 + 7 * e);
@@ -803,10 +1112,331 @@ module frame_control_tb;
     -> second_start;
     search_round(0, 1, 2);
     wait (second_done);
+    $display("interleaved channels done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Edge lanes and the DC hold
+    // ----------------------------------------------------------------
+
+    // 2-FSK rounds at an edge move to the other edge on its larger lane
+    acquire_at(TWO_FSK, 3, 1);
+    weak_symbol(TWO_FSK);
+    acquire_at(TWO_FSK, -4, 2);
+    weak_symbol(TWO_FSK);
+    acquire_at(TWO_FSK, 3, 2);
+    weak_symbol(TWO_FSK);
+    acquire_at(TWO_FSK, -4, 1);
+    weak_symbol(TWO_FSK);
+    acquire_at(TWO_FSK, 3, 3);
+    weak_symbol(TWO_FSK);
+    acquire_at(TWO_FSK, 0, 1);
+    weak_symbol(TWO_FSK);
+    acquire_at(FOUR_FSK, 3, 1);
+    weak_symbol(FOUR_FSK);
+    acquire_at(FOUR_FSK, -4, 2);
+    weak_symbol(FOUR_FSK);
+    for (int i = 0; i < 6; i++) begin
+      acquire_at(TWO_FSK, $urandom_range(0, 1) != 0 ? 3 : -4, 4);
+      weak_symbol(TWO_FSK);
+    end
+
+    // hold flag of the commands at every offset
+    for (int offset = -4; offset <= 3; offset++) begin
+      acquire_at(TWO_FSK, offset);
+      alternate(TWO_FSK, 3, 1);
+      weak_symbol(TWO_FSK);
+    end
+
+    // An uncoded frame at -4, its SFD completed on a symbol that also
+    // brings the bin count to 3. The SFD comes first.
+    acquire_at(TWO_FSK, -4);
+    alternate(TWO_FSK, 22, 1);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    frame_bits[TWO_FSK]  = 0;
+    frame_coded[TWO_FSK] = 0;
+    for (int i = 15; i > 0; i--) begin
+      shr(TWO_FSK, int'(SFD_UNCODED[i]));
+    end
+    shr(TWO_FSK, int'(SFD_UNCODED[0]), 1'b0, 1);
+    expect_state(TWO_FSK, STATE_PHR, "SFD ahead of a bin step");
+    bits = {};
+    data_symbols(TWO_FSK, 16, 0, sent, sent_bits);
+    check(deferred[TWO_FSK], "last PHR symbol at -4 waits");
+    outcome(TWO_FSK, PHR_ACCEPTED, 1, 0, 0, 0);
+    expect_order(LOOP_TRACK, 0, 8, "command after the outcome at -4");
+    data_symbols(TWO_FSK, 7, 0, sent, sent_bits);
+    expect_state(TWO_FSK, STATE_PSDU, "frame at -4");
+    data_symbols(TWO_FSK, 1, 0, sent, sent_bits);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "end of the frame at -4");
+    expect_state(TWO_FSK, STATE_SEARCH, "end of the frame at -4");
+    bits = {};
+    $display("edge lanes and hold done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Timing step
+    // ----------------------------------------------------------------
+
+    // The count starts again after a symbol without straddle. The step
+    // restarts SYNC, so the early timeout and the repeats count from
+    // it, and no second step follows in the same acquisition.
+    acquire_at(TWO_FSK, 1);
+    shr(TWO_FSK, 0, 1'b1);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 0, 1'b1);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1, 1'b1);
+    shr(TWO_FSK, 0, 1'b1);
+    expect_order(LOOP_ACQUIRE, 1, 4, "timing step");
+    for (int i = 9; i >= 0; i--) begin
+      shr(TWO_FSK, int'(NO_PATTERN[i]), 1'b1);
+    end
+    expect_state(TWO_FSK, STATE_SEARCH, "early timeout counted from the timing step");
+
+    // A new acquisition allows a step again, even on the symbol that
+    // would be the first match. The register restarts at 0, so seven
+    // alternating bits match.
+    acquire_at(TWO_FSK, -3);
+    alternate(TWO_FSK, 5, 1);
+    shr(TWO_FSK, 0, 1'b1);
+    shr(TWO_FSK, 1, 1'b1);
+    expect_order(LOOP_ACQUIRE, -3, 4, "timing step before the first match");
+    alternate(TWO_FSK, 7, 1);
+    for (int i = 11; i >= 0; i--) begin
+      shr(TWO_FSK, int'(12'b1001_1001_1001 >> i) & 1);
+    end
+    expect_state(TWO_FSK, STATE_SYNC, "match at the seventh bit after the timing step");
+    weak_symbol(TWO_FSK);
+
+    // no step after the first match
+    acquire_at(FOUR_FSK, 2);
+    alternate(FOUR_FSK, 7, 1);
+    shr(FOUR_FSK, 0, 1'b1);
+    shr(FOUR_FSK, 1, 1'b1);
+    shr(FOUR_FSK, 0, 1'b1);
+    expect_order(LOOP_TRACK, 0, 8, "straddles after the first match");
+    weak_symbol(FOUR_FSK);
+
+    // a weak symbol ends SYNC ahead of the step
+    acquire_at(FOUR_FSK, -1);
+    shr(FOUR_FSK, 1, 1'b1);
+    shr(FOUR_FSK, 0, 1'b1, 0, -1, LOW);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "weak symbol with a straddle");
+
+    // the bin step clears the straddle count
+    acquire_at(TWO_FSK, 0);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1, 1'b1, 1);
+    expect_order(LOOP_ACQUIRE, 1, 8, "bin step beside a straddle");
+    shr(TWO_FSK, 0, 1'b1);
+    expect_order(LOOP_TRACK, 0, 8, "straddle count cleared by the bin step");
+    shr(TWO_FSK, 1, 1'b1);
+    expect_order(LOOP_ACQUIRE, 1, 4, "timing step after the bin step");
+    weak_symbol(TWO_FSK);
+
+    // and so does the half-cycle step
+    acquire_at(FOUR_FSK, -2);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b1, 0, 1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "half-cycle step beside a straddle");
+    shr(FOUR_FSK, 1, 1'b1);
+    expect_order(LOOP_TRACK, 0, 8, "straddle count cleared by the half-cycle step");
+    shr(FOUR_FSK, 0, 1'b1);
+    expect_order(LOOP_ACQUIRE, 2, 4, "timing step after the half-cycle step");
+    weak_symbol(FOUR_FSK);
+    $display("timing steps done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Bin step
+    // ----------------------------------------------------------------
+
+    // net count of 3 each way, and none past -4, where the count clears
+    acquire_at(TWO_FSK, -4);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, -3, 8, "bin step up at a net count of 3");
+    shr(TWO_FSK, 0, 1'b0, -1);
+    shr(TWO_FSK, 1, 1'b0, -1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    expect_order(LOOP_ACQUIRE, -4, 8, "bin step down");
+    shr(TWO_FSK, 1, 1'b0, -1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    shr(TWO_FSK, 1, 1'b0, -1);
+    expect_order(LOOP_TRACK, 0, 8, "no bin step below -4");
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, -3, 8, "bin count cleared at the span edge");
+    weak_symbol(TWO_FSK);
+
+    // none past +3
+    acquire_at(FOUR_FSK, 3);
+    shr(FOUR_FSK, 1, 1'b0, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    shr(FOUR_FSK, 1, 1'b0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "no bin step above +3");
+    shr(FOUR_FSK, 0, 1'b0, -1);
+    shr(FOUR_FSK, 1, 1'b0, -1);
+    shr(FOUR_FSK, 0, 1'b0, -1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "4-FSK bin step down");
+    weak_symbol(FOUR_FSK);
+
+    // at a span edge the count of 3 clears the half-cycle counts too
+    acquire_at(FOUR_FSK, 3);
+    shr(FOUR_FSK, 1, 1'b0, 0, 2);
+    shr(FOUR_FSK, 0);
+    shr(FOUR_FSK, 1, 1'b0, 0, 2);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    shr(FOUR_FSK, 1, 1'b0, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "bin count of 3 at +3");
+    shr(FOUR_FSK, 1, 1'b0, 0, 2);
+    shr(FOUR_FSK, 0);
+    shr(FOUR_FSK, 1, 1'b0, 0, 2);
+    expect_order(LOOP_TRACK, 0, 8, "downward count cleared at +3");
+    shr(FOUR_FSK, 0);
+    shr(FOUR_FSK, 1, 1'b0, 0, 2);
+    expect_order(LOOP_ACQUIRE, -1, 8, "half-cycle step down from +3");
+    weak_symbol(FOUR_FSK);
+
+    acquire_at(FOUR_FSK, -4);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1, 1'b0, -1);
+    shr(FOUR_FSK, 0, 1'b0, -1);
+    shr(FOUR_FSK, 1, 1'b0, -1);
+    expect_order(LOOP_TRACK, 0, 8, "bin count of -3 at -4");
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "upward count cleared at -4");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_ACQUIRE, 0, 8, "half-cycle step up from -4");
+    weak_symbol(FOUR_FSK);
+
+    // Rules 4 to 7 wait for the symbol after a step, and the timeout
+    // count and the repeats are kept through it: the early timeout,
+    // the second repeat, and a run of six after the first match.
+    acquire_at(TWO_FSK, 0);
+    for (int i = 9; i >= 0; i--) begin
+      shr(TWO_FSK, int'(NO_PATTERN[i]), 1'b0, i < 3 ? 1 : 0);
+    end
+    expect_order(LOOP_ACQUIRE, 1, 8, "bin step at the early timeout");
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "timeout count kept by the bin step");
+
+    acquire_at(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "bin step on a second repeat");
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "repeat kept by the bin step");
+
+    acquire_at(TWO_FSK, -1);
+    shr(TWO_FSK, 1, 1'b0, -1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    expect_order(LOOP_ACQUIRE, -2, 8, "bin step on a first repeat");
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_TRACK, 0, 8, "repeat of a bin step not counted");
+    weak_symbol(TWO_FSK);
+
+    acquire_at(TWO_FSK, 2);
+    alternate(TWO_FSK, 8, 1);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, 3, 8, "bin step on the sixth equal bit");
+    shr(TWO_FSK, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "run of six after the bin step");
+
+    // the bin step clears the half-cycle counts
+    acquire_at(FOUR_FSK, -1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    shr(FOUR_FSK, 1, 1'b0, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, 0, 8, "4-FSK bin step up");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "half-cycle count cleared by the bin step");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "half-cycle step up from 0");
+    weak_symbol(FOUR_FSK);
+
+    // The detector gives no slope flag on an inner-tone decision. The
+    // pair is driven here to show that a step symbol's half-cycle
+    // evidence is not counted.
+    acquire_at(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1);
+    shr(FOUR_FSK, 1, 1'b0, 1);
+    shr(FOUR_FSK, 0, 1'b0, 1, 1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "bin step with upward evidence");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "evidence of the bin step symbol not counted");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_ACQUIRE, 3, 8, "half-cycle step up from 2");
+    weak_symbol(FOUR_FSK);
+    $display("bin steps done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Half-cycle step
+    // ----------------------------------------------------------------
+
+    // From every offset, upward then downward and the reverse, with
+    // evidence of the other kind between. A 0 on t1 is upward and a 1
+    // on t2 downward evidence.
+    for (int offset = -4; offset <= 3; offset++) begin
+      for (int first = 0; first < 2; first++) begin
+        acquire_at(FOUR_FSK, offset);
+        for (int i = 0; i < 10; i++) begin
+          hard = (first + i) % 2;
+          shr(FOUR_FSK, hard, 1'b0, 0, i < 5 || i % 2 == 1 ? (hard != 0 ? 2 : 1) : -1);
+        end
+        weak_symbol(FOUR_FSK);
+      end
+    end
+    $display("half-cycle steps done, %0d checks", checks);
+
+    check(rules_seen[RULE_TIMING] > 0 && rules_seen[RULE_BIN] > 0 && rules_seen[RULE_HALF] > 0
+          && holds[LOOP_ACQUIRE][0] > 0 && holds[LOOP_ACQUIRE][1] > 0
+          && holds[LOOP_TRACK][0] > 0 && holds[LOOP_TRACK][1] > 0 && edge_moves > 0,
+          $sformatf("weak stimulus: %0d timing, %0d bin, %0d half-cycle steps, %0d edge moves",
+                    rules_seen[RULE_TIMING], rules_seen[RULE_BIN], rules_seen[RULE_HALF], edge_moves));
+    check(refused == 0, $sformatf("%0d frames refused with the back end out of reset", refused));
 
     repeat (10) @(negedge clk);
     check(orders.size() == 0, $sformatf("%0d commands left over", orders.size()));
-    $display("frame_control_tb OFFSET_BINS=%0d: %0d checks", OFFSET_BINS, checks);
+    $display("frame_control_tb OFFSET_BINS=%0d: %0d checks, %0d timing, %0d bin, %0d half-cycle steps, hold on %0d ACQUIRE and %0d TRACK commands",
+             OFFSET_BINS, checks, rules_seen[RULE_TIMING], rules_seen[RULE_BIN], rules_seen[RULE_HALF],
+             holds[LOOP_ACQUIRE][1], holds[LOOP_TRACK][1]);
     if (errors != 0) begin
       $fatal(1, "frame_control_tb FAILED with %0d errors", errors);
     end

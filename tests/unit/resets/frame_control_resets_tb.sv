@@ -40,15 +40,22 @@ module frame_control_resets_tb;
   logic [3:0]                         det_best_bin;
   logic [MAG_BITS-1:0]                det_best_mag;
   logic [MAG_BITS-1:0]                det_best_rank;
+  logic [1:0]                         det_decision;
   logic [SOFT_BITS-1:0]               det_soft0;
   logic [SOFT_BITS-1:0]               det_soft1;
   logic                               det_hard0;
   logic                               det_hard1;
+  logic [7:0]                         det_edge_low;
+  logic [7:0]                         det_edge_high;
+  logic                               det_straddle;
+  logic                               det_slope_up;
+  logic                               det_slope_down;
   logic                               command_valid;
   logic [2:0]                         command_channel;
   logic [1:0]                         command;
   logic signed [5:0]                  command_offset;
   logic [3:0]                         command_length;
+  logic                               command_hold;
   logic                               bit_valid;
   logic [2:0]                         bit_channel;
   logic                               bit_value;
@@ -96,15 +103,22 @@ module frame_control_resets_tb;
     .det_best_bin       (det_best_bin),
     .det_best_mag       (det_best_mag),
     .det_best_rank      (det_best_rank),
+    .det_decision       (det_decision),
     .det_soft0          (det_soft0),
     .det_soft1          (det_soft1),
     .det_hard0          (det_hard0),
     .det_hard1          (det_hard1),
+    .det_edge_low       (det_edge_low),
+    .det_edge_high      (det_edge_high),
+    .det_straddle       (det_straddle),
+    .det_slope_up       (det_slope_up),
+    .det_slope_down     (det_slope_down),
     .command_valid      (command_valid),
     .command_channel    (command_channel),
     .command            (command),
     .command_offset     (command_offset),
     .command_length     (command_length),
+    .command_hold       (command_hold),
     .bit_valid          (bit_valid),
     .bit_channel        (bit_channel),
     .bit_value          (bit_value),
@@ -228,6 +242,9 @@ module frame_control_resets_tb;
 
   // One detector output. The back-end reset is 1 from cycle pulse_first
   // to pulse_last, where cycle 0 takes the output and cycle 1 handles it.
+  // The symbols are clean 2-FSK tones on the centre bin, so the decision
+  // is the bit's SHR tone, the SHR tones differ widely, the lanes either
+  // side are even and the edge lanes are small.
   task automatic symbol(input int channel, input int hard, input int magnitude = 5000,
                         input int rank = 0, input int pulse_first = 1, input int pulse_last = 0);
     int first_step;
@@ -247,6 +264,12 @@ module frame_control_resets_tb;
       det_hard1     <= 1'b0;
       det_soft0     <= hard != 0 ? SOFT_BITS'(5) : SOFT_BITS'(-6);
       det_soft1     <= '0;
+      det_decision  <= hard != 0 ? 2'd2 : 2'd1;
+      det_straddle  <= 1'b0;
+      det_slope_up  <= 1'b0;
+      det_slope_down <= 1'b0;
+      det_edge_low  <= '0;
+      det_edge_high <= '0;
       backend_reset <= step >= pulse_first && step <= pulse_last;
     end
   endtask
