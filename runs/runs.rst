@@ -85,6 +85,10 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        signoff on 5ea0134
 28     make signoff on 483dd34,    GDS          +1.208    0.000     +0.056    0            0      1,765,477
        run 28a's layout
+29     Release 1.4, clean make     GDS          +1.143    0.000     +0.048    0            —      —
+       signoff on 2e62cc7
+30     make signoff on c71ffd9,    GDS          +1.129    0.000     +0.044    0            0      1,778,076
+       run 29's layout
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -110,7 +114,12 @@ area (runs/release_1_2.rst, section 6). Runs 28a and 28 are release 1.3
 the same way: run 28a built the layout from an empty build folder on
 5ea0134 and was stopped during its own checks, its figures being the
 flow's timing of the final layout, and run 28 ran on 483dd34 in the same
-folder (runs/release_1_3.rst, section 3).
+folder (runs/release_1_3.rst, section 3). Runs 29 and 30 are release 1.4:
+run 29 built the layout from an empty build folder on 2e62cc7 and was
+stopped in its shift-cycle sign-off run after its functional run failed
+the design check's count of bench runs, its figures being the flow's
+timing of the final layout, and run 30 ran on c71ffd9 in the same folder
+(runs/release_1_4.rst, section 3).
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
 check (run 19's sign-off runs gave the same figures).
@@ -156,6 +165,12 @@ decided something are:
   layout run).
 * ``release_1_3.rst``: release 1.3, a new layout of the mended RTL, and
   the sign-off runs of runs 28a and 28.
+* ``acquisition_1_4.rst``: the frames that release 1.3's rules lost, the
+  directed cases, the rules of release 1.4 with the variants run, the
+  RTL traces against the model and the sweeps before and after (no layout
+  run).
+* ``release_1_4.rst``: release 1.4, a new layout of the RTL with those
+  rules, and the sign-off runs of runs 29 and 30.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
@@ -169,5 +184,5 @@ record of the first placement, on a netlist of 82,100 cells.
 
 ``congestion.png`` is the routing demand map of run 7, and
 ``doc/images/placement.png`` its placement. ``doc/images/routed.png``
-shows release 1.3's routed, filled layout of run 28, and
+shows release 1.4's routed, filled layout of run 30, and
 ``doc/images/gates.png`` its clock gates.

@@ -136,3 +136,37 @@ oneonta_1_3-shift_cycles,setup_slack_ns,1.20828
 oneonta_1_3-shift_cycles,synth_cells,70912
 oneonta_1_3-shift_cycles,timed_endpoints,146930
 oneonta_1_3-shift_cycles,wire_length_um,5.17821e+06
+oneonta_1_4-func,bench_corr_cycles,14
+oneonta_1_4-func,bench_dropped_samples,0
+oneonta_1_4-func,bench_loop_cycles,42
+oneonta_1_4-func,bench_sample_rate_msps,12.8163
+oneonta_1_4-func,cell_area_um2,1.77808e+06
+oneonta_1_4-func,core_area_um2,4.67027e+06
+oneonta_1_4-func,die_area_um2,8.08265e+06
+oneonta_1_4-func,excepted_endpoints,672
+oneonta_1_4-func,exceptions,15
+oneonta_1_4-func,hold_slack_ns,0.043754
+oneonta_1_4-func,max_delays_ns,8.68
+oneonta_1_4-func,period_ns,8.68
+oneonta_1_4-func,power_mw,41.7224
+oneonta_1_4-func,setup_slack_ns,1.12874
+oneonta_1_4-func,synth_cells,71455
+oneonta_1_4-func,timed_endpoints,147528
+oneonta_1_4-func,wire_length_um,5.2014e+06
+oneonta_1_4-shift_cycles,bench_corr_cycles,14
+oneonta_1_4-shift_cycles,bench_dropped_samples,0
+oneonta_1_4-shift_cycles,bench_loop_cycles,42
+oneonta_1_4-shift_cycles,bench_sample_rate_msps,12.8163
+oneonta_1_4-shift_cycles,cell_area_um2,1.77808e+06
+oneonta_1_4-shift_cycles,core_area_um2,4.67027e+06
+oneonta_1_4-shift_cycles,die_area_um2,8.08265e+06
+oneonta_1_4-shift_cycles,excepted_endpoints,672
+oneonta_1_4-shift_cycles,exceptions,15
+oneonta_1_4-shift_cycles,hold_slack_ns,0.043754
+oneonta_1_4-shift_cycles,max_delays_ns,8.68
+oneonta_1_4-shift_cycles,period_ns,8.68
+oneonta_1_4-shift_cycles,power_mw,67.2973
+oneonta_1_4-shift_cycles,setup_slack_ns,1.12874
+oneonta_1_4-shift_cycles,synth_cells,71455
+oneonta_1_4-shift_cycles,timed_endpoints,147528
+oneonta_1_4-shift_cycles,wire_length_um,5.2014e+06
