@@ -15,11 +15,12 @@ delivers every received frame with a 3-octet header to a host MCU over an
 ring, which several chips can share. All of the core runs from one 115.2 MHz
 clock.
 
-This is release 1.3, a new layout of the RTL with mended acquisition rules
-(section 14). It keeps release 1.2's die, ports, pins and pin order, its
-constraints and its clock gate settings, and it replaces releases 1.1 and
-1.2 on a board. Releases 1.0 to 1.2 build at commit 2343b55, and sections
-12 and 13 give what releases 1.1 and 1.2 changed.
+This is release 1.4, a new layout of the RTL with new acquisition rules
+(section 15). It keeps release 1.2's die, ports, pins and pin order, its
+constraints and its clock gate settings, and it replaces releases 1.1 to
+1.3 on a board. Releases 1.0 to 1.2 build at commit 2343b55 and release
+1.3 at commit e1b9265, and sections 12 to 14 give what releases 1.1 to 1.3
+changed.
 
 The function is defined in the specification (Oneonta-DEMOD Eight-Channel
 MR-FSK Receiver) and the pins, registers and bus protocols in the interface
@@ -253,7 +254,7 @@ the next one, where the host samples it.
 
 Between two chained chips at the same corner the margins are as follows,
 with 10 pF on ring_do, 5% OCV and no board delay (``make ring-timing`` in
-run 28, on the layout and parasitics of its functional sign-off run). The
+run 30, on the layout and parasitics of its functional sign-off run). The
 setup margin is that of the next chip's inputs when the previous chip's
 latest ring_do replaces the 45 ns budget, and the hold margin is that of
 its inputs when the earliest ring_do replaces 2.4 ns.
@@ -261,16 +262,17 @@ its inputs when the earliest ring_do replaces 2.4 ns.
 ======  ======================  ======================  ============  ===========
 Corner  ring_do earliest (ns)   ring_do latest (ns)     Setup (ns)    Hold (ns)
 ======  ======================  ======================  ============  ===========
-slow    6.323                   7.341                   86.805        6.275
-fast    2.428                   3.078                   92.785        2.371
+slow    6.397                   7.432                   87.085        6.151
+fast    2.454                   3.109                   92.939        2.288
 ======  ======================  ======================  ============  ===========
 
 Both corners rest on the nominal extraction, so every figure of the table is
 an estimate (9.3). A board trace adds to both ring_do figures. The hold
 margin covers any trace, and the setup margin leaves most of the 100 ns
-period for it. The earliest ring_do, 2.428 ns at the fast corner, stays
-above the 2.4 ns that the input hold budget assumes. Section 14.4 gives
-the margins of a ring that mixes release 1.2 and 1.3 chips.
+period for it. The earliest ring_do, 2.454 ns at the fast corner, stays
+above the 2.4 ns that the input hold budget assumes. Sections 14.4 and
+15.4 give the margins of a ring that mixes release 1.2 chips with release
+1.3 or 1.4 chips.
 
 5.2 Reads and writes
 --------------------
@@ -367,10 +369,10 @@ core_clk (7.3).
 Step     test_mode  scan_en  rst_n  Cycles       Action
 =======  =========  =======  =====  ===========  ===========================================
 Entry    1          1        0      4 or more    every flip-flop cleared
-Load     1          1        1      2,306        every chain loaded
+Load     1          1        1      2,317        every chain loaded
 Capture  1          0        1      1            group B captures at the falling edge, group
                                                  A at the rising edge that ends the cycle
-Unload   1          1        1      2,306        responses out, next load in
+Unload   1          1        1      2,317        responses out, next load in
 Exit     0          0        0      7.4          rst_n falls before test_mode and rises
                                                  after it
 =======  =========  =======  =====  ===========  ===========================================
@@ -403,12 +405,12 @@ strobed in the last 10 ns of the cycle. This holds for the scan outputs and
 for host_valid, host_last and ring_do. Every scan output changes after the
 rising edge: a group A chain ends in its last flip-flop, and a group B chain
 in a retiming latch on clk_group_b, which is open while core_clk is high.
-host_clk is not strobed. In the sign-off of run 28, capture meets setup
-by 5.349 ns (at a scan enable, 13.4) and shift by 8.735 ns at the slow
-corner. In both modes rst_n meets recovery by 4.131 ns and the outputs
-meet setup by 18.682 ns at the slow corner, and hold is met by 0.056 ns
-at the fast corner. These figures are estimates, since they rest on the
-nominal extraction at those corners (9.3).
+host_clk is not strobed. In the sign-off of run 30, capture meets setup
+by 6.078 ns (scan_en at the A_MEN pin of frame RAM 1) and shift by
+8.243 ns at the slow corner. In both modes rst_n meets recovery by
+3.104 ns and the outputs meet setup by 18.093 ns at the slow corner, and
+hold is met by 0.064 ns at the fast corner. These figures are estimates,
+since they rest on the nominal extraction at those corners (9.3).
 
 7.4 Leaving test mode
 ---------------------
@@ -433,47 +435,49 @@ The testbench's shift run leaves test mode under reset, in the order
 above. The SRAM models of the sign-off configuration check design review R11
 in every run of the testbench. A_BIST_EN must be low while test_mode is
 high, and A_MEN and A_BIST_MEN must be low while scan_en is also high. In
-the activity of run 28's shift cycles none of the 36 enables of the twelve
-SRAMs changes. The shift workload of run 15 still left test mode with rst_n
-high, and A_BIST_EN of soft-bit RAM 3 rose for one cycle in the gap before
-its reset.
+the activity of run 30's shift cycles none of the 36 enables of the twelve
+SRAMs changes while scan_en is high. A_MEN of soft-bit RAMs 1 and 3
+changes once, at the window's end (118,665.3 ns), where scan_en falls and
+the enables follow the loaded state again. The shift workload of run 15
+still left test mode with rst_n high, and A_BIST_EN of soft-bit RAM 3 rose
+for one cycle in the gap before its reset.
 
 7.5 Chains
 ----------
 
 There are eight chains, each from a scan input on fe_i to a scan output on
-host_data. The table gives them as the stitch of release 1.3 built them
-(views/oneonta_chains_1_3.txt).
+host_data. The table gives them as the stitch of release 1.4 built them
+(views/oneonta_chains_1_4.txt).
 
 =======  =====  ==========  ============  ======  =======  =====================  =======
 Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
 =======  =====  ==========  ============  ======  =======  =====================  =======
-0        A      fe_i[0]     host_data[0]  2,306   rising   none                   none
-1        A      fe_i[1]     host_data[1]  2,306   rising   none                   none
-2        A      fe_i[2]     host_data[2]  2,306   rising   none                   none
-3        A      fe_i[3]     host_data[3]  2,306   rising   none                   none
-4        B      fe_i[4]     host_data[4]  2,175   falling  scan_retime_latch_4    none
-5        B      fe_i[5]     host_data[5]  2,176   falling  scan_retime_latch_5    none
-6        B      fe_i[6]     host_data[6]  2,175   falling  scan_retime_latch_6    none
-7        B      fe_i[7]     host_data[7]  2,176   falling  scan_retime_latch_7    none
+0        A      fe_i[0]     host_data[0]  2,317   rising   none                   none
+1        A      fe_i[1]     host_data[1]  2,317   rising   none                   none
+2        A      fe_i[2]     host_data[2]  2,317   rising   none                   none
+3        A      fe_i[3]     host_data[3]  2,317   rising   none                   none
+4        B      fe_i[4]     host_data[4]  2,183   falling  scan_retime_latch_4    none
+5        B      fe_i[5]     host_data[5]  2,183   falling  scan_retime_latch_5    none
+6        B      fe_i[6]     host_data[6]  2,183   falling  scan_retime_latch_6    none
+7        B      fe_i[7]     host_data[7]  2,184   falling  scan_retime_latch_7    none
 =======  =====  ==========  ============  ======  =======  =====================  =======
 
-The chains hold 17,926 flip-flops, 9,224 in group A (51.5%) and 8,702 in
-group B (release 1.2: 17,667, with 9,066 and 8,601). No chain crosses
+The chains hold 18,001 flip-flops, 9,268 in group A (51.5%) and 8,733 in
+group B (release 1.3: 17,926, with 9,224 and 8,702). No chain crosses
 between groups, so none holds a lockup latch. A bit driven on a scan input
 in cycle n is strobed at the scan output in cycle n + length, in both
-groups. The longest chains set a load at 2,306 cycles (92.2 us at 25 MHz),
+groups. The longest chains set a load at 2,317 cycles (92.7 us at 25 MHz),
 and the shorter chains take leading bits that are shifted out unused.
 
 7.6 Chain description
 ---------------------
 
-The chain description of release 1.3 is committed as
-views/oneonta_chains_1_3.txt and delivered as oneonta_chains.txt among the
+The chain description of release 1.4 is committed as
+views/oneonta_chains_1_4.txt and delivered as oneonta_chains.txt among the
 hand-off views. The stitch stage writes it (build/layout/scan/chains.txt),
 and sign-off compares the committed copy with each rebuild. The
-descriptions of releases 1.0 to 1.2 are at commit 2343b55. It is a text
-file of the following lines.
+descriptions of releases 1.0 to 1.2 are at commit 2343b55 and that of
+release 1.3 at commit e1b9265. It is a text file of the following lines.
 
 =======  ==================================================================
 Line     Fields, separated by spaces
@@ -496,26 +500,26 @@ hierarchy joined by dots and without the Verilog escape, for example
 final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
 tester timing of 7.3, loads and unloads random data around one capture,
 checks that every chain returns its bits at the delay that the description
-gives, and counts the clock edges at one flip-flop of each chain. In run 28
+gives, and counts the clock edges at one flip-flop of each chain. In run 30
 it printed:
 
 .. code-block:: text
 
    chain  group  length  delay  measured  flush bits  mismatches  captured changes
-       0  A        2306   2306      2306        2402           0              1152
-       1  A        2306   2306      2306        2402           0              1116
-       2  A        2306   2306      2306        2402           0              1112
-       3  A        2306   2306      2306        2402           0              1154
-       4  B        2175   2175      2175        2533           0              1122
-       5  B        2176   2176      2176        2532           0              1119
-       6  B        2175   2175      2175        2533           0              1043
-       7  B        2176   2176      2176        2532           0              1109
-   core_clk cycles 7019, rising edges 7019, falling edges 7019
+       0  A        2317   2317      2317        2413           0              1176
+       1  A        2317   2317      2317        2413           0              1150
+       2  A        2317   2317      2317        2413           0              1094
+       3  A        2317   2317      2317        2413           0              1174
+       4  B        2183   2183      2183        2547           0              1096
+       5  B        2183   2183      2183        2547           0              1107
+       6  B        2183   2183      2183        2547           0              1114
+       7  B        2184   2184      2184        2546           0              1082
+   core_clk cycles 7052, rising edges 7052, falling edges 7052
    scan shift simulation passed
 
 Every chain flushed without a mismatch at its listed delay, every capture
 changed about half of a chain's bits, and every probe saw exactly one edge
-in each of the 7,019 cycles.
+in each of the 7,052 cycles.
 
 7.7 Not delivered
 -----------------
@@ -532,7 +536,7 @@ the memory BIST in functional mode (section 6), not by scan.
 --------------------
 
 Each mode has its own constraint file, and the layout and sign-off of
-release 1.3 read those of constraints/release_1_2 (func.sdc, capture.sdc and
+release 1.4 read those of constraints/release_1_2 (func.sdc, capture.sdc and
 shift.sdc). func.sdc and shift.sdc there source constraints/func.sdc and
 shift.sdc unchanged. func.sdc sets test_mode and scan_en to 0, and
 shift.sdc sets both to 1. capture.sdc sets test_mode to 1 and times scan_en
@@ -611,13 +615,13 @@ absent and rst_n is timed as a tester input.
 
 Sign-off times every mode at the slow, typical and fast corners with
 propagated clocks and extracted wires, for setup, hold, recovery, removal,
-output timing and pulse width. In run 28 all 63 items pass in both
-sign-off runs. The worst setup slack is +1.208 ns (func, slow corner) and
-the worst hold slack +0.056 ns (func, capture and shift alike, fast
-corner). Both are estimates, because the slow and fast wires are the one
-nominal extraction with its capacitance scaled by 1.12 and 0.88 (9.3). The
-added delay on the host data paths that covers their hold at the slow
-corner (design review R12) is in the flow.
+output timing and pulse width. In run 30 all 63 items pass in both
+sign-off runs. The worst setup slack is +1.129 ns (func, slow corner) and
+the worst hold slack +0.044 ns (func, fast corner), with +0.064 ns in
+capture and shift. Both are estimates, because the slow and fast wires
+are the one nominal extraction with its capacitance scaled by 1.12 and
+0.88 (9.3). The added delay on the host data paths that covers their hold
+at the slow corner (design review R12) is in the flow.
 
 9 Physical Views
 ================
@@ -652,8 +656,8 @@ north, east of the centre line, and the soft-bit pairs are in the north-west
 
 The table gives every pad of the ring in order along each edge, north and
 south from west to east and east and west from south to north. The ring is
-that of run 19, and releases 1.1 to 1.3 keep its ports, pins, pin order and
-outline (sign-off's frozen check in run 28, 0 changes in each).
+that of run 19, and releases 1.1 to 1.4 keep its ports, pins, pin order and
+outline (sign-off's frozen check in run 30, 0 changes in each).
 The position is the centre of the pad's bond pad in um from the south-west
 corner of the die, along the edge (x on the north and south edges, y on the
 east and west edges). Inputs are the kit's sg13g2_IOPadIn and outputs its
@@ -734,53 +738,56 @@ u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              sam
 9.3 Hand-off views
 ------------------
 
-``make views`` collects the hand-off views of release 1.3 in
+``make views`` collects the hand-off views of release 1.4 in
 build/layout/views from the final database and from the two sign-off runs,
 so it runs after both of them in ``make signoff``. The views are never
 committed, except the scan chain description. Every view below comes from
-run 28, ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=10`` on a clone of
-commit 483dd34, and the IR reports from the two sign-off runs of that same
-run. Run 28 ran in the build folder of run 28a, the same command from an
-empty build folder on commit 5ea0134, which built the layout and was
-stopped during its own checks. Run 28's stamps found every layout stage up
-to date. A figure marked as an estimate rests on the kit's one nominal
-extraction at a corner that the extraction does not model.
+run 30, ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=9`` on a clone of
+commit c71ffd9, and the IR reports from the two sign-off runs of that same
+run. Run 30 ran in the build folder of run 29, the same command from an
+empty build folder on commit 2e62cc7, which built the layout and was
+stopped during its shift-cycle sign-off run after the func run had failed
+its design check on thirteen bench runs (twelve are allowed). Run 30's
+stamps found every layout stage up to date, and it wrote the stream
+again (``make gds``, 422 s). A figure marked as an estimate rests on the
+kit's one nominal extraction at a corner that the extraction does not
+model.
 
 ===================  =========================================  ==============  ========================================
 File                 Holds                                      Made by         Rests on
 ===================  =========================================  ==============  ========================================
-oneonta.gds          the whole die: routed layout with the      run 28a,        the final DEF; sign-off DRC and LVS
-                     kit's cell, pad, bond pad and SRAM         ``make gds``    clean in run 28
+oneonta.gds          the whole die: routed layout with the      run 30,         the final DEF; sign-off DRC and LVS
+                     kit's cell, pad, bond pad and SRAM         ``make gds``    clean in run 30
                      layouts, seal ring and density fill
-oneonta.v            final netlist with pads, bond pads, scan   run 28a,        the final database; LVS against the GDS
-                     chains, retiming latches, clock gates,     layout          clean (238,149 instances, 49 ports)
+oneonta.v            final netlist with pads, bond pads, scan   run 29,         the final database; LVS against the GDS
+                     chains, retiming latches, clock gates,     layout          clean (235,075 instances, 49 ports)
                      clock trees, hold buffers and fillers
-oneonta.spef         parasitics of every signal net             run 28a,        the kit's one nominal extraction model;
+oneonta.spef         parasitics of every signal net             run 29,         the kit's one nominal extraction model;
                                                                 layout          at the slow and fast corners an estimate
-oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 28,         the nominal SPEF unscaled at the slow
-                     setup +1.216 ns, hold +0.217 ns,           views           corner, so every arc is an estimate; the
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 30,         the nominal SPEF unscaled at the slow
+                     setup +1.143 ns, hold +0.164 ns,           views           corner, so every arc is an estimate; the
                      both estimates                                             SRAMs' slow view
-oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 28,         the nominal SPEF at its own corner; the
-                     setup +3.703 ns, hold +0.130 ns            views           SRAMs' typical view
-oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 28,         the nominal SPEF unscaled at the fast
-                     setup +3.826 ns, hold +0.065 ns,           views           corner, so every arc is an estimate; the
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 30,         the nominal SPEF at its own corner; the
+                     setup +3.938 ns, hold +0.088 ns            views           SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 30,         the nominal SPEF unscaled at the fast
+                     setup +3.964 ns, hold +0.048 ns,           views           corner, so every arc is an estimate; the
                      both estimates                                             SRAMs' fast view, at -55 C
-oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 28,         the final database; every layer blocked
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 30,         the final database; every layer blocked
                      and four supplies on the bond pads'        views           over the die, so it suits floorplanning
-                     TopMetal2; byte for byte release 1.1's                     and not bonding
-                     and 1.2's
-MODE.sdc             constraints of func, capture and shift,    run 28,         constraints/release_1_2 (section 8)
+                     TopMetal2; byte for byte release 1.1's,                    and not bonding
+                     1.2's and 1.3's
+MODE.sdc             constraints of func, capture and shift,    run 30,         constraints/release_1_2 (section 8)
                      with included files written in place       views
-oneonta_chains.txt   scan chain description (7.6)               run 28a,        equal to views/oneonta_chains_1_3.txt,
+oneonta_chains.txt   scan chain description (7.6)               run 29,         equal to views/oneonta_chains_1_4.txt,
                                                                 stitch          which sign-off compares; ``make
                                                                                 scan-sim``
 ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off        power at the typical corner on the
-                     workload: worst drop and place, drop at    func, run 28    nominal extraction, with the workload's
+                     workload: worst drop and place, drop at    func, run 30    nominal extraction, with the workload's
                      1.25 times the power, ten instances with                   activity on the final netlist
                      the largest drop, drop map (section 10)
 ir_shift_cycles.txt  the same for the shift cycles              sign-off        as ir_func
 and .png                                                        shift_cycles,
-                                                                run 28
+                                                                run 30
 ===================  =========================================  ==============  ========================================
 
 The timing models come from the functional constraints without the board's
@@ -865,8 +872,8 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of release 1.3 in run 28 (report.json of build/signoff/func and
-build/signoff/shift_cycles), and 14.3 compares them with release 1.2's.
+figures of release 1.4 in run 30 (report.json of build/signoff/func and
+build/signoff/shift_cycles), and 15.3 compares them with release 1.3's.
 
 The functional workload (func) is all eight channels decoding 4-FSK at
 200 ksym/s. The shift workload (shift_cycles) fills every chain with
@@ -878,25 +885,25 @@ which every flip-flop holds a random bit.
 Workload      Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
                                                                                     (mW)       cycle (nJ)
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-func          func      115.2 MHz   1,995.3      42.09       14.79       3.65       0.01       0.37
-shift_cycles  shift     25 MHz      16.0         66.86       8.61        11.53      1.09       2.67
+func          func      115.2 MHz   1,995.3      41.72       14.24       3.65       0.01       0.36
+shift_cycles  shift     25 MHz      16.0         67.30       8.64        11.54      1.08       2.69
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
-The shift cycles give the larger power, 1.59 times that of the functional
+The shift cycles give the larger power, 1.61 times that of the functional
 workload, so the shift workload sets the grid. In shift every clock gate
 is open, since scan_en holds its test enable high, and about half of the
-17,926 flip-flops change in each cycle, with the logic behind them and
-the eight scan outputs' pads. In the functional workload the 788 gates
-stop the clock of most registers: 13,624 of the 17,926 (76.0%) sit
-behind a gate (``make gating-coverage`` in run 28). The clock network
-takes 35% of the functional power and 13% of the shift power, and the
-pads 8.7% and 17%. The SRAMs idle in shift, and their 1.09 mW is the
+18,001 flip-flops change in each cycle, with the logic behind them and
+the eight scan outputs' pads. In the functional workload the 804 gates
+stop the clock of most registers: 13,683 of the 18,001 (76.0%) sit
+behind a gate (``make gating-coverage`` in run 30). The clock network
+takes 34% of the functional power and 13% of the shift power, and the
+pads 8.8% and 17%. The SRAMs idle in shift, and their 1.08 mW is the
 internal power of their clock pins.
 
 The usual expectation for scan test, a shift power of two to four times
 the functional peak (Scan Shift Frequency Limits, section 1, the power
-constraint), is not quite met: the shift cycles draw 1.59 times the
-functional power at 25 MHz, and take 7.3 times the functional energy per
+constraint), is not quite met: the shift cycles draw 1.61 times the
+functional power at 25 MHz, and take 7.4 times the functional energy per
 clock cycle. A faster tester clock raises the shift power in proportion,
 and with it the drop of 10.4.
 
@@ -910,41 +917,43 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of release 1.3 in run 28 (ir_func.txt and
+The table gives the drop of release 1.4 in run 30 (ir_func.txt and
 ir_shift_cycles.txt among the views).
 
 ======  =================  ================  ======================  ============  ======================
 Rail    func               shift_cycles      shift_cycles at 1.25 x  Limit         Worst place,
                                              power                                 shift_cycles (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     4.90 mV, 0.408%    6.80 mV, 0.566%   8.50 mV, 0.708%         24.0 mV (2%)  1,491, 1,281
-VSS     4.20 mV, 0.350%    5.62 mV, 0.469%   7.03 mV, 0.586%         24.0 mV (2%)  1,283, 1,520
+VDD     4.67 mV, 0.389%    6.69 mV, 0.557%   8.36 mV, 0.697%         24.0 mV (2%)  1,491, 1,342
+VSS     4.02 mV, 0.335%    5.59 mV, 0.466%   6.99 mV, 0.582%         24.0 mV (2%)  1,211, 1,315
 ======  =================  ================  ======================  ============  ======================
 
 Both rails meet 2% at 1.25 times the shift cycles' power, the larger one,
-with 15.5 mV and 17.0 mV in hand. The worst drop lies within 170 um of the
+with 15.6 mV and 17.0 mV in hand. The worst drop lies within 240 um of the
 core's centre (1,420, 1,421 um), far from the pads on every edge. The
-worst instances on VDD are a clock buffer and cells of frame control and
-the register ring in the row at y = 1,281 um, and on VSS clock buffers and
-cells of frame control at y = 1,519 um. In the functional workload the
-worst place on VDD lies west of the centre, at x = 936 and y = 1,297 um,
-and on VSS beside the shift cycles' place, at x = 1,295 and y = 1,519 um.
+worst instances on VDD are clock buffers and cells of the register ring
+in the row at y = 1,342 um, and on VSS a flip-flop of the symbol detector,
+clock buffers and cells of the carrier loop at y = 1,315 um. In the
+functional workload the worst place on VDD lies south of the centre, at
+x = 1,260 and y = 835 um among clock buffers and cells of the sample
+buffer, and on VSS west of it, at x = 860 and y = 1,270 um.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Run 28's maps are kept as runs/ir_func_1_3.png and
-runs/ir_shift_cycles_1_3.png (copies of the views' maps, which
+only a few nodes. Run 30's maps are kept as runs/ir_func_1_4.png and
+runs/ir_shift_cycles_1_4.png (copies of the views' maps, which
 scripts/ir_report.py wrote), and the shift map is shown below. Release
-1.2's maps of run 27 are runs/ir_func_1_2.png and
-runs/ir_shift_cycles_1_2.png, release 1.1's of run 22 runs/ir_func_1_1.png
-and runs/ir_shift_1_1.png, and release 1.0's of run 19 runs/ir_func.png
-and runs/ir_shift.png.
+1.3's maps of run 28 are runs/ir_func_1_3.png and
+runs/ir_shift_cycles_1_3.png, release 1.2's of run 27 runs/ir_func_1_2.png
+and runs/ir_shift_cycles_1_2.png, release 1.1's of run 22
+runs/ir_func_1_1.png and runs/ir_shift_1_1.png, and release 1.0's of run
+19 runs/ir_func.png and runs/ir_shift.png.
 
-.. image:: ../runs/ir_shift_cycles_1_3.png
+.. image:: ../runs/ir_shift_cycles_1_4.png
    :width: 504
    :alt: Static drop of VDD (left) and VSS (right) over the shift cycles,
-         release 1.3, run 28, largest near the core's centre
+         release 1.4, run 30, largest near the core's centre
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -967,34 +976,44 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-No release is signed off. The limits below apply to release 1.3 (run 28)
+No release is signed off. The limits below apply to release 1.4 (run 30)
 unless another release is named.
 
-* Both sign-off runs of run 28 end in SIGNOFF OPEN, with 30 checks passed
+* Both sign-off runs of run 30 end in SIGNOFF OPEN, with 30 checks passed
   and none failed, on the routing check's 'tool:' row alone
-  (oneonta_1_3:routing:top_layer in signoff/pending). Its layer item
+  (oneonta_1_4:routing:top_layer in signoff/pending). Its layer item
   counts the 45 signal ports on the bond pads' TopMetal2 as wires above
   Metal5. No signal wire runs above Metal5 (``make final-check``), and the
-  item does not change the layout. The runs of releases 1.0 to 1.2 ended
-  in the same way (runs 19, 22 and 27).
+  item does not change the layout. The runs of releases 1.0 to 1.3 ended
+  in the same way (runs 19, 22, 27 and 28).
 * The core_clk latency goal of 2.5 ns at the slow corner is missed. The
-  last register clock pin is reached at 3.43 ns at the tree stage
-  (release 1.2: 3.51 ns), and 3.86 to 4.84 ns is the latency on the final
-  layout with its SPEF. ``make tree-latency`` fails on the goal, the one
-  failed step of run 28 (``signoff: 15 passed, 1 failed``).
+  last register clock pin is reached at 3.65 ns at the tree stage
+  (release 1.3: 3.43 ns), and 3.86 to 4.91 ns is the latency on the final
+  layout with its SPEF. ``make tree-latency`` fails on the goal, one of
+  the two failed steps of run 30 (``signoff: 14 passed, 2 failed``).
+* The other failed step of run 30 is bist-netlist, which stopped at once
+  with 'no +sram_fault in the bench's BIST runs', because the BIST run
+  with a planted fault had moved from the bench's runs to an extra bench.
+  Commit 8acb398 mended the script, and ``make bist-netlist`` then passed
+  on the same final netlist (SHA-256 24f2a8e1...) outside run 30: clean
+  run without fail, u_frame_ram6:0x1a3:17:0 flagged alone. Run 30 itself
+  holds no passing bist-netlist step.
 * Sign-off's antenna check cannot see the gates behind the inputs of the
   output pads and bond pads, whose LEF holds no gate area. The kit's
   antenna deck, with a driver counted as protection only at the layers
   that join it (make antenna-deck), stands in for those nets. It gave no
   marker on release 1.1's stream (runs/release_1_1.rst, section 7) nor on
   run 19's (runs/signoff_run17.rst, section 6), and it has not run on the
-  streams of releases 1.2 and 1.3.
-* In the model's hardest sweeps at 4 bins one frame of 30,000 is lost
-  after a signal that the channel cannot use, and 137 of those 30,000
-  frames are acquired later than 14.5 symbol periods, at up to 24.7
-  (14.1).
-* The ring margins between releases 1.2 and 1.3 rest on each release's
-  final DEF and the flow's own SPEF (14.4).
+  streams of releases 1.2 to 1.4.
+* In the model's hardest sweeps at 4 bins, of 30,000 trials each, two
+  frames are lost after a frame near the span edges and three after a
+  short gap behind a signal that the channel cannot use, and 978 of the
+  short-gap frames are acquired later than 14.5 symbol periods, at up to
+  26.7 (15.1). The six frames lost in the DC sweep had an input that
+  clipped (15.5).
+* The ring margins between release 1.2 and releases 1.3 and 1.4 rest on
+  each release's final DEF and the flow's own SPEF (14.4, 15.4). A ring
+  that mixes release 1.3 and 1.4 chips was not timed.
 * Release 1.0's known fault is the host bus hang of design review R17: a
   BACKEND_RESET while a frame is being sent leaves the host bus without
   host_last and without any later frame until HOST_RESET or rst_n
@@ -1243,7 +1262,8 @@ and the host interface are unchanged.
 The DC clear also acts on the front end's own DC. An offset of 16 LSB or
 more in I or Q is cleared with the residue whenever a channel returns from
 tracking to search, and the DC removal takes it out again over its time
-constant of 1,024 samples (32 symbols at 50 ksym/s).
+constant of 1,024 samples (32 symbols at 50 ksym/s). Release 1.4 replaces
+the DC clear with a DC hold (15.1).
 
 The chip is built with OFFSET_BINS = 4, so a search round has two windows
 and takes 6.5 symbol periods. A preamble that starts after silence is
@@ -1373,3 +1393,221 @@ abstract, the constraints, the register map and the host software of
 release 1.2 serve it as they stand, and ACQ_THRESH is set as before. The
 views of 14.2 replace release 1.2's, and test patterns must be generated
 again from the new netlist and chain description.
+
+15 Changes in Release 1.4
+=========================
+
+15.1 Function
+-------------
+
+Release 1.4 changes how a channel acquires a frame once more. Release
+1.3's rules lose frames in three ways, in the RTL and in the model alike
+(runs/acquisition_1_4.rst, section 1). The DC clear takes a front end's own
+DC for the residue of a frame, so on a 2-FSK channel whose DC exceeds
+about a third of the tone amplitude the estimate never converges and the
+frames are lost. A search round that spans the end of a transmission that
+the channel cannot use and the start of a preamble can take that
+transmission's timing, or its offset 2 to 3 bins from the preamble's. A
+single 4-FSK frame near the upper edge of the span, at rates where an
+eighth holds one or two input samples, is acquired about 2.5 bins low and
+its PHR and PSDU are read off. Release 1.4 mends them with the rules
+below.
+
+========================  =============  ===================================================
+Rule                      Specification  Effect
+========================  =============  ===================================================
+DC hold                   3.3            both DC accumulators keep their value while the
+                                         channel tracks a frame whose last ACQUIRE offset
+                                         is -4 or -3 bins, and the DC clear is gone
+Timing step               3.8, rule 2    before the first match, the second symbol in a row
+                                         whose SHR tones differ by less than Mc >>> 1
+                                         reacquires at the same offset with a 4-eighth
+                                         symbol, once per acquisition
+Bin step                  3.8, rule 3    a net count of three symbols decided on their SHR
+                                         tone with a slope beyond Mc >>> 2 reacquires one
+                                         bin over
+Half-cycle step           3.8, rule 7    on a 4-FSK channel the third piece of upward or of
+                                         downward evidence reacquires 4 bins over, or 2
+                                         where 4 would leave the span
+========================  =============  ===================================================
+
+The edge lanes, the lead window, the restart flag and the SYNC exits stay
+as in release 1.3 (14.1), the exits now being rules 1, 4 and 5 of
+specification 3.8.
+
+A host sees the rules only in the frames that it receives. A step is an
+ACQUIRE command within SYNC, so the channel stays in SYNC (state 2 in bits
+26:24 of CH_STATUS) through it, and the state field changes as it does
+with release 1.3. The registers, their fields and the host interface are
+unchanged.
+
+A front end's own DC is again removed as in release 1.2. The DC removal
+learns it in search, where it is neither cleared nor held, so the estimate
+converges over its time constant of 1,024 samples (32 symbols at
+50 ksym/s) and is kept when a channel returns from tracking. The hold acts
+only while a channel tracks a frame at -4 or -3 bins, where a tone lies
+within a bin of the channel centre and would otherwise be learned as DC.
+
+The chip is built with OFFSET_BINS = 4, as before. The model's sweeps at
+4 bins on the model of commit 5f9392a give the frames lost, the worst
+acquisition time in symbol periods and, where the sweep reports it, the
+frames acquired later than 14.5 symbol periods (model/README.rst, section
+5.1). Each sweep has 30,000 trials except the last. The losses under
+release 1.3's rules are beside them: for the edge, pair and foreign sweeps
+from 14.1, for the other three from release 1.3's model on the same
+stimulus (runs/acquisition_1_4.rst, section 5; its 4-FSK edge sweep ran
+60,000 trials).
+
+==========  ========================================  =========  =========  ==========  =========
+Sweep       Stimulus                                  Lost, 1.3  Lost, 1.4  Worst time  Late
+==========  ========================================  =========  =========  ==========  =========
+edge        one frame within 0.05 cycle per symbol    0          0          12.3        0
+            of either span edge
+pair        a frame after a frame at or near the      0          2          26.2        2
+            span edges
+foreign     a frame 0 to 40 symbol periods after 40   1          0          21.7        93
+            to 200 symbols without an SFD
+short gap   as foreign, with a gap of 0 to 4 symbol   20         3          26.7        978
+            periods
+dc          two frames over a front-end DC of 0.2     7,044      6          25.7        5
+            to 1.0 of the tone amplitude
+4-FSK edge  200,000 single 4-FSK frames within 0.1    1          0          17.0        2
+            cycle per symbol of either edge
+==========  ========================================  =========  =========  ==========  =========
+
+The worst time of any sweep is 26.7 symbol periods, which leaves 5.3 of
+the shortest preamble (specification 3.6). The pair sweep loses two 2-FSK
+frames at 51 to 52 ksym/s within 0.007 cycle per symbol of the lower edge,
+whose '1' tone the DC removal absorbs while acquisitions 2 bins off fail.
+The short-gap sweep loses three frames after a foreign signal, one of
+them a 4-FSK frame acquired 2 to 2.5 bins off, below the bin step's limit.
+Every frame lost in the dc sweep at 4 bins has a tone and a DC that
+together exceed the 10-bit input, and with the input in range none is
+lost (15.5). Over 4,000 single frames spread across the whole
+span, the bin step fired on 2 of 2,012 2-FSK frames and on 43 of 1,988
+4-FSK frames, and every frame was received (runs/acquisition_1_4.rst,
+section 2).
+
+The RTL follows the model symbol by symbol and delivers the same frames in
+40 traced cases at 4 bins, 26 at 12 bins and the 7 directed cases, 24,546
+symbols in all, with every rule firing (runs/acquisition_1_4.rst, section
+4). The model's output for every committed case is unchanged (``python3 -m
+model.check``, 9 of 9). Four directed unit cases (frontend_dc,
+foreign_timing, edge_4fsk and foreign_offset) and a top-level case
+(+test=acquisition) fail on release 1.3's RTL and pass on release 1.4's,
+and the unit cases run in sign-off as an extra bench.
+
+In run 30 the twelve testbench runs pass on the RTL, and on the
+synthesized and final netlists from four start states each (24 of 24).
+Sign-off proves the final netlist against its synthesis for all 18,001
+registers (equiv check) and against the RTL for the next states of 17,932
+of 17,977 registers, with the other 45 held over 64 random runs of 20,000
+cycles (rtl check). With the directed cases and the planted-fault BIST run
+as extra benches, 27 of 30 drawn mutants and 14 of 20 of the control group
+are caught. The top-level runs alone, which bind at a release, catch
+83.3% and 70%, below the bar of 85% for the drawn mutants.
+
+15.2 Views
+----------
+
+The chip replaces releases 1.2 and 1.3 on a board. The die, the ports,
+their pin shapes and their order along each edge are release 1.2's
+(sign-off's frozen check in both runs of run 30 against
+views/oneonta_pins_1_2.def: 0 changes in each of ports, pins, pin order
+and outline). The abstract LEF is byte for byte release 1.1's, and so
+release 1.2's and 1.3's (``abstract-compare: build/layout/views/oneonta.lef
+equals release 1.1's abstract`` in run 30), so an integrator keeps it.
+The views below replace release 1.3's.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         a new layout of the core on release 1.2's floorplan
+oneonta.v           18,001 flip-flops (release 1.3: 17,926) and 804
+                    clock gates (788), a new clock tree and new hold
+                    cells
+oneonta.spef        parasitics of the new layout
+oneonta_*.lib       timing models from the new layout: clock latency and
+                    port timing differ
+oneonta_chains.txt  the chains of the new placement, 2,183 to 2,317 long
+                    (views/oneonta_chains_1_4.txt)
+ir_*.txt, .png      the IR reports of the functional workload and of the
+                    shift cycles
+==================  =====================================================
+
+The SDC files are written from release 1.2's constraints
+(constraints/release_1_2), which release 1.4 keeps unchanged. The stitch
+now places a flip-flop of another clock between a front-end capture
+register and a register ring flip-flop that would follow each other on a
+chain (2 moves), because functional mode times such a scan link between
+fe_clk and ring_clk, which share no period. A pattern generator must take
+the new netlist and chain description, and a load is now 2,317 cycles long
+(7.2).
+
+15.3 Power and IR
+-----------------
+
+The table gives release 1.4's power in run 30 beside release 1.3's in run
+28, both from sign-off's power check at the typical corner, and the static
+drop of the worse rail (10.4). Both workloads are the same bench runs over
+the same windows.
+
+============================  ===========  ===========
+Figure                        Release 1.3  Release 1.4
+============================  ===========  ===========
+Functional power              42.09 mW     41.72 mW
+Clock network, functional     14.79 mW     14.24 mW
+Shift cycles                  66.86 mW     67.30 mW
+Static drop, functional, VDD  0.408%       0.389%
+Static drop, shift, VDD       0.566%       0.557%
+============================  ===========  ===========
+
+The new rules add 75 flip-flops (67 in frame control, 6 in the symbol
+detector and 2 in the carrier loop) and 16 clock gates (``make
+gating-coverage`` in run 30 against the unit counts of
+runs/release_1_3.rst, section 1). On the new layout the functional power
+falls by 0.37 mW and that of the clock network by 0.55 mW, and the shift
+cycles draw 0.44 mW more. Every figure stays within release 1.2's goals
+(45 mW and 18 mW for the functional workload, 69.513 mW for the shift
+cycles), and both workloads' drop stays far inside 1.6% at their own
+power.
+
+15.4 Register ring
+------------------
+
+A chain of a release 1.4 chip into a release 1.2 chip, and the reverse,
+meets its setup and hold at both corners (``make ring-chains`` in run 30,
+release 1.4's final layout with the flow's SPEF against release 1.2's ring
+figures of run 27 in views/ring_1_2_slow.txt and ring_1_2_fast.txt). The
+margins are given below.
+
+=================  ======  ===========================  ==========  =========
+Chain              Corner  Driver's ring_do (ns)        Setup (ns)  Hold (ns)
+=================  ======  ===========================  ==========  =========
+1.4 into 1.2       slow    8.244 to 9.478               83.012      8.185
+1.2 into 1.4       slow    8.106 to 9.310               83.895      7.654
+1.4 into 1.2       fast    3.257 to 4.002               91.186      3.170
+1.2 into 1.4       fast    3.206 to 3.944               91.502      2.987
+=================  ======  ===========================  ==========  =========
+
+The register ring's input hold budget stays 2.4 ns, since release 1.4's
+earliest ring_do is 2.454 ns at the fast corner on its sign-off
+parasitics (5.1). A chain of release 1.3 and 1.4 chips was not timed,
+because ``make ring-chains`` holds release 1.2's figures alone.
+
+15.5 Integration
+----------------
+
+An integrator changes nothing for release 1.4 but the views and the test
+patterns. The board, the pins, the abstract, the constraints, the register
+map and the host software of releases 1.2 and 1.3 serve it as they stand,
+and ACQ_THRESH is set as before. The views of 15.2 replace release 1.3's,
+and test patterns must be generated again from the new netlist and chain
+description.
+
+The front end should keep the tone and its own DC together inside the
+10-bit input range, -512 to 511 LSB in I and in Q. Every frame that the
+model's DC sweep loses at 4 bins has a tone and a DC that together exceed
+that range, so that the input clips, and with tone and DC scaled into the
+range it loses none of 30,000 at 4 or at 12 bins (model/README.rst, section
+5.1). A DC within the range is removed as in release 1.2.
