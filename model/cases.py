@@ -30,10 +30,10 @@ def cycles(us):
     return int(round(us * CYCLES_PER_US))
 
 
-def threshold(rate):
+def threshold(rate, amplitude=AMPLITUDE):
     # About 30% of the correlation of a clean symbol, well above noise.
     step = step_word(rate)
-    eighth = AMPLITUDE * (65536 / step) / (1 << data_shift(step))
+    eighth = amplitude * (65536 / step) / (1 << data_shift(step))
     eighth = min(eighth, 511)
     return int(0.3 * 8 * 15 * eighth / 8)
 
@@ -72,9 +72,10 @@ class Transmission:
 
 
 class ChannelPlan:
-    # A front-end DC (complex, input LSB) replaces the small random one
+    # A front-end DC (complex, input LSB) replaces the small random one,
+    # and a tone amplitude and SNR their defaults
     def __init__(self, rate=200e3, four_fsk=True, rsc=False, offset=0.0, ppm=0.0,
-                 transmissions=(), thresh=None, dc=None):
+                 transmissions=(), thresh=None, dc=None, amplitude=None, snr=None):
         self.rate = rate
         self.four_fsk = four_fsk
         self.rsc = rsc
@@ -83,6 +84,8 @@ class ChannelPlan:
         self.transmissions = list(transmissions)
         self.thresh = thresh
         self.dc = dc
+        self.amplitude = amplitude
+        self.snr = snr
 
 
 class DirectedPlan:
@@ -178,7 +181,9 @@ def build(case):
         if noisy:
             samples[:, c, :] = noisy_samples(bursts_total, bursts, noisy, dc, rng)
         else:
-            samples[:, c, :] = channel_samples(bursts_total, bursts, AMPLITUDE, SNR_DB, dc, rng)
+            amplitude = AMPLITUDE if plan.amplitude is None else plan.amplitude
+            snr = SNR_DB if plan.snr is None else plan.snr
+            samples[:, c, :] = channel_samples(bursts_total, bursts, amplitude, snr, dc, rng)
         for burst in bursts:
             assert burst.end() * 1e6 < case.duration, (case.name, c, burst.end() * 1e6)
     expected.sort(key=lambda item: (item[0], item[1]))
@@ -494,20 +499,26 @@ def resets():
 # Frames at both ends of the search span in each modulation, a frame
 # after an edge frame, frames straight after foreign transmissions and a
 # 2-FSK channel with a front-end DC of 0.44 of the tone amplitude.
-# Channel 1 runs at 137.5 ksym/s, where a 2-FSK frame at the upper edge
-# depends on the edge lanes; at seed 29 it is lost without them.
+# Channels 0 and 1 hold 2-FSK edge frames that depend on the edge lanes,
+# each way: at seed 29 channel 0's frame at the lower edge, sent at 335
+# LSB with 2 LSB of noise, is lost without the move from +3 to -4, and
+# channel 1's at the upper edge without the move from -4 to +3.
 def acquisition():
     edges = [
-        (200e3,   False, -0.4982,  17.0),
-        (137.5e3, False,  0.3731, -22.0),
-        (200e3,   True,  -0.4979,   9.0),
-        (200e3,   True,   0.3727, -31.0),
+        (150e3,   False, -0.4981,  -6.9, 97.72, 335.0),
+        (137.5e3, False,  0.3731, -22.0, 43.7,  None),
+        (200e3,   True,  -0.4979,   9.0, 47.4,  None),
+        (200e3,   True,   0.3727, -31.0, 51.1,  None),
     ]
     plans = {}
-    for c, (rate, four_fsk, offset, ppm) in enumerate(edges):
+    for c, (rate, four_fsk, offset, ppm, start, amplitude) in enumerate(edges):
         frame = Frame(4 + c, crc16=c % 2 == 0, whitened=c == 1)
         plans[c] = ChannelPlan(rate=rate, four_fsk=four_fsk, offset=offset, ppm=ppm,
-                               transmissions=[Transmission(40.0 + 3.7 * c, rate, four_fsk, [frame])])
+                               transmissions=[Transmission(start, rate, four_fsk, [frame])])
+        if amplitude is not None:
+            plans[c].amplitude = amplitude
+            plans[c].snr = 10 * np.log10(amplitude ** 2 / (2 * 2.0 ** 2))
+            plans[c].thresh = threshold(rate, amplitude)
 
     # Edge frame, then a frame 9 symbol periods after it
     first = Transmission(46.0, 200e3, False, [Frame(6, crc16=True)])
