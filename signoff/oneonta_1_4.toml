@@ -62,7 +62,8 @@ plusargs = ["+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"]
 
 # The directed acquisition cases drive the whole chip at its pins: a
 # frame after a DC residue, 2-FSK and 4-FSK frames at the span edges,
-# frames after foreign transmissions and two frames over a front-end DC.
+# frames after foreign transmissions, one of them received only with the
+# downward half-cycle step, and two frames over a front-end DC.
 [[extra_bench]]
 top      = "acquisition_tb"
 files    = ["tests/unit/acquisition/acquisition_tb.sv"]
@@ -72,4 +73,5 @@ plusargs = ["+case=tests/unit/acquisition/cases/dc_residue",
             "+case=tests/unit/acquisition/cases/frontend_dc",
             "+case=tests/unit/acquisition/cases/foreign_timing",
             "+case=tests/unit/acquisition/cases/edge_4fsk",
-            "+case=tests/unit/acquisition/cases/foreign_offset"]
+            "+case=tests/unit/acquisition/cases/foreign_offset",
+            "+case=tests/unit/acquisition/cases/foreign_half"]

@@ -12,10 +12,11 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
 
+from model import acquisition as sweep  # noqa: E402
 from model.channel import Burst, quantize  # noqa: E402
 from model.loop import ACQUIRE, SEARCH  # noqa: E402
 from model.receiver import Settings  # noqa: E402
-from model.single import run_channel  # noqa: E402
+from model.single import run_channel, simulate  # noqa: E402
 from model.tables import SAMPLE_RATE, STATE_SYNC, data_shift, package_offset_bins  # noqa: E402
 from model.transmitter import expected_header, ppdu  # noqa: E402
 
@@ -114,6 +115,28 @@ class Case:
     def symbol_samples(self):
         return self.symbol_us(self.transmissions[self.timed].ppm) * 1e-6 * SAMPLE_RATE
 
+# A trial of the model's acquisition sweep, with the sweep's own
+# stimulus and noise
+class SweepCase(Case):
+    def __init__(self, name, channel, scenario, seed, modulation, gap):
+        rng = np.random.default_rng([sweep.SCENARIOS.index(scenario), seed])
+        four_fsk, step, rate, amplitude, bursts, octets, _, _, dc, required = sweep.stimulus(
+            scenario, rng, modulation, (50e3, 200e3), (sweep.AMPLITUDE, sweep.AMPLITUDE), gap)
+        super().__init__(name, channel, step, int(four_fsk), amplitude, seed)
+        judged = bursts[-1]
+        length = int(math.ceil((judged.end() + 4 / rate) * SAMPLE_RATE))
+        snr_db = 10 * math.log10(amplitude ** 2 / (2 * NOISE_LSB ** 2))
+        self.sweep_samples = simulate(bursts, length, amplitude, snr_db, int(rng.integers(1 << 62)), dc=dc)
+        for burst in bursts:
+            self.transmissions.append(Transmission(burst.start * 1e6, burst.tones, burst.offset, burst.ppm,
+                                                   burst.phase))
+        self.expected = [expected_header(channel, psdu, True, False) for psdu in required + [octets]]
+        self.timed = len(self.transmissions) - 1
+        self.timed_frame = len(self.expected) - 1
+
+    def samples(self):
+        return self.sweep_samples
+
 # ==================================================================
 # Cases
 # ==================================================================
@@ -187,6 +210,13 @@ def foreign_offset():
     return case
 
 
+# A 4-FSK frame 0.8 symbol periods after 117 foreign symbols, trial 1627
+# of the model's 4-FSK foreign sweep with gaps of 0 to 4, which is
+# received only with the downward half-cycle step
+def foreign_half():
+    return SweepCase("foreign_half", 3, "foreign", 1627, "4-fsk", (0.0, 4.0))
+
+
 CASES = {
     "dc_residue":     dc_residue,
     "span_edge":      span_edge,
@@ -195,6 +225,7 @@ CASES = {
     "foreign_timing": foreign_timing,
     "edge_4fsk":      edge_4fsk,
     "foreign_offset": foreign_offset,
+    "foreign_half":   foreign_half,
 }
 
 # ==================================================================
