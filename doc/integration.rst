@@ -1495,17 +1495,21 @@ symbols in all, with every rule firing (runs/acquisition_1_4.rst, section
 model.check``, 9 of 9). Four directed unit cases (frontend_dc,
 foreign_timing, edge_4fsk and foreign_offset) and a top-level case
 (+test=acquisition) fail on release 1.3's RTL and pass on release 1.4's,
-and the unit cases run in sign-off as an extra bench.
+and the unit cases, with a fifth (foreign_half) that needs the downward
+half-cycle step, run in sign-off as an extra bench.
 
 In run 30 the twelve testbench runs pass on the RTL, and on the
 synthesized and final netlists from four start states each (24 of 24).
 Sign-off proves the final netlist against its synthesis for all 18,001
 registers (equiv check) and against the RTL for the next states of 17,932
 of 17,977 registers, with the other 45 held over 64 random runs of 20,000
-cycles (rtl check). With the directed cases and the planted-fault BIST run
-as extra benches, 27 of 30 drawn mutants and 14 of 20 of the control group
-are caught. The top-level runs alone, which bind at a release, catch
-83.3% and 70%, below the bar of 85% for the drawn mutants.
+cycles (rtl check). In run 31 (sign-off's bench, coverage, mutant and gate
+simulation checks on commit 0405390, run 30's layout), with the directed
+cases and the planted-fault BIST run as extra benches, 27 of 30 drawn
+mutants and 15 of 20 of the control group are caught, and the top-level
+runs alone, which bind at a release, catch 86.7% and 70% (bars 85% and
+70%). In run 30, before the acquisition case's channel 0 needed the edge
+lanes' move to -4, they caught 83.3%.
 
 15.2 Views
 ----------

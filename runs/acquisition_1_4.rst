@@ -64,7 +64,9 @@ none, and every frame was received.
 ================
 
 Four unit cases were added to tests/unit/acquisition (acquisition_cases.py,
-run by run.sh and by sign-off as an extra bench), and one top-level case,
+run by run.sh and by sign-off as an extra bench) for the faults, a fifth
+for a mutant (foreign_half, runs/release_1_4.rst, section 5), and one
+top-level case,
 tests/cases/acquisition, to the locked bench's list (+test=acquisition).
 Each was first run on release 1.3's RTL and bench (commit e1b9265, built
 with Verilator 5.046) and fails there, and passes on release 1.4's RTL.
@@ -90,10 +92,18 @@ The top-level case holds 2-FSK and 4-FSK frames within 0.003 cycle per
 symbol of both span edges, a frame 9 symbol periods after a frame at
 -0.4996, frames 0 and 1 symbol period after foreign 2-FSK and 4-FSK
 transmissions, and a 2-FSK frame over a DC of -70+38j LSB (0.44 of the tone
-amplitude). Release 1.3's RTL misses the DC channel's frame. With the
-model's edge-lane swap turned off (a scratch script), channel 1's frame
-at +0.3731 cycle per symbol and 137.5 ksym/s is lost, so the top-level runs
-alone depend on that rule.
+amplitude). Release 1.3's RTL misses the DC channel's frame. The 2-FSK edge
+frames of channels 0 and 1 depend on the edge lanes, one each way: with
+the model's move from +3 to -4 left out (a scratch copy), channel 0's frame
+at -0.4981 cycle per symbol and 150 ksym/s is lost, and with the move from
+-4 to +3 left out, channel 1's at +0.3731 and 137.5 ksym/s. Channel 0's
+frame is sent at 335 LSB with 2 LSB of noise and a start picked by a scan
+of 300 starts, 2 of which needed the move; at the default 180 LSB and 20 dB
+none of 400 case seeds and 96 settings did. In run 30 the edge-lane
+mutant (mutant 3, the first move's condition stuck at 0) was caught only
+by the span_edge case; with run 30's mutant bench and that mutant on, the
+new top-level run reports ``missing: channel 0 frame 4`` and ``BENCH
+FAIL 1 expected frames missing``, and without it ``BENCH PASS``.
 
 4 RTL Against the Model
 =======================

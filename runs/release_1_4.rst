@@ -183,15 +183,48 @@ at the slow corner on the tree stage's database as 3.65 ns (release 1.3:
 with its SPEF. The tree stage and its settings are release 1.2's; no
 change was tried on them in this release.
 
-5 Open
+5 Run 31
+========
+
+In run 30 the top-level runs alone caught 83.3% of the drawn mutants, below
+the release bar of 85%: the edge-lane mutant (3) was caught only by the
+directed span_edge case, and mutant 97 (channel 3's downward half-cycle
+count never written) by none. Over 4,000 4-FSK single frames across the
+span, 82 stepped downward in SYNC and none was lost in the model with that
+count held at 0; in 12,000 trials of the 4-FSK foreign sweep with gaps of 0
+to 4, one was (seed 1627). Commit fece20b moved channel 0's frame of the
+acquisition case to 150 ksym/s, 335 LSB and a start where the model needs
+the move from +3 to -4, and commit 0405390 added trial 1627 as the
+directed case foreign_half on channel 3. Both were first run with run 30's
+mutant benches: with mutant 3 on, +test=acquisition reports ``missing:
+channel 0 frame 4``; with mutant 97 on, foreign_half ``frame contents
+differ``; without them both pass.
+
+Run 31 is ``signoff run signoff/oneonta_1_4.toml -j 12 --only
+lock,design,bench,coverage,mutants,gatesim`` on commit 0405390 in the
+working build, whose layout is run 30's (the same final DEF).
+
+=====================  ====================================================
+Check                  Run 31
+=====================  ====================================================
+lock, design, bench    pass, pass, 12 runs pass
+coverage               97.55% lines, 96.79% branches
+gatesim                24 of 24 runs
+mutants                27 of 30 (2 proved equivalent), 15 of 20 (1 proved
+                       equivalent); by the top-level runs alone 86.7% and
+                       70%, which bind at a release
+=====================  ====================================================
+
+Mutant 3 is now caught by +test=acquisition and mutant 97 by the
+foreign_half case. Mutant 9 is caught by the planted-fault BIST run alone,
+an extra bench.
+
+6 Open
 ======
 
 * The core_clk latency goal of 2.5 ns is missed (section 4).
-* Mutant survivors 97 (channel 3's downward half-cycle count never
-  written) and 98 and 102 (as 97 and 101 of release 1.3) have no better
-  test. Over 4,000 4-FSK frames across the span, 82 took a downward step
-  in SYNC, and none was lost with the downward count held at 0 in the
-  model, so no case that needs it was found.
+* Mutant survivors 92, 98 and 102 (as 92, 97 and 101 of release 1.3) have
+  no better test (section 5).
 * The clock gating checks of the 804 gates were not timed on their own;
   sign-off's slack check passes in every scene.
 * The kit's antenna deck with per-layer driver protection was not run on

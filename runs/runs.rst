@@ -89,6 +89,8 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        signoff on 2e62cc7
 30     make signoff on c71ffd9,    GDS          +1.129    0.000     +0.044    0            0      1,778,076
        run 29's layout
+31     Bench, coverage, mutants    sign-off     —         —         —         —            —      —
+       on 0405390
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -119,7 +121,9 @@ run 29 built the layout from an empty build folder on 2e62cc7 and was
 stopped in its shift-cycle sign-off run after its functional run failed
 the design check's count of bench runs, its figures being the flow's
 timing of the final layout, and run 30 ran on c71ffd9 in the same folder
-(runs/release_1_4.rst, section 3).
+(runs/release_1_4.rst, section 3). Run 31 built nothing: it is sign-off's
+lock, design, bench, coverage, mutant and gate simulation checks on
+0405390 with run 30's layout (runs/release_1_4.rst, section 5).
 Run 20 built nothing: it is the two release runs of the sign-off command
 on run 19's build, and its WNS and hold are the sign-off command's slack
 check (run 19's sign-off runs gave the same figures).
@@ -170,7 +174,7 @@ decided something are:
   RTL traces against the model and the sweeps before and after (no layout
   run).
 * ``release_1_4.rst``: release 1.4, a new layout of the RTL with those
-  rules, and the sign-off runs of runs 29 and 30.
+  rules, and the sign-off runs of runs 29 to 31.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
