@@ -148,24 +148,45 @@ The time constant is 1,024 samples, 32 symbols at 50 ksym/s. A shorter one
 removes the line that the alternating preamble has at its mean frequency and
 spoils 2-FSK acquisition near zero offset at the lowest rates.
 
-DC hold. The corrected words of every symbol (3.7) carry a hold flag, set
-for a tracking symbol (ACQUIRE or TRACK) when the offset of the channel's
-last ACQUIRE command is -4 or -3 bins. From the input sample that loads
-words with the flag set, up to the one that loads words without it, the
-accumulators keep their value: ``y`` is formed as above and ``dc`` is not
-updated. A reset clears the flag. A frame near -0.5 cycle per symbol has a
-tone (the 2-FSK '1', the 4-FSK t2) within a bin of the channel centre,
-which the DC removal would learn during the frame and give back after it
-as a residue of about half the tone amplitude. The search would take that
-residue for a tone, and it would bias the hard bits of a frame that
-follows. The front end's own DC is learned in search, so its removal is
-unchanged.
+DC hold. The corrected words of every symbol (3.7) carry a hold flag.
+From the input sample that loads words with the flag set, up to the one
+that loads words without it, the accumulators keep their value: ``y`` is
+formed as above and ``dc`` is not updated. A reset clears the flag. The
+flag is set as follows.
 
-Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity)::
+* A tracking symbol (ACQUIRE or TRACK) sets it when the offset of the
+  channel's last ACQUIRE command is -4 or -3 bins.
+* A search symbol sets it while the channel's search hold is on. The
+  search hold is switched on by a 2-FSK search symbol with ``M* >>> 3 >=
+  ACQ_THRESH``, a tone contrast D* above 0 and a best lane (t*, b*) that
+  lies 3 bins or more from the channel centre, that is ``|4 (2 t* - 3) +
+  o_w + b* - B0| >= 3`` (3.6). It is switched off by a search symbol with
+  ``M* >>> 3 < ACQ_THRESH``, by every tracking command and by a reset.
 
-    z    = sat10((y * GAIN) >>> 6)
+A frame near -0.5 cycle per symbol has a tone (the 2-FSK '1', the 4-FSK
+t2) within a bin of the channel centre. The DC removal would learn it
+during the frame and give it back afterwards as a residue of about half
+the tone amplitude, which the search would take for a tone. During the
+search the same removal would learn the '1' tone of a 2-FSK preamble near
+that edge and blank the lanes that find it; its '0' tone lies a cycle
+below the centre and switches the search hold on. A front end's own DC
+appears on the lanes within 2 bins of the centre, so it is learned in
+search as before.
 
-``sat10`` clamps to -512 .. 511.
+Gain. ``GAIN`` is the channel's 8-bit unsigned gain register (64 is unity).
+With ``mag(v) = max(|v_i|, |v_q|) + (min(|v_i|, |v_q|) >>> 1)`` and ``/``
+the integer quotient::
+
+    w    = (y * GAIN) >>> 6
+    z    = w                                    if -512 <= w_i, w_q <= 511
+    z    = sat10((w * s) >>> 9)                 otherwise
+    s    = 4088 / ((((mag(y) * GAIN) >>> 6) >>> 6) + 1)
+
+``sat10`` clamps to -512 .. 511. When either part of the product leaves
+the 10-bit range, the limiter scales both parts by s / 512 (at most 454 /
+512), so the sample keeps its phase and ends inside the range. Clipping I
+and Q apart would turn a tone at f into one with images at -3f and 5f,
+which the search lanes take for tones several bins away.
 
 Derotation. Each channel holds a 16-bit unsigned NCO phase ``phase`` and a
 16-bit signed frequency word ``freq``. With ``k = phase[15:10]`` and the
@@ -409,16 +430,23 @@ are t0 and t3 in 4-FSK and t1 and t2 in 2-FSK, and the SHR tone of a symbol
 is the one of its hard bit (t3 or t2 for 1). With o the offset of the
 channel's last ACQUIRE command, a step to offset o' sets o to o'. Rules 2,
 3 and 7 keep evidence counts, which start at 0 with each acquisition and
-timing step and are cleared together whenever rule 3 or 7 reaches its
-limit.
+timing step and are cleared together whenever the trim, rule 3 or rule 7
+reaches its limit.
 
 1. A symbol with ``M* >>> 3 < ACQ_THRESH`` returns the channel to SEARCH.
-2. Timing step. Until the first match (rule 6), and once per acquisition, a
-   symbol whose SHR tones' centre magnitudes differ by less than
-   ``Mc >>> 1`` counts, and any other symbol clears the count. At the
+2. Timing step and trim. Until the first match (rule 6), and once per
+   acquisition, a symbol whose SHR tones' centre magnitudes differ by less
+   than ``Mc >>> 1`` counts, and any other symbol clears the count. At the
    second in a row the command is ACQUIRE with offset o and a length of 4
    eighths, and SYNC starts again as at an acquisition (the register at 0,
-   no bit taken, no repeat, the timeout count at 0, no match).
+   no bit taken, no repeat, the timeout count at 0, no match). Otherwise,
+   with H1 and H2 the half sums of lane (t^, B0) (3.7), a symbol with
+   ``|H2| < |H1| >>> 1`` is late and one with ``|H1| < |H2| >>> 1`` early.
+   At the second late or the second early symbol in a row (the trim) the
+   evidence counts are cleared, and the command is ACQUIRE with offset o
+   and a length of 6 eighths (late) or 10 (early). The register, the bits
+   taken, the repeats, the timeout count and the match are kept, and rules
+   3 to 7 are not applied to that symbol.
 3. Bin step. On a symbol whose t^ is its SHR tone, with ``S = M(t^, B0+1)
    - M(t^, B0-1)``, a count goes up by one when ``S > Mc >>> 2`` and down by
    one when ``-S > Mc >>> 2``. When it reaches +3 or -3 the evidence counts
@@ -448,8 +476,11 @@ limit.
 Otherwise the command is TRACK. Rules 1, 4, 5 and 6 end a SYNC held on a
 signal that the channel cannot use. A round that spans the end of another
 transmission and the start of a preamble can take that transmission's
-timing, so every window straddles two preamble symbols (rule 2), or its
-offset a few bins from the preamble's (rule 3). The outer-tone search can
+timing, so every window straddles two preamble symbols (the step of rule
+2) or ends 2 or 3 eighths off, which the loop's steps of 1/64 symbol do
+not mend before the SFD (the trim), or its offset a few bins from the
+preamble's (rule 3). A window that spans two symbols also weakens the
+slope of rule 3, so the trim comes first. The outer-tone search can
 take a line half a cycle from a 4-FSK preamble, or a lane a few bins off at
 rates where an eighth holds one or two input samples. Its SHR still decodes
 because M3 - M0 keeps its sign, while the symbols of one SHR value are

@@ -2,6 +2,7 @@
 # frontend.py    DC removal, gain, derotation and integrate-and-dump
 # ------------------------------------------------------------------
 
+from .detector import magnitude
 from .tables import COS64, SIN64, saturate, wrap, data_shift
 
 ADVANCE = 8192
@@ -20,6 +21,13 @@ DC_CLEAR_LIMIT = 16
 # first search word after tracking; "track" (release 1.2) does neither.
 # Only "hold" is the specification's.
 DC_RULE = "hold"
+
+# False clips I and Q apart as release 1.4 did (experiments only)
+LIMITER = True
+
+# Limiter scale numerator: 511 x 8, so that a product of level m comes
+# out below 512 in both parts
+LIMIT_NUMERATOR = 4088
 
 
 class FrontEnd:
@@ -84,9 +92,18 @@ class FrontEnd:
             self.dc_i = saturate(self.dc_i + y_i, DC_SHIFT + 10)
             self.dc_q = saturate(self.dc_q + y_q, DC_SHIFT + 10)
 
-        # Gain
-        z_i = saturate((y_i * self.gain) >> 6, 10)
-        z_q = saturate((y_q * self.gain) >> 6, 10)
+        # Gain. A product beyond the 10-bit range is scaled down whole to
+        # keep its phase, because clipping I and Q apart adds a tone at
+        # -3 times the frequency, which the search lanes take for a tone.
+        w_i = (y_i * self.gain) >> 6
+        w_q = (y_q * self.gain) >> 6
+        if LIMITER and not (-512 <= w_i <= 511 and -512 <= w_q <= 511):
+            level = (magnitude(y_i, y_q) * self.gain) >> 6
+            scale = LIMIT_NUMERATOR // ((level >> 6) + 1)
+            w_i = (w_i * scale) >> 9
+            w_q = (w_q * scale) >> 9
+        z_i = saturate(w_i, 10)
+        z_q = saturate(w_q, 10)
 
         # Derotation
         k = self.phase >> 10

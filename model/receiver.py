@@ -72,6 +72,12 @@ STRADDLE_LIMIT = 2
 STRADDLE_LENGTH = 4
 STRADDLE_STEPS = 1
 
+# Timing trim: symbols in a row whose half sums of lane (t^, B0) differ
+# by more than a factor of 2 the same way, after which the boundary
+# moves by TRIM_MOVE eighths (0 turns the rule off)
+TRIM_LIMIT = 2
+TRIM_MOVE = 2
+
 # Bin step: net count of SHR symbols whose SHR tone is stronger one bin
 # up than one bin down (or the reverse) by more than 1/4 of its centre
 # magnitude, after which the channel reacquires one bin over (0 turns
@@ -82,6 +88,12 @@ SLOPE_SHIFT = 2
 # The DC estimate is held while the channel tracks at an acquired offset
 # of this or lower, where a tone lies within a bin of the centre
 HOLD_OFFSET = -3
+
+# In 2-FSK search the estimate is also held from a symbol with a tone
+# contrast whose best lane lies this many bins or more from the channel
+# centre, until a symbol below the threshold (False turns the hold off)
+SEARCH_HOLD = True
+SEARCH_HOLD_BINS = 3
 
 
 class Settings:
@@ -112,6 +124,7 @@ class Channel:
         self.acquisitions = 0
         self.half_steps = 0
         self.timing_steps = 0
+        self.timing_trims = 0
         self.bin_steps = 0
         self.sfds = 0
         self.state = STATE_RESET
@@ -144,6 +157,7 @@ class Channel:
         self.window_passed = []
         self.restart = False
         self.acquired_offset = 0
+        self.search_hold = False
 
     # A frame in PHR or PSDU at a back-end reset keeps it until the
     # channel's next symbol, so a pulse that falls between two symbols
@@ -186,11 +200,17 @@ class Channel:
         det = detect(corr, self.bins, self.setting.four_fsk, data_mode, span, search_tones, contrast)
         sfd = self.sfd_match(det)
 
+        if self.state == STATE_SEARCH:
+            self.update_search_hold(det)
         command, offset, next_length, bits = self.control(det, end_eighth, length, time)
         if state_before == STATE_SYNC and self.state == STATE_SEARCH:
             self.restart = True
         freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
-        hold = command != SEARCH and self.acquired_offset <= HOLD_OFFSET
+        if command == SEARCH:
+            hold = self.search_hold
+        else:
+            hold = self.acquired_offset <= HOLD_OFFSET
+            self.search_hold = False
         fe.schedule(index, freq, adjust, next_length, self.setting.step, tracking=command != SEARCH, hold=hold)
 
         if self.trace is not None:
@@ -205,6 +225,21 @@ class Channel:
                 "adjust": adjust, "next_length": next_length, "bits": bits,
                 "tphase": fe.tphase,
             })
+
+    # A 2-FSK preamble near the lower span edge has its '1' tone within a
+    # bin of the channel centre, which the DC removal would learn during
+    # the search and so blank the lane that finds the preamble. A symbol
+    # whose best lane lies SEARCH_HOLD_BINS or more from the centre holds
+    # the estimate until the input falls below the threshold. A front
+    # end's own DC shows on the lanes near the centre and is still learned.
+    def update_search_hold(self, det):
+        if (det.best_mag >> 3) < self.threshold:
+            self.search_hold = False
+            return
+        lane_offset = window_centre(self.bins, self.round // 4) + det.best_bin - self.centre
+        from_centre = 4 * (2 * det.best_tone - 3) + lane_offset
+        if SEARCH_HOLD and not self.setting.four_fsk and det.rank > 0 and abs(from_centre) >= SEARCH_HOLD_BINS:
+            self.search_hold = True
 
     # ==================================================================
     # Frame control
@@ -330,6 +365,25 @@ class Channel:
                 self.timing_steps += 1
                 self.enter_sync(self.acquired_offset)
                 return ACQUIRE, self.acquired_offset, STRADDLE_LENGTH
+
+        # 2. Timing trim. A window that ends late holds the next symbol
+        # in its second half, one that ends early the previous symbol in
+        # its first half. Until the SFD, two symbols in a row with one
+        # half below half the other move the boundary by 2 eighths; the
+        # loop alone takes 4 symbols for 1/64 of a symbol.
+        if TRIM_LIMIT:
+            if det.second_half < (det.first_half >> 1):
+                side = -1
+            elif det.first_half < (det.second_half >> 1):
+                side = 1
+            else:
+                side = 0
+            self.trims = self.trims + 1 if side and side == self.trim_side else int(side != 0)
+            self.trim_side = side
+            if self.trims >= TRIM_LIMIT:
+                self.clear_evidence()
+                self.timing_trims += 1
+                return ACQUIRE, self.acquired_offset, 8 + side * TRIM_MOVE
 
         # 3. Bin step. On a symbol decided on the SHR tone of its bit, the
         # lanes one bin either side of the centre show the offset error.
@@ -467,6 +521,8 @@ class Channel:
 
     # Every step clears the evidence of rules 2, 3 and 7
     def clear_evidence(self):
+        self.trims = 0
+        self.trim_side = 0
         self.straddles = 0
         self.slope = 0
         self.half_up = 0

@@ -89,6 +89,33 @@ module channel_frontend
     end
   endfunction
 
+  // Limiter scale for a level of 64k to 64k + 63: 4088 / (k + 1), at
+  // most 511. Levels below 448 never reach the limiter.
+  function automatic logic [127:0][8:0] limiter_table();
+    logic [127:0][8:0] table_value;
+    for (int k = 0; k < 128; k++) begin
+      table_value[k] = (4088 / (k + 1) > 511) ? 9'd511 : 9'(4088 / (k + 1));
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [127:0][8:0] LIMIT_SCALE = limiter_table();
+
+  function automatic logic [10:0] magnitude11(logic signed [10:0] value);
+    return value[10] ? 11'(-value) : 11'(value);
+  endfunction
+
+  // A product beyond the 10-bit range is scaled down whole, so that it
+  // keeps its phase; clipping I and Q apart would add a tone at -3 times
+  // the frequency.
+  function automatic logic signed [19:0] limited(logic signed [19:0] product, logic clip, logic [8:0] scale);
+    logic signed [19:0] word;
+    logic signed [29:0] scaled;
+    word   = product >>> 6;
+    scaled = 30'(word) * 30'(signed'({1'b0, scale}));
+    return clip ? 20'(scaled >>> 9) : word;
+  endfunction
+
   function automatic logic [19:0] saturate20(logic signed [20:0] value);
     if (value > 21'sd524287) begin
       return 20'h7FFFF;
@@ -272,6 +299,15 @@ module channel_frontend
   assign dc_low_i2       = 11'(dc_i2[9:0]) + 11'(removed_i2[9:0]);
   assign dc_low_q2       = 11'(dc_q2[9:0]) + 11'(removed_q2[9:0]);
 
+  // Level of the DC-free sample, max + min / 2
+  logic [10:0] size_i2;
+  logic [10:0] size_q2;
+  logic [10:0] level2;
+
+  assign size_i2 = magnitude11(removed_i2);
+  assign size_q2 = magnitude11(removed_q2);
+  assign level2  = size_i2 > size_q2 ? size_i2 + (size_q2 >> 1) : size_q2 + (size_i2 >> 1);
+
   // ==================================================================
   // Stage 3: gain product, DC estimate
   // ==================================================================
@@ -304,7 +340,12 @@ module channel_frontend
     end
   end
 
+  logic [10:0]             level3;
+  logic [7:0]              gain3;
+
   always_ff @(posedge clk_a) begin
+    level3          <= level2;
+    gain3           <= gain_i2;
     low_product_i3  <= low_product_i2;
     high_product_i3 <= high_product_i2;
     dc_low_i3       <= dc_low_i2;
@@ -336,6 +377,13 @@ module channel_frontend
   assign dc_next_i3     = saturate20({dc_high_sum_i3, dc_low_i3[9:0]});
   assign dc_next_q3     = saturate20({dc_high_sum_q3, dc_low_q3[9:0]});
 
+  // Limiter scale from the level after the gain
+  logic [18:0] gained_level3;
+  logic [8:0]  scale3;
+
+  assign gained_level3 = 19'(level3) * 19'(gain3);
+  assign scale3        = LIMIT_SCALE[gained_level3[18:12]];
+
   // ==================================================================
   // Stage 4: gain saturation
   // ==================================================================
@@ -360,15 +408,26 @@ module channel_frontend
     end
   end
 
+  logic [8:0]              scale4;
+  logic [8:0]              scale4_b;
+
   always_ff @(posedge clk_a) begin
     product_i4 <= product_i3;
+    scale4     <= scale3;
     cosine4    <= cosine3;
   end
 
   always_ff @(posedge clk_b) begin
     product_q4 <= product_q3;
+    scale4_b   <= scale3;
     sine4      <= sine3;
   end
+
+  // The limiter acts when either part leaves the 10-bit range
+  logic clip4;
+
+  assign clip4 = (product_i4 >>> 6) > 20'sd511 || (product_i4 >>> 6) < -20'sd512
+              || (product_q4 >>> 6) > 20'sd511 || (product_q4 >>> 6) < -20'sd512;
 
   // ==================================================================
   // Stage 5: derotation products, rate word
@@ -399,15 +458,15 @@ module channel_frontend
   end
 
   always_ff @(posedge clk_a) begin
-    gained_i5   <= saturate10(product_i4 >>> 6);
-    gained_q5_a <= saturate10(product_q4 >>> 6);
+    gained_i5   <= saturate10(limited(product_i4, clip4, scale4));
+    gained_q5_a <= saturate10(limited(product_q4, clip4, scale4));
     cosine5     <= cosine4;
     sine5_a     <= sine4;
   end
 
   always_ff @(posedge clk_b) begin
-    gained_q5   <= saturate10(product_q4 >>> 6);
-    gained_i5_b <= saturate10(product_i4 >>> 6);
+    gained_q5   <= saturate10(limited(product_q4, clip4, scale4_b));
+    gained_i5_b <= saturate10(limited(product_i4, clip4, scale4_b));
     cosine5_b   <= cosine4;
     sine5       <= sine4;
   end

@@ -47,6 +47,8 @@ module frame_control
   input  logic                        det_straddle,
   input  logic                        det_slope_up,
   input  logic                        det_slope_down,
+  input  logic                        det_late,
+  input  logic                        det_early,
 
   // loop command for the same symbol
   output logic                        command_valid,
@@ -98,6 +100,7 @@ module frame_control
   localparam int          RUN_LENGTH    = 6;
   localparam logic [1:0]  HALF_LIMIT    = 2'd3;
   localparam logic [3:0]  STEP_LENGTH   = 4'd4;
+  localparam logic [3:0]  TRIM_MOVE     = 4'd2;
   localparam logic signed [2:0] SLOPE_LIMIT = 3'sd3;
 
   // A tone lies within a bin of the channel centre at these offsets
@@ -181,6 +184,9 @@ module frame_control
   logic [CHANNELS-1:0][2:0]          slope;
   logic [CHANNELS-1:0]               straddle_prev;
   logic [CHANNELS-1:0]               straddle_stepped;
+  logic [CHANNELS-1:0]               trim_late;
+  logic [CHANNELS-1:0]               trim_early;
+  logic [CHANNELS-1:0]               search_hold;
 
   // ==================================================================
   // Settings in effect
@@ -282,6 +288,9 @@ module frame_control
   logic                 event_straddle;
   logic                 event_slope_up;
   logic                 event_slope_down;
+  logic                 event_late;
+  logic                 event_early;
+  logic [1:0]           event_tone;
   logic                 event_pair;
   logic                 event_rsc;
   logic [1:0]           event_status;
@@ -329,6 +338,9 @@ module frame_control
       event_straddle  <= det_straddle;
       event_slope_up  <= det_slope_up;
       event_slope_down <= det_slope_down;
+      event_late      <= det_late;
+      event_early     <= det_early;
+      event_tone      <= det_best_tone;
       event_pair      <= channel_four_fsk[det_channel];
       event_rsc       <= channel_rsc[det_channel];
     end else if (outcome_take) begin
@@ -415,6 +427,9 @@ module frame_control
     logic [2:0]          slope;
     logic                straddle_prev;
     logic                straddle_stepped;
+    logic                trim_late;
+    logic                trim_early;
+    logic                search_hold;
   } view_t;
 
   logic [2:0] take_channel;
@@ -459,6 +474,9 @@ module frame_control
     stored_view.slope          = slope[take_channel];
     stored_view.straddle_prev  = straddle_prev[take_channel];
     stored_view.straddle_stepped = straddle_stepped[take_channel];
+    stored_view.trim_late      = trim_late[take_channel];
+    stored_view.trim_early     = trim_early[take_channel];
+    stored_view.search_hold    = search_hold[take_channel];
   end
 
   logic [15:0] event_threshold;
@@ -503,6 +521,9 @@ module frame_control
   logic signed [2:0]   now_slope;
   logic                now_straddle_prev;
   logic                now_straddle_stepped;
+  logic                now_trim_late;
+  logic                now_trim_early;
+  logic                now_search_hold;
   logic                now_repeated;
   logic [5:0]          now_sync_offset;
   logic [15:0]         now_threshold;
@@ -543,6 +564,9 @@ module frame_control
   assign now_slope          = signed'(view.slope);
   assign now_straddle_prev  = view.straddle_prev;
   assign now_straddle_stepped = view.straddle_stepped;
+  assign now_trim_late      = view.trim_late;
+  assign now_trim_early     = view.trim_early;
+  assign now_search_hold    = view.search_hold;
   assign now_repeated       = now_word[18];
   assign now_sync_offset    = view.best_offset;
   assign now_threshold      = event_threshold;
@@ -558,6 +582,8 @@ module frame_control
   logic              better;
   logic signed [5:0] candidate_offset;
   logic              symbol_passes;
+  logic signed [5:0] from_centre;
+  logic              far_lane;
   logic              first_window;
   logic              passed_so_far;
   logic              second_so_far;
@@ -579,6 +605,14 @@ module frame_control
                           + signed'({2'b0, event_bin})
                           - 6'(CENTRE_BIN);
   assign symbol_passes    = event_mag[MAG_BITS-1:3] >= now_threshold;
+
+  // A 2-FSK preamble near the lower edge has its '1' tone on the channel
+  // centre. A symbol whose best lane lies 3 bins or more from the centre
+  // holds the DC estimate until a symbol below the threshold, so that
+  // the search does not learn the tone. A front end's own DC shows on
+  // the lanes near the centre and is still learned.
+  assign from_centre      = (event_tone == 2'd2 ? 6'sd4 : -6'sd4) + candidate_offset;
+  assign far_lane         = from_centre >= 6'sd3 || from_centre <= -6'sd3;
   assign first_window     = now_index < 3'd4;
   assign passed_so_far    = (now_index == 3'd0 || now_window_passed) && symbol_passes;
   assign round_taken      = (WINDOWS > 1 ? now_window_passed || lead_taken : passed_so_far) && !now_sync_exit;
@@ -635,6 +669,7 @@ module frame_control
   logic [2:0]  shr_bits;
   logic        straddle_armed;
   logic        timing_step;
+  logic        timing_trim;
   logic signed [2:0] slope_sum;
   logic        slope_reached;
   logic signed [5:0] slope_target;
@@ -676,6 +711,12 @@ module frame_control
   // SYNC starts again on the same offset.
   assign straddle_armed = !now_straddle_stepped && !now_matched;
   assign timing_step    = straddle_armed && event_straddle && now_straddle_prev;
+
+  // Timing trim. A window that ends late holds the next symbol in its
+  // second half, one that ends early the previous symbol in its first.
+  // Until the SFD, two symbols in a row with one half below half the
+  // other move the boundary by 2 eighths.
+  assign timing_trim    = (event_late && now_trim_late) || (event_early && now_trim_early);
 
   // Bin step. The lanes one bin either side of the SHR tone show the
   // offset error; at a net count of three the channel is acquired again
@@ -779,6 +820,9 @@ module frame_control
   logic [2:0]          next_slope;
   logic                next_straddle_prev;
   logic                next_straddle_stepped;
+  logic                next_trim_late;
+  logic                next_trim_early;
+  logic                next_search_hold;
 
   logic                issue;
   logic [1:0]          issue_command;
@@ -825,6 +869,9 @@ module frame_control
     next_slope          = now_slope;
     next_straddle_prev  = now_straddle_prev;
     next_straddle_stepped = now_straddle_stepped;
+    next_trim_late      = now_trim_late;
+    next_trim_early     = now_trim_early;
+    next_search_hold    = now_search_hold;
 
     issue               = 1'b0;
     issue_command       = LOOP_TRACK;
@@ -848,6 +895,8 @@ module frame_control
           next_half_down     = half_down_base + 2'(half_down_evidence);
           next_slope         = slope_reached ? 3'd0 : slope_sum;
           next_straddle_prev = slope_reached ? 1'b0 : straddle_armed ? event_straddle : now_straddle_prev;
+          next_trim_late     = !slope_reached && event_late;
+          next_trim_early    = !slope_reached && event_early;
           if (sfd_uncoded || sfd_coded) begin
             next_state      = STATE_PHR;
             next_count      = '0;
@@ -872,9 +921,22 @@ module frame_control
             next_slope            = '0;
             next_straddle_prev    = 1'b0;
             next_straddle_stepped = 1'b1;
+            next_trim_late        = 1'b0;
+            next_trim_early       = 1'b0;
             issue_command         = LOOP_ACQUIRE;
             issue_offset          = now_sync_offset;
             issue_length          = STEP_LENGTH;
+          end else if (timing_trim) begin
+            // As a bin step, on the same offset
+            next_word          = {now_repeated, 2'd0, shifted};
+            next_half_down     = '0;
+            next_slope         = '0;
+            next_straddle_prev = 1'b0;
+            next_trim_late     = 1'b0;
+            next_trim_early    = 1'b0;
+            issue_command      = LOOP_ACQUIRE;
+            issue_offset       = now_sync_offset;
+            issue_length       = event_late ? TRACK_LENGTH - TRIM_MOVE : TRACK_LENGTH + TRIM_MOVE;
           end else if (bin_step) begin
             // The register, the counts and the match flag are kept, and
             // the exits below wait for the next symbol.
@@ -901,6 +963,8 @@ module frame_control
               next_half_down     = '0;
               next_slope         = '0;
               next_straddle_prev = 1'b0;
+              next_trim_late     = 1'b0;
+              next_trim_early    = 1'b0;
               if (half_step) begin
                 next_best_offset = half_target;
                 issue_command    = LOOP_ACQUIRE;
@@ -936,6 +1000,11 @@ module frame_control
           if (now_lead_in) begin
             restart = 1'b1;
           end else begin
+            if (!symbol_passes) begin
+              next_search_hold = 1'b0;
+            end else if (!now_pair && event_rank != '0 && far_lane) begin
+              next_search_hold = 1'b1;
+            end
             next_window_passed = first_window ? passed_so_far : now_window_passed;
             next_edge_low      = round_edge_low;
             next_edge_high     = round_edge_high;
@@ -966,6 +1035,8 @@ module frame_control
               next_slope       = '0;
               next_straddle_prev    = 1'b0;
               next_straddle_stepped = 1'b0;
+              next_trim_late        = 1'b0;
+              next_trim_early       = 1'b0;
               issue_command    = LOOP_ACQUIRE;
               issue_offset     = taken_offset;
               issue_length     = alignment_length;
@@ -1076,6 +1147,11 @@ module frame_control
       next_symbol_length = issue_length;
     end
 
+    // The search hold ends with the search
+    if (issue && issue_command != LOOP_SEARCH) begin
+      next_search_hold = 1'b0;
+    end
+
     if (now_reset) begin
       issue     = 1'b0;
       send_bits = 1'b0;
@@ -1113,6 +1189,9 @@ module frame_control
     next_view.slope          = next_slope;
     next_view.straddle_prev  = next_straddle_prev;
     next_view.straddle_stepped = next_straddle_stepped;
+    next_view.trim_late      = next_trim_late;
+    next_view.trim_early     = next_trim_early;
+    next_view.search_hold    = next_search_hold;
   end
 
   // ==================================================================
@@ -1151,6 +1230,9 @@ module frame_control
     logic [2:0]          held_slope;
     logic                held_straddle_prev;
     logic                held_straddle_stepped;
+    logic                held_trim_late;
+    logic                held_trim_early;
+    logic                held_search_hold;
 
     assign clk   = (c % 2 == 0) ? clk_a : clk_b;
     assign write = event_valid && event_channel == c;
@@ -1173,6 +1255,7 @@ module frame_control
         held_switch_rsc     <= 1'b0;
         held_switch_sfd     <= 1'b0;
         held_switch_eighths <= '0;
+        held_search_hold    <= 1'b0;
       end else if (channel_reset[c]) begin
         held_state          <= STATE_RESET;
         held_count          <= '0;
@@ -1190,6 +1273,7 @@ module frame_control
         held_switch_rsc     <= 1'b0;
         held_switch_sfd     <= 1'b0;
         held_switch_eighths <= '0;
+        held_search_hold    <= 1'b0;
       end else if (write) begin
         held_state          <= next_state;
         held_count          <= next_count;
@@ -1207,6 +1291,7 @@ module frame_control
         held_switch_rsc     <= next_switch_rsc;
         held_switch_sfd     <= next_switch_sfd;
         held_switch_eighths <= next_switch_eighths;
+        held_search_hold    <= next_search_hold;
       end else begin
         if (held_state == STATE_RESET) begin
           held_state <= STATE_SEARCH;
@@ -1233,6 +1318,8 @@ module frame_control
         held_slope         <= next_slope;
         held_straddle_prev <= next_straddle_prev;
         held_straddle_stepped <= next_straddle_stepped;
+        held_trim_late     <= next_trim_late;
+        held_trim_early    <= next_trim_early;
       end
     end
 
@@ -1265,6 +1352,9 @@ module frame_control
     assign slope[c]          = held_slope;
     assign straddle_prev[c]  = held_straddle_prev;
     assign straddle_stepped[c] = held_straddle_stepped;
+    assign trim_late[c]      = held_trim_late;
+    assign trim_early[c]     = held_trim_early;
+    assign search_hold[c]    = held_search_hold;
   end
 
   // ==================================================================
@@ -1301,7 +1391,8 @@ module frame_control
       command         <= issue_command;
       command_offset  <= issue_offset;
       command_length  <= issue_length;
-      command_hold    <= issue_command != LOOP_SEARCH && signed'(next_best_offset) <= HOLD_OFFSET;
+      command_hold    <= issue_command == LOOP_SEARCH ? next_search_hold
+                                                      : signed'(next_best_offset) <= HOLD_OFFSET;
     end
   end
 

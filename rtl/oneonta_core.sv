@@ -130,6 +130,8 @@ module oneonta_core
   logic                                det_straddle;
   logic                                det_slope_up;
   logic                                det_slope_down;
+  logic                                det_late;
+  logic                                det_early;
 
   // loop
   logic                                loop_command_valid;
@@ -405,7 +407,9 @@ module oneonta_core
     .det_edge_high       (det_edge_high),
     .det_straddle        (det_straddle),
     .det_slope_up        (det_slope_up),
-    .det_slope_down      (det_slope_down)
+    .det_slope_down      (det_slope_down),
+    .det_late            (det_late),
+    .det_early           (det_early)
   );
 
   carrier_loop u_carrier_loop (
@@ -475,6 +479,8 @@ module oneonta_core
     .det_straddle        (det_straddle),
     .det_slope_up        (det_slope_up),
     .det_slope_down      (det_slope_down),
+    .det_late            (det_late),
+    .det_early           (det_early),
     .command_valid       (loop_command_valid),
     .command_channel     (loop_command_channel),
     .command             (loop_command),

@@ -44,7 +44,9 @@ module symbol_detector
   output logic [7:0]                  det_edge_high,       // M(t2, +3) >>> 11
   output logic                        det_straddle,        // SHR tones within Mc / 2
   output logic                        det_slope_up,        // M(t^, B0+1) - M(t^, B0-1) > Mc / 4
-  output logic                        det_slope_down       // on the SHR tone of the hard bit
+  output logic                        det_slope_down,      // on the SHR tone of the hard bit
+  output logic                        det_late,            // |H2| < |H1| / 2
+  output logic                        det_early            // |H1| < |H2| / 2
 );
 
   // Values stream through the magnitude units bin by bin, one or two
@@ -752,6 +754,8 @@ module symbol_detector
   logic                     shift_straddle;
   logic                     shift_slope_up;
   logic                     shift_slope_down;
+  logic                     shift_late;
+  logic                     shift_early;
 
   // SHR evidence of SYNC: the contrast between the two SHR tones, and
   // the slope across the centre bin when the decision is the SHR tone
@@ -798,6 +802,8 @@ module symbol_detector
     if (scale_valid) begin
       shift_first   <= scale_first;
       shift_second  <= scale_second;
+      shift_late    <= scale_second < (scale_first >> 1);
+      shift_early   <= scale_first < (scale_second >> 1);
       shift_scaled1 <= soft_shift(scale_difference1, scale_exponent);
       shift_hard1   <= !scale_difference1[MAG_BITS];
     end
@@ -837,6 +843,8 @@ module symbol_detector
       det_straddle        <= 1'b0;
       det_slope_up        <= 1'b0;
       det_slope_down      <= 1'b0;
+      det_late            <= 1'b0;
+      det_early           <= 1'b0;
     end else begin
       det_valid <= shift_valid;
       if (shift_valid) begin
@@ -861,6 +869,8 @@ module symbol_detector
         det_straddle        <= shift_straddle;
         det_slope_up        <= shift_slope_up;
         det_slope_down      <= shift_slope_down;
+        det_late            <= shift_late;
+        det_early           <= shift_early;
       end
     end
   end
