@@ -33,7 +33,7 @@ FOREIGN_HIGH = 0.28
 # STEP of every mode table entry in run_channel
 SWITCHED_STEP = 65536
 
-SCENARIOS = ("single", "edge", "pair", "foreign", "dc")
+SCENARIOS = ("single", "edge", "pair", "foreign", "dc", "lower", "gain")
 
 # Gap after a foreign transmission, in symbol periods
 FOREIGN_GAP = (0.0, 40.0)
@@ -47,6 +47,15 @@ DC_LEAD_SAMPLES = (4000, 6000)
 
 # Largest input sample (10-bit signed)
 INPUT_LIMIT = 511
+
+# The lower scenario puts both frames of a pair this close to the lower
+# edge (cycles per symbol)
+LOWER_WIDTH = 0.02
+
+# The gain scenario's GAIN range and its front-end DC, as a fraction of
+# the tone amplitude at the pins
+GAIN_RANGE = (64, 255)
+GAIN_DC_RATIO = 0.1
 
 RULES = {
     "model": ("lead", "span", "shr", "contrast", "long", 10),
@@ -162,7 +171,7 @@ def burst(rng, start, tones, rate, offset):
 
 
 def stimulus(scenario, rng, modulation, rates, amplitudes, gap_range=FOREIGN_GAP, edge_width=EDGE_WIDTH,
-             in_range=False):
+             in_range=False, gains=GAIN_RANGE):
     if modulation == "both":
         four_fsk = bool(rng.integers(2))
     else:
@@ -176,6 +185,7 @@ def stimulus(scenario, rng, modulation, rates, amplitudes, gap_range=FOREIGN_GAP
     bursts = []
     notes = []
     dc = 0.0
+    gain = 64
     required = []
     if scenario == "edge":
         judged = burst(rng, lead, tones, rate, edge_offset(rng, edge_width))
@@ -220,9 +230,33 @@ def stimulus(scenario, rng, modulation, rates, amplitudes, gap_range=FOREIGN_GAP
         notes.append(f"dc {ratio:.2f} A ({dc.real:+.0f}{dc.imag:+.0f}j) first {first.offset:+.4f} "
                      f"{first_octets} oct gap {gap:.1f}")
         context = first.start
+    elif scenario == "lower":
+        first_octets = int(rng.integers(4, 33))
+        first_tones, _ = frame(rng, four_fsk, first_octets)
+        first = burst(rng, lead, first_tones, rate, rng.uniform(LOW_EDGE, LOW_EDGE + LOWER_WIDTH))
+        gap = rng.uniform(*gap_range)
+        judged = burst(rng, first.end() + gap * period, tones, rate, rng.uniform(LOW_EDGE, LOW_EDGE + LOWER_WIDTH))
+        bursts.append(first)
+        notes.append(f"first {first.offset:+.4f} {first_octets} oct gap {gap:.1f}")
+        context = first.end() - 4 * period
+    elif scenario == "gain":
+        # A small front-end DC from the release on, kept with the tone
+        # inside the input range, and a GAIN that may clip the signal
+        gain = int(rng.integers(gains[0], gains[1] + 1))
+        angle = rng.uniform(0, 2 * np.pi)
+        dc = rng.uniform(0, GAIN_DC_RATIO) * amplitude * complex(math.cos(angle), math.sin(angle))
+        peak = amplitude + max(abs(dc.real), abs(dc.imag))
+        if peak > INPUT_LIMIT - 8:
+            scale = (INPUT_LIMIT - 8) / peak
+            amplitude *= scale
+            dc *= scale
+        start = rng.uniform(*DC_LEAD_SAMPLES) / SAMPLE_RATE
+        judged = burst(rng, start, tones, rate, rng.uniform(LOW_EDGE, HIGH_EDGE))
+        notes.append(f"gain {gain} dc ({dc.real:+.0f}{dc.imag:+.0f}j)")
+        context = judged.start
     bursts.append(judged)
     notes.append(f"frame {judged.offset:+.4f} ({judged.offset * 8:+.2f} bins) {judged.ppm:+.1f} ppm")
-    return four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required
+    return four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required, gain
 
 
 # A false mode switch leaves the channel on the mode table's STEP, so
@@ -263,14 +297,15 @@ def scenario_trial(job):
     (receiver.ROUND_RULE, receiver.SEARCH_LANES, receiver.SEARCH_TONES,
      receiver.SEARCH_METRIC, receiver.WINDOW_START, receiver.EARLY_TIMEOUT) = rule
     rng = np.random.default_rng([SCENARIOS.index(scenario), seed])
-    four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required = stimulus(
+    four_fsk, step, rate, amplitude, bursts, octets, context, notes, dc, required, gain = stimulus(
         scenario, rng, modulation, rates, amplitudes, *options)
     judged = bursts[-1]
     length = int(math.ceil((judged.end() + 4 / rate) * SAMPLE_RATE))
     snr_db = 10 * math.log10(amplitude ** 2 / (2 * noise ** 2))
     samples = simulate(bursts, length, amplitude, snr_db, int(rng.integers(1 << 62)), dc=dc)
-    threshold = acquisition_threshold(amplitude, step)
-    channel, frames = run_channel(samples, Settings(step, int(four_fsk), 0), threshold, bins, trace=True)
+    threshold = acquisition_threshold(amplitude * gain / 64, step)
+    channel, frames = run_channel(samples, Settings(step, int(four_fsk), 0), threshold, bins, gain=gain,
+                                  trace=True)
     good = all(expected_header(0, psdu, True, False) in frames for psdu in required + [octets])
 
     # Acquisition behind the judged frame's SFD
@@ -364,6 +399,8 @@ def main():
                         help="edge scenario: width of each edge band, in cycles per symbol")
     parser.add_argument("--in-range", action="store_true",
                         help="dc scenario: scale tone and DC so that no input sample clips")
+    parser.add_argument("--gain", type=int, nargs=2, default=list(GAIN_RANGE),
+                        help="gain scenario: range of GAIN")
     args = parser.parse_args()
 
     # The single-frame sweep keeps its shift of 8 so that earlier tables can
@@ -375,7 +412,7 @@ def main():
         frontend.DC_RULE = args.dc_rule
 
     if args.scenario != "single":
-        options = (tuple(args.gap), args.edge_width, args.in_range)
+        options = (tuple(args.gap), args.edge_width, args.in_range, tuple(args.gain))
         settings = (args.modulation, tuple(args.rates), tuple(args.amplitude), args.noise, options)
         if args.seed is not None:
             show_trial(args.scenario, args.bins, rule, *settings, args.seed, args.symbols)

@@ -120,7 +120,7 @@ class Case:
 class SweepCase(Case):
     def __init__(self, name, channel, scenario, seed, modulation, gap):
         rng = np.random.default_rng([sweep.SCENARIOS.index(scenario), seed])
-        four_fsk, step, rate, amplitude, bursts, octets, _, _, dc, required = sweep.stimulus(
+        four_fsk, step, rate, amplitude, bursts, octets, _, _, dc, required, _ = sweep.stimulus(
             scenario, rng, modulation, (50e3, 200e3), (sweep.AMPLITUDE, sweep.AMPLITUDE), gap)
         super().__init__(name, channel, step, int(four_fsk), amplitude, seed)
         judged = bursts[-1]
@@ -217,6 +217,33 @@ def foreign_half():
     return SweepCase("foreign_half", 3, "foreign", 1627, "4-fsk", (0.0, 4.0))
 
 
+# Release 1.4's rules lost the frames of the cases below at their seeds.
+
+# Two 2-FSK frames at -0.4937 and -0.4998 cycle per symbol, 1.9 symbol
+# periods apart, at 51.25 ksym/s and 160 LSB
+def lower_pair():
+    case = Case("lower_pair", 4, 16794, 0, 160.0, 2)
+    end = case.frame(LEAD_US + case.rng.uniform(0, 30), -0.4937, octets=12)
+    case.frame(end + 1.9 * case.symbol_us(), -0.4998, timed=True)
+    return case
+
+
+# A 14-octet 2-FSK frame at 100 ksym/s and 371 LSB at the pins, which
+# GAIN 255 drives 2.9 times beyond the 10-bit range, over a front-end DC
+# of -26 - 13j LSB
+def gain_clip():
+    case = Case("gain_clip", 0, 32768, 0, 371.0, 0, gain=255, thresh=1839, dc=complex(-26, -13))
+    case.frame(5006 * SAMPLE_US, -0.2, ppm=-39.0, octets=14, timed=True)
+    return case
+
+
+# A 4-FSK frame 0.1 symbol period after 177 foreign symbols, trial 21320
+# of the model's foreign sweep with gaps of 0 to 4, which the timing trim
+# receives
+def foreign_trim():
+    return SweepCase("foreign_trim", 5, "foreign", 21320, "both", (0.0, 4.0))
+
+
 CASES = {
     "dc_residue":     dc_residue,
     "span_edge":      span_edge,
@@ -226,6 +253,9 @@ CASES = {
     "edge_4fsk":      edge_4fsk,
     "foreign_offset": foreign_offset,
     "foreign_half":   foreign_half,
+    "lower_pair":     lower_pair,
+    "gain_clip":      gain_clip,
+    "foreign_trim":   foreign_trim,
 }
 
 # ==================================================================
