@@ -122,9 +122,11 @@ set route_layers   Metal2-Metal5
 set supply_layers  {TopMetal1 TopMetal2}
 
 # Capacity held back for the detailed router. Metal2 and Metal3 keep
-# the most, for pin access in the cell rows and the SRAM channels.
+# the most, for pin access in the cell rows and the SRAM channels. At
+# 0.5 the Metal2 of the SRAM halos, which hold no cells, overflowed by a
+# track where channel wires turn a macro's corner.
 set layer_adjustments {
-  Metal2 0.5
+  Metal2 0.45
   Metal3 0.4
   Metal4 0.15
   Metal5 0.15
