@@ -79,4 +79,5 @@ plusargs = ["+case=tests/unit/acquisition/cases/dc_residue",
             "+case=tests/unit/acquisition/cases/foreign_half",
             "+case=tests/unit/acquisition/cases/lower_pair",
             "+case=tests/unit/acquisition/cases/gain_clip",
-            "+case=tests/unit/acquisition/cases/foreign_trim"]
+            "+case=tests/unit/acquisition/cases/foreign_trim",
+            "+case=tests/unit/acquisition/cases/foreign_down"]

@@ -211,8 +211,7 @@ def foreign_offset():
 
 
 # A 4-FSK frame 0.8 symbol periods after 117 foreign symbols, trial 1627
-# of the model's 4-FSK foreign sweep with gaps of 0 to 4, which is
-# received only with the downward half-cycle step
+# of the model's 4-FSK foreign sweep with gaps of 0 to 4
 def foreign_half():
     return SweepCase("foreign_half", 3, "foreign", 1627, "4-fsk", (0.0, 4.0))
 
@@ -244,6 +243,20 @@ def foreign_trim():
     return SweepCase("foreign_trim", 5, "foreign", 21320, "both", (0.0, 4.0))
 
 
+# The rules receive the case below only with the downward half-cycle
+# step.
+
+# A 4-FSK frame at -0.4021 cycle per symbol 0.7 symbol period after 105
+# foreign symbols at +0.266, seed 1720. The round on the foreign symbols'
+# end takes bin +2, and without the step the bin steps leave the channel
+# 3 bins above the frame at its SFD.
+def foreign_down():
+    case = Case("foreign_down", 3, 61435, 1, 205.0, 1720)
+    end = case.foreign(2951 * SAMPLE_US, 105, 0.266)
+    case.frame(end + 0.7 * case.symbol_us(), -0.4021, ppm=-7.6, timed=True)
+    return case
+
+
 CASES = {
     "dc_residue":     dc_residue,
     "span_edge":      span_edge,
@@ -256,6 +269,7 @@ CASES = {
     "lower_pair":     lower_pair,
     "gain_clip":      gain_clip,
     "foreign_trim":   foreign_trim,
+    "foreign_down":   foreign_down,
 }
 
 # ==================================================================
