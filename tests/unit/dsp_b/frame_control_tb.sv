@@ -53,6 +53,8 @@ module frame_control_tb;
   logic                               det_straddle;
   logic                               det_slope_up;
   logic                               det_slope_down;
+  logic                               det_late;
+  logic                               det_early;
   logic                               command_valid;
   logic [2:0]                         command_channel;
   logic [1:0]                         command;
@@ -116,6 +118,8 @@ module frame_control_tb;
     .det_straddle       (det_straddle),
     .det_slope_up       (det_slope_up),
     .det_slope_down     (det_slope_down),
+    .det_late           (det_late),
+    .det_early          (det_early),
     .command_valid      (command_valid),
     .command_channel    (command_channel),
     .command            (command),
@@ -257,6 +261,21 @@ module frame_control_tb;
   int acquired [CHANNELS];
   int holds    [3][2];
 
+  // Search hold of each channel. The first symbol after a coded frame
+  // ended between symbols (lead_in) only restarts the round, so it
+  // leaves the hold as it is.
+  bit search_hold [CHANNELS];
+  bit lead_in     [CHANNELS];
+
+  always @(negedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_reset[c]) begin
+        search_hold[c] = 1'b0;
+        lead_in[c]     = 1'b0;
+      end
+    end
+  end
+
   // rank of the next symbol, or -1 for its M*
   int next_rank = -1;
 
@@ -267,6 +286,7 @@ module frame_control_tb;
 
   task automatic take_order(input int ch, input int sent, input string what);
     int found;
+    bit want_hold;
     found = 0;
     foreach (orders[i]) begin
       if (orders[i].ch == ch) begin
@@ -285,28 +305,43 @@ module frame_control_tb;
     check(last_order.cycle - sent < 6, $sformatf("command %0d cycles late", last_order.cycle - sent));
     length_now[ch] = last_order.length;
 
-    // DC hold, for ACQUIRE and TRACK near the lower span edge
+    // DC hold, from the search hold in search and near the lower span
+    // edge in tracking
     if (last_order.order >= 0) begin
       if (last_order.order == LOOP_ACQUIRE) begin
         acquired[ch] = last_order.offset;
       end
-      check(last_order.hold == int'(last_order.order != LOOP_SEARCH && acquired[ch] <= -3),
-            $sformatf("channel %0d %s: command %0d hold %0d, last ACQUIRE offset %0d", ch, what,
-                      last_order.order, last_order.hold, acquired[ch]));
+      if (last_order.order == LOOP_SEARCH) begin
+        want_hold = search_hold[ch];
+      end else begin
+        want_hold       = acquired[ch] <= -3;
+        search_hold[ch] = 1'b0;
+      end
+      check(last_order.hold == int'(want_hold),
+            $sformatf("channel %0d %s: command %0d hold %0d, want %0d (last ACQUIRE offset %0d)",
+                      ch, what, last_order.order, last_order.hold, want_hold, acquired[ch]));
       holds[last_order.order][last_order.hold != 0]++;
     end
   endtask
 
+  // best lane of a search symbol, in bins from the channel centre
+  function automatic int lane_from_centre(input int tone, input int window, input int bin);
+    return 4 * (2 * tone - 3) + window_offset(window) + bin - CENTRE_BIN;
+  endfunction
+
   // One detector output, then the single command it must produce. The
   // decision is the SHR tone of hard0 unless given, and a slope of +1
-  // or -1 sets det_slope_up or det_slope_down.
+  // or -1 sets det_slope_up or det_slope_down. The best tone is random
+  // unless given, t1 or t2 in 2-FSK.
   task automatic symbol(input int ch, input int bin, input int mag, input int hard0,
                         input int hard1, input int soft0, input int soft1,
                         input int decision = -1, input bit straddle = 1'b0, input int slope = 0,
-                        input int edge_low = 0, input int edge_high = 0);
+                        input int edge_low = 0, input int edge_high = 0,
+                        input bit late = 1'b0, input bit early = 1'b0, input int tone = -1);
     int sent;
     int found;
     int pair;
+    int rank;
     bit wait_outcome;
     @(negedge clk);
     pair         = channel_four_fsk[ch] ? 2 : 1;
@@ -315,13 +350,32 @@ module frame_control_tb;
     if (channel_data_mode[ch]) begin
       frame_bits[ch] += pair;
     end
+    if (tone < 0) begin
+      tone = channel_four_fsk[ch] ? $urandom_range(0, 3) : $urandom_range(1, 2);
+    end
+    rank = next_rank < 0 ? mag : next_rank;
+
+    // search hold
+    if (channel_state[ch] == STATE_SEARCH) begin
+      if (lead_in[ch]) begin
+        lead_in[ch] = 1'b0;
+      end else if ((mag >>> 3) < THRESHOLD) begin
+        search_hold[ch] = 1'b0;
+      end else if (!channel_four_fsk[ch] && rank != 0) begin
+        if (lane_from_centre(tone, int'(channel_window[ch]), bin) >= 3
+            || lane_from_centre(tone, int'(channel_window[ch]), bin) <= -3) begin
+          search_hold[ch] = 1'b1;
+        end
+      end
+    end
+
     sent          = cycle;
     det_valid     <= 1'b1;
     det_channel   <= 3'(ch);
-    det_best_tone <= 2'($urandom_range(0, 3));
+    det_best_tone <= 2'(tone);
     det_best_bin  <= 4'(bin);
     det_best_mag  <= MAG_BITS'(mag);
-    det_best_rank <= MAG_BITS'(next_rank < 0 ? mag : next_rank);
+    det_best_rank <= MAG_BITS'(rank);
     det_hard0     <= 1'(hard0);
     det_hard1     <= 1'(hard1);
     det_soft0     <= SOFT_BITS'(soft0);
@@ -330,6 +384,8 @@ module frame_control_tb;
     det_straddle  <= straddle;
     det_slope_up  <= slope > 0;
     det_slope_down <= slope < 0;
+    det_late      <= late;
+    det_early     <= early;
     det_edge_low  <= 8'(edge_low);
     det_edge_high <= 8'(edge_high);
     @(negedge clk);
@@ -368,7 +424,9 @@ module frame_control_tb;
 
   task automatic outcome(input int ch, input int status, input int length, input int coded,
                          input int entry, input int rsc);
+    bit in_frame;
     @(negedge clk);
+    in_frame         = channel_state[ch] == STATE_PHR || channel_state[ch] == STATE_PSDU;
     phr_valid        <= 1'b1;
     phr_channel      <= 3'(ch);
     phr_status       <= 2'(status);
@@ -382,6 +440,8 @@ module frame_control_tb;
     if (deferred[ch]) begin
       take_order(ch, cycle - 6, "outcome");
       deferred[ch] = 1'b0;
+    end else if (in_frame && channel_state[ch] == STATE_SEARCH) begin
+      lead_in[ch] = 1'b1;
     end
   endtask
 
@@ -398,6 +458,7 @@ module frame_control_tb;
   localparam int RULE_REPEAT  = 6;
   localparam int RULE_TIMEOUT = 7;
   localparam int RULE_HALF    = 8;
+  localparam int RULE_TRIM    = 9;
 
   typedef struct {
     int order;
@@ -408,7 +469,8 @@ module frame_control_tb;
   } expected_t;
 
   // Reference state of each channel in SYNC, with the evidence counts
-  // of rules 2, 3 and 7
+  // of rules 2, 3 and 7 and the side of the last symbol for the trim
+  // (-1 late, +1 early)
   int shr_register     [CHANNELS];
   int shr_taken        [CHANNELS];
   int shr_timeout      [CHANNELS];
@@ -420,8 +482,9 @@ module frame_control_tb;
   int slope_count      [CHANNELS];
   int half_up          [CHANNELS];
   int half_down        [CHANNELS];
+  int trim_side        [CHANNELS];
   bit restart_due      [CHANNELS];
-  int rules_seen       [9];
+  int rules_seen       [10];
   int edge_moves = 0;
 
   function automatic void evidence_clear(input int ch);
@@ -429,6 +492,7 @@ module frame_control_tb;
     slope_count[ch] = 0;
     half_up[ch]     = 0;
     half_down[ch]   = 0;
+    trim_side[ch]   = 0;
   endfunction
 
   // An acquisition or a timing step starts the SHR afresh.
@@ -452,11 +516,14 @@ module frame_control_tb;
   // rules 1 to 7 in order, and the first that leaves SYNC or steps ends
   // the symbol.
   function automatic expected_t sync_rules(input int ch, input int hard, input int decision,
-                                           input bit straddle, input int slope, input int mag);
+                                           input bit straddle, input int slope, input int mag,
+                                           input bit late, input bit early);
     expected_t result;
     int        newest;
     int        target;
     int        direction;
+    int        side;
+    bit        trim;
     result = '{LOOP_TRACK, 0, 8, STATE_SYNC, RULE_TRACK};
     shr_register[ch] = ((shr_register[ch] << 1) | hard) & 'hFFFF;
     shr_taken[ch]++;
@@ -480,6 +547,16 @@ module frame_control_tb;
         result = '{LOOP_ACQUIRE, shr_offset[ch], 4, STATE_SYNC, RULE_TIMING};
         return result;
       end
+    end
+
+    // 2, timing trim
+    side          = late ? -1 : (early ? 1 : 0);
+    trim          = side != 0 && side == trim_side[ch];
+    trim_side[ch] = side;
+    if (trim) begin
+      evidence_clear(ch);
+      result = '{LOOP_ACQUIRE, shr_offset[ch], 8 + 2 * side, STATE_SYNC, RULE_TRIM};
+      return result;
     end
 
     // 3, bin step
@@ -714,10 +791,12 @@ module frame_control_tb;
 
   // One SHR symbol, checked against the SYNC rules
   task automatic shr(input int ch, input int hard, input bit straddle = 1'b0, input int slope = 0,
-                     input int decision = -1, input int mag = 5000);
+                     input int decision = -1, input int mag = 5000, input bit late = 1'b0,
+                     input bit early = 1'b0);
     expected_t want;
-    want = sync_rules(ch, hard, decision < 0 ? shr_tone(ch, hard) : decision, straddle, slope, mag);
-    symbol(ch, CENTRE_BIN, mag, hard, 0, 0, 0, decision, straddle, slope);
+    want = sync_rules(ch, hard, decision < 0 ? shr_tone(ch, hard) : decision, straddle, slope, mag,
+                      late, early);
+    symbol(ch, CENTRE_BIN, mag, hard, 0, 0, 0, decision, straddle, slope, 0, 0, late, early);
     expect_order(want.order, want.offset, want.length,
                  $sformatf("channel %0d SHR bit %0d, rule %0d", ch, shr_taken[ch], want.rule));
     expect_state(ch, want.state, $sformatf("channel %0d SHR bit, rule %0d", ch, want.rule));
@@ -755,6 +834,63 @@ module frame_control_tb;
                  -1, 1'b0, edges);
   endtask
 
+  // One random SHR symbol. The bits mostly alternate, and a bit that
+  // would complete an SFD is flipped to keep the channel in SYNC. Slope
+  // flags come only with a decision on the SHR tone, as the detector
+  // gives them.
+  task automatic random_shr(input int ch);
+    int hard;
+    int decision;
+    int slope;
+    int side;
+    int next;
+    hard = $urandom_range(0, 9) == 0 ? shr_register[ch] & 1 : 1 - (shr_register[ch] & 1);
+    next = ((shr_register[ch] << 1) | hard) & 'hFFFF;
+    if (next == int'(SFD_UNCODED) || next == int'(SFD_CODED)) begin
+      hard = 1 - hard;
+    end
+
+    decision = shr_tone(ch, hard);
+    slope    = 0;
+    if (channel_four_fsk[ch] && $urandom_range(0, 3) == 0) begin
+      decision = hard != 0 ? 2 : 1;
+    end else begin
+      case ($urandom_range(0, 9))
+        0, 1:    slope = 1;
+        2, 3:    slope = -1;
+        default: slope = 0;
+      endcase
+    end
+
+    side = $urandom_range(0, 3);
+    shr(ch, hard, $urandom_range(0, 4) == 0, slope, decision,
+        $urandom_range(0, 49) == 0 ? LOW : 5000, side == 0, side == 1);
+  endtask
+
+  // One search symbol with its best lane given in bins from the span
+  // centre, inside the channel's present window
+  task automatic search_symbol(input int ch, input int tone, input int lane, input int mag,
+                               input int rank = -1);
+    next_rank = rank;
+    symbol(ch, lane - window_offset(int'(channel_window[ch])) + CENTRE_BIN, mag, 0, 0, 0, 0,
+           .tone(tone));
+    next_rank = -1;
+  endtask
+
+  task automatic expect_hold(input int order, input int hold, input string what);
+    check(last_order.order == order && last_order.hold == hold,
+          $sformatf("%s: command %0d hold %0d, want %0d %0d", what, last_order.order,
+                    last_order.hold, order, hold));
+  endtask
+
+  // Weak symbols up to the end of a round, from the second window on
+  task automatic weak_rest(input int ch);
+    for (int i = 4; i < ROUND; i++) begin
+      search_symbol(ch, 1, window_offset(1), 5);
+      expect_hold(LOOP_SEARCH, 0, "weak symbol of the second window");
+    end
+  endtask
+
   // Channel 3's round runs beside channel 0's, its symbols 5 cycles
   // behind.
   event second_start;
@@ -776,10 +912,13 @@ module frame_control_tb;
   int            start;
   int            settle;
   int            hard;
+  int            channel;
 
   initial begin
     rst_n               = 1'b0;
     det_valid           = 1'b0;
+    det_late            = 1'b0;
+    det_early           = 1'b0;
     phr_valid           = 1'b0;
     backend_reset       = 1'b0;
     channel_reset       = '1;
@@ -796,6 +935,9 @@ module frame_control_tb;
       deferred[c]         = 1'b0;
       acquired[c]         = 0;
       restart_due[c]      = 1'b0;
+      trim_side[c]        = 0;
+      search_hold[c]      = 1'b0;
+      lead_in[c]          = 1'b0;
     end
     for (int e = 0; e < 4; e++) begin
       mode_table_step[e] = STEP_BITS'(20000 + 7 * e);
@@ -1425,18 +1567,302 @@ module frame_control_tb;
     end
     $display("half-cycle steps done, %0d checks", checks);
 
+    // ----------------------------------------------------------------
+    // Timing trim
+    // ----------------------------------------------------------------
+
+    // a late pair and an early pair, on the last ACQUIRE offset
+    acquire_at(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 0, .late(1'b1));
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 1, 6, "trim on a late pair");
+    shr(TWO_FSK, 0, .early(1'b1));
+    shr(TWO_FSK, 1, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, 1, 10, "trim on an early pair");
+
+    // Only the side of the symbol before counts. A late symbol followed
+    // by an early one, or two late symbols apart, do not trim.
+    shr(TWO_FSK, 0, .late(1'b1));
+    shr(TWO_FSK, 1, .early(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "late then early");
+    shr(TWO_FSK, 0, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, 1, 10, "early pair after a late symbol");
+    shr(TWO_FSK, 1, .late(1'b1));
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "late symbols apart");
+    weak_symbol(TWO_FSK);
+
+    // the timing step comes first and clears the side
+    acquire_at(TWO_FSK, 0);
+    shr(TWO_FSK, 1, 1'b1, .late(1'b1));
+    shr(TWO_FSK, 0, 1'b1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 0, 4, "timing step ahead of a trim");
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "side cleared by the timing step");
+    shr(TWO_FSK, 0, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 0, 6, "trim after the timing step");
+    weak_symbol(TWO_FSK);
+
+    // the trim clears the straddle count
+    acquire_at(TWO_FSK, -2);
+    shr(TWO_FSK, 1, .late(1'b1));
+    shr(TWO_FSK, 0, 1'b1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, -2, 6, "trim beside a straddle");
+    shr(TWO_FSK, 1, 1'b1);
+    expect_order(LOOP_TRACK, 0, 8, "straddle count cleared by the trim");
+    shr(TWO_FSK, 0, 1'b1);
+    expect_order(LOOP_ACQUIRE, -2, 4, "timing step after the trim");
+    weak_symbol(TWO_FSK);
+
+    // A trim inside the SFD after the first match keeps the register,
+    // so the SFD completes. An SFD on the second late symbol of a pair
+    // comes ahead of the trim.
+    acquire_at(TWO_FSK, 2);
+    alternate(TWO_FSK, 8, 0);
+    frame_bits[TWO_FSK]  = 0;
+    frame_coded[TWO_FSK] = 0;
+    for (int i = 15; i >= 0; i--) begin
+      shr(TWO_FSK, int'(SFD_UNCODED[i]), .late(i == 9 || i == 8 || i == 1 || i == 0));
+      if (i == 8) begin
+        expect_order(LOOP_ACQUIRE, 2, 6, "trim after the first match");
+      end
+    end
+    expect_state(TWO_FSK, STATE_PHR, "SFD ahead of a trim");
+    bits = {};
+    data_symbols(TWO_FSK, 16, 0, sent, sent_bits);
+    outcome(TWO_FSK, PHR_BAD, 0, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "bad PHR after a trim");
+    bits = {};
+
+    // the match is kept, so only the limit of 32 applies after a trim
+    acquire_at(TWO_FSK, -1);
+    alternate(TWO_FSK, 8, 1);
+    shr(TWO_FSK, 1, .late(1'b1));
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, -1, 6, "trim on a repeated bit after the match");
+    for (int i = 0; i < 10; i++) begin
+      shr(TWO_FSK, (i / 2) % 2 == 0 ? 0 : 1);
+    end
+    expect_state(TWO_FSK, STATE_SYNC, "match kept by the trim");
+    weak_symbol(TWO_FSK);
+
+    // Before the first match the timeout count is kept, and the trim
+    // symbol is not counted, so the early timeout comes one symbol later.
+    acquire_at(TWO_FSK, 1);
+    for (int i = 10; i >= 0; i--) begin
+      shr(TWO_FSK, int'(11'b010_1001_0101 >> i) & 1, .late(i == 3 || i == 2));
+    end
+    expect_state(TWO_FSK, STATE_SEARCH, "early timeout after a trim");
+
+    // The repeats are kept, and a repeated bit on the trim symbol is not
+    // counted. The second counted repeat ends SYNC.
+    acquire_at(TWO_FSK, -3);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1, .late(1'b1));
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, -3, 6, "trim on a repeated bit");
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_TRACK, 0, 8, "first counted repeat");
+    shr(TWO_FSK, 0, .early(1'b1));
+    shr(TWO_FSK, 1, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, -3, 10, "trim between repeats");
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "repeat kept by the trim");
+
+    // The trim clears the bin count, its own slope is not counted, and
+    // it comes ahead of a bin step.
+    acquire_at(TWO_FSK, 0);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1, .late(1'b1));
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 0, 6, "trim after two upward slopes");
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "bin count cleared by the trim");
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, 1, 8, "bin step after the trim");
+    shr(TWO_FSK, 1, .early(1'b1));
+    shr(TWO_FSK, 0, 1'b0, 1, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, 1, 10, "trim with an upward slope");
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "slope of the trim symbol not counted");
+    shr(TWO_FSK, 1, 1'b0, 1);
+    expect_order(LOOP_ACQUIRE, 2, 8, "second bin step after the trim");
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1, 1'b0, 1, .late(1'b1));
+    shr(TWO_FSK, 0, 1'b0, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 2, 6, "trim ahead of a bin step");
+    weak_symbol(TWO_FSK);
+
+    // a bin count of 3 clears the side, with a step or without one
+    acquire_at(TWO_FSK, 3);
+    shr(TWO_FSK, 1, 1'b0, 1);
+    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1, 1'b0, 1, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "bin count of 3 at +3 on a late symbol");
+    shr(TWO_FSK, 0, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "side cleared by a bin count without step");
+    shr(TWO_FSK, 1, 1'b0, -1);
+    shr(TWO_FSK, 0, 1'b0, -1);
+    shr(TWO_FSK, 1, 1'b0, -1, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, 2, 8, "bin step on an early symbol");
+    shr(TWO_FSK, 0, .early(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "side cleared by the bin step");
+    weak_symbol(TWO_FSK);
+
+    // In 4-FSK the trim clears the half-cycle counts, and a half-cycle
+    // count of 3 clears the side.
+    acquire_at(FOUR_FSK, -4);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1, .early(1'b1));
+    shr(FOUR_FSK, 0, 1'b0, 0, 1, .early(1'b1));
+    expect_order(LOOP_ACQUIRE, -4, 10, "trim beside upward evidence");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1);
+    expect_order(LOOP_TRACK, 0, 8, "half-cycle count cleared by the trim");
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 0, 1'b0, 0, 1, .late(1'b1));
+    expect_order(LOOP_ACQUIRE, 0, 8, "half-cycle step on a late symbol");
+    shr(FOUR_FSK, 1, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "side cleared by the half-cycle step");
+    weak_symbol(FOUR_FSK);
+
+    // a weak symbol comes ahead of the trim, and the acquisition clears the side
+    acquire_at(TWO_FSK, -4);
+    shr(TWO_FSK, 1, .late(1'b1));
+    shr(TWO_FSK, 0, 1'b0, 0, -1, LOW, .late(1'b1));
+    expect_order(LOOP_SEARCH, window_offset(0), START, "weak late symbol");
+    acquire_at(TWO_FSK, -4);
+    shr(TWO_FSK, 1, .late(1'b1));
+    expect_order(LOOP_TRACK, 0, 8, "side cleared by the acquisition");
+    weak_symbol(TWO_FSK);
+
+    // random symbols on both kinds of channel
+    for (int n = 0; n < 40; n++) begin
+      channel = n % 2 == 0 ? TWO_FSK : FOUR_FSK;
+      acquire_at(channel, int'($urandom_range(0, 7)) - 4);
+      for (int i = 0; i < 40 && channel_state[channel] == STATE_SYNC; i++) begin
+        random_shr(channel);
+      end
+      if (channel_state[channel] == STATE_SYNC) begin
+        weak_symbol(channel);
+      end
+    end
+    $display("timing trims done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Search hold
+    // ----------------------------------------------------------------
+
+    // The lanes are t2 at -2 (2 bins from the centre), t2 at -1 (3),
+    // t2 at -4 (0), t1 at -1 (-5) and t1 at -2 (-6). A round that a
+    // return from SYNC refuses or one with a weak symbol is not taken.
+    search_symbol(TWO_FSK, 2, -2, HIGH);
+    expect_hold(LOOP_SEARCH, 0, "near lane in search");
+    search_symbol(TWO_FSK, 2, -1, HIGH);
+    expect_hold(LOOP_SEARCH, 1, "search hold on, 3 bins up");
+    search_symbol(TWO_FSK, 2, -4, HIGH);
+    expect_hold(LOOP_SEARCH, 1, "search hold kept by a near lane");
+    search_symbol(TWO_FSK, 1, -1, LOW);
+    expect_hold(LOOP_SEARCH, 0, "search hold off after a weak symbol");
+    weak_rest(TWO_FSK);
+    restart_due[TWO_FSK] = 1'b0;
+
+    // rank 0 sets nothing, and the ACQUIRE ends the hold
+    search_symbol(TWO_FSK, 1, -1, HIGH, 0);
+    expect_hold(LOOP_SEARCH, 0, "far lane without contrast");
+    search_symbol(TWO_FSK, 1, -2, HIGH, 60000);
+    expect_hold(LOOP_SEARCH, 1, "search hold on, 6 bins down");
+    search_symbol(TWO_FSK, 2, -3, HIGH, 5);
+    expect_hold(LOOP_SEARCH, 1, "search hold kept in the round to be taken");
+    for (int i = 3; i < ROUND; i++) begin
+      search_symbol(TWO_FSK, i < 4 ? 2 : 1, i < 4 ? -4 : window_offset(1) + 1, HIGH, 5);
+      if (i < ROUND - 1) begin
+        expect_hold(LOOP_SEARCH, 1, "search hold kept by near lanes");
+      end
+    end
+    expect_order(LOOP_ACQUIRE, -2, last_order.length, "round taken at the best rank");
+    sync_start(TWO_FSK, -2);
+    straddle_stepped[TWO_FSK] = 1'b0;
+    weak_symbol(TWO_FSK);
+    expect_hold(LOOP_SEARCH, 0, "search hold ended by the ACQUIRE");
+    search_symbol(TWO_FSK, 2, -2, HIGH);
+    expect_hold(LOOP_SEARCH, 0, "no search hold after the ACQUIRE");
+
+    // a channel reset ends the hold
+    search_symbol(TWO_FSK, 1, -1, HIGH);
+    expect_hold(LOOP_SEARCH, 1, "search hold on before the channel reset");
+    channel_reset[TWO_FSK] = 1'b1;
+    repeat (3) @(negedge clk);
+    channel_reset[TWO_FSK] = 1'b0;
+    length_now[TWO_FSK]    = 6;
+    end_now[TWO_FSK]       = 0;
+    restart_due[TWO_FSK]   = 1'b0;
+    repeat (2) @(negedge clk);
+    search_symbol(TWO_FSK, 2, -2, HIGH);
+    expect_hold(LOOP_SEARCH, 0, "search hold ended by the channel reset");
+    for (int i = 1; i < 4; i++) begin
+      search_symbol(TWO_FSK, 1, -1, LOW);
+    end
+    weak_rest(TWO_FSK);
+
+    // none in 4-FSK
+    for (int i = 0; i < 4; i++) begin
+      search_symbol(FOUR_FSK, i % 2 == 0 ? 1 : 2, -1, i < 3 ? HIGH : LOW);
+      expect_hold(LOOP_SEARCH, 0, "no search hold in 4-FSK");
+    end
+    weak_rest(FOUR_FSK);
+    restart_due[FOUR_FSK] = 1'b0;
+
+    // The first symbol after a coded frame that ended between symbols
+    // only restarts the round and leaves the hold off.
+    acquire_at(TWO_FSK, 0);
+    shr_bits(TWO_FSK, 24, 64'h55_55_55);
+    frame_bits[TWO_FSK]  = 0;
+    frame_coded[TWO_FSK] = 1;
+    shr_bits(TWO_FSK, 16, 64'(SFD_CODED));
+    data_symbols(TWO_FSK, 70, 0, sent, sent_bits);
+    outcome(TWO_FSK, PHR_ACCEPTED, 1, 1, 0, 0);
+    expect_state(TWO_FSK, STATE_SEARCH, "coded frame ended by its outcome");
+    bits         = {};
+    end_counts   = {};
+    end_channels = {};
+    search_symbol(TWO_FSK, 1, -1, HIGH);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "symbol after the outcome");
+    expect_hold(LOOP_SEARCH, 0, "no search hold from the symbol after the outcome");
+    search_symbol(TWO_FSK, 1, -1, HIGH);
+    expect_hold(LOOP_SEARCH, 1, "search hold on after the outcome");
+    for (int i = 1; i < 4; i++) begin
+      search_symbol(TWO_FSK, 1, -1, LOW);
+    end
+    weak_rest(TWO_FSK);
+    $display("search hold done, %0d checks", checks);
+
     check(rules_seen[RULE_TIMING] > 0 && rules_seen[RULE_BIN] > 0 && rules_seen[RULE_HALF] > 0
+          && rules_seen[RULE_TRIM] > 0
           && holds[LOOP_ACQUIRE][0] > 0 && holds[LOOP_ACQUIRE][1] > 0
-          && holds[LOOP_TRACK][0] > 0 && holds[LOOP_TRACK][1] > 0 && edge_moves > 0,
-          $sformatf("weak stimulus: %0d timing, %0d bin, %0d half-cycle steps, %0d edge moves",
-                    rules_seen[RULE_TIMING], rules_seen[RULE_BIN], rules_seen[RULE_HALF], edge_moves));
+          && holds[LOOP_TRACK][0] > 0 && holds[LOOP_TRACK][1] > 0
+          && holds[LOOP_SEARCH][0] > 0 && holds[LOOP_SEARCH][1] > 0 && edge_moves > 0,
+          $sformatf("weak stimulus: %0d timing, %0d bin, %0d half-cycle steps, %0d trims, %0d search holds, %0d edge moves",
+                    rules_seen[RULE_TIMING], rules_seen[RULE_BIN], rules_seen[RULE_HALF],
+                    rules_seen[RULE_TRIM], holds[LOOP_SEARCH][1], edge_moves));
     check(refused == 0, $sformatf("%0d frames refused with the back end out of reset", refused));
 
     repeat (10) @(negedge clk);
     check(orders.size() == 0, $sformatf("%0d commands left over", orders.size()));
-    $display("frame_control_tb OFFSET_BINS=%0d: %0d checks, %0d timing, %0d bin, %0d half-cycle steps, hold on %0d ACQUIRE and %0d TRACK commands",
+    $display("frame_control_tb OFFSET_BINS=%0d: %0d checks, %0d timing, %0d bin, %0d half-cycle steps, %0d trims, hold on %0d ACQUIRE, %0d TRACK and %0d of %0d SEARCH commands",
              OFFSET_BINS, checks, rules_seen[RULE_TIMING], rules_seen[RULE_BIN], rules_seen[RULE_HALF],
-             holds[LOOP_ACQUIRE][1], holds[LOOP_TRACK][1]);
+             rules_seen[RULE_TRIM], holds[LOOP_ACQUIRE][1], holds[LOOP_TRACK][1],
+             holds[LOOP_SEARCH][1], holds[LOOP_SEARCH][0] + holds[LOOP_SEARCH][1]);
     if (errors != 0) begin
       $fatal(1, "frame_control_tb FAILED with %0d errors", errors);
     end
