@@ -351,11 +351,9 @@ periods, against the 32-symbol shortest preamble. After the end of a frame
 or of a signal that the channel cannot use, a first acquisition on the end
 of that signal, its exit from SYNC and the refused round can come first,
 and the same happens in rare cases after silence when the first round
-takes a lane about 2 bins off. The worst measured time is 26.7 symbol
-periods, a margin of 5.3 against the shortest preamble. The times at every
-size, and the few frames still lost (at most 3 in 30,000 trials of a kind
-while the input stays inside its 10-bit range), are given in
-model/README.rst, section 5.1.
+takes a lane about 2 bins off. The worst measured time is 26.4 symbol
+periods, a margin of 5.6 against the shortest preamble. The times at every
+size are given in model/README.rst, section 5.1.
 
 Soft symbols. With Mt = M(t, B0), Mc = max over the decision tones of Mt
 (all four in 4-FSK, also during the SHR; t1 and t2 in 2-FSK), and
