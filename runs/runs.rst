@@ -91,6 +91,14 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        run 29's layout
 31     Bench, coverage, mutants    sign-off     —         —         —         —            —      —
        on 0405390
+32a    Release 1.5, make gds on    global       +1.099    0.000     +0.044    2 tracks     —      —
+       3840c51 from empty          route
+32b    32a with a Metal2 region    global       +1.099    0.000     +0.044    1 track      —      —
+       adjustment (not taken)      route
+32     make signoff on 88239aa,    GDS          +1.083    0.000     +0.057    0            0      1,817,053
+       layout of its files
+33     Bench, coverage, mutants    sign-off     —         —         —         —            —      —
+       on b8edc8f
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -175,6 +183,11 @@ decided something are:
   run).
 * ``release_1_4.rst``: release 1.4, a new layout of the RTL with those
   rules, and the sign-off runs of runs 29 to 31.
+* ``acquisition_1_5.rst``: the frames that release 1.4's rules lost, the
+  directed cases, the limiter and rules of release 1.5 with the variants
+  run, the RTL traces against the model and the sweeps before and after.
+* ``release_1_5.rst``: release 1.5, a new layout of the RTL with those
+  rules, and the runs 32a to 33.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
@@ -188,5 +201,5 @@ record of the first placement, on a netlist of 82,100 cells.
 
 ``congestion.png`` is the routing demand map of run 7, and
 ``doc/images/placement.png`` its placement. ``doc/images/routed.png``
-shows release 1.4's routed, filled layout of run 30, and
+shows release 1.5's routed, filled layout of run 32, and
 ``doc/images/gates.png`` its clock gates.
