@@ -15,12 +15,12 @@ delivers every received frame with a 3-octet header to a host MCU over an
 ring, which several chips can share. All of the core runs from one 115.2 MHz
 clock.
 
-This is release 1.4, a new layout of the RTL with new acquisition rules
-(section 15). It keeps release 1.2's die, ports, pins and pin order, its
-constraints and its clock gate settings, and it replaces releases 1.1 to
-1.3 on a board. Releases 1.0 to 1.2 build at commit 2343b55 and release
-1.3 at commit e1b9265, and sections 12 to 14 give what releases 1.1 to 1.3
-changed.
+This is release 1.5, a new layout of the RTL with a gain limiter and new
+acquisition rules (section 16). It keeps release 1.2's die, ports, pins
+and pin order, its constraints and its clock gate settings, and it
+replaces releases 1.1 to 1.4 on a board. Releases 1.0 to 1.2 build at
+commit 2343b55, release 1.3 at commit e1b9265 and release 1.4 at commit
+aacdec3, and sections 12 to 15 give what releases 1.1 to 1.4 changed.
 
 The function is defined in the specification (Oneonta-DEMOD Eight-Channel
 MR-FSK Receiver) and the pins, registers and bus protocols in the interface
@@ -254,7 +254,7 @@ the next one, where the host samples it.
 
 Between two chained chips at the same corner the margins are as follows,
 with 10 pF on ring_do, 5% OCV and no board delay (``make ring-timing`` in
-run 30, on the layout and parasitics of its functional sign-off run). The
+run 32, on the layout and parasitics of its functional sign-off run). The
 setup margin is that of the next chip's inputs when the previous chip's
 latest ring_do replaces the 45 ns budget, and the hold margin is that of
 its inputs when the earliest ring_do replaces 2.4 ns.
@@ -262,17 +262,17 @@ its inputs when the earliest ring_do replaces 2.4 ns.
 ======  ======================  ======================  ============  ===========
 Corner  ring_do earliest (ns)   ring_do latest (ns)     Setup (ns)    Hold (ns)
 ======  ======================  ======================  ============  ===========
-slow    6.397                   7.432                   87.085        6.151
-fast    2.454                   3.109                   92.939        2.288
+slow    6.406                   7.442                   86.874        6.099
+fast    2.459                   3.115                   92.903        2.240
 ======  ======================  ======================  ============  ===========
 
 Both corners rest on the nominal extraction, so every figure of the table is
 an estimate (9.3). A board trace adds to both ring_do figures. The hold
 margin covers any trace, and the setup margin leaves most of the 100 ns
-period for it. The earliest ring_do, 2.454 ns at the fast corner, stays
-above the 2.4 ns that the input hold budget assumes. Sections 14.4 and
-15.4 give the margins of a ring that mixes release 1.2 chips with release
-1.3 or 1.4 chips.
+period for it. The earliest ring_do, 2.459 ns at the fast corner, stays
+above the 2.4 ns that the input hold budget assumes. Sections 14.4, 15.4
+and 16.4 give the margins of a ring that mixes release 1.2 chips with
+release 1.3, 1.4 or 1.5 chips.
 
 5.2 Reads and writes
 --------------------
@@ -369,10 +369,10 @@ core_clk (7.3).
 Step     test_mode  scan_en  rst_n  Cycles       Action
 =======  =========  =======  =====  ===========  ===========================================
 Entry    1          1        0      4 or more    every flip-flop cleared
-Load     1          1        1      2,317        every chain loaded
+Load     1          1        1      2,330        every chain loaded
 Capture  1          0        1      1            group B captures at the falling edge, group
                                                  A at the rising edge that ends the cycle
-Unload   1          1        1      2,317        responses out, next load in
+Unload   1          1        1      2,330        responses out, next load in
 Exit     0          0        0      7.4          rst_n falls before test_mode and rises
                                                  after it
 =======  =========  =======  =====  ===========  ===========================================
@@ -405,11 +405,11 @@ strobed in the last 10 ns of the cycle. This holds for the scan outputs and
 for host_valid, host_last and ring_do. Every scan output changes after the
 rising edge: a group A chain ends in its last flip-flop, and a group B chain
 in a retiming latch on clk_group_b, which is open while core_clk is high.
-host_clk is not strobed. In the sign-off of run 30, capture meets setup
-by 6.078 ns (scan_en at the A_MEN pin of frame RAM 1) and shift by
-8.243 ns at the slow corner. In both modes rst_n meets recovery by
-3.104 ns and the outputs meet setup by 18.093 ns at the slow corner, and
-hold is met by 0.064 ns at the fast corner. These figures are estimates,
+host_clk is not strobed. In the sign-off of run 32, capture meets setup
+by 4.209 ns (scan_en at frame RAM 1) and shift by 8.809 ns at the slow
+corner. In both modes rst_n meets recovery by 2.471 ns at the slow
+corner (a group B flip-flop of the deinterleaver), and hold is met by
+0.057 ns at the fast corner. These figures are estimates,
 since they rest on the nominal extraction at those corners (9.3).
 
 7.4 Leaving test mode
@@ -435,7 +435,7 @@ The testbench's shift run leaves test mode under reset, in the order
 above. The SRAM models of the sign-off configuration check design review R11
 in every run of the testbench. A_BIST_EN must be low while test_mode is
 high, and A_MEN and A_BIST_MEN must be low while scan_en is also high. In
-the activity of run 30's shift cycles none of the 36 enables of the twelve
+the activity of run 32's shift cycles none of the 36 enables of the twelve
 SRAMs changes while scan_en is high. A_MEN of soft-bit RAMs 1 and 3
 changes once, at the window's end (118,665.3 ns), where scan_en falls and
 the enables follow the loaded state again. The shift workload of run 15
@@ -446,38 +446,39 @@ for one cycle in the gap before its reset.
 ----------
 
 There are eight chains, each from a scan input on fe_i to a scan output on
-host_data. The table gives them as the stitch of release 1.4 built them
-(views/oneonta_chains_1_4.txt).
+host_data. The table gives them as the stitch of release 1.5 built them
+(views/oneonta_chains_1_5.txt).
 
 =======  =====  ==========  ============  ======  =======  =====================  =======
 Chain    Group  Scan input  Scan output   Length  Edge     Retiming latch         Lockup
 =======  =====  ==========  ============  ======  =======  =====================  =======
-0        A      fe_i[0]     host_data[0]  2,317   rising   none                   none
-1        A      fe_i[1]     host_data[1]  2,317   rising   none                   none
-2        A      fe_i[2]     host_data[2]  2,317   rising   none                   none
-3        A      fe_i[3]     host_data[3]  2,317   rising   none                   none
-4        B      fe_i[4]     host_data[4]  2,183   falling  scan_retime_latch_4    none
-5        B      fe_i[5]     host_data[5]  2,183   falling  scan_retime_latch_5    none
-6        B      fe_i[6]     host_data[6]  2,183   falling  scan_retime_latch_6    none
-7        B      fe_i[7]     host_data[7]  2,184   falling  scan_retime_latch_7    none
+0        A      fe_i[0]     host_data[0]  2,329   rising   none                   none
+1        A      fe_i[1]     host_data[1]  2,329   rising   none                   none
+2        A      fe_i[2]     host_data[2]  2,329   rising   none                   none
+3        A      fe_i[3]     host_data[3]  2,330   rising   none                   none
+4        B      fe_i[4]     host_data[4]  2,189   falling  scan_retime_latch_4    none
+5        B      fe_i[5]     host_data[5]  2,189   falling  scan_retime_latch_5    none
+6        B      fe_i[6]     host_data[6]  2,189   falling  scan_retime_latch_6    none
+7        B      fe_i[7]     host_data[7]  2,189   falling  scan_retime_latch_7    none
 =======  =====  ==========  ============  ======  =======  =====================  =======
 
-The chains hold 18,001 flip-flops, 9,268 in group A (51.5%) and 8,733 in
-group B (release 1.3: 17,926, with 9,224 and 8,702). No chain crosses
+The chains hold 18,073 flip-flops, 9,317 in group A (51.6%) and 8,756 in
+group B (release 1.4: 18,001, with 9,268 and 8,733). No chain crosses
 between groups, so none holds a lockup latch. A bit driven on a scan input
 in cycle n is strobed at the scan output in cycle n + length, in both
-groups. The longest chains set a load at 2,317 cycles (92.7 us at 25 MHz),
+groups. The longest chain sets a load at 2,330 cycles (93.2 us at 25 MHz),
 and the shorter chains take leading bits that are shifted out unused.
 
 7.6 Chain description
 ---------------------
 
-The chain description of release 1.4 is committed as
-views/oneonta_chains_1_4.txt and delivered as oneonta_chains.txt among the
+The chain description of release 1.5 is committed as
+views/oneonta_chains_1_5.txt and delivered as oneonta_chains.txt among the
 hand-off views. The stitch stage writes it (build/layout/scan/chains.txt),
 and sign-off compares the committed copy with each rebuild. The
-descriptions of releases 1.0 to 1.2 are at commit 2343b55 and that of
-release 1.3 at commit e1b9265. It is a text file of the following lines.
+descriptions of releases 1.0 to 1.2 are at commit 2343b55, that of
+release 1.3 at commit e1b9265 and that of release 1.4 at commit aacdec3.
+It is a text file of the following lines.
 
 =======  ==================================================================
 Line     Fields, separated by spaces
@@ -500,26 +501,26 @@ hierarchy joined by dots and without the Verilog escape, for example
 final netlist (scripts/scan_shift_sim.py) with the sequence of 7.2 and the
 tester timing of 7.3, loads and unloads random data around one capture,
 checks that every chain returns its bits at the delay that the description
-gives, and counts the clock edges at one flip-flop of each chain. In run 30
+gives, and counts the clock edges at one flip-flop of each chain. In run 32
 it printed:
 
 .. code-block:: text
 
    chain  group  length  delay  measured  flush bits  mismatches  captured changes
-       0  A        2317   2317      2317        2413           0              1176
-       1  A        2317   2317      2317        2413           0              1150
-       2  A        2317   2317      2317        2413           0              1094
-       3  A        2317   2317      2317        2413           0              1174
-       4  B        2183   2183      2183        2547           0              1096
-       5  B        2183   2183      2183        2547           0              1107
-       6  B        2183   2183      2183        2547           0              1114
-       7  B        2184   2184      2184        2546           0              1082
-   core_clk cycles 7052, rising edges 7052, falling edges 7052
+       0  A        2329   2329      2329        2427           0              1185
+       1  A        2329   2329      2329        2427           0              1172
+       2  A        2329   2329      2329        2427           0              1136
+       3  A        2330   2330      2330        2426           0              1166
+       4  B        2189   2189      2189        2567           0              1099
+       5  B        2189   2189      2189        2567           0              1089
+       6  B        2189   2189      2189        2567           0              1062
+       7  B        2189   2189      2189        2567           0              1075
+   core_clk cycles 7091, rising edges 7091, falling edges 7091
    scan shift simulation passed
 
 Every chain flushed without a mismatch at its listed delay, every capture
 changed about half of a chain's bits, and every probe saw exactly one edge
-in each of the 7,052 cycles.
+in each of the 7,091 cycles.
 
 7.7 Not delivered
 -----------------
@@ -536,7 +537,7 @@ the memory BIST in functional mode (section 6), not by scan.
 --------------------
 
 Each mode has its own constraint file, and the layout and sign-off of
-release 1.4 read those of constraints/release_1_2 (func.sdc, capture.sdc and
+release 1.5 read those of constraints/release_1_2 (func.sdc, capture.sdc and
 shift.sdc). func.sdc and shift.sdc there source constraints/func.sdc and
 shift.sdc unchanged. func.sdc sets test_mode and scan_en to 0, and
 shift.sdc sets both to 1. capture.sdc sets test_mode to 1 and times scan_en
@@ -615,10 +616,10 @@ absent and rst_n is timed as a tester input.
 
 Sign-off times every mode at the slow, typical and fast corners with
 propagated clocks and extracted wires, for setup, hold, recovery, removal,
-output timing and pulse width. In run 30 all 63 items pass in both
-sign-off runs. The worst setup slack is +1.129 ns (func, slow corner) and
-the worst hold slack +0.044 ns (func, fast corner), with +0.064 ns in
-capture and shift. Both are estimates, because the slow and fast wires
+output timing and pulse width. In run 32 all 63 items pass in both
+sign-off runs. The worst setup slack is +1.083 ns (func, slow corner) and
+the worst hold slack +0.057 ns (fast corner, in func, capture and
+shift alike). Both are estimates, because the slow and fast wires
 are the one nominal extraction with its capacitance scaled by 1.12 and
 0.88 (9.3). The added delay on the host data paths that covers their hold
 at the slow corner (design review R12) is in the flow.
@@ -656,8 +657,8 @@ north, east of the centre line, and the soft-bit pairs are in the north-west
 
 The table gives every pad of the ring in order along each edge, north and
 south from west to east and east and west from south to north. The ring is
-that of run 19, and releases 1.1 to 1.4 keep its ports, pins, pin order and
-outline (sign-off's frozen check in run 30, 0 changes in each).
+that of run 19, and releases 1.1 to 1.5 keep its ports, pins, pin order and
+outline (sign-off's frozen check in run 32, 0 changes in each).
 The position is the centre of the pad's bond pad in um from the south-west
 corner of the die, along the edge (x on the north and south edges, y on the
 east and west edges). Inputs are the kit's sg13g2_IOPadIn and outputs its
@@ -738,56 +739,54 @@ u_pad_iovdd_w0  West    2,458      IOVDD       3.3 V pad supply              sam
 9.3 Hand-off views
 ------------------
 
-``make views`` collects the hand-off views of release 1.4 in
+``make views`` collects the hand-off views of release 1.5 in
 build/layout/views from the final database and from the two sign-off runs,
 so it runs after both of them in ``make signoff``. The views are never
 committed, except the scan chain description. Every view below comes from
-run 30, ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=9`` on a clone of
-commit c71ffd9, and the IR reports from the two sign-off runs of that same
-run. Run 30 ran in the build folder of run 29, the same command from an
-empty build folder on commit 2e62cc7, which built the layout and was
-stopped during its shift-cycle sign-off run after the func run had failed
-its design check on thirteen bench runs (twelve are allowed). Run 30's
-stamps found every layout stage up to date, and it wrote the stream
-again (``make gds``, 422 s). A figure marked as an estimate rests on the
-kit's one nominal extraction at a corner that the extraction does not
-model.
+run 32, ``SIGNOFF_RECORD=1 make signoff SIGNOFF_JOBS=6`` on a clone of
+commit 88239aa, and the IR reports from the two sign-off runs of that same
+run. Run 32 ran in the build folder of the layout run of the same files
+(``make gds`` on a clone of commit 3840c51 with the Metal2 reserve of
+commit 88239aa in its working tree); its stamps found every layout stage
+up to date, and it wrote the stream again (``make gds``, 488 s). A figure
+marked as an estimate rests on the kit's one nominal extraction at a
+corner that the extraction does not model.
 
 ===================  =========================================  ==============  ========================================
 File                 Holds                                      Made by         Rests on
 ===================  =========================================  ==============  ========================================
-oneonta.gds          the whole die: routed layout with the      run 30,         the final DEF; sign-off DRC and LVS
-                     kit's cell, pad, bond pad and SRAM         ``make gds``    clean in run 30
+oneonta.gds          the whole die: routed layout with the      run 32,         the final DEF; sign-off DRC and LVS
+                     kit's cell, pad, bond pad and SRAM         ``make gds``    clean in run 32
                      layouts, seal ring and density fill
-oneonta.v            final netlist with pads, bond pads, scan   run 29,         the final database; LVS against the GDS
-                     chains, retiming latches, clock gates,     layout          clean (235,075 instances, 49 ports)
+oneonta.v            final netlist with pads, bond pads, scan   run 32,         the final database; LVS against the GDS
+                     chains, retiming latches, clock gates,     layout          clean
                      clock trees, hold buffers and fillers
-oneonta.spef         parasitics of every signal net             run 29,         the kit's one nominal extraction model;
+oneonta.spef         parasitics of every signal net             run 32,         the kit's one nominal extraction model;
                                                                 layout          at the slow and fast corners an estimate
-oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 30,         the nominal SPEF unscaled at the slow
-                     setup +1.143 ns, hold +0.164 ns,           views           corner, so every arc is an estimate; the
+oneonta_slow.lib     timing model, func mode, 1.08 V, 125 C;    run 32,         the nominal SPEF unscaled at the slow
+                     setup +1.089 ns, hold +0.191 ns,           views           corner, so every arc is an estimate; the
                      both estimates                                             SRAMs' slow view
-oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 30,         the nominal SPEF at its own corner; the
-                     setup +3.938 ns, hold +0.088 ns            views           SRAMs' typical view
-oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 30,         the nominal SPEF unscaled at the fast
-                     setup +3.964 ns, hold +0.048 ns,           views           corner, so every arc is an estimate; the
+oneonta_typical.lib  timing model, func mode, 1.20 V, 25 C;     run 32,         the nominal SPEF at its own corner; the
+                     setup +3.883 ns, hold +0.113 ns            views           SRAMs' typical view
+oneonta_fast.lib     timing model, func mode, 1.32 V, -40 C;    run 32,         the nominal SPEF unscaled at the fast
+                     setup +4.006 ns, hold +0.064 ns,           views           corner, so every arc is an estimate; the
                      both estimates                                             SRAMs' fast view, at -55 C
-oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 30,         the final database; every layer blocked
+oneonta.lef          abstract: die of 2,843 um, 45 signal pins  run 32,         the final database; every layer blocked
                      and four supplies on the bond pads'        views           over the die, so it suits floorplanning
-                     TopMetal2; byte for byte release 1.1's,                    and not bonding
-                     1.2's and 1.3's
-MODE.sdc             constraints of func, capture and shift,    run 30,         constraints/release_1_2 (section 8)
+                     TopMetal2; byte for byte release 1.1's                     and not bonding
+                     to 1.4's
+MODE.sdc             constraints of func, capture and shift,    run 32,         constraints/release_1_2 (section 8)
                      with included files written in place       views
-oneonta_chains.txt   scan chain description (7.6)               run 29,         equal to views/oneonta_chains_1_4.txt,
+oneonta_chains.txt   scan chain description (7.6)               run 32,         equal to views/oneonta_chains_1_5.txt,
                                                                 stitch          which sign-off compares; ``make
                                                                                 scan-sim``
 ir_func.txt, .png    static drop of VDD and VSS in the func     sign-off        power at the typical corner on the
-                     workload: worst drop and place, drop at    func, run 30    nominal extraction, with the workload's
+                     workload: worst drop and place, drop at    func, run 32    nominal extraction, with the workload's
                      1.25 times the power, ten instances with                   activity on the final netlist
                      the largest drop, drop map (section 10)
 ir_shift_cycles.txt  the same for the shift cycles              sign-off        as ir_func
 and .png                                                        shift_cycles,
-                                                                run 30
+                                                                run 32
 ===================  =========================================  ==============  ========================================
 
 The timing models come from the functional constraints without the board's
@@ -872,8 +871,8 @@ is joined to VDD.
 Sign-off computes the power of each workload on the final netlist with
 extracted wires at the typical corner (1.2 V, 25 C), from the activity of
 the workload's simulation. Glitches are not counted. The table gives the
-figures of release 1.4 in run 30 (report.json of build/signoff/func and
-build/signoff/shift_cycles), and 15.3 compares them with release 1.3's.
+figures of release 1.5 in run 32 (report.json of build/signoff/func and
+build/signoff/shift_cycles), and 16.3 compares them with release 1.4's.
 
 The functional workload (func) is all eight channels decoding 4-FSK at
 200 ksym/s. The shift workload (shift_cycles) fills every chain with
@@ -885,25 +884,25 @@ which every flip-flop holds a random bit.
 Workload      Mode      core_clk    Window (us)  Power (mW)  Clock (mW)  Pads (mW)  SRAMs      Energy a
                                                                                     (mW)       cycle (nJ)
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
-func          func      115.2 MHz   1,995.3      41.72       14.24       3.65       0.01       0.36
-shift_cycles  shift     25 MHz      16.0         67.30       8.64        11.54      1.08       2.69
+func          func      115.2 MHz   1,995.3      43.09       15.18       3.65       0.01       0.37
+shift_cycles  shift     25 MHz      16.0         68.15       8.77        11.53      1.08       2.73
 ============  ========  ==========  ===========  ==========  ==========  =========  =========  ===========
 
-The shift cycles give the larger power, 1.61 times that of the functional
+The shift cycles give the larger power, 1.58 times that of the functional
 workload, so the shift workload sets the grid. In shift every clock gate
 is open, since scan_en holds its test enable high, and about half of the
-18,001 flip-flops change in each cycle, with the logic behind them and
+18,073 flip-flops change in each cycle, with the logic behind them and
 the eight scan outputs' pads. In the functional workload the 804 gates
-stop the clock of most registers: 13,683 of the 18,001 (76.0%) sit
-behind a gate (``make gating-coverage`` in run 30). The clock network
-takes 34% of the functional power and 13% of the shift power, and the
-pads 8.8% and 17%. The SRAMs idle in shift, and their 1.08 mW is the
+stop the clock of most registers: 13,693 of the 18,073 (75.8%) sit
+behind a gate (``make gating-coverage`` in run 32). The clock network
+takes 35% of the functional power and 13% of the shift power, and the
+pads 8.5% and 17%. The SRAMs idle in shift, and their 1.08 mW is the
 internal power of their clock pins.
 
 The usual expectation for scan test, a shift power of two to four times
 the functional peak (Scan Shift Frequency Limits, section 1, the power
-constraint), is not quite met: the shift cycles draw 1.61 times the
-functional power at 25 MHz, and take 7.4 times the functional energy per
+constraint), is not quite met: the shift cycles draw 1.58 times the
+functional power at 25 MHz, and take 7.3 times the functional energy per
 clock cycle. A faster tester clock raises the shift power in proportion,
 and with it the drop of 10.4.
 
@@ -917,43 +916,41 @@ pads' own power, and compares it with ir_drop_pct = 1.6 in
 signoff/oneonta.limits.toml. It applies no factor to
 the power, and 1.6% is 2% divided by 1.25. Static drop is linear in the
 current, so the drop at 1.25 times the power is 1.25 times the solved drop.
-The table gives the drop of release 1.4 in run 30 (ir_func.txt and
+The table gives the drop of release 1.5 in run 32 (ir_func.txt and
 ir_shift_cycles.txt among the views).
 
 ======  =================  ================  ======================  ============  ======================
 Rail    func               shift_cycles      shift_cycles at 1.25 x  Limit         Worst place,
                                              power                                 shift_cycles (um)
 ======  =================  ================  ======================  ============  ======================
-VDD     4.67 mV, 0.389%    6.69 mV, 0.557%   8.36 mV, 0.697%         24.0 mV (2%)  1,491, 1,342
-VSS     4.02 mV, 0.335%    5.59 mV, 0.466%   6.99 mV, 0.582%         24.0 mV (2%)  1,211, 1,315
+VDD     5.01 mV, 0.418%    6.89 mV, 0.574%   8.61 mV, 0.717%         24.0 mV (2%)  1,354, 1,198
+VSS     4.25 mV, 0.354%    5.68 mV, 0.473%   7.10 mV, 0.592%         24.0 mV (2%)  1,369, 1,429
 ======  =================  ================  ======================  ============  ======================
 
 Both rails meet 2% at 1.25 times the shift cycles' power, the larger one,
-with 15.6 mV and 17.0 mV in hand. The worst drop lies within 240 um of the
-core's centre (1,420, 1,421 um), far from the pads on every edge. The
-worst instances on VDD are clock buffers and cells of the register ring
-in the row at y = 1,342 um, and on VSS a flip-flop of the symbol detector,
-clock buffers and cells of the carrier loop at y = 1,315 um. In the
-functional workload the worst place on VDD lies south of the centre, at
-x = 1,260 and y = 835 um among clock buffers and cells of the sample
-buffer, and on VSS west of it, at x = 860 and y = 1,270 um.
+with 15.4 mV and 16.9 mV in hand. The worst drop of the shift cycles lies
+within 240 um of the core's centre (1,420, 1,421 um), far from the pads
+on every edge. In the functional workload the worst place on VDD lies
+south-east of the centre, at x = 1,509 and y = 1,100 um, and on VSS
+south-west of it, at x = 1,050 and y = 1,142 um.
 
 The maps show both rails of each workload, VDD on the left, north up, 24 um
 a cell, from blue at no drop to red at the workload's worst drop, with the
 supply pads as white squares. The SRAMs show dark, since each contributes
-only a few nodes. Run 30's maps are kept as runs/ir_func_1_4.png and
-runs/ir_shift_cycles_1_4.png (copies of the views' maps, which
+only a few nodes. Run 32's maps are kept as runs/ir_func_1_5.png and
+runs/ir_shift_cycles_1_5.png (copies of the views' maps, which
 scripts/ir_report.py wrote), and the shift map is shown below. Release
-1.3's maps of run 28 are runs/ir_func_1_3.png and
+1.4's maps of run 30 are runs/ir_func_1_4.png and
+runs/ir_shift_cycles_1_4.png, release 1.3's of run 28 runs/ir_func_1_3.png and
 runs/ir_shift_cycles_1_3.png, release 1.2's of run 27 runs/ir_func_1_2.png
 and runs/ir_shift_cycles_1_2.png, release 1.1's of run 22
 runs/ir_func_1_1.png and runs/ir_shift_1_1.png, and release 1.0's of run
 19 runs/ir_func.png and runs/ir_shift.png.
 
-.. image:: ../runs/ir_shift_cycles_1_4.png
+.. image:: ../runs/ir_shift_cycles_1_5.png
    :width: 504
    :alt: Static drop of VDD (left) and VSS (right) over the shift cycles,
-         release 1.4, run 30, largest near the core's centre
+         release 1.5, run 32, largest near the core's centre
 
 The sign-off run writes two files for each rail in build/signoff/VARIANT/ir.
 NET.voltage.csv gives the voltage at every supply pin of every instance
@@ -976,44 +973,41 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-No release is signed off. The limits below apply to release 1.4 (run 30)
-unless another release is named.
+No release is signed off. The limits below apply to release 1.5 (runs 32
+and 33) unless another release is named.
 
-* Both sign-off runs of run 30 end in SIGNOFF OPEN, with 30 checks passed
+* Both sign-off runs of run 32 end in SIGNOFF OPEN, with 30 checks passed
   and none failed, on the routing check's 'tool:' row alone
-  (oneonta_1_4:routing:top_layer in signoff/pending). Its layer item
+  (oneonta_1_5:routing:top_layer in signoff/pending). Its layer item
   counts the 45 signal ports on the bond pads' TopMetal2 as wires above
   Metal5. No signal wire runs above Metal5 (``make final-check``), and the
-  item does not change the layout. The runs of releases 1.0 to 1.3 ended
-  in the same way (runs 19, 22, 27 and 28).
+  item does not change the layout. The runs of releases 1.0 to 1.4 ended
+  in the same way (runs 19, 22, 27, 28 and 30).
 * The core_clk latency goal of 2.5 ns at the slow corner is missed. The
-  last register clock pin is reached at 3.65 ns at the tree stage
-  (release 1.3: 3.43 ns), and 3.86 to 4.91 ns is the latency on the final
-  layout with its SPEF. ``make tree-latency`` fails on the goal, one of
-  the two failed steps of run 30 (``signoff: 14 passed, 2 failed``).
-* The other failed step of run 30 is bist-netlist, which stopped at once
-  with 'no +sram_fault in the bench's BIST runs', because the BIST run
-  with a planted fault had moved from the bench's runs to an extra bench.
-  Commit 8acb398 mended the script, and ``make bist-netlist`` then passed
-  on the same final netlist (SHA-256 24f2a8e1...) outside run 30: clean
-  run without fail, u_frame_ram6:0x1a3:17:0 flagged alone. Run 30 itself
-  holds no passing bist-netlist step.
+  last register clock pin is reached at 3.37 ns at the tree stage
+  (release 1.4: 3.65 ns), and 3.79 to 4.85 ns is the latency on the final
+  layout with its SPEF. ``make tree-latency`` fails on the goal, the one
+  failed step of run 32 (``signoff: 15 passed, 1 failed``).
+* By the top-level runs alone, which bind at a release, sign-off's mutant
+  check catches 83.3% and 65% of the drawn mutants in run 33, below its
+  bars of 85% and 70%; with the directed acquisition cases and the
+  planted-fault BIST run, which run as extra benches, it catches 86.7% and
+  75% and passes.
 * Sign-off's antenna check cannot see the gates behind the inputs of the
   output pads and bond pads, whose LEF holds no gate area. The kit's
   antenna deck, with a driver counted as protection only at the layers
   that join it (make antenna-deck), stands in for those nets. It gave no
   marker on release 1.1's stream (runs/release_1_1.rst, section 7) nor on
   run 19's (runs/signoff_run17.rst, section 6), and it has not run on the
-  streams of releases 1.2 to 1.4.
-* In the model's hardest sweeps at 4 bins, of 30,000 trials each, two
-  frames are lost after a frame near the span edges and three after a
-  short gap behind a signal that the channel cannot use, and 978 of the
-  short-gap frames are acquired later than 14.5 symbol periods, at up to
-  26.7 (15.1). The six frames lost in the DC sweep had an input that
-  clipped (15.5).
-* The ring margins between release 1.2 and releases 1.3 and 1.4 rest on
-  each release's final DEF and the flow's own SPEF (14.4, 15.4). A ring
-  that mixes release 1.3 and 1.4 chips was not timed.
+  streams of releases 1.2 to 1.5.
+* In the model's hardest sweeps at 4 bins, of 30,000 trials each, one
+  4-FSK frame is lost after a short gap behind a signal that the channel
+  cannot use, and 940 of the short-gap frames are acquired later than
+  14.5 symbol periods, at up to 25.9 (16.1). The seven frames lost in the
+  DC sweep had an input that clipped at the pins (16.5).
+* The ring margins between release 1.2 and releases 1.3 to 1.5 rest on
+  each release's final DEF and the flow's own SPEF (14.4, 15.4, 16.4). A
+  ring that mixes releases 1.3, 1.4 and 1.5 was not timed.
 * Release 1.0's known fault is the host bus hang of design review R17: a
   BACKEND_RESET while a frame is being sent leaves the host bus without
   host_last and without any later frame until HOST_RESET or rst_n
@@ -1615,3 +1609,193 @@ model's DC sweep loses at 4 bins has a tone and a DC that together exceed
 that range, so that the input clips, and with tone and DC scaled into the
 range it loses none of 30,000 at 4 or at 12 bins (model/README.rst, section
 5.1). A DC within the range is removed as in release 1.2.
+
+16 Changes in Release 1.5
+=========================
+
+16.1 Function
+-------------
+
+Release 1.5 changes the front end's gain stage and two acquisition rules.
+Release 1.4's rules lose frames in three ways, in the RTL and in the model
+alike (runs/acquisition_1_5.rst, section 1). A 2-FSK preamble within
+about 0.02 cycle per symbol of the lower span edge, above all after a
+frame at that edge, has its '1' tone on the channel centre, where the DC
+removal learns it during the search, and the round is taken 2 bins off. A
+GAIN that drives the signal beyond the 10-bit range clips I and Q apart,
+and the images of the clipped tone take the 2-FSK search bins off. A
+round on the end of a foreign transmission leaves the symbol boundary 2 or
+3 eighths off, which the loop does not mend before the SFD. Release 1.5
+mends them with the rules below.
+
+========================  =============  ===================================================
+Rule                      Specification  Effect
+========================  =============  ===================================================
+Limiter                   3.3            a gain product beyond the 10-bit range is scaled
+                                         whole by s / 512, s = 4088 / (k + 1) for its level
+                                         in units k of 64, so that it keeps its phase
+Search DC hold            3.3            a 2-FSK search symbol above the threshold, with a
+                                         tone contrast and its best lane 3 bins or more
+                                         from the channel centre, holds the DC estimate
+                                         until a search symbol below the threshold
+Timing trim               3.8, rule 2    until the SFD, two late or two early symbols in a
+                                         row (one half sum below half the other) reacquire
+                                         at the same offset with a 6- or 10-eighth symbol
+========================  =============  ===================================================
+
+Every other rule, every register and field, corr_cycles (14), loop_cycles
+(42), the throughput (12.816 MS/s) and the one-cycle add-compare-select
+stay as in release 1.4 (15.1). A trim is an ACQUIRE command within SYNC,
+so the channel stays in SYNC (state 2 in bits 26:24 of CH_STATUS) through
+it. A front end's own DC shows on the lanes within 2 bins of the channel
+centre and is learned in search as before; the search hold acts only
+while a 2-FSK signal away from the centre is present. Where the gain
+product stays inside the 10-bit range, the front end's samples are
+release 1.4's.
+
+The model's sweeps at 4 bins on the model of commit 8cbb998 give the
+frames lost of 30,000, the worst acquisition time in symbol periods and
+the frames acquired later than 14.5 symbol periods (model/README.rst,
+section 5.1), beside the losses under release 1.4's rules on the same
+stimulus (runs/acquisition_1_5.rst, section 5).
+
+==========  ========================================  =========  =========  ==========  =========
+Sweep       Stimulus                                  Lost, 1.4  Lost, 1.5  Worst time  Late
+==========  ========================================  =========  =========  ==========  =========
+lower       2-FSK pairs within 0.02 cycle per symbol  194        0          12.3        0
+            of the lower edge, 50 to 60 ksym/s
+gain        GAIN 64 to 255, tones of 100 to 500 LSB   30         0          18.4        2
+pair        a frame after a frame at or near the      2          0          25.6        1
+            span edges
+short gap   a frame 0 to 4 symbol periods after 40    3          0          25.9        940
+            to 200 symbols without an SFD
+foreign     as short gap, with a gap of 0 to 40       0          0          20.8        106
+edge        one frame within 0.05 cycle per symbol    0          0          12.3        0
+            of either span edge
+dc          two frames over a front-end DC, tone and  0          0          24.6        1
+            DC inside the input range
+==========  ========================================  =========  =========  ==========  =========
+
+The worst time of any sweep is 26.4 symbol periods, at 12 bins, which
+leaves 5.6 of the shortest preamble (specification 3.6). Of 30,000 4-FSK
+frames after a short gap alone, one is lost (release 1.4: 6), acquired
+5 bins low on the end of the foreign signal. The RTL follows the model
+symbol by symbol and delivers the same frames in 50 traced cases at 4
+bins, 30 at 12 bins and the 11 directed cases, 33,925 symbols in all,
+with the hold flag compared on every word (runs/acquisition_1_5.rst,
+section 4). Every committed case gives the same frames as before except
+three frames of the noisy case whose FCS fails. Three directed unit cases
+(lower_pair, gain_clip and foreign_trim) fail on release 1.4's RTL and
+pass on release 1.5's, and with a fourth (foreign_down) they run in
+sign-off as an extra bench.
+
+In run 32 the twelve testbench runs pass on the RTL, and on the
+synthesized and final netlists from four start states each (24 of 24).
+Sign-off proves the final netlist against its synthesis for all 18,073
+registers (equiv check) and against the RTL for the next states of 17,768
+of 18,061 registers, with the other 293 held over 64 random runs of
+20,000 cycles (rtl check); the limiter's multipliers are among them. In
+run 33 (sign-off's bench, coverage, mutant and gate simulation checks on
+commit b8edc8f, run 32's layout) 26 of 30 drawn mutants and 15 of 20 of
+the control group are caught, and the top-level runs alone, which bind at
+a release, catch 83.3% and 65% (bars 85% and 70%, 11).
+
+16.2 Views
+----------
+
+The chip replaces releases 1.2 to 1.4 on a board. The die, the ports,
+their pin shapes and their order along each edge are release 1.2's
+(sign-off's frozen check in both runs of run 32 against
+views/oneonta_pins_1_2.def: 0 changes in each of ports, pins, pin order
+and outline). The abstract LEF is byte for byte release 1.1's, and so
+that of releases 1.2 to 1.4 (``abstract-compare: build/layout/views/
+oneonta.lef equals release 1.1's abstract`` in run 32), so an integrator
+keeps it. The views below replace release 1.4's.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         a new layout of the core on release 1.2's floorplan
+oneonta.v           18,073 flip-flops (release 1.4: 18,001) and 804
+                    clock gates, a new clock tree and new hold cells
+oneonta.spef        parasitics of the new layout
+oneonta_*.lib       timing models from the new layout: clock latency and
+                    port timing differ
+oneonta_chains.txt  the chains of the new placement, 2,189 to 2,330 long
+                    (views/oneonta_chains_1_5.txt)
+ir_*.txt, .png      the IR reports of the functional workload and of the
+                    shift cycles
+==================  =====================================================
+
+The SDC files are written from release 1.2's constraints
+(constraints/release_1_2), which release 1.5 keeps unchanged. A pattern
+generator must take the new netlist and chain description, and a load is
+now 2,330 cycles long (7.2). The layout holds back 45% of Metal2 for the
+detailed router's pin access in the global route, where releases 1.2 to
+1.4 held back 50% (runs/release_1_5.rst, section 2).
+
+16.3 Power and IR
+-----------------
+
+The table gives release 1.5's power in run 32 beside release 1.4's in run
+30, both from sign-off's power check at the typical corner, and the static
+drop of the worse rail (10.4). Both workloads are the same bench runs over
+the same windows.
+
+============================  ===========  ===========
+Figure                        Release 1.4  Release 1.5
+============================  ===========  ===========
+Functional power              41.72 mW     43.09 mW
+Clock network, functional     14.24 mW     15.18 mW
+Shift cycles                  67.30 mW     68.15 mW
+Static drop, functional, VDD  0.389%       0.418%
+Static drop, shift, VDD       0.557%       0.574%
+============================  ===========  ===========
+
+The limiter adds about 2,700 cells to the front end and the rules 72
+flip-flops (37 in the front end, 31 in frame control and 4 in the symbol
+detector, ``make counts``). The functional power rises by 1.37 mW and that
+of the clock network by 0.94 mW, and the shift cycles draw 0.85 mW more.
+Every figure stays within release 1.2's goals (45 mW and 18 mW for the
+functional workload, 69.513 mW for the shift cycles), and both workloads'
+drop stays far inside 1.6% at their own power.
+
+16.4 Register ring
+------------------
+
+A chain of a release 1.5 chip into a release 1.2 chip, and the reverse,
+meets its setup and hold at both corners (``make ring-chains`` in run 32,
+release 1.5's final layout with the flow's SPEF against release 1.2's ring
+figures of run 27 in views/ring_1_2_slow.txt and ring_1_2_fast.txt). The
+margins are given below.
+
+=================  ======  ===========================  ==========  =========
+Chain              Corner  Driver's ring_do (ns)        Setup (ns)  Hold (ns)
+=================  ======  ===========================  ==========  =========
+1.5 into 1.2       slow    8.239 to 9.467               83.023      8.180
+1.2 into 1.5       slow    8.106 to 9.310               83.728      7.610
+1.5 into 1.2       fast    3.258 to 4.002               91.186      3.171
+1.2 into 1.5       fast    3.206 to 3.944               91.449      2.956
+=================  ======  ===========================  ==========  =========
+
+The register ring's input hold budget stays 2.4 ns, since release 1.5's
+earliest ring_do is 2.459 ns at the fast corner on its sign-off
+parasitics (5.1). A chain of release 1.5 with release 1.3 or 1.4 chips
+was not timed, because ``make ring-chains`` holds release 1.2's figures
+alone.
+
+16.5 Integration
+----------------
+
+An integrator changes nothing for release 1.5 but the views and the test
+patterns. The board, the pins, the abstract, the constraints, the register
+map and the host software of releases 1.2 to 1.4 serve it as they stand,
+and ACQ_THRESH is set as before (2.2), from the level after the gain,
+which is at most 511 per eighth. A GAIN that drives the signal beyond the
+10-bit range is now allowed: the limiter keeps its phase, and the model
+loses none of 30,000 frames at GAIN 200 to 255 over tones of 300 to 500
+LSB. The front end should still keep the tone and its own DC together
+inside the 10-bit input range at the pins, since an input that clips
+there is distorted before the limiter: the model's DC sweep loses 7 of
+30,000 such frames at 4 bins and none with the input in range. A DC
+within the range is removed as in release 1.2.
