@@ -309,8 +309,11 @@ those of the lane maximum. In 2-FSK the detector forms the tone contrast
 D(b) = \|M(t2, b) - M(t1, b)\| for every bin b inside the span; D* is the
 largest, b* its bin (the lower on a tie), and t* is t2 when M(t2, b*) >
 M(t1, b*), else t1. A window that straddles two alternating preamble
-symbols correlates almost as well at their mean frequency as an aligned one
-does on a tone, but it shows no contrast between the tones.
+symbols evenly correlates almost as well at their mean frequency as an
+aligned one does on a tone, but it shows no contrast between the tones. An
+uneven split can still win a round near the lower span edge, with its peak
+on a lane between the tones; SYNC then ends within a few symbols (3.8) and
+the next round is taken.
 
 The best symbol of a round is the first with the largest D*. The round is
 taken if each of its first four symbols (its first window) had ``M* >>> 3
@@ -319,10 +322,11 @@ symbol of the window that holds the best symbol had ``M* >>> 3 >=
 ACQ_THRESH``. Otherwise a new round starts. A round that starts on a
 preamble's last few eighths would otherwise align the boundary mid-symbol.
 
-Restart. A round that ends while the channel's restart flag is set is not
-taken. The flag is set when the channel returns to SEARCH from SYNC, and is
-cleared at the end of every round and by a reset. The first round after a
-SYNC exit often spans the end of the signal that SYNC followed.
+Gap. A round is not taken when a symbol after its best symbol had ``M* >>>
+3 < ACQ_THRESH >>> 2``. The signal of the best symbol has then ended within
+the round, and the next round starts on what follows the gap. Every other
+round that the rule above accepts is taken, also the first round after a
+SYNC exit.
 
 Edge lanes. In a 2-FSK round the channel keeps two 8-bit values, E_low,
 the largest ``M(t1, b) >>> 11`` over the round's symbols whose window holds
@@ -455,9 +459,11 @@ reaches its limit.
 4. When at least six SHR bits have been taken and the register's six newest
    bits are all 0 or all 1, the channel returns to SEARCH. Neither SFD holds
    six equal bits.
-5. Until the first match (rule 6), an SHR bit equal to the bit before it is
-   a repeat. The first bit is not tested. The second repeat returns the
-   channel to SEARCH.
+5. An SHR bit equal to the bit before it is a repeat. The first bit after
+   an acquisition or timing step is not tested. Repeats are counted from
+   the acquisition or timing step, and again from 0 at every match (rule
+   6). The second repeat returns the channel to SEARCH before the first
+   match, and the third after it.
 6. A timeout count is cleared whenever the register's low 8 bits are 0x55
    or 0xAA (a match) and counts up otherwise. The channel returns to SEARCH
    when it reaches 32, or 10 before the first match, so a wrong-tone
@@ -471,8 +477,18 @@ reaches its limit.
    is o. The register, the bits taken, the repeats, the timeout count and
    the match are kept.
 
+SFD guard. Rules 5 and 6 do not return the channel to SEARCH while the
+register's newest p bits, for some p from 3 to 15, are the first p bits of
+either SFD. Register bits from before the acquisition count as 0. The
+counts go on, and a limit reached under the guard ends SYNC at the first
+symbol outside it. A channel acquired on the last few preamble symbols thus
+still receives the SFD, which rules 5 and 6 would otherwise end before a
+match.
+
 Otherwise the command is TRACK. Rules 1, 4, 5 and 6 end a SYNC held on a
-signal that the channel cannot use. A round that spans the end of another
+signal that the channel cannot use. A random 0x55 or 0xAA in such a
+signal no longer holds SYNC for 32 symbols, as the third repeat after it
+ends SYNC. A round that spans the end of another
 transmission and the start of a preamble can take that transmission's
 timing, so every window straddles two preamble symbols (the step of rule
 2) or ends 2 or 3 eighths off, which the loop's steps of 1/64 symbol do

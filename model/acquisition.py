@@ -301,7 +301,7 @@ def scenario_trial(job):
         scenario, rng, modulation, rates, amplitudes, *options)
     judged = bursts[-1]
     length = int(math.ceil((judged.end() + 4 / rate) * SAMPLE_RATE))
-    snr_db = 10 * math.log10(amplitude ** 2 / (2 * noise ** 2))
+    snr_db = 10 * math.log10(amplitude ** 2 / (2 * noise ** 2)) if noise else math.inf
     samples = simulate(bursts, length, amplitude, snr_db, int(rng.integers(1 << 62)), dc=dc)
     threshold = acquisition_threshold(amplitude * gain / 64, step)
     channel, frames = run_channel(samples, Settings(step, int(four_fsk), 0), threshold, bins, gain=gain,

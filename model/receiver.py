@@ -59,6 +59,25 @@ RUN_LIMIT = 6
 # Repeated SHR bits before the first alternating octet that end SYNC
 REPEAT_LIMIT = 2
 
+# Repeated SHR bits since the last alternating octet that end SYNC after
+# the first match (0 leaves only the timeout after it)
+REPEAT_AFTER = 3
+
+# SFD guard: rules 5 and 6 do not end SYNC while the register's newest
+# p bits, GUARD_BITS <= p <= 15, are the first p bits of an SFD, so that
+# an acquisition late in the preamble still reaches the SFD (0 turns
+# the guard off)
+GUARD_BITS = 3
+
+# Gap: a round is not taken when a symbol after its best symbol has
+# M* >>> 3 below ACQ_THRESH >>> GAP_SHIFT, as the signal of the best
+# symbol has ended (None turns the rule off)
+GAP_SHIFT = 2
+
+# Restart flag: True refuses the first round after every SYNC exit, as
+# release 1.5 did (experiments only)
+RESTART_ROUND = False
+
 # 4-FSK symbols decided on the inner tone beside the SHR tone before the
 # channel reacquires half a cycle over
 HALF_LIMIT = 3
@@ -203,7 +222,7 @@ class Channel:
         if self.state == STATE_SEARCH:
             self.update_search_hold(det)
         command, offset, next_length, bits = self.control(det, end_eighth, length, time)
-        if state_before == STATE_SYNC and self.state == STATE_SEARCH:
+        if state_before == STATE_SYNC and self.state == STATE_SEARCH and RESTART_ROUND:
             self.restart = True
         freq, adjust, next_length = self.loop.update(det, command, offset, next_length, self.setting.step)
         if command == SEARCH:
@@ -408,20 +427,27 @@ class Channel:
         if self.bits_seen >= RUN_LIMIT and (self.shift & run_mask) in (0, run_mask):
             return self.start_search()
 
-        # 5. Repeats before the first match
-        if not self.matched and self.bits_seen >= 2 and ((self.shift >> 1) & 1) == (self.shift & 1):
+        guarded = self.sfd_in_progress()
+
+        # An SFD in progress is not cut by rules 5 and 6, so that a channel
+        # acquired a few symbols before the SFD still receives it.
+        # 5. Repeats: the second before the first match, the third since
+        # the last match after it, returns the channel to SEARCH.
+        counted = not self.matched or REPEAT_AFTER
+        if counted and self.bits_seen >= 2 and ((self.shift >> 1) & 1) == (self.shift & 1):
             self.repeats += 1
-            if self.repeats >= REPEAT_LIMIT:
-                return self.start_search()
+        if counted and self.repeats >= (REPEAT_AFTER if self.matched else REPEAT_LIMIT) and not guarded:
+            return self.start_search()
 
         # 6. Preamble matches and timeouts
         if (self.shift & 0xFF) in (0x55, 0xAA):
             self.idle = 0
             self.matched = True
+            self.repeats = 0
         else:
             self.idle += 1
             early = EARLY_TIMEOUT and not self.matched and self.idle >= EARLY_TIMEOUT
-            if self.idle >= SYNC_TIMEOUT or early:
+            if (self.idle >= SYNC_TIMEOUT or early) and not guarded:
                 return self.start_search()
 
         # 7. Half-cycle step. A 4-FSK search can take a line half a cycle
@@ -446,6 +472,17 @@ class Channel:
                     self.acquired_offset = target
                     return ACQUIRE, target, 8
         return TRACK, 0, 8
+
+    # The register's newest p bits are the first p bits of an SFD
+    def sfd_in_progress(self):
+        if not GUARD_BITS:
+            return False
+        for p in range(GUARD_BITS, min(self.bits_seen, 15) + 1):
+            newest = self.shift & ((1 << p) - 1)
+            for sfd in (SFD_UNCODED, SFD_CODED):
+                if newest == sfd >> (16 - p):
+                    return True
+        return False
 
     # Near one span edge the other 2-FSK tone's lane at the opposite edge
     # lies about one bin from the true tone, so each round keeps the
@@ -476,17 +513,22 @@ class Channel:
             self.window_passed[window] = self.window_passed[window] and passed
         if self.best is None or det.rank > self.best[0]:
             self.best = (det.rank, det.best_bin, window, end_eighth)
+            self.gap_after_best = False
+        elif GAP_SHIFT is not None and (det.best_mag >> 3) < (self.threshold >> GAP_SHIFT):
+            self.gap_after_best = True
         last_round_symbol = self.round == 4 * self.windows - 1
         if not last_round_symbol:
             self.round += 1
             return SEARCH, window_centre(self.bins, self.round // 4), self.search_length(self.round)
         best_mag, best_bin, best_window, best_eighth = self.best
 
-        # The first round after a SYNC exit often spans the end of the
-        # transmission that SYNC followed, so it is never taken.
+        # A round whose best symbol is followed by a symbol far below the
+        # threshold saw the end of that symbol's signal: a transmission
+        # and the gap after it, and at most the start of the next. It is
+        # not taken, and the next round starts on what follows the gap.
         restart = self.restart
         self.restart = False
-        if restart:
+        if restart or (GAP_SHIFT is not None and self.gap_after_best):
             taken = False
         elif ROUND_RULE == "every":
             taken = all(self.window_passed)
