@@ -98,6 +98,9 @@ module frame_control
 
   // SYNC exits and steps
   localparam int          RUN_LENGTH    = 6;
+  localparam logic [1:0]  REPEAT_BEFORE = 2'd2;
+  localparam logic [1:0]  REPEAT_AFTER  = 2'd3;
+  localparam int          GUARD_BITS    = 3;
   localparam logic [1:0]  HALF_LIMIT    = 2'd3;
   localparam logic [3:0]  STEP_LENGTH   = 4'd4;
   localparam logic [3:0]  TRIM_MOVE     = 4'd2;
@@ -140,6 +143,22 @@ module frame_control
     return SEARCH_LENGTH;
   endfunction
 
+  // The newest p bits of an SHR register, GUARD_BITS <= p <= 15, are the
+  // first p bits of either SFD (sent most significant bit first)
+  function automatic logic sfd_prefix(input logic [15:0] bits);
+    logic [15:0] mask;
+    logic        hit;
+    hit = 1'b0;
+    for (int p = GUARD_BITS; p <= 15; p++) begin
+      mask = 16'((32'd1 << p) - 32'd1);
+      if (((bits ^ (SFD_UNCODED >> (16 - p))) & mask) == '0
+          || ((bits ^ (SFD_CODED >> (16 - p))) & mask) == '0) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
   // ==================================================================
   // Per-channel state
   // ==================================================================
@@ -150,7 +169,9 @@ module frame_control
   //   SYNC       symbols without 0x55, 0xAA  SHR bits, newest in bit 0
   //   PHR, PSDU  cycles waiting for the PHR  bits passed, then bits to come
   // In SYNC the word also holds the upward half-cycle evidence count in
-  // bits 17:16 and the repeat flag in bit 18. The search registers
+  // bits 17:16 and bit 0 of the repeat count in bit 18; gap_seen holds
+  // its bit 1 there, and in SEARCH says that a symbol far below the
+  // threshold followed the round's best symbol. The search registers
   // best_end and best_offset are idle there, so best_end counts SHR bits
   // since the acquisition or timing step, up to RUN_LENGTH - 1, and
   // best_offset holds the offset of the last ACQUIRE command, which
@@ -165,7 +186,7 @@ module frame_control
   logic [CHANNELS-1:0]               window_passed;
   logic [CHANNELS-1:0]               lead_passed;
   logic [CHANNELS-1:0]               second_passed;
-  logic [CHANNELS-1:0]               sync_exit;
+  logic [CHANNELS-1:0]               gap_seen;
   logic [CHANNELS-1:0]               lead_in;
   logic [CHANNELS-1:0]               matched;
   logic [CHANNELS-1:0]               coded;
@@ -408,7 +429,7 @@ module frame_control
     logic                window_passed;
     logic                lead_passed;
     logic                second_passed;
-    logic                sync_exit;
+    logic                gap_seen;
     logic                lead_in;
     logic                matched;
     logic                coded;
@@ -455,7 +476,7 @@ module frame_control
     stored_view.window_passed  = window_passed[take_channel];
     stored_view.lead_passed    = lead_passed[take_channel];
     stored_view.second_passed  = second_passed[take_channel];
-    stored_view.sync_exit      = sync_exit[take_channel];
+    stored_view.gap_seen      = gap_seen[take_channel];
     stored_view.lead_in        = lead_in[take_channel];
     stored_view.matched        = matched[take_channel];
     stored_view.coded          = coded[take_channel];
@@ -500,7 +521,7 @@ module frame_control
   logic                now_window_passed;
   logic                now_lead_passed;
   logic                now_second_passed;
-  logic                now_sync_exit;
+  logic                now_gap_seen;
   logic                now_lead_in;
   logic                now_matched;
   logic [15:0]         now_shift;
@@ -543,7 +564,7 @@ module frame_control
   assign now_window_passed  = view.window_passed;
   assign now_lead_passed    = view.lead_passed;
   assign now_second_passed  = view.second_passed;
-  assign now_sync_exit      = view.sync_exit;
+  assign now_gap_seen      = view.gap_seen;
   assign now_lead_in        = view.lead_in;
   assign now_matched        = view.matched;
   assign now_shift          = now_word[15:0];
@@ -590,6 +611,8 @@ module frame_control
   logic              best_second;
   logic              lead_taken;
   logic              round_taken;
+  logic              symbol_absent;
+  logic              round_gap;
   logic [2:0]        chosen_end;
   logic [5:0]        chosen_offset;
   logic [2:0]        alignment_gap;
@@ -615,12 +638,18 @@ module frame_control
   assign far_lane         = from_centre >= 6'sd3 || from_centre <= -6'sd3;
   assign first_window     = now_index < 3'd4;
   assign passed_so_far    = (now_index == 3'd0 || now_window_passed) && symbol_passes;
-  assign round_taken      = (WINDOWS > 1 ? now_window_passed || lead_taken : passed_so_far) && !now_sync_exit;
+  assign round_taken      = (WINDOWS > 1 ? now_window_passed || lead_taken : passed_so_far) && !round_gap;
   assign chosen_end       = better ? symbol_end : now_best_end;
   assign chosen_offset    = better ? candidate_offset : now_best_offset;
   assign alignment_gap    = chosen_end - symbol_end - 3'd4;
   assign alignment_length = {1'b0, alignment_gap} + 4'd4;
   assign next_index       = now_index + 3'd1;
+
+  // A symbol far below the threshold after the round's best symbol shows
+  // that the best symbol's signal has ended, so the round is not taken
+  // and the next one starts on what follows the gap.
+  assign symbol_absent    = event_mag[MAG_BITS-1:3] < {2'b0, now_threshold[15:2]};
+  assign round_gap        = !better && (now_gap_seen || symbol_absent);
 
   // With two windows a round is also taken when its first symbol and
   // the whole second window passed, if the best symbol lies there. The
@@ -665,7 +694,10 @@ module frame_control
   logic        sync_expired;
   logic        equal_run;
   logic        shr_repeat;
+  logic [1:0]  repeat_sum;
+  logic [1:0]  repeat_kept;
   logic        repeat_limit;
+  logic        sfd_guard;
   logic [2:0]  shr_bits;
   logic        straddle_armed;
   logic        timing_step;
@@ -694,15 +726,25 @@ module frame_control
   assign sfd_uncoded  = shifted == SFD_UNCODED;
   assign sfd_coded    = shifted == SFD_CODED;
   assign alternating  = shifted[7:0] == 8'h55 || shifted[7:0] == 8'hAA;
-  assign sync_expired = now_count == SYNC_LIMIT || (!now_matched && now_count == EARLY_LIMIT);
+  assign sync_expired = now_count == SYNC_LIMIT || (!now_matched && now_count >= EARLY_LIMIT);
 
   // SHR bits of a wrong acquisition repeat. Six equal bits in a row end
   // SYNC, and so does a second bit equal to its predecessor before the
-  // first match. The first bit after the acquisition has none.
+  // first match, or a third since the last match after it. The first
+  // bit after the acquisition has none. The count saturates at 3 and
+  // starts again at each match.
   assign equal_run    = now_shr_bits == 3'(RUN_LENGTH - 1)
                      && (shifted[RUN_LENGTH-1:0] == '0 || shifted[RUN_LENGTH-1:0] == '1);
-  assign shr_repeat   = !now_matched && now_shr_bits != 3'd0 && shifted[1] == shifted[0];
-  assign repeat_limit = shr_repeat && now_repeated;
+  assign shr_repeat   = now_shr_bits != 3'd0 && shifted[1] == shifted[0];
+  assign repeat_sum   = shr_repeat && {now_gap_seen, now_repeated} != 2'd3 ? {now_gap_seen, now_repeated} + 2'd1
+                                                                            : {now_gap_seen, now_repeated};
+  assign repeat_kept  = alternating ? 2'd0 : repeat_sum;
+  assign repeat_limit = repeat_sum >= (now_matched ? REPEAT_AFTER : REPEAT_BEFORE);
+
+  // SFD guard. While the register's newest p bits, 3 <= p <= 15, are the
+  // first p bits of an SFD, the repeat and timeout exits wait, so that
+  // a channel acquired a few symbols before the SFD still receives it.
+  assign sfd_guard    = sfd_prefix(shifted);
   assign shr_bits     = now_shr_bits == 3'(RUN_LENGTH - 1) ? now_shr_bits : now_shr_bits + 3'd1;
 
   // Timing step. A window across two SHR symbols shows little contrast
@@ -801,7 +843,7 @@ module frame_control
   logic                next_window_passed;
   logic                next_lead_passed;
   logic                next_second_passed;
-  logic                next_sync_exit;
+  logic                next_gap_seen;
   logic                next_lead_in;
   logic                next_matched;
   logic                next_coded;
@@ -850,7 +892,7 @@ module frame_control
     next_window_passed  = now_window_passed;
     next_lead_passed    = now_lead_passed;
     next_second_passed  = now_second_passed;
-    next_sync_exit      = now_sync_exit;
+    next_gap_seen      = now_gap_seen;
     next_lead_in        = now_lead_in;
     next_matched        = now_matched;
     next_coded          = now_coded;
@@ -890,7 +932,8 @@ module frame_control
 
       case (now_state)
         STATE_SYNC: begin
-          next_word          = {now_repeated || shr_repeat, half_up_base + 2'(half_up_evidence), shifted};
+          next_word          = {repeat_kept[0], half_up_base + 2'(half_up_evidence), shifted};
+          next_gap_seen      = repeat_kept[1];
           next_best_end      = shr_bits;
           next_half_down     = half_down_base + 2'(half_down_evidence);
           next_slope         = slope_reached ? 3'd0 : slope_sum;
@@ -902,6 +945,7 @@ module frame_control
             next_count      = '0;
             next_word       = '0;
             next_coded      = sfd_coded;
+            next_gap_seen   = 1'b0;
             next_first      = 1'b1;
             next_end_known  = 1'b0;
             next_awaiting   = 1'b0;
@@ -915,6 +959,7 @@ module frame_control
           end else if (timing_step) begin
             next_count            = '0;
             next_word             = '0;
+            next_gap_seen         = 1'b0;
             next_matched          = 1'b0;
             next_best_end         = '0;
             next_half_down        = '0;
@@ -929,6 +974,7 @@ module frame_control
           end else if (timing_trim) begin
             // As a bin step, on the same offset
             next_word          = {now_repeated, 2'd0, shifted};
+            next_gap_seen      = now_gap_seen;
             next_half_down     = '0;
             next_slope         = '0;
             next_straddle_prev = 1'b0;
@@ -941,25 +987,26 @@ module frame_control
             // The register, the counts and the match flag are kept, and
             // the exits below wait for the next symbol.
             next_word        = {now_repeated, 2'd0, shifted};
+            next_gap_seen    = now_gap_seen;
             next_half_down   = '0;
             next_best_offset = slope_target;
             issue_command    = LOOP_ACQUIRE;
             issue_offset     = slope_target;
-          end else if (equal_run || repeat_limit) begin
+          end else if (equal_run || (repeat_limit && !sfd_guard)) begin
             restart = 1'b1;
           end else begin
             if (alternating) begin
               next_count   = '0;
               next_matched = 1'b1;
-            end else if (sync_expired) begin
+            end else if (sync_expired && !sfd_guard) begin
               restart = 1'b1;
-            end else begin
+            end else if (now_count != SYNC_LIMIT) begin
               next_count = now_count + 5'd1;
             end
 
             // The register, the counts and the match flag are kept.
             if (half_reached && !restart) begin
-              next_word          = {now_repeated || shr_repeat, 2'd0, shifted};
+              next_word          = {repeat_kept[0], 2'd0, shifted};
               next_half_down     = '0;
               next_slope         = '0;
               next_straddle_prev = 1'b0;
@@ -1006,6 +1053,7 @@ module frame_control
               next_search_hold = 1'b1;
             end
             next_window_passed = first_window ? passed_so_far : now_window_passed;
+            next_gap_seen      = round_gap;
             next_edge_low      = round_edge_low;
             next_edge_high     = round_edge_high;
             if (WINDOWS > 1 && now_index == 3'd0) begin
@@ -1028,6 +1076,7 @@ module frame_control
               next_state       = STATE_SYNC;
               next_count       = '0;
               next_word        = '0;
+              next_gap_seen    = 1'b0;
               next_matched     = 1'b0;
               next_best_offset = taken_offset;
               next_best_end    = '0;
@@ -1041,7 +1090,6 @@ module frame_control
               issue_offset     = taken_offset;
               issue_length     = alignment_length;
             end else begin
-              next_sync_exit = 1'b0;
               restart        = 1'b1;
             end
           end
@@ -1121,12 +1169,6 @@ module frame_control
       next_switched = 1'b0;
     end
 
-    // The first round after SYNC often still holds the transmission
-    // that was left, so it is not taken.
-    if (restart && now_state == STATE_SYNC) begin
-      next_sync_exit = 1'b1;
-    end
-
     // An outcome that ends a coded frame comes between symbols, so the
     // channel's next symbol is let pass before the round starts.
     if (restart && !symbol_event && !now_awaiting) begin
@@ -1170,7 +1212,7 @@ module frame_control
     next_view.window_passed  = next_window_passed;
     next_view.lead_passed    = next_lead_passed;
     next_view.second_passed  = next_second_passed;
-    next_view.sync_exit      = next_sync_exit;
+    next_view.gap_seen      = next_gap_seen;
     next_view.lead_in        = next_lead_in;
     next_view.matched        = next_matched;
     next_view.coded          = next_coded;
@@ -1211,7 +1253,7 @@ module frame_control
     logic                held_window_passed;
     logic                held_lead_passed;
     logic                held_second_passed;
-    logic                held_sync_exit;
+    logic                held_gap_seen;
     logic                held_lead_in;
     logic                held_matched;
     logic                held_coded;
@@ -1243,7 +1285,7 @@ module frame_control
         held_count          <= '0;
         held_end_position   <= '0;
         held_symbol_length  <= SEARCH_LENGTH;
-        held_sync_exit      <= 1'b0;
+        held_gap_seen      <= 1'b0;
         held_lead_in        <= 1'b0;
         held_coded          <= 1'b0;
         held_first          <= 1'b0;
@@ -1261,7 +1303,7 @@ module frame_control
         held_count          <= '0;
         held_end_position   <= '0;
         held_symbol_length  <= SEARCH_LENGTH;
-        held_sync_exit      <= 1'b0;
+        held_gap_seen      <= 1'b0;
         held_lead_in        <= 1'b0;
         held_coded          <= 1'b0;
         held_first          <= 1'b0;
@@ -1279,7 +1321,7 @@ module frame_control
         held_count          <= next_count;
         held_end_position   <= next_end_position;
         held_symbol_length  <= next_symbol_length;
-        held_sync_exit      <= next_sync_exit;
+        held_gap_seen      <= next_gap_seen;
         held_lead_in        <= next_lead_in;
         held_coded          <= next_coded;
         held_first          <= next_first;
@@ -1333,7 +1375,7 @@ module frame_control
     assign window_passed[c]  = held_window_passed;
     assign lead_passed[c]    = held_lead_passed;
     assign second_passed[c]  = held_second_passed;
-    assign sync_exit[c]      = held_sync_exit;
+    assign gap_seen[c]      = held_gap_seen;
     assign lead_in[c]        = held_lead_in;
     assign matched[c]        = held_matched;
     assign coded[c]          = held_coded;
