@@ -137,6 +137,62 @@ class SweepCase(Case):
     def samples(self):
         return self.sweep_samples
 
+# A noise-free input defined in samples. Burst k starts at sample s_k
+# (s_0 an integer, each later one N P + g P after the one before, P =
+# 524288 / STEP samples a symbol, N the earlier burst's symbols and g
+# the gap in symbol periods) and its symbol j spans [s + jP, s + (j+1)P).
+# At sample n, with u = (n - s) / P and J = floor(u), the phase is
+# phi + 2 pi (nu u + sum over j < J of (t_j - 1.5) + (t_J - 1.5)(u - J)),
+# and I and Q are A cos and A sin of it rounded half away from zero.
+class ExactCase(Case):
+    def __init__(self, name, channel, step, four_fsk, amplitude, thresh, first_sample):
+        super().__init__(name, channel, step, four_fsk, amplitude, 0, thresh=thresh)
+        self.period = 524288 / step
+        self.next_sample = float(first_sample)
+        self.bursts = []
+
+    # A frame of the given PSDU octets (FCS included, CRC-16) after a gap
+    def exact_frame(self, gap, offset, phase, psdu, timed=False):
+        tones, octets = ppdu(bool(self.four_fsk), PREAMBLE, bytes(psdu[:-2]), crc16=True)
+        if list(octets) != list(psdu):
+            raise ValueError(f"{self.name}: PSDU {bytes(psdu).hex()} does not end in its CRC-16")
+        self.exact_burst(gap, offset, phase, tones)
+        self.expected.append(expected_header(self.channel, octets, True, False))
+        if timed:
+            self.timed = len(self.bursts) - 1
+            self.timed_frame = len(self.expected) - 1
+
+    # Symbols given as tone digits 0 to 3, without an SFD
+    def exact_foreign(self, gap, offset, phase, digits):
+        self.exact_burst(gap, offset, phase, [int(digit) for digit in digits])
+
+    def exact_burst(self, gap, offset, phase, tones):
+        if self.bursts:
+            self.next_sample += gap * self.period
+        self.bursts.append((self.next_sample, tones, offset, phase))
+        self.next_sample += len(tones) * self.period
+
+    def samples(self):
+        length = int(math.ceil(self.next_sample + 8 * self.period))
+        signal = np.zeros(length, dtype=np.complex128)
+        for start, tones, offset, phase in self.bursts:
+            n = np.arange(int(math.ceil(start)), int(math.ceil(start + len(tones) * self.period)))
+            u = (n - start) / self.period
+            index = np.floor(u).astype(np.int64)
+            frequency = np.asarray(tones, dtype=np.float64) - 1.5
+            cumulative = np.concatenate(([0.0], np.cumsum(frequency)))
+            cycles = offset * u + cumulative[index] + frequency[index] * (u - index)
+            signal[n] += self.amplitude * np.exp(1j * (phase + 2 * math.pi * cycles))
+        rounded = [np.where(x >= 0, np.floor(x + 0.5), -np.floor(0.5 - x)) for x in (signal.real, signal.imag)]
+        return np.stack(rounded, axis=-1).astype(np.int64)
+
+    def preamble_sample(self):
+        return self.bursts[self.timed][0]
+
+    def symbol_samples(self):
+        return self.period
+
+
 # ==================================================================
 # Cases
 # ==================================================================
@@ -257,6 +313,57 @@ def foreign_down():
     return case
 
 
+# Release 1.5's rules lost the frames of the noise-free inputs below, at
+# OFFSET_BINS 4.
+
+# Two 2-FSK frames at -0.4902 and -0.4850 cycle per symbol with no gap,
+# 51.2 ksym/s. A round on the second preamble ranks a window that holds
+# about one eighth of a '1' and five of a '0' first, at -2, and SYNC ends
+# late in the preamble.
+def lower_gap_a():
+    case = ExactCase("lower_gap_a", 2, 16772, 0, 207.0, 909, 1448)
+    case.exact_frame(0, -0.4902, 5.229, [0xF9, 0x0E, 0x19, 0x62, 0xCE, 0x9C])
+    case.exact_frame(0, -0.4850, 3.836, [0xAD, 0xE2, 0x9B, 0xDB], timed=True)
+    return case
+
+
+# The same events at 52.1 ksym/s, after a 17-octet frame
+def lower_gap_b():
+    case = ExactCase("lower_gap_b", 6, 17083, 0, 174.0, 750, 608)
+    case.exact_frame(0, -0.4829, 5.327, [0x54, 0x14, 0xC0, 0xBC, 0x90, 0xD2, 0x57, 0x8E, 0x3D, 0x18, 0x87,
+                                         0xC3, 0xB0, 0xD2, 0x19, 0x8C, 0xCB])
+    case.exact_frame(0, -0.4832, 4.078, [0xDE, 0xBC, 0xCC, 0xBA], timed=True)
+    return case
+
+
+# 51 foreign 4-FSK symbols, then a frame 2 symbol periods later. The
+# round that ends on the preamble has its first window and its best
+# symbol on the foreign symbols.
+def foreign_round_c():
+    case = ExactCase("foreign_round_c", 1, 44986, 1, 108.0, 354, 466)
+    case.exact_foreign(0, 0.0962, 1.672, "130310220133032331123200210311022213210101231322212")
+    case.exact_frame(2, 0.0788, 1.973, [0x0B, 0x53, 0xB6, 0x84], timed=True)
+    return case
+
+
+# 49 foreign 4-FSK symbols, then a frame 1 symbol period later
+def foreign_round_d():
+    case = ExactCase("foreign_round_d", 7, 48881, 1, 175.0, 527, 542)
+    case.exact_foreign(0, 0.1622, 0.745, "0013313030200320112302130220300200132303112002031")
+    case.exact_frame(1, 0.2465, 2.255, [0x58, 0xF1, 0x31, 0xFB], timed=True)
+    return case
+
+
+# 98 foreign 2-FSK symbols at -0.0705 cycle per symbol, whose bits hold
+# 0x55, then a frame at -0.3780 one symbol period later, at 150 ksym/s
+def foreign_match_e():
+    case = ExactCase("foreign_match_e", 4, 49152, 0, 223.0, 1338, 734)
+    case.exact_foreign(0, -0.0705, 2.003, "2122211122121221211112112212222211111111211211222112111121222112212221121222221"
+                                          "1222212121211112112")
+    case.exact_frame(1, -0.3780, 1.168, [0x3B, 0xA8, 0x48, 0x7B], timed=True)
+    return case
+
+
 CASES = {
     "dc_residue":     dc_residue,
     "span_edge":      span_edge,
@@ -270,6 +377,11 @@ CASES = {
     "gain_clip":      gain_clip,
     "foreign_trim":   foreign_trim,
     "foreign_down":   foreign_down,
+    "lower_gap_a":     lower_gap_a,
+    "lower_gap_b":     lower_gap_b,
+    "foreign_round_c": foreign_round_c,
+    "foreign_round_d": foreign_round_d,
+    "foreign_match_e": foreign_match_e,
 }
 
 # ==================================================================
