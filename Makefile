@@ -146,7 +146,7 @@ LAYOUT_SDC       := constraints/release_1_2/func.sdc
 LAYOUT_SDC_FILES := $(sort $(wildcard constraints/release_1_2/*.sdc) $(wildcard constraints/*.sdc))
 LAYOUT_GATING    := flow/release_1_2/gating.toml
 LAYOUT_SETTINGS  := flow/release_1_2/settings.tcl
-CONFIG           := signoff/oneonta_1_5.toml
+CONFIG           := signoff/oneonta_1_6.toml
 LAYOUT_UNITS      = $(subst sram_wrapper,sram_wrapper*,$(EQUIVALENCE_UNITS))
 
 $(LAYOUT)/elab/inputs.sha: $(RTL) FORCE
@@ -374,9 +374,9 @@ ring-chains: $(LAYOUT)/fill/oneonta.odb
 	done
 	@status=0; \
 	for corner in slow fast; do \
-	  python3 scripts/ring_chain.py --label "1.5 into 1.2, $$corner" \
+	  python3 scripts/ring_chain.py --label "1.6 into 1.2, $$corner" \
 	    --driver $(RING_CHAINS)/$$corner.log --receiver views/ring_1_2_$$corner.txt || status=1; \
-	  python3 scripts/ring_chain.py --label "1.2 into 1.5, $$corner" \
+	  python3 scripts/ring_chain.py --label "1.2 into 1.6, $$corner" \
 	    --driver views/ring_1_2_$$corner.txt --receiver $(RING_CHAINS)/$$corner.log || status=1; \
 	done; \
 	exit $$status
@@ -493,9 +493,9 @@ $(TREE_DIR)/routed/tree_trial/tree_latency.txt: $(LAYOUT)/fill/oneonta.odb flow/
 	$(call LAYOUT_SCRIPT,flow/release_1_2/tree_trial.tcl,$(TREE_DIR)/routed.log)
 
 tree-latency: $(TREE_DIR)/placed/tree_trial/tree_latency.txt $(TREE_DIR)/routed/tree_trial/tree_latency.txt
-	python3 scripts/tree_latency.py --release 1.5=$(TREE_DIR)/routed/tree_trial/tree_latency.txt
+	python3 scripts/tree_latency.py --release 1.6=$(TREE_DIR)/routed/tree_trial/tree_latency.txt
 	python3 scripts/tree_latency.py --goal $(TREE_LATENCY_GOAL) \
-	  --release 1.5=$(TREE_DIR)/placed/tree_trial/tree_latency.txt
+	  --release 1.6=$(TREE_DIR)/placed/tree_trial/tree_latency.txt
 
 # The worst scan_en paths to each group's flip-flop and clock gate scan
 # enables in capture, at both corners, on the final layout
