@@ -473,11 +473,12 @@ class Channel:
                     return ACQUIRE, target, 8
         return TRACK, 0, 8
 
-    # The register's newest p bits are the first p bits of an SFD
+    # The register's newest p bits are the first p bits of an SFD. Bits
+    # from before the acquisition are the register's cleared bits.
     def sfd_in_progress(self):
         if not GUARD_BITS:
             return False
-        for p in range(GUARD_BITS, min(self.bits_seen, 15) + 1):
+        for p in range(GUARD_BITS, 16):
             newest = self.shift & ((1 << p) - 1)
             for sfd in (SFD_UNCODED, SFD_CODED):
                 if newest == sfd >> (16 - p):
