@@ -11,6 +11,7 @@ module frame_control_tb;
   localparam int THRESHOLD = 100;
   localparam int LOW       = 8 * THRESHOLD - 1;
   localparam int HIGH      = 8 * THRESHOLD;
+  localparam int GAP_LEVEL = 8 * (THRESHOLD >>> 2);
   localparam int START     = WINDOWS > 1 ? 8 : 6;
 
   // channels of the SYNC step cases
@@ -483,7 +484,6 @@ module frame_control_tb;
   int half_up          [CHANNELS];
   int half_down        [CHANNELS];
   int trim_side        [CHANNELS];
-  bit restart_due      [CHANNELS];
   int rules_seen       [10];
   int edge_moves = 0;
 
@@ -506,6 +506,18 @@ module frame_control_tb;
     evidence_clear(ch);
   endfunction
 
+  // SFD guard, the register's newest p bits (3 to 15) starting an SFD
+  function automatic bit sfd_prefix(input int register);
+    for (int p = 3; p <= 15; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        if ((register & ((1 << p) - 1)) == int'((s == 0 ? SFD_UNCODED : SFD_CODED) >> (16 - p))) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic expected_t sync_leave(input int rule);
     expected_t result;
     result = '{LOOP_SEARCH, window_offset(0), START, STATE_SEARCH, rule};
@@ -524,6 +536,7 @@ module frame_control_tb;
     int        direction;
     int        side;
     bit        trim;
+    bit        guard;
     result = '{LOOP_TRACK, 0, 8, STATE_SYNC, RULE_TRACK};
     shr_register[ch] = ((shr_register[ch] << 1) | hard) & 'hFFFF;
     shr_taken[ch]++;
@@ -577,22 +590,24 @@ module frame_control_tb;
       return sync_leave(RULE_RUN);
     end
 
-    // 5, repeats before the first match
-    if (!shr_matched[ch] && shr_taken[ch] >= 2
-        && ((shr_register[ch] >> 1) & 1) == (shr_register[ch] & 1)) begin
+    // 5, repeats, two before the first match and three since the last
+    // one after it, unless the guard holds
+    guard = sfd_prefix(shr_register[ch]);
+    if (shr_taken[ch] >= 2 && ((shr_register[ch] >> 1) & 1) == (shr_register[ch] & 1)) begin
       shr_repeats[ch]++;
-      if (shr_repeats[ch] == 2) begin
-        return sync_leave(RULE_REPEAT);
-      end
+    end
+    if (shr_repeats[ch] >= (shr_matched[ch] ? 3 : 2) && !guard) begin
+      return sync_leave(RULE_REPEAT);
     end
 
     // 6, match and timeout
     if ((shr_register[ch] & 'hFF) == 'h55 || (shr_register[ch] & 'hFF) == 'hAA) begin
       shr_timeout[ch] = 0;
       shr_matched[ch] = 1'b1;
+      shr_repeats[ch] = 0;
     end else begin
       shr_timeout[ch]++;
-      if (shr_timeout[ch] == 32 || (!shr_matched[ch] && shr_timeout[ch] == 10)) begin
+      if ((shr_timeout[ch] >= 32 || (!shr_matched[ch] && shr_timeout[ch] >= 10)) && !guard) begin
         return sync_leave(RULE_TIMEOUT);
       end
     end
@@ -625,12 +640,16 @@ module frame_control_tb;
   // A search round. The symbol at index take, if any, has the largest
   // rank. Every symbol of the first window passes the threshold but
   // the one at index failing, if any; later windows are not tested.
-  // The first round after a return from SYNC is refused however it
-  // passes. The edge lanes are 0 (edges 0), larger at offset -4 (1),
-  // larger at +3 (2), equal (3) or random (4), and a window without the
-  // bin of an edge gives 0 there, as the detector does.
+  // The symbol at index absent has rank 0 and the magnitude given, by
+  // default just under the gap level, and later windows stay at the
+  // gap level or above after the best symbol. A round with a symbol
+  // under the gap level after its best is refused. The edge lanes are
+  // 0 (edges 0), larger at offset -4 (1), larger at +3 (2), equal (3)
+  // or random (4), and a window without the bin of an edge gives 0
+  // there, as the detector does.
   task automatic search_round(input int ch, input int take, input int bin, input int failing = -1,
-                              input bit refused = 1'b0, input int edges = 0);
+                              input int absent = -1, input int edges = 0,
+                              input int absent_mag = GAP_LEVEL - 1);
     int take_end;
     int mag;
     int use_bin;
@@ -639,17 +658,40 @@ module frame_control_tb;
     int low_most;
     int high_most;
     int taken;
+    int best_rank;
+    bit gap;
     low_most  = 0;
     high_most = 0;
+    best_rank = -1;
+    gap       = 1'b0;
     for (int i = 0; i < ROUND; i++) begin
-      if (i == failing) begin
+      if (i == absent) begin
+        mag = absent_mag;
+      end else if (i == failing) begin
         mag = LOW;
       end else if (i < 4) begin
         mag = HIGH + $urandom_range(0, 50);
+      end else if (i > take) begin
+        mag = $urandom_range(GAP_LEVEL, LOW);
       end else begin
         mag = $urandom_range(0, LOW);
       end
-      next_rank = i == take ? 60000 + $urandom_range(0, 50) : $urandom_range(0, 50000);
+      if (i == take) begin
+        next_rank = 60000 + $urandom_range(0, 50);
+      end else if (i == absent) begin
+        next_rank = 0;
+      end else begin
+        next_rank = $urandom_range(0, 50000);
+      end
+
+      // gap after the best symbol so far
+      if (next_rank > best_rank) begin
+        best_rank = next_rank;
+        gap       = 1'b0;
+      end else if ((mag >>> 3) < (THRESHOLD >>> 2)) begin
+        gap = 1'b1;
+      end
+
       use_bin   = i == take ? bin : $urandom_range(0, OFFSET_BINS - 1);
       case (edges)
         1:       begin low = $urandom_range(100, 255); high = $urandom_range(0, 99);    end
@@ -673,7 +715,7 @@ module frame_control_tb;
         expect_order(LOOP_SEARCH, window_offset((i + 1) / 4), search_length(i + 1),
                      $sformatf("search %0d", i));
         expect_state(ch, STATE_SEARCH, "in round");
-      end else if (take >= 0 && failing < 0 && !refused) begin
+      end else if (take >= 0 && failing < 0 && !gap) begin
         // A 2-FSK round taken at one edge moves to the other when that
         // edge's lane was larger.
         taken = window_offset(take / 4) + bin - CENTRE_BIN;
@@ -770,9 +812,9 @@ module frame_control_tb;
     bits = {};
   endtask
 
-  // Before the first 0x55 or 0xAA the limit is 10, after it 32. The
-  // bits hold one repeat and no run, so that only the limit ends SYNC,
-  // and the round after it is refused.
+  // Before the first 0x55 or 0xAA the limit is 10. The bits hold one
+  // repeat, no run and no SFD prefix at the tenth, so that only the
+  // limit ends SYNC.
   localparam logic [9:0] NO_PATTERN = 10'b0101001010;
 
   task automatic sync_timeout(input int ch, input int limit);
@@ -786,7 +828,6 @@ module frame_control_tb;
         expect_state(ch, STATE_SEARCH, "after timeout");
       end
     end
-    search_round(ch, 0, 1, -1, 1'b1);
   endtask
 
   // One SHR symbol, checked against the SYNC rules
@@ -800,9 +841,6 @@ module frame_control_tb;
     expect_order(want.order, want.offset, want.length,
                  $sformatf("channel %0d SHR bit %0d, rule %0d", ch, shr_taken[ch], want.rule));
     expect_state(ch, want.state, $sformatf("channel %0d SHR bit, rule %0d", ch, want.rule));
-    if (want.state == STATE_SEARCH) begin
-      restart_due[ch] = 1'b1;
-    end
     rules_seen[want.rule]++;
   endtask
 
@@ -816,14 +854,23 @@ module frame_control_tb;
     shr(ch, 0, 1'b0, 0, -1, LOW);
   endtask
 
-  // A round taken at an offset, after the refused round that follows a
-  // return from SYNC
+  // Groups of four alternating bits, each closed by a late pair whose
+  // trim symbol repeats the bit before it, 5 counted symbols a group
+  task automatic trim_stream(input int ch, input int groups, input int first);
+    int value;
+    value = first;
+    for (int n = 0; n < groups; n++) begin
+      alternate(ch, 4, value);
+      shr(ch, value, .late(1'b1));
+      shr(ch, value, .late(1'b1));
+      expect_order(LOOP_ACQUIRE, shr_offset[ch], 6, "trim on a repeated bit");
+      value = 1 - value;
+    end
+  endtask
+
+  // A round taken at an offset
   task automatic acquire_at(input int ch, input int offset, input int edges = 0);
     int window;
-    if (restart_due[ch]) begin
-      search_round(ch, 0, CENTRE_BIN, -1, 1'b1);
-      restart_due[ch] = 1'b0;
-    end
     window = 0;
     for (int w = WINDOWS - 1; w >= 0; w--) begin
       if (window_holds(w, offset)) begin
@@ -831,7 +878,7 @@ module frame_control_tb;
       end
     end
     search_round(ch, 4 * window + $urandom_range(0, 3), offset - window_offset(window) + CENTRE_BIN,
-                 -1, 1'b0, edges);
+                 -1, -1, edges);
   endtask
 
   // One random SHR symbol. The bits mostly alternate, and a bit that
@@ -934,7 +981,6 @@ module frame_control_tb;
       frame_coded[c]      = 0;
       deferred[c]         = 1'b0;
       acquired[c]         = 0;
-      restart_due[c]      = 1'b0;
       trim_side[c]        = 0;
       search_hold[c]      = 1'b0;
       lead_in[c]          = 1'b0;
@@ -969,7 +1015,7 @@ module frame_control_tb;
     // ties keep the earlier symbol, and M* >>> 3 equal to the threshold is taken
     for (int i = 0; i < ROUND; i++) begin
       next_rank = i == 1 || i == 2 ? 9000 : 5;
-      symbol(0, i == 1 ? 1 : 2, i < 4 ? HIGH : 5, 0, 0, 0, 0);
+      symbol(0, i == 1 ? 1 : 2, i < 4 ? HIGH : GAP_LEVEL, 0, 0, 0, 0);
     end
     next_rank = -1;
     expect_order(LOOP_ACQUIRE, window_offset(0) + 1 - CENTRE_BIN, last_order.length,
@@ -977,16 +1023,19 @@ module frame_control_tb;
     expect_state(0, STATE_SYNC, "threshold reached exactly");
 
     // Alternating bits keep SYNC going. Before the first match only 9
-    // symbols may go without one. After it, bits without a run of six
-    // go on for 31 symbols.
-    shr_bits(0, 2, 64'h1);
-    shr_bits(0, 8, 64'hAA);
-    shr_bits(0, 31, 64'h33333333);
+    // symbols may go without one. After it, 31 symbols go without one
+    // when their repeats fall on trim symbols, which rules 5 and 6 skip.
+    sync_start(0, window_offset(0) + 1 - CENTRE_BIN);
+    straddle_stepped[0] = 1'b0;
+    shr(0, 0);
+    shr(0, 1);
+    alternate(0, 8, 1);
+    trim_stream(0, 7, 1);
+    shr(0, 1);
     expect_state(0, STATE_SYNC, "pattern restarts the count");
-    symbol(0, CENTRE_BIN, 5000, 0, 0, 0, 0);
+    shr(0, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "timeout after pattern");
     expect_state(0, STATE_SEARCH, "timeout after pattern");
-    search_round(0, 0, 1, -1, 1'b1);
     $display("SYNC cases done, %0d checks", checks);
 
     // uncoded 2-FSK frame of 2 octets, 32 bits
@@ -1478,14 +1527,13 @@ module frame_control_tb;
 
     acquire_at(TWO_FSK, 1);
     shr(TWO_FSK, 1);
-    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1);
     shr(TWO_FSK, 0);
     shr(TWO_FSK, 1, 1'b0, 1);
     shr(TWO_FSK, 0, 1'b0, 1);
     shr(TWO_FSK, 0, 1'b0, 1);
     expect_order(LOOP_ACQUIRE, 2, 8, "bin step on a second repeat");
-    shr(TWO_FSK, 1);
-    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "repeat kept by the bin step");
 
     acquire_at(TWO_FSK, -1);
@@ -1498,13 +1546,15 @@ module frame_control_tb;
     expect_order(LOOP_TRACK, 0, 8, "repeat of a bin step not counted");
     weak_symbol(TWO_FSK);
 
+    // The repeats before the run lie inside the SFD guard (1001 0000 0),
+    // so that only the run can end SYNC.
     acquire_at(TWO_FSK, 2);
     alternate(TWO_FSK, 8, 1);
     shr(TWO_FSK, 0);
-    shr(TWO_FSK, 0);
-    shr(TWO_FSK, 0, 1'b0, 1);
-    shr(TWO_FSK, 0, 1'b0, 1);
-    shr(TWO_FSK, 0, 1'b0, 1);
+    shr(TWO_FSK, 1);
+    for (int i = 0; i < 6; i++) begin
+      shr(TWO_FSK, 0, 1'b0, i < 3 ? 0 : 1);
+    end
     expect_order(LOOP_ACQUIRE, 3, 8, "bin step on the sixth equal bit");
     shr(TWO_FSK, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "run of six after the bin step");
@@ -1656,8 +1706,9 @@ module frame_control_tb;
     end
     expect_state(TWO_FSK, STATE_SEARCH, "early timeout after a trim");
 
-    // The repeats are kept, and a repeated bit on the trim symbol is not
-    // counted. The second counted repeat ends SYNC.
+    // The repeats are kept, and a repeated bit on a trim symbol is not
+    // counted. The second counted repeat, outside the SFD guard, ends
+    // SYNC.
     acquire_at(TWO_FSK, -3);
     shr(TWO_FSK, 1);
     shr(TWO_FSK, 0);
@@ -1669,9 +1720,8 @@ module frame_control_tb;
     shr(TWO_FSK, 1);
     expect_order(LOOP_TRACK, 0, 8, "first counted repeat");
     shr(TWO_FSK, 0, .early(1'b1));
-    shr(TWO_FSK, 1, .early(1'b1));
+    shr(TWO_FSK, 0, .early(1'b1));
     expect_order(LOOP_ACQUIRE, -3, 10, "trim between repeats");
-    shr(TWO_FSK, 0);
     shr(TWO_FSK, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "repeat kept by the trim");
 
@@ -1764,8 +1814,8 @@ module frame_control_tb;
     // ----------------------------------------------------------------
 
     // The lanes are t2 at -2 (2 bins from the centre), t2 at -1 (3),
-    // t2 at -4 (0), t1 at -1 (-5) and t1 at -2 (-6). A round that a
-    // return from SYNC refuses or one with a weak symbol is not taken.
+    // t2 at -4 (0), t1 at -1 (-5) and t1 at -2 (-6). A round with a
+    // weak symbol is not taken.
     search_symbol(TWO_FSK, 2, -2, HIGH);
     expect_hold(LOOP_SEARCH, 0, "near lane in search");
     search_symbol(TWO_FSK, 2, -1, HIGH);
@@ -1775,7 +1825,6 @@ module frame_control_tb;
     search_symbol(TWO_FSK, 1, -1, LOW);
     expect_hold(LOOP_SEARCH, 0, "search hold off after a weak symbol");
     weak_rest(TWO_FSK);
-    restart_due[TWO_FSK] = 1'b0;
 
     // rank 0 sets nothing, and the ACQUIRE ends the hold
     search_symbol(TWO_FSK, 1, -1, HIGH, 0);
@@ -1806,7 +1855,6 @@ module frame_control_tb;
     channel_reset[TWO_FSK] = 1'b0;
     length_now[TWO_FSK]    = 6;
     end_now[TWO_FSK]       = 0;
-    restart_due[TWO_FSK]   = 1'b0;
     repeat (2) @(negedge clk);
     search_symbol(TWO_FSK, 2, -2, HIGH);
     expect_hold(LOOP_SEARCH, 0, "search hold ended by the channel reset");
@@ -1821,7 +1869,6 @@ module frame_control_tb;
       expect_hold(LOOP_SEARCH, 0, "no search hold in 4-FSK");
     end
     weak_rest(FOUR_FSK);
-    restart_due[FOUR_FSK] = 1'b0;
 
     // The first symbol after a coded frame that ended between symbols
     // only restarts the round and leaves the hold off.
@@ -1846,6 +1893,138 @@ module frame_control_tb;
     end
     weak_rest(TWO_FSK);
     $display("search hold done, %0d checks", checks);
+
+    // ----------------------------------------------------------------
+    // Rounds after SYNC, gaps, repeats and the SFD guard
+    // ----------------------------------------------------------------
+
+    // The first round after a SYNC exit is taken, after a weak symbol
+    // and after the early timeout.
+    acquire_at(TWO_FSK, 2);
+    alternate(TWO_FSK, 3, 1);
+    weak_symbol(TWO_FSK);
+    search_round(TWO_FSK, 1, CENTRE_BIN);
+    expect_state(TWO_FSK, STATE_SYNC, "first round after a SYNC exit taken");
+    for (int i = 9; i >= 0; i--) begin
+      shr(TWO_FSK, int'(NO_PATTERN[i]));
+    end
+    expect_order(LOOP_SEARCH, window_offset(0), START, "early timeout before a round");
+    search_round(TWO_FSK, ROUND - 1, 0);
+    expect_state(TWO_FSK, STATE_SYNC, "first round after a timeout taken");
+    weak_symbol(TWO_FSK);
+
+    // A symbol under the gap level after the best refuses the round,
+    // and the next round is taken. One before the best, or one at the
+    // gap level, does not. With one window such a symbol also fails the
+    // threshold, so the rule shows only with two.
+    if (WINDOWS > 1) begin
+      search_round(TWO_FSK, 1, CENTRE_BIN, -1, 5);
+      expect_state(TWO_FSK, STATE_SEARCH, "absent symbol after the best");
+      search_round(TWO_FSK, 2, CENTRE_BIN);
+      expect_state(TWO_FSK, STATE_SYNC, "round after a gap taken");
+      weak_symbol(TWO_FSK);
+      search_round(TWO_FSK, 6, 1, -1, 5);
+      expect_state(TWO_FSK, STATE_SYNC, "absent symbol before the best");
+      weak_symbol(TWO_FSK);
+      search_round(TWO_FSK, 3, 1, -1, ROUND - 1, 0, GAP_LEVEL);
+      expect_state(TWO_FSK, STATE_SYNC, "symbol at the gap level after the best");
+      weak_symbol(TWO_FSK);
+      search_round(FOUR_FSK, 0, 1, -1, 4, 0, 0);
+      expect_state(FOUR_FSK, STATE_SEARCH, "4-FSK round with a silent symbol after the best");
+      search_round(FOUR_FSK, 5, 2, -1, 4, 0, 0);
+      expect_state(FOUR_FSK, STATE_SYNC, "4-FSK round with a silent symbol before the best");
+      weak_symbol(FOUR_FSK);
+    end
+
+    // After a match the third repeat ends SYNC, and each match starts
+    // the count again.
+    acquire_at(TWO_FSK, 1);
+    alternate(TWO_FSK, 8, 1);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_TRACK, 0, 8, "two repeats after a match");
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "third repeat after a match");
+
+    acquire_at(FOUR_FSK, 0);
+    alternate(FOUR_FSK, 8, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 1);
+    shr(FOUR_FSK, 1);
+    alternate(FOUR_FSK, 7, 0);
+    shr(FOUR_FSK, 0);
+    shr(FOUR_FSK, 0);
+    expect_order(LOOP_TRACK, 0, 8, "repeats counted again from the match");
+    shr(FOUR_FSK, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "third repeat after the second match");
+
+    // An SFD after fewer than 8 alternating bits is received, as the
+    // guard holds the second repeat and the early timeout.
+    acquire_at(TWO_FSK, -1);
+    alternate(TWO_FSK, 4, 0);
+    frame_bits[TWO_FSK]  = 0;
+    frame_coded[TWO_FSK] = 0;
+    for (int i = 15; i >= 0; i--) begin
+      shr(TWO_FSK, int'(SFD_UNCODED[i]));
+      if (i == 13) begin
+        expect_order(LOOP_TRACK, 0, 8, "second repeat held by the guard");
+      end
+      if (i == 10) begin
+        expect_order(LOOP_TRACK, 0, 8, "early timeout held by the guard");
+      end
+    end
+    expect_state(TWO_FSK, STATE_PHR, "SFD after a late acquisition");
+    bits = {};
+    data_symbols(TWO_FSK, 16, 0, sent, sent_bits);
+    outcome(TWO_FSK, PHR_BAD, 0, 0, 0, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "bad PHR after a late acquisition");
+    bits = {};
+
+    acquire_at(FOUR_FSK, 1);
+    alternate(FOUR_FSK, 3, 1);
+    frame_bits[FOUR_FSK]  = 0;
+    frame_coded[FOUR_FSK] = 1;
+    for (int i = 15; i >= 0; i--) begin
+      shr(FOUR_FSK, int'(SFD_CODED[i]));
+    end
+    expect_state(FOUR_FSK, STATE_PHR, "coded SFD after a late acquisition");
+    channel_reset[FOUR_FSK] = 1'b1;
+    repeat (3) @(negedge clk);
+    channel_reset[FOUR_FSK] = 1'b0;
+    length_now[FOUR_FSK]    = 6;
+    end_now[FOUR_FSK]       = 0;
+    repeat (2) @(negedge clk);
+    bits = {};
+
+    // The coded SFD's leading 0 may come before the acquisition, where
+    // the register holds 0.
+    acquire_at(TWO_FSK, 3);
+    frame_bits[TWO_FSK]  = 0;
+    frame_coded[TWO_FSK] = 1;
+    for (int i = 14; i >= 0; i--) begin
+      shr(TWO_FSK, int'(SFD_CODED[i]));
+    end
+    expect_state(TWO_FSK, STATE_PHR, "coded SFD begun before the acquisition");
+    channel_reset[TWO_FSK] = 1'b1;
+    repeat (3) @(negedge clk);
+    channel_reset[TWO_FSK] = 1'b0;
+    length_now[TWO_FSK]    = 6;
+    end_now[TWO_FSK]       = 0;
+    repeat (2) @(negedge clk);
+    bits = {};
+
+    // A timeout reached under the guard ends SYNC at the first symbol
+    // outside it. The count holds at the limit meanwhile.
+    acquire_at(TWO_FSK, 0);
+    alternate(TWO_FSK, 8, 1);
+    trim_stream(TWO_FSK, 7, 1);
+    shr(TWO_FSK, 0);
+    shr(TWO_FSK, 1);
+    expect_order(LOOP_TRACK, 0, 8, "timeout deferred by the guard");
+    shr(TWO_FSK, 0);
+    expect_order(LOOP_SEARCH, window_offset(0), START, "deferred timeout outside the guard");
+    $display("acquisition rules done, %0d checks", checks);
 
     check(rules_seen[RULE_TIMING] > 0 && rules_seen[RULE_BIN] > 0 && rules_seen[RULE_HALF] > 0
           && rules_seen[RULE_TRIM] > 0

@@ -3,14 +3,14 @@
 # run.sh    Loop and frame control testbenches
 # ------------------------------------------------------------------
 
-# Usage: run.sh [OFFSET_BINS ...]   (default 8)
+# Usage: run.sh [OFFSET_BINS ...]   (default 8 and 4)
 
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/dsp_b}
 
-for bins in ${@:-8}; do
+for bins in ${@:-8 4}; do
   work=$out/bins$bins
   mkdir -p "$work"
   sed "s/OFFSET_BINS = [0-9]*;/OFFSET_BINS = $bins;/" "$root/rtl/oneonta_pkg.sv" > "$work/oneonta_pkg.sv"
