@@ -69,6 +69,10 @@ REPEAT_AFTER = 3
 # the guard off)
 GUARD_BITS = 3
 
+# Preamble bits that must precede the SFD's first bits for the guard
+GUARD_CONTEXT = 4
+PREAMBLE_TAIL = 0xAAAA
+
 # Gap: a round is not taken when a symbol after its best symbol has
 # M* >>> 3 below ACQ_THRESH >>> GAP_SHIFT, as the signal of the best
 # symbol has ended (None turns the rule off)
@@ -479,9 +483,11 @@ class Channel:
         if not GUARD_BITS:
             return False
         for p in range(GUARD_BITS, 16):
-            newest = self.shift & ((1 << p) - 1)
+            n = min(16, p + GUARD_CONTEXT)
             for sfd in (SFD_UNCODED, SFD_CODED):
-                if newest == sfd >> (16 - p):
+                # preamble tail (..1010) then the SFD's first p bits
+                shr = ((PREAMBLE_TAIL << p) | (sfd >> (16 - p))) & ((1 << n) - 1)
+                if self.shift & ((1 << n) - 1) == shr:
                     return True
         return False
 
