@@ -101,6 +101,8 @@ module frame_control
   localparam logic [1:0]  REPEAT_BEFORE = 2'd2;
   localparam logic [1:0]  REPEAT_AFTER  = 2'd3;
   localparam int          GUARD_BITS    = 3;
+  localparam int          GUARD_CONTEXT = 4;
+  localparam logic [31:0] PREAMBLE_TAIL = 32'hAAAA;
   localparam logic [1:0]  HALF_LIMIT    = 2'd3;
   localparam logic [3:0]  STEP_LENGTH   = 4'd4;
   localparam logic [3:0]  TRIM_MOVE     = 4'd2;
@@ -143,16 +145,21 @@ module frame_control
     return SEARCH_LENGTH;
   endfunction
 
-  // The newest p bits of an SHR register, GUARD_BITS <= p <= 15, are the
-  // first p bits of either SFD (sent most significant bit first)
+  // The newest bits of an SHR register are the preamble's last
+  // GUARD_CONTEXT bits and then the first p bits of either SFD (sent
+  // most significant bit first), GUARD_BITS <= p <= 15, as far as the
+  // register reaches
   function automatic logic sfd_prefix(input logic [15:0] bits);
+    logic [31:0] uncoded;
+    logic [31:0] coded;
     logic [15:0] mask;
     logic        hit;
     hit = 1'b0;
     for (int p = GUARD_BITS; p <= 15; p++) begin
-      mask = 16'((32'd1 << p) - 32'd1);
-      if (((bits ^ (SFD_UNCODED >> (16 - p))) & mask) == '0
-          || ((bits ^ (SFD_CODED >> (16 - p))) & mask) == '0) begin
+      uncoded = (PREAMBLE_TAIL << p) | (32'(SFD_UNCODED) >> (16 - p));
+      coded   = (PREAMBLE_TAIL << p) | (32'(SFD_CODED) >> (16 - p));
+      mask    = p + GUARD_CONTEXT >= 16 ? 16'hFFFF : 16'((32'd1 << (p + GUARD_CONTEXT)) - 32'd1);
+      if (((bits ^ uncoded[15:0]) & mask) == '0 || ((bits ^ coded[15:0]) & mask) == '0) begin
         hit = 1'b1;
       end
     end
@@ -741,9 +748,10 @@ module frame_control
   assign repeat_kept  = alternating ? 2'd0 : repeat_sum;
   assign repeat_limit = repeat_sum >= (now_matched ? REPEAT_AFTER : REPEAT_BEFORE);
 
-  // SFD guard. While the register's newest p bits, 3 <= p <= 15, are the
-  // first p bits of an SFD, the repeat and timeout exits wait, so that
-  // a channel acquired a few symbols before the SFD still receives it.
+  // SFD guard. While the register's newest bits are the preamble's last
+  // four and the first p bits of an SFD, 3 <= p <= 15, the repeat and
+  // timeout exits wait, so that a channel acquired a few symbols before
+  // the SFD still receives it.
   assign sfd_guard    = sfd_prefix(shifted);
   assign shr_bits     = now_shr_bits == 3'(RUN_LENGTH - 1) ? now_shr_bits : now_shr_bits + 3'd1;
 
