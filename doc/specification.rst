@@ -353,11 +353,13 @@ symbol periods) at B = 8 to 12 and 52 eighths (6.5 symbol periods) at B = 4
 to 7, so two rounds and the alignment symbol take 7.5 and 14.5 symbol
 periods, against the 32-symbol shortest preamble. After the end of a frame
 or of a signal that the channel cannot use, a first acquisition on the end
-of that signal, its exit from SYNC and the refused round can come first,
-and the same happens in rare cases after silence when the first round
-takes a lane about 2 bins off. The worst measured time is 26.4 symbol
-periods, a margin of 5.6 against the shortest preamble. The times at every
-size are given in model/README.rst, section 5.1.
+of that signal or on an uneven window, and its exit from SYNC, can come
+first, and the same happens in rare cases after silence when the first
+round takes a lane about 2 bins off. The SFD guard (3.8) lets an
+acquisition on the last preamble symbols still receive the frame. The
+worst measured time is @WORST@ symbol periods, a margin of @MARGIN@ against
+the shortest preamble. The times at every size are given in
+model/README.rst, section 5.1.
 
 Soft symbols. With Mt = M(t, B0), Mc = max over the decision tones of Mt
 (all four in 4-FSK, also during the SHR; t1 and t2 in 2-FSK), and
@@ -478,12 +480,15 @@ reaches its limit.
    the match are kept.
 
 SFD guard. Rules 5 and 6 do not return the channel to SEARCH while the
-register's newest p bits, for some p from 3 to 15, are the first p bits of
-either SFD. Register bits from before the acquisition count as 0. The
-counts go on, and a limit reached under the guard ends SYNC at the first
-symbol outside it. A channel acquired on the last few preamble symbols thus
-still receives the SFD, which rules 5 and 6 would otherwise end before a
-match.
+register's newest bits are the preamble's last four bits (1 0 1 0, the
+last sent last) followed by the first p bits of either SFD, for some p
+from 3 to 15. Where these 4 + p bits exceed the register, its 16 bits are
+compared with their newest 16. Register bits from before the acquisition
+count as 0. The counts go on, and a limit reached under the guard ends
+SYNC at the first symbol outside it. A channel acquired with four or more preamble symbols left
+thus still receives the SFD, which rules 5 and 6 would otherwise end
+before a match, while random bits of a signal that the channel cannot use
+rarely hold the guard, because they must mimic the preamble's end as well.
 
 Otherwise the command is TRACK. Rules 1, 4, 5 and 6 end a SYNC held on a
 signal that the channel cannot use. A random 0x55 or 0xAA in such a
