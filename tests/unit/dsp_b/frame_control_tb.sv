@@ -506,11 +506,17 @@ module frame_control_tb;
     evidence_clear(ch);
   endfunction
 
-  // SFD guard, the register's newest p bits (3 to 15) starting an SFD
+  // SFD guard, the preamble's last four bits (1 0 1 0) and then the
+  // first p bits of an SFD (3 to 15), the newest 16 of them where the
+  // register is too short
   function automatic bit sfd_prefix(input int register);
+    int width;
+    int want;
     for (int p = 3; p <= 15; p++) begin
+      width = p + 4 > 16 ? 16 : p + 4;
       for (int s = 0; s < 2; s++) begin
-        if ((register & ((1 << p) - 1)) == int'((s == 0 ? SFD_UNCODED : SFD_CODED) >> (16 - p))) begin
+        want = ('b1010 << p) | int'((s == 0 ? SFD_UNCODED : SFD_CODED) >> (16 - p));
+        if (((register ^ want) & ((1 << width) - 1)) == 0) begin
           return 1'b1;
         end
       end
@@ -749,7 +755,7 @@ module frame_control_tb;
 
   task automatic acquire_and_sfd(input int ch, input logic [15:0] sfd);
     search_round(ch, $urandom_range(0, ROUND - 1), $urandom_range(0, OFFSET_BINS - 1));
-    shr_bits(ch, 24, 64'h55_55_55);
+    shr_bits(ch, 24, 64'hAA_AA_AA);
     frame_bits[ch]  = 0;
     frame_coded[ch] = sfd == SFD_CODED;
     expect_state(ch, STATE_SYNC, "in preamble");
@@ -1386,7 +1392,8 @@ module frame_control_tb;
 
     // A new acquisition allows a step again, even on the symbol that
     // would be the first match. The register restarts at 0, so seven
-    // alternating bits match.
+    // alternating bits match. The twelve bits after them hold two
+    // repeats and no match, which SYNC survives only after a match.
     acquire_at(TWO_FSK, -3);
     alternate(TWO_FSK, 5, 1);
     shr(TWO_FSK, 0, 1'b1);
@@ -1394,9 +1401,9 @@ module frame_control_tb;
     expect_order(LOOP_ACQUIRE, -3, 4, "timing step before the first match");
     alternate(TWO_FSK, 7, 1);
     for (int i = 11; i >= 0; i--) begin
-      shr(TWO_FSK, int'(12'b1001_1001_1001 >> i) & 1);
+      shr(TWO_FSK, int'(12'b1010_1011_0101 >> i) & 1);
+      expect_state(TWO_FSK, STATE_SYNC, "match at the seventh bit after the timing step");
     end
-    expect_state(TWO_FSK, STATE_SYNC, "match at the seventh bit after the timing step");
     weak_symbol(TWO_FSK);
 
     // no step after the first match
@@ -1546,8 +1553,8 @@ module frame_control_tb;
     expect_order(LOOP_TRACK, 0, 8, "repeat of a bin step not counted");
     weak_symbol(TWO_FSK);
 
-    // The repeats before the run lie inside the SFD guard (1001 0000 0),
-    // so that only the run can end SYNC.
+    // The repeats before the run lie inside the SFD guard (1010, then
+    // 1001 0000 0), so that only the run can end SYNC.
     acquire_at(TWO_FSK, 2);
     alternate(TWO_FSK, 8, 1);
     shr(TWO_FSK, 0);
@@ -1670,7 +1677,7 @@ module frame_control_tb;
     // so the SFD completes. An SFD on the second late symbol of a pair
     // comes ahead of the trim.
     acquire_at(TWO_FSK, 2);
-    alternate(TWO_FSK, 8, 0);
+    alternate(TWO_FSK, 8, 1);
     frame_bits[TWO_FSK]  = 0;
     frame_coded[TWO_FSK] = 0;
     for (int i = 15; i >= 0; i--) begin
@@ -1686,14 +1693,15 @@ module frame_control_tb;
     expect_order(LOOP_SEARCH, window_offset(0), START, "bad PHR after a trim");
     bits = {};
 
-    // the match is kept, so only the limit of 32 applies after a trim
+    // The match is kept, so ten symbols without one do not end SYNC
+    // after a trim.
     acquire_at(TWO_FSK, -1);
     alternate(TWO_FSK, 8, 1);
     shr(TWO_FSK, 1, .late(1'b1));
     shr(TWO_FSK, 1, .late(1'b1));
     expect_order(LOOP_ACQUIRE, -1, 6, "trim on a repeated bit after the match");
-    for (int i = 0; i < 10; i++) begin
-      shr(TWO_FSK, (i / 2) % 2 == 0 ? 0 : 1);
+    for (int i = 9; i >= 0; i--) begin
+      shr(TWO_FSK, int'(10'b01_0101_1010 >> i) & 1);
     end
     expect_state(TWO_FSK, STATE_SYNC, "match kept by the trim");
     weak_symbol(TWO_FSK);
@@ -1873,7 +1881,7 @@ module frame_control_tb;
     // The first symbol after a coded frame that ended between symbols
     // only restarts the round and leaves the hold off.
     acquire_at(TWO_FSK, 0);
-    shr_bits(TWO_FSK, 24, 64'h55_55_55);
+    shr_bits(TWO_FSK, 24, 64'hAA_AA_AA);
     frame_bits[TWO_FSK]  = 0;
     frame_coded[TWO_FSK] = 1;
     shr_bits(TWO_FSK, 16, 64'(SFD_CODED));
@@ -1959,19 +1967,20 @@ module frame_control_tb;
     shr(FOUR_FSK, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "third repeat after the second match");
 
-    // An SFD after fewer than 8 alternating bits is received, as the
-    // guard holds the second repeat and the early timeout.
+    // An SFD after the preamble's last five bits (0 1 0 1 0) is
+    // received, as the guard holds the early timeout and then the
+    // second repeat.
     acquire_at(TWO_FSK, -1);
-    alternate(TWO_FSK, 4, 0);
+    alternate(TWO_FSK, 5, 0);
     frame_bits[TWO_FSK]  = 0;
     frame_coded[TWO_FSK] = 0;
     for (int i = 15; i >= 0; i--) begin
       shr(TWO_FSK, int'(SFD_UNCODED[i]));
-      if (i == 13) begin
-        expect_order(LOOP_TRACK, 0, 8, "second repeat held by the guard");
+      if (i == 11) begin
+        expect_order(LOOP_TRACK, 0, 8, "early timeout held by the guard");
       end
       if (i == 10) begin
-        expect_order(LOOP_TRACK, 0, 8, "early timeout held by the guard");
+        expect_order(LOOP_TRACK, 0, 8, "second repeat held by the guard");
       end
     end
     expect_state(TWO_FSK, STATE_PHR, "SFD after a late acquisition");
@@ -1982,7 +1991,7 @@ module frame_control_tb;
     bits = {};
 
     acquire_at(FOUR_FSK, 1);
-    alternate(FOUR_FSK, 3, 1);
+    alternate(FOUR_FSK, 4, 1);
     frame_bits[FOUR_FSK]  = 0;
     frame_coded[FOUR_FSK] = 1;
     for (int i = 15; i >= 0; i--) begin
@@ -1997,32 +2006,41 @@ module frame_control_tb;
     repeat (2) @(negedge clk);
     bits = {};
 
-    // The coded SFD's leading 0 may come before the acquisition, where
-    // the register holds 0.
+    // Register bits from before the acquisition are no preamble, so a
+    // coded SFD whose leading 0 came before it ends SYNC at the second
+    // repeat (1 1 0 1 1).
     acquire_at(TWO_FSK, 3);
-    frame_bits[TWO_FSK]  = 0;
-    frame_coded[TWO_FSK] = 1;
-    for (int i = 14; i >= 0; i--) begin
+    for (int i = 14; i >= 10; i--) begin
       shr(TWO_FSK, int'(SFD_CODED[i]));
     end
-    expect_state(TWO_FSK, STATE_PHR, "coded SFD begun before the acquisition");
-    channel_reset[TWO_FSK] = 1'b1;
-    repeat (3) @(negedge clk);
-    channel_reset[TWO_FSK] = 1'b0;
-    length_now[TWO_FSK]    = 6;
-    end_now[TWO_FSK]       = 0;
-    repeat (2) @(negedge clk);
-    bits = {};
+    expect_order(LOOP_SEARCH, window_offset(0), START, "coded SFD begun before the acquisition");
+
+    // Three preamble bits (0 1 0) are too few, so an uncoded SFD's first
+    // bits after them end SYNC at the second repeat (1 0 0 1 0 0).
+    acquire_at(TWO_FSK, -2);
+    alternate(TWO_FSK, 3, 0);
+    for (int i = 15; i >= 10; i--) begin
+      shr(TWO_FSK, int'(SFD_UNCODED[i]));
+      if (i == 13) begin
+        expect_order(LOOP_TRACK, 0, 8, "first repeat after three preamble bits");
+      end
+    end
+    expect_order(LOOP_SEARCH, window_offset(0), START, "SFD prefix after three preamble bits");
 
     // A timeout reached under the guard ends SYNC at the first symbol
-    // outside it. The count holds at the limit meanwhile.
+    // outside it. The count holds at the limit meanwhile. The trims
+    // leave 25 counted symbols, and the 32nd is an SFD's third bit.
     acquire_at(TWO_FSK, 0);
     alternate(TWO_FSK, 8, 1);
-    trim_stream(TWO_FSK, 7, 1);
-    shr(TWO_FSK, 0);
+    trim_stream(TWO_FSK, 6, 1);
+    alternate(TWO_FSK, 4, 1);
+    for (int i = 15; i >= 11; i--) begin
+      shr(TWO_FSK, int'(SFD_UNCODED[i]));
+      if (i == 13) begin
+        expect_order(LOOP_TRACK, 0, 8, "timeout deferred by the guard");
+      end
+    end
     shr(TWO_FSK, 1);
-    expect_order(LOOP_TRACK, 0, 8, "timeout deferred by the guard");
-    shr(TWO_FSK, 0);
     expect_order(LOOP_SEARCH, window_offset(0), START, "deferred timeout outside the guard");
     $display("acquisition rules done, %0d checks", checks);
 
