@@ -66,7 +66,10 @@ plusargs = ["+test=bist +sram_fault=u_frame_ram6:0x1a3:17:0"]
 # downward half-cycle step and one only with the timing trim, two frames
 # over a front-end DC, pairs of frames at the lower edge, one of them
 # without a gap, a frame that the gain drives beyond the 10-bit range,
-# and three noise-free frames after foreign transmissions.
+# three noise-free frames after foreign transmissions, and two frames
+# whose acquisition time depends on the gap rule and on the downward
+# half-cycle step. Each case also compares the acquisition with the
+# model's time.
 [[extra_bench]]
 top      = "acquisition_tb"
 files    = ["tests/unit/acquisition/acquisition_tb.sv"]
@@ -86,4 +89,6 @@ plusargs = ["+case=tests/unit/acquisition/cases/dc_residue",
             "+case=tests/unit/acquisition/cases/lower_gap_b",
             "+case=tests/unit/acquisition/cases/foreign_round_c",
             "+case=tests/unit/acquisition/cases/foreign_round_d",
-            "+case=tests/unit/acquisition/cases/foreign_match_e"]
+            "+case=tests/unit/acquisition/cases/foreign_match_e",
+            "+case=tests/unit/acquisition/cases/foreign_gap",
+            "+case=tests/unit/acquisition/cases/foreign_half_down"]

@@ -17,7 +17,7 @@ from model.channel import Burst, quantize  # noqa: E402
 from model.loop import ACQUIRE, SEARCH  # noqa: E402
 from model.receiver import Settings  # noqa: E402
 from model.single import run_channel, simulate  # noqa: E402
-from model.tables import SAMPLE_RATE, STATE_SYNC, data_shift, package_offset_bins  # noqa: E402
+from model.tables import SAMPLE_RATE, STATE_SEARCH, STATE_SYNC, data_shift, package_offset_bins  # noqa: E402
 from model.transmitter import expected_header, ppdu  # noqa: E402
 
 NOISE_LSB    = 2.0
@@ -364,6 +364,26 @@ def foreign_match_e():
     return case
 
 
+# Release 1.6's rules acquire the frames below at the model's time only
+# with the rule named. The bench compares the acquisition with the
+# model's.
+
+# A frame after foreign symbols, trial 33 of the foreign sweep with gaps
+# of 0 to 4. Without the gap rule the round on the foreign symbols' end
+# is taken at 0.7 symbol period, with it the next round at 7.2.
+def foreign_gap():
+    return SweepCase("foreign_gap", 2, "foreign", 33, "both", (0.0, 4.0))
+
+
+# A 4-FSK frame after foreign symbols, trial 119 of the 4-FSK foreign
+# sweep with gaps of 0 to 4, on channel 3. The round at -0.7 symbol
+# period is taken half a cycle high and the downward half-cycle step
+# mends it; without that step SYNC ends and the frame is acquired again
+# at 9.5.
+def foreign_half_down():
+    return SweepCase("foreign_half_down", 3, "foreign", 119, "4-fsk", (0.0, 4.0))
+
+
 CASES = {
     "dc_residue":     dc_residue,
     "span_edge":      span_edge,
@@ -382,6 +402,8 @@ CASES = {
     "foreign_round_c": foreign_round_c,
     "foreign_round_d": foreign_round_d,
     "foreign_match_e": foreign_match_e,
+    "foreign_gap":       foreign_gap,
+    "foreign_half_down": foreign_half_down,
 }
 
 # ==================================================================
@@ -392,7 +414,7 @@ CASES = {
 WRITTEN_BY = "# Written by tests/unit/acquisition/acquisition_cases.py"
 
 
-def write_case(case, samples, folder, bins):
+def write_case(case, samples, folder, bins, acquired):
     lines = [WRITTEN_BY, "# gap tag i q"]
     lines += [f"{FE_GAP} {case.channel} {i} {q}" for i, q in samples]
     (folder / f"{case.name}.fe").write_text("\n".join(lines) + "\n")
@@ -411,6 +433,8 @@ def write_case(case, samples, folder, bins):
     ]
     if case.bounded:
         lines.append(f"BOUND {BOUND_WINDOWS if bins < 8 else BOUND_SINGLE:.1f}")
+    if acquired is not None:
+        lines.append(f"ACQUIRED {acquired:.2f}")
     (folder / f"{case.name}.cfg").write_text("\n".join(lines) + "\n")
 
     lines = [WRITTEN_BY, "# one frame a line: 3-octet header, PSDU with FCS"]
@@ -440,7 +464,18 @@ def model_run(case, samples, bins):
         elif record["state"] == STATE_SYNC and record["command"] == SEARCH:
             events.append(f"search {at:.1f}")
     delivered = [frame for frame in case.expected if frame in frames]
-    return frames == case.expected, len(delivered), events
+
+    # The search's acquisition behind the timed frame's SFD, which ends
+    # 48 symbol periods after its preamble starts
+    acquired = None
+    sfds = [k for k, record in enumerate(channel.trace) if record["sfd"]]
+    if sfds:
+        nearest = min(sfds, key=lambda k: abs((channel.trace[k]["sample"] - start) / period - 48))
+        taken = [record for record in channel.trace[:nearest]
+                 if record["command"] == ACQUIRE and record["state"] == STATE_SEARCH]
+        if taken:
+            acquired = (taken[-1]["sample"] - start) / period
+    return frames == case.expected, len(delivered), events, acquired
 
 
 def main():
@@ -456,9 +491,9 @@ def main():
     for name in arguments.names or CASES:
         case = CASES[name]()
         samples = case.samples()
-        write_case(case, samples, arguments.out, bins)
+        good, delivered, events, acquired = model_run(case, samples, bins)
+        write_case(case, samples, arguments.out, bins, acquired)
         if arguments.model:
-            good, delivered, events = model_run(case, samples, bins)
             verdict = "delivers" if good else "loses"
             print(f"{name}: model {verdict} ({delivered} of {len(case.expected)} frames); " + ", ".join(events))
     return 0

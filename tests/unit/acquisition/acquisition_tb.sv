@@ -13,6 +13,10 @@ module acquisition_tb;
   localparam real         SETTLE_NS      = 1000.0;
   localparam real         DRAIN_NS       = 100000.0;
 
+  // The status readings bracket the acquisition; the model's time may lie
+  // a little outside them, since a reading is timed when it is asked
+  localparam real         ACQUIRED_SLACK = 0.5;
+
   localparam logic [6:0]  ADDRESS_ID     = 7'h00;
   localparam logic [6:0]  ADDRESS_NOP    = 7'h7F;
   localparam logic [6:0]  ADDRESS_STATUS = 7'h12;
@@ -92,6 +96,7 @@ module acquisition_tb;
   real         preamble_sample = 0.0;
   real         symbol_samples = 8.0;
   real         bound = -1.0;
+  real         model_acquired = -1.0e9;
   int          timed_frame = 0;
   logic [6:0]  write_address [$];
   logic [31:0] write_data [$];
@@ -158,6 +163,8 @@ module acquisition_tb;
         void'($sscanf(line, "%s %d", op, timed_frame));
       end else if (op == "BOUND") begin
         void'($sscanf(line, "%s %f", op, bound));
+      end else if (op == "ACQUIRED") begin
+        void'($sscanf(line, "%s %f", op, model_acquired));
       end else begin
         fatal($sformatf("%s: unknown line '%s'", path, line));
       end
@@ -486,6 +493,12 @@ module acquisition_tb;
     end
     earliest = periods(state_strobes[search]);
     latest = periods(state_strobes[search + 1]);
+    if (model_acquired > -1.0e6 && (model_acquired < earliest - ACQUIRED_SLACK
+                                     || model_acquired > latest + ACQUIRED_SLACK)) begin
+      report(1'b0, $sformatf("acquired at %0.1f to %0.1f symbol periods, the model at %0.2f; %s", earliest,
+                             latest, model_acquired, history));
+      return;
+    end
     if (bound >= 0.0 && earliest > bound) begin
       report(1'b0, $sformatf("acquired late at %0.1f to %0.1f symbol periods, bound %0.1f; %s", earliest,
                              latest, bound, history));
