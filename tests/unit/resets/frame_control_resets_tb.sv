@@ -346,7 +346,8 @@ module frame_control_resets_tb;
   // ==================================================================
 
   // Search round from first_index, taken at its last symbol, then the
-  // preamble and an uncoded SFD.
+  // preamble, which ends in 0 as 0x55 sent first bit first does, and an
+  // uncoded SFD.
   task automatic open_frame(input int channel, input int first_index = 0);
     logic [15:0] sfd;
     sfd = SFD_UNCODED;
@@ -359,7 +360,7 @@ module frame_control_resets_tb;
     expect_state(channel, STATE_SYNC, "after the round");
 
     for (int index = 0; index < 24; index++) begin
-      symbol(channel, index % 2);
+      symbol(channel, (index + 1) % 2);
       take_command(channel, "preamble");
     end
     for (int index = 15; index >= 0; index--) begin
