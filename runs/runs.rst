@@ -99,6 +99,13 @@ Run    Purpose                     Stage        WNS (ns)  TNS (ns)  Hold      Ov
        layout of its files
 33     Bench, coverage, mutants    sign-off     —         —         —         —            —      —
        on b8edc8f
+34     Release 1.6, make signoff   GDS          +1.010    0.000     +0.078    0            —      —
+       on cfea8b9, stopped
+35     Release 1.6, make gds on    GDS          +1.022    0.000     +0.071    0            0      1,812,377
+       2a30717, make signoff on
+       7bdfbf3
+36     Bench, coverage, mutants    sign-off     —         —         —         —            —      —
+       on d796e4c
 =====  ==========================  ===========  ========  ========  ========  ===========  =====  ===========
 
 Hold is the worst hold slack in ns, before any clock tree up to run 7.
@@ -188,6 +195,11 @@ decided something are:
   run, the RTL traces against the model and the sweeps before and after.
 * ``release_1_5.rst``: release 1.5, a new layout of the RTL with those
   rules, and the runs 32a to 33.
+* ``acquisition_1_6.rst``: the frames that release 1.5's rules lost, the
+  directed cases, the rules of release 1.6 with the variants run, the
+  RTL traces against the model and the sweeps.
+* ``release_1_6.rst``: release 1.6, a new layout of the RTL with those
+  rules, and the runs 34 to 36.
 
 Runs 1, 3 and 4 used the working tree at commit 93d015a, whose RTL
 differs from commit 7454450 in ``carrier_loop``, ``frame_control``,
@@ -201,5 +213,5 @@ record of the first placement, on a netlist of 82,100 cells.
 
 ``congestion.png`` is the routing demand map of run 7, and
 ``doc/images/placement.png`` its placement. ``doc/images/routed.png``
-shows release 1.5's routed, filled layout of run 32, and
+shows release 1.6's routed, filled layout of run 35, and
 ``doc/images/gates.png`` its clock gates.

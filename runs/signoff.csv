@@ -204,3 +204,37 @@ oneonta_1_5-shift_cycles,setup_slack_ns,1.08336
 oneonta_1_5-shift_cycles,synth_cells,74753
 oneonta_1_5-shift_cycles,timed_endpoints,148062
 oneonta_1_5-shift_cycles,wire_length_um,5.39179e+06
+oneonta_1_6-func,bench_corr_cycles,14
+oneonta_1_6-func,bench_dropped_samples,0
+oneonta_1_6-func,bench_loop_cycles,42
+oneonta_1_6-func,bench_sample_rate_msps,12.8163
+oneonta_1_6-func,cell_area_um2,1.81238e+06
+oneonta_1_6-func,core_area_um2,4.67027e+06
+oneonta_1_6-func,die_area_um2,8.08265e+06
+oneonta_1_6-func,excepted_endpoints,788
+oneonta_1_6-func,exceptions,15
+oneonta_1_6-func,hold_slack_ns,0.071037
+oneonta_1_6-func,max_delays_ns,8.68
+oneonta_1_6-func,period_ns,8.68
+oneonta_1_6-func,power_mw,42.7189
+oneonta_1_6-func,setup_slack_ns,1.02245
+oneonta_1_6-func,synth_cells,74776
+oneonta_1_6-func,timed_endpoints,148066
+oneonta_1_6-func,wire_length_um,5.35444e+06
+oneonta_1_6-shift_cycles,bench_corr_cycles,14
+oneonta_1_6-shift_cycles,bench_dropped_samples,0
+oneonta_1_6-shift_cycles,bench_loop_cycles,42
+oneonta_1_6-shift_cycles,bench_sample_rate_msps,12.8163
+oneonta_1_6-shift_cycles,cell_area_um2,1.81238e+06
+oneonta_1_6-shift_cycles,core_area_um2,4.67027e+06
+oneonta_1_6-shift_cycles,die_area_um2,8.08265e+06
+oneonta_1_6-shift_cycles,excepted_endpoints,788
+oneonta_1_6-shift_cycles,exceptions,15
+oneonta_1_6-shift_cycles,hold_slack_ns,0.071037
+oneonta_1_6-shift_cycles,max_delays_ns,8.68
+oneonta_1_6-shift_cycles,period_ns,8.68
+oneonta_1_6-shift_cycles,power_mw,68.0416
+oneonta_1_6-shift_cycles,setup_slack_ns,1.02245
+oneonta_1_6-shift_cycles,synth_cells,74776
+oneonta_1_6-shift_cycles,timed_endpoints,148066
+oneonta_1_6-shift_cycles,wire_length_um,5.35444e+06
