@@ -973,23 +973,26 @@ share. Dynamic drop and current density are not analyzed.
 11 Known Limits
 ===============
 
-No release is signed off. The limits below apply to release 1.5 (runs 32
-and 33) unless another release is named.
+No release is signed off. The limits below apply to release 1.6 (runs 35
+and 36) unless another release is named.
 
-* Both sign-off runs of run 32 end in SIGNOFF OPEN, with 30 checks passed
-  and none failed, on the routing check's 'tool:' row alone
-  (oneonta_1_5:routing:top_layer in signoff/pending). Its layer item
-  counts the 45 signal ports on the bond pads' TopMetal2 as wires above
-  Metal5. No signal wire runs above Metal5 (``make final-check``), and the
-  item does not change the layout. The runs of releases 1.0 to 1.4 ended
-  in the same way (runs 19, 22, 27, 28 and 30).
-* The core_clk latency goal of 2.5 ns at the slow corner is missed. The
-  last register clock pin is reached at 3.37 ns at the tree stage
-  (release 1.4: 3.65 ns), and 3.79 to 4.85 ns is the latency on the final
-  layout with its SPEF. ``make tree-latency`` fails on the goal, the one
-  failed step of run 32 (``signoff: 15 passed, 1 failed``).
+* Both sign-off runs of run 35 end in SIGNOFF FAIL, with 29 checks
+  passed, on the mutant check (13 of 20 control mutants caught, bar 14)
+  and the routing check's 'tool:' row (oneonta_1_6:routing:top_layer in
+  signoff/pending). Run 36 repeats the bench, coverage and mutant checks
+  with the acquisition cases that compare acquisition times and catches
+  15 of 20. The routing row's layer item counts the 45 signal ports on
+  the bond pads' TopMetal2 as wires above Metal5. No signal wire runs
+  above Metal5 (``make final-check``), and the item does not change the
+  layout. The runs of releases 1.0 to 1.5 ended on the same row.
+* The core_clk latency goal of 2.5 ns at the slow corner is missed
+  (the last register clock pin is reached at 3.52 ns at the tree stage
+  in run 35 (release 1.5: 3.37 ns), and 4.97 ns is the latency on the
+  final layout with its SPEF. ``make tree-latency`` fails on the goal, one
+  of the two failed steps of run 35 (the other is the sign-off runs'
+  mutant check)).
 * By the top-level runs alone, which bind at a release, sign-off's mutant
-  check catches 83.3% and 65% of the drawn mutants in run 33, below its
+  check catches 80.0% and 65% of the drawn mutants in run 36, below its
   bars of 85% and 70%; with the directed acquisition cases and the
   planted-fault BIST run, which run as extra benches, it catches 86.7% and
   75% and passes.
@@ -999,15 +1002,17 @@ and 33) unless another release is named.
   that join it (make antenna-deck), stands in for those nets. It gave no
   marker on release 1.1's stream (runs/release_1_1.rst, section 7) nor on
   run 19's (runs/signoff_run17.rst, section 6), and it has not run on the
-  streams of releases 1.2 to 1.5.
-* In the model's hardest sweeps at 4 bins, of 30,000 trials each, one
-  4-FSK frame is lost after a short gap behind a signal that the channel
-  cannot use, and 940 of the short-gap frames are acquired later than
-  14.5 symbol periods, at up to 25.9 (16.1). The seven frames lost in the
-  DC sweep had an input that clipped at the pins (16.5).
-* The ring margins between release 1.2 and releases 1.3 to 1.5 rest on
-  each release's final DEF and the flow's own SPEF (14.4, 15.4, 16.4). A
-  ring that mixes releases 1.3, 1.4 and 1.5 was not timed.
+  streams of releases 1.2 to 1.6.
+* In the model's sweeps at 4 bins (17.1), 3 of 600,000 noise-free and 1 of
+  500,000 noisy frames after a short gap behind a signal that the
+  channel cannot use are lost, each after bin or half-cycle steps away
+  from a frame between two bins; the lower-edge pairs lose none. The worst
+  acquisition time is 28.4 symbol periods (margin 3.6).
+* The ring margins between release 1.2 and releases 1.3 to 1.6 rest on
+  each release's final DEF and the flow's own SPEF (14.4, 15.4, 16.4,
+  17.4). A ring that mixes releases 1.3 to 1.6 was not timed.
+* The figures of sections 7 to 10 that name run 32 are release 1.5's;
+  section 17 gives release 1.6's.
 * Release 1.0's known fault is the host bus hang of design review R17: a
   BACKEND_RESET while a frame is being sent leaves the host bus without
   host_last and without any later frame until HOST_RESET or rst_n
@@ -1799,3 +1804,161 @@ inside the 10-bit input range at the pins, since an input that clips
 there is distorted before the limiter: the model's DC sweep loses 7 of
 30,000 such frames at 4 bins and none with the input in range. A DC
 within the range is removed as in release 1.2.
+
+17 Changes in Release 1.6
+=========================
+
+17.1 Function
+-------------
+
+Release 1.6 changes three acquisition rules and removes one. Release
+1.5's rules lose a frame with the shortest preamble when a wrong
+acquisition inside the preamble, its SYNC exit, the refused round after it
+and one more round bring the right acquisition later than about 26 symbol
+periods into the preamble, since rules 5 and 6 then end SYNC on the SFD's
+repeats before a match (runs/acquisition_1_6.rst, section 1). This
+happens after a 2-FSK frame at the lower span edge with no gap, and after
+a transmission that the channel cannot use. Release 1.6 mends it with the
+rules below.
+
+========================  =============  ===================================================
+Rule                      Specification  Effect
+========================  =============  ===================================================
+Gap                       3.6            a round whose best symbol is followed by a symbol
+                                         with M* >>> 3 < ACQ_THRESH >>> 2 is not taken
+Restart flag              3.6            removed: the first round after a SYNC exit is
+                                         taken like any other
+Repeats                   3.8, rule 5    after the first match, the third repeat since the
+                                         last match ends SYNC
+SFD guard                 3.8            rules 5 and 6 wait while the register's newest 3
+                                         to 15 bits are the start of an SFD
+========================  =============  ===================================================
+
+Every other rule, every register and field, corr_cycles (14), loop_cycles
+(42), the throughput (12.816 MS/s) and the one-cycle add-compare-select
+stay as in release 1.5 (16.1). The restart flag's register holds the gap
+flag in SEARCH and a repeat count bit in SYNC, so frame control keeps its
+flip-flops. A channel can now stay in SYNC through the SFD after an
+acquisition on the last preamble symbols, and it leaves a foreign signal
+that happened to hold 0x55 or 0xAA after a few symbols instead of 32.
+
+The model's sweeps at 4 bins on the model of commit 2a30717 give the
+frames lost, the worst acquisition time in symbol periods and the frames
+acquired later than 14.5 symbol periods for the two classes of the report
+(runs/acquisition_1_6.rst, section 5; model/README.rst, section 5.1 for
+the other sweeps, which lose none).
+
+==========================  =========  =====  ==========  =====
+Class                       Trials     Lost   Worst time  Late
+==========================  =========  =====  ==========  =====
+lower edge, gap 0           600,000    0      22.2        429
+lower edge, gap 0, noise    500,000    0      20.2        397
+foreign, gap 0-4            600,000    3      28.4        506
+foreign, gap 0-4, noise     500,000    1      27.0        412
+==========================  =========  =====  ==========  =====
+
+The worst time, 28.4 symbol periods, leaves 3.6 of the shortest preamble
+(specification 3.6). Four foreign trials are still lost, each after bin
+or half-cycle steps away from a frame between two bins
+(runs/acquisition_1_6.rst, section 6). The RTL follows the model symbol by symbol and delivers the
+same frames in 200 traced trials, 57,756 symbols in all (section 4
+there). Every committed case gives the same frames as before. Seven
+directed unit cases were added (lower_gap_a, lower_gap_b,
+foreign_round_c, foreign_round_d, foreign_match_e, foreign_gap and
+foreign_half_down); the first five fail on release 1.5's RTL and all
+pass on release 1.6's, and each case now also checks its acquisition
+time against the model's. In run 36, sign-off's mutant check catches 26
+of 30 drawn mutants and 15 of 20 of the control group (80.0% and 65% by
+the top-level runs alone, 11).
+
+17.2 Views
+----------
+
+The chip replaces releases 1.2 to 1.5 on a board. The die, the ports,
+their pin shapes and their order along each edge are release 1.2's
+(sign-off's frozen check in both runs of run 35 against
+views/oneonta_pins_1_2.def: 0 changes in each of ports, pins, pin order
+and outline). The abstract LEF is byte for byte release 1.1's, and so
+that of releases 1.2 to 1.5 (``abstract-compare: build/layout/views/
+oneonta.lef equals release 1.1's abstract`` in run 35), so an integrator
+keeps it. The views below replace release 1.5's.
+
+==================  =====================================================
+View                Change
+==================  =====================================================
+oneonta.gds         a new layout of the core on release 1.2's floorplan
+oneonta.v           18,073 flip-flops, as in release 1.5, and 805 clock
+                    gates (release 1.5: 804), a new clock tree and new
+                    hold cells
+oneonta.spef        parasitics of the new layout
+oneonta_*.lib       timing models from the new layout: clock latency and
+                    port timing differ
+oneonta_chains.txt  the chains of the new placement, 2,189 to 2,330 long
+                    (views/oneonta_chains_1_6.txt)
+ir_*.txt, .png      the IR reports of the functional workload and of the
+                    shift cycles
+==================  =====================================================
+
+The SDC files are written from release 1.2's constraints
+(constraints/release_1_2), which release 1.6 keeps unchanged, as it keeps
+release 1.5's layout settings. A pattern generator must take the new
+netlist and chain description. The figures of sections 7 to 10 are
+release 1.5's (run 32) where they name that run; release 1.6's are in
+this section and in runs/release_1_6.rst.
+
+17.3 Power and IR
+-----------------
+
+The table gives release 1.6's power in run 35 beside release 1.5's in run
+32, both from sign-off's power check at the typical corner, and the static
+drop of the worse rail (10.4). Both workloads are the same bench runs over
+the same windows.
+
+============================  ===========  ===========
+Figure                        Release 1.5  Release 1.6
+============================  ===========  ===========
+Functional power              43.09 mW     42.72 mW
+Clock network, functional     15.18 mW     14.82 mW
+Shift cycles                  68.15 mW     68.04 mW
+Static drop, functional, VDD  0.418%       0.412%
+Static drop, shift, VDD       0.574%       0.574%
+============================  ===========  ===========
+
+Every figure stays within release 1.2's goals (45 mW and 18 mW for the
+functional workload, 69.513 mW for the shift cycles). Timing in run 35:
+setup +1.022 ns (func, slow corner) and hold +0.071 ns (fast corner) over
+all 63 items, capture setup +4.432 ns at the slow corner.
+
+17.4 Register ring
+------------------
+
+A chain of a release 1.6 chip into a release 1.2 chip, and the reverse,
+meets its setup and hold at both corners (``make ring-chains`` in run 35,
+release 1.6's final layout with the flow's SPEF against release 1.2's ring
+figures of run 27 in views/ring_1_2_slow.txt and ring_1_2_fast.txt). The
+margins are given below.
+
+=================  ======  ===========================  ==========  =========
+Chain              Corner  Driver's ring_do (ns)        Setup (ns)  Hold (ns)
+=================  ======  ===========================  ==========  =========
+1.6 into 1.2       slow    7.919 to 9.054               83.436      7.860
+1.2 into 1.6       slow    8.106 to 9.310               83.486      8.137
+1.6 into 1.2       fast    3.121 to 3.826               91.362      3.034
+1.2 into 1.6       fast    3.206 to 3.944               91.341      3.179
+=================  ======  ===========================  ==========  =========
+
+Two release 1.6 chips in a chain keep a setup margin of 87.066 ns at the
+slow corner and a hold margin of 2.340 ns at the fast corner (``make
+ring-timing`` in run 35, on the sign-off parasitics). Release 1.6's
+earliest ring_do is 2.328 ns at the fast corner on those parasitics, 72
+ps below the 2.4 ns input hold budget of the constraints (5.1), which was
+not changed; the margins above include the chips' own input hold slack.
+A chain of release 1.6 with releases 1.3 to 1.5 was not timed.
+
+17.5 Integration
+----------------
+
+An integrator changes nothing for release 1.6 but the views and the test
+patterns. The board, the pins, the abstract, the constraints, the register
+map, the host software and the setting of ACQ_THRESH (2.2) of release 1.5
+serve it as they stand.

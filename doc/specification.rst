@@ -357,7 +357,7 @@ of that signal or on an uneven window, and its exit from SYNC, can come
 first, and the same happens in rare cases after silence when the first
 round takes a lane about 2 bins off. The SFD guard (3.8) lets an
 acquisition on the last preamble symbols still receive the frame. The
-worst measured time is 24.8 symbol periods, a margin of 7.2 against
+worst measured time is 28.4 symbol periods, a margin of 3.6 against
 the shortest preamble. The times at every size are given in
 model/README.rst, section 5.1.
 
