@@ -1839,7 +1839,7 @@ Every other rule, every register and field, corr_cycles (14), loop_cycles
 stay as in release 1.5 (16.1). The restart flag's register holds the gap
 flag in SEARCH and a repeat count bit in SYNC, so frame control keeps its
 flip-flops. A channel can now stay in SYNC through the SFD after an
-acquisition on the last preamble symbols, and it leaves a foreign signal
+acquisition with four preamble symbols left, and it leaves a foreign signal
 that happened to hold 0x55 or 0xAA after a few symbols instead of 32.
 
 The model's sweeps at 4 bins on the model of commit 2a30717 give the

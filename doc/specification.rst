@@ -356,7 +356,7 @@ or of a signal that the channel cannot use, a first acquisition on the end
 of that signal or on an uneven window, and its exit from SYNC, can come
 first, and the same happens in rare cases after silence when the first
 round takes a lane about 2 bins off. The SFD guard (3.8) lets an
-acquisition on the last preamble symbols still receive the frame. The
+acquisition with four preamble symbols left still receive the frame. The
 worst measured time is 28.4 symbol periods, a margin of 3.6 against
 the shortest preamble. The times at every size are given in
 model/README.rst, section 5.1.
